@@ -1,0 +1,460 @@
+abutfix specification
+=====================
+
+abutfix is a finishing step that runs in OpenROAD after a block has been routed, filled and extracted. Some
+standard-cell pairs print badly when they abut, because contacts and first-metal shapes of the two cells form a
+cluster across their shared boundary that was verified with neither cell. A pattern deck flags these clusters. abutfix
+clears them by mirroring cells about the vertical axis, swapping neighbours, shifting cells by whole sites and choosing
+other fill, and hands the router one incremental ECO for each batch of moves. The netlist is never edited: no cell is
+added, removed or resized, so timing is held only by the choice of moves.
+
+The pattern deck is the judge and the pair table is the model. Every decision is taken from the table, and the repair
+ends with the deck on the whole layout, so a table entry that is wrong shows up as a match that the tool did not
+predict. Such a match is reported, never hidden.
+
+This specification has three further parts, each a document of its own:
+
+* *ASAP7 abutment pattern deck* gives the deck's rules, their derivation and the share of library pairs that each rule
+  flags.
+* *Link controller* specifies the first test block.
+* *Design review* keeps the review table of this plan.
+
+Terms
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Term
+     - Meaning
+   * - abutment
+     - Two cells that touch in one row. Either may be fill, since every free site of a finished row is filled.
+   * - flip
+     - A mirror about the vertical axis: N to FN, or FS to S. A row keeps its rail orientation, so no cell is rotated.
+   * - segment
+     - A run of sites in one row between row ends, macros with their halos, blockages and fixed cells.
+   * - fixed cell
+     - A tap or end cap, a clock-tree cell (any cell that drives a clock net, the clock mux included), a dont-touch
+       instance, a cell that the database marks FIRM or FIXED, or a master taller than one row.
+   * - window
+     - The movable cells of one segment around one or more weakpoints, solved together.
+   * - move
+     - One cell's new orientation and location.
+   * - batch
+     - All moves of one round, routed in one ECO.
+   * - round
+     - Solve, apply, route, extract, time and run the deck once.
+   * - fill
+     - Filler and decap cells, which are physical only and not part of the netlist.
+   * - profile
+     - The deck's shapes of one master, in one orientation, inside the deck's reach of its left or right edge.
+
+Commands
+--------
+
+You start the tool with ``bin/abutfix COMMAND OPTIONS``. It runs ``openroad`` in batch mode and prints its progress as
+it goes. Every command reads a run configuration (see `Run configuration`_) and writes into its output folder only
+when it succeeds: the results are built in a staging folder beside it and moved into place at the end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Command
+     - What it does
+   * - ``characterize``
+     - Builds the pair table of a library from its GDS, its LEF and the deck (`Pair table`_).
+   * - ``check``
+     - Runs the deck on a routed database, maps every marker to its abutment, looks every abutment up in the table
+       and writes the marker list, the comparison and a residual list with reason ``OPEN``. It edits nothing.
+   * - ``repair``
+     - The repair itself (`Repair`_).
+   * - ``replay``
+     - Applies a change list to the start database and reroutes with the same ECO (`Replay`_).
+   * - ``reroute``
+     - The unedited reroute: destroys and reroutes exactly the nets that a change list's moves touched, with every
+       cell where it was. Its figures are the noise of the bars.
+
+Common options:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Option
+     - Meaning
+   * - ``-config FILE``
+     - The run configuration. Required.
+   * - ``-db FILE``
+     - The routed start database (an ORFS ``6_final.odb``). Required except for ``characterize``.
+   * - ``-out DIR``
+     - The output folder. It must not exist, or must be empty.
+   * - ``-changes FILE``
+     - The change list, for ``replay`` and ``reroute``.
+   * - ``-rounds N``
+     - Rounds that may move cells, 1 to 3 (default 3).
+   * - ``-threads N``
+     - Parallel processes and router threads (default: the configuration's ``threads``).
+
+Exit status is 0 on success, 1 when the command ran to its end but a bar of its own failed (``replay`` whose closing
+check finds a new match), and 2 for bad or unsupported input. An error prints one line that starts with
+``abutfix: error:`` and names the object and the rule it broke.
+
+Run configuration
+-----------------
+
+The configuration is a text file with one setting a line, in Tcl list syntax (``key value ...``). ``#`` starts a
+comment. ``$FLOW_HOME``, ``$PDK_ROOT`` and other environment variables are expanded, and relative paths count from the
+folder the tool is started in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Key
+     - Value
+   * - ``kit``
+     - ``asap7`` or ``ihp-sg13g2``; checked against the table's header.
+   * - ``tech_lef``, ``lef``
+     - The technology LEF, then the cell and macro LEFs.
+   * - ``cell_gds``
+     - The library GDS files, for streaming and characterization.
+   * - ``layer_tech``
+     - The KLayout technology file (``.lyt``) that the stock flow streams with.
+   * - ``deck``
+     - The pattern deck.
+   * - ``table``
+     - The pair table.
+   * - ``corner NAME ROLE LIBS``
+     - One line for each corner: its name, its role (``slow`` or ``fast``) and its Liberty files, macros included.
+       Both roles are required.
+   * - ``rc_setup``
+     - A Tcl file with the ``set_layer_rc`` and ``set_wire_rc`` commands of the kit.
+   * - ``rcx_rules``
+     - The extraction rules for ``extract_parasitics``.
+   * - ``mode NAME SDC...``
+     - One line for each mode, with its SDC files. At least one.
+   * - ``derate``
+     - Early and late derate applied at every scene when the SDC sets none (default 0.05).
+   * - ``dont_touch``
+     - Instance name patterns that are fixed cells.
+   * - ``fill_masters``
+     - The fill masters that the tool may place, widest first.
+   * - ``fill_forbidden``
+     - Masters never placed as fill, because they break rules beside wires.
+   * - ``window_cells``
+     - Cells on each side of a weakpoint in a window (default 4).
+   * - ``shift_sites``
+     - Largest displacement of a cell in sites (default 3).
+   * - ``evict_radius_um``
+     - Largest distance of an eviction (default 20).
+   * - ``guard_band_ns``
+     - Slack below which a cell's moves carry a timing penalty.
+   * - ``reroute_spread_ns``
+     - Measured spread of an unedited reroute; added to every prediction.
+   * - ``min_layer``, ``max_layer``
+     - Routing layers of the ECO, as the stock flow set them.
+   * - ``threads``
+     - Default parallelism.
+
+An unknown key, a missing required key or a file that does not exist is an error (exit 2).
+
+Pattern deck and marker list
+----------------------------
+
+The deck is a KLayout DRC script, one for each kit (``deck/asap7_abutment.drc``). It reads only the shapes of the
+cells' own layouts, never the block's routing, and only those of the two cells that share a vertical boundary, in
+their row and within the deck's reach of that boundary. The supply rails and the contacts that land on them are
+removed first. Each rule is a category, and each marker encloses the cluster that it flags.
+
+The same file runs in two ways. Inside signoff it is an own deck (``[decks] own``): it takes ``$input`` and
+``$top_cell`` and writes its markers with ``report``. From abutfix it runs through ``deck/run_deck.sh GDS TOP OUT``,
+which runs the deck in batch mode and writes the marker list below.
+
+Marker list (``markers.tsv``), tab-separated:
+
+.. code-block:: text
+
+   # abutfix deck markers
+   # deck <sha256 of the deck>
+   # layout <gds path>  top <cell>
+   rule	x1_um	y1_um	x2_um	y2_um
+   m1_tip	12.312	40.500	12.420	40.770
+
+The column line is always present, so an empty list still has one. Coordinates are the marker's box in microns with
+three decimals. A marker is mapped to the vertical boundary inside its box that lies nearest the box's centre, in the
+row that holds the centre, and so to the two instances that share it.
+
+Pair table
+----------
+
+The table of a library is a generated text file under ``tables/`` (``tables/asap7.pairs``), tab-separated. Because the
+deck reads only the two cells of one boundary and only within its reach, the verdict on an abutment depends only on
+the right profile of the left cell and the left profile of the right cell. The table therefore gives each master's
+two profiles in each orientation, and lists the profile pairs that the deck flags. Every ordered pair of masters, in
+every orientation, is covered: a pair whose profiles are not listed is clean.
+
+.. code-block:: text
+
+   # abutfix pair table
+   # generated by bin/abutfix characterize from the library GDS and LEF and the deck; do not edit
+   kit	asap7
+   site_width_um	0.054
+   row_height_um	0.270
+   reach_um	0.162
+   deck	<sha256>	asap7_abutment.drc
+   gds	<sha256>	asap7sc7p5t_28_R_220121a.gds
+   lef	<sha256>	asap7sc7p5t_28_R_1x_220121a.lef
+   edge	INVx1_ASAP7_75t_R	N	p0012	p0031
+   edge	INVx1_ASAP7_75t_R	FN	p0031	p0012
+   flag	p0031	p0044	m1_tip,v0_cluster
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Line
+     - Fields
+   * - ``edge``
+     - master, orientation (``N``, ``FN``, ``S`` or ``FS``), left profile, right profile. ``N`` and ``FN`` stand in
+       rows of orientation N, ``FS`` and ``S`` in rows of orientation FS. The profile ``p0000`` has no deck shapes.
+   * - ``flag``
+     - right profile of the left cell, left profile of the right cell, the deck rules that flag the pair, joined by
+       commas.
+
+A header line that is missing, or a line that does not parse, is an error. The tool refuses a table whose kit, deck
+hash or site width differ from the run's.
+
+Outputs
+-------
+
+A ``repair`` writes these files into its output folder:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - File
+     - Contents
+   * - ``final.odb``, ``final.def``, ``final.gds``
+     - The repaired database, its DEF and its GDS, streamed as the stock flow streams them.
+   * - ``changes.tsv``
+     - The change list.
+   * - ``residuals.tsv``
+     - One line for each weakpoint left.
+   * - ``report.json``, ``report.txt``
+     - The run report.
+   * - ``markers_start.tsv``, ``markers_final.tsv``
+     - The deck's markers on the start and on the final layout.
+
+Change list
+~~~~~~~~~~~
+
+The change list has one line for each instance whose orientation or location differs between the start and the
+final database, from start to final, and one line for each fill instance removed or inserted. Locations are the
+instance's placement origin in database units. Weakpoints left with a reason that the bars accept are listed too, so
+that ``replay`` can tell them from new ones.
+
+.. code-block:: text
+
+   # abutfix change list
+   start_db	<sha256 of the start .odb>
+   table	<sha256>
+   deck	<sha256>
+   dbu_per_um	1000
+   move	u_tx/_1234_	NAND2xp5_ASAP7_75t_R	N	10260	40500	FN	10314	40500
+   fill_remove	FILLER_1_77	FILLER_ASAP7_75t_R	FS	11070	40770
+   fill_insert	abutfix_fill_12	FILLERxp5_ASAP7_75t_R	FS	11070	40770
+   accept	FIXED_PAIR	TAP_412	clkbuf_3_1_0_clk	21.546	80.460
+
+Residual list
+~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   # abutfix residual list
+   x_um	y_um	rule	left	right	reason	detail
+   21.546	80.460	v0_cluster	TAP_412	clkbuf_3_1_0_clk	FIXED_PAIR	tap cell and clock buffer
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Reason
+     - Meaning
+     - Counts against the bar
+   * - ``FIXED_PAIR``
+     - Both cells are fixed cells.
+     - no
+   * - ``NO_LEGAL_MOVE``
+     - No clean configuration exists at all: a proof that holds without the tool's shift, swap, eviction and timing
+       limits (for example a segment whose every permutation, flip and fill is flagged, with no free site in reach).
+       The detail gives the proof's size.
+     - no
+   * - ``SEARCH_LIMIT``
+     - No clean configuration was found within the window, shift, swap or eviction limits, but none was shown not to
+       exist.
+     - yes
+   * - ``TIMING``
+     - Every clean configuration that was tried costs more timing than the budget allows.
+     - yes
+   * - ``ROUTE``
+     - Every clean configuration that was tried left a pin without access or a net that the router could not finish.
+     - yes
+   * - ``TABLE_MISS``
+     - The deck flags an abutment that the table calls clean, and no configuration that the deck accepts was found.
+     - yes
+   * - ``ROUND_LIMIT``
+     - The match was found by the closing deck run after the last round, so no round was left to repair it.
+     - yes
+   * - ``OPEN``
+     - Written only by ``check``, which repairs nothing.
+     - yes
+
+Run report
+~~~~~~~~~~
+
+``report.json`` holds the figures and ``report.txt`` the same as a readable table.
+
+.. code-block:: text
+
+   {"command": "repair", "start_db": {"path": "...", "sha256": "..."}, "table_sha256": "...", "deck_sha256": "...",
+    "identification": {"deck_matches": 412, "table_matches": 409, "deck_only": 3, "table_only": 0},
+    "rounds": [{"round": 1, "windows": 380, "matches_in": 412, "matches_out": 6,
+                "moves": {"flip": 210, "shift": 150, "swap": 12, "evict": 3, "fill": 95},
+                "slack": {"func/slow": {"setup_wns_ns": 0.0, "setup_tns_ns": 0.0, "hold_wns_ns": 0.0,
+                                        "hold_tns_ns": 0.0, "predicted_setup_wns_ns": 0.0}},
+                "wirelength_um": 0.0, "router_violations": 0,
+                "seconds": {"solve": 0, "eco": 0, "route": 0, "timing": 0, "deck": 0}}],
+    "final": {"deck_matches": 0, "residuals": {"FIXED_PAIR": 0}, "wirelength_um": 0.0, "seconds": 0}}
+
+Repair
+------
+
+Identification
+~~~~~~~~~~~~~~
+
+The deck runs on the start GDS, and each marker is mapped to its boundary and its two instances. Every abutment of
+the block is looked up in the table as well. Both differences go into the run report. The deck's set is the work
+list, and a pair that the deck flags but the table calls clean is added as flagged to the run's own copy of the
+table.
+
+Layout model
+~~~~~~~~~~~~
+
+Rows are cut into segments. Each segment holds its movable cells and its fill in order, with each cell's width in
+sites, its site index, its flip and its pins. Fill is taken out only in the segments that a batch touches. In those
+the tool fills each gap from the table, so that no cell and fill pair is flagged, using only the configured fill
+masters.
+
+Window solve
+~~~~~~~~~~~~
+
+A window is opened over the movable cells of a weakpoint's segment, ``window_cells`` on each side, and windows that
+overlap are merged. The cells just outside a window stay put, and their abutments with the window's end cells count.
+Each window is solved exactly as a shortest path over its cells in order. A state is one cell's site within
+``shift_sites`` of its start and its flip, and, where swaps are allowed, which of two neighbours stands there. An edge
+joins two states that do not overlap and costs the table's verdict on that pair or on the best fill of the gap between
+them (a large weight), the displacement, the change of half-perimeter wirelength of the nets on moved pins, and the
+timing penalty of the cells moved. Flips and shifts are solved together, so that wirelength chooses between them.
+Adjacent swaps are tried only where no flip and shift clears the window.
+
+A state is allowed only if every pin of the cell has a pin access point there. Access is analysed once for each
+master, orientation and site offset against the tracks, and cached. A flip-flop's timing penalty counts the latency
+change at every sink of its clock leaf net, because the ECO reroutes that whole net.
+
+A packed segment allows only flips and swaps. If no configuration of its window is clean, one cell is evicted to the
+nearest free run of sites in another segment within ``evict_radius_um``, taking that row's orientation, and both
+segments are solved again. A cell that is critical at any scene is never evicted. Sites used by a solved window or an
+eviction are reserved, so windows never overlap.
+
+Timing
+~~~~~~
+
+Timing runs one corner in each OpenROAD session, as signoff does, and the scenes (each mode at each corner) run as
+parallel processes. The start is timed once with its own extracted parasitics, and each pin gets its worst setup and
+hold slack. A cell whose pins have less slack than ``guard_band_ns`` gets a penalty in the window solve that grows as
+its slack falls.
+
+ECO
+~~~
+
+One incremental ECO for each batch, in this order: start incremental global routing, remove fill in the touched
+segments, apply the moves, place the table's fill, check placement, destroy the wires of every net on a moved pin, end
+incremental global routing, detailed routing, the router's rule check, connect the supplies, write the database.
+Incremental global routing starts before any edit, because the global router learns which nets to redo from the
+database's callbacks on instance moves. If the detailed router stops, the batch is split in two and each half is
+routed in turn. A move that is taken back restores the cell, and its nets are rerouted and checked before the database
+is written.
+
+Rounds
+~~~~~~
+
+A round ends with extraction, timing in every mode at both corners, and the deck on the whole layout. Every match
+that is left, new ones included, goes to the next round, where each window is solved again without the states that
+failed. Up to three rounds may move cells. A match that is still there after the last round is written to the
+residual list with its reason, and ``ROUND_LIMIT`` where no round had a chance at it.
+
+Replay
+------
+
+``replay`` reads the change list, checks that the start database's SHA-256 equals the list's ``start_db`` and that
+every line's start orientation and location, and every removed fill instance, match the database. It stops with an
+error before any edit if one does not. It then applies the moves and fill with the same ECO, runs the router's rule
+check and the deck, and fails (writing nothing) on a router violation or on a deck match that is not among the list's
+``accept`` lines.
+
+Bad input
+---------
+
+Each of these stops the tool with exit status 2 before any edit, and nothing is written:
+
+* a rotated cell (R90, R180, R270 and their mirrors) or an unplaced cell;
+* a mode or corner that the configuration needs and does not give, or an SDC or Liberty file that is missing;
+* a table for another kit, deck or site width, or one that does not parse;
+* a database without routing (no signal net has wires);
+* overlapping cells in the start;
+* a change list whose start hash or start places do not match the database.
+
+Bars
+----
+
+Every bar is judged by signoff in a fresh process on the repaired database, against the same checks run on the start,
+on the unedited reroute and on the baseline, each with its own output folder. ``tools/compare_bars.tcl`` reads their
+``report.json`` files and the checks' violation lists, and prints one line for each bar.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Bar
+     - Figure
+     - Limit
+   * - weakpoints
+     - deck markers on the final GDS (signoff ``drc``, own deck)
+     - zero, apart from residual lines with reason ``FIXED_PAIR`` or ``NO_LEGAL_MOVE``
+   * - timing
+     - worst and total setup and hold slack of each mode and corner, 5% derate (signoff ``timing``)
+     - no worse than the start by more than the noise
+   * - rules
+     - individual DRC markers by rule and place, router markers by rule, layer and place, opens and shorts by net
+       (signoff ``drc``, ``routing``, ``lvs``)
+     - no marker, open or short that the start does not have, even where the item already fails on the start
+   * - netlist
+     - connections, ports, clock tree (signoff ``frozen``, ``equiv``)
+     - identical
+   * - placement
+     - legal placement and taps (signoff ``placement``)
+     - passes
+   * - wirelength
+     - ``wire_length_um`` (signoff ``routing``)
+     - at most 2% above the start, and below the baseline
+
+The noise of one slack figure is the loss, if any, from the start to the unedited reroute of the repair's own net set:
+``noise = max(0, start - reroute)``. The repaired figure passes if ``repair >= start - noise``. The difference
+``repair - reroute`` is printed beside it, since that is what the moves themselves cost. For wirelength the limit is
+``repair <= 1.02 * start`` and ``repair < baseline``, and the unedited reroute's figure is printed beside them.
+
+The baseline is the script an owner would write (``baseline/whitespace.tcl``): it inserts one site of whitespace at
+each flagged abutment, legalizes again, refills with the stock filler step and reroutes with the same ECO recipe.
