@@ -172,6 +172,10 @@ The same file runs in two ways. Inside signoff it is an own deck (``[decks] own`
 ``$top_cell`` and writes its markers with ``report``. From abutfix it runs through ``deck/run_deck.sh GDS TOP OUT``,
 which runs the deck in batch mode and writes the marker list below.
 
+The ASAP7 deck is frozen. Its SHA-256 is ``c607621549da034b7fdabd60e9cf38cb6c57c3bd85df94c2882526ecb7dd385c``, and
+the pair table and every run record name it. It is never eased: a change to it is a new deck with a new hash, and
+every table and run made with the old one is then out of date.
+
 Marker list (``markers.tsv``), tab-separated:
 
 .. code-block:: text
@@ -202,7 +206,7 @@ every orientation, is covered: a pair whose profiles are not listed is clean.
    kit	asap7
    site_width_um	0.054
    row_height_um	0.270
-   reach_um	0.162
+   reach_um	0.136
    deck	<sha256>	asap7_abutment.drc
    gds	<sha256>	asap7sc7p5t_28_R_220121a.gds
    lef	<sha256>	asap7sc7p5t_28_R_1x_220121a.lef

@@ -1,0 +1,332 @@
+# ASAP7 abutment deck tests
+
+import argparse
+import collections
+import hashlib
+import os
+import subprocess
+import sys
+from concurrent.futures import ThreadPoolExecutor, as_completed
+from pathlib import Path
+
+import klayout.db as db
+
+REPO = Path(__file__).resolve().parents[2]
+RUNNER = REPO / "deck" / "run_deck.sh"
+DECK = REPO / "deck" / "asap7_abutment.drc"
+CASES = REPO / "tests" / "cases" / "deck" / "cases.tsv"
+LIBRARY = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds"
+
+BOUNDARY, V0, M1 = (100, 0), (18, 0), (19, 0)
+ROW_NM = 270
+RULES = ("v0_cluster", "m1_tip")
+
+
+def nm(layout, value):
+    return round(value / 1000 / layout.dbu)
+
+
+def contact(layout, x, y):
+    half = nm(layout, 9)
+    return db.Box(nm(layout, x) - half, nm(layout, y) - half, nm(layout, x) + half, nm(layout, y) + half)
+
+
+def constructed(layout, name, width_nm, contacts):
+    """A master with an outline, both rails and the given V0 centres in nm."""
+    cell = layout.create_cell(name)
+    width, height, rail = nm(layout, width_nm), nm(layout, ROW_NM), nm(layout, 9)
+    cell.shapes(layout.layer(*BOUNDARY)).insert(db.Box(0, 0, width, height))
+    cell.shapes(layout.layer(*M1)).insert(db.Box(0, -rail, width, rail))
+    cell.shapes(layout.layer(*M1)).insert(db.Box(0, height - rail, width, height + rail))
+    for x, y in contacts:
+        cell.shapes(layout.layer(*V0)).insert(contact(layout, x, y))
+    return cell
+
+
+def library():
+    """The R library and the constructed masters that the cases use."""
+    layout = db.Layout()
+    layout.read(str(LIBRARY))
+
+    # add contacts to copies of INVx1
+    inverter = layout.cell("INVx1_ASAP7_75t_R")
+    width = inverter.bbox_per_layer(layout.layer(*BOUNDARY)).width() * layout.dbu * 1000
+    for name, heights in (("INVx1_RAILV0", (0, ROW_NM)), ("INVx1_NEARV0", (19,))):
+        copy = layout.cell(layout.add_cell(name))
+        copy.copy_shapes(inverter)
+        for y in heights:
+            for x in (27, width - 27):
+                copy.shapes(layout.layer(*V0)).insert(contact(layout, x, y))
+
+    # build contact patterns on empty masters
+    constructed(layout, "V0_EDGE", 216, [(189, 135)])
+    constructed(layout, "V0_EDGE_LOW", 216, [(189, 100)])
+    constructed(layout, "V0_MID", 54, [(27, 135)])
+    constructed(layout, "V0_LINE", 216, [(27, 135), (81, 135)])
+    constructed(layout, "V0_BENT", 216, [(27, 135), (54, 189)])
+    return layout
+
+
+def master(layout, name):
+    cell = layout.cell(name) or layout.cell(f"{name}_ASAP7_75t_R")
+    if cell is None:
+        raise ValueError(f"no master {name}")
+    return cell
+
+
+def outline(layout, cell):
+    return db.Region(cell.begin_shapes_rec(layout.layer(*BOUNDARY))).merged().bbox()
+
+
+def place(layout, top, rows):
+    """Place the rows from the bottom up. Each row gives its bottom, its top and its boundaries in DBU."""
+    placed = []
+    height = nm(layout, ROW_NM)
+    for index, (orientation, cells) in enumerate(rows):
+        bottom, x, boundaries = index * height, 0, []
+        for spec in cells:
+            flip = spec.startswith("~")
+            cell = master(layout, spec.lstrip("~"))
+            box = outline(layout, cell)
+            if orientation == "N":
+                trans = db.Trans(db.Trans.M90, x + box.right, bottom) if flip else db.Trans(0, False, x - box.left, bottom)
+            else:
+                # FS mirrors about the x axis, S is FS flipped about the vertical axis
+                trans = db.Trans(db.Trans.R180, x + box.right, bottom + box.top) if flip else \
+                    db.Trans(db.Trans.M0, x - box.left, bottom + box.top)
+            top.insert(db.CellInstArray(cell.cell_index(), trans))
+            if x:
+                boundaries.append(x)
+            x += box.width()
+        placed.append((bottom, bottom + height, boundaries))
+    return placed
+
+
+def parse_rows(text):
+    rows = []
+    for part in text.split("/"):
+        orientation, cells = part.split(":")
+        if orientation.strip() not in ("N", "FS"):
+            raise ValueError(f"row orientation {orientation.strip()!r}")
+        rows.append((orientation.strip(), cells.split()))
+    return rows
+
+
+def read_markers(path):
+    lines = path.read_text().splitlines()
+    if lines[:1] != ["# abutfix deck markers"] or len(lines) < 3:
+        raise ValueError(f"{path} has no marker list header")
+    if lines[1] != f"# deck {hashlib.sha256(DECK.read_bytes()).hexdigest()}":
+        raise ValueError(f"{path} names another deck: {lines[1]!r}")
+    body = [line for line in lines if not line.startswith("#")]
+    if body[:1] != ["rule\tx1_um\ty1_um\tx2_um\ty2_um"]:
+        raise ValueError(f"{path} has no column line")
+    markers = []
+    for line in body[1:]:
+        rule, *numbers = line.split("\t")
+        markers.append((rule, *map(float, numbers)))
+    return markers
+
+
+def locate(layout, placed, marker):
+    """The boundary of a marker, by the specification's rule: row of the centre, nearest boundary inside the box."""
+    rule, x1, y1, x2, y2 = marker
+    centre_x, centre_y = (x1 + x2) / 2, (y1 + y2) / 2
+    for row, (bottom, top, boundaries) in enumerate(placed):
+        if bottom * layout.dbu <= centre_y < top * layout.dbu:
+            inside = [(abs(x * layout.dbu - centre_x), index) for index, x in enumerate(boundaries)
+                      if x1 - 1e-6 <= x * layout.dbu <= x2 + 1e-6]
+            if inside:
+                return f"{rule}@{row}.{min(inside)[1]}"
+    return f"{rule}@unmapped({x1:.3f},{y1:.3f},{x2:.3f},{y2:.3f})"
+
+
+def run_deck(gds, top, out):
+    result = subprocess.run([str(RUNNER), str(gds), top, str(out), str(DECK)], capture_output=True, text=True, timeout=600)
+    return result.returncode, result.stdout + result.stderr
+
+
+def write_case(layout, name, rows, folder):
+    top = layout.create_cell(name)
+    placed = place(layout, top, rows)
+    options = db.SaveLayoutOptions()
+    options.select_cell(top.cell_index())
+    gds = folder / f"{name}.gds"
+    layout.write(str(gds), options)
+    return gds, placed
+
+
+def check_case(layout, folder, name, placed, expected):
+    status, log = run_deck(folder / f"{name}.gds", name, folder / f"{name}.tsv")
+    if status != 0:
+        return False, f"the runner failed (exit {status}):\n{log}"
+    found = collections.Counter(locate(layout, placed, marker) for marker in read_markers(folder / f"{name}.tsv"))
+    wanted = collections.Counter([] if expected == "-" else expected.split())
+    shown = " ".join(sorted(found.elements())) or "clean"
+    if found != wanted:
+        return False, f"expected {' '.join(sorted(wanted.elements())) or 'clean'}, the deck found {shown}"
+    return True, shown
+
+
+def error_cases(layout, folder):
+    """Inputs on which the runner must stop with an error and write no list."""
+    cases = []
+
+    # point at a missing layout
+    cases.append(("missing_layout", folder / "no_such.gds", "anything"))
+
+    # name a top cell that is not there
+    gds, _ = write_case(layout, "wrong_top", [("N", ["INVx1", "INVx1"])], folder)
+    cases.append(("wrong_top", gds, "not_the_top"))
+
+    # place nothing under the top
+    empty = db.Layout()
+    empty.dbu = layout.dbu
+    empty_top = empty.create_cell("empty_top")
+    empty_top.shapes(empty.layer(*M1)).insert(db.Box(0, 0, 1000, 1000))
+    empty_top.shapes(empty.layer(*BOUNDARY)).insert(db.Box(0, 0, 4000, 4000))
+    empty_top.shapes(empty.layer(*V0)).insert(db.Box(0, 0, 72, 72))
+    empty.write(str(folder / "empty_top.gds"))
+    cases.append(("empty_top", folder / "empty_top.gds", "empty_top"))
+
+    # drop the boundary layer
+    bare = db.Layout()
+    bare.dbu = layout.dbu
+    cell = bare.create_cell("bare_cell")
+    cell.shapes(bare.layer(*V0)).insert(db.Box(0, 0, 72, 72))
+    bare.create_cell("no_boundary").insert(db.CellInstArray(cell.cell_index(), db.Trans()))
+    bare.write(str(folder / "no_boundary.gds"))
+    cases.append(("no_boundary", folder / "no_boundary.gds", "no_boundary"))
+
+    # rotate a cell out of its row
+    top = layout.create_cell("rotated")
+    top.insert(db.CellInstArray(master(layout, "INVx1").cell_index(), db.Trans(db.Trans.R90, 2000, 0)))
+    options = db.SaveLayoutOptions()
+    options.select_cell(top.cell_index())
+    layout.write(str(folder / "rotated.gds"), options)
+    cases.append(("rotated", folder / "rotated.gds", "rotated"))
+
+    results = []
+    for name, gds, top_name in cases:
+        out = folder / f"{name}.tsv"
+        out.unlink(missing_ok=True)
+        status, log = run_deck(gds, top_name, out)
+        lines = log.strip().splitlines() or ["no output"]
+        reason = next((line.split("ERROR: ", 1)[1] for line in lines if "ERROR: " in line), lines[-1])
+        if status == 0 or out.exists():
+            results.append((name, False, f"the runner passed (exit {status}) or wrote {out.name}"))
+        else:
+            results.append((name, True, f"stopped: {reason}"))
+
+    # feed the converter a report that does not parse
+    broken = folder / "broken.lyrdb"
+    broken.write_text("<report-database><top-cell>broken</top-cell><categories>")
+    converter = subprocess.run([sys.executable, str(REPO / "deck" / "markers_tsv.py"), str(broken),
+                                str(DECK), "x.gds", "broken", str(folder / "broken.tsv")],
+                               capture_output=True, text=True)
+    results.append(("unparsable_report", converter.returncode != 0 and not (folder / "broken.tsv").exists(),
+                    (converter.stderr.strip().splitlines() or ["no output"])[-1]))
+    return results
+
+
+def signoff_case(folder):
+    """Run the deck the way signoff runs an own deck, and read its report with signoff's own reader."""
+    signoff_root = Path(os.environ.get("SIGNOFF_HOME", "/opt/signoff"))
+    sys.dont_write_bytecode = True
+    sys.path.insert(0, str(signoff_root))
+    try:
+        from signoff import decks
+    except ImportError as error:
+        return False, f"cannot load signoff's deck reader from {signoff_root}: {error}"
+
+    class Job:
+        def run(self, argv, log, cores=1, minutes=1):
+            result = subprocess.run([str(word) for word in argv], cwd=log.parent, capture_output=True, text=True,
+                                    timeout=60 * minutes)
+            log.write_text(result.stdout + result.stderr)
+            if result.returncode:
+                raise RuntimeError(f"klayout exit {result.returncode}: {result.stdout + result.stderr}")
+            return result
+
+        def show(self, path):
+            return str(path)
+
+    # judge the bad pair, then the clean pair
+    verdicts = {}
+    for name in ("bad_pair", "clean_pair"):
+        rules, found = decks.klayout(Job(), DECK, folder / f"{name}.gds", name, folder / f"signoff_{name}.log")
+        if rules != set(RULES):
+            return False, f"signoff read the rules {sorted(rules)}"
+        verdicts[name] = sorted(f"own/{DECK.stem}/{violation.rule} in {violation.cell}" for violation in found)
+    if verdicts["bad_pair"] != [f"own/{DECK.stem}/m1_tip in bad_pair"] or verdicts["clean_pair"]:
+        return False, f"signoff items {verdicts}"
+    return True, f"bad_pair fails as {verdicts['bad_pair'][0]}, clean_pair has no item"
+
+
+def main():
+    global DECK
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=str(REPO / "build" / "deck" / "cases"))
+    parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--deck", default=str(DECK))
+    arguments = parser.parse_args()
+    DECK = Path(arguments.deck).resolve()
+    folder = Path(arguments.out).resolve()
+    folder.mkdir(parents=True, exist_ok=True)
+
+    # read the case table
+    lines = [line for line in CASES.read_text().splitlines() if line and not line.startswith("#")]
+    header = lines[0].split("\t")
+    cases = [dict(zip(header, line.split("\t"))) for line in lines[1:]]
+    print(f"deck-test: {DECK.name}, {len(cases)} pattern cases from {CASES.relative_to(REPO)}, library {LIBRARY.name}",
+          flush=True)
+
+    layout = library()
+    passed = failed = 0
+
+    # write every case layout
+    # Layout edits are not thread-safe, so the layouts are written first and only the deck runs in parallel.
+    written, results = [], {}
+    for case in cases:
+        try:
+            _, placed = write_case(layout, case["case"], parse_rows(case["rows"]), folder)
+            written.append((case["case"], placed, case["expected"]))
+        except Exception as error:
+            results[case["case"]] = (False, f"could not build: {error}")
+
+    # run the deck on each case
+    def one(entry):
+        name, placed, expected = entry
+        try:
+            return name, check_case(layout, folder, name, placed, expected)
+        except Exception as error:
+            return name, (False, f"could not check: {error}")
+
+    for name, (ok, detail) in results.items():
+        print(f"deck-test: {name:28s} FAIL  {detail}", flush=True)
+        failed += 1
+    with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        for future in as_completed([pool.submit(one, entry) for entry in written]):
+            name, (ok, detail) = future.result()
+            print(f"deck-test: {name:28s} {'pass' if ok else 'FAIL'}  {detail}", flush=True)
+            passed, failed = passed + ok, failed + (not ok)
+
+    # read the markers as signoff does
+    try:
+        ok, detail = signoff_case(folder)
+    except Exception as error:
+        ok, detail = False, f"could not run: {error}"
+    print(f"deck-test: {'signoff_own_deck':28s} {'pass' if ok else 'FAIL'}  {detail}", flush=True)
+    passed, failed = passed + ok, failed + (not ok)
+
+    # run the error cases
+    for name, ok, detail in error_cases(layout, folder):
+        print(f"deck-test: {name:28s} {'pass' if ok else 'FAIL'}  {detail}", flush=True)
+        passed, failed = passed + ok, failed + (not ok)
+
+    print(f"deck-test: {passed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
