@@ -1,0 +1,439 @@
+// Link controller smoke testbench
+
+module linkctl_tb;
+
+`ifdef LINKCTL_CI
+  localparam int LANES = 1;
+`else
+  localparam int LANES = 4;
+`endif
+  localparam int WIDTH = 32 * LANES;
+  localparam int FRAME_BEATS = 4;
+  localparam int WIRE_DELAY = 3;
+
+  // Plusargs
+  string test;
+  real core_ns, tx_ns, rx_ns;
+  int messages_wanted;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test)) test = "loopback";
+    if (!$value$plusargs("period_ns=%f", core_ns)) core_ns = 1.0;
+    if (!$value$plusargs("tx_ns=%f", tx_ns)) tx_ns = 1.0;
+    if (!$value$plusargs("rx_ns=%f", rx_ns)) rx_ns = tx_ns;
+    if (!$value$plusargs("messages=%d", messages_wanted)) messages_wanted = test == "errors" ? 320 : 200;
+  end
+
+  // Clocks: the receive clock has the transmit clock's rate, as a recovered clock would
+  logic core_clk = 1'b0, tx_clk = 1'b0, rx_clk = 1'b0;
+  initial begin
+    #0.1;
+    forever #(core_ns / 2.0) core_clk = ~core_clk;
+  end
+  initial begin
+    #0.2;
+    forever #(tx_ns / 2.0) tx_clk = ~tx_clk;
+  end
+  initial begin
+    #(0.2 + 0.4 * tx_ns);
+    forever #(rx_ns / 2.0) rx_clk = ~rx_clk;
+  end
+
+  // Design
+  logic core_rst_n = 1'b0, tx_rst_n = 1'b0, rx_rst_n = 1'b0, loopback = 1'b0;
+  logic tx_valid = 1'b0, rx_ready = 1'b0;
+  logic [WIDTH-1:0] tx_data = '0;
+  logic tx_ready, rx_valid, link_up;
+  logic [WIDTH-1:0] rx_data, lane_tx_data;
+  logic [WIDTH-1:0] lane_rx_data = '0;
+  logic [LANES-1:0] lane_tx_control;
+  logic [LANES-1:0] lane_rx_control = '0;
+
+`ifdef LINKCTL_CI
+  linkctl_ci dut (
+`else
+  linkctl dut (
+`endif
+    .core_clk, .core_rst_n, .tx_clk, .tx_rst_n, .rx_clk, .rx_rst_n, .loopback,
+    .tx_valid, .tx_ready, .tx_data, .rx_valid, .rx_ready, .rx_data, .link_up,
+    .lane_tx_data, .lane_tx_control, .lane_rx_data, .lane_rx_control
+  );
+
+  // Failure reporting
+  int errors = 0;
+  task automatic fail(input string message);
+    $display("[%0t] ERROR: %s", $time, message);
+    errors++;
+  endtask
+
+  // Message words: every lane word names its message, beat and lane
+  function automatic logic [WIDTH-1:0] message_word(input int id, input int beat);
+    logic [WIDTH-1:0] word;
+    for (int lane = 0; lane < LANES; lane++) begin
+      word[32*lane +: 32] = {16'(id), 4'(beat), 4'(lane), 8'(id * 7 + beat * 3 + lane)};
+    end
+    return word;
+  endfunction
+
+  // Transmit traffic
+  int next_id = 0;          // message being written
+  int next_beat = 0;
+  int accepted = 0;         // messages fully accepted
+  int loss_limit = 0;       // messages below this id may be lost by a restart
+  bit traffic_on = 1'b0;
+  bit stalls = 1'b1;
+
+  always @(posedge core_clk) begin
+    if (tx_valid && tx_ready) begin
+      if (next_beat == FRAME_BEATS - 1) begin
+        next_beat = 0;
+        next_id++;
+        accepted = next_id;
+      end else begin
+        next_beat++;
+      end
+    end
+    if (traffic_on && next_id < messages_wanted && (!stalls || $urandom_range(7) != 0)) begin
+      tx_valid <= 1'b1;
+      tx_data <= message_word(next_id, next_beat);
+    end else if (!(tx_valid && !tx_ready)) begin
+      tx_valid <= 1'b0;
+    end
+    rx_ready <= !stalls || $urandom_range(5) != 0;
+  end
+
+  // Receive checks
+  int received_id = -1;     // last complete message
+  int beat_seen = 0;
+  int message_id = 0;
+
+  always @(posedge core_clk) begin
+    if (rx_valid && rx_ready) begin
+      logic [31:0] lane0;
+      lane0 = rx_data[31:0];
+      if (beat_seen == 0) begin
+        message_id = int'(lane0[31:16]);
+        if (message_id <= received_id) begin
+          fail($sformatf("message %0d delivered after message %0d", message_id, received_id));
+        end
+        if (message_id >= accepted + 1) begin
+          fail($sformatf("message %0d delivered but never accepted", message_id));
+        end
+        for (int skipped = received_id + 1; skipped < message_id; skipped++) begin
+          if (skipped >= loss_limit) begin
+            fail($sformatf("message %0d lost without a restart", skipped));
+            break;
+          end
+        end
+      end
+      if (rx_data !== message_word(message_id, beat_seen)) begin
+        fail($sformatf("message %0d beat %0d: got %h", message_id, beat_seen, rx_data));
+      end
+      if (beat_seen == FRAME_BEATS - 1) begin
+        beat_seen = 0;
+        received_id = message_id;
+        if (received_id % 50 == 0) begin
+          $display("[%0t] %s: delivered message %0d", $time, test, received_id);
+        end
+      end else begin
+        beat_seen++;
+      end
+    end
+  end
+
+  // Port rules: nothing is offered or taken while the link is down
+  always @(posedge core_clk) begin
+    if (!link_up && tx_ready) fail("tx_ready high while the link is down");
+    if (!link_up && rx_valid) fail("rx_valid high while the link is down");
+    if (!core_rst_n && link_up) fail("link_up high during the core reset");
+  end
+
+  // Lane wire for functional mode, with error injection
+  typedef enum {INJECT_NONE, INJECT_PAYLOAD, INJECT_HEADER, INJECT_DROP, INJECT_ACK, INJECT_FLAG} inject_t;
+  logic [WIDTH-1:0] wire_data [WIRE_DELAY];
+  logic [LANES-1:0] wire_control [WIRE_DELAY];
+  int data_headers = 0;     // DATA frames seen on the transmit lanes, replays included
+  int ack_headers = 0;
+  int nak_headers = 0;
+  int injected = 0;
+  int frame_beat = -1;      // beat within the frame on the wire, -1 between frames
+  int frame_length = 0;
+  inject_t frame_inject = INJECT_NONE;
+  inject_t plan [int];      // DATA or ACK header count to the error put on that frame
+  int damaged [int];        // sequence numbers of damaged DATA frames not yet sent again
+  int stop_beats = 0;
+  bit ack_blackout = 1'b0;  // damage every ACK and NAK
+
+  always @(posedge tx_clk) begin
+    logic [WIDTH-1:0] word;
+    logic [LANES-1:0] control;
+    word = lane_tx_data;
+    control = lane_tx_control;
+
+    // Follow the frames on the lane
+    if (control[0] && word[31:28] >= 4'h1 && word[31:28] <= 4'h6) begin
+      frame_beat = 0;
+      frame_length = word[31:28] == 4'h1 ? FRAME_BEATS + 2 : 2;
+      frame_inject = INJECT_NONE;
+      if (word[31:28] == 4'h1) begin
+        data_headers++;
+        if (damaged.exists(int'(word[7:0]))) begin
+          damaged.delete(int'(word[7:0]));
+        end
+        if (plan.exists(data_headers)) begin
+          frame_inject = plan[data_headers];
+          damaged[int'(word[7:0])] = data_headers;
+        end
+      end else if (word[31:28] == 4'h2) begin
+        ack_headers++;
+        if (plan.exists(-ack_headers)) frame_inject = plan[-ack_headers];
+      end else if (word[31:28] == 4'h3) begin
+        nak_headers++;
+      end
+      if (ack_blackout && (word[31:28] == 4'h2 || word[31:28] == 4'h3)) frame_inject = INJECT_ACK;
+      if (frame_inject != INJECT_NONE) begin
+        injected++;
+        $display("[%0t] %s: injecting %s into frame %0d", $time, test, frame_inject.name(),
+                 word[7:0]);
+      end
+    end else if (frame_beat >= 0) begin
+      frame_beat++;
+    end
+
+    // Damage the frame as planned
+    if (frame_beat >= 0) begin
+      case (frame_inject)
+        INJECT_PAYLOAD: if (frame_beat == 2) word[3] = !word[3];
+        INJECT_HEADER:  if (frame_beat == 0) word[1] = !word[1];
+        INJECT_DROP:    begin word = '0; control = '1; end
+        INJECT_ACK:     if (frame_beat == 1) word[0] = !word[0];
+        INJECT_FLAG:    if (frame_beat == 2) control[LANES-1] = 1'b1;
+        default: ;
+      endcase
+      if (frame_beat == frame_length - 1) frame_beat = -1;
+    end
+
+    // Overwrite the lanes with a STOP run, as a peer that restarts would send
+    if (stop_beats > 0) begin
+      word = {LANES{32'hf05a_5a0f}};
+      control = '1;
+      stop_beats--;
+    end
+
+    wire_data[0] <= word;
+    wire_control[0] <= control;
+    for (int stage = 1; stage < WIRE_DELAY; stage++) begin
+      wire_data[stage] <= wire_data[stage-1];
+      wire_control[stage] <= wire_control[stage-1];
+    end
+  end
+
+  always @(posedge rx_clk) begin
+    lane_rx_data <= wire_data[WIRE_DELAY-1];
+    lane_rx_control <= wire_control[WIRE_DELAY-1];
+  end
+
+  // Sequencing helpers
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_link_up(input string what);
+    int cycles = 0;
+    while (!link_up) begin
+      @(posedge core_clk);
+      cycles++;
+      if (cycles > 20000) begin
+        fail($sformatf("link not up %0d core cycles after %s", cycles, what));
+        finish();
+      end
+    end
+    $display("[%0t] %s: link up after %s (%0d core cycles)", $time, test, what, cycles);
+  endtask
+
+  task automatic wait_messages(input int count);
+    int cycles = 0;
+    while (received_id < count - 1) begin
+      @(posedge core_clk);
+      cycles++;
+      if (cycles > 100000) begin
+        fail($sformatf("only %0d of %0d messages delivered", received_id + 1, count));
+        finish();
+      end
+    end
+  endtask
+
+  // Mark the start of a restart: messages started so far may be lost
+  task automatic note_restart(input string what);
+    loss_limit = next_id + 1;
+    $display("[%0t] %s: %s in mid-traffic, messages up to %0d may be lost", $time, test, what,
+             loss_limit - 1);
+  endtask
+
+  // Check the first cycle after a reset ends: an offered word must not be taken
+  task automatic check_first_cycle(input string what);
+    @(posedge core_clk);
+    if (link_up || tx_ready || rx_valid) begin
+      fail($sformatf("port open in the first cycle after %s", what));
+    end
+  endtask
+
+  task automatic reset_domain(input string domain, input int cycles);
+    @(negedge core_clk);
+    note_restart({domain, " reset"});
+    case (domain)
+      "core": begin
+        core_rst_n = 1'b0;
+        wait_core(cycles);
+        // The queues are emptied: give up the message being written and the one being read
+        if (next_beat != 0) begin
+          next_id++;
+          next_beat = 0;
+        end
+        accepted = next_id;
+        loss_limit = next_id;
+        beat_seen = 0;
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+      end
+      "tx": begin
+        tx_rst_n = 1'b0;
+        repeat (cycles) @(posedge tx_clk);
+        @(negedge tx_clk);
+        tx_rst_n = 1'b1;
+      end
+      default: begin
+        rx_rst_n = 1'b0;
+        repeat (cycles) @(posedge rx_clk);
+        @(negedge rx_clk);
+        rx_rst_n = 1'b1;
+      end
+    endcase
+    check_first_cycle({domain, " reset"});
+  endtask
+
+  task automatic finish();
+    if (errors == 0 && received_id + 1 == accepted) begin
+      $display("[%0t] %s: %0d messages delivered, %0d DATA frames sent, %0d ACK, %0d NAK, %0d frames damaged",
+               $time, test, received_id + 1, data_headers, ack_headers, nak_headers, injected);
+      $display("BENCH PASS");
+    end else begin
+      $display("[%0t] %s: %0d errors, %0d of %0d messages delivered", $time, test, errors,
+               received_id + 1, accepted);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // Watchdog
+  initial begin
+    #500_000;
+    fail("watchdog expired");
+    finish();
+  end
+
+  // Tests
+  int sent_before;
+
+  initial begin
+    #1;
+    $display("[%0t] %s: start, core %.3f ns, transmit %.3f ns, receive %.3f ns", $time, test,
+             core_ns, tx_ns, rx_ns);
+    loopback = test == "loopback" || test == "resets_loopback";
+    wait_core(5);
+    core_rst_n = 1'b1;
+    tx_rst_n = 1'b1;
+    rx_rst_n = 1'b1;
+    check_first_cycle("power-on reset");
+    wait_link_up("power-on reset");
+    traffic_on = 1'b1;
+
+    case (test)
+      "loopback": begin
+        wait_messages(messages_wanted);
+      end
+
+      "errors": begin
+        // Damage frames around the sequence number wrap as well
+        plan[3] = INJECT_PAYLOAD;
+        plan[9] = INJECT_DROP;
+        plan[-4] = INJECT_ACK;
+        plan[30] = INJECT_HEADER;
+        plan[255] = INJECT_DROP;
+        plan[257] = INJECT_PAYLOAD;
+        plan[300] = INJECT_PAYLOAD;
+        plan[40] = INJECT_FLAG;
+        wait_messages(messages_wanted - 30);
+        note_restart("peer STOP");
+        stop_beats = 40;
+        wait_core(20);
+        wait_link_up("peer STOP");
+
+        // Lose every ACK and NAK for a while: only the retry timer can recover, and the receiver sees
+        // duplicates. A damaged ACK alone is not enough, because the NAK that it draws acknowledges as much.
+        wait_messages(messages_wanted - 10);
+        sent_before = data_headers;
+        ack_blackout = 1'b1;
+        $display("[%0t] %s: damaging every ACK and NAK", $time, test);
+        wait_core(3000);
+        ack_blackout = 1'b0;
+        if (data_headers - sent_before <= 10) begin
+          fail($sformatf("no retry while ACKs were lost: %0d DATA frames", data_headers - sent_before));
+        end
+        wait_messages(messages_wanted);
+        if (data_headers <= messages_wanted) begin
+          fail($sformatf("no replay seen: %0d DATA frames for %0d messages", data_headers,
+                         messages_wanted));
+        end
+        if (nak_headers == 0) fail("no NAK seen");
+        foreach (damaged[number]) begin
+          fail($sformatf("damaged DATA frame %0d (sequence number %0d) never sent again",
+                         damaged[number], number));
+        end
+      end
+
+      "resets_loopback", "resets_functional": begin
+        wait_messages(20);
+        reset_domain("tx", 12);
+        wait_link_up("tx reset");
+        wait_messages(received_id + 21);
+        reset_domain("rx", 12);
+        wait_link_up("rx reset");
+        wait_messages(received_id + 21);
+        reset_domain("core", 12);
+        wait_link_up("core reset");
+        wait_messages(received_id + 21);
+
+        // Reset again while the link restarts
+        reset_domain("tx", 12);
+        wait_core(60);
+        if (link_up) fail("link up too early");
+        reset_domain("rx", 5);
+        wait_link_up("reset during restart");
+        wait_messages(received_id + 21);
+
+        // Change the mode with the receive domain held in reset
+        note_restart("mode change");
+        @(negedge rx_clk);
+        rx_rst_n = 1'b0;
+        repeat (4) @(negedge rx_clk);
+        loopback = !loopback;
+        repeat (4) @(negedge rx_clk);
+        rx_rst_n = 1'b1;
+        check_first_cycle("mode change");
+        wait_link_up("mode change");
+        wait_messages(messages_wanted);
+      end
+
+      default: begin
+        fail({"unknown test ", test});
+      end
+    endcase
+
+    // Drain
+    traffic_on = 1'b0;
+    wait_messages(accepted);
+    finish();
+  end
+
+endmodule

@@ -1,0 +1,593 @@
+Link controller
+===============
+
+The link controller (top module ``linkctl``) is the first test block of abutfix. It moves fixed-size messages from a
+core-side transmit port over a multi-lane serial link to a peer, and from the peer to a core-side receive port. Every
+frame carries a sequence number and a CRC-32 on each lane. The receiver acknowledges frames that arrive intact and in
+order, and asks for a replay with a negative acknowledgement when one is damaged or missing. The transmitter keeps
+every frame that is not yet acknowledged in a replay buffer and sends it again after a negative acknowledgement or
+when its retry timer runs out.
+
+A message is ``FRAME_BEATS`` words of ``DATA_BITS`` bits (four words of 128 bits in the full configuration) and
+travels as one frame. Messages pass through these units:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Unit
+     - Clock
+     - Function
+   * - transmit queue
+     - core
+     - 256 words in four ``fakeram7_256x32`` macros. Takes words from ``tx_data``.
+   * - transmit crossing
+     - core to tx
+     - Gray-pointer asynchronous FIFO of 16 words in flip-flops. Takes whole messages from the queue.
+   * - framer and replay buffer
+     - tx
+     - Numbers the frames, adds the CRC, keeps up to 64 unacknowledged frames in four ``fakeram7_256x32`` macros,
+       runs the retry and acknowledge timers and the restart handshake.
+   * - receive checker
+     - receive
+     - Checks framing, CRC and sequence number, and asks the transmit side for acknowledgements.
+   * - event crossing
+     - receive to tx
+     - Gray-pointer FIFO of 4 events: acknowledgements received, requests to acknowledge, restart frames.
+   * - receive crossing
+     - receive to core
+     - Gray-pointer FIFO of 16 words. A frame is written as it arrives and committed only when its CRC is good.
+   * - receive queue
+     - core
+     - 256 words in four ``fakeram7_256x32`` macros. Hands words out on ``rx_data``.
+   * - reset and mode controller
+     - core
+     - Holds the link in reset after any domain reset or mode change.
+
+The full configuration therefore holds 12 SRAM macros. The reduced configuration ``linkctl_ci`` is the same RTL with
+one lane, 4-word flip-flop queues and 4-word crossings, and has one SRAM macro (the replay buffer).
+
+Ports
+-----
+
+``LANES`` is the lane count and ``DATA_BITS`` is ``32 * LANES``: four lanes in the full configuration and one in the
+reduced one, with the same port names. Resets are active low and asynchronous to every clock. Each is taken into its
+own domain by a reset synchronizer, so it asserts at once and releases on the clock of that domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 8 12 48
+
+   * - Port
+     - Width
+     - Dir
+     - Domain
+     - Meaning
+   * - ``core_clk``
+     - 1
+     - in
+     -
+     - Core clock.
+   * - ``core_rst_n``
+     - 1
+     - in
+     - async
+     - Core domain reset.
+   * - ``tx_clk``
+     - 1
+     - in
+     -
+     - Transmit clock, one word of every lane per cycle.
+   * - ``tx_rst_n``
+     - 1
+     - in
+     - async
+     - Transmit domain reset.
+   * - ``rx_clk``
+     - 1
+     - in
+     -
+     - Receive clock, recovered from the incoming lanes. Unused in loopback mode.
+   * - ``rx_rst_n``
+     - 1
+     - in
+     - async
+     - Receive domain reset.
+   * - ``loopback``
+     - 1
+     - in
+     - static
+     - Selects loopback mode when high. Change it only while ``rx_rst_n`` is asserted (see `Modes`_).
+   * - ``tx_valid``
+     - 1
+     - in
+     - core
+     - A message word is offered on ``tx_data``.
+   * - ``tx_ready``
+     - 1
+     - out
+     - core
+     - The link takes the word in this cycle if ``tx_valid`` is high.
+   * - ``tx_data``
+     - ``DATA_BITS``
+     - in
+     - core
+     - Message word to send.
+   * - ``rx_valid``
+     - 1
+     - out
+     - core
+     - A received message word is on ``rx_data``.
+   * - ``rx_ready``
+     - 1
+     - in
+     - core
+     - The core takes the word in this cycle if ``rx_valid`` is high.
+   * - ``rx_data``
+     - ``DATA_BITS``
+     - out
+     - core
+     - Received message word.
+   * - ``link_up``
+     - 1
+     - out
+     - core
+     - The link restart has finished and the link carries messages.
+   * - ``lane_tx_data``
+     - ``DATA_BITS``
+     - out
+     - tx
+     - Transmit lanes, 32 bits of each lane per cycle. Lane ``i`` is bits ``32*i+31`` to ``32*i``.
+   * - ``lane_tx_control``
+     - ``LANES``
+     - out
+     - tx
+     - High where the lane's word in this cycle is a control word (idle, STOP or frame header).
+   * - ``lane_rx_data``
+     - ``DATA_BITS``
+     - in
+     - rx
+     - Receive lanes, in the same layout as ``lane_tx_data``.
+   * - ``lane_rx_control``
+     - ``LANES``
+     - in
+     - rx
+     - Control word flags of the receive lanes.
+
+Both core ports use a valid and ready handshake. Every ``FRAME_BEATS``-th word accepted on ``tx_data`` ends a message,
+counted from the last core reset. The receive port hands out whole messages in the same way. Both ports are held
+closed (``tx_ready`` and ``rx_valid`` low) while ``link_up`` is low.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Clock
+     - Clocks
+   * - ``core_clk``
+     - The transmit and receive queues, the core ports, the core sides of both data crossings, the reset and mode
+       controller.
+   * - ``tx_clk``
+     - The framer, the replay buffer, the timers and the restart handshake, and the read sides of the transmit and
+       event crossings.
+   * - receive clock
+     - The receive checker and the write sides of the receive and event crossings. It is the output of the clock mux
+       ``u_clock_mux``: ``rx_clk`` in functional mode and ``tx_clk`` in loopback mode.
+
+The three clocks are unrelated. These signals cross between domains:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Signal
+     - From, to
+     - Scheme
+   * - transmit crossing pointers
+     - core, tx
+     - Gray pointers, two-stage synchronizers. The words are read under the synchronized pointer.
+   * - receive crossing pointers
+     - receive, core
+     - The same.
+   * - event crossing pointers
+     - receive, tx
+     - The same.
+   * - ``quiet`` (restart phase)
+     - tx, receive
+     - Two-stage synchronizer, reset to quiet.
+   * - ``active`` (link up)
+     - tx, core
+     - Two-stage synchronizer, gives ``link_up``.
+   * - ``tx_rst_n``, ``rx_rst_n``
+     - pins, core
+     - Reset synchronizers (asserted at once, released after two core cycles).
+   * - link enable
+     - core, tx and receive
+     - Gates each domain's reset synchronizer, together with that domain's reset pin.
+   * - ``loopback``
+     - pin, all
+     - Static. It drives the clock mux and the receive lane mux directly, and a two-stage synchronizer in the core
+       domain that detects a change.
+
+A crossing pointer's published value moves one step per write clock, so only one bit of its Gray code changes at a
+time, even when a whole frame is committed at once.
+
+The core queues are single-port SRAMs that serve one write or one read per core cycle, and the link carries
+``FRAME_BEATS`` words in ``FRAME_BEATS + 2`` transmit cycles. The link therefore runs at its full rate only when
+``core_clk`` is at least 4/3 of ``tx_clk``. At equal clocks the queues limit the rate, and the 16-word crossings absorb
+the bursts of a replay: in the smoke test's error run at equal clocks, 16-word crossings sent 432 DATA frames for
+320 messages and 8-word ones sent 771.
+
+Modes
+-----
+
+In functional mode (``loopback`` low) the receive side is clocked by ``rx_clk`` and reads ``lane_rx_data`` and
+``lane_rx_control``. In loopback mode (``loopback`` high) the clock mux clocks the receive side from ``tx_clk``, and
+the transmit lanes are fed back to the receiver inside the block. The transmit lanes are still driven at the ports.
+
+The clock mux is a plain gate-level mux whose select is the ``loopback`` pin, so its output can glitch while the pin
+changes. You must therefore change ``loopback`` only while ``rx_rst_n`` is asserted. The controller also sees the
+change and restarts the link (see `Link restart`_).
+
+Frame format
+------------
+
+In every transmit cycle each lane carries a 32-bit word and a control flag. A control word has its flag high and is the
+same on every lane. A frame starts with a header control word, continues with payload words and ends with a CRC word,
+both with the flag low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Control word
+     - Value
+   * - idle
+     - ``0x00000000``
+   * - STOP
+     - ``0xF05A5A0F``, sent on every beat of a quiet period (see `Link restart`_)
+   * - header
+     - bits 31 to 28 the frame type, bits 27 to 8 zero, bits 7 to 0 the sequence number (``SEQ_BITS`` wide, 8 in
+       both configurations)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 18 58
+
+   * - Frame
+     - Type
+     - Beats
+     - Meaning of the sequence number field
+   * - DATA
+     - 1
+     - header, ``FRAME_BEATS`` payload, CRC
+     - the frame's own number
+   * - ACK
+     - 2
+     - header, CRC
+     - every frame before this number arrived
+   * - NAK
+     - 3
+     - header, CRC
+     - every frame before this number arrived; send again from it
+   * - INIT
+     - 4
+     - header, CRC
+     - zero
+   * - INIT_ACK
+     - 5
+     - header, CRC
+     - zero
+   * - UP
+     - 6
+     - header, CRC
+     - zero
+
+Each lane has its own CRC-32 with the polynomial ``0x04C11DB7``, processed most significant bit first, starting from
+``0xFFFFFFFF``, over that lane's header and payload words. The CRC word carries the inverted remainder. There is no
+bit reflection.
+
+The receiver discards a frame whose lanes disagree on a control word, whose payload or CRC beat has a control flag
+set on any lane, that is cut short by a control word, or whose CRC fails on any lane.
+
+Replay and acknowledge rules
+----------------------------
+
+The transmitter keeps three sequence numbers: the oldest unacknowledged frame, the next new frame and the next frame
+to send. Up to 64 frames may be unacknowledged, because the replay buffer holds 256 words and a frame takes four. This
+is well inside the 256 numbers, since go-back-N needs a window smaller than the number space. A new frame is started
+only when a whole message waits in the transmit crossing.
+
+At each frame boundary the transmitter picks, in this order: a restart frame (INIT or INIT_ACK, while restarting), UP,
+NAK, ACK, a frame sent again from the replay buffer, a new frame, or an idle word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Received
+     - Action of the transmitter
+   * - ACK(n)
+     - Frames before n are acknowledged, if n lies between the oldest unacknowledged and the next new frame.
+       Otherwise it is ignored.
+   * - NAK(n)
+     - As ACK(n), and sending starts again from n.
+
+The receiver keeps the number it expects next.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Frame received
+     - Action of the receiver
+   * - intact DATA with the expected number
+     - The payload is committed to the receive crossing, the expected number advances, and an ACK with the new
+       number is requested.
+   * - intact DATA 1 to 64 behind
+     - A duplicate. It is dropped and an ACK is requested.
+   * - other intact DATA, or any damaged frame
+     - It is dropped and a NAK with the expected number is requested, once until the next in-order frame.
+   * - DATA with the expected number that fills the receive crossing
+     - It is dropped with no answer. The next frame is then out of order and draws a NAK.
+
+A damaged frame draws a NAK whatever its type says, because the type field of a damaged header cannot be trusted. A
+NAK carries only the receiver's expected number, so a needless one costs a replay and nothing else.
+
+Timers
+------
+
+All timers count transmit clock cycles except the hold time, which counts core cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - Parameter
+     - Default
+     - Use
+   * - ``ACK_DELAY_CYCLES``
+     - 16
+     - An ACK goes out this long after the first request, with the latest number, so acknowledgements are coalesced.
+   * - ``RETRY_CYCLES``
+     - 1024
+     - With frames outstanding and no acknowledgement progress for this long, sending starts again from the oldest
+       unacknowledged frame. It must exceed the time to send a full window (384 cycles) plus the round trip.
+   * - ``RESTART_CYCLES``
+     - 64
+     - Interval between restart frames while restarting.
+   * - ``QUIET_CYCLES``
+     - 256
+     - Length of the quiet period. It must exceed the link's round trip, including the peer's acknowledge delay.
+   * - ``HOLD_CYCLES``
+     - 16
+     - The link logic stays in reset this long after the last domain reset is released or the mode changes.
+
+Resets
+------
+
+A reset of any one domain stops the whole link at this end. The controller in the core domain sees each reset through
+a reset synchronizer and holds the link logic of all three domains in reset while any reset is asserted, and for
+``HOLD_CYCLES`` core cycles after the last one is released. The link then restarts. The core clock must be running for
+this to happen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n``
+     - Empties both core queues, resets the link logic of all three domains and restarts the link. A message that was
+       partly written or partly read at the core ports is lost.
+   * - ``tx_rst_n``
+     - Resets the link logic of all three domains and restarts the link. Both core queues keep their contents.
+   * - ``rx_rst_n``
+     - The same as ``tx_rst_n``.
+
+No port accepts a transfer while the logic behind it is in reset: ``tx_ready``, ``rx_valid`` and ``link_up`` are low
+while any domain is in reset and until the link restart has finished.
+
+Link restart
+------------
+
+A restart brings both ends' sequence numbers back into step. A local one is triggered by any domain reset or a change
+of ``loopback``. It runs in three phases at the end that restarts:
+
+1. Quiet. For ``QUIET_CYCLES`` the transmitter sends STOP on every beat and acts on nothing it receives, and the
+   receiver accepts no restart frame. Frames that were on the link before the trigger, and answers to them, drain
+   away meanwhile.
+2. Restart. The transmitter sends INIT every ``RESTART_CYCLES`` until it hears the peer (an INIT or INIT_ACK arrives),
+   and INIT_ACK after that. An INIT that arrives is answered at once.
+3. Up. The end goes up when an INIT_ACK arrives (and answers it with UP), or when UP arrives after the peer was heard.
+   An end that is up answers a late INIT_ACK with UP.
+
+A peer that receives STOP forgets its window and its expected number at once and enters phase 2, so both ends start
+again from sequence number 0. A receiver sets its expected number to 0 and starts taking DATA again whenever an INIT
+or INIT_ACK arrives. In loopback mode the end hears its own frames, so it goes through the same phases on its own.
+
+A restart keeps the order of messages and never delivers one twice, but it may lose some:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Frames
+     - After a restart
+   * - in the transmit queue
+     - kept and sent with new numbers, unless the core domain was reset
+   * - partly moved from the transmit queue into the crossing
+     - put back in the queue
+   * - whole in the transmit crossing
+     - lost at the end that restarts, kept at the peer
+   * - sent and not yet acknowledged
+     - discarded at both ends. They may or may not have been delivered.
+   * - in the receive crossing
+     - lost at the end that restarts, although they may have been acknowledged. Kept at the peer.
+   * - in the receive queue
+     - kept, unless the core domain was reset
+
+Parameters and size
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 14 48
+
+   * - Parameter
+     - ``linkctl``
+     - ``linkctl_ci``
+     - Meaning
+   * - ``LANES``
+     - 4
+     - 1
+     - lanes, 32 bits each. Also the width of every queue in SRAM macros.
+   * - ``FRAME_BEATS``
+     - 4
+     - 4
+     - words in a message
+   * - ``SEQ_BITS``
+     - 8
+     - 8
+     - sequence number width
+   * - ``QUEUE_SRAM``
+     - 1
+     - 0
+     - core queues in SRAM macros (256 words) or in flip-flops
+   * - ``QUEUE_LOG2``
+     - 8
+     - 2
+     - core queue depth, log2 of words
+   * - ``CROSSING_LOG2``
+     - 4
+     - 2
+     - data crossing depth, log2 of words
+   * - ``EVENT_LOG2``
+     - 2
+     - 2
+     - event crossing depth, log2 of events
+
+The reduced configuration's 4-word crossings hold one frame, so after an error it sends many frames again (the error
+run of the smoke test sends about 2,000 DATA frames for 320 messages). That is enough for CI, which needs the layout
+and not the rate.
+
+Cell counts after synthesis, with the stock ORFS synthesis of the ASAP7 platform (``make -f $FLOW_HOME/Makefile
+DESIGN_CONFIG=... synth``, with ``SYNTH_HDL_FRONTEND = slang`` and the SRAM's LEF and Liberty added), are given below
+(the ``cells`` line of ``synth_stat.txt``, SRAM macros included). The second column adds the flow's synthesis
+settings: ``SYNTH_ARGS = -noabc``, an empty ``ADDER_MAP_FILE``, ``ASAP7_USE_VT = LVT RVT SLVT``, ``CORNER = WC`` and
+``ABC_CLOCK_PERIOD_IN_PS = 700``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Configuration
+     - Stock settings
+     - Flow settings
+     - Target
+   * - ``linkctl``
+     - 29,972
+     - 33,015
+     - about 45,000
+   * - ``linkctl_ci``
+     - 5,408
+     - 5,913
+     - about 3,000
+
+Neither configuration meets its target, and the RTL is neither padded nor cut to reach it. In the reduced
+configuration the framer, the receive checker and the event crossing alone take about 2,700 cells.
+
+Replay model
+------------
+
+``blocks/linkctl/model/replay.m`` is a Murphi model of the replay, acknowledge and restart rules at the level of
+frames. You run it with ``make model`` (rumur, then its C compiled with ``-O2 -mcx16``). ``make model-faults`` runs
+three weakened copies and fails unless the model catches each.
+
+The model has two ends. End 0 sends DATA and end 1 only answers, and both run the full restart handshake. Each
+direction is a FIFO link of two frames, plus one place for STOP. Any frame but STOP can be lost, and any frame can be
+damaged, which turns it into a frame that fails its CRC. Sequence numbers are 2 bits wide, the window is 3 frames,
+and end 0 sends 5 messages, so the numbers wrap. Up to two local restart triggers can strike either end at any time.
+Timers are free to fire at any time.
+
+It checks:
+
+* every message is delivered in order and at most once;
+* a message is missing only if a restart discarded it while it was unacknowledged;
+* an acknowledgement covers only delivered messages;
+* no message arrives that its state does not expect (an acknowledgement outside the window, INIT at an end that is
+  up, UP from a peer that was never heard);
+* no state is stuck, and from every state a state can be reached in which every message is delivered or discarded,
+  both ends are up and the links are empty.
+
+It leaves out data in the reverse direction, which uses the same rules. The acknowledge delay is modelled as an
+immediate answer, because losing all answers but the last gives the same frames as coalescing them. The crossings
+inside an end are taken as instant, because their delays only drop or postpone events the way a lossy link does. The
+quiet period is modelled by its purpose: the quiet end waits until no frame sent before its trigger, or in answer to
+one, is left on either link. STOP is never lost, since a quiet period sends it on 256 beats. Frame contents, the CRC
+and the core queues are not modelled.
+
+The model as committed explored 4,308,618 states in 87 s on four threads (``make model``) with no error, liveness
+included. A larger copy with 6 messages and links of three frames explored about 78 million states in 354 s with no
+assertion failure and no stuck state, but its liveness proof was still running after ten minutes and was stopped, so
+liveness is unproved at that size.
+
+What it found, and what was decided:
+
+* The first version restarted with a quiet period but without STOP. An end went up on an UP that answered a handshake
+  frame of its own earlier restart, while its peer had never reset, and then received an acknowledgement outside its
+  window. A local restart now begins with STOP, which makes the peer reset at once. The model fault ``no_stop`` keeps
+  this case (it now stops at an INIT that reaches an end that is up).
+* Without a restart, a reset that only clears one end's state gives an acknowledgement outside the window at once,
+  and the link never recovers. The model fault ``no_restart`` keeps this case.
+* A window as large as the number space (4 of 4) delivers a message twice. The model fault ``wide_window`` keeps this
+  case, and the RTL's window is 64 of 256.
+* INIT at an end that is up, and UP from a peer that was never heard, cannot happen under the model's rules. The RTL
+  still treats such an INIT as a peer restart and ignores such an UP.
+
+Smoke testbench
+---------------
+
+``blocks/linkctl/tb/linkctl_tb.sv`` drives the full configuration, or the reduced one when ``LINKCTL_CI`` is defined.
+It writes numbered messages with random stalls on both ports and checks every received word, the order, and that a
+message is missing only if it was written before a restart began. It checks on every core cycle that no port is open
+while ``link_up`` is low, and checks the first core cycle after each reset ends. In functional mode a wire model joins
+the transmit lanes to the receive lanes through three register stages, with ``rx_clk`` at the rate of ``tx_clk`` and
+40% of a cycle later, and damages frames as planned. ``blocks/linkctl/tb/fakeram7_256x32.sv`` models the SRAM macro
+with a write that replaces the word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Content
+   * - ``loopback``
+     - 200 messages end to end in loopback mode, none lost.
+   * - ``errors``
+     - 320 messages in functional mode, so the sequence numbers wrap, with a damaged payload, a dropped DATA frame,
+       a damaged header, a damaged ACK, a control flag inside a payload and damaged frames at and after the wrap.
+       Each damaged DATA frame must be sent again. A STOP run on the wire then makes the end restart as if its peer
+       had. Last, every ACK and NAK is damaged for 3,000 core cycles, so that only the retry timer can recover and
+       the receiver sees duplicates.
+   * - ``resets_loopback``
+     - In mid-traffic: a reset of the transmit, then the receive, then the core domain alone, a transmit reset and a
+       receive reset during the restart that follows, and a change to functional mode.
+   * - ``resets_functional``
+     - The same in functional mode, ending with a change to loopback mode.
+
+Each model counterexample has its run: the restart of an end while its peer still answers an older handshake in
+``errors`` (STOP in mid-traffic) and in the resets during a restart, the single-domain resets in both reset runs, and
+the sequence number wrap with damaged frames in ``errors``.
+
+Over the four runs of the full configuration, signoff's coverage check reached 99.2% of the RTL's lines and 96.7% of
+its branches. The step to up on an UP frame is never taken, because an end that hears its own frames always gets
+INIT_ACK first, and neither is an acknowledgement outside the window, which only a faulty peer would send.
+
+``make linkctl-smoke`` builds both configurations with Verilator and runs the four tests on each, printing progress.
+It fails unless every run ends with ``BENCH PASS``. ``make linkctl-smoke-faults`` plants three faults in scratch
+copies of the RTL (a receiver that accepts any sequence number, a controller that ignores the receive reset, and a
+transmit port that is open while the link is down) and fails unless the bench catches each.

@@ -1,0 +1,64 @@
+# Link controller RTL: smoke testbench
+
+LINKCTL_RTL := $(addprefix blocks/linkctl/rtl/,linkctl_pkg.sv linkctl_sync.sv linkctl_reset_sync.sv \
+  linkctl_clock_mux.sv linkctl_async_fifo.sv linkctl_queue.sv linkctl_reset_control.sv \
+  linkctl_transmit.sv linkctl_receive.sv linkctl.sv linkctl_ci.sv)
+LINKCTL_BENCH := blocks/linkctl/tb/fakeram7_256x32.sv blocks/linkctl/tb/linkctl_tb.sv
+LINKCTL_SMOKE_DIR := build/rtl/smoke
+LINKCTL_CLOCKS := +tx_ns=1.0 +rx_ns=1.0 +period_ns=0.7
+LINKCTL_TESTS := loopback errors resets_loopback resets_functional
+VERILATOR_BENCH_FLAGS := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+  --top-module linkctl_tb
+
+.PHONY: linkctl-smoke linkctl-smoke-full linkctl-smoke-ci linkctl-lint
+linkctl-smoke: linkctl-smoke-full linkctl-smoke-ci
+
+$(LINKCTL_SMOKE_DIR)/full/Vlinkctl_tb: $(LINKCTL_RTL) $(LINKCTL_BENCH)
+	@echo "linkctl-smoke: building the full configuration bench"; mkdir -p $(@D)
+	verilator $(VERILATOR_BENCH_FLAGS) --Mdir $(@D) $(LINKCTL_RTL) $(LINKCTL_BENCH) > $(@D).build.log 2>&1 \
+	  || { tail -20 $(@D).build.log; exit 1; }
+
+$(LINKCTL_SMOKE_DIR)/ci/Vlinkctl_tb: $(LINKCTL_RTL) $(LINKCTL_BENCH)
+	@echo "linkctl-smoke: building the reduced configuration bench"; mkdir -p $(@D)
+	verilator $(VERILATOR_BENCH_FLAGS) -DLINKCTL_CI --Mdir $(@D) $(LINKCTL_RTL) $(LINKCTL_BENCH) > $(@D).build.log 2>&1 \
+	  || { tail -20 $(@D).build.log; exit 1; }
+
+# Run every test, print its progress and fail unless its last line (Verilator's own aside) is BENCH PASS
+linkctl-smoke-full linkctl-smoke-ci: linkctl-smoke-%: $(LINKCTL_SMOKE_DIR)/%/Vlinkctl_tb
+	@status=0; for test in $(LINKCTL_TESTS); do \
+	  echo "linkctl-smoke: $* $$test"; \
+	  timeout 60 $< +test=$$test $(LINKCTL_CLOCKS) 2>&1 | tee $(LINKCTL_SMOKE_DIR)/$*_$$test.log | sed 's/^/  /'; \
+	  grep -v '^- ' $(LINKCTL_SMOKE_DIR)/$*_$$test.log | tail -n 1 | grep -qx "BENCH PASS" || { echo "linkctl-smoke: $* $$test FAILED"; status=1; }; \
+	done; exit $$status
+
+linkctl-lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL --top-module linkctl \
+	  $(LINKCTL_RTL) blocks/linkctl/tb/fakeram7_256x32.sv
+
+# Plant each fault in a scratch copy of the RTL; the bench must fail on every one
+LINKCTL_FAULTS := any_sequence ignore_rx_reset open_while_down
+fault_file_any_sequence := linkctl_receive.sv
+fault_edit_any_sequence := s/word\[SEQ_BITS-1:0\] == expected;/1;/
+fault_file_ignore_rx_reset := linkctl_reset_control.sv
+fault_edit_ignore_rx_reset := s/!tx_running_n || !rx_running_n ||/!tx_running_n ||/
+fault_file_open_while_down := linkctl.sv
+fault_edit_open_while_down := s/assign tx_ready = link_up && queue_ready;/assign tx_ready = queue_ready;/
+
+.PHONY: linkctl-smoke-faults $(addprefix linkctl-fault-,$(LINKCTL_FAULTS))
+linkctl-smoke-faults: $(addprefix linkctl-fault-,$(LINKCTL_FAULTS))
+	@echo "linkctl-smoke-faults: every fault caught"
+
+$(addprefix linkctl-fault-,$(LINKCTL_FAULTS)): linkctl-fault-%:
+	@dir=$(LINKCTL_SMOKE_DIR)/fault_$*; file=$(fault_file_$*); \
+	rm -rf $$dir; mkdir -p $$dir/rtl; cp $(LINKCTL_RTL) $$dir/rtl/; \
+	sed -i "$(fault_edit_$*)" $$dir/rtl/$$file; \
+	! cmp -s blocks/linkctl/rtl/$$file $$dir/rtl/$$file || { echo "linkctl-smoke-faults: $* changed nothing"; exit 1; }; \
+	echo "linkctl-smoke-faults: $* ($$file)"; \
+	verilator $(VERILATOR_BENCH_FLAGS) --Mdir $$dir/obj $(addprefix $$dir/rtl/,$(notdir $(LINKCTL_RTL))) \
+	  $(LINKCTL_BENCH) > $$dir/build.log 2>&1 || { tail $$dir/build.log; exit 1; }; \
+	caught=0; for test in $(LINKCTL_TESTS); do \
+	  timeout 60 $$dir/obj/Vlinkctl_tb +test=$$test $(LINKCTL_CLOCKS) > $$dir/$$test.log 2>&1 || true; \
+	  if grep -v '^- ' $$dir/$$test.log | tail -n 1 | grep -qx "BENCH PASS"; then echo "  $$test passed"; \
+	  else echo "  $$test failed: $$(grep -m1 ERROR $$dir/$$test.log)"; caught=1; fi; \
+	done; \
+	[ $$caught = 1 ] || { echo "linkctl-smoke-faults: $* not caught"; exit 1; }
