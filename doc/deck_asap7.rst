@@ -162,6 +162,33 @@ it, and runs the deck once. Deck SHA-256 ``c607621549da034b7fdabd60e9cf38cb6c57c
 By row orientation, 122 of 2,045 pairs in N rows and 110 of 1,955 in FS rows are flagged. The full table of every
 ordered pair is made by ``abutfix characterize``.
 
+The characterization of the whole library (run record *ASAP7 pair table*, ``make table-asap7``, deck
+SHA-256 as above) then gave the exact shares over all 2,876,416 ordered master pairs of each row orientation. The
+sample's interval holds them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Flips (left, right)
+     - ``m1_tip``, N and FS rows
+     - ``v0_cluster``
+   * - N, N and FS, FS
+     - 4.604%
+     - 0
+   * - N, FN and FS, S
+     - 2.312%
+     - 0
+   * - FN, N and S, FS
+     - 9.013%
+     - 0
+   * - FN, FN and S, S
+     - 4.604%
+     - 0
+   * - all
+     - 5.133%
+     - 0
+
 The row template is clean. INVx1 beside INVx1 in every flip and in both row orientations has no marker, and neither
 have tap, filler and decap cells beside each other (deck tests ``inv_inv``, ``inv_inv_fs`` and ``fill_and_tap``).
 
