@@ -1,0 +1,19 @@
+# Continuous integration
+
+CI_START ?= build/linkctl_ci/results/asap7/linkctl_ci/base
+CI_ABUTFIX_CONFIG ?= blocks/linkctl/abutfix_ci.cfg
+CI_REPAIR ?= build/ci/repair
+
+.PHONY: ci ci-repair ci-signoff
+
+ci:
+	.ci/run
+
+# Repair the reduced start into a fresh folder
+ci-repair:
+	rm -rf $(CI_REPAIR)
+	mkdir -p $(dir $(CI_REPAIR))
+	bin/abutfix repair -config $(CI_ABUTFIX_CONFIG) -db $(CI_START)/6_final.odb -out $(CI_REPAIR)
+
+ci-signoff:
+	signoff run signoff/linkctl_ci.toml --only drc,routing,frozen

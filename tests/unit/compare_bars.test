@@ -1,0 +1,201 @@
+# Bar comparison tests
+
+source [file join [file dirname [info script]] harness.tcl]
+
+set runs {start reroute repair baseline}
+
+# Copy the four signoff folders of the case and apply changes: {map RUN PATH OLD NEW}, {append RUN PATH TEXT}, {delete RUN PATH}
+proc variant {name changes} {
+    set root [scratch $name]
+    file delete -force $root
+    file mkdir $root
+    foreach run $::runs {
+        file copy [file join [case compare] $run] [file join $root $run]
+    }
+    foreach change $changes {
+        lassign $change operation run path
+        set file [file join $root $run $path]
+        switch -- $operation {
+            map {
+                set text [read_file $file]
+                set changed [string map [lrange $change 3 4] $text]
+                if {$changed eq $text} { fail "variant $name: [lindex $change 3] is not in $run/$path" }
+                write_file $file $changed
+            }
+            append { write_file $file "[read_file $file][lindex $change 3]" }
+            delete { file delete $file }
+            default { fail "variant $name: unknown change $operation" }
+        }
+    }
+    return $root
+}
+
+# Run the comparison and return its exit status and output
+proc compare {root} {
+    set command [list tclsh [repo tools compare_bars.tcl]]
+    foreach run $::runs { lappend command -$run [file join $root $run] }
+    lappend command -residuals [file join $root repair residuals.tsv]
+    set status 0
+    if {[catch {exec {*}$command 2>@1} output options]} {
+        set code [lindex [dict get $options -errorcode] 0]
+        if {$code ne "CHILDSTATUS"} { fail "compare_bars did not run: $output" }
+        set status [lindex [dict get $options -errorcode] 2]
+    }
+    return [list $status $output]
+}
+
+# Check that a changed case fails exactly the named bar, with a reason that matches
+proc expect_fail {name changes bar pattern} {
+    upvar 1 neutral neutral
+    if {[info exists neutral]} { set changes {} }
+    progress "compare_bars on the case with $name"
+    lassign [compare [variant $name $changes]] status output
+    set lines [lsearch -all -inline -regexp [split $output \n] "^FAIL  $bar "]
+    check {$status == 1} "exit status 1 for $name (got $status)"
+    check {[llength $lines] > 0} "a FAIL line for $bar"
+    check {[string match $pattern [lindex $lines 0]]} "reason of $bar: [lindex $lines 0]"
+}
+
+test clean_case_passes {
+    progress "compare_bars on the clean case"
+    lassign [compare [variant clean {}]] status output
+    check_equal $status 0 "exit status"
+    check {[regexp -line {^21 passed, 0 failed$} $output]} "summary line"
+    check {![regexp -line {^FAIL} $output]} "no FAIL line"
+} -broken {
+    redirect_case compare [variant clean_broken {{map repair report.json {"wire_length_um": 1010.0} {"wire_length_um": 1040.0}}}]
+}
+
+# A new marker fails even though the start already fails the same drc item
+test new_drc_marker_of_a_failing_rule {
+    expect_fail new_drc_marker {{append repair drc/violations.txt "V1.S.1 50.0 60.0 50.02 60.02\n"}} rules/drc "*1 markers that the start lacks*V1.S.1 50.0 60.0*"
+} -broken {
+    set neutral 1
+}
+
+test more_stock_markers {
+    expect_fail stock_markers {{append repair drc/violations.txt "GATE.S.1 1.0 1.0 1.1 1.1\n"}} rules/drc "*1 more GATE.S.1 (stock rule, 3 against 2)*"
+} -broken {
+    set neutral 1
+}
+
+test new_router_marker {
+    expect_fail new_router_marker {{append repair routing/violations.txt "Short/M2: n5 and n6 at 12.000 5.000 um\n"}} rules/routing "*Short/M2 12.000 5.000*"
+} -broken {
+    set neutral 1
+}
+
+test new_open {
+    expect_fail new_open {{map repair report.json {"status": "pass", "text": "0 of 50 signal nets open"}
+        {"status": "fail", "text": "1 of 50 signal nets open: n7 (u9/A on M2 at 3.000 4.000 um does not reach u8/Y)"}}} \
+        rules/routing/opens "*1 new: n7*"
+} -broken {
+    set neutral 1
+}
+
+test new_short_beside_an_old_one {
+    expect_fail new_short {{map repair report.json {"text": "1 shorts: n3 to n4"} {"text": "2 shorts: n3 to n4, n5 to n6"}}} \
+        rules/lvs/shorts "*1 new: n5 to n6*"
+} -broken {
+    set neutral 1
+}
+
+test cut_list_is_not_compared {
+    expect_fail cut_list {{map repair report.json {"text": "1 shorts: n3 to n4"} {"text": "7 shorts: a to b, c to d, e to f, g to h, n3 to n4 and 2 more"}}} \
+        rules/lvs/shorts "*names only 5*cannot be compared by net*"
+} -broken {
+    set neutral 1
+}
+
+test newly_failing_item {
+    expect_fail newly_failing_item {{map repair report.json {"name": "wells", "status": "pass", "text": "0 n-wells reach no tap (fill every row)"}
+        {"name": "wells", "status": "fail", "text": "1 n-wells reach no tap (fill every row): well at 3.0 4.0"}}} rules/items "*lvs/wells*"
+} -broken {
+    set neutral 1
+}
+
+test missing_violation_list {
+    expect_fail missing_list {{delete repair routing/violations.txt}} rules/routing "*violations.txt is missing*"
+} -broken {
+    set neutral 1
+}
+
+test unparsed_violation_line {
+    expect_fail unparsed_line {{append start drc/violations.txt "GATE.S.1 somewhere\n"}} rules/drc "*cannot read drc/violations.txt: GATE.S.1 somewhere*"
+} -broken {
+    set neutral 1
+}
+
+test kit_deck_did_not_run {
+    expect_fail deck_error {{map repair report.json {"name": "deck", "status": "pass",} {"name": "deck", "status": "error",}}} \
+        rules/drc "*drc/deck could not run*"
+} -broken {
+    set neutral 1
+}
+
+test setup_loss_beyond_noise {
+    expect_fail setup_loss {{map repair report.json {"value": -0.024,} {"value": -0.0251,}}} \
+        "setup_wns func/slow" "*repair -0.0251, limit -0.0250*"
+} -broken {
+    set neutral 1
+}
+
+test total_hold_loss {
+    expect_fail hold_loss {{map repair report.json {"status": "pass", "text": "0.012 ns (at least 0), u_d/Q to u_e/D"}
+        {"status": "fail", "text": "-0.001 ns (at least 0), u_d/Q to u_e/D; 1 of 40 endpoints miss, by 0.001 ns in all"}}} \
+        "hold_tns func/fast" "*repair -0.0010, limit 0.0000*"
+} -broken {
+    set neutral 1
+}
+
+test unread_total_slack {
+    expect_fail unread_tns {{map repair report.json {3 of 40 endpoints miss, by 0.055 ns in all} {3 of 40 endpoints miss}}} \
+        "setup_tns func/slow" "*cannot read slack/setup/func/slow*"
+} -broken {
+    set neutral 1
+}
+
+test missing_timing {
+    expect_fail missing_timing {{map repair report.json {"slack"} {"timing_unread"}}} "setup_wns func/slow" "*has no check slack*"
+} -broken {
+    set neutral 1
+}
+
+test marker_not_listed {
+    expect_fail unlisted_marker {{map repair residuals.tsv FIXED_PAIR TIMING}} weakpoints "*1 not listed as FIXED_PAIR or NO_LEGAL_MOVE*m1_tip at 21.546 80.607*"
+} -broken {
+    set neutral 1
+}
+
+test own_deck_not_run {
+    expect_fail own_deck_missing {{map repair report.json {"name": "own/asap7_abutment", } {"name": "own/other", }}} weakpoints "*did not run the own deck*"
+} -broken {
+    set neutral 1
+}
+
+test wirelength_over_start {
+    expect_fail long_wires {{map repair report.json {"wire_length_um": 1010.0} {"wire_length_um": 1020.5}}} wirelength "*repair 1020.5 um, at most 1020.0*"
+} -broken {
+    set neutral 1
+}
+
+test wirelength_not_below_baseline {
+    expect_fail baseline_shorter {{map baseline report.json {"wire_length_um": 1030.0} {"wire_length_um": 1010.0}}} wirelength "*below baseline 1010.0*"
+} -broken {
+    set neutral 1
+}
+
+test frozen_fails {
+    expect_fail frozen_fails {{map repair report.json {"name": "netlist", "status": "pass", "text": "0 changes"}
+        {"name": "netlist", "status": "fail", "text": "1 changes: u_a"}}} frozen "*netlist: 1 changes*"
+} -broken {
+    set neutral 1
+}
+
+test another_design {
+    expect_fail another_design {{map baseline report.json {"top": "linkctl"} {"top": "gcd"}}} inputs "*different designs*"
+} -broken {
+    set neutral 1
+}
+
+harness::finish
