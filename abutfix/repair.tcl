@@ -1,0 +1,1449 @@
+# Rounds, outputs and replay
+
+namespace eval abutfix::repair {
+    variable context [dict create]
+    variable weights {flag 1000000.0 move 1.0 site 0.5 hpwl_um 2.0 pin_um 0.5 timing 100.0}
+    variable prove_limit 200000
+    variable window_log {}
+}
+
+proc abutfix::repair::config {key} {
+    return [dict get $abutfix::config $key]
+}
+
+proc abutfix::repair::option {key} {
+    return [dict get $abutfix::options $key]
+}
+
+# Start database, table and deck
+proc abutfix::repair::prepare {} {
+    variable context
+    set db_path [option db]
+    abutfix::note "reading [file tail $db_path]"
+    read_db $db_path
+    set block [ord::get_db_block]
+    abutfix::layout::check_start $block
+    if {[llength [$block getFills]] > 0 && [config metal_fill_rules] eq "" && [option command] ne "check"} {
+        abutfix::fail "database has [llength [$block getFills]] metal fill shapes and the configuration gives no metal_fill_rules"
+    }
+
+    # Table against the run's kit, deck and site
+    set deck_sha [abutfix::sha256 [config deck]]
+    set table [abutfix::table::read [config table]]
+    set site [[lindex [$block getRows] 0] getSite]
+    set site_um [expr {[$site getWidth] / double([$block getDbUnitsPerMicron])}]
+    abutfix::table::check $table [config kit] $deck_sha $site_um
+    set fills {}
+    set db [$block getDataBase]
+    foreach name [config fill_masters] {
+        set master [$db findMaster $name]
+        if {$master eq "NULL"} {
+            abutfix::fail "fill master $name is not in the database's libraries"
+        }
+        lappend fills [list $name [expr {[$master getWidth] / [$site getWidth]}]]
+    }
+    if {[llength $fills] > 0} {
+        set table [abutfix::table::allow_fill $table $fills]
+    }
+
+    # Masters of the block must all be in the table
+    set missing {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getHeight] > [$site getHeight]} {
+            continue
+        }
+        if {![dict exists $table edges [$master getName]]} {
+            lappend missing [$master getName]
+        }
+    }
+    if {[llength $missing] > 0} {
+        abutfix::fail "table [config table] has no line for master [lindex [lsort -unique $missing] 0] of the database ([llength [lsort -unique $missing]] masters missing); it is for another library"
+    }
+
+    set context [dict create block $block db_sha [abutfix::sha256 $db_path] deck_sha $deck_sha \
+                     table_sha [abutfix::sha256 [config table]] table $table start_table $table \
+                     top [$block getName] seconds {}]
+    abutfix::note "start database [$block getName]: [llength [$block getInsts]] instances, table and deck match"
+    return $context
+}
+
+# Private copy of the start, so that a flow that rewrites the original cannot change the run
+proc abutfix::repair::start_copy {work} {
+    variable context
+    set copy [file join $work start.odb]
+    file copy -force [option db] $copy
+    if {[abutfix::sha256 $copy] ne [dict get $context db_sha]} {
+        abutfix::fail "start database [option db] changed while it was read"
+    }
+    dict set context start_db $copy
+    return $copy
+}
+
+proc abutfix::repair::seconds {step value} {
+    variable context
+    set old [expr {[dict exists $context seconds $step] ? [dict get $context seconds $step] : 0}]
+    dict set context seconds $step [format %.1f [expr {$old + $value}]]
+}
+
+# Streaming and the deck
+proc abutfix::repair::technology {work} {
+    set path [file join $work klayout.lyt]
+    if {[file exists $path]} {
+        return $path
+    }
+    set channel [open [config layer_tech]]
+    set text [read $channel]
+    close $channel
+    set files ""
+    foreach lef [concat [list [config tech_lef]] [config lef]] {
+        append files "<lef-files>$lef</lef-files>"
+    }
+    if {![regsub {<lef-files>.*</lef-files>} $text $files text]} {
+        abutfix::fail "layer_tech [config layer_tech] has no <lef-files> element"
+    }
+    set channel [open $path w]
+    puts -nonewline $channel $text
+    close $channel
+    return $path
+}
+
+# Job that streams a DEF to GDS as the stock flow does and runs the deck on it
+proc abutfix::repair::deck_job {work label def} {
+    variable context
+    if {![info exists ::env(FLOW_HOME)] || ![file exists $::env(FLOW_HOME)/util/def2stream.py]} {
+        abutfix::fail "FLOW_HOME is not set or has no util/def2stream.py, which streams the GDS"
+    }
+    set runner [file join $abutfix::home deck run_deck.sh]
+    if {![file exists $runner]} {
+        error "deck runner $runner is missing"
+    }
+    set gds [file join $work $label.gds]
+    set markers [file join $work $label.markers.tsv]
+    set script [file join $work $label.deck.sh]
+    set channel [open $script w]
+    puts $channel "set -e"
+    if {[dict exists $abutfix::config gds_allow_empty]} {
+        puts $channel "export GDS_ALLOW_EMPTY='[config gds_allow_empty]'"
+    }
+    puts $channel "klayout -zz -rd design_name=[dict get $context top] -rd in_def=$def\
+        -rd in_files=\"[join [config cell_gds] { }]\" -rd seal_file= -rd out_file=$gds\
+        -rd tech_file=[technology $work] -rd layer_map= -r $::env(FLOW_HOME)/util/def2stream.py"
+    puts $channel "echo abutfix: streamed $gds"
+    puts $channel "$runner $gds [dict get $context top] $markers [config deck]"
+    close $channel
+    return [list [list "stream and deck $label" [list sh $script] [file join $work $label.deck.log]] $gds $markers]
+}
+
+proc abutfix::repair::read_markers {path} {
+    variable context
+    if {![file exists $path]} {
+        error "the deck wrote no marker list $path"
+    }
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line {^# deck\s+([0-9a-f]{64})} $text -> sha]} {
+        error "marker list $path has no deck line"
+    }
+    if {$sha ne [dict get $context deck_sha]} {
+        error "marker list $path was made with deck $sha, not the configured deck"
+    }
+    return [abutfix::markers::read $path]
+}
+
+# Identification
+# Maps markers to boundaries and looks every abutment up in the table.
+# Returns {weakpoints unmapped deck_only table_only table_matches}, where a
+# weakpoint is {left right rules x_um y_um}.
+proc abutfix::repair::identify {model markers table} {
+    set result [abutfix::markers::map $markers [dict get $model boundary_rows]]
+    set points [dict create]
+    foreach entry [dict get $result mapped] {
+        lassign $entry marker boundary row
+        lassign $boundary x left right
+        set y [lindex [dict get $model boundary_rows] $row 0]
+        set key [list $left $right]
+        if {[dict exists $points $key]} {
+            dict set points $key rules [lsort -unique [concat [dict get $points $key rules] [lindex $marker 0]]]
+        } else {
+            dict set points $key [dict create left $left right $right rules [list [lindex $marker 0]] x $x y $y]
+        }
+    }
+
+    # Every abutment against the table
+    set table_set [dict create]
+    foreach row [dict get $model boundary_rows] {
+        foreach boundary [lindex $row 2] {
+            lassign $boundary x left right
+            set left_cell [dict get $model cells $left]
+            set right_cell [dict get $model cells $right]
+            set rules [abutfix::table::verdict $table [dict get $left_cell master] [dict get $left_cell orient] \
+                           [dict get $right_cell master] [dict get $right_cell orient]]
+            if {[llength $rules] > 0} {
+                dict set table_set [list $left $right] [list $rules $x [lindex $row 0]]
+            }
+        }
+    }
+    set deck_only {}
+    set table_only {}
+    dict for {key point} $points {
+        if {![dict exists $table_set $key]} {
+            lappend deck_only $key
+        }
+    }
+    dict for {key entry} $table_set {
+        if {![dict exists $points $key]} {
+            lappend table_only $key
+        }
+    }
+    set weakpoints {}
+    dict for {key point} $points {
+        lappend weakpoints [list [dict get $point left] [dict get $point right] [dict get $point rules] \
+                                [dict get $point x] [dict get $point y]]
+    }
+    return [dict create weakpoints $weakpoints unmapped [dict get $result unmapped] deck_only $deck_only \
+                table_only $table_only table_matches [dict size $table_set]]
+}
+
+proc abutfix::repair::fixed_pair {model weakpoint} {
+    lassign $weakpoint left right
+    foreach name [list $left $right] {
+        if {[dict get $model cells $name kind] ni {fixed}} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Check
+proc abutfix::repair::check {} {
+    variable context
+    prepare
+    set block [dict get $context block]
+    set staging [abutfix::stage_open]
+    set work [file join $staging work]
+    file mkdir $work
+
+    # Stream the start and run the deck
+    abutfix::timed seconds {
+        write_def [file join $work start.def]
+        lassign [deck_job $work start [file join $work start.def]] job gds markers_path
+        set status [abutfix::run_jobs [list $job]]
+        if {[dict get $status [lindex $job 0]] != 0} {
+            error "streaming or the deck failed; see [lindex $job 2]"
+        }
+        set markers [read_markers $markers_path]
+    }
+    seconds deck $seconds
+    abutfix::note "deck: [llength $markers] markers"
+
+    # Map and compare
+    set model [abutfix::layout::build $block $abutfix::config {}]
+    set found [identify $model $markers [dict get $context table]]
+    file copy $markers_path [abutfix::stage_path markers_start.tsv]
+    set residuals {}
+    foreach weakpoint [dict get $found weakpoints] {
+        lassign $weakpoint left right rules x y
+        set detail [expr {[fixed_pair $model $weakpoint] ? "both cells are fixed cells" : "not repaired by check"}]
+        lappend residuals [list $x $y [join $rules ,] $left $right OPEN $detail]
+    }
+    foreach marker [dict get $found unmapped] {
+        lassign $marker rule x1 y1 x2 y2
+        lappend residuals [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}] $rule - - OPEN \
+                               "marker lies on no cell boundary"]
+    }
+    write_residuals [abutfix::stage_path residuals.tsv] $residuals
+    set report [dict create command check identification [identification_json $found [llength $markers]]]
+    write_report $report {} [dict get $context seconds] [dict create deck_matches [llength $markers] residuals [reason_counts $residuals]]
+    abutfix::note "[llength [dict get $found weakpoints]] weakpoints, [llength [dict get $found deck_only]] deck only,\
+        [llength [dict get $found table_only]] table only, [llength [dict get $found unmapped]] unmapped"
+    abutfix::stage_commit 0
+}
+
+# Repair
+proc abutfix::repair::repair {} {
+    variable context
+    variable weights
+    prepare
+    set block [dict get $context block]
+    set staging [abutfix::stage_open]
+    set work [file join $staging work]
+    file mkdir $work
+    set start_placement [abutfix::layout::placement $block]
+    set run_start [abutfix::now]
+    set start_db [start_copy $work]
+
+    # Time the start and run the deck on it, in parallel
+    abutfix::timed seconds {
+        write_def [file join $work start.def]
+        lassign [deck_job $work start [file join $work start.def]] job gds markers_path
+        set timing_jobs [abutfix::timing::jobs $abutfix::config $start_db $work start]
+        set deck_status [abutfix::run_jobs [concat [list $job] $timing_jobs]]
+        set timing [abutfix::timing::collect $abutfix::config $work start $deck_status]
+    }
+    seconds start $seconds
+    if {[dict get $deck_status [lindex $job 0]] != 0} {
+        error "streaming or the deck failed on the start; see [lindex $job 2]"
+    }
+    set markers [read_markers $markers_path]
+    file copy $markers_path [abutfix::stage_path markers_start.tsv]
+    set start_timing $timing
+    abutfix::note "start: [llength $markers] deck markers"
+
+    # Identify
+    set clock_cells [abutfix::timing::clock_cells $block $timing]
+    set penalties [abutfix::timing::penalties $timing [config guard_band_ns]]
+    set model [abutfix::layout::build $block $abutfix::config $clock_cells]
+    set found [identify $model $markers [dict get $context table]]
+    set identification [identification_json $found [llength $markers]]
+    set table [dict get $context table]
+    foreach key [dict get $found deck_only] {
+        set table [add_miss $table $model $key $found]
+    }
+    set weakpoints [dict get $found weakpoints]
+    set unmapped [dict get $found unmapped]
+    abutfix::note "identification: [llength $weakpoints] weakpoints, [llength [dict get $found deck_only]] not in the table"
+
+    # History of every weakpoint by its two instances
+    set history [dict create]
+    foreach weakpoint $weakpoints {
+        dict set history [lrange $weakpoint 0 1] [dict create found_round 0 table_miss \
+            [expr {[lrange $weakpoint 0 1] in [dict get $found deck_only]}]]
+    }
+    set exclude [dict create]
+    set rounds_report {}
+    set current_db $start_db
+    set current_def [file join $work start.def]
+    set current_gds $gds
+    set current_markers $markers_path
+    set rounds [option rounds]
+    set period [abutfix::layout::track_period $block]
+    set fill_serial 0
+    set last_round 0
+    set timing_report [timing_json $timing $timing]
+
+    for {set round 1} {$round <= $rounds} {incr round} {
+        if {[llength $weakpoints] == 0} {
+            break
+        }
+        set round_start [abutfix::now]
+        set last_round $round
+        set matches_in [llength $weakpoints]
+        abutfix::note "round $round: [llength $weakpoints] weakpoints"
+
+        # Windows and pin access
+        abutfix::timed solve_seconds {
+            abutfix::layout::forget_nets
+            lassign [abutfix::layout::windows $model $weakpoints $abutfix::config] windows unplaced
+            set names {}
+            foreach window $windows {
+                set order [abutfix::layout::movable $model [dict get $window segment]]
+                set names [concat $names [lrange $order [dict get $window first] [dict get $window last]]]
+            }
+            access $model $names $period [config shift_sites] $work round$round
+
+            # Solve windows, with evictions where a packed window stays flagged
+            set solved [solve_round $model $windows $table $penalties $exclude $period $round fill_serial]
+        }
+        lassign $solved groups outcomes
+        seconds solve $solve_seconds
+        write_windows [file join $work round$round.windows.tsv]
+        foreach weakpoint $weakpoints {
+            set key [lrange $weakpoint 0 1]
+            if {[dict exists $outcomes $key]} {
+                dict set history $key solve [dict get $outcomes $key]
+            }
+        }
+        set move_counts [move_counts $groups]
+        abutfix::note "round $round: [llength $windows] windows, [llength $groups] with moves ($move_counts)"
+        if {[llength $groups] == 0} {
+            lappend rounds_report [dict create round $round windows [llength $windows] matches_in [llength $weakpoints] \
+                matches_out [llength $weakpoints] moves $move_counts seconds [dict create solve $solve_seconds]]
+            break
+        }
+
+        # Predict the batch's timing
+        set groups [predict $groups]
+
+        # Route the batch
+        abutfix::timed eco_seconds {
+            set eco [abutfix::eco::run $abutfix::config $current_db $groups $work round$round]
+        }
+        seconds eco $eco_seconds
+        if {[dict get $eco status] in {placement stopped}} {
+            error "round $round ECO failed ([dict get $eco status]): [dict get $eco message]"
+        }
+        set applied [dict get $eco applied]
+        set rejected [concat [dict get $eco taken_back] [dict get $eco dropped]]
+        foreach group $groups {
+            set id [dict get $group id]
+            if {$id in $applied} {
+                abutfix::layout::apply $block [changes_of $group]
+            } elseif {$id in $rejected} {
+                foreach move [dict get $group moves] {
+                    lassign $move name orient x y
+                    dict lappend exclude $name [list [dict get $group sites $name] $orient]
+                }
+                foreach key [dict get $group weakpoints] {
+                    if {[dict exists $history $key]} {
+                        dict set history $key route_rejects [expr {[dict_value [dict get $history $key] route_rejects 0] + 1}]
+                    }
+                }
+            }
+        }
+        if {[dict get $eco status] ne "empty"} {
+            set current_db [dict get $eco db]
+            set current_def [dict get $eco def]
+        }
+
+        # Time the result and run the deck on the whole layout
+        abutfix::timed check_seconds {
+            lassign [deck_job $work round$round $current_def] job current_gds current_markers
+            set timing_jobs [abutfix::timing::jobs $abutfix::config $current_db $work round$round]
+            set deck_status [abutfix::run_jobs [concat [list $job] $timing_jobs]]
+            set timing [abutfix::timing::collect $abutfix::config $work round$round $deck_status]
+        }
+        seconds check $check_seconds
+        if {[dict get $deck_status [lindex $job 0]] != 0} {
+            error "streaming or the deck failed after round $round; see [lindex $job 2]"
+        }
+        set markers [read_markers $current_markers]
+        set penalties [abutfix::timing::penalties $timing [config guard_band_ns]]
+        set model [abutfix::layout::build $block $abutfix::config $clock_cells]
+        set found [identify $model $markers [dict get $context start_table]]
+        foreach key [dict get $found deck_only] {
+            set table [add_miss $table $model $key $found]
+        }
+        set weakpoints [dict get $found weakpoints]
+        set unmapped [dict get $found unmapped]
+        foreach weakpoint $weakpoints {
+            set key [lrange $weakpoint 0 1]
+            if {![dict exists $history $key]} {
+                dict set history $key [dict create found_round $round]
+            }
+            if {$key in [dict get $found deck_only]} {
+                dict set history $key table_miss 1
+            }
+        }
+        set timing_report [timing_json $timing $start_timing]
+        lappend rounds_report [dict create round $round windows [llength $windows] matches_in $matches_in \
+            matches_out [expr {[llength $weakpoints] + [llength $unmapped]}] deck_markers [llength $markers] moves $move_counts \
+            applied [llength $applied] taken_back [llength [dict get $eco taken_back]] dropped [llength [dict get $eco dropped]] \
+            router_violations [dict get $eco violations] rerouted_nets [dict get $eco rerouted] \
+            wirelength_um [wirelength $current_db $work round$round] slack $timing_report \
+            seconds [dict create solve $solve_seconds eco $eco_seconds check $check_seconds \
+                         total [format %.1f [expr {[abutfix::now] - $round_start}]]]]
+        abutfix::note "round $round: [llength $markers] deck markers left, [dict get $eco violations] router violations"
+    }
+
+    # Reasons of what is left
+    abutfix::timed reason_seconds {
+        set residuals [reasons $model $weakpoints $unmapped $history $table $last_round $rounds]
+    }
+    seconds reasons $reason_seconds
+
+    # Outputs
+    file copy $current_db [abutfix::stage_path final.odb]
+    file copy $current_def [abutfix::stage_path final.def]
+    file copy $current_gds [abutfix::stage_path final.gds]
+    file copy $current_markers [abutfix::stage_path markers_final.tsv]
+    write_changes [abutfix::stage_path changes.tsv] $start_placement [abutfix::layout::placement $block] $residuals
+    write_residuals [abutfix::stage_path residuals.tsv] $residuals
+    set final [dict create deck_matches [llength [read_markers $current_markers]] residuals [reason_counts $residuals] \
+                   wirelength_um [wirelength $current_db $work final] \
+                   start_wirelength_um [wirelength $start_db $work start] slack $timing_report \
+                   seconds [format %.1f [expr {[abutfix::now] - $run_start}]]]
+    set report [dict create command repair identification $identification]
+    write_report $report $rounds_report [dict get $context seconds] $final
+    abutfix::note "repair done: [dict get $final deck_matches] deck markers left, residuals [dict get $final residuals]"
+    abutfix::stage_commit [info exists ::env(ABUTFIX_KEEP_WORK)]
+
+    # Weakpoints left for a reason that the bar does not accept fail the run
+    set counted 0
+    foreach residual $residuals {
+        if {[lindex $residual 5] ni {FIXED_PAIR NO_LEGAL_MOVE}} {
+            incr counted
+        }
+    }
+    if {$counted > 0} {
+        abutfix::bar_failed "$counted weakpoints are left for reasons that count against the bar; see residuals.tsv"
+    }
+}
+
+proc abutfix::repair::dict_value {dictionary key default} {
+    if {[dict exists $dictionary $key]} {
+        return [dict get $dictionary $key]
+    }
+    return $default
+}
+
+# Add a deck-only pair to the run's table
+proc abutfix::repair::add_miss {table model key found} {
+    lassign $key left right
+    set left_cell [dict get $model cells $left]
+    set right_cell [dict get $model cells $right]
+    set known [abutfix::table::verdict $table [dict get $left_cell master] [dict get $left_cell orient] \
+                   [dict get $right_cell master] [dict get $right_cell orient]]
+    foreach weakpoint [dict get $found weakpoints] {
+        if {[lrange $weakpoint 0 1] eq $key} {
+            foreach rule [lindex $weakpoint 2] {
+                if {$rule in $known} {
+                    continue
+                }
+                set table [abutfix::table::add_flag $table [dict get $left_cell master] [dict get $left_cell orient] \
+                               [dict get $right_cell master] [dict get $right_cell orient] $rule]
+            }
+        }
+    }
+    return $table
+}
+
+# Pin access of the cells' candidate states, analysed in a child session
+proc abutfix::repair::access {model names period shift work label} {
+    variable context
+    set wanted [abutfix::layout::access_wanted $model $names $period $shift]
+    if {[dict size $wanted] == 0} {
+        return
+    }
+    set prefix [file join $work access.$label]
+    set block [ord::get_db_block]
+    abutfix::write_job $prefix.job [dict create db [dict get $context start_db] wanted $wanted period $period \
+        min_layer [config min_layer] max_layer [config max_layer] out $prefix.tsv threads [abutfix::threads]]
+    abutfix::timed seconds {
+        set status [abutfix::run_jobs [list [list "pin access $label" [abutfix::child _access $prefix.job] $prefix.log]] 1]
+    }
+    seconds access $seconds
+    if {[dict get $status "pin access $label"] != 0 || ![file exists $prefix.tsv]} {
+        error "pin access analysis failed; see $prefix.log"
+    }
+    abutfix::layout::access_store $prefix.tsv
+}
+
+# Solver input of a window
+proc abutfix::repair::problem {model window penalties period} {
+    set block [ord::get_db_block]
+    set segment_index [dict get $window segment]
+    set segment [lindex [dict get $model segments] $segment_index]
+    set row [lindex [dict get $model rows] [dict get $segment row]]
+    set order [abutfix::layout::movable $model $segment_index]
+    set first [dict get $window first]
+    set last [dict get $window last]
+    set names [lrange $order $first $last]
+    lassign [abutfix::layout::span $model $segment_index $order $first $last] lo hi
+    set left [expr {$first > 0 ? [lindex $order [expr {$first - 1}]] : [dict get $segment left]}]
+    set right [expr {$last < [llength $order] - 1 ? [lindex $order [expr {$last + 1}]] : [dict get $segment right]}]
+    set shift [config shift_sites]
+
+    set cells {}
+    set nets [dict create]
+    foreach name $names {
+        set cell [dict get $model cells $name]
+        set site [dict get $cell site]
+        set sites {}
+        for {set s [expr {max($lo, $site - $shift)}]} {$s <= min($hi - [dict get $cell width], $site + $shift)} {incr s} {
+            lappend sites $s
+        }
+        set pins [abutfix::layout::cell_pins $block $name]
+        foreach pin $pins {
+            dict set nets [lindex $pin 0] 1
+        }
+        lappend cells [dict create name $name master [dict get $cell master] width [dict get $cell width] \
+                           site $site orient [dict get $cell orient] fixed 0 \
+                           penalty [dict_value $penalties $name 0.0] pins $pins \
+                           denied [expr {$period eq "" ? {} : [abutfix::layout::denied $model $name $sites $period]}]]
+    }
+
+    # Span of each net over its pins outside the window
+    set spans [dict create]
+    foreach net [dict keys $nets] {
+        set xs {}
+        foreach pin [abutfix::layout::net_pins $block $net] {
+            lassign $pin owner x
+            if {$owner ni $names} {
+                lappend xs $x
+            }
+        }
+        if {[llength $xs] > 0} {
+            dict set spans $net [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+        }
+    }
+    return [dict create row_orient [dict get $row orient] y [dict get $row y] segment $segment_index lo $lo hi $hi \
+                x0_dbu [dict get $row x0] \
+                site_dbu [dict get $model step] left [abutfix::layout::neighbour $model $left] \
+                right [abutfix::layout::neighbour $model $right] cells $cells nets $spans]
+}
+
+# Solve every window of a round
+# Returns {groups outcomes}: the groups to route, and for each weakpoint the
+# solver's last result.
+proc abutfix::repair::solve_round {model windows table penalties exclude period round serial_var} {
+    variable weights
+    upvar 1 $serial_var serial
+    set groups {}
+    set outcomes [dict create]
+    set reserved [dict create]
+    set id 0
+    foreach window $windows {
+        incr id
+        set problem [problem $model $window $penalties $period]
+        set segment [dict get $window segment]
+        set keys [lmap point [dict get $window weakpoints] {lrange $point 0 1}]
+        set options [dict create shift_sites [config shift_sites] swaps 1 weights $weights \
+                         exclude [exclusions $exclude $problem]]
+        if {[llength [dict get $problem cells]] == 0} {
+            set result [refill $problem $table]
+        } else {
+            set result [abutfix::solve::window $table $problem $options]
+        }
+
+        # Evict one cell from a window that stays flagged
+        set evicted ""
+        if {[dict get $result status] ne "clean" && [llength [dict get $problem cells]] > 1} {
+            set eviction [evict $model $problem $table $penalties $options $reserved $period]
+            if {$eviction ne ""} {
+                lassign $eviction result evicted
+            }
+        }
+        lappend ::abutfix::repair::window_log [list $round $id [dict get $problem segment] [dict get $problem lo] \
+            [dict get $problem hi] [lmap cell [dict get $problem cells] {dict get $cell name}] [dict get $result status] \
+            [dict get $result flagged] [dict_value $result states 0] $keys]
+        foreach key $keys {
+            dict set outcomes $key [dict create status [dict get $result status] \
+                access_limited [dict_value $result access_limited 0] states [dict_value $result states 0]]
+        }
+        dict lappend reserved $segment [list [dict get $problem lo] [dict get $problem hi]]
+
+        # Keep a flagged result only when it leaves fewer flags than the window had
+        set status [dict get $result status]
+        if {$status eq "none" || ($status eq "dirty" && [llength [dict get $result flagged]] >= [llength $keys])} {
+            continue
+        }
+        set group [group_of $model $problem $result $evicted $round $table serial]
+        if {$group eq ""} {
+            continue
+        }
+        dict set group id $id
+        dict set group weakpoints $keys
+        if {$evicted ne ""} {
+            dict lappend reserved [dict get $evicted segment] [list [dict get $evicted lo] [dict get $evicted hi]]
+        }
+        lappend groups $group
+    }
+    return [list $groups $outcomes]
+}
+
+# Window log of a round, for the work folder
+proc abutfix::repair::write_windows {path} {
+    variable window_log
+    set channel [open $path w]
+    puts $channel [join {round window segment lo hi cells status flagged states weakpoints} \t]
+    foreach entry $window_log {
+        puts $channel [join $entry \t]
+    }
+    close $channel
+    set window_log {}
+}
+
+proc abutfix::repair::exclusions {exclude problem} {
+    set result {}
+    foreach cell [dict get $problem cells] {
+        set name [dict get $cell name]
+        if {[dict exists $exclude $name]} {
+            foreach state [dict get $exclude $name] {
+                lappend result [list $name {*}$state]
+            }
+        }
+    }
+    return $result
+}
+
+# Fill a window that holds no movable cell
+proc abutfix::repair::refill {problem table} {
+    lassign [dict get $problem left] left_master left_orient
+    lassign [dict get $problem right] right_master right_orient
+    set lo [dict get $problem lo]
+    lassign [abutfix::table::fill_best $table $left_master $left_orient $right_master $right_orient \
+                 [expr {[dict get $problem hi] - $lo}] [dict get $problem row_orient]] flags chain rules
+    set fills {}
+    set site $lo
+    foreach fill $chain {
+        lassign $fill master orient
+        lappend fills [list $site $master $orient]
+        foreach entry [dict get $table fills] {
+            if {[lindex $entry 0] eq $master} {
+                incr site [lindex $entry 1]
+            }
+        }
+    }
+    return [dict create status [expr {$flags ? "dirty" : "clean"}] cells {} fills $fills flagged {} states 0]
+}
+
+# Eviction of one cell to the nearest free run of another segment
+# Returns {result target}, the window's result without the cell and the
+# target as {name segment lo hi site orient fills}, or empty.
+proc abutfix::repair::evict {model problem table penalties options reserved period} {
+    set block [ord::get_db_block]
+    set radius [expr {round([config evict_radius_um] * [dict get $model dbu])}]
+    set cells [dict get $problem cells]
+
+    # Order candidates by penalty, then by the pins they carry; critical cells stay
+    set candidates {}
+    set index 0
+    foreach cell $cells {
+        if {[dict get $cell penalty] == 0} {
+            lappend candidates [list $index [llength [dict get $cell pins]]]
+        }
+        incr index
+    }
+    foreach candidate [lsort -integer -index 1 $candidates] {
+        set index [lindex $candidate 0]
+        set cell [lindex $cells $index]
+        set name [dict get $cell name]
+        set rest [dict replace $problem cells [lreplace $cells $index $index]]
+        if {[llength [dict get $rest cells]] == 0} {
+            continue
+        }
+        set result [abutfix::solve::window $table $rest $options]
+        if {[dict get $result status] ne "clean"} {
+            continue
+        }
+        set target [target $model $name $table $reserved $radius $period]
+        if {$target ne ""} {
+            return [list $result $target]
+        }
+    }
+    return ""
+}
+
+# Nearest free run that takes a cell cleanly
+proc abutfix::repair::target {model name table reserved radius period} {
+    set cell [dict get $model cells $name]
+    set home_row [lindex [dict get $model rows] [dict get $cell row]]
+    set step [dict get $model step]
+    set home_x [dict get $cell x]
+    set home_y [dict get $cell y]
+    set width [dict get $cell width]
+    set runs {}
+    set index 0
+    foreach segment [dict get $model segments] {
+        set row [lindex [dict get $model rows] [dict get $segment row]]
+        set dy [expr {abs([dict get $row y] - $home_y)}]
+        if {$index == [dict get $cell segment] || $dy > $radius} {
+            incr index
+            continue
+        }
+
+        # Runs of fill or empty sites between movable cells
+        set start [dict get $segment lo]
+        set left [dict get $segment left]
+        foreach item [concat [dict get $segment items] [list ""]] {
+            if {$item ne "" && [dict get $model cells $item kind] eq "fill"} {
+                continue
+            }
+            set end [expr {$item eq "" ? [dict get $segment hi] : [dict get $model cells $item site]}]
+            set right [expr {$item eq "" ? [dict get $segment right] : $item}]
+            if {$end - $start >= $width} {
+                set x_start [expr {[dict get $row x0] + $start * $step}]
+                set x_end [expr {[dict get $row x0] + $end * $step}]
+                set dx [expr {$home_x < $x_start ? $x_start - $home_x : ($home_x > $x_end - $width * $step ? $home_x - ($x_end - $width * $step) : 0)}]
+                if {$dx + $dy <= $radius && ![overlaps $reserved $index $start $end]} {
+                    lappend runs [list [expr {$dx + $dy}] $index $start $end $left $right]
+                }
+            }
+            if {$item ne ""} {
+                set start [expr {[dict get $model cells $item site] + [dict get $model cells $item width]}]
+                set left $item
+            }
+        }
+        incr index
+    }
+
+    # Try the nearest runs
+    foreach run [lrange [lsort -integer -index 0 $runs] 0 9] {
+        lassign $run distance segment_index lo hi left right
+        set row [lindex [dict get $model rows] [dict get [lindex [dict get $model segments] $segment_index] row]]
+        set orient [dict get $row orient]
+        set site [expr {min(max($lo, ($home_x - [dict get $row x0]) / $step), $hi - $width)}]
+        set problem [dict create row_orient $orient y [dict get $row y] lo $lo hi $hi x0_dbu [dict get $row x0] site_dbu $step \
+            left [abutfix::layout::neighbour $model $left] right [abutfix::layout::neighbour $model $right] \
+            cells [list [dict create name $name master [dict get $cell master] width $width site $site \
+                             orient $orient fixed 0 penalty 0.0 pins {} denied {}]] nets {}]
+        set result [abutfix::solve::window $table $problem [dict create shift_sites [expr {$hi - $lo}] swaps 0]]
+        if {[dict get $result status] eq "clean"} {
+            lassign [lindex [dict get $result cells] 0] - new_site new_orient
+            return [dict create name $name segment $segment_index lo $lo hi $hi row $row \
+                        site $new_site orient $new_orient fills [dict get $result fills]]
+        }
+    }
+    return ""
+}
+
+proc abutfix::repair::overlaps {reserved segment lo hi} {
+    if {![dict exists $reserved $segment]} {
+        return 0
+    }
+    foreach span [dict get $reserved $segment] {
+        lassign $span a b
+        if {$lo < $b && $a < $hi} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Moves and fill of one solved window, or empty when nothing changes
+proc abutfix::repair::group_of {model problem result evicted round table serial_var} {
+    upvar 1 $serial_var serial
+    set step [dict get $model step]
+    set x0 [dict get $problem x0_dbu]
+    set moves {}
+    set sites [dict create]
+    set kinds [dict create]
+    set start_order [lmap cell [dict get $problem cells] {dict get $cell name}]
+    set final_order [lmap placed [lsort -integer -index 1 [dict get $result cells]] {lindex $placed 0}]
+    set start_order [lmap name $start_order {expr {$name in $final_order ? $name : [continue]}}]
+    foreach placed [dict get $result cells] {
+        lassign $placed name site orient
+        set cell [dict get $model cells $name]
+        if {$site == [dict get $cell site] && $orient eq [dict get $cell orient]} {
+            continue
+        }
+        lappend moves [list $name $orient [expr {$x0 + $site * $step}] [dict get $cell y] \
+                           [dict get $cell orient] [dict get $cell x] [dict get $cell y]]
+        dict set sites $name $site
+        if {[lsearch -exact $start_order $name] != [lsearch -exact $final_order $name]} {
+            dict set kinds $name swap
+        } else {
+            dict set kinds $name [expr {$site == [dict get $cell site] ? "flip" : "shift"}]
+        }
+    }
+
+    # Fill of the window, changed only where it differs
+    set removes {}
+    set inserts {}
+    set old_fill [dict create]
+    foreach name [fills_of $model $problem] {
+        set cell [dict get $model cells $name]
+        dict set old_fill "[dict get $cell site] [dict get $cell master] [dict get $cell orient]" $name
+    }
+    set new_fill [dict create]
+    foreach fill [dict get $result fills] {
+        dict set new_fill [join $fill " "] 1
+    }
+
+    # Keep the old fill of a gap whose two ends did not change, if the table calls it clean
+    foreach gap [gaps $model $problem $result] {
+        lassign $gap gap_lo gap_hi left right
+        set old_chain {}
+        set covered $gap_lo
+        dict for {key name} $old_fill {
+            lassign $key site master orient
+            if {$site >= $gap_lo && $site < $gap_hi} {
+                lappend old_chain [list $site $master $orient [dict get $model cells $name width]]
+            }
+        }
+        set old_chain [lsort -integer -index 0 $old_chain]
+        set clean 1
+        set previous $left
+        foreach fill $old_chain {
+            lassign $fill site master orient width
+            if {$site != $covered} {
+                set clean 0
+                break
+            }
+            if {[llength $previous] > 0 && [llength [abutfix::table::verdict $table {*}$previous $master $orient]] > 0} {
+                set clean 0
+            }
+            set previous [list $master $orient]
+            incr covered $width
+        }
+        if {!$clean || $covered != $gap_hi || ([llength $previous] > 0 && [llength $right] > 0
+                && [llength [abutfix::table::verdict $table {*}$previous {*}$right]] > 0)} {
+            continue
+        }
+        foreach key [dict keys $new_fill] {
+            if {[lindex $key 0] >= $gap_lo && [lindex $key 0] < $gap_hi} {
+                dict unset new_fill $key
+            }
+        }
+        foreach fill $old_chain {
+            dict set new_fill [join [lrange $fill 0 2] " "] 1
+        }
+    }
+    dict for {key name} $old_fill {
+        if {![dict exists $new_fill $key]} {
+            set cell [dict get $model cells $name]
+            lappend removes [list $name [dict get $cell master] [dict get $cell orient] [dict get $cell x] [dict get $cell y]]
+        }
+    }
+    set y [dict get $problem y]
+    dict for {key -} $new_fill {
+        if {![dict exists $old_fill $key]} {
+            lassign $key site master orient
+            lappend inserts [list abutfix_fill_${round}_[incr serial] $master $orient [expr {$x0 + $site * $step}] $y]
+        }
+    }
+
+    # The evicted cell and its target's fill
+    if {$evicted ne ""} {
+        set name [dict get $evicted name]
+        set cell [dict get $model cells $name]
+        set row [dict get $evicted row]
+        lappend moves [list $name [dict get $evicted orient] [expr {[dict get $row x0] + [dict get $evicted site] * $step}] \
+                           [dict get $row y] [dict get $cell orient] [dict get $cell x] [dict get $cell y]]
+        dict set sites $name [dict get $evicted site]
+        dict set kinds $name evict
+        foreach fill [dict get $evicted fills] {
+            lassign $fill site master orient
+            lappend inserts [list abutfix_fill_${round}_[incr serial] $master $orient \
+                                 [expr {[dict get $row x0] + $site * $step}] [dict get $row y]]
+        }
+        foreach fill_name [abutfix::layout::fills_in $model [dict get $evicted segment] [dict get $evicted lo] [dict get $evicted hi]] {
+            set fill_cell [dict get $model cells $fill_name]
+            lappend removes [list $fill_name [dict get $fill_cell master] [dict get $fill_cell orient] \
+                                 [dict get $fill_cell x] [dict get $fill_cell y]]
+        }
+    }
+    if {[llength $moves] == 0 && [llength $removes] == 0 && [llength $inserts] == 0} {
+        return ""
+    }
+    set fill_count [expr {[llength $inserts] > 0 || [llength $removes] > 0}]
+    return [dict create moves $moves removes $removes inserts $inserts sites $sites kinds $kinds fill $fill_count \
+                swapped [dict_value $result swapped 0]]
+}
+
+# Gaps of a result whose two ends stand where they stood, as {lo hi left right}
+proc abutfix::repair::gaps {model problem result} {
+    set items [list [list [dict get $problem lo] [dict get $problem left] 1]]
+    foreach placed [lsort -integer -index 1 [dict get $result cells]] {
+        lassign $placed name site orient
+        set cell [dict get $model cells $name]
+        set still [expr {$site == [dict get $cell site] && $orient eq [dict get $cell orient]}]
+        lappend items [list $site [list [dict get $cell master] $orient] $still [dict get $cell width]]
+    }
+    lappend items [list [dict get $problem hi] [dict get $problem right] 1 0]
+    set result_gaps {}
+    for {set i 1} {$i < [llength $items]} {incr i} {
+        lassign [lindex $items [expr {$i - 1}]] left_site left left_still left_width
+        lassign [lindex $items $i] right_site right right_still
+        set gap_lo [expr {$i == 1 ? $left_site : $left_site + $left_width}]
+        if {$left_still && $right_still && $right_site > $gap_lo} {
+            lappend result_gaps [list $gap_lo $right_site $left $right]
+        }
+    }
+    return $result_gaps
+}
+
+proc abutfix::repair::fills_of {model problem} {
+    return [abutfix::layout::fills_in $model [dict get $problem segment] [dict get $problem lo] [dict get $problem hi]]
+}
+
+proc abutfix::repair::changes_of {group} {
+    set changes {}
+    foreach fill [dict get $group removes] {
+        lappend changes [list remove [lindex $fill 0]]
+    }
+    foreach move [dict get $group moves] {
+        lappend changes [list move {*}[lrange $move 0 3]]
+    }
+    foreach fill [dict get $group inserts] {
+        lappend changes [list insert {*}$fill]
+    }
+    return $changes
+}
+
+proc abutfix::repair::move_counts {groups} {
+    set counts [dict create flip 0 shift 0 swap 0 evict 0 fill 0]
+    foreach group $groups {
+        dict for {name kind} [dict get $group kinds] {
+            dict incr counts $kind
+        }
+        dict incr counts fill [expr {[llength [dict get $group inserts]] + [llength [dict get $group removes]]}]
+    }
+    return $counts
+}
+
+# Batch timing prediction
+# The prediction and its calibration are not built, so every group passes.
+proc abutfix::repair::predict {groups} {
+    return $groups
+}
+
+# Residual lines for the weakpoints that are left
+proc abutfix::repair::reasons {model weakpoints unmapped history table last_round rounds} {
+    set residuals {}
+    foreach weakpoint $weakpoints {
+        lassign $weakpoint left right rules x y
+        set key [list $left $right]
+        set entry [expr {[dict exists $history $key] ? [dict get $history $key] : [dict create found_round $last_round]}]
+        dict set entry rounds $rounds
+        if {[fixed_pair $model $weakpoint]} {
+            dict set entry fixed_pair 1
+        } elseif {[dict get $entry found_round] < $rounds && ![dict_value $entry table_miss 0]} {
+            set proof [prove_segment $model $weakpoint $table]
+            if {$proof ne ""} {
+                lassign $proof prove whole
+                dict set entry prove $prove
+                dict set entry segment $whole
+            }
+        }
+        lassign [abutfix::solve::classify $entry] reason detail
+        lappend residuals [list $x $y [join $rules ,] $left $right $reason $detail]
+    }
+    foreach marker $unmapped {
+        lassign $marker rule x1 y1 x2 y2
+        lappend residuals [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}] $rule - - TABLE_MISS \
+                               "marker lies on no cell boundary"]
+    }
+    return $residuals
+}
+
+# Exhaustive search over the weakpoint's whole segment
+proc abutfix::repair::prove_segment {model weakpoint table} {
+    variable prove_limit
+    lassign $weakpoint left right
+    set segment_index [abutfix::layout::segment_of $model $left]
+    if {$segment_index eq ""} {
+        set segment_index [abutfix::layout::segment_of $model $right]
+    }
+    if {$segment_index eq ""} {
+        return ""
+    }
+    set order [abutfix::layout::movable $model $segment_index]
+    if {[llength $order] == 0} {
+        return ""
+    }
+    set window [dict create segment $segment_index first 0 last [expr {[llength $order] - 1}]]
+    set problem [problem $model $window {} ""]
+    set proof [abutfix::solve::prove $table $problem [dict create limit $prove_limit evict 1]]
+    return [list $proof 1]
+}
+
+# Change list
+proc abutfix::repair::write_changes {path start final residuals} {
+    variable context
+    set channel [open $path w]
+    puts $channel "# abutfix change list"
+    puts $channel "start_db\t[dict get $context db_sha]"
+    puts $channel "table\t[dict get $context table_sha]"
+    puts $channel "deck\t[dict get $context deck_sha]"
+    puts $channel "dbu_per_um\t[[dict get $context block] getDbUnitsPerMicron]"
+    set lines {}
+    dict for {name place} $start {
+        lassign $place master orient x y status fill
+        if {![dict exists $final $name]} {
+            if {!$fill} {
+                error "instance $name of the start is missing from the final database"
+            }
+            lappend lines [join [list fill_remove $name $master $orient $x $y] \t]
+            continue
+        }
+        lassign [dict get $final $name] final_master final_orient final_x final_y
+        if {$fill} {
+            if {$final_orient ne $orient || $final_x != $x || $final_y != $y} {
+                error "fill instance $name moved; fill is only removed or inserted"
+            }
+            continue
+        }
+        if {$final_orient ne $orient || $final_x != $x || $final_y != $y} {
+            lappend lines [join [list move $name $master $orient $x $y $final_orient $final_x $final_y] \t]
+        }
+    }
+    dict for {name place} $final {
+        if {![dict exists $start $name]} {
+            lassign $place master orient x y
+            lappend lines [join [list fill_insert $name $master $orient $x $y] \t]
+        }
+    }
+    foreach line $lines {
+        puts $channel $line
+    }
+    foreach residual $residuals {
+        lassign $residual x y rule left right reason
+        if {$reason in {FIXED_PAIR NO_LEGAL_MOVE}} {
+            puts $channel [join [list accept $reason $left $right [format %.3f $x] [format %.3f $y]] \t]
+        }
+    }
+    close $channel
+}
+
+proc abutfix::repair::write_residuals {path residuals} {
+    set channel [open $path w]
+    puts $channel "# abutfix residual list"
+    puts $channel [join {x_um y_um rule left right reason detail} \t]
+    foreach residual $residuals {
+        lassign $residual x y rule left right reason detail
+        puts $channel [join [list [format %.3f $x] [format %.3f $y] $rule $left $right $reason $detail] \t]
+    }
+    close $channel
+}
+
+proc abutfix::repair::reason_counts {residuals} {
+    set counts [dict create]
+    foreach residual $residuals {
+        dict incr counts [lindex $residual 5]
+    }
+    return $counts
+}
+
+# Routed wirelength of a database, in um
+proc abutfix::repair::wirelength {db work label} {
+    variable wirelengths
+    if {[info exists wirelengths($db)]} {
+        return $wirelengths($db)
+    }
+    set script [file join $work wirelength.$label.tcl]
+    set channel [open $script w]
+    puts $channel "read_db $db"
+    puts $channel "report_wire_length -net * -detailed_route -summary"
+    close $channel
+    set output [exec openroad -no_init -no_splash -exit $script 2>@1]
+
+    # Sum the per-layer table of the summary
+    set length 0.0
+    set layers 0
+    foreach line [split $output \n] {
+        if {[regexp {^\s*(\S+)\s+([0-9.]+)um\s+[0-9]+%\s*$} $line -> layer value]} {
+            set length [expr {$length + $value}]
+            incr layers
+        }
+    }
+    if {$layers == 0} {
+        error "wirelength of $db could not be read from report_wire_length"
+    }
+    set wirelengths($db) [format %.1f $length]
+    return $wirelengths($db)
+}
+
+# Report
+proc abutfix::repair::json {value} {
+    if {[string is double -strict $value]} {
+        return $value
+    }
+    return "\"[string map {\\ \\\\ \" \\\" \n \\n \t \\t} $value]\""
+}
+
+proc abutfix::repair::json_object {dictionary {nested {}}} {
+    set parts {}
+    dict for {key value} $dictionary {
+        if {[dict exists $nested $key]} {
+            set text [json_object $value [dict get $nested $key]]
+        } else {
+            set text [json $value]
+        }
+        lappend parts "[json $key]: $text"
+    }
+    return "\{[join $parts {, }]\}"
+}
+
+proc abutfix::repair::identification_json {found marker_count} {
+    return [dict create deck_matches $marker_count mapped [llength [dict get $found weakpoints]] \
+                table_matches [dict get $found table_matches] deck_only [llength [dict get $found deck_only]] \
+                table_only [llength [dict get $found table_only]] unmapped [llength [dict get $found unmapped]]]
+}
+
+proc abutfix::repair::timing_json {timing start} {
+    set result [dict create]
+    dict for {scene summary} [dict get $timing scenes] {
+        dict set result $scene [dict filter $summary key *_ns]
+        foreach key {setup_wns_ns hold_wns_ns} {
+            dict set result $scene start_$key [dict get $start scenes $scene $key]
+        }
+    }
+    return $result
+}
+
+proc abutfix::repair::write_report {report rounds seconds final} {
+    variable context
+    set slack_nesting [dict create]
+    if {[dict exists $final slack]} {
+        foreach scene [dict keys [dict get $final slack]] {
+            dict set slack_nesting $scene {}
+        }
+    }
+    set text "\{\"command\": [json [dict get $report command]], "
+    append text "\"start_db\": [json_object [dict create path [option db] sha256 [dict get $context db_sha]]], "
+    append text "\"table_sha256\": [json [dict get $context table_sha]], \"deck_sha256\": [json [dict get $context deck_sha]], "
+    append text "\"identification\": [json_object [dict get $report identification]], "
+    set round_texts {}
+    foreach round $rounds {
+        set nesting [dict create moves {} seconds {}]
+        if {[dict exists $round slack]} {
+            set scenes [dict create]
+            foreach scene [dict keys [dict get $round slack]] {
+                dict set scenes $scene {}
+            }
+            dict set nesting slack $scenes
+        }
+        lappend round_texts [json_object $round $nesting]
+    }
+    append text "\"rounds\": \[[join $round_texts {, }]\], "
+    append text "\"seconds\": [json_object $seconds], "
+    append text "\"final\": [json_object $final [dict create residuals {} slack $slack_nesting]]\}"
+    set channel [open [abutfix::stage_path report.json] w]
+    puts $channel $text
+    close $channel
+
+    # Readable form
+    set channel [open [abutfix::stage_path report.txt] w]
+    puts $channel "abutfix [dict get $report command] of [option db]"
+    puts $channel "start sha256 [dict get $context db_sha]"
+    puts $channel ""
+    puts $channel "Identification"
+    dict for {key value} [dict get $report identification] {
+        puts $channel [format "  %-16s %s" $key $value]
+    }
+    foreach round $rounds {
+        puts $channel ""
+        puts $channel "Round [dict get $round round]"
+        dict for {key value} $round {
+            if {$key eq "slack"} {
+                dict for {scene summary} $value {
+                    puts $channel [format "  %-16s %s" $scene [join [lmap {k v} $summary {string cat $k=$v}] { }]]
+                }
+            } elseif {$key ne "round"} {
+                puts $channel [format "  %-16s %s" $key $value]
+            }
+        }
+    }
+    puts $channel ""
+    puts $channel "Final"
+    dict for {key value} $final {
+        if {$key eq "slack"} {
+            dict for {scene summary} $value {
+                puts $channel [format "  %-16s %s" $scene [join [lmap {k v} $summary {string cat $k=$v}] { }]]
+            }
+        } else {
+            puts $channel [format "  %-16s %s" $key $value]
+        }
+    }
+    puts $channel ""
+    puts $channel "Seconds by step"
+    dict for {key value} $seconds {
+        puts $channel [format "  %-16s %s" $key $value]
+    }
+    close $channel
+}
+
+# Change list reader
+proc abutfix::repair::read_changes {path} {
+    set channel [open $path]
+    set lines [split [read $channel] \n]
+    close $channel
+    set changes [dict create moves {} removes {} inserts {} accepts {}]
+    set number 0
+    foreach line $lines {
+        incr number
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        set fields [split $line \t]
+        set where "change list $path line $number"
+        switch -- [lindex $fields 0] {
+            start_db - table - deck - dbu_per_um {
+                if {[llength $fields] != 2} {
+                    abutfix::fail "$where: expected '[lindex $fields 0] value'"
+                }
+                dict set changes [lindex $fields 0] [lindex $fields 1]
+            }
+            move {
+                if {[llength $fields] != 9} {
+                    abutfix::fail "$where: a move line has nine fields"
+                }
+                lassign $fields - name master orient x y final_orient final_x final_y
+                foreach value [list $x $y $final_x $final_y] {
+                    if {![string is integer -strict $value]} {
+                        abutfix::fail "$where: '$value' is not a location in DBU"
+                    }
+                }
+                foreach value [list $orient $final_orient] {
+                    if {$value ni {N FN S FS}} {
+                        abutfix::fail "$where: '$value' is not N, FN, S or FS"
+                    }
+                }
+                dict lappend changes moves [lrange $fields 1 end]
+            }
+            fill_remove - fill_insert {
+                if {[llength $fields] != 6 || ![string is integer -strict [lindex $fields 4]]
+                        || ![string is integer -strict [lindex $fields 5]] || [lindex $fields 3] ni {N FN S FS}} {
+                    abutfix::fail "$where: expected '[lindex $fields 0] name master orient x y'"
+                }
+                dict lappend changes [expr {[lindex $fields 0] eq "fill_remove" ? "removes" : "inserts"}] \
+                    [lrange $fields 1 end]
+            }
+            accept {
+                if {[llength $fields] != 6 || [lindex $fields 1] ni {FIXED_PAIR NO_LEGAL_MOVE}} {
+                    abutfix::fail "$where: expected 'accept FIXED_PAIR|NO_LEGAL_MOVE left right x y'"
+                }
+                dict lappend changes accepts [lrange $fields 1 end]
+            }
+            default {
+                abutfix::fail "$where: unknown line '[lindex $fields 0]'"
+            }
+        }
+    }
+    foreach key {start_db table deck dbu_per_um} {
+        if {![dict exists $changes $key]} {
+            abutfix::fail "change list $path has no $key line"
+        }
+    }
+    return $changes
+}
+
+# Check a change list against the start before any edit
+proc abutfix::repair::check_changes {changes} {
+    variable context
+    set block [dict get $context block]
+    set path [option changes]
+    if {[dict get $changes start_db] ne [dict get $context db_sha]} {
+        abutfix::fail "change list $path is for start database [dict get $changes start_db], not [option db] ([dict get $context db_sha])"
+    }
+    if {[dict get $changes dbu_per_um] != [$block getDbUnitsPerMicron]} {
+        abutfix::fail "change list $path has [dict get $changes dbu_per_um] DBU per micron, the database [$block getDbUnitsPerMicron]"
+    }
+    set placement [abutfix::layout::placement $block]
+    foreach move [dict get $changes moves] {
+        lassign $move name master orient x y
+        if {![dict exists $placement $name]} {
+            abutfix::fail "change list $path moves instance $name, which is not in the database"
+        }
+        lassign [dict get $placement $name] db_master db_orient db_x db_y
+        if {$db_master ne $master || $db_orient ne $orient || $db_x != $x || $db_y != $y} {
+            abutfix::fail "change list $path: instance $name starts as $master $orient ($x, $y), the database has $db_master $db_orient ($db_x, $db_y)"
+        }
+    }
+    foreach fill [dict get $changes removes] {
+        lassign $fill name master orient x y
+        if {![dict exists $placement $name]} {
+            abutfix::fail "change list $path removes fill $name, which is not in the database"
+        }
+        lassign [dict get $placement $name] db_master db_orient db_x db_y
+        if {$db_master ne $master || $db_orient ne $orient || $db_x != $x || $db_y != $y} {
+            abutfix::fail "change list $path: fill $name is $master $orient ($x, $y) in the list, $db_master $db_orient ($db_x, $db_y) in the database"
+        }
+    }
+    foreach fill [dict get $changes inserts] {
+        if {[dict exists $placement [lindex $fill 0]]} {
+            abutfix::fail "change list $path inserts fill [lindex $fill 0], which the database already holds"
+        }
+    }
+}
+
+# Replay
+proc abutfix::repair::replay {} {
+    variable context
+    prepare
+    set changes [read_changes [option changes]]
+    check_changes $changes
+    set block [dict get $context block]
+    set staging [abutfix::stage_open]
+    set work [file join $staging work]
+    file mkdir $work
+    abutfix::note "replaying [llength [dict get $changes moves]] moves, [llength [dict get $changes removes]] fill removals,\
+        [llength [dict get $changes inserts]] fill insertions"
+
+    # One group, routed with the same ECO; nothing is taken back
+    set moves {}
+    foreach move [dict get $changes moves] {
+        lassign $move name master orient x y final_orient final_x final_y
+        lappend moves [list $name $final_orient $final_x $final_y $orient $x $y]
+    }
+    set group [dict create id 1 moves $moves removes [dict get $changes removes] inserts [dict get $changes inserts]]
+    abutfix::timed seconds {
+        set eco [abutfix::eco::run $abutfix::config [start_copy $work] [list $group] $work replay takeback 0 split 0]
+    }
+    seconds eco $seconds
+    if {[dict get $eco status] ne "clean"} {
+        abutfix::bar_failed "replay ECO ended as [dict get $eco status] with [dict get $eco violations] router violations [dict get $eco message]"
+    }
+
+    # Deck on the result, against the accepted residuals
+    abutfix::timed seconds {
+        lassign [deck_job $work replay [dict get $eco def]] job gds markers_path
+        set status [abutfix::run_jobs [list $job] 1]
+    }
+    seconds deck $seconds
+    if {[dict get $status [lindex $job 0]] != 0} {
+        error "streaming or the deck failed; see [lindex $job 2]"
+    }
+    set markers [read_markers $markers_path]
+    abutfix::layout::apply $block [changes_of $group]
+    set model [abutfix::layout::build $block $abutfix::config {}]
+    set found [identify $model $markers [dict get $context table]]
+    set accepted [dict create]
+    foreach accept [dict get $changes accepts] {
+        dict set accepted [lrange $accept 1 2] [lindex $accept 0]
+    }
+    set residuals {}
+    set unexpected 0
+    foreach weakpoint [dict get $found weakpoints] {
+        lassign $weakpoint left right rules x y
+        set key [list $left $right]
+        if {[dict exists $accepted $key]} {
+            lappend residuals [list $x $y [join $rules ,] $left $right [dict get $accepted $key] "accepted in the change list"]
+        } else {
+            incr unexpected
+            abutfix::note "new deck match [join $rules ,] between $left and $right at ($x, $y)"
+        }
+    }
+    incr unexpected [llength [dict get $found unmapped]]
+    if {$unexpected > 0} {
+        abutfix::bar_failed "replay left $unexpected deck matches that the change list does not accept"
+    }
+
+    file copy [dict get $eco db] [abutfix::stage_path final.odb]
+    file copy [dict get $eco def] [abutfix::stage_path final.def]
+    file copy $gds [abutfix::stage_path final.gds]
+    file copy $markers_path [abutfix::stage_path markers_final.tsv]
+    write_residuals [abutfix::stage_path residuals.tsv] $residuals
+    set final [dict create deck_matches [llength $markers] residuals [reason_counts $residuals] \
+                   router_violations [dict get $eco violations] rerouted_nets [dict get $eco rerouted] \
+                   wirelength_um [wirelength [dict get $eco db] $work final]]
+    write_report [dict create command replay identification [identification_json $found [llength $markers]]] {} \
+        [dict get $context seconds] $final
+    abutfix::stage_commit [info exists ::env(ABUTFIX_KEEP_WORK)]
+}
+
+# Unedited reroute of the change list's nets
+proc abutfix::repair::reroute {} {
+    variable context
+    prepare
+    set changes [read_changes [option changes]]
+    check_changes $changes
+    set block [dict get $context block]
+    set staging [abutfix::stage_open]
+    set work [file join $staging work]
+    file mkdir $work
+
+    # Nets on the moved pins, with every cell where it was
+    set nets {}
+    foreach move [dict get $changes moves] {
+        set nets [concat $nets [abutfix::layout::cell_nets [$block findInst [lindex $move 0]]]]
+    }
+    set nets [lsort -unique $nets]
+    abutfix::note "rerouting [llength $nets] nets of [llength [dict get $changes moves]] moved instances, no moves"
+    abutfix::timed seconds {
+        set eco [abutfix::eco::run $abutfix::config [start_copy $work] {} $work reroute extra_nets $nets takeback 0 split 0]
+    }
+    seconds eco $seconds
+    if {[dict get $eco status] ni {clean violations}} {
+        error "reroute ECO ended as [dict get $eco status]: [dict get $eco message]"
+    }
+    abutfix::timed seconds {
+        lassign [deck_job $work reroute [dict get $eco def]] job gds markers_path
+        set status [abutfix::run_jobs [list $job] 1]
+    }
+    seconds deck $seconds
+    if {[dict get $status [lindex $job 0]] != 0} {
+        error "streaming or the deck failed; see [lindex $job 2]"
+    }
+    file copy [dict get $eco db] [abutfix::stage_path final.odb]
+    file copy [dict get $eco def] [abutfix::stage_path final.def]
+    file copy $gds [abutfix::stage_path final.gds]
+    file copy $markers_path [abutfix::stage_path markers_final.tsv]
+    set final [dict create deck_matches [llength [read_markers $markers_path]] router_violations [dict get $eco violations] \
+                   rerouted_nets [dict get $eco rerouted] wirelength_um [wirelength [dict get $eco db] $work final]]
+    write_report [dict create command reroute identification {}] {} [dict get $context seconds] $final
+    abutfix::stage_commit [info exists ::env(ABUTFIX_KEEP_WORK)]
+}
