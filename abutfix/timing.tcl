@@ -29,6 +29,8 @@ proc abutfix::timing::jobs {config db work label {with_cells 1}} {
 # {net 1} sinks {net {inst ...}}}, with slacks in ns, worst over the scenes.
 proc abutfix::timing::collect {config work label statuses {with_cells 1}} {
     set result [dict create scenes {} cells {} clock_nets {} sinks {}]
+    set sinks [dict create]
+    array set seen {}
     foreach scene [abutfix::config::scenes $config] {
         lassign $scene mode corner
         set prefix [file join $work $label.$mode.$corner]
@@ -62,14 +64,16 @@ proc abutfix::timing::collect {config work label statuses {with_cells 1}} {
                 }
                 sink {
                     lassign $fields - inst net
-                    if {![dict exists $result sinks $net] || $inst ni [dict get $result sinks $net]} {
-                        dict lappend result sinks $net $inst
+                    if {![info exists seen($net,$inst)]} {
+                        set seen($net,$inst) 1
+                        dict lappend sinks $net $inst
                     }
                 }
             }
         }
         close $channel
     }
+    dict set result sinks $sinks
     return $result
 }
 

@@ -16,4 +16,5 @@ ci-repair:
 	bin/abutfix repair -config $(CI_ABUTFIX_CONFIG) -db $(CI_START)/6_final.odb -out $(CI_REPAIR)
 
 ci-signoff:
-	signoff run signoff/linkctl_ci.toml --only drc,routing,frozen
+	signoff run signoff/linkctl_ci_eco.toml -D run=repair -D odb=$(CI_REPAIR)/final.odb -D gds=$(CI_REPAIR)/final.gds \
+	    -D start=$(CI_START)/6_final.odb --only drc,routing,frozen --out build/ci/signoff
