@@ -293,7 +293,7 @@ proc abutfix::repair::repair {} {
 
     # Identify
     set clock_cells [abutfix::timing::clock_cells $block $timing]
-    set penalties [abutfix::timing::penalties $timing [config guard_band_ns]]
+    set penalties [abutfix::timing::penalties $timing [expr {[config guard_band_ns] + [config reroute_spread_ns]}]]
     set model [abutfix::layout::build $block $abutfix::config $clock_cells]
     set found [identify $model $markers [dict get $context table]]
     set identification [identification_json $found [llength $markers]]
@@ -409,7 +409,7 @@ proc abutfix::repair::repair {} {
             error "streaming or the deck failed after round $round; see [lindex $job 2]"
         }
         set markers [read_markers $current_markers]
-        set penalties [abutfix::timing::penalties $timing [config guard_band_ns]]
+        set penalties [abutfix::timing::penalties $timing [expr {[config guard_band_ns] + [config reroute_spread_ns]}]]
         set model [abutfix::layout::build $block $abutfix::config $clock_cells]
         set found [identify $model $markers [dict get $context start_table]]
         foreach key [dict get $found deck_only] {

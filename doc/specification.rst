@@ -152,7 +152,8 @@ folder the tool is started in.
    * - ``guard_band_ns``
      - Slack below which a cell's moves carry a timing penalty.
    * - ``reroute_spread_ns``
-     - Measured spread of an unedited reroute; added to every prediction.
+     - Measured spread of an unedited reroute (default 0). It is added to the guard band, because a rerouted net can
+       lose that much with no move at all.
    * - ``min_layer``, ``max_layer``
      - Routing layers of the ECO, as the stock flow set them.
    * - ``threads``
