@@ -102,6 +102,17 @@ def place(layout, top, rows):
     return placed
 
 
+def split_wrapper(text):
+    """An optional prefix "wrapper DX DY |" puts the rows in a cell of their own, placed at that offset in nm."""
+    if "|" not in text:
+        return None, text
+    head, rows = text.split("|", 1)
+    words = head.split()
+    if len(words) != 3 or words[0] != "wrapper":
+        raise ValueError(f"row prefix {head.strip()!r}")
+    return (int(words[1]), int(words[2])), rows
+
+
 def parse_rows(text):
     rows = []
     for part in text.split("/"):
@@ -146,9 +157,17 @@ def run_deck(gds, top, out):
     return result.returncode, result.stdout + result.stderr
 
 
-def write_case(layout, name, rows, folder):
+def write_case(layout, name, rows, folder, wrapper=None):
     top = layout.create_cell(name)
-    placed = place(layout, top, rows)
+    if wrapper is None:
+        placed = place(layout, top, rows)
+    else:
+        # place the rows in a wrapper cell and move their boundaries with it
+        holder = layout.create_cell(f"{name}_wrapper")
+        placed = place(layout, holder, rows)
+        dx, dy = (nm(layout, value) for value in wrapper)
+        top.insert(db.CellInstArray(holder.cell_index(), db.Trans(dx, dy)))
+        placed = [(bottom + dy, upper + dy, [x + dx for x in boundaries]) for bottom, upper, boundaries in placed]
     options = db.SaveLayoutOptions()
     options.select_cell(top.cell_index())
     gds = folder / f"{name}.gds"
@@ -289,7 +308,8 @@ def main():
     written, results = [], {}
     for case in cases:
         try:
-            _, placed = write_case(layout, case["case"], parse_rows(case["rows"]), folder)
+            wrapper, rows = split_wrapper(case["rows"])
+            _, placed = write_case(layout, case["case"], parse_rows(rows), folder, wrapper)
             written.append((case["case"], placed, case["expected"]))
         except Exception as error:
             results[case["case"]] = (False, f"could not build: {error}")

@@ -1,0 +1,103 @@
+# Run configuration tests
+
+source [file join [file dirname [info script]] harness.tcl]
+tool_source abutfix config
+
+# Write a repair configuration with only its required keys, each file an empty stand-in
+proc small_config {name {extra {}}} {
+    set folder [scratch inputs]
+    foreach file {tech.lef cells.lef cells.gds asap7.lyt deck.drc asap7.pairs slow.lib fast.lib setRC.tcl rcx.rules func.sdc} {
+        write_file [file join $folder $file] ""
+    }
+    set lines [list \
+        "kit asap7" \
+        "tech_lef $folder/tech.lef" \
+        "lef $folder/cells.lef" \
+        "cell_gds $folder/cells.gds" \
+        "layer_tech $folder/asap7.lyt" \
+        "deck $folder/deck.drc" \
+        "table $folder/asap7.pairs" \
+        "corner slow slow $folder/slow.lib" \
+        "corner fast fast $folder/fast.lib" \
+        "rc_setup $folder/setRC.tcl" \
+        "rcx_rules $folder/rcx.rules" \
+        "mode func $folder/func.sdc" \
+        "fill_masters FILLER_ASAP7_75t_R" \
+        "guard_band_ns 0.05" \
+        "min_layer M2" \
+        "max_layer M7"]
+    return [write_file [scratch $name.config] "[join [concat $lines $extra] \n]\n"]
+}
+
+proc absent {name} {
+    set path [scratch $name]
+    file delete $path
+    return $path
+}
+
+# Read a configuration that must be refused as bad input (exit 2)
+proc refused {path pattern what} {
+    check_error {abutfix::config::read $path repair} $pattern $what
+    check_equal [lrange $::errorCode 0 1] {ABUTFIX INPUT} "$what: error code"
+}
+
+# Defaults of the optional keys
+# Each broken input sets its key to the value in the last column, which is valid but not the default.
+set optional {
+    derate            0.05  0.1
+    window_cells      4     5
+    shift_sites       3     2
+    evict_radius_um   20    10
+    reroute_spread_ns 0     0.1
+}
+foreach {key default other} $optional {
+    test default_$key [string map [list @KEY@ $key @DEFAULT@ $default] {
+        set config [abutfix::config::read [small_config defaults] repair]
+        check {[dict exists $config @KEY@]} "@KEY@ has a value without a line"
+        set value [dict get $config @KEY@]
+        check {[string is double -strict $value] && $value == @DEFAULT@} "default of @KEY@ is $value, not @DEFAULT@"
+    }] -broken [string map [list @LINE@ [list "$key $other"]] {
+        wrap small_config {name {extra {}}} {
+            return [@ORIGINAL@ $name [concat $extra [list @LINE@]]]
+        }
+    }]
+}
+
+test given_values {
+    set lines {}
+    foreach {key default other} $::optional {
+        lappend lines "$key $other"
+    }
+    set config [abutfix::config::read [small_config given $lines] repair]
+    foreach {key default other} $::optional {
+        check {[dict get $config $key] == $other} "$key given as $other reads [dict get $config $key]"
+    }
+} -broken {
+    wrap small_config {name {extra {}}} {
+        return [@ORIGINAL@ $name]
+    }
+}
+
+# Refused configurations
+test unknown_key {
+    refused [small_config unknown_key {"window_sites 4"}] "*unknown key 'window_sites'*" "configuration with window_sites"
+} -broken {
+    wrap small_config {name {extra {}}} {
+        return [@ORIGINAL@ $name [string map {window_sites window_cells} $extra]]
+    }
+}
+
+test missing_configuration {
+    refused [absent no_such.config] "configuration * does not exist" "configuration that does not exist"
+} -broken {
+    stub absent {name} {return [small_config stand_in]}
+}
+
+test missing_named_file {
+    set path [small_config missing_file [list "metal_fill_rules [absent no_such.rules]"]]
+    refused $path "* line 17: file * does not exist" "configuration that names a missing file"
+} -broken {
+    stub absent {name} {return [small_config stand_in]}
+}
+
+harness::finish
