@@ -1,0 +1,53 @@
+# Link controller, limits from its specification
+
+kind = "block"
+kit = "asap7"
+cells = 45000
+
+[timing]
+max_delay_ns = 0.9
+
+[[timing.clock]]
+name = "core_clk"
+period_ns = 0.9
+
+[[timing.clock]]
+name = "tx_clk"
+period_ns = 0.9
+
+[[timing.clock]]
+name = "rx_clk"
+period_ns = 0.9
+
+[[timing.clock]]
+name = "*"
+uncertainty_ns = [0.01, 0.03]
+
+[[timing.port]]
+name = "*"
+input_pct = [2, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_tx_crossing.write_gray", "*u_tx_crossing.read_gray", "*u_tx_crossing.published_pointer",
+        "*u_rx_crossing.write_gray", "*u_rx_crossing.read_gray", "*u_rx_crossing.published_pointer",
+        "*u_event_crossing.write_gray", "*u_event_crossing.read_gray", "*u_event_crossing.published_pointer"]
+reason = "Gray-coded FIFO pointers into two-stage synchronizers; synthesis merges each pointer's top bit with its Gray code"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_transmit.mode"]
+reason = "the transmit state, read by the receive side and the core as a level through two-stage synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*u_tx_crossing.storage", "*u_rx_crossing.storage", "*u_event_crossing.storage"]
+reason = "FIFO words, read only where the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "tx_rst_n", "rx_rst_n", "*u_reset_control.link_enable"]
+reason = "asynchronous resets, each released through a reset synchronizer of its domain"

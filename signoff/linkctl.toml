@@ -1,0 +1,23 @@
+# Link controller, full configuration
+
+include = "signoff/linkctl.limits.toml"
+design = "blocks/linkctl/design.json"
+
+[files]
+synth = "build/linkctl/results/asap7/linkctl/base/1_2_yosys.v"
+odb = "build/linkctl/results/asap7/linkctl/base/6_final.odb"
+gds = "build/linkctl/results/asap7/linkctl/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["blocks/linkctl/flow/func.sdc"]
+
+[[mode]]
+name = "loopback"
+sdc = ["blocks/linkctl/flow/loopback.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[decks]
+own = ["deck/asap7_abutment.drc"]
