@@ -57,6 +57,15 @@ README names; *open* means it is not built or not run yet, and the README's know
      - serious
      - Incremental global routing starts before any edit, in the tool and in the baseline.
      - end-to-end test ``eco_evict`` (an evicted cell's nets get new guides and route clean).
+   * - R5a
+     - A flipped cell keeps the pin access points of its old orientation in the database, so incremental global
+       routing sees no pin change on its nets and gives them no new guides, although the pins moved by up to the
+       cell's width.
+     - serious
+     - The ECO runs pin access again after the edits and before incremental global routing ends, and then checks
+       that every pin of every rerouted net lies inside one of its net's new guides, stopping the batch if one does
+       not.
+     - the guide check in every ECO (``abutfix: guides of N nets cover their pins`` in each round's log).
    * - R6
      - An ECO detailed route stopped with DRT-1231 on a pin without access. If that pin is a moved cell's, destroying
        more wires does not help, and an abort loses the whole batch. A move taken back left its nets routed to the old

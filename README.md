@@ -33,9 +33,10 @@ drawn.
 
 `make faults` copies the tree for each row into `build/faults/ID`, plants the fault and runs the check there. Each
 check must first pass on a clean copy, or its faults are not judged and the run fails. The checks are make targets
-run in the copy, or `unit:STEM,...` for the named unit test files. `faults-sdc-check` judges the reduced block's
-constraints with `signoff --early` on the placed database of the main build, so it needs `make linkctl-ci-start`
-first. A check that times out (`FAULTS_MINUTES`, 30 by default) counts as a catch and is printed as a time-out. The run
+run in the copy, or `unit:STEM,...` for the named unit test files. `flow-sdc-check` (`tools/check_flow_sdc.tcl`)
+reads the reduced block's post-CTS database of the main build with the flow's merged-mode constraints, so it needs
+`make linkctl-ci-start` first. `faults-sdc-check` judges the same block's signoff modes with `signoff --early` on its
+placed database. A check that times out (`FAULTS_MINUTES`, 30 by default) counts as a catch and is printed as a time-out. The run
 fails if any fault is missed or not judged.
 
 ### Bars and baseline

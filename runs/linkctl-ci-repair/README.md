@@ -1,0 +1,65 @@
+# Reduced link controller repair
+
+This run is CI's own: `.ci/run` in a clean clone of commit `b3e15a9`, with an empty home folder, on a machine shared
+with a full-size flow (load about 18 on 15 cores). It took the reduced link controller (`linkctl_ci`, one SRAM)
+through the stock flow, repaired it with `bin/abutfix repair -config blocks/linkctl/abutfix_ci.cfg` and judged the
+result with `signoff run signoff/linkctl_ci_eco.toml --only drc,routing,frozen`. Deck SHA-256 `c6076215…d385c`, pair
+table SHA-256 `f5a17a57…ec11ff`.
+
+## Result
+
+One round cleared every weakpoint, with no router violation, and signoff passed its three checks.
+
+| Figure | Start | Repair |
+|---|---|---|
+| deck markers (`m1_tip`) | 245 | 0 |
+| weakpoints (boundaries) | 243 | 0 |
+| wirelength, abutfix's count (um) | 19,364.0 | 19,378.4 (+0.07%) |
+| wirelength, signoff (um) | not judged in this run | 19,382.4 |
+| router violations | 0 | 0 |
+| setup WNS, slow corner, both modes (ns) | 0.0278 | 0.0189 |
+| hold WNS, fast corner, func (ns) | 0.0140 | 0.0138 |
+| setup and hold TNS, every scene (ns) | 0 | 0 |
+
+The moves were 80 flips and 133 shifts in 187 windows, with 951 fill changes, and 610 nets were rerouted. No swap and
+no eviction was needed. signoff's frozen check counted 213 cells moved and 2,516 nets rerouted, because the detailed
+router also reshapes nets beside the ones it was given. The netlist, ports, clock tree, pins and outline are unchanged.
+
+## Times
+
+| Step | Seconds |
+|---|---|
+| stock flow to the start | 1,469 |
+| repair: start timing and deck | 27 |
+| repair: pin access | 13 |
+| repair: solve | 96 |
+| repair: ECO (detailed route most of it) | 700 |
+| repair: closing checks | 30 |
+| signoff drc, routing, frozen | 306 |
+| CI in all, with tests and planted faults | 2,913 |
+
+## Report excerpts
+
+    Round 1
+      windows          187
+      matches_in       243
+      matches_out      0
+      moves            flip 80 shift 133 swap 0 evict 0 fill 951
+      router_violations 0
+      func/slow        setup_wns_ns=0.0189 ... start_setup_wns_ns=0.0278
+
+    PASS  frozen       6 of 6 items passed, 81 s
+    PASS  routing      4 of 4 items passed, 87 s
+    PASS  drc          4 of 4 items passed, 301 s
+
+## What failed or was not checked
+
+* Setup WNS at the slow corner fell by 8.9 ps in both modes. The unedited reroute of the same nets was not run here,
+  but on an earlier reduced start it was byte-identical to the start, so the noise is zero and this loss misses the
+  timing bar. The batch timing prediction, which should swap such a move for the window's next-best one, is not built
+  yet. The guard band (50 ps) only penalizes moving cells that are already near the limit.
+* Timing, placement and lvs were not judged by signoff in this run. The figures above are abutfix's own timing.
+* CI took 49 minutes, against an aim of twenty, because the reduced block has 5,913 cells instead of about 3,000 and
+  the machine was loaded.
+
+`report.txt` beside this file is abutfix's full report of the run.
