@@ -1,5 +1,97 @@
 # abutfix
 
+abutfix is a post-route repair step that runs in OpenROAD. It clears the cell-abutment lithography weakpoints that a
+pattern deck flags on a routed block, by mirroring, shifting and swapping cells and choosing other fill, and routes
+all its moves in one incremental ECO per round. The netlist is never edited. The specification
+(`doc/specification.rst`) describes the commands, the formats and the bars. *ASAP7 abutment pattern deck*
+(`doc/deck_asap7.rst`) gives the deck's rules and their derivation, *Link controller* (`doc/linkctl.rst` and
+`doc/linkctl_flow.rst`) the first test block, and *Design review* (`doc/design_review.rst`) the review table.
+
+## Use
+
+You repair a routed ORFS database (`6_final.odb`) with
+
+    bin/abutfix repair -config blocks/linkctl/abutfix.cfg -db 6_final.odb -out build/repair/linkctl
+
+and get `final.odb`, `final.def`, `final.gds`, the change list `changes.tsv`, the residual list `residuals.tsv` and
+the run report `report.json` in the output folder. `bin/abutfix replay` applies a change list to the same start,
+`bin/abutfix reroute` reroutes the change list's nets with no move (the noise of the bars), and `bin/abutfix check`
+only reports. `bin/abutfix characterize -config tables/asap7.cfg` builds a pair table.
+
+| Make target | What it does | Where it runs |
+|---|---|---|
+| `make test` | unit, end-to-end and deck tests | CI |
+| `make linkctl-ci-start` | reduced link controller through the stock flow | CI |
+| `make ci-repair`, `make ci-signoff` | repair of the reduced block and its signoff judgement | CI |
+| `make faults` | planted faults, each of which must be caught | CI |
+| `make linkctl-start` | full-size link controller through the stock flow, each stage's database kept | outside CI |
+| `make baseline-linkctl` | the owner's whitespace script on the full-size start | outside CI |
+| `make repair-linkctl`, `make reroute-linkctl` | full-size repair and its unedited reroute | outside CI |
+| `make judge-linkctl`, `make bars-linkctl` | signoff on start, reroute, repair and baseline, and the bars | outside CI |
+| `make table-asap7` | regenerates `tables/asap7.pairs` | outside CI |
+| `make model` | Murphi model of the link's replay rules | outside CI |
+
+## Status
+
+Figures below come from commit `df3096d` unless a line names another run. Each names its run record under `runs/`.
+
+| Bar or deliverable | State | Figure and run |
+|---|---|---|
+| pattern deck (ASAP7) | frozen | SHA-256 `c6076215…d385c`; 31 deck tests pass (`make deck-test`) |
+| pair table (ASAP7) | built | 848 masters, 431 profiles, `m1_tip` flags 5.133% of ordered pairs, `v0_cluster` none; sample of 7,000 boundaries agrees (`runs/table-asap7`) |
+| unit and end-to-end tests | pass | 139 unit and 31 deck tests (`make test`) |
+| planted faults | all caught | 5 active of 7 rows caught, 2 shown equivalent (`make faults`) |
+| reduced block: weakpoints | met | 245 markers to 0 in one round (`runs/linkctl-ci-repair`) |
+| reduced block: rules | met | signoff drc, routing and frozen pass (`runs/linkctl-ci-repair`) |
+| reduced block: wirelength | met | +0.07% (`runs/linkctl-ci-repair`) |
+| reduced block: timing | **not met** | slow setup WNS 27.8 to 18.9 ps with zero noise (`runs/linkctl-ci-repair`) |
+| full-size start and baseline | **open** | see known issues |
+| full-size repair, reroute and bars | **open** | see known issues |
+| CI time | **not met** | 49 minutes against an aim of twenty (`runs/linkctl-ci-repair`) |
+
+## Known issues
+
+Each open target, failing test and part not yet built, with its reason.
+
+1. **Full-size bars not yet judged.** The full-size start of the link controller was rebuilt with a 30 ps setup
+   margin after the first start missed setup by 23 ps once extracted (*Link controller: constraints and flow*).
+   The repair, unedited reroute, baseline and their signoff runs on that start had not finished when this was
+   written, so no full-size bar is claimed here.
+2. **Timing bar missed on the reduced block.** abutfix's batch timing prediction is not built: every solved batch is
+   routed as it is, and the `TIMING` reason is never given. The guard band only penalizes moving cells that already
+   have little slack, so a move on a path with 26 to 50 ps of slack can still cost it. The review rows R1 (next-best
+   after a timing rejection, tested only in the solver) and R11 (latency of a flop flip's leaf net, which the penalty
+   counts but no test checks) stay open with it.
+3. **The full configuration is smaller than planned.** Synthesis gives 33,015 cells for the full link controller
+   against about 45,000. Every unit of the plan is there, and nothing was padded. The reduced configuration has 5,913
+   cells against about 3,000, because the framer, the receive checker and the event crossing alone take about 2,700,
+   which makes CI slower than its aim.
+4. **Only one deck rule fires on ASAP7.** With rails removed, `v0_cluster` flags no pair of the library, because ASAP7
+   keeps signal contacts at least 27 nm from a cell edge. Every weakpoint comes from `m1_tip`, whose flagged gaps of 72
+   to 89 nm lie well above the 31 nm tip-to-tip minimum. No lithography simulation backs either threshold.
+5. **Router stop and take-back not seen.** The batch split after a detailed-router stop and the take-back after a
+   router violation are built but have never run on a real stop (R6).
+6. **Metal fill is redone over the whole die.** The detailed router does not see metal fill, so each ECO removes all of
+   it and runs the stock density fill again afterwards. Fill therefore changes everywhere, not only in touched
+   segments.
+7. **Fill is replaced inside windows only**, which is narrower than the touched segments that the specification
+   names. No case where that leaves a cell and fill match was seen.
+8. **Approximations in the solver.** Wirelength counts each moved cell's pins against the rest of each net as if that
+   cell moved alone, in x only. A proof at its 200,000-state limit takes about 10 s.
+9. **Deck test gap.** A deck that passes the wrong transform two levels down the hierarchy is not caught: the wrapper
+   case sits directly under the top cell.
+10. **Link controller limits.** The receive side has no flow control (a frame that finds the receive crossing full is
+    dropped and recovered by a negative acknowledgement); a restart at the receiving end loses frames that may already
+    be acknowledged; the restart's quiet period of 256 cycles must outlast the round trip; STOP is taken from one word
+    with no CRC; the clock mux can glitch if `loopback` changes while `rx_rst_n` is released; the bench only tests a
+    link looped to itself. The Murphi model's liveness was proved at its base size only.
+11. **Block checks not run.** Of signoff's function and logic groups only design, bench and coverage were run on the
+    link controller; mutants, gatesim, crossings, structure and equivalence were not. `design.json` gives a target of
+    0.8 ns while the constraints use 0.9 ns, which stands in `signoff/pending`.
+12. **signoff limits in the bar comparison.** Stock-rule DRC markers lie inside cells and are compared by count; opens
+    and shorts are named five at a time, so a longer list fails as undecided; a large die's DRC is sampled by window.
+13. **IHP SG13G2** (the second release) is not started.
+
 ## Running the tests
 
 You run the unit and deck tests from the repository's root with `make test`. Each test prints its progress and a
@@ -59,3 +151,21 @@ these limits of what signoff writes:
 * On a die of over 36 windows signoff runs the kit's deck on a sample of windows, and the sample can differ between
   runs. A marker in a window that only the repair's run checked then counts as new, and a window that only the
   start's run checked is not judged on the repair. The bar's line says when the deck was sampled.
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| `abutfix/`, `bin/` | the tool, Tcl in OpenROAD, and its launcher |
+| `deck/` | the ASAP7 pattern deck, its runner and the characterization array's layout script |
+| `tables/` | the generated pair table and the configuration that generates it |
+| `blocks/linkctl/` | the link controller: Murphi model, RTL, bench, flow settings, constraints, repair configurations |
+| `baseline/` | the owner's whitespace script |
+| `signoff/` | signoff configurations and the pending list |
+| `tests/` | unit and end-to-end tests, deck tests, `cases/` (inputs the project writes), planted faults |
+| `tools/` | the bar comparison, the flow-mode constraint check and the stage hashes |
+| `runs/` | run records |
+| `doc/` | specification, block documents and the review table |
+
+The tools are those installed on the machine: OpenROAD, Yosys, KLayout, Verilator and the ORFS ASAP7 platform in
+`$FLOW_HOME`. rumur (Debian) is needed by `make model` only.
