@@ -24,8 +24,9 @@ README names; *open* means it is not built or not run yet, and the README's know
      - serious
      - Up to three rounds may move cells, and each solves its windows again without the states that failed. Only
        ``FIXED_PAIR`` and ``NO_LEGAL_MOVE`` are excused, and a weakpoint is listed only once its search is exhausted.
-     - unit test ``solve_next_best`` (a rejected first solution, the next-best applied); the full-size residual
-       list. Status: see README.
+     - unit test ``solve.exclude_gives_next_best`` (a rejected first solution, the next-best returned). Open: the tool never
+       rejects a batch for timing yet, so no run has applied a next-best solution, and no full-size residual list
+       exists.
    * - R2
      - A deck that reads every contact flags INVx1 beside INVx1, because every ASAP7 master but FILLERxp5 has rail
        contacts 45 to 63 nm inside both edges. Such a rule flagged about half of all ordered pairs, and no fill can
@@ -33,7 +34,8 @@ README names; *open* means it is not built or not run yet, and the README's know
      - serious
      - The deck removes the supply rails and the contacts on them, and the share of library pairs that each rule
        flags is recorded before the deck is frozen.
-     - deck test ``inv_inv_clean``; the statistics in *ASAP7 abutment pattern deck*.
+     - deck tests ``inv_inv`` and ``inv_inv_fs`` and the constructed ``rail_contacts``; the statistics in *ASAP7 abutment
+       pattern deck*.
    * - R3
      - Fill and tap cells are narrow and carry contacts near both edges, and shapes across the shared rail of the
        next row lie within any useful reach. A verdict then depends on third cells, and a characterization array with
@@ -42,21 +44,24 @@ README names; *open* means it is not built or not run yet, and the README's know
      - The deck counts only the shapes of the two cells that share a boundary, in their row. Gaps are chains of
        abutments with fill. The characterization array leaves an empty row between pair rows, and a sample of
        stacked rows and three-cell chains is checked against the pair verdicts.
-     - deck test ``flip_next_row``; the characterization's sample check (run record of the table).
+     - deck tests ``row_flip_a`` to ``row_flip_d`` and ``third_cell``; the characterization's sample check of stacked rows
+       and three-cell chains (run record *ASAP7 pair table*).
    * - R4
      - Decap fill placed after detailed routing can break spacing to wires, and nothing checked it. A cell and fill
        match that every fill master shares could not be cleared by another fill.
      - serious
      - Fill goes in before the detailed route, without the masters that the kit's notes forbid beside wires, and the
        router's rule check follows. A cell and fill match that no fill clears goes to the window solve.
-     - unit test ``solve_fill_needs_flip``; the full-size run's drc and routing items.
+     - unit test ``solve.cell_fill_needs_flip``; signoff drc and routing on the reduced repair (run record *Reduced link
+       controller repair*). Open: the full-size run.
    * - R5
      - The ECO applied the moves before incremental global routing started. The global router learns dirty nets
        from database callbacks on instance moves, so it marked nothing, and evicted cells' pins lay outside the old
        guides.
      - serious
      - Incremental global routing starts before any edit, in the tool and in the baseline.
-     - end-to-end test ``eco_evict`` (an evicted cell's nets get new guides and route clean).
+     - end-to-end test ``repair.packed_pair_evicted``, where the ECO's guide check covers the evicted cell's pins and the
+       result routes clean.
    * - R5a
      - A flipped cell keeps the pin access points of its old orientation in the database, so incremental global
        routing sees no pin change on its nets and gives them no new guides, although the pins moved by up to the
@@ -74,21 +79,22 @@ README names; *open* means it is not built or not run yet, and the README's know
      - Pin access is analysed for each master, orientation and site offset, and states without access are never
        used. On a router stop the batch is split in two. Nets of a move taken back are rerouted and checked before the
        database is written.
-     - unit test ``solve_denied_state``; a run record of a split batch or a take-back (open until one happens).
+     - unit test ``solve.denied_state_unused``. Open: no router stop or take-back has happened in a run yet.
    * - R7
      - A weakpoint cleared by swapping fill had no line in a change list of moves, so replay left the old fill and the
        match came back. Lines written per round carried intermediate places, which failed replay's check.
      - serious
      - The change list has one start-to-final line per instance and a line for each fill removed or inserted. Replay
        ends with the router's rule check and the deck, and writes nothing if either fails.
-     - end-to-end test ``replay_matches_repair`` on a small case, and replay on the reduced block in CI.
+     - end-to-end test ``repair.replay_same_placement`` on a small case, fill included. Replay on the reduced block ran
+       during development but is not part of CI.
    * - R8
      - The 60-minute budget added up only by giving later rounds too little. With a detailed route of about nine
        minutes at 45,000 cells, a router restart and whole-layout checks, two rounds take about 75 minutes.
      - serious
      - The first round is budgeted with its restart reserve, and every step's time is reported. The aim holds when
        one round clears everything, and an overrun is recorded.
-     - the full-size run record with every step's time.
+     - the run report's time of every step (run record *Reduced link controller repair*). Open: the full-size run.
    * - R9
      - Noise taken over random reroutes of as many nets as the repair touched catches critical paths that the repair
        never touches, which widens the allowance. Four scenes in one session mix corners in the generated clock's
@@ -96,27 +102,27 @@ README names; *open* means it is not built or not run yet, and the README's know
      - serious
      - The noise comes from the unedited reroute of exactly the repair's nets. Timing runs one corner per session,
        with scenes in parallel.
-     - the full-size comparison of start, unedited reroute and repair by ``tools/compare_bars.tcl``.
+     - ``tools/compare_bars.tcl`` and its unit tests. Open: the full-size comparison.
    * - R10
      - Where a free site lies beside a weakpoint, a one-site shift moves pins by 54 nm, while a flip moves a wide
        flop's pins by up to 1.35 um. A flips-first search can lose to the baseline on wirelength.
      - serious
      - Flips and shifts are solved together, so that wirelength chooses, and the unedited reroute's wirelength is
        recorded beside the others.
-     - unit test ``solve_shift_beats_flip``; the full-size wirelength comparison.
+     - unit tests ``solve.shift_beats_flip`` and ``solve.flip_beats_shift``. Open: the full-size wirelength comparison.
    * - R11
      - Flipping a flop moves its clock pin, and the ECO reroutes the whole clock leaf net, which changes the latency
        at every sink of that net.
      - serious
      - A clock sink's timing penalty counts the latency change at every sink of its leaf net.
-     - a prediction test on a flop flip (open: the batch prediction is not built yet).
+     - open: the penalty counts every sink of the leaf net, but the batch prediction and its test are not built.
    * - R12
      - A CI that takes a 5,000-cell block through the stock flow, two repair rounds and two signoff runs takes 18 to
        24 minutes before any other test.
      - minor
      - The reduced block has about 3,000 cells and one SRAM, and is judged by ``signoff run --only`` on the deck,
        routing and frozen checks.
-     - CI's own time, printed per step by ``.ci/run``.
+     - CI's own time, printed per step by ``.ci/run``. Not met: the reduced block has 5,913 cells and CI took 49 minutes.
    * - S1
      - Three cells fill a macro-side segment and only the order C A B is clean. Adjacent swaps reach only B A C and
        A C B, and all three cells are too critical to evict. A search that gives up within its limits would list the
@@ -124,20 +130,20 @@ README names; *open* means it is not built or not run yet, and the README's know
      - serious
      - ``NO_LEGAL_MOVE`` needs a proof over every order, flip and placement without the tool's limits. A weakpoint
        left by the limits is ``SEARCH_LIMIT``, which counts against the bar.
-     - unit test ``prove_reorder_only``.
+     - unit tests ``solve.prove_reorder_clean`` and ``solve.classify_reorder_not_excused``.
    * - S2
      - The rules bar compared pass and fail items, so a start with three DRC markers and a repair with forty passed.
      - serious
      - The comparison reads individual markers by rule and place, and opens and shorts by net, and fails on any new
        one even where the item already fails on the start.
-     - test of ``tools/compare_bars.tcl`` on a case with new markers under a failing item.
+     - unit test ``compare_bars.new_drc_marker_of_a_failing_rule``, with ``new_open`` and ``new_short_beside_an_old_one``.
    * - S3
      - Replay's closing deck run found the one accepted ``FIXED_PAIR`` match, so no change list of a block with an
        excused weakpoint could ever be replayed.
      - serious
      - The change list records accepted weakpoints on ``accept`` lines, and replay fails only on matches that are not
        among them.
-     - end-to-end test ``replay_with_accept``.
+     - end-to-end tests ``repair.fixed_pair_listed`` and ``repair.replay_unaccepted_match``.
    * - S4
      - A reroute changed an unedited net and created a match in a segment that no round touched. A deck run on clips
        around touched segments missed it, and the residual list had no reason for a window never searched.
@@ -145,7 +151,8 @@ README names; *open* means it is not built or not run yet, and the README's know
      - The deck reads only the cells' own layouts, never the routing, so a reroute alone cannot create a match on
        either kit. The deck still runs on the whole layout in every round, and a match found after the last round is
        listed as ``ROUND_LIMIT``, which counts against the bar.
-     - the repair's report (deck matches per round); unit test of the reason codes.
+     - the deck's own definition (deck test ``third_cell``) and the whole-layout deck run in every round of the repair's
+       report; unit test ``solve.classify_proof_outcomes`` for the reason codes.
    * - S5
      - After the receive domain alone is reset, its expected sequence number returns to 0 while the peer's oldest
        unacknowledged frame is 37, so every replay is refused and the link replays forever. Entering loopback in
@@ -153,4 +160,5 @@ README names; *open* means it is not built or not run yet, and the README's know
      - serious
      - A link restart, triggered by any single-domain reset or a loopback change, realigns both ends' sequence
        numbers and holds the ports not ready until it is done (*Link controller*, section on resets).
-     - the Murphi model and the smoke test's mid-traffic reset runs.
+     - the Murphi model (``make model``, with its weakened copy ``no_restart`` caught) and the smoke bench's mid-traffic
+       reset runs.
