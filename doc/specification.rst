@@ -97,9 +97,11 @@ Common options:
    * - ``-threads N``
      - Parallel processes and router threads (default: the configuration's ``threads``).
 
-Exit status is 0 on success, 1 when the command ran to its end but a bar of its own failed (``replay`` whose closing
-check finds a new match), and 2 for bad or unsupported input. An error prints one line that starts with
-``abutfix: error:`` and names the object and the rule it broke.
+Exit status is 0 on success, 1 when the command ran to its end but a bar of its own failed, 2 for bad or unsupported
+input, and 3 when a tool step crashed or stopped. ``repair`` exits 1, and still writes its outputs, when weakpoints
+that count against the bar are left. ``replay`` exits 1, and writes nothing, when its closing check finds a new match.
+An error prints one line that starts with ``abutfix: error:`` and names the object and the rule it broke. Two runs
+may not write to the same output folder at once.
 
 Run configuration
 -----------------
@@ -122,6 +124,8 @@ folder the tool is started in.
      - The library GDS files, for streaming and characterization.
    * - ``layer_tech``
      - The KLayout technology file (``.lyt``) that the stock flow streams with.
+   * - ``gds_allow_empty``
+     - A pattern of masters that may have no layout when the GDS is streamed (the kit's SRAM abstracts).
    * - ``deck``
      - The pattern deck.
    * - ``table``
@@ -133,6 +137,8 @@ folder the tool is started in.
      - A Tcl file with the ``set_layer_rc`` and ``set_wire_rc`` commands of the kit.
    * - ``rcx_rules``
      - The extraction rules for ``extract_parasitics``.
+   * - ``spef CORNER FILE``
+     - Optional parasitics of the start at one corner, read in place of a fresh extraction.
    * - ``mode NAME SDC...``
      - One line for each mode, with its SDC files. At least one.
    * - ``derate``
@@ -143,6 +149,9 @@ folder the tool is started in.
      - The fill masters that the tool may place, widest first.
    * - ``fill_forbidden``
      - Masters never placed as fill, because they break rules beside wires.
+   * - ``metal_fill_rules``
+     - The stock flow's metal fill rules (``density_fill -rules``). Required when the start holds metal fill, because
+       the detailed router does not see fill: each ECO removes it before routing and fills again afterwards.
    * - ``window_cells``
      - Cells on each side of a weakpoint in a window (default 4).
    * - ``shift_sites``
@@ -159,7 +168,9 @@ folder the tool is started in.
    * - ``threads``
      - Default parallelism.
 
-An unknown key, a missing required key or a file that does not exist is an error (exit 2).
+An unknown key, a missing required key or a file that does not exist is an error (exit 2). ``repair`` requires
+``guard_band_ns``, ``fill_masters``, ``min_layer`` and ``max_layer``, ``replay`` the last three, and ``reroute`` the
+routing layers. ``threads`` defaults to 4.
 
 Pattern deck and marker list
 ----------------------------
@@ -309,6 +320,7 @@ Residual list
      - yes
    * - ``TABLE_MISS``
      - The deck flags an abutment that the table calls clean, and no configuration that the deck accepts was found.
+       A marker that lies on no cell boundary is listed with this reason too.
      - yes
    * - ``ROUND_LIMIT``
      - The match was found by the closing deck run after the last round, so no round was left to repair it.
@@ -349,9 +361,9 @@ Layout model
 ~~~~~~~~~~~~
 
 Rows are cut into segments. Each segment holds its movable cells and its fill in order, with each cell's width in
-sites, its site index, its flip and its pins. Fill is taken out only in the segments that a batch touches. In those
-the tool fills each gap from the table, so that no cell and fill pair is flagged, using only the configured fill
-masters.
+sites, its site index, its flip and its pins. Fill is taken out only inside the windows that a batch solves, which is
+narrower than the whole segment. There the tool fills each gap from the table, so that no cell and fill pair is
+flagged, using only the configured fill masters.
 
 Window solve
 ~~~~~~~~~~~~
