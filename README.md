@@ -74,8 +74,8 @@ Each open target, failing test and part not yet built, with its reason.
 6. **Metal fill is redone over the whole die.** The detailed router does not see metal fill, so each ECO removes all of
    it and runs the stock density fill again afterwards. Fill therefore changes everywhere, not only in touched
    segments.
-7. **Fill is replaced inside windows only**, which is narrower than the touched segments that the specification
-   names. No case where that leaves a cell and fill match was seen.
+7. **Fill is replaced inside solved windows only**, which is narrower than the whole touched segment that the plan
+   named. No case where that leaves a cell and fill match was seen.
 8. **Approximations in the solver.** Wirelength counts each moved cell's pins against the rest of each net as if that
    cell moved alone, in x only. A proof at its 200,000-state limit takes about 10 s.
 9. **Deck test gap.** A deck that passes the wrong transform two levels down the hierarchy is not caught: the wrapper
