@@ -33,7 +33,7 @@ only reports. `bin/abutfix characterize -config tables/asap7.cfg` builds a pair 
 
 ## Status
 
-Figures below come from commit `df3096d` unless a line names another run. Each names its run record under `runs/`.
+Figures below come from commit `df3096d` (CI's clean-clone run of `b3e15a9`) unless a line names another run. Each names its run record under `runs/`.
 
 | Bar or deliverable | State | Figure and run |
 |---|---|---|
@@ -45,8 +45,9 @@ Figures below come from commit `df3096d` unless a line names another run. Each n
 | reduced block: rules | met | signoff drc, routing and frozen pass (`runs/linkctl-ci-repair`) |
 | reduced block: wirelength | met | +0.07% (`runs/linkctl-ci-repair`) |
 | reduced block: timing | **not met** | slow setup WNS 27.8 to 18.9 ps with zero noise (`runs/linkctl-ci-repair`) |
-| full-size start and baseline | **open** | see known issues |
-| full-size repair, reroute and bars | **open** | see known issues |
+| full-size start | **open** | the first start missed setup by 22.9 ps and was rebuilt with a 30 ps margin; the rebuild had not finished (`runs/linkctl-start`) |
+| full-size repair, development run | done, not judged | first start: 1,999 markers to 0 in one round, no router violation, wirelength -0.03%, 60 min on 8 threads (`runs/linkctl-repair`) |
+| full-size baseline, reroute and bars | **open** | not run to the end; see known issues |
 | CI time | **not met** | 49 minutes against an aim of twenty (`runs/linkctl-ci-repair`) |
 
 ## Known issues
@@ -55,8 +56,10 @@ Each open target, failing test and part not yet built, with its reason.
 
 1. **Full-size bars not yet judged.** The full-size start of the link controller was rebuilt with a 30 ps setup
    margin after the first start missed setup by 23 ps once extracted (*Link controller: constraints and flow*).
-   The repair, unedited reroute, baseline and their signoff runs on that start had not finished when this was
-   written, so no full-size bar is claimed here.
+   That rebuild had not finished, so the release runs on it (`make baseline-linkctl`, `repair-linkctl`,
+   `reroute-linkctl`, `judge-linkctl`, `bars-linkctl`) were not run. A development repair of the first start cleared
+   every marker (`runs/linkctl-repair`), but its unedited reroute, its baseline and signoff were not run, so no
+   full-size bar is claimed here.
 2. **Timing bar missed on the reduced block.** abutfix's batch timing prediction is not built: every solved batch is
    routed as it is, and the `TIMING` reason is never given. The guard band only penalizes moving cells that already
    have little slack, so a move on a path with 26 to 50 ps of slack can still cost it. The review rows R1 (next-best

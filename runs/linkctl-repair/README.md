@@ -19,7 +19,7 @@ router's wirelength); signoff was not run on this result.
 | router violations | 0 | 0 |
 | wirelength (um) | 170,574.4 | 170,526.3 (-0.03%) |
 | setup WNS, slow, func and loopback (ps) | -22.9 | +4.3 |
-| setup TNS, every scene | below 0 at slow | 0 |
+| setup and hold TNS, every scene, after the repair | not reported for the start | 0 |
 | hold WNS, slow, both modes (ps) | 9.9 | 8.3 |
 | hold WNS, fast, func (ps) | 9.2 | 8.0 |
 | hold WNS, fast, loopback (ps) | 17.9 | 19.4 |
