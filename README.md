@@ -45,7 +45,7 @@ Figures below come from commit `df3096d` (CI's clean-clone run of `b3e15a9`) unl
 | reduced block: rules | met | signoff drc, routing and frozen pass (`runs/linkctl-ci-repair`) |
 | reduced block: wirelength | met | +0.07% (`runs/linkctl-ci-repair`) |
 | reduced block: timing | **not met** | slow setup WNS 27.8 to 18.9 ps with zero noise (`runs/linkctl-ci-repair`) |
-| full-size start | **open** | the first start missed setup by 22.9 ps and was rebuilt with a 30 ps margin; the rebuild had not finished (`runs/linkctl-start`) |
+| full-size start | built | run C: setup +23.0 ps, hold +13.4 ps at every corner and mode, 36,337 placed cells at 64.2%, 1,915 deck markers, no router, DRC or LVS fault (`runs/linkctl-start`) |
 | full-size repair, development run | done, not judged | first start: 1,999 markers to 0 in one round, no router violation, wirelength -0.03%, 60 min on 8 threads (`runs/linkctl-repair`) |
 | full-size baseline, reroute and bars | **open** | not run to the end; see known issues |
 | CI time | **not met** | 49 minutes against an aim of twenty (`runs/linkctl-ci-repair`) |
@@ -56,7 +56,7 @@ Each open target, failing test and part not yet built, with its reason.
 
 1. **Full-size bars not yet judged.** The full-size start of the link controller was rebuilt with a 30 ps setup
    margin after the first start missed setup by 23 ps once extracted (*Link controller: constraints and flow*).
-   That rebuild had not finished, so the release runs on it (`make baseline-linkctl`, `repair-linkctl`,
+   That rebuild (run C) finished only at the end of this round of work, so the release runs on it (`make baseline-linkctl`, `repair-linkctl`,
    `reroute-linkctl`, `judge-linkctl`, `bars-linkctl`) were not run. A development repair of the first start cleared
    every marker (`runs/linkctl-repair`), but its unedited reroute, its baseline and signoff were not run, so no
    full-size bar is claimed here.
