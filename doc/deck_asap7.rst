@@ -267,6 +267,12 @@ passed and failed. Generated layouts stay in ``build/deck/cases``.
      - three cells whose contacts would cluster together are clean, because every pair alone is
    * - ``row_flip_a`` to ``row_flip_d``
      - flipping the cells of one row changes no verdict in the rows above and below it
+   * - ``bad_pair_wrapped``, ``bad_pair_nested``, ``bad_pair_nested_fs``, ``bad_pair_nested_inner_fs``,
+       ``bad_pair_nested_s``, ``bad_pair_three_levels``, ``clean_pair_nested_fs``
+     - a pair placed one to three cell levels below the top, each level at its own offset and some mirrored or
+       rotated, keeps its verdict and is flagged where it lands in the top cell
+   * - ``row_flip_nested_a``, ``row_flip_nested_b``
+     - a flip in one row two levels down, under a mirrored level, leaves the marker of the other row in place
    * - ``signoff_own_deck``
      - signoff's own reader, called as signoff calls an own deck, fails ``bad_pair`` with one
        ``own/asap7_abutment/m1_tip`` item and finds nothing on ``clean_pair``
@@ -274,8 +280,15 @@ passed and failed. Generated layouts stay in ``build/deck/cases``.
      - each stops the runner with an error and leaves no marker list
 
 ``bad_pair`` is the deck failing on a bad input: the pair of NAND2x1 cells is flagged by ``m1_tip``.
-``make deck-faults`` plants three faults in copies of the deck (rail contacts kept, collinear clusters flagged, all
-rows merged into one) and fails unless ``deck-test`` catches each of them.
+``make deck-faults`` plants six faults in copies of the deck (rail contacts kept, collinear clusters flagged, all
+rows merged into one, the parent's transform dropped, parent and instance transforms composed in the wrong order, and
+the transform above the parent dropped) and fails unless ``deck-test`` catches each of them.
+
+In ``tests/cases/deck/cases.tsv`` a prefix ``wrapper DX DY |`` places the rows in a cell without a boundary, which its
+parent places at (DX, DY) in nm. You nest levels by repeating the prefix, outermost first, and you mirror or rotate a
+level about its own origin by adding N, FS, FN or S after the offset. Expected markers still name the rows and cells
+as written in the case. Before the deck runs, the expected boundaries are compared with the cell
+outlines that KLayout flattens from the top cell, and a case whose boundaries do not match stops as not built.
 
 Limits
 ------

@@ -6,7 +6,7 @@ DECK_GCD := $(DECK_BUILD)/gcd
 DECK_GCD_GDS := $(DECK_GCD)/results/asap7/gcd/base/6_final.gds
 
 # Weakened copies of the deck that deck-test must catch
-DECK_FAULTS := rails_kept collinear_flagged rows_merged
+DECK_FAULTS := rails_kept collinear_flagged rows_merged parent_dropped order_swapped grandparent_dropped
 
 .PHONY: deck-test deck-sample deck-timing deck-faults
 test: deck-test
@@ -38,6 +38,10 @@ deck-faults:
 	    rails_kept) edit='s/v0.not_interacting(rails).not_interacting(row_edges).inside(outline_region)/v0/' ;; \
 	    collinear_flagged) edit='/next if members.all?/d' ;; \
 	    rows_merged) edit='s/rows\[\[bottom, view\[:height\]\]\]/rows[[0, view[:height]]]/' ;; \
+	    parent_dropped) edit='s/full = trans \* local/full = local/' ;; \
+	    order_swapped) edit='s/full = trans \* local/full = local * trans/' ;; \
+	    grandparent_dropped) edit='s/walk.call(child, full)/walk.call(child, local)/' ;; \
+	    *) echo "deck-faults: no edit for $$fault"; exit 1 ;; \
 	  esac; \
 	  echo "deck-faults: $$fault"; \
 	  sed "$$edit" deck/asap7_abutment.drc > $(DECK_BUILD)/faults/$$fault.drc; \

@@ -21,6 +21,10 @@ BOUNDARY, V0, M1 = (100, 0), (18, 0), (19, 0)
 ROW_NM = 270
 RULES = ("v0_cluster", "m1_tip")
 
+# A wrapper level is mirrored or rotated about its own origin and then moved by its offset. Only the orientations
+# that keep rows horizontal are allowed.
+LEVELS = {"N": db.Trans.R0, "FS": db.Trans.M0, "FN": db.Trans.M90, "S": db.Trans.R180}
+
 
 def nm(layout, value):
     return round(value / 1000 / layout.dbu)
@@ -102,15 +106,17 @@ def place(layout, top, rows):
     return placed
 
 
-def split_wrapper(text):
-    """An optional prefix "wrapper DX DY |" puts the rows in a cell of their own, placed at that offset in nm."""
-    if "|" not in text:
-        return None, text
-    head, rows = text.split("|", 1)
-    words = head.split()
-    if len(words) != 3 or words[0] != "wrapper":
-        raise ValueError(f"row prefix {head.strip()!r}")
-    return (int(words[1]), int(words[2])), rows
+def split_wrappers(text):
+    """Prefixes "wrapper DX DY [ORIENTATION] |", outermost first, nest the rows in cells placed at (DX, DY) in nm."""
+    *heads, rows = text.split("|")
+    wrappers = []
+    for head in heads:
+        words = head.split()
+        orientation = words[3] if len(words) == 4 else "N"
+        if len(words) not in (3, 4) or words[0] != "wrapper" or orientation not in LEVELS:
+            raise ValueError(f"row prefix {head.strip()!r}")
+        wrappers.append((int(words[1]), int(words[2]), orientation))
+    return wrappers, rows
 
 
 def parse_rows(text):
@@ -157,17 +163,40 @@ def run_deck(gds, top, out):
     return result.returncode, result.stdout + result.stderr
 
 
-def write_case(layout, name, rows, folder, wrapper=None):
+def check_outlines(layout, top, placed):
+    """Compare the expected boundaries with the outlines that KLayout flattens from the top cell."""
+    edges = collections.defaultdict(set)
+    shapes = top.begin_shapes_rec(layout.layer(*BOUNDARY))
+    while not shapes.at_end():
+        box = shapes.shape().bbox().transformed(shapes.trans())
+        edges[box.bottom, box.top].update((box.left, box.right))
+        shapes.next()
+    for row, (bottom, upper, boundaries) in enumerate(placed):
+        missing = [x for x in boundaries if x not in edges.get((bottom, upper), ())]
+        if missing:
+            raise ValueError(f"row {row} at {bottom}..{upper} DBU has no outline edge at x = {missing} DBU")
+
+
+def write_case(layout, name, rows, folder, wrappers=()):
     top = layout.create_cell(name)
-    if wrapper is None:
-        placed = place(layout, top, rows)
-    else:
-        # place the rows in a wrapper cell and move their boundaries with it
-        holder = layout.create_cell(f"{name}_wrapper")
-        placed = place(layout, holder, rows)
-        dx, dy = (nm(layout, value) for value in wrapper)
-        top.insert(db.CellInstArray(holder.cell_index(), db.Trans(dx, dy)))
-        placed = [(bottom + dy, upper + dy, [x + dx for x in boundaries]) for bottom, upper, boundaries in placed]
+
+    # nest one cell per wrapper level and compose their transforms
+    parent, trans = top, db.Trans()
+    for level, (dx, dy, orientation) in enumerate(wrappers, 1):
+        holder = layout.create_cell(f"{name}_wrapper{level}")
+        local = db.Trans(LEVELS[orientation], nm(layout, dx), nm(layout, dy))
+        parent.insert(db.CellInstArray(holder.cell_index(), local))
+        parent, trans = holder, trans * local
+
+    # move the rows into top coordinates
+    # A mirrored level swaps bottom and top, but the boundaries keep their order, so boundary k still lies between
+    # cell k and cell k+1 of the row as written.
+    placed = []
+    for bottom, upper, boundaries in place(layout, parent, rows):
+        low, high = sorted(trans.trans(db.Point(0, y)).y for y in (bottom, upper))
+        placed.append((low, high, [trans.trans(db.Point(x, bottom)).x for x in boundaries]))
+    check_outlines(layout, top, placed)
+
     options = db.SaveLayoutOptions()
     options.select_cell(top.cell_index())
     gds = folder / f"{name}.gds"
@@ -308,8 +337,8 @@ def main():
     written, results = [], {}
     for case in cases:
         try:
-            wrapper, rows = split_wrapper(case["rows"])
-            _, placed = write_case(layout, case["case"], parse_rows(rows), folder, wrapper)
+            wrappers, rows = split_wrappers(case["rows"])
+            _, placed = write_case(layout, case["case"], parse_rows(rows), folder, wrappers)
             written.append((case["case"], placed, case["expected"]))
         except Exception as error:
             results[case["case"]] = (False, f"could not build: {error}")
