@@ -2,7 +2,9 @@
 
 namespace eval abutfix::repair {
     variable context [dict create]
-    variable weights {flag 1000000.0 move 1.0 site 0.5 hpwl_um 2.0 pin_um 0.5 timing 100.0}
+    # One ps of shortfall below the guard band costs more than a three-site shift, so that a cell with slack to spare
+    # is moved wherever one can clear the window.
+    variable weights {flag 1000000.0 move 1.0 site 0.5 hpwl_um 2.0 pin_um 0.5 timing 1000.0}
     variable prove_limit 200000
     variable window_log {}
 }

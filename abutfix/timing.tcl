@@ -136,24 +136,65 @@ proc abutfix::timing::scene_main {job_path} {
         derate_from_sdc $derated]
     puts "abutfix: [dict get $job mode]/[dict get $job corner] $summary"
 
-    # Worst slack of each cell over its pins
+    # Worst slack of each pin
     if {[dict get $job with_cells]} {
-        set channel [open $prefix.cells.part w]
+        array set pin_setup {}
+        array set pin_hold {}
         foreach inst [get_cells *] {
-            set setup 1e30
-            set hold 1e30
+            set inst_name [get_full_name $inst]
             foreach pin [get_pins -of_objects $inst] {
                 set max [get_property $pin slack_max]
                 set min [get_property $pin slack_min]
+                set key $inst_name\t[get_property $pin lib_pin_name]
                 if {[string is double -strict $max] && abs($max) < 1e20} {
-                    set setup [expr {min($setup, [sta::time_ui_sta $max])}]
+                    set pin_setup($key) [sta::time_ui_sta $max]
                 }
                 if {[string is double -strict $min] && abs($min) < 1e20} {
-                    set hold [expr {min($hold, [sta::time_ui_sta $min])}]
+                    set pin_hold($key) [sta::time_ui_sta $min]
                 }
             }
+        }
+
+        # Worst slack of each signal net over all its pins
+        # A moved cell's nets are rerouted whole, so every path through any pin of those nets can lose.
+        set block [ord::get_db_block]
+        array set cell_setup {}
+        array set cell_hold {}
+        foreach net [$block getNets] {
+            if {[$net getSigType] ni {SIGNAL CLOCK}} {
+                continue
+            }
+            set keys [lmap iterm [$net getITerms] {
+                string cat [[$iterm getInst] getName] \t [[$iterm getMTerm] getName]
+            }]
+            set setup 1e30
+            set hold 1e30
+            foreach key $keys {
+                if {[info exists pin_setup($key)]} {
+                    set setup [expr {min($setup, $pin_setup($key))}]
+                }
+                if {[info exists pin_hold($key)]} {
+                    set hold [expr {min($hold, $pin_hold($key))}]
+                }
+            }
+            foreach key $keys {
+                set inst_name [lindex [split $key \t] 0]
+                if {![info exists cell_setup($inst_name)] || $setup < $cell_setup($inst_name)} {
+                    set cell_setup($inst_name) $setup
+                }
+                if {![info exists cell_hold($inst_name)] || $hold < $cell_hold($inst_name)} {
+                    set cell_hold($inst_name) $hold
+                }
+            }
+        }
+
+        # Write each cell's worst slack over the nets on its pins
+        set channel [open $prefix.cells.part w]
+        foreach inst_name [lsort [array names cell_setup]] {
+            set setup $cell_setup($inst_name)
+            set hold $cell_hold($inst_name)
             if {$setup < 1e20 || $hold < 1e20} {
-                puts $channel [join [list [get_full_name $inst] [ns $setup] [ns $hold]] \t]
+                puts $channel [join [list $inst_name [ns $setup] [ns $hold]] \t]
             }
         }
         close $channel

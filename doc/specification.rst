@@ -391,8 +391,10 @@ Timing
 
 Timing runs one corner in each OpenROAD session, as signoff does, and the scenes (each mode at each corner) run as
 parallel processes. The start is timed once with its own extracted parasitics, and each pin gets its worst setup and
-hold slack. A cell whose pins have less slack than ``guard_band_ns`` gets a penalty in the window solve that grows as
-its slack falls.
+hold slack over the scenes. A cell's slack is the worst over every pin of the nets on its pins, because the ECO
+reroutes those nets whole and can slow any path through them. A cell with less slack than ``guard_band_ns`` (plus
+``reroute_spread_ns``) gets a penalty in the window solve of 1 for each picosecond below it, which outweighs the
+displacement cost of the largest shift, so that a cell with slack to spare is moved wherever one clears the window.
 
 ECO
 ~~~
