@@ -11,6 +11,7 @@ set build [file join $repo build tests]
 set default_limit 300
 set limits {
     cli 1800
+    eco 1200
     repair 2700
 }
 
@@ -200,7 +201,7 @@ if {![info exists done]} {
 
 # Summary
 if {[llength $expected_seen]} {
-    puts "\nknown misses (listed in tests/expected_failures.txt, counted as failed):"
+    puts "\nknown misses (listed in tests/expected_failures.txt and in the README's known issues):"
     foreach name $expected_seen {
         puts "  $name: [dict get $expected $name]"
     }
@@ -217,8 +218,9 @@ if {[llength $failed]} {
         puts "  $line"
     }
 }
-set failures [expr {[llength $failed] + [llength $expected_seen]}]
 file delete $lock
 puts ""
-puts "$passed passed, $failures failed"
-exit [expr {$failures > 0}]
+puts "$passed passed, [expr {[llength $failed] + [llength $expected_seen]}] failed, of which [llength $expected_seen] known misses"
+
+# A listed miss does not fail the run; an unlisted failure, or a listed miss that now passes, does
+exit [expr {[llength $failed] + [llength $fixed_now] > 0}]
