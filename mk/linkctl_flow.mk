@@ -27,6 +27,7 @@ define linkctl_flow
 	mkdir -p $(2); \
 	tools/stage_hash.sh restore $(2) $$inputs; \
 	for stage in $(LINKCTL_STAGES); do \
+		if tools/stage_hash.sh current $(2) $$stage; then echo "linkctl: $$stage of $(1) is up to date"; continue; fi; \
 		echo "linkctl: $$stage of $(1) in $(2) started at $$(date +%T)"; \
 		(cd $(2) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 			DESIGN_CONFIG=$(CURDIR)/$(LINKCTL_FLOW_DIR)/$(1) WORK_HOME=$(CURDIR)/$(2) \

@@ -2,14 +2,14 @@
 # Stage hashes of an ORFS build
 set -euo pipefail
 
-usage="usage: tools/stage_hash.sh restore WORK_HOME STAGE=FILE,... | record WORK_HOME STAGE STAGE=FILE,..."
+usage="usage: tools/stage_hash.sh restore|current|record WORK_HOME [STAGE] STAGE=FILE,..."
 stages=(synth floorplan place cts route finish)
 declare -A prefixes=([synth]=1_ [floorplan]=2_ [place]=3_ [cts]=4_ [route]=5_ [finish]=6_)
 
 action=${1:?$usage}
 work_home=${2:?$usage}
 shift 2
-if [[ $action == record ]]; then
+if [[ $action == record || $action == current ]]; then
     recorded=${1:?$usage}
     shift
 fi
@@ -60,6 +60,12 @@ stage_files() {
 }
 
 case $action in
+current)
+    # Succeed if the stage was built from the inputs of this run
+    [[ -f $hash_file.run ]] || exit 1
+    wanted=$(awk -v stage="$recorded" '$1 == stage { print $2 }' "$hash_file.run")
+    [[ -n $wanted && $(stored "$recorded") == "$wanted" && -n $(stage_files "$recorded") ]]
+    ;;
 record)
     # Record the hash taken when the run began, since an input may have changed while the stage ran
     if [[ -f $hash_file.run ]]; then
