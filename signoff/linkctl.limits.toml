@@ -31,21 +31,19 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3
 
 [[crossing]]
+scheme = "qualified"
+from = ["*u_tx_crossing.storage", "*u_rx_crossing.storage", "*u_event_crossing.storage"]
+reason = "FIFO words, read only where the synchronized write pointer shows them written"
+
+[[crossing]]
 scheme = "synchroniser"
-from = ["*u_tx_crossing.write_gray", "*u_tx_crossing.read_gray", "*u_tx_crossing.published_pointer",
-        "*u_rx_crossing.write_gray", "*u_rx_crossing.read_gray", "*u_rx_crossing.published_pointer",
-        "*u_event_crossing.write_gray", "*u_event_crossing.read_gray", "*u_event_crossing.published_pointer"]
-reason = "Gray-coded FIFO pointers into two-stage synchronizers; synthesis merges each pointer's top bit with its Gray code"
+from = ["*u_tx_crossing.*", "*u_rx_crossing.*", "*u_event_crossing.*"]
+reason = "Gray-coded FIFO pointers into two-stage synchronizers; synthesis merges each pointer's top bit with its binary count under either name"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["*u_transmit.mode"]
 reason = "the transmit state, read by the receive side and the core as a level through two-stage synchronizers"
-
-[[crossing]]
-scheme = "qualified"
-from = ["*u_tx_crossing.storage", "*u_rx_crossing.storage", "*u_event_crossing.storage"]
-reason = "FIFO words, read only where the synchronized write pointer shows them written"
 
 [[crossing]]
 scheme = "reset"
