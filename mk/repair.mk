@@ -24,7 +24,7 @@ reroute-linkctl:
 
 # Judge start, reroute, repair and baseline in fresh signoff runs, each in its own folder
 # The start is the frozen check's own reference, so that check is left out of its run.
-LINKCTL_CHECKS ?= timing,routing,drc,lvs,placement,frozen
+LINKCTL_CHECKS ?= timing,routing,drc,lvs,placement,frozen,equiv
 judge-linkctl:
 	signoff run signoff/linkctl_eco.toml -D run=start -D odb=$(LINKCTL_START)/6_final.odb \
 	    -D gds=$(LINKCTL_START)/6_final.gds --only $(subst $(comma)frozen,,$(LINKCTL_CHECKS)) \
