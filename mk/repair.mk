@@ -4,9 +4,10 @@ LINKCTL_START := build/linkctl/results/asap7/linkctl/base
 LINKCTL_REPAIR := build/repair/linkctl
 LINKCTL_REROUTE := build/reroute/linkctl
 LINKCTL_JUDGE := build/judge/linkctl
+LINKCTL_REPLAY := build/replay/linkctl
 comma := ,
 
-.PHONY: repair-linkctl reroute-linkctl judge-linkctl bars-linkctl
+.PHONY: repair-linkctl reroute-linkctl replay-linkctl judge-linkctl bars-linkctl
 
 # Repair the routed start into a fresh folder
 repair-linkctl:
@@ -21,6 +22,13 @@ reroute-linkctl:
 	mkdir -p $(dir $(LINKCTL_REROUTE))
 	bin/abutfix reroute -config blocks/linkctl/abutfix.cfg -db $(LINKCTL_START)/6_final.odb \
 	    -changes $(LINKCTL_REPAIR)/changes.tsv -out $(LINKCTL_REROUTE) 2>&1 | tee $(LINKCTL_REROUTE).log
+
+# Replay the repair's change list on the start
+replay-linkctl:
+	rm -rf $(LINKCTL_REPLAY)
+	mkdir -p $(dir $(LINKCTL_REPLAY))
+	bin/abutfix replay -config blocks/linkctl/abutfix.cfg -db $(LINKCTL_START)/6_final.odb \
+	    -changes $(LINKCTL_REPAIR)/changes.tsv -out $(LINKCTL_REPLAY) 2>&1 | tee $(LINKCTL_REPLAY).log
 
 # Judge start, reroute, repair and baseline in fresh signoff runs, each in its own folder
 # The start is the frozen check's own reference, so that check is left out of its run.

@@ -8,4 +8,6 @@ reports. A record names the commit it ran from and the SHA-256 of the deck and t
 | `table-asap7/` | the ASAP7 pair table and the share of library pairs that each deck rule flags |
 | `linkctl-start/` | the link controller's start: its frozen sources and settings, and its signoff figures |
 | `linkctl-ci-repair/` | abutfix on the reduced link controller |
-| `linkctl-repair/` | abutfix on the full-size link controller's first start (development run) |
+| `linkctl-repair-dev/` | abutfix on the full-size link controller's first start (development run) |
+| `linkctl-baseline/` | the owner's whitespace script on the full-size start, judged by signoff |
+| `linkctl-repair/` | abutfix twice on the full-size start, with the unedited reroutes, signoff and the bars |

@@ -1,4 +1,4 @@
-# Full-size link controller repair (development run)
+# Development repair of the first full-size start
 
 This is a development run, not the release run: it repairs the link controller's first start (run record *Link
 controller start*, database SHA-256 `4550a4a3…`), which was superseded by a start built with a 30 ps setup margin.
