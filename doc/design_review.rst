@@ -24,9 +24,10 @@ README names; *open* means it is not built or not run yet, and the README's know
      - serious
      - Up to three rounds may move cells, and each solves its windows again without the states that failed. Only
        ``FIXED_PAIR`` and ``NO_LEGAL_MOVE`` are excused, and a weakpoint is listed only once its search is exhausted.
-     - unit test ``solve.exclude_gives_next_best`` (a rejected first solution, the next-best returned). Open: the tool never
-       rejects a batch for timing yet, so no run has applied a next-best solution, and no full-size residual list
-       exists.
+     - unit test ``solve.exclude_gives_next_best`` (a rejected first solution, the next-best returned); end-to-end test
+       ``eco.later_rounds_avoid_failed_states``, where two rounds are taken back after router violations and the third
+       applies the next-best state; the full-size repair's empty residual list (run record *Full-size link controller
+       repair*). Open: the tool never rejects a batch for timing yet.
    * - R2
      - A deck that reads every contact flags INVx1 beside INVx1, because every ASAP7 master but FILLERxp5 has rail
        contacts 45 to 63 nm inside both edges. Such a rule flagged about half of all ordered pairs, and no fill can
@@ -53,7 +54,7 @@ README names; *open* means it is not built or not run yet, and the README's know
      - Fill goes in before the detailed route, without the masters that the kit's notes forbid beside wires, and the
        router's rule check follows. A cell and fill match that no fill clears goes to the window solve.
      - unit test ``solve.cell_fill_needs_flip``; signoff drc and routing on the reduced repair (run record *Reduced link
-       controller repair*). Open: the full-size run.
+       controller repair*) and on the full-size repair (run record *Full-size link controller repair*).
    * - R5
      - The ECO applied the moves before incremental global routing started. The global router learns dirty nets
        from database callbacks on instance moves, so it marked nothing, and evicted cells' pins lay outside the old
@@ -79,7 +80,10 @@ README names; *open* means it is not built or not run yet, and the README's know
      - Pin access is analysed for each master, orientation and site offset, and states without access are never
        used. On a router stop the batch is split in two. Nets of a move taken back are rerouted and checked before the
        database is written.
-     - unit test ``solve.denied_state_unused``. Open: no router stop or take-back has happened in a run yet.
+     - unit test ``solve.denied_state_unused``; end-to-end tests ``eco.batch_bad_window_left_out``,
+       ``eco.takeback_routes_clean`` and ``eco.single_window_left_out``, where a via blockage over a moved pin leaves a
+       router violation and the window is taken back. Open: the batch split, because no layout was found on which the
+       detailed router stops rather than finishing with violations.
    * - R7
      - A weakpoint cleared by swapping fill had no line in a change list of moves, so replay left the old fill and the
        match came back. Lines written per round carried intermediate places, which failed replay's check.
@@ -94,7 +98,8 @@ README names; *open* means it is not built or not run yet, and the README's know
      - serious
      - The first round is budgeted with its restart reserve, and every step's time is reported. The aim holds when
        one round clears everything, and an overrun is recorded.
-     - the run report's time of every step (run record *Reduced link controller repair*). Open: the full-size run.
+     - the run report's time of every step (run records *Reduced link controller repair* and *Full-size link controller
+       repair*, where one round took 50 and 57 minutes).
    * - R9
      - Noise taken over random reroutes of as many nets as the repair touched catches critical paths that the repair
        never touches, which widens the allowance. Four scenes in one session mix corners in the generated clock's
@@ -102,27 +107,30 @@ README names; *open* means it is not built or not run yet, and the README's know
      - serious
      - The noise comes from the unedited reroute of exactly the repair's nets. Timing runs one corner per session,
        with scenes in parallel.
-     - ``tools/compare_bars.tcl`` and its unit tests. Open: the full-size comparison.
+     - ``tools/compare_bars.tcl`` and its unit tests; the full-size comparison (run record *Full-size link controller
+       repair*).
    * - R10
      - Where a free site lies beside a weakpoint, a one-site shift moves pins by 54 nm, while a flip moves a wide
        flop's pins by up to 1.35 um. A flips-first search can lose to the baseline on wirelength.
      - serious
      - Flips and shifts are solved together, so that wirelength chooses, and the unedited reroute's wirelength is
        recorded beside the others.
-     - unit tests ``solve.shift_beats_flip`` and ``solve.flip_beats_shift``. Open: the full-size wirelength comparison.
+     - unit tests ``solve.shift_beats_flip`` and ``solve.flip_beats_shift``; the full-size wirelength comparison (run
+       record *Full-size link controller repair*).
    * - R11
      - Flipping a flop moves its clock pin, and the ECO reroutes the whole clock leaf net, which changes the latency
        at every sink of that net.
      - serious
      - A clock sink's timing penalty counts the latency change at every sink of its leaf net.
-     - open: the penalty counts every sink of the leaf net, but the batch prediction and its test are not built.
+     - unit test ``timing.net_slack_reaches_side_load`` for the same rule on a data net, where a cell takes the slack
+       of the worst pin on its nets. Open: no test case has a clock tree, and the batch prediction is not built.
    * - R12
      - A CI that takes a 5,000-cell block through the stock flow, two repair rounds and two signoff runs takes 18 to
        24 minutes before any other test.
      - minor
      - The reduced block has about 3,000 cells and one SRAM, and is judged by ``signoff run --only`` on the deck,
        routing and frozen checks.
-     - CI's own time, printed per step by ``.ci/run``. Not met: the reduced block has 5,913 cells and CI took 49 minutes.
+     - CI's own time, printed per step by ``.ci/run``. Not met: the reduced block has 5,913 cells and CI took 49 and 83 minutes on a shared machine.
    * - S1
      - Three cells fill a macro-side segment and only the order C A B is clean. Adjacent swaps reach only B A C and
        A C B, and all three cells are too critical to evict. A search that gives up within its limits would list the

@@ -26,79 +26,104 @@ only reports. `bin/abutfix characterize -config tables/asap7.cfg` builds a pair 
 | `make faults` | planted faults, each of which must be caught | CI |
 | `make linkctl-start` | full-size link controller through the stock flow, each stage's database kept | outside CI |
 | `make baseline-linkctl` | the owner's whitespace script on the full-size start | outside CI |
-| `make repair-linkctl`, `make reroute-linkctl` | full-size repair and its unedited reroute | outside CI |
+| `make repair-linkctl`, `make reroute-linkctl`, `make replay-linkctl` | full-size repair, its unedited reroute and the replay of its change list | outside CI |
 | `make judge-linkctl`, `make bars-linkctl` | signoff on start, reroute, repair and baseline, and the bars | outside CI |
 | `make table-asap7` | regenerates `tables/asap7.pairs` | outside CI |
 | `make model` | Murphi model of the link's replay rules | outside CI |
 
 ## Status
 
-Figures below come from commit `df3096d` (CI's clean-clone run of `b3e15a9`) unless a line names another run. Each names its run record under `runs/`.
+Full-size figures come from the runs recorded in `runs/linkctl-start`, `runs/linkctl-baseline` and `runs/linkctl-repair`
+(abutfix at commits `22e5ab0` and `f2ef3e4`), judged by signoff in fresh processes. Test and CI figures come from
+CI's clean-clone run of commit `bf4fa2c`, whose tool and tests are those of this commit. Each line names its run record.
 
 | Bar or deliverable | State | Figure and run |
 |---|---|---|
-| pattern deck (ASAP7) | frozen | SHA-256 `c6076215…d385c`; 31 deck tests pass (`make deck-test`) |
+| pattern deck (ASAP7) | frozen | SHA-256 `c6076215…d385c`; 39 deck tests pass (`make deck-test`), 6 planted deck faults caught (`make deck-faults`) |
 | pair table (ASAP7) | built | 848 masters, 431 profiles, `m1_tip` flags 5.133% of ordered pairs, `v0_cluster` none; sample of 7,000 boundaries agrees (`runs/table-asap7`) |
-| unit and end-to-end tests | pass | 139 unit and 31 deck tests (`make test`) |
+| unit and end-to-end tests | pass, 1 known miss | 148 of 149 unit tests and 39 deck tests pass; `timing.penalty_outweighs_largest_shift` is a listed miss (`make test`) |
 | planted faults | all caught | 5 active of 7 rows caught, 2 shown equivalent (`make faults`) |
-| reduced block: weakpoints | met | 245 markers to 0 in one round (`runs/linkctl-ci-repair`) |
-| reduced block: rules | met | signoff drc, routing and frozen pass (`runs/linkctl-ci-repair`) |
-| reduced block: wirelength | met | +0.07% (`runs/linkctl-ci-repair`) |
-| reduced block: timing | **not met** | slow setup WNS 27.8 to 18.9 ps with zero noise (`runs/linkctl-ci-repair`) |
 | full-size start | built | run C: setup +23.0 ps, hold +13.4 ps at every corner and mode, 36,337 placed cells at 64.2%, 1,915 deck markers, no router, DRC or LVS fault (`runs/linkctl-start`) |
-| full-size repair, development run | done, not judged | first start: 1,999 markers to 0 in one round, no router violation, wirelength -0.03%, 60 min on 8 threads (`runs/linkctl-repair`) |
-| full-size baseline, reroute and bars | **open** | not run to the end; see known issues |
-| CI time | **not met** | 49 minutes against an aim of twenty (`runs/linkctl-ci-repair`) |
+| full-size baseline | run | 369 markers left, setup at SS +18.2 ps, wirelength -0.06%, fails `frozen` (clock buffers moved), 2 h 14 min (`runs/linkctl-baseline`) |
+| full-size: weakpoints | met | 1,915 markers to 0 in one round, no residual, in both runs (`runs/linkctl-repair`) |
+| full-size: netlist, placement | met | signoff frozen, equiv, lvs and placement pass (`runs/linkctl-repair`) |
+| full-size: rules | **not met** | no router marker, open or short; stock-rule DRC markers compared by count rose by 14 (run 1) and 19 (run 2) in the sampled windows (`runs/linkctl-repair`) |
+| full-size: timing | **not met** | setup WNS at SS +23.0 to +14.2 ps (run 1) and +15.1 ps (run 2) with zero noise; hold and FF losses under 1.1 ps (`runs/linkctl-repair`) |
+| full-size: wirelength | **not met** | +0.01% (run 1) and +0.04% (run 2), inside 2%, but above the baseline's -0.06% (`runs/linkctl-repair`) |
+| full-size: run time | met | one round in 50 min (run 1) and 57 min (run 2) on 14 threads of a loaded machine (`runs/linkctl-repair`) |
+| reduced block: weakpoints, rules, wirelength | met | 245 markers to 0, signoff drc, routing and frozen pass, +0.03% (`runs/linkctl-ci-repair`) |
+| reduced block: timing | **not met** | slow setup WNS 27.8 to 29.2 ps; hold 0.1 to 0.5 ps worse with zero noise, by abutfix's own timing (`runs/linkctl-ci-repair`) |
+| CI time | **not met** | 83 minutes on a machine shared with full-size runs, against an aim of twenty (`runs/linkctl-ci-repair`) |
 
 ## Known issues
 
 Each open target, failing test and part not yet built, with its reason.
 
-1. **Full-size bars not yet judged.** The full-size start of the link controller was rebuilt with a 30 ps setup
-   margin after the first start missed setup by 23 ps once extracted (*Link controller: constraints and flow*).
-   That rebuild (run C) finished only at the end of this round of work, so the release runs on it (`make baseline-linkctl`, `repair-linkctl`,
-   `reroute-linkctl`, `judge-linkctl`, `bars-linkctl`) were not run. A development repair of the first start cleared
-   every marker (`runs/linkctl-repair`), but its unedited reroute, its baseline and signoff were not run, so no
-   full-size bar is claimed here.
-2. **Timing bar missed on the reduced block.** abutfix's batch timing prediction is not built: every solved batch is
-   routed as it is, and the `TIMING` reason is never given. The guard band only penalizes moving cells that already
-   have little slack, so a move on a path with 26 to 50 ps of slack can still cost it. The review rows R1 (next-best
-   after a timing rejection, tested only in the solver) and R11 (latency of a flop flip's leaf net, which the penalty
-   counts but no test checks) stay open with it.
-3. **The full configuration is smaller than planned.** Synthesis gives 33,015 cells for the full link controller
+1. **Timing bar missed on the full-size block.** On the full-size block, setup WNS at the slow corner fell from +23.0 ps to +14.2 ps in run
+   1 and +15.1 ps in run 2, against an unedited reroute that lost nothing. The ECO reroutes every net on a moved
+   pin as a whole, and a net with many sinks can come back with a longer branch to a critical sink: in run 2 a
+   74-sink net added 34 ps to one stage of a path that had 44 ps of slack. Two attempts were made: a guard band on
+   the cell's own slack (reduced block, 8.9 ps lost), and the worst slack over the cell's nets with a tenfold timing
+   weight (run 2, 7.9 ps lost, while the reduced block gained 1.4 ps of setup with it). The third, the batch timing prediction that takes back the windows whose nets carry
+   a lost path and applies their next-best states, is not built, and the `TIMING` reason is never given. Review rows
+   R1 and R11 stay open with it.
+2. **The noise of an unedited reroute is near zero.** Rerouting the repair's nets without moves gave 417 nets new
+   wires on the full-size block, against about 18,000 in the repair, where the router also reshapes neighbours, and
+   none on the reduced block, even when the global router was made to redo those nets. The routers are
+   deterministic, so losses under a picosecond (at FF and TT on the full-size block, and of hold on the reduced one)
+   fail the timing bar too.
+3. **Wirelength bar missed against the baseline.** Both runs stay within 0.04% of the start, but the baseline's
+   reroute of 6,297 nets shortened the wires by 0.06%, and the bar asks for less than the baseline. The baseline
+   itself fails signoff's `frozen` check, because its legalization moved 11 clock-tree buffers.
+4. **Stock-rule DRC markers rise.** Markers of the kit rules that every stock ASAP7 block breaks (M4.S.5 most of all)
+   are not judged by signoff and are compared by count. They rose by 14 and 19 in the 36 windows that signoff
+   samples, and by 21 in the baseline, so the rules bar fails.
+5. **Known miss `timing.penalty_outweighs_largest_shift`.** A cell less than about 1.5 ps inside the guard band can
+   still be moved in preference to a three-site shift of a free neighbour, because its penalty (1 a ps) is below the
+   shift's cost (0.5 a site), which the specification's Timing section does not allow.
+6. **The full configuration is smaller than planned.** Synthesis gives 33,015 cells for the full link controller
    against about 45,000. Every unit of the plan is there, and nothing was padded. The reduced configuration has 5,913
    cells against about 3,000, because the framer, the receive checker and the event crossing alone take about 2,700,
    which makes CI slower than its aim.
-4. **Only one deck rule fires on ASAP7.** With rails removed, `v0_cluster` flags no pair of the library, because ASAP7
+7. **Only one deck rule fires on ASAP7.** With rails removed, `v0_cluster` flags no pair of the library, because ASAP7
    keeps signal contacts at least 27 nm from a cell edge. Every weakpoint comes from `m1_tip`, whose flagged gaps of 72
    to 89 nm lie well above the 31 nm tip-to-tip minimum. No lithography simulation backs either threshold.
-5. **Router stop and take-back not seen.** The batch split after a detailed-router stop and the take-back after a
-   router violation are built but have never run on a real stop (R6).
-6. **Metal fill is redone over the whole die.** The detailed router does not see metal fill, so each ECO removes all of
-   it and runs the stock density fill again afterwards. Fill therefore changes everywhere, not only in touched
-   segments.
-7. **Fill is replaced inside solved windows only**, which is narrower than the whole touched segment that the plan
-   named. No case where that leaves a cell and fill match was seen.
-8. **Approximations in the solver.** Wirelength counts each moved cell's pins against the rest of each net as if that
-   cell moved alone, in x only. A proof at its 200,000-state limit takes about 10 s.
-9. **Deck test gap.** A deck that passes the wrong transform two levels down the hierarchy is not caught: the wrapper
-   case sits directly under the top cell.
-10. **Link controller limits.** The receive side has no flow control (a frame that finds the receive crossing full is
+8. **Router stop not seen.** The take-back after a router violation is tested on small cases with a blocked pin
+   (`tests/unit/eco.test`), but no layout was found on which OpenROAD's detailed router stops rather than finishing
+   with violations, so the batch split after a stop has never run (R6).
+9. **ECO weaknesses found by the take-back tests.** The detailed route is not capped in iterations, so an unroutable
+   move costs all 64 of them before its window is taken back. After a take-back, the round's log and `report.json`
+   give the violations left, not those that caused it. `final.def` has no routing blockages, because the ECO removes
+   them before writing it (`final.odb` keeps them). Pin access analysis needs a free row of each orientation, and on
+   a small, full block it stops with an internal error instead of a clear message.
+10. **Metal fill is redone over the whole die.** The detailed router does not see metal fill, so each ECO removes all
+    of it and runs the stock density fill again afterwards. Fill therefore changes everywhere, not only in touched
+    segments.
+11. **Fill is replaced inside solved windows only**, which is narrower than the whole touched segment that the plan
+    named. No case where that leaves a cell and fill match was seen.
+12. **Approximations in the solver.** Wirelength counts each moved cell's pins against the rest of each net as if that
+    cell moved alone, in x only. A proof at its 200,000-state limit takes about 10 s.
+13. **Replay not run at full size.** `abutfix replay` is tested on small cases and ran on the reduced block during
+    development, but not on the full-size change lists.
+14. **Link controller limits.** The receive side has no flow control (a frame that finds the receive crossing full is
     dropped and recovered by a negative acknowledgement); a restart at the receiving end loses frames that may already
     be acknowledged; the restart's quiet period of 256 cycles must outlast the round trip; STOP is taken from one word
     with no CRC; the clock mux can glitch if `loopback` changes while `rx_rst_n` is released; the bench only tests a
-    link looped to itself. The Murphi model's liveness was proved at its base size only.
-11. **Block checks not run.** Of signoff's function and logic groups only design, bench and coverage were run on the
-    link controller; mutants, gatesim, crossings, structure and equivalence were not. `design.json` gives a target of
-    0.8 ns while the constraints use 0.9 ns, which stands in `signoff/pending`.
-12. **signoff limits in the bar comparison.** Stock-rule DRC markers lie inside cells and are compared by count; opens
+    link looped to itself. The Murphi model's liveness was proved at its base size only. The transmit side decodes
+    `quiet` and `active` from its two-bit mode ahead of their synchronizers, where they can glitch; the block is
+    frozen, so this stands in `signoff/pending` for the crossings check.
+15. **Block checks not run.** Of signoff's function and logic groups only design, bench and coverage were run on the
+    link controller, and equiv on the full-size runs; mutants, gatesim, crossings, structure and rtl were not.
+    `design.json` gives a target of 0.8 ns while the constraints use 0.9 ns, which stands in `signoff/pending`.
+16. **signoff limits in the bar comparison.** Stock-rule DRC markers lie inside cells and are compared by count; opens
     and shorts are named five at a time, so a longer list fails as undecided; a large die's DRC is sampled by window.
-13. **IHP SG13G2** (the second release) is not started.
+17. **IHP SG13G2** (the second release) is not started.
 
 ## Running the tests
 
 You run the unit and deck tests from the repository's root with `make test`. Each test prints its progress and a
-PASS or FAIL line, and the run ends with a count. `make test-broken` runs every unit test against its own broken
+PASS or FAIL line, and the run ends with a count. A test listed in `tests/expected_failures.txt` is a known miss: it
+is printed apart and alone does not fail the run, while a listed test that passes does. `make test-broken` runs every unit test against its own broken
 input, where each must fail.
 
 CI runs `.ci/run` (or `make ci`) on a clean clone, as root with an empty home and no input. It checks and installs the

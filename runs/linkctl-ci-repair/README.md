@@ -1,12 +1,50 @@
 # Reduced link controller repair
 
-This run is CI's own: `.ci/run` in a clean clone of commit `b3e15a9`, with an empty home folder, on a machine shared
-with a full-size flow (load about 18 on 15 cores). It took the reduced link controller (`linkctl_ci`, one SRAM)
-through the stock flow, repaired it with `bin/abutfix repair -config blocks/linkctl/abutfix_ci.cfg` and judged the
-result with `signoff run signoff/linkctl_ci_eco.toml --only drc,routing,frozen`. Deck SHA-256 `c6076215…d385c`, pair
-table SHA-256 `f5a17a57…ec11ff`.
+These runs are CI's own: `.ci/run` in a clean clone with an empty home folder, on a machine shared with full-size
+runs. Each took the reduced link controller (`linkctl_ci`, one SRAM) through the stock flow, repaired it with
+`bin/abutfix repair -config blocks/linkctl/abutfix_ci.cfg` and judged the result with `signoff run
+signoff/linkctl_ci_eco.toml --only drc,routing,frozen`. Deck SHA-256 `c6076215…d385c`, pair table SHA-256
+`f5a17a57…ec11ff`.
 
-## Result
+## Second run: cell slack taken over the cell's nets
+
+CI's run of commit `bf4fa2c` (load 30 to 35 on 15 cores) repaired the same reduced start (the flow is
+deterministic, and the start's figures are those of the first run) with the tool that takes each cell's slack as the
+worst over the nets on its pins and weighs each picosecond of shortfall like two sites of shift. The slow-corner setup
+loss of the first run is gone. Figures are abutfix's own timing, since CI's signoff run does not time the block.
+
+| Figure | Start | First run | Second run |
+|---|---|---|---|
+| deck markers (`m1_tip`) | 245 | 0 | 0 |
+| moves | | 80 flips, 133 shifts | 78 flips, 137 shifts |
+| setup WNS, slow, both modes (ps) | 27.8 | 18.9 | 29.2 |
+| hold WNS, slow, func / loopback (ps) | 33.5 / 38.2 | 33.1 / 39.0 | 33.4 / 37.9 |
+| hold WNS, fast, func / loopback (ps) | 14.0 / 19.5 | 13.8 / 19.4 | 14.0 / 19.0 |
+| wirelength, abutfix's count (um) | 19,364.0 | 19,378.4 | 19,369.7 |
+| signoff drc, routing, frozen | | pass | pass |
+| repair time, abutfix's count (s) | | 829 | 1,301 |
+| CI in all (s) | | 2,913 | 4,967 |
+
+Hold at the fast corner in loopback lost 0.5 ps, and at the slow corner 0.1 and 0.3 ps. An unedited reroute of this
+block's 631 nets reproduced the start's wiring exactly (0 of 6,579 nets with other wires, compared in the DEF), even
+in a trial variant of `abutfix reroute` that moved each of the 215 instances one unit and back so that the global
+router also redid their nets. The routers are deterministic, so the noise is zero and these losses miss the timing
+bar as it is written. The variant was not kept. CI took 83 minutes because two full-size
+signoff runs, a full-size reroute and a replay shared the machine.
+
+    Round 1
+      windows          187
+      moves            flip 78 shift 137 swap 0 evict 0 fill 949
+      func/slow        setup_wns_ns=0.0292 ... hold_wns_ns=0.0334 ... start_setup_wns_ns=0.0278 start_hold_wns_ns=0.0335
+      loopback/fast    setup_wns_ns=0.2795 ... hold_wns_ns=0.0190 ... start_setup_wns_ns=0.2780 start_hold_wns_ns=0.0195
+
+`report_bf4fa2c.txt` beside this file is abutfix's full report of this run.
+
+## First run
+
+CI's run of commit `b3e15a9`, with a full-size flow sharing the machine (load about 18 on 15 cores).
+
+### Result
 
 One round cleared every weakpoint, with no router violation, and signoff passed its three checks.
 
@@ -25,7 +63,7 @@ The moves were 80 flips and 133 shifts in 187 windows, with 951 fill changes, an
 no eviction was needed. signoff's frozen check counted 213 cells moved and 2,516 nets rerouted, because the detailed
 router also reshapes nets beside the ones it was given. The netlist, ports, clock tree, pins and outline are unchanged.
 
-## Times
+### Times
 
 | Step | Seconds |
 |---|---|
@@ -38,7 +76,7 @@ router also reshapes nets beside the ones it was given. The netlist, ports, cloc
 | signoff drc, routing, frozen | 306 |
 | CI in all, with tests and planted faults | 2,913 |
 
-## Report excerpts
+### Report excerpts
 
     Round 1
       windows          187
@@ -52,7 +90,7 @@ router also reshapes nets beside the ones it was given. The netlist, ports, cloc
     PASS  routing      4 of 4 items passed, 87 s
     PASS  drc          4 of 4 items passed, 301 s
 
-## What failed or was not checked
+### What failed or was not checked
 
 * Setup WNS at the slow corner fell by 8.9 ps in both modes. The unedited reroute of the same nets was not run here,
   but on an earlier reduced start it was byte-identical to the start, so the noise is zero and this loss misses the
