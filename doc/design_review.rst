@@ -90,8 +90,9 @@ README names; *open* means it is not built or not run yet, and the README's know
      - serious
      - The change list has one start-to-final line per instance and a line for each fill removed or inserted. Replay
        ends with the router's rule check and the deck, and writes nothing if either fails.
-     - end-to-end test ``repair.replay_same_placement`` on a small case, fill included. Replay on the reduced block ran
-       during development but is not part of CI.
+     - end-to-end test ``repair.replay_same_placement`` on a small case, fill included; the replay of the full-size
+       change list, which put every component where the repair did and ended clean (run record *Full-size link
+       controller repair*). Replay is not part of CI.
    * - R8
      - The 60-minute budget added up only by giving later rounds too little. With a detailed route of about nine
        minutes at 45,000 cells, a router restart and whole-layout checks, two rounds take about 75 minutes.

@@ -50,6 +50,7 @@ CI's clean-clone run of commit `bf4fa2c`, whose tool and tests are those of this
 | full-size: rules | **not met** | no router marker, open or short; stock-rule DRC markers compared by count rose by 14 (run 1) and 19 (run 2) in the sampled windows (`runs/linkctl-repair`) |
 | full-size: timing | **not met** | setup WNS at SS +23.0 to +14.2 ps (run 1) and +15.1 ps (run 2) with zero noise; hold and FF losses under 1.1 ps (`runs/linkctl-repair`) |
 | full-size: wirelength | **not met** | +0.01% (run 1) and +0.04% (run 2), inside 2%, but above the baseline's -0.06% (`runs/linkctl-repair`) |
+| full-size: replay | run | run 2's change list replayed with every component where the repair put it, router check and deck clean (`runs/linkctl-repair`) |
 | full-size: run time | met | one round in 50 min (run 1) and 57 min (run 2) on 14 threads of a loaded machine (`runs/linkctl-repair`) |
 | reduced block: weakpoints, rules, wirelength | met | 245 markers to 0, signoff drc, routing and frozen pass, +0.03% (`runs/linkctl-ci-repair`) |
 | reduced block: timing | **not met** | slow setup WNS 27.8 to 29.2 ps; hold 0.1 to 0.5 ps worse with zero noise, by abutfix's own timing (`runs/linkctl-ci-repair`) |
@@ -59,14 +60,14 @@ CI's clean-clone run of commit `bf4fa2c`, whose tool and tests are those of this
 
 Each open target, failing test and part not yet built, with its reason.
 
-1. **Timing bar missed on the full-size block.** On the full-size block, setup WNS at the slow corner fell from +23.0 ps to +14.2 ps in run
-   1 and +15.1 ps in run 2, against an unedited reroute that lost nothing. The ECO reroutes every net on a moved
-   pin as a whole, and a net with many sinks can come back with a longer branch to a critical sink: in run 2 a
-   74-sink net added 34 ps to one stage of a path that had 44 ps of slack. Two attempts were made: a guard band on
-   the cell's own slack (reduced block, 8.9 ps lost), and the worst slack over the cell's nets with a tenfold timing
-   weight (run 2, 7.9 ps lost, while the reduced block gained 1.4 ps of setup with it). The third, the batch timing prediction that takes back the windows whose nets carry
-   a lost path and applies their next-best states, is not built, and the `TIMING` reason is never given. Review rows
-   R1 and R11 stay open with it.
+1. **Timing bar missed on the full-size block.** Setup WNS at the slow corner fell from +23.0 ps to +14.2 ps in run
+   1 and +15.1 ps in run 2, against an unedited reroute that lost nothing. The ECO reroutes every net on a moved pin
+   as a whole, and a net with many sinks can come back with a longer branch to a critical sink: in run 2 a 74-sink
+   net added 34 ps to one stage of a path that had 44 ps of slack. Two attempts were made: a guard band on the cell's
+   own slack (reduced block, 8.9 ps lost), and the worst slack over the cell's nets with a tenfold timing weight (run
+   2, 7.9 ps lost, while the reduced block gained 1.4 ps of setup with it). The third, the batch timing prediction
+   that takes back the windows whose nets carry a lost path and applies their next-best states, is not built, and
+   the `TIMING` reason is never given. Review rows R1 and R11 stay open with it.
 2. **The noise of an unedited reroute is near zero.** Rerouting the repair's nets without moves gave 417 nets new
    wires on the full-size block, against about 18,000 in the repair, where the router also reshapes neighbours, and
    none on the reduced block, even when the global router was made to redo those nets. The routers are
@@ -103,21 +104,19 @@ Each open target, failing test and part not yet built, with its reason.
     named. No case where that leaves a cell and fill match was seen.
 12. **Approximations in the solver.** Wirelength counts each moved cell's pins against the rest of each net as if that
     cell moved alone, in x only. A proof at its 200,000-state limit takes about 10 s.
-13. **Replay not run at full size.** `abutfix replay` is tested on small cases and ran on the reduced block during
-    development, but not on the full-size change lists.
-14. **Link controller limits.** The receive side has no flow control (a frame that finds the receive crossing full is
+13. **Link controller limits.** The receive side has no flow control (a frame that finds the receive crossing full is
     dropped and recovered by a negative acknowledgement); a restart at the receiving end loses frames that may already
     be acknowledged; the restart's quiet period of 256 cycles must outlast the round trip; STOP is taken from one word
     with no CRC; the clock mux can glitch if `loopback` changes while `rx_rst_n` is released; the bench only tests a
     link looped to itself. The Murphi model's liveness was proved at its base size only. The transmit side decodes
     `quiet` and `active` from its two-bit mode ahead of their synchronizers, where they can glitch; the block is
     frozen, so this stands in `signoff/pending` for the crossings check.
-15. **Block checks not run.** Of signoff's function and logic groups only design, bench and coverage were run on the
+14. **Block checks not run.** Of signoff's function and logic groups only design, bench and coverage were run on the
     link controller, and equiv on the full-size runs; mutants, gatesim, crossings, structure and rtl were not.
     `design.json` gives a target of 0.8 ns while the constraints use 0.9 ns, which stands in `signoff/pending`.
-16. **signoff limits in the bar comparison.** Stock-rule DRC markers lie inside cells and are compared by count; opens
+15. **signoff limits in the bar comparison.** Stock-rule DRC markers lie inside cells and are compared by count; opens
     and shorts are named five at a time, so a longer list fails as undecided; a large die's DRC is sampled by window.
-17. **IHP SG13G2** (the second release) is not started.
+16. **IHP SG13G2** (the second release) is not started.
 
 ## Running the tests
 

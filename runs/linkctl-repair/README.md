@@ -124,6 +124,9 @@ with about 6,000 fill changes and no eviction. Both runs stayed inside the 60-mi
   14 and 19 in the 36 sampled windows. The baseline added 21.
 * Wirelength: both runs stay far inside 2% of the start, but not below the baseline, whose reroute shortened the
   wires by 0.06%.
-* The replay of the change lists on the full-size start was not run.
+* Signoff did not judge the replay. `make replay-linkctl` replayed run 2's change list (1,818 moves, 2,568 fill
+  removals, 3,420 fill insertions) on the start in 3,000 s: router check and deck clean, every one of the 77,942
+  components where the repair put it (compared in the DEF), wirelength 171,854.8 um by abutfix's count against the
+  repair's 171,854.4, and 71 of 36,707 nets wired differently.
 * `report.txt` and `report_run1.txt` are abutfix's reports. `placement.png` (run 2) and `placement_run1.png` show the
   repaired placements, drawn by `runs/linkctl-start/placement_image.tcl`.
