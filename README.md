@@ -112,7 +112,8 @@ Each open target, failing test and part not yet built, with its reason.
     `quiet` and `active` from its two-bit mode ahead of their synchronizers, where they can glitch; the block is
     frozen, so this stands in `signoff/pending` for the crossings check.
 14. **Block checks not run.** Of signoff's function and logic groups only design, bench and coverage were run on the
-    link controller, and equiv on the full-size runs; mutants, gatesim, crossings, structure and rtl were not.
+    link controller, equiv on the full-size runs and crossings on the start, where it fails (item 13); mutants,
+    gatesim, structure and rtl were not.
     `design.json` gives a target of 0.8 ns while the constraints use 0.9 ns, which stands in `signoff/pending`.
 15. **signoff limits in the bar comparison.** Stock-rule DRC markers lie inside cells and are compared by count; opens
     and shorts are named five at a time, so a longer list fails as undecided; a large die's DRC is sampled by window.
