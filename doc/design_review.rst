@@ -131,7 +131,7 @@ README names; *open* means it is not built or not run yet, and the README's know
      - minor
      - The reduced block has about 3,000 cells and one SRAM, and is judged by ``signoff run --only`` on the deck,
        routing and frozen checks.
-     - CI's own time, printed per step by ``.ci/run``. Not met: the reduced block has 5,913 cells and CI took 49 and 83 minutes on a shared machine.
+     - CI's own time, printed per step by ``.ci/run``. Not met: the reduced block has 5,913 cells and CI took 49 to 83 minutes on a shared machine, 51 in the last run.
    * - S1
      - Three cells fill a macro-side segment and only the order C A B is clean. Adjacent swaps reach only B A C and
        A C B, and all three cells are too critical to evict. A search that gives up within its limits would list the

@@ -35,7 +35,7 @@ only reports. `bin/abutfix characterize -config tables/asap7.cfg` builds a pair 
 
 Full-size figures come from the runs recorded in `runs/linkctl-start`, `runs/linkctl-baseline` and `runs/linkctl-repair`
 (abutfix at commits `22e5ab0` and `f2ef3e4`), judged by signoff in fresh processes. Test and CI figures come from
-CI's clean-clone run of commit `bf4fa2c`, whose tool and tests are those of this commit. Each line names its run record.
+CI's clean-clone runs of commits `bf4fa2c` and `acb53c1`, whose tool and tests are those of this commit. Each line names its run record.
 
 | Bar or deliverable | State | Figure and run |
 |---|---|---|
@@ -54,7 +54,7 @@ CI's clean-clone run of commit `bf4fa2c`, whose tool and tests are those of this
 | full-size: run time | met | one round in 50 min (run 1) and 57 min (run 2) on 14 threads of a loaded machine (`runs/linkctl-repair`) |
 | reduced block: weakpoints, rules, wirelength | met | 245 markers to 0, signoff drc, routing and frozen pass, +0.03% (`runs/linkctl-ci-repair`) |
 | reduced block: timing | **not met** | slow setup WNS 27.8 to 29.2 ps; hold 0.1 to 0.5 ps worse with zero noise, by abutfix's own timing (`runs/linkctl-ci-repair`) |
-| CI time | **not met** | 83 minutes on a machine shared with full-size runs, against an aim of twenty (`runs/linkctl-ci-repair`) |
+| CI time | **not met** | 51 minutes (`acb53c1`) and 83 minutes (`bf4fa2c`, machine shared with full-size runs), against an aim of twenty (`runs/linkctl-ci-repair`) |
 
 ## Known issues
 

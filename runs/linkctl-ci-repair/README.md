@@ -38,7 +38,11 @@ signoff runs, a full-size reroute and a replay shared the machine.
       func/slow        setup_wns_ns=0.0292 ... hold_wns_ns=0.0334 ... start_setup_wns_ns=0.0278 start_hold_wns_ns=0.0335
       loopback/fast    setup_wns_ns=0.2795 ... hold_wns_ns=0.0190 ... start_setup_wns_ns=0.2780 start_hold_wns_ns=0.0195
 
-`report_bf4fa2c.txt` beside this file is abutfix's full report of this run.
+CI's run of commit `acb53c1`, which has the same tool, repeated every figure of this run. It took 51 minutes in all
+(tests 619 s, flow 1,308 s, repair 731 s, signoff 237 s, planted faults 161 s), with a full-size replay sharing the
+machine for its first quarter hour.
+
+`report_bf4fa2c.txt` beside this file is abutfix's full report of the `bf4fa2c` run.
 
 ## First run
 
