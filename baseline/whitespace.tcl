@@ -5,8 +5,21 @@ set markers_file $::env(BASELINE_MARKERS)
 set results $::env(RESULTS_DIR)
 file mkdir $results
 
+# Read the start with its libraries and constraints, so that the clock network can be traced
+foreach library $::env(LIB_FILES) { read_liberty $library }
 read_db $start_odb
 set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc [file join [file dirname $start_odb] 6_final.sdc]
+
+# Find the clock-tree cells, which drive a net of the clock network
+set clock_cells [dict create]
+foreach net [sta::find_all_clk_nets] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { dict set clock_cells [[$iterm getInst] getName] 1 }
+  }
+}
+puts "whitespace: [dict size $clock_cells] clock-tree cells"
 
 proc fill_master {master} {
   return [expr {[$master getType] eq "CORE_SPACER"}]
@@ -18,6 +31,7 @@ proc movable {inst} {
   if {[$master getType] ne "CORE"} { return 0 }
   if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} { return 0 }
   if {[$inst isDoNotTouch]} { return 0 }
+  if {[dict exists $::clock_cells [$inst getName]]} { return 0 }
   return [expr {[$master getHeight] == $::row_height}]
 }
 
@@ -179,8 +193,25 @@ foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $order]] {
 set inserted [expr {[dict size $boundaries] - $no_room - $apart}]
 puts "whitespace: $inserted sites inserted, [dict size $moved] cells moved, $no_room abutments without room, $apart already apart"
 
-# Legalize and refill
+# Lock every cell that must stay, legalize and refill
+# The legalizer moves any PLACED cell, clock-tree cells and taps included, so these are made FIRM for the legalization
+# and get their own status back afterwards.
+set locked {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$inst isPlaced] || [$master isBlock] || [fill_master $master] || [$inst getPlacementStatus] ne "PLACED"} { continue }
+  if {![movable $inst]} {
+    lappend locked $inst
+    $inst setPlacementStatus FIRM
+  }
+}
+puts "whitespace: [llength $locked] clock-tree, tap, end and dont-touch cells locked for the legalization"
+set locked_places [lmap inst $locked { list [$inst getLocation] [$inst getOrient] }]
 detailed_placement
+foreach inst $locked place $locked_places {
+  if {[list [$inst getLocation] [$inst getOrient]] ne $place} { error "whitespace: the legalizer moved locked cell [$inst getName]" }
+  $inst setPlacementStatus PLACED
+}
 filler_placement $::env(FILL_CELLS)
 check_placement
 
