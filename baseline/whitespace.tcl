@@ -249,6 +249,12 @@ if {$metal_fill > 0} {
   puts "whitespace: metal fill redone, [llength [$block getFills]] shapes for $metal_fill"
 }
 
+# Connect supplies and write before the rule check, whose whole-die run needs about 25 GB
+global_connect
+write_db $results/6_final.odb
+write_def $results/6_final.def
+puts "whitespace: wrote $results/6_final.odb and 6_final.def"
+
 # Check the routing
 drt::check_drc -output_file $results/whitespace_check_drc.rpt
 set stream [open $results/whitespace_check_drc.rpt]
@@ -256,7 +262,3 @@ set violations [regexp -all -line {^\s*violation type:} [read $stream]]
 close $stream
 puts "whitespace: router rule check finds $violations markers (a bare check also marks its own tile edges)"
 
-global_connect
-write_db $results/6_final.odb
-write_def $results/6_final.def
-puts "whitespace: wrote $results/6_final.odb and 6_final.def"
