@@ -66,7 +66,7 @@ proc abutfix::parse_args {words} {
         fail "unknown command '$command'; expected one of [join [lrange $commands 0 4] {, }]"
     }
     set options [dict create command $command rounds 3]
-    set takes_value {-config config -db db -out out -changes changes -rounds rounds -threads threads -job job}
+    set takes_value {-config config -db db -out out -changes changes -nets nets -rounds rounds -threads threads -job job}
     set rest [lrange $words 1 end]
     while {[llength $rest] > 0} {
         set flag [lindex $rest 0]
@@ -107,7 +107,7 @@ proc abutfix::parse_args {words} {
             fail "option -threads must be a positive integer, not '$threads'"
         }
     }
-    foreach key {db changes} {
+    foreach key {db changes nets} {
         if {[dict exists $options $key]} {
             set path [file normalize [dict get $options $key]]
             if {![file isfile $path]} {

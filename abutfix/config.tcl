@@ -26,8 +26,11 @@ namespace eval abutfix::config {
         evict_radius_um number  20
         guard_band_ns   number  {}
         reroute_spread_ns number 0.0
+        prediction_margin_ns number 0.002
         min_layer       word    {}
         max_layer       word    {}
+        droute_end_iter count   8
+        neighbour_halo_um number {}
         threads         count   4
     }
     variable kits {asap7 ihp-sg13g2}
@@ -161,8 +164,8 @@ proc abutfix::config::read {path command} {
             corner {
                 lassign $values name role
                 set libraries [lrange $values 2 end]
-                if {$role ni {slow fast} || [llength $libraries] == 0} {
-                    abutfix::fail "$path line $line_number: corner needs a name, the role slow or fast, and Liberty files"
+                if {$role ni {slow typical fast} || [llength $libraries] == 0} {
+                    abutfix::fail "$path line $line_number: corner needs a name, the role slow, typical or fast, and Liberty files"
                 }
                 if {[dict exists $config corner $name]} {
                     abutfix::fail "$path line $line_number: corner $name is given twice"
@@ -211,15 +214,18 @@ proc abutfix::config::read {path command} {
         abutfix::fail "configuration $path: kit [dict get $config kit] is not supported (use [join $kits { or }])"
     }
     if {"corner" in [dict get $required $command]} {
-        foreach role {slow fast} {
+        foreach role {slow typical fast} {
             set found 0
             dict for {name corner} [dict get $config corner] {
                 if {[dict get $corner role] eq $role} {
                     incr found
                 }
             }
-            if {$found != 1} {
+            if {$role ne "typical" && $found != 1} {
                 abutfix::fail "configuration $path: needs exactly one corner with role $role, found $found"
+            }
+            if {$found > 1} {
+                abutfix::fail "configuration $path: at most one corner may have role typical, found $found"
             }
         }
         if {[dict size [dict get $config mode]] == 0} {

@@ -18,8 +18,8 @@ proc abutfix::eco::run {config in_db groups work label args} {
     # Split on a router stop, and route each half in turn
     if {[llength $groups] < 2} {
         abutfix::note "$label: the router stopped on a single window; it is left out"
-        return [dict create status empty db $in_db def "" applied {} taken_back {} violations 0 \
-                    dropped [lmap group $groups {dict get $group id}] steps {} rerouted 0]
+        return [dict create status empty db $in_db def "" applied {} taken_back {} violations 0 violations_left 0 \
+                    dropped [lmap group $groups {dict get $group id}] steps {} iterations {} rerouted 0 nets {}]
     }
     set half [expr {[llength $groups] / 2}]
     abutfix::note "$label: the router stopped; splitting [llength $groups] windows in two"
@@ -32,13 +32,14 @@ proc abutfix::eco::run {config in_db groups work label args} {
             return [dict merge $second [dict create dropped [concat [dict get $first dropped] [dict get $second dropped]]]]
         }
         dict set second status [dict get $first status]
-        dict set second violations [dict get $first violations]
+        dict set second violations_left [dict get $first violations_left]
     }
-    dict set second applied [concat [dict get $first applied] [dict get $second applied]]
-    dict set second taken_back [concat [dict get $first taken_back] [dict get $second taken_back]]
-    dict set second dropped [concat [dict get $first dropped] [dict get $second dropped]]
-    dict set second steps [concat [dict get $first steps] [dict get $second steps]]
-    dict set second rerouted [expr {[dict get $first rerouted] + [dict get $second rerouted]}]
+    foreach key {applied taken_back dropped steps iterations nets} {
+        dict set second $key [concat [dict get $first $key] [dict get $second $key]]
+    }
+    foreach key {violations rerouted} {
+        dict set second $key [expr {[dict get $first $key] + [dict get $second $key]}]
+    }
     return $second
 }
 
@@ -48,20 +49,102 @@ proc abutfix::eco::Attempt {config in_db groups work label options} {
                  groups $groups extra_nets [dict get $options extra_nets] takeback [dict get $options takeback] \
                  min_layer [dict get $config min_layer] max_layer [dict get $config max_layer] \
                  metal_fill_rules [dict get $config metal_fill_rules] threads [abutfix::threads]]
+    foreach key {droute_end_iter neighbour_halo_um} {
+        dict set job $key [expr {[dict exists $config $key] ? [dict get $config $key] : ""}]
+    }
     abutfix::write_job $prefix.job $job
     set nets_note [expr {[llength [dict get $options extra_nets]] ? ", [llength [dict get $options extra_nets]] nets" : ""}]
     abutfix::note "$label: ECO of [llength $groups] windows$nets_note"
     set statuses [abutfix::run_jobs [list [list "ECO $label" [abutfix::child _eco $prefix.job] $prefix.log]] 1]
     if {![file exists $prefix.result]} {
         abutfix::note "$label: the ECO session ended with status [dict get $statuses "ECO $label"] and no result"
-        return [dict create status stopped violations 0 applied {} taken_back {} rerouted 0 steps {} \
-                    db "" def "" message "session ended with status [dict get $statuses "ECO $label"]; see $prefix.log"]
+        return [dict create status stopped violations 0 violations_left 0 applied {} taken_back {} rerouted 0 nets {} \
+                    steps {} iterations [Iterations $prefix.log] db "" def "" \
+                    message "session ended with status [dict get $statuses "ECO $label"]; see $prefix.log"]
     }
     set result [abutfix::read_job $prefix.result]
     dict set result db $prefix.odb
     dict set result def $prefix.def
-    abutfix::note "$label: [dict get $result status], [dict get $result violations] router violations"
+    dict set result iterations [Iterations $prefix.log]
+    abutfix::note "$label: [dict get $result status], [dict get $result violations] router violations after the\
+        first route, [dict get $result violations_left] left"
+    foreach {step seconds} [dict get $result steps] {
+        abutfix::note "$label: $step $seconds s"
+    }
+    foreach counts [dict get $result iterations] {
+        abutfix::note "$label: router violations by iteration [join $counts { }]"
+    }
     return $result
+}
+
+# Router violations after each iteration, one list for each detailed route in a session log
+proc abutfix::eco::Iterations {log} {
+    if {![file exists $log]} {
+        return {}
+    }
+    set channel [open $log]
+    set routes {}
+    set counts {}
+    set inside 0
+    foreach line [split [read $channel] \n] {
+        if {[string match "abutfix: detailed route of *" $line]} {
+            if {$inside} {
+                lappend routes $counts
+            }
+            set counts {}
+            set inside 1
+        } elseif {$inside && [regexp {DRT-0199\]\s+Number of violations = (\d+)} $line -> count]} {
+            lappend counts $count
+        }
+    }
+    close $channel
+    if {$inside} {
+        lappend routes $counts
+    }
+    return $routes
+}
+
+# Step times in the order they ran, summed where a step ran more than once
+proc abutfix::eco::step_totals {steps} {
+    set totals [dict create]
+    foreach {step seconds} $steps {
+        set old [expr {[dict exists $totals $step] ? [dict get $totals $step] : 0}]
+        dict set totals $step [format %.1f [expr {$old + $seconds}]]
+    }
+    return $totals
+}
+
+# Rerouted nets, one a line
+proc abutfix::eco::write_nets {path nets} {
+    set channel [open $path w]
+    puts $channel "# abutfix rerouted nets"
+    foreach name [lsort -unique $nets] {
+        puts $channel $name
+    }
+    close $channel
+}
+
+proc abutfix::eco::read_nets {path} {
+    if {![file isfile $path]} {
+        abutfix::fail "net list $path does not exist"
+    }
+    set channel [open $path]
+    set nets {}
+    set number 0
+    foreach line [split [read $channel] \n] {
+        incr number
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        if {[llength [split $line]] != 1} {
+            close $channel
+            abutfix::fail "net list $path line $number: expected one net name"
+        }
+        lappend nets $line
+    }
+    close $channel
+    return $nets
 }
 
 # Child session
@@ -70,7 +153,8 @@ proc abutfix::eco::child_main {job_path} {
     set prefix [dict get $job prefix]
     set steps {}
     set_thread_count [dict get $job threads]
-    set result [dict create status stopped violations 0 applied {} taken_back {} rerouted 0 message ""]
+    set result [dict create status stopped violations 0 violations_left 0 applied {} taken_back {} rerouted 0 nets {} \
+                    message ""]
 
     read_db [dict get $job in_db]
     set block [ord::get_db_block]
@@ -83,6 +167,7 @@ proc abutfix::eco::child_main {job_path} {
         set_routing_layers -clock $clock_bottom-$max_layer
     }
     set groups [dict get $job groups]
+    set route_options [dict create report $prefix.drc.rpt end_iter [dict get $job droute_end_iter]]
 
     # Remove metal fill, because the detailed router does not see it and would route through it
     set metal_fill [llength [$block getFills]]
@@ -92,8 +177,21 @@ proc abutfix::eco::child_main {job_path} {
         abutfix::write_job $prefix.result [dict set result steps $steps]
         return
     }
-    foreach fill [$block getFills] {
-        odb::dbFill_destroy $fill
+    abutfix::timed seconds {
+        foreach fill [$block getFills] {
+            odb::dbFill_destroy $fill
+        }
+    }
+    lappend steps metal_fill_remove $seconds
+
+    # Find the neighbours of the edits
+    set halo [Halo $block [dict get $job neighbour_halo_um]]
+    set neighbours {}
+    if {$halo >= 0} {
+        abutfix::timed seconds {
+            set neighbours [neighbours $block [outlines $block $groups] $halo $min_layer]
+        }
+        lappend steps neighbours $seconds
     }
 
     # Start incremental global routing before any edit, so that it sees every move
@@ -104,22 +202,28 @@ proc abutfix::eco::child_main {job_path} {
     lappend steps edit $seconds
 
     # Check placement
-    if {[catch {check_placement -verbose -report_file_name $prefix.placement.rpt} message]} {
+    abutfix::timed seconds {
+        set failed [catch {check_placement -verbose -report_file_name $prefix.placement.rpt} message]
+    }
+    lappend steps placement $seconds
+    if {$failed} {
         dict set result status placement
         dict set result message $message
         abutfix::write_job $prefix.result [dict set result steps $steps]
         return
     }
 
-    # Reroute the nets on moved pins
-    set nets [lsort -unique [concat $nets [dict get $job extra_nets]]]
+    # Reroute the nets on moved pins and their neighbours
+    set nets [lsort -unique [concat $nets [dict get $job extra_nets] $neighbours]]
+    puts "abutfix: rerouting [llength $nets] nets, [llength $neighbours] of them neighbours of an edit"
     dict set result rerouted [llength $nets]
-    if {[catch {Route $block $nets $prefix.drc.rpt $min_layer $max_layer} route_seconds]} {
-        dict set result message $route_seconds
+    dict set result nets $nets
+    if {[catch {Route $block $nets $route_options} route_steps]} {
+        dict set result message $route_steps
         abutfix::write_job $prefix.result [dict set result steps $steps]
         return
     }
-    lappend steps route $route_seconds
+    set steps [concat $steps $route_steps]
     set markers [Markers $prefix.drc.rpt]
     dict set result violations [llength $markers]
 
@@ -134,7 +238,9 @@ proc abutfix::eco::child_main {job_path} {
             break
         }
         puts "abutfix: taking back [llength $guilty] windows near [llength $markers] router violations"
+        set back_start [abutfix::now]
         set back_groups [lmap group $groups {expr {[dict get $group id] in $guilty ? $group : [continue]}}]
+        set back_neighbours [neighbours $block [outlines $block $back_groups] $halo $min_layer]
         global_route -start_incremental
         set back_nets [Edit $block $back_groups backward]
         if {[catch {check_placement -verbose -report_file_name $prefix.placement_back.rpt} message]} {
@@ -143,17 +249,18 @@ proc abutfix::eco::child_main {job_path} {
             abutfix::write_job $prefix.result [dict set result steps $steps]
             return
         }
-        if {[catch {Route $block $back_nets $prefix.drc_back$pass.rpt $min_layer $max_layer} route_seconds]} {
-            dict set result message $route_seconds
+        set back_nets [lsort -unique [concat $back_nets $back_neighbours]]
+        if {[catch {Route $block $back_nets [dict set route_options report $prefix.drc_back$pass.rpt]} message]} {
+            dict set result message $message
             abutfix::write_job $prefix.result [dict set result steps $steps]
             return
         }
-        lappend steps takeback $route_seconds
+        lappend steps takeback$pass [format %.1f [expr {[abutfix::now] - $back_start}]]
         set applied [lmap id $applied {expr {$id in $guilty ? [continue] : $id}}]
         set taken_back [concat $taken_back $guilty]
         set markers [Markers $prefix.drc_back$pass.rpt]
     }
-    dict set result violations [llength $markers]
+    dict set result violations_left [llength $markers]
     dict set result applied $applied
     dict set result taken_back $taken_back
 
@@ -170,9 +277,6 @@ proc abutfix::eco::child_main {job_path} {
     abutfix::timed seconds {
         global_connect
         write_db [dict get $job out_db]
-        foreach obstruction [$block getObstructions] {
-            odb::dbObstruction_destroy $obstruction
-        }
         write_def [dict get $job out_def]
     }
     lappend steps write $seconds
@@ -231,22 +335,33 @@ proc abutfix::eco::Edit {block groups direction} {
     return [lsort -unique $nets]
 }
 
-# Destroy the nets' wires and route them again; returns the seconds taken
-proc abutfix::eco::Route {block nets report min_layer max_layer} {
-    set start [abutfix::now]
-    foreach name $nets {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+# Destroy the nets' wires and route them again; returns the steps' seconds
+proc abutfix::eco::Route {block nets options} {
+    set steps {}
+    abutfix::timed seconds {
+        foreach name $nets {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
         }
     }
+    lappend steps destroy $seconds
+
     # Refresh pin access before the global router reads pin places from it,
     # because the stored access points of a flipped cell still describe its
     # old orientation and the router would see no change on its nets
-    pin_access
-    global_route -end_incremental
+    abutfix::timed seconds {
+        pin_access
+    }
+    lappend steps pin_access $seconds
+    abutfix::timed seconds {
+        global_route -end_incremental
+    }
+    lappend steps global_route $seconds
 
     # Every pin of a rerouted net must lie in one of its new guides
+    set start [abutfix::now]
     set misses 0
     foreach name $nets {
         set net [$block findNet $name]
@@ -279,9 +394,133 @@ proc abutfix::eco::Route {block nets report min_layer max_layer} {
         error "incremental global routing left $misses pins outside their nets' guides"
     }
     puts "abutfix: guides of [llength $nets] nets cover their pins"
+    lappend steps guide_check [format %.1f [expr {[abutfix::now] - $start}]]
 
-    detailed_route -output_drc $report -verbose 1
-    return [format %.1f [expr {[abutfix::now] - $start}]]
+    # Route on the access points found above, because the router would otherwise analyse every pin of the die again.
+    # Cap the iterations, so that an unroutable move is taken back early rather than after the router's own limit.
+    puts "abutfix: detailed route of [llength $nets] nets"
+    set route_options [list -output_drc [dict get $options report] -verbose 1 -no_pin_access]
+    if {[dict get $options end_iter] ne ""} {
+        lappend route_options -droute_end_iter [dict get $options end_iter]
+    }
+    abutfix::timed seconds {
+        detailed_route {*}$route_options
+    }
+    lappend steps detailed_route $seconds
+    return $steps
+}
+
+# Halo of the neighbour search in DBU, or -1 when the search is off
+proc abutfix::eco::Halo {block halo_um} {
+    if {$halo_um eq ""} {
+        return -1
+    }
+    return [expr {round($halo_um * [$block getDbUnitsPerMicron])}]
+}
+
+# Old and new outlines of every moved cell and every removed or inserted fill cell
+proc abutfix::eco::outlines {block groups} {
+    set db [$block getDataBase]
+    set boxes {}
+    foreach group $groups {
+        foreach move [dict get $group moves] {
+            lassign $move name orient x y start_orient start_x start_y
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                error "instance $name is not in the database"
+            }
+            set master [$inst getMaster]
+            foreach {left bottom} [list $x $y $start_x $start_y] {
+                lappend boxes [list $left $bottom [expr {$left + [$master getWidth]}] [expr {$bottom + [$master getHeight]}]]
+            }
+        }
+        foreach fill [concat [dict get $group removes] [dict get $group inserts]] {
+            lassign $fill name master_name orient x y
+            set master [$db findMaster $master_name]
+            if {$master eq "NULL"} {
+                error "fill master $master_name is not in the database's libraries"
+            }
+            lappend boxes [list $x $y [expr {$x + [$master getWidth]}] [expr {$y + [$master getHeight]}]]
+        }
+    }
+    return $boxes
+}
+
+# Signal nets with a wire or via on the lowest layers within the halo of an outline
+# The lowest layers are the first metal, its cut layer and the bottom routing
+# layer, where a moved pin or a fill obstruction meets the old wires of nets
+# that the ECO would otherwise leave alone.
+proc abutfix::eco::neighbours {block boxes halo bottom_name} {
+    if {$halo < 0 || [llength $boxes] == 0} {
+        return {}
+    }
+    set tech [[$block getDataBase] getTech]
+    set bottom [[$tech findLayer $bottom_name] getRoutingLevel]
+
+    # Bin the outlines, bloated by the halo
+    set bin 5000
+    array set bins {}
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        set box [list [expr {$x1 - $halo}] [expr {$y1 - $halo}] [expr {$x2 + $halo}] [expr {$y2 + $halo}]]
+        lassign $box x1 y1 x2 y2
+        for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
+            for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
+                lappend bins($i,$j) $box
+            }
+        }
+    }
+
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set iterator [odb::dbWirePathItr]
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set hit 0
+        $iterator begin [$net getWire]
+        while {!$hit && [$iterator getNextPath $path]} {
+            while {[$iterator getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {[$shape isVia]} {
+                    set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+                    set layer [$via getBottomLayer]
+                } else {
+                    set layer [$shape getTechLayer]
+                }
+                if {$layer eq "NULL" || [$layer getRoutingLevel] == 0 || [$layer getRoutingLevel] > $bottom} {
+                    continue
+                }
+                set x1 [$shape xMin]
+                set y1 [$shape yMin]
+                set x2 [$shape xMax]
+                set y2 [$shape yMax]
+                for {set i [expr {$x1 / $bin}]} {!$hit && $i <= $x2 / $bin} {incr i} {
+                    for {set j [expr {$y1 / $bin}]} {!$hit && $j <= $y2 / $bin} {incr j} {
+                        if {![info exists bins($i,$j)]} {
+                            continue
+                        }
+                        foreach box $bins($i,$j) {
+                            lassign $box bx1 by1 bx2 by2
+                            if {$x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y2 > $by1} {
+                                set hit 1
+                                break
+                            }
+                        }
+                    }
+                }
+                if {$hit} {
+                    break
+                }
+            }
+        }
+        if {$hit} {
+            lappend found [$net getName]
+        }
+    }
+    return $found
 }
 
 # Router violations as {x1 y1 x2 y2 nets} in DBU

@@ -207,7 +207,7 @@ proc abutfix::layout::build {block config clock_cells} {
                 set xhi [expr {$xhi + [$halo xMax]}]
                 set yhi [expr {$yhi + [$halo yMax]}]
             }
-            lappend blocked(boxes) [list $xlo $ylo $xhi $yhi $name]
+            lappend blocked(boxes) [list $xlo $ylo $xhi $yhi [expr {[dict get $info block] ? "macro" : "tall cell"}]]
             continue
         }
 
@@ -252,6 +252,9 @@ proc abutfix::layout::build {block config clock_cells} {
     }
 
     # Cut rows into segments
+    # A segment is beside a macro or blockage that lies within 3 um of either end in its row, because rows stop at a
+    # macro's halo and an end cap stands between.
+    set near [expr {3 * $dbu}]
     set segments {}
     set row_count [llength $row_list]
     for {set index 0} {$index < $row_count} {incr index} {
@@ -264,13 +267,13 @@ proc abutfix::layout::build {block config clock_cells} {
         set runs {}
         if {[info exists blocked(boxes)]} {
             foreach box $blocked(boxes) {
-                lassign $box xlo ylo xhi yhi
+                lassign $box xlo ylo xhi yhi border
                 if {$yhi <= $y0 || $ylo >= $y0 + $row_height || $xhi <= $x0 || $xlo >= $x0 + $step * $count} {
                     continue
                 }
                 set lo [expr {max(0, ($xlo - $x0) / $step)}]
                 set hi [expr {min($count, ($xhi - $x0 + $step - 1) / $step)}]
-                lappend runs [list $lo $hi ""]
+                lappend runs [list $lo $hi "" $border]
             }
         }
         set movable {}
@@ -279,7 +282,7 @@ proc abutfix::layout::build {block config clock_cells} {
                 set cell [dict get $cells $name]
                 if {[dict get $cell kind] eq "fixed"} {
                     set lo [dict get $cell site]
-                    lappend runs [list $lo [expr {$lo + [dict get $cell width]}] $name]
+                    lappend runs [list $lo [expr {$lo + [dict get $cell width]}] $name "fixed cell"]
                 } else {
                     lappend movable [list [dict get $cell site] $name]
                 }
@@ -292,7 +295,7 @@ proc abutfix::layout::build {block config clock_cells} {
         set start 0
         set left ""
         set pieces {}
-        foreach run [concat $runs [list [list $count $count ""]]] {
+        foreach run [concat $runs [list [list $count $count "" "row end"]]] {
             lassign $run lo hi neighbour
             if {$lo > $start} {
                 lappend pieces [list $start $lo $left $neighbour]
@@ -320,7 +323,10 @@ proc abutfix::layout::build {block config clock_cells} {
                 lappend items $name
                 dict set cells $name segment [llength $segments]
             }
-            lappend segments [dict create row $index lo $lo hi $hi left $left right $right items $items]
+            lappend segments [dict create row $index lo $lo hi $hi left $left right $right items $items \
+                                  borders [Beside [expr {[info exists blocked(boxes)] ? $blocked(boxes) : {}}] \
+                                               [expr {$x0 + $lo * $step}] [expr {$x0 + $hi * $step}] $y0 \
+                                               [expr {$y0 + $row_height}] $near]]
         }
         for {} {$position < [llength $movable]} {incr position} {
             set name [lindex $movable $position 1]
@@ -642,6 +648,10 @@ proc abutfix::layout::access_store {path} {
             continue
         }
         set fields [split $line \t]
+        if {[lindex $fields 0] eq "refused"} {
+            close $channel
+            abutfix::fail "pin access analysis: [lindex $fields 1]"
+        }
         if {[llength $fields] != 5 || [lindex $fields 4] ni {0 1}} {
             close $channel
             error "$path: line does not parse: $line"
@@ -649,6 +659,15 @@ proc abutfix::layout::access_store {path} {
         set access([join [lrange $fields 0 3] " "]) [lindex $fields 4]
     }
     close $channel
+}
+
+# Write an analysis that cannot be placed as one line, which the parent turns into an input error
+proc abutfix::layout::access_refused {path message} {
+    set channel [open $path w]
+    puts $channel "# abutfix pin access: master orient x_class y_class access"
+    puts $channel "refused\t$message"
+    close $channel
+    puts "abutfix: pin access refused: $message"
 }
 
 # Child session that places one instance of each wanted key in an emptied
@@ -695,7 +714,9 @@ proc abutfix::layout::access_main {job_path} {
         }
         set slot "$row_orient $y_class"
         if {![info exists free($slot)]} {
-            error "no row of orientation $row_orient at offset $y_class"
+            access_refused [dict get $job out] "the block has no row of orientation $row_orient at offset $y_class DBU\
+                of the track period, where $master_name is to be analysed"
+            return
         }
         set done 0
         while {[llength $free($slot)] > 0} {
@@ -725,7 +746,10 @@ proc abutfix::layout::access_main {job_path} {
             break
         }
         if {!$done} {
-            error "the block's rows are full; $count instances were placed"
+            access_refused [dict get $job out] "the rows of orientation $row_orient at offset $y_class DBU of the\
+                track period have no room left for $master_name after $count placements, because each needs\
+                its width and four free sites on each side; the block is too small for the analysis"
+            return
         }
     }
     puts "abutfix: pin access of [llength $placed] master placements"
@@ -781,4 +805,59 @@ proc abutfix::layout::apply {block changes} {
             }
         }
     }
+}
+
+# Kinds of the macros and blockages within near DBU of a segment's ends, in its row
+proc abutfix::layout::Beside {boxes xlo xhi ylo yhi near} {
+    set kinds {}
+    foreach box $boxes {
+        lassign $box box_xlo box_ylo box_xhi box_yhi border
+        if {$border ni {macro blockage} || $box_yhi <= $ylo || $box_ylo >= $yhi} {
+            continue
+        }
+        if {($box_xhi <= $xlo && $xlo - $box_xhi <= $near) || ($box_xlo >= $xhi && $box_xlo - $xhi <= $near)} {
+            lappend kinds $border
+        }
+    }
+    return [lsort -unique $kinds]
+}
+
+# Segments with no spare site, and the weakpoints in them
+# Fill counts as spare, since the repair may take it out.
+proc abutfix::layout::packed {model weakpoints} {
+    set counts [dict create segments 0 weakpoints 0 segments_beside_macro 0 weakpoints_beside_macro 0 \
+                    segments_beside_blockage 0 weakpoints_beside_blockage 0]
+    set packed [dict create]
+    set index 0
+    foreach segment [dict get $model segments] {
+        set used 0
+        foreach name [dict get $segment items] {
+            if {[dict get $model cells $name kind] eq "logic"} {
+                incr used [dict get $model cells $name width]
+            }
+        }
+        if {$used >= [dict get $segment hi] - [dict get $segment lo]} {
+            set borders [dict get $segment borders]
+            dict set packed $index [list [expr {"macro" in $borders}] [expr {"blockage" in $borders}]]
+            dict incr counts segments
+            dict incr counts segments_beside_macro [expr {"macro" in $borders}]
+            dict incr counts segments_beside_blockage [expr {"blockage" in $borders}]
+        }
+        incr index
+    }
+    foreach weakpoint $weakpoints {
+        lassign $weakpoint left right
+        set segment [segment_of $model $left]
+        if {$segment eq ""} {
+            set segment [segment_of $model $right]
+        }
+        if {$segment eq "" || ![dict exists $packed $segment]} {
+            continue
+        }
+        lassign [dict get $packed $segment] macro blockage
+        dict incr counts weakpoints
+        dict incr counts weakpoints_beside_macro $macro
+        dict incr counts weakpoints_beside_blockage $blockage
+    }
+    return $counts
 }

@@ -2,10 +2,12 @@
 
 namespace eval abutfix::repair {
     variable context [dict create]
-    # One ps of shortfall below the guard band costs more than a three-site shift, so that a cell with slack to spare
-    # is moved wherever one can clear the window.
-    variable weights {flag 1000000.0 move 1.0 site 0.5 hpwl_um 2.0 pin_um 0.5 timing 1000.0}
+    # Any cell inside the guard band costs a step of 10 on top of 1 a ps of shortfall. A three-site shift costs 2.5
+    # plus its wirelength, so a cell with slack to spare is moved wherever one can clear the window, however
+    # little the other cell lacks.
+    variable weights {flag 1000000.0 move 1.0 site 0.5 hpwl_um 2.0 pin_um 0.5 timing 1000.0 timing_step 10.0}
     variable prove_limit 200000
+    variable prediction_passes 3
     variable window_log {}
 }
 
@@ -277,10 +279,11 @@ proc abutfix::repair::repair {} {
     set start_db [start_copy $work]
 
     # Time the start and run the deck on it, in parallel
+    # The start's timing lists its failing endpoints, against which a later round's total slack is judged.
     abutfix::timed seconds {
         write_def [file join $work start.def]
         lassign [deck_job $work start [file join $work start.def]] job gds markers_path
-        set timing_jobs [abutfix::timing::jobs $abutfix::config $start_db $work start]
+        set timing_jobs [abutfix::timing::jobs $abutfix::config $start_db $work start 1 [scene_fields limits {setup 0.0 hold 0.0}]]
         set deck_status [abutfix::run_jobs [concat [list $job] $timing_jobs]]
         set timing [abutfix::timing::collect $abutfix::config $work start $deck_status]
     }
@@ -291,6 +294,8 @@ proc abutfix::repair::repair {} {
     set markers [read_markers $markers_path]
     file copy $markers_path [abutfix::stage_path markers_start.tsv]
     set start_timing $timing
+    dict set context start_timing $start_timing
+    dict set context start_lost [read_lost $work start]
     abutfix::note "start: [llength $markers] deck markers"
 
     # Identify
@@ -299,6 +304,9 @@ proc abutfix::repair::repair {} {
     set model [abutfix::layout::build $block $abutfix::config $clock_cells]
     set found [identify $model $markers [dict get $context table]]
     set identification [identification_json $found [llength $markers]]
+    set packed [abutfix::layout::packed $model [dict get $found weakpoints]]
+    abutfix::note "packed segments: [dict get $packed segments] with [dict get $packed weakpoints] weakpoints,\
+        [dict get $packed segments_beside_macro] beside a macro, [dict get $packed segments_beside_blockage] beside a blockage"
     set table [dict get $context table]
     foreach key [dict get $found deck_only] {
         set table [add_miss $table $model $key $found]
@@ -309,13 +317,17 @@ proc abutfix::repair::repair {} {
 
     # History of every weakpoint by its two instances
     set history [dict create]
+    set points [dict create]
     foreach weakpoint $weakpoints {
         dict set history [lrange $weakpoint 0 1] [dict create found_round 0 table_miss \
             [expr {[lrange $weakpoint 0 1] in [dict get $found deck_only]}]]
+        dict set points [lrange $weakpoint 0 1] $weakpoint
     }
     set exclude [dict create]
+    set reverts {}
     set rounds_report {}
     set current_db $start_db
+    set current_label start
     set current_def [file join $work start.def]
     set current_gds $gds
     set current_markers $markers_path
@@ -323,6 +335,7 @@ proc abutfix::repair::repair {} {
     set period [abutfix::layout::track_period $block]
     set fill_serial 0
     set last_round 0
+    set rerouted {}
     set timing_report [timing_json $timing $timing]
 
     for {set round 1} {$round <= $rounds} {incr round} {
@@ -348,7 +361,7 @@ proc abutfix::repair::repair {} {
             # Solve windows, with evictions where a packed window stays flagged
             set solved [solve_round $model $windows $table $penalties $exclude $period $round fill_serial]
         }
-        lassign $solved groups outcomes
+        lassign $solved plain outcomes spans
         seconds solve $solve_seconds
         write_windows [file join $work round$round.windows.tsv]
         foreach weakpoint $weakpoints {
@@ -357,22 +370,43 @@ proc abutfix::repair::repair {} {
                 dict set history $key solve [dict get $outcomes $key]
             }
         }
-        set move_counts [move_counts $groups]
-        abutfix::note "round $round: [llength $windows] windows, [llength $groups] with moves ($move_counts)"
-        if {[llength $groups] == 0} {
+        set move_counts [move_counts $plain]
+        abutfix::note "round $round: [llength $windows] windows, [llength $plain] with moves ($move_counts)"
+        if {[llength $plain] == 0 && [llength $reverts] == 0} {
             lappend rounds_report [dict create round $round windows [llength $windows] matches_in [llength $weakpoints] \
-                matches_out [llength $weakpoints] moves $move_counts seconds [dict create solve $solve_seconds]]
+                matches_out [llength $weakpoints] moves $move_counts slack [timing_json $timing $start_timing] \
+                seconds [dict create solve $solve_seconds]]
             break
         }
 
-        # Predict the batch's timing
-        set groups [predict $groups]
+        # Predict the batch's timing, and solve again the windows that lose too much
+        abutfix::timed predict_seconds {
+            set prediction [predict $plain $reverts [dict create model $model windows $windows table $table \
+                penalties $penalties period $period spans $spans] $current_db $current_label $work $round \
+                exclude history fill_serial]
+        }
+        seconds predict $predict_seconds
+        set groups [dict get $prediction groups]
+        set move_counts [move_counts [dict get $prediction plain]]
+        set reverts {}
+        if {[llength $groups] == 0} {
+            lappend rounds_report [dict create round $round windows [llength $windows] matches_in [llength $weakpoints] \
+                matches_out [llength $weakpoints] moves $move_counts \
+                slack [timing_json $timing $start_timing [dict get $prediction scenes]] \
+                prediction [dict get $prediction report] timing_take_back [dict create windows 0 scenes {}] \
+                seconds [dict create solve $solve_seconds predict $predict_seconds]]
+            abutfix::note "round $round: prediction left no window to route"
+            continue
+        }
 
         # Route the batch
         abutfix::timed eco_seconds {
             set eco [abutfix::eco::run $abutfix::config $current_db $groups $work round$round]
         }
         seconds eco $eco_seconds
+        dict for {step value} [abutfix::eco::step_totals [dict get $eco steps]] {
+            seconds eco_$step $value
+        }
         if {[dict get $eco status] in {placement stopped}} {
             error "round $round ECO failed ([dict get $eco status]): [dict get $eco message]"
         }
@@ -381,12 +415,12 @@ proc abutfix::repair::repair {} {
         foreach group $groups {
             set id [dict get $group id]
             if {$id in $applied} {
-                abutfix::layout::apply $block [changes_of $group]
-            } elseif {$id in $rejected} {
-                foreach move [dict get $group moves] {
-                    lassign $move name orient x y
-                    dict lappend exclude $name [list [dict get $group sites $name] $orient]
+                if {[dict get $group plain] ne ""} {
+                    abutfix::layout::apply $block [changes_of [dict get $group plain]]
                 }
+            } elseif {$id in $rejected} {
+                abutfix::layout::apply $block [dict get $group undo]
+                exclude_states exclude $group
                 foreach key [dict get $group weakpoints] {
                     if {[dict exists $history $key]} {
                         dict set history $key route_rejects [expr {[dict_value [dict get $history $key] route_rejects 0] + 1}]
@@ -397,12 +431,15 @@ proc abutfix::repair::repair {} {
         if {[dict get $eco status] ne "empty"} {
             set current_db [dict get $eco db]
             set current_def [dict get $eco def]
+            set current_label round$round
         }
+        set rerouted [concat $rerouted [dict_value $eco nets {}]]
 
-        # Time the result and run the deck on the whole layout
+        # Time the result, with the predicted pins and the paths below the start, and run the deck on the whole layout
         abutfix::timed check_seconds {
             lassign [deck_job $work round$round $current_def] job current_gds current_markers
-            set timing_jobs [abutfix::timing::jobs $abutfix::config $current_db $work round$round]
+            set timing_jobs [abutfix::timing::jobs $abutfix::config $current_db $work round$round 1 \
+                [check_fields [dict get $prediction files] $start_timing]]
             set deck_status [abutfix::run_jobs [concat [list $job] $timing_jobs]]
             set timing [abutfix::timing::collect $abutfix::config $work round$round $deck_status]
         }
@@ -411,6 +448,40 @@ proc abutfix::repair::repair {} {
             error "streaming or the deck failed after round $round; see [lindex $job 2]"
         }
         set markers [read_markers $current_markers]
+        set calibration [calibrate [dict get $prediction files] $work round$round $applied]
+
+        # Take back the windows on lost paths; the next round moves their cells back and tries their next-best states
+        set taken [take_back $timing $groups $applied $work round$round]
+        set take_back_report [dict create windows [llength [dict get $taken ids]] scenes [dict get $taken scenes]]
+        set returned {}
+        foreach group $groups {
+            if {[dict get $group id] ni [dict get $taken ids]} {
+                continue
+            }
+            set group_plain [dict get $group plain]
+            exclude_states exclude $group
+            foreach key [dict get $group weakpoints] {
+                if {[dict exists $history $key]} {
+                    dict set history $key timing_rejects [expr {[dict_value [dict get $history $key] timing_rejects 0] + 1}]
+                }
+            }
+            if {$round < $rounds} {
+                set revert [revert_of $group_plain $round]
+                abutfix::layout::apply $block [changes_of $revert]
+                lappend reverts $revert
+                set returned [concat $returned [dict get $group_plain weakpoints]]
+            }
+        }
+        if {[llength [dict get $taken ids]] > 0} {
+            if {$round < $rounds} {
+                abutfix::note "round $round: [llength [dict get $taken ids]] windows taken back for timing at [join [dict get $taken scenes] {, }]"
+            } else {
+                abutfix::note "round $round: [llength [dict get $taken ids]] windows lose timing at [join [dict get $taken scenes] {, }], and no round is left to take them back"
+                dict set take_back_report left_in_place [llength [dict get $taken ids]]
+            }
+        }
+
+        # Weakpoints of the next round, those of the windows taken back included
         set penalties [abutfix::timing::penalties $timing [expr {[config guard_band_ns] + [config reroute_spread_ns]}]]
         set model [abutfix::layout::build $block $abutfix::config $clock_cells]
         set found [identify $model $markers [dict get $context start_table]]
@@ -427,14 +498,24 @@ proc abutfix::repair::repair {} {
             if {$key in [dict get $found deck_only]} {
                 dict set history $key table_miss 1
             }
+            dict set points $key $weakpoint
         }
-        set timing_report [timing_json $timing $start_timing]
+        set known [lmap weakpoint $weakpoints {lrange $weakpoint 0 1}]
+        foreach key $returned {
+            if {$key ni $known && [dict exists $points $key]} {
+                lappend weakpoints [dict get $points $key]
+            }
+        }
+        set timing_report [timing_json $timing $start_timing [dict get $prediction scenes]]
         lappend rounds_report [dict create round $round windows [llength $windows] matches_in $matches_in \
             matches_out [expr {[llength $weakpoints] + [llength $unmapped]}] deck_markers [llength $markers] moves $move_counts \
             applied [llength $applied] taken_back [llength [dict get $eco taken_back]] dropped [llength [dict get $eco dropped]] \
-            router_violations [dict get $eco violations] rerouted_nets [dict get $eco rerouted] \
+            router_violations [dict get $eco violations] router_violations_left [dict_value $eco violations_left [dict get $eco violations]] \
+            rerouted_nets [dict get $eco rerouted] \
+            router_iterations [join [lindex [dict_value $eco iterations {}] 0] ,] \
             wirelength_um [wirelength $current_db $work round$round] slack $timing_report \
-            seconds [dict create solve $solve_seconds eco $eco_seconds check $check_seconds \
+            prediction [dict get $prediction report] timing_take_back $take_back_report calibration $calibration \
+            seconds [dict create solve $solve_seconds predict $predict_seconds eco $eco_seconds check $check_seconds \
                          total [format %.1f [expr {[abutfix::now] - $round_start}]]]]
         abutfix::note "round $round: [llength $markers] deck markers left, [dict get $eco violations] router violations"
     }
@@ -452,11 +533,12 @@ proc abutfix::repair::repair {} {
     file copy $current_markers [abutfix::stage_path markers_final.tsv]
     write_changes [abutfix::stage_path changes.tsv] $start_placement [abutfix::layout::placement $block] $residuals
     write_residuals [abutfix::stage_path residuals.tsv] $residuals
+    abutfix::eco::write_nets [abutfix::stage_path rerouted_nets.txt] $rerouted
     set final [dict create deck_matches [llength [read_markers $current_markers]] residuals [reason_counts $residuals] \
                    wirelength_um [wirelength $current_db $work final] \
                    start_wirelength_um [wirelength $start_db $work start] slack $timing_report \
                    seconds [format %.1f [expr {[abutfix::now] - $run_start}]]]
-    set report [dict create command repair identification $identification]
+    set report [dict create command repair identification $identification packed $packed]
     write_report $report $rounds_report [dict get $context seconds] $final
     abutfix::note "repair done: [dict get $final deck_matches] deck markers left, residuals [dict get $final residuals]"
     abutfix::stage_commit [info exists ::env(ABUTFIX_KEEP_WORK)]
@@ -576,18 +658,21 @@ proc abutfix::repair::problem {model window penalties period} {
                 right [abutfix::layout::neighbour $model $right] cells $cells nets $spans]
 }
 
-# Solve every window of a round
-# Returns {groups outcomes}: the groups to route, and for each weakpoint the
-# solver's last result.
-proc abutfix::repair::solve_round {model windows table penalties exclude period round serial_var} {
+# Solve every window of a round, or only the windows numbered in only
+# Returns {groups outcomes spans}: the groups to route, for each weakpoint the
+# solver's last result, and the sites that each window reserved.
+proc abutfix::repair::solve_round {model windows table penalties exclude period round serial_var {only {}} {reserved {}}} {
     variable weights
     upvar 1 $serial_var serial
     set groups {}
     set outcomes [dict create]
-    set reserved [dict create]
+    set spans [dict create]
     set id 0
     foreach window $windows {
         incr id
+        if {[llength $only] > 0 && $id ni $only} {
+            continue
+        }
         set problem [problem $model $window $penalties $period]
         set segment [dict get $window segment]
         set keys [lmap point [dict get $window weakpoints] {lrange $point 0 1}]
@@ -615,6 +700,7 @@ proc abutfix::repair::solve_round {model windows table penalties exclude period 
                 access_limited [dict_value $result access_limited 0] states [dict_value $result states 0]]
         }
         dict lappend reserved $segment [list [dict get $problem lo] [dict get $problem hi]]
+        dict lappend spans $id [list $segment [dict get $problem lo] [dict get $problem hi]]
 
         # Keep a flagged result only when it leaves fewer flags than the window had
         set status [dict get $result status]
@@ -629,10 +715,11 @@ proc abutfix::repair::solve_round {model windows table penalties exclude period 
         dict set group weakpoints $keys
         if {$evicted ne ""} {
             dict lappend reserved [dict get $evicted segment] [list [dict get $evicted lo] [dict get $evicted hi]]
+            dict lappend spans $id [list [dict get $evicted segment] [dict get $evicted lo] [dict get $evicted hi]]
         }
         lappend groups $group
     }
-    return [list $groups $outcomes]
+    return [list $groups $outcomes $spans]
 }
 
 # Window log of a round, for the work folder
@@ -955,11 +1042,16 @@ proc abutfix::repair::changes_of {group} {
     return $changes
 }
 
+# A push is a shift of a cell on neither side of a weakpoint, made to give a fix room; pushes count among the shifts too
 proc abutfix::repair::move_counts {groups} {
-    set counts [dict create flip 0 shift 0 swap 0 evict 0 fill 0]
+    set counts [dict create flip 0 shift 0 swap 0 evict 0 push 0 fill 0]
     foreach group $groups {
+        set weak_cells [concat {*}[dict_value $group weakpoints {}]]
         dict for {name kind} [dict get $group kinds] {
             dict incr counts $kind
+            if {$kind eq "shift" && $name ni $weak_cells} {
+                dict incr counts push
+            }
         }
         dict incr counts fill [expr {[llength [dict get $group inserts]] + [llength [dict get $group removes]]}]
     }
@@ -967,9 +1059,452 @@ proc abutfix::repair::move_counts {groups} {
 }
 
 # Batch timing prediction
-# The prediction and its calibration are not built, so every group passes.
-proc abutfix::repair::predict {groups} {
-    return $groups
+# Each pass predicts the whole batch at every scene. A window whose pins are predicted to lose more than their
+# allowance at any scene is solved again without its states, and after the last pass it is dropped. Returns
+# {groups plain report scenes files}.
+proc abutfix::repair::predict {plain reverts solve db label work round exclude_var history_var serial_var} {
+    variable prediction_passes
+    upvar 1 $exclude_var exclude $history_var history $serial_var serial
+    set changed 0
+    set dropped 0
+    set passes 0
+    set scenes [dict create]
+    set files [dict create]
+    for {set pass 1} {$pass <= $prediction_passes} {incr pass} {
+        set groups [with_reverts $plain $reverts]
+        if {[llength $groups] == 0} {
+            break
+        }
+        set passes $pass
+
+        # Predict every scene in parallel
+        set moves {}
+        foreach group $groups {
+            foreach move [dict get $group moves] {
+                lappend moves [list [dict get $group id] {*}[lrange $move 0 3]]
+            }
+        }
+        set extra [dict create]
+        foreach scene [abutfix::config::scenes $abutfix::config] {
+            lassign $scene mode corner
+            dict set extra $mode/$corner [dict create moves $moves \
+                spef [abutfix::timing::spef_of $abutfix::config $work $label $mode $corner]]
+        }
+        set pass_label round$round.predict$pass
+        set statuses [abutfix::run_jobs [abutfix::timing::jobs $abutfix::config $db $work $pass_label 0 $extra]]
+        set predicted [abutfix::timing::collect $abutfix::config $work $pass_label $statuses 0]
+
+        # Windows that lose more than their allowance
+        set failing [dict create]
+        set files [dict create]
+        set scenes [dict get $predicted scenes]
+        foreach scene [dict keys [dict get $predicted scenes]] {
+            lassign [split $scene /] mode corner
+            set path [file join $work $pass_label.$mode.$corner.predict]
+            dict set files $scene $path
+            foreach id [over_allowance $path [dict get $abutfix::repair::context start_timing scenes $scene]] {
+                dict set failing $id 1
+            }
+        }
+        set candidates [lmap group $groups {
+            expr {[dict get $group id] in [dict keys $failing] && [dict get $group plain] ne "" ? [dict get $group id] : [continue]}
+        }]
+        abutfix::note "round $round: prediction pass $pass, [llength $candidates] of [llength $groups] windows lose more than their allowance"
+        if {[llength $candidates] == 0} {
+            break
+        }
+
+        # Exclude their states and solve them again, or drop them after the last pass
+        foreach group $groups {
+            if {[dict get $group id] ni $candidates} {
+                continue
+            }
+            exclude_states exclude $group
+            foreach key [dict get $group weakpoints] {
+                if {[dict exists $history $key]} {
+                    dict set history $key timing_rejects [expr {[dict_value [dict get $history $key] timing_rejects 0] + 1}]
+                }
+            }
+        }
+        set kept [lmap group $plain {expr {[dict get $group id] in $candidates ? [continue] : $group}}]
+        if {$pass == $prediction_passes} {
+            incr dropped [llength $candidates]
+            set plain $kept
+            set groups [with_reverts $plain $reverts]
+            break
+        }
+        set reserved [dict create]
+        dict for {id id_spans} [dict get $solve spans] {
+            if {$id in $candidates} {
+                continue
+            }
+            foreach span $id_spans {
+                lassign $span segment lo hi
+                dict lappend reserved $segment [list $lo $hi]
+            }
+        }
+        lassign [solve_round [dict get $solve model] [dict get $solve windows] [dict get $solve table] \
+                     [dict get $solve penalties] $exclude [dict get $solve period] $round serial $candidates $reserved] \
+            again outcomes
+        write_windows [file join $work round$round.windows$pass.tsv]
+        dict for {key outcome} $outcomes {
+            if {[dict exists $history $key]} {
+                dict set history $key solve $outcome
+            }
+        }
+        incr changed [llength $again]
+        incr dropped [expr {[llength $candidates] - [llength $again]}]
+        set plain [concat $kept $again]
+    }
+
+    # Predicted worst slack of each scene, without the windows dropped after the last pass
+    set routed [lmap group $groups {dict get $group id}]
+    set worst [dict create]
+    dict for {scene summary} $scenes {
+        lassign [predicted_worst [dict get $files $scene] $routed] setup hold
+        dict set worst $scene predicted_setup_wns_ns [format %.4f [expr {min($setup, [dict get $summary setup_wns_ns])}]]
+        dict set worst $scene predicted_hold_wns_ns [format %.4f [expr {min($hold, [dict get $summary hold_wns_ns])}]]
+    }
+    return [dict create groups $groups plain $plain scenes $worst files $files \
+                report [dict create passes $passes windows_changed $changed windows_dropped $dropped]]
+}
+
+# Lines of a prediction file as {inst pin kind ids setup setup_change hold hold_change}
+proc abutfix::repair::prediction_lines {path} {
+    set channel [open $path]
+    set lines {}
+    foreach line [split [read $channel] \n] {
+        if {$line eq ""} {
+            continue
+        }
+        set fields [split $line \t]
+        if {[llength $fields] != 8} {
+            error "prediction file $path has a line that does not parse: $line"
+        }
+        lappend lines [lreplace $fields 3 3 [split [lindex $fields 3] ,]]
+    }
+    close $channel
+    return $lines
+}
+
+# Windows of a scene with a pin that is predicted to lose more than its allowance
+# A pin may lose only its slack above the start's worst slack (or above zero, where the start fails) less the
+# noise, which is the reroute spread and the prediction margin. A predicted loss inside the margin cannot be told
+# from the prediction's own error, and a real one is left to the take-back. Losses under 0.1 ps are rounding.
+proc abutfix::repair::over_allowance {path start} {
+    set noise [expr {[config reroute_spread_ns] + [config prediction_margin_ns]}]
+    set floors [list [expr {max([dict get $start setup_wns_ns], 0.0) - $noise}] \
+                    [expr {max([dict get $start hold_wns_ns], 0.0) - $noise}]]
+    set ids [dict create]
+    foreach line [prediction_lines $path] {
+        lassign $line inst pin kind pin_ids
+        foreach index {0 1} {
+            set slack [lindex $line [expr {4 + 2 * $index}]]
+            set change [lindex $line [expr {5 + 2 * $index}]]
+            if {$slack eq "-"} {
+                continue
+            }
+            set loss [expr {-$change}]
+            set allowance [expr {$slack - [lindex $floors $index]}]
+            if {$loss > 0.0001 && $loss > $allowance} {
+                foreach id $pin_ids {
+                    dict set ids $id 1
+                }
+            }
+        }
+    }
+    return [dict keys $ids]
+}
+
+proc abutfix::repair::predicted_worst {path routed} {
+    set worst {1e30 1e30}
+    foreach line [prediction_lines $path] {
+        set ids [lindex $line 3]
+        if {[llength [lmap id $ids {expr {$id in $routed ? $id : [continue]}}]] == 0} {
+            continue
+        }
+        foreach index {0 1} {
+            set slack [lindex $line [expr {4 + 2 * $index}]]
+            if {$slack ne "-"} {
+                lset worst $index [expr {min([lindex $worst $index], $slack + [lindex $line [expr {5 + 2 * $index}]])}]
+            }
+        }
+    }
+    return $worst
+}
+
+# Groups of a batch: each solved window with the revert of any window taken back in the round before
+# A group keeps its solved part as plain, and as undo the changes that put the main database back where the
+# ECO leaves it when the group is rejected.
+proc abutfix::repair::with_reverts {plain reverts} {
+    set result {}
+    set used {}
+    foreach group $plain {
+        set combined [dict merge $group [dict create plain $group undo {}]]
+        set names [concat [lmap move [dict get $group moves] {lindex $move 0}] [lmap fill [dict get $group removes] {lindex $fill 0}]]
+        foreach revert $reverts {
+            set revert_names [concat [lmap move [dict get $revert moves] {lindex $move 0}] \
+                                  [lmap fill [dict get $revert inserts] {lindex $fill 0}]]
+            if {[dict get $revert id] in $used || [llength [lmap name $revert_names {expr {$name in $names ? $name : [continue]}}]] == 0} {
+                continue
+            }
+            lappend used [dict get $revert id]
+            set combined [combine $combined $revert]
+        }
+        lappend result $combined
+    }
+    foreach revert $reverts {
+        if {[dict get $revert id] ni $used} {
+            lappend result [dict merge $revert [dict create plain "" undo [dict get $revert undo]]]
+        }
+    }
+    return $result
+}
+
+# One group that first applies a revert and then a window's new solution, from the database as the ECO finds it
+proc abutfix::repair::combine {group revert} {
+    set moves [dict create]
+    foreach move [dict get $revert moves] {
+        dict set moves [lindex $move 0] $move
+    }
+    foreach move [dict get $group moves] {
+        lassign $move name orient x y
+        if {[dict exists $moves $name]} {
+            lassign [dict get $moves $name] - - - - start_orient start_x start_y
+            dict set moves $name [list $name $orient $x $y $start_orient $start_x $start_y]
+        } else {
+            dict set moves $name $move
+        }
+    }
+    set move_list {}
+    dict for {name move} $moves {
+        lassign $move - orient x y start_orient start_x start_y
+        if {$orient ne $start_orient || $x != $start_x || $y != $start_y} {
+            lappend move_list $move
+        }
+    }
+    set revert_inserts [lmap fill [dict get $revert inserts] {lindex $fill 0}]
+    set group_removes [lmap fill [dict get $group removes] {lindex $fill 0}]
+    set removes [concat [dict get $revert removes] \
+                     [lmap fill [dict get $group removes] {expr {[lindex $fill 0] in $revert_inserts ? [continue] : $fill}}]]
+    set inserts [concat [lmap fill [dict get $revert inserts] {expr {[lindex $fill 0] in $group_removes ? [continue] : $fill}}] \
+                     [dict get $group inserts]]
+    set kinds [dict merge [dict get $revert kinds] [dict get $group kinds]]
+    return [dict merge $group [dict create moves $move_list removes $removes inserts $inserts kinds $kinds \
+                undo [concat [dict get $group undo] [dict get $revert undo]] \
+                weakpoints [lsort -unique [concat [dict get $group weakpoints] [dict get $revert weakpoints]]]]]
+}
+
+# Group that puts a routed window back as it was before its round
+proc abutfix::repair::revert_of {group round} {
+    set moves {}
+    set kinds [dict create]
+    foreach move [dict get $group moves] {
+        lassign $move name orient x y start_orient start_x start_y
+        lappend moves [list $name $start_orient $start_x $start_y $orient $x $y]
+        dict set kinds $name revert
+    }
+    return [dict create id revert$round.[dict get $group id] moves $moves removes [dict get $group inserts] \
+                inserts [dict get $group removes] sites {} kinds $kinds fill [dict get $group fill] swapped 0 \
+                weakpoints [dict get $group weakpoints] undo [changes_of $group]]
+}
+
+# Exclude the states that a group's solved part gave its cells
+proc abutfix::repair::exclude_states {exclude_var group} {
+    upvar 1 $exclude_var exclude
+    set plain [dict get $group plain]
+    if {$plain eq ""} {
+        return
+    }
+    foreach move [dict get $plain moves] {
+        lassign $move name orient
+        dict lappend exclude $name [list [dict get $plain sites $name] $orient]
+    }
+}
+
+# Job fields for every scene
+proc abutfix::repair::scene_fields {args} {
+    set result [dict create]
+    foreach scene [abutfix::config::scenes $abutfix::config] {
+        dict set result [join $scene /] [dict create {*}$args]
+    }
+    return $result
+}
+
+# Job fields of a round's timing: the pins that the prediction watched, and the limits of lost paths
+proc abutfix::repair::check_fields {files start} {
+    set result [dict create]
+    set spread [config reroute_spread_ns]
+    dict for {scene summary} [dict get $start scenes] {
+        set limits [dict create]
+        foreach kind {setup hold} {
+            dict set limits $kind [expr {max([dict get $summary ${kind}_wns_ns] - $spread, 0.0)}]
+        }
+        dict set result $scene limits $limits
+        if {[dict exists $files $scene]} {
+            set path [dict get $files $scene].pins
+            set channel [open $path w]
+            foreach line [prediction_lines [dict get $files $scene]] {
+                puts $channel [join [lrange $line 0 1] \t]
+            }
+            close $channel
+            dict set result $scene watch $path
+        }
+    }
+    return $result
+}
+
+# Endpoints below the limits of a label, as scene to {kind endpoint slack nets}
+proc abutfix::repair::read_lost {work label} {
+    set result [dict create]
+    foreach scene [abutfix::config::scenes $abutfix::config] {
+        lassign $scene mode corner
+        set path [file join $work $label.$mode.$corner.lost]
+        if {![file exists $path]} {
+            error "the timing of $label at $mode/$corner wrote no list of paths $path"
+        }
+        set channel [open $path]
+        set lines {}
+        foreach line [split [read $channel] \n] {
+            if {$line eq ""} {
+                continue
+            }
+            set fields [split $line \t]
+            if {[llength $fields] != 4 || [lindex $fields 0] ni {setup hold} || ![string is double -strict [lindex $fields 2]]} {
+                error "path list $path has a line that does not parse: $line"
+            }
+            lappend lines $fields
+        }
+        close $channel
+        dict set result $mode/$corner $lines
+    }
+    return $result
+}
+
+# Predicted against measured slack change at the sinks of the routed windows' nets
+# Each sink counts once, with the larger of its setup and hold errors.
+proc abutfix::repair::calibrate {files work label applied} {
+    set result [dict create]
+    dict for {scene path} $files {
+        lassign [split $scene /] mode corner
+        set watch_path [file join $work $label.$mode.$corner.watch]
+        if {![file exists $watch_path]} {
+            error "the timing of $label at $scene wrote no slack of the predicted pins"
+        }
+        set measured [dict create]
+        set channel [open $watch_path]
+        foreach line [split [read $channel] \n] {
+            if {$line ne ""} {
+                lassign [split $line \t] inst pin setup hold
+                dict set measured $inst\t$pin [list $setup $hold]
+            }
+        }
+        close $channel
+        set errors {}
+        foreach line [prediction_lines $path] {
+            lassign $line inst pin kind ids
+            if {$kind ne "sink" || [llength [lmap id $ids {expr {$id in $applied ? [continue] : $id}}]] > 0} {
+                continue
+            }
+            set worst -1
+            foreach index {0 1} {
+                set slack [lindex $line [expr {4 + 2 * $index}]]
+                set change [lindex $line [expr {5 + 2 * $index}]]
+                set after [lindex [dict get $measured $inst\t$pin] $index]
+                if {$slack ne "-" && $after ne "-"} {
+                    set worst [expr {max($worst, abs($change - ($after - $slack)))}]
+                }
+            }
+            if {$worst >= 0} {
+                lappend errors $worst
+            }
+        }
+        set errors [lsort -real $errors]
+        set count [llength $errors]
+        if {$count == 0} {
+            dict set result $scene [dict create sinks 0 median_error_ns 0.0 p95_error_ns 0.0 worst_error_ns 0.0]
+            continue
+        }
+        dict set result $scene [dict create sinks $count \
+            median_error_ns [format %.4f [lindex $errors [expr {$count / 2}]]] \
+            p95_error_ns [format %.4f [lindex $errors [expr {min($count - 1, int(ceil(0.95 * $count)) - 1)}]]] \
+            worst_error_ns [format %.4f [lindex $errors end]]]
+    }
+    return $result
+}
+
+# Windows to take back after a round
+# A scene whose worst or total setup or hold slack fell below the start by more than the reroute spread has lost
+# paths: those to endpoints below the start's worst slack, and for the total, failing endpoints that got worse.
+# The windows whose moved pins lie on those paths' nets are taken back. Returns {ids scenes}.
+proc abutfix::repair::take_back {timing groups applied work label} {
+    variable context
+    set spread [config reroute_spread_ns]
+    set lost [read_lost $work $label]
+    set start_lost [dict get $context start_lost]
+    set nets [dict create]
+    set scenes {}
+    dict for {scene summary} [dict get $timing scenes] {
+        set start [dict get $context start_timing scenes $scene]
+        set scene_lost 0
+        foreach kind {setup hold} {
+            set wns_lost [expr {[dict get $summary ${kind}_wns_ns] < [dict get $start ${kind}_wns_ns] - $spread}]
+            set tns_lost [expr {[dict get $summary ${kind}_tns_ns] < [dict get $start ${kind}_tns_ns] - $spread}]
+            if {!$wns_lost && !$tns_lost} {
+                continue
+            }
+            set scene_lost 1
+            set before [dict create]
+            foreach entry [dict get $start_lost $scene] {
+                lassign $entry entry_kind endpoint slack
+                if {$entry_kind eq $kind} {
+                    dict set before $endpoint $slack
+                }
+            }
+            foreach entry [dict get $lost $scene] {
+                lassign $entry entry_kind endpoint slack path_nets
+                if {$entry_kind ne $kind} {
+                    continue
+                }
+                set old [expr {[dict exists $before $endpoint] ? [dict get $before $endpoint] : 0.0}]
+                if {($wns_lost && $slack < [dict get $start ${kind}_wns_ns] - $spread)
+                        || ($tns_lost && $slack < 0 && $slack < $old - $spread)} {
+                    foreach net [split $path_nets " "] {
+                        dict set nets $net 1
+                    }
+                }
+            }
+        }
+        if {$scene_lost} {
+            lappend scenes $scene
+        }
+    }
+    set ids {}
+    if {[dict size $nets] == 0} {
+        return [dict create ids {} scenes $scenes]
+    }
+    set block [dict get $context block]
+    foreach group $groups {
+        set id [dict get $group id]
+        if {$id ni $applied || [dict get $group plain] eq ""} {
+            continue
+        }
+        foreach move [dict get $group moves] {
+            set inst [$block findInst [lindex $move 0]]
+            set hit 0
+            foreach net [abutfix::layout::cell_nets $inst] {
+                if {[dict exists $nets $net]} {
+                    set hit 1
+                    break
+                }
+            }
+            if {$hit} {
+                lappend ids $id
+                break
+            }
+        }
+    }
+    return [dict create ids $ids scenes $scenes]
 }
 
 # Residual lines for the weakpoints that are left
@@ -1129,7 +1664,9 @@ proc abutfix::repair::json {value} {
 proc abutfix::repair::json_object {dictionary {nested {}}} {
     set parts {}
     dict for {key value} $dictionary {
-        if {[dict exists $nested $key]} {
+        if {[dict exists $nested $key] && [dict get $nested $key] eq "@list"} {
+            set text "\[[join [lmap item $value {json $item}] {, }]\]"
+        } elseif {[dict exists $nested $key]} {
             set text [json_object $value [dict get $nested $key]]
         } else {
             set text [json $value]
@@ -1145,12 +1682,15 @@ proc abutfix::repair::identification_json {found marker_count} {
                 table_only [llength [dict get $found table_only]] unmapped [llength [dict get $found unmapped]]]
 }
 
-proc abutfix::repair::timing_json {timing start} {
+proc abutfix::repair::timing_json {timing start {predicted {}}} {
     set result [dict create]
     dict for {scene summary} [dict get $timing scenes] {
         dict set result $scene [dict filter $summary key *_ns]
-        foreach key {setup_wns_ns hold_wns_ns} {
+        foreach key {setup_wns_ns setup_tns_ns hold_wns_ns hold_tns_ns} {
             dict set result $scene start_$key [dict get $start scenes $scene $key]
+        }
+        if {[dict exists $predicted $scene]} {
+            dict set result $scene [dict merge [dict get $result $scene] [dict get $predicted $scene]]
         }
     }
     return $result
@@ -1168,15 +1708,20 @@ proc abutfix::repair::write_report {report rounds seconds final} {
     append text "\"start_db\": [json_object [dict create path [option db] sha256 [dict get $context db_sha]]], "
     append text "\"table_sha256\": [json [dict get $context table_sha]], \"deck_sha256\": [json [dict get $context deck_sha]], "
     append text "\"identification\": [json_object [dict get $report identification]], "
+    if {[dict exists $report packed]} {
+        append text "\"packed\": [json_object [dict get $report packed]], "
+    }
     set round_texts {}
     foreach round $rounds {
-        set nesting [dict create moves {} seconds {}]
-        if {[dict exists $round slack]} {
-            set scenes [dict create]
-            foreach scene [dict keys [dict get $round slack]] {
-                dict set scenes $scene {}
+        set nesting [dict create moves {} seconds {} prediction {} timing_take_back {scenes @list}]
+        foreach key {slack calibration} {
+            if {[dict exists $round $key]} {
+                set scenes [dict create]
+                foreach scene [dict keys [dict get $round $key]] {
+                    dict set scenes $scene {}
+                }
+                dict set nesting $key $scenes
             }
-            dict set nesting slack $scenes
         }
         lappend round_texts [json_object $round $nesting]
     }
@@ -1196,6 +1741,13 @@ proc abutfix::repair::write_report {report rounds seconds final} {
     dict for {key value} [dict get $report identification] {
         puts $channel [format "  %-16s %s" $key $value]
     }
+    if {[dict exists $report packed]} {
+        puts $channel ""
+        puts $channel "Packed segments"
+        dict for {key value} [dict get $report packed] {
+            puts $channel [format "  %-26s %s" $key $value]
+        }
+    }
     foreach round $rounds {
         puts $channel ""
         puts $channel "Round [dict get $round round]"
@@ -1204,6 +1756,13 @@ proc abutfix::repair::write_report {report rounds seconds final} {
                 dict for {scene summary} $value {
                     puts $channel [format "  %-16s %s" $scene [join [lmap {k v} $summary {string cat $k=$v}] { }]]
                 }
+            } elseif {$key eq "calibration"} {
+                dict for {scene summary} $value {
+                    puts $channel [format "  %-16s %s" "calibration" \
+                        "$scene [join [lmap {k v} $summary {string cat $k=$v}] { }]"]
+                }
+            } elseif {$key in {prediction timing_take_back}} {
+                puts $channel [format "  %-16s %s" $key [join [lmap {k v} $value {string cat $k=[join $v ,]}] { }]]
             } elseif {$key ne "round"} {
                 puts $channel [format "  %-16s %s" $key $value]
             }
@@ -1346,18 +1905,13 @@ proc abutfix::repair::replay {} {
         [llength [dict get $changes inserts]] fill insertions"
 
     # One group, routed with the same ECO; nothing is taken back
-    set moves {}
-    foreach move [dict get $changes moves] {
-        lassign $move name master orient x y final_orient final_x final_y
-        lappend moves [list $name $final_orient $final_x $final_y $orient $x $y]
-    }
-    set group [dict create id 1 moves $moves removes [dict get $changes removes] inserts [dict get $changes inserts]]
+    set group [change_group $changes]
     abutfix::timed seconds {
         set eco [abutfix::eco::run $abutfix::config [start_copy $work] [list $group] $work replay takeback 0 split 0]
     }
     seconds eco $seconds
     if {[dict get $eco status] ne "clean"} {
-        abutfix::bar_failed "replay ECO ended as [dict get $eco status] with [dict get $eco violations] router violations [dict get $eco message]"
+        abutfix::bar_failed "replay ECO ended as [dict get $eco status] with [dict get $eco violations_left] router violations [dict get $eco message]"
     }
 
     # Deck on the result, against the accepted residuals
@@ -1399,12 +1953,31 @@ proc abutfix::repair::replay {} {
     file copy $gds [abutfix::stage_path final.gds]
     file copy $markers_path [abutfix::stage_path markers_final.tsv]
     write_residuals [abutfix::stage_path residuals.tsv] $residuals
-    set final [dict create deck_matches [llength $markers] residuals [reason_counts $residuals] \
-                   router_violations [dict get $eco violations] rerouted_nets [dict get $eco rerouted] \
-                   wirelength_um [wirelength [dict get $eco db] $work final]]
+    abutfix::eco::write_nets [abutfix::stage_path rerouted_nets.txt] [dict get $eco nets]
+    set final [dict merge [dict create deck_matches [llength $markers] residuals [reason_counts $residuals]] \
+                   [eco_figures $eco] [dict create wirelength_um [wirelength [dict get $eco db] $work final]]]
     write_report [dict create command replay identification [identification_json $found [llength $markers]]] {} \
         [dict get $context seconds] $final
     abutfix::stage_commit [info exists ::env(ABUTFIX_KEEP_WORK)]
+}
+
+# The change list as one ECO group
+proc abutfix::repair::change_group {changes} {
+    set moves {}
+    foreach move [dict get $changes moves] {
+        lassign $move name master orient x y final_orient final_x final_y
+        lappend moves [list $name $final_orient $final_x $final_y $orient $x $y]
+    }
+    return [dict create id 1 moves $moves removes [dict get $changes removes] inserts [dict get $changes inserts]]
+}
+
+# ECO figures of a replay or reroute report, with the ECO's steps among the run's seconds
+proc abutfix::repair::eco_figures {eco} {
+    dict for {step value} [abutfix::eco::step_totals [dict get $eco steps]] {
+        seconds eco_$step $value
+    }
+    return [dict create router_violations [dict get $eco violations] router_violations_left [dict get $eco violations_left] \
+                rerouted_nets [dict get $eco rerouted] router_iterations [join [lindex [dict get $eco iterations] 0] ,]]
 }
 
 # Unedited reroute of the change list's nets
@@ -1418,13 +1991,27 @@ proc abutfix::repair::reroute {} {
     set work [file join $staging work]
     file mkdir $work
 
-    # Nets on the moved pins, with every cell where it was
-    set nets {}
-    foreach move [dict get $changes moves] {
-        set nets [concat $nets [abutfix::layout::cell_nets [$block findInst [lindex $move 0]]]]
+    # The repair's own nets, or those on the moved pins and their neighbours, with every cell where it was
+    if {[dict exists $abutfix::options nets]} {
+        set nets [lsort -unique [abutfix::eco::read_nets [option nets]]]
+        foreach name $nets {
+            if {[$block findNet $name] eq "NULL"} {
+                abutfix::fail "net list [option nets] names net $name, which is not in the database"
+            }
+        }
+        abutfix::note "rerouting the [llength $nets] nets of [option nets], no moves"
+    } else {
+        set nets {}
+        foreach move [dict get $changes moves] {
+            set nets [concat $nets [abutfix::layout::cell_nets [$block findInst [lindex $move 0]]]]
+        }
+        set group [change_group $changes]
+        set halo [abutfix::eco::Halo $block [dict_value $abutfix::config neighbour_halo_um ""]]
+        set neighbours [abutfix::eco::neighbours $block [abutfix::eco::outlines $block [list $group]] $halo [config min_layer]]
+        set nets [lsort -unique [concat $nets $neighbours]]
+        abutfix::note "rerouting [llength $nets] nets of [llength [dict get $changes moves]] moved instances\
+            and their neighbours, no moves"
     }
-    set nets [lsort -unique $nets]
-    abutfix::note "rerouting [llength $nets] nets of [llength [dict get $changes moves]] moved instances, no moves"
     abutfix::timed seconds {
         set eco [abutfix::eco::run $abutfix::config [start_copy $work] {} $work reroute extra_nets $nets takeback 0 split 0]
     }
@@ -1444,8 +2031,9 @@ proc abutfix::repair::reroute {} {
     file copy [dict get $eco def] [abutfix::stage_path final.def]
     file copy $gds [abutfix::stage_path final.gds]
     file copy $markers_path [abutfix::stage_path markers_final.tsv]
-    set final [dict create deck_matches [llength [read_markers $markers_path]] router_violations [dict get $eco violations] \
-                   rerouted_nets [dict get $eco rerouted] wirelength_um [wirelength [dict get $eco db] $work final]]
+    abutfix::eco::write_nets [abutfix::stage_path rerouted_nets.txt] [dict get $eco nets]
+    set final [dict merge [dict create deck_matches [llength [read_markers $markers_path]]] [eco_figures $eco] \
+                   [dict create wirelength_um [wirelength [dict get $eco db] $work final]]]
     write_report [dict create command reroute identification {}] {} [dict get $context seconds] $final
     abutfix::stage_commit [info exists ::env(ABUTFIX_KEEP_WORK)]
 }

@@ -3,7 +3,7 @@
 namespace eval ::abutfix::solve {
     variable flip_of {N FN FN N S FS FS S}
     variable mirrored {N 0 FN 1 S 1 FS 0}
-    variable default_weights {flag 1000000.0 move 1.0 site 0.5 hpwl_um 2.0 pin_um 0.5 timing 1.0}
+    variable default_weights {flag 1000000.0 move 1.0 site 0.5 hpwl_um 2.0 pin_um 0.5 timing 1.0 timing_step 0.0}
     variable default_limit 200000
 
     # Search context of prove
@@ -184,7 +184,7 @@ proc ::abutfix::solve::Constants {setup} {
     set weights [dict get $setup weights]
     list [dict get $setup site_dbu] [dict get $setup x0] [dict get $setup dbu_per_um] \
         [dict get $weights move] [dict get $weights site] [dict get $weights timing] \
-        [dict get $weights hpwl_um] [dict get $weights pin_um]
+        [dict get $weights hpwl_um] [dict get $weights pin_um] [dict get $weights timing_step]
 }
 
 proc ::abutfix::solve::Node {cell site orient flipped constants} {
@@ -192,7 +192,7 @@ proc ::abutfix::solve::Node {cell site orient flipped constants} {
     if {$site == $start && $orient eq $start_orient} {
         return 0.0
     }
-    lassign $constants site_dbu x0 scale move_weight site_weight timing_weight hpwl_weight pin_weight
+    lassign $constants site_dbu x0 scale move_weight site_weight timing_weight hpwl_weight pin_weight step_weight
     set origin [expr {$x0 + $site * $site_dbu}]
     set span [expr {$width * $site_dbu}]
     set growth 0.0
@@ -210,7 +210,7 @@ proc ::abutfix::solve::Node {cell site orient flipped constants} {
     # Give no credit for a shorter net, so that no cell moves for wirelength alone
     # The math functions max and abs are slow in Tcl 8.6, hence the conditionals.
     expr {$move_weight + $site_weight * ($site > $start ? $site - $start : $start - $site)
-        + $timing_weight * $penalty
+        + $timing_weight * $penalty + ($penalty > 0 ? $step_weight : 0.0)
         + ($hpwl_weight * ($growth > 0 ? $growth : 0.0) + $pin_weight * $travel) / $scale}
 }
 

@@ -3,7 +3,9 @@
 namespace eval abutfix::timing {}
 
 # Jobs that time every scene of a database, one child session a scene
-proc abutfix::timing::jobs {config db work label {with_cells 1}} {
+# extra maps MODE/CORNER to further job fields: watch (a file of pins to report), limits (setup and hold slack
+# below which endpoints and their paths are listed), or moves and spef for a prediction.
+proc abutfix::timing::jobs {config db work label {with_cells 1} {extra {}}} {
     file mkdir $work
     set jobs {}
     foreach scene [abutfix::config::scenes $config] {
@@ -18,10 +20,21 @@ proc abutfix::timing::jobs {config db work label {with_cells 1}} {
                      sdcs [dict get $config mode $mode] rc_setup [dict get $config rc_setup] \
                      rcx_rules [dict get $config rcx_rules] spef $spef derate [dict get $config derate] \
                      prefix $prefix with_cells $with_cells]
+        if {[dict exists $extra $mode/$corner]} {
+            set job [dict merge $job [dict get $extra $mode/$corner]]
+        }
         abutfix::write_job $prefix.job $job
         lappend jobs [list "timing $label $mode/$corner" [abutfix::child _scene $prefix.job] $prefix.log]
     }
     return $jobs
+}
+
+# Parasitics that a label's scene session read or wrote
+proc abutfix::timing::spef_of {config work label mode corner} {
+    if {[dict exists $config spef $corner] && $label eq "start"} {
+        return [dict get $config spef $corner]
+    }
+    return [file join $work $label.$mode.$corner].spef
 }
 
 # Gather the scenes of a label
@@ -136,12 +149,30 @@ proc abutfix::timing::scene_main {job_path} {
         derate_from_sdc $derated]
     puts "abutfix: [dict get $job mode]/[dict get $job corner] $summary"
 
+    if {[dict exists $job moves]} {
+        predict_scene $job $summary
+        return
+    }
+
+    # Slack of the watched pins and the paths below the limits
+    if {[dict exists $job watch]} {
+        set channel [open [dict get $job watch]]
+        set keys [lmap line [split [string trim [read $channel]] \n] {
+            expr {$line eq "" ? [continue] : $line}
+        }]
+        close $channel
+        write_slacks $prefix.watch $keys [pin_slacks $keys]
+    }
+    if {[dict exists $job limits]} {
+        lost_paths [dict get $job limits] $prefix.lost
+    }
+
     # Worst slack of each pin
     if {[dict get $job with_cells]} {
         array set pin_setup {}
         array set pin_hold {}
         foreach inst [get_cells *] {
-            set inst_name [get_full_name $inst]
+            set inst_name [db_inst $inst]
             foreach pin [get_pins -of_objects $inst] {
                 set max [get_property $pin slack_max]
                 set min [get_property $pin slack_min]
@@ -208,13 +239,193 @@ proc abutfix::timing::scene_main {job_path} {
         foreach pin [all_registers -clock_pins] {
             set net [get_nets -quiet -of_objects $pin]
             if {$net ne ""} {
-                puts $channel "sink\t[get_full_name [get_cells -of_objects $pin]]\t[get_full_name $net]"
+                puts $channel "sink\t[db_inst [get_cells -of_objects $pin]]\t[db_net $net]"
             }
         }
         close $channel
         file rename -force $prefix.clock.part $prefix.clock
     }
     abutfix::write_job $prefix.summary $summary
+}
+
+# Batch prediction at one scene
+# Every net on a moved pin is estimated from placement before and after the moves, and the difference is the
+# predicted change at each pin, added to the slack measured with the extracted parasitics. A register on a moved
+# clock net is watched on all its pins, so that the latency change of its leaf net shows at its data pins too.
+proc abutfix::timing::predict_scene {job summary} {
+    set prefix [dict get $job prefix]
+    set block [ord::get_db_block]
+
+    # Watch the pins of the nets on moved pins
+    set clock_nets [dict create]
+    foreach net [sta::find_all_clk_nets] {
+        dict set clock_nets [$net getName] 1
+    }
+    set kinds [dict create]
+    set groups [dict create]
+    foreach move [dict get $job moves] {
+        lassign $move id name
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "moved instance $name is not in the database"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+                continue
+            }
+            set clock [dict exists $clock_nets [$net getName]]
+            foreach other [$net getITerms] {
+                set other_inst [$other getInst]
+                set key [$other_inst getName]\t[[$other getMTerm] getName]
+                set kind [expr {[$other isOutputSignal] ? "driver" : "sink"}]
+                if {![dict exists $kinds $key] || $kind eq "sink"} {
+                    dict set kinds $key $kind
+                }
+                dict set groups $key $id 1
+                if {!$clock || $kind ne "sink"} {
+                    continue
+                }
+                foreach register_pin [$other_inst getITerms] {
+                    set register_key [$other_inst getName]\t[[$register_pin getMTerm] getName]
+                    if {![dict exists $kinds $register_key]} {
+                        dict set kinds $register_key register
+                    }
+                    dict set groups $register_key $id 1
+                }
+            }
+        }
+    }
+    set keys [dict keys $kinds]
+
+    # Measure, estimate, move and estimate again
+    set measured [pin_slacks $keys]
+    estimate_parasitics -placement
+    set before [pin_slacks $keys]
+    set to_odb {N R0 FN MY FS MX S R180}
+    foreach move [dict get $job moves] {
+        lassign $move id name orient x y
+        set inst [$block findInst $name]
+        $inst setOrient [dict get $to_odb $orient]
+        $inst setLocation $x $y
+    }
+    estimate_parasitics -placement
+    set after [pin_slacks $keys]
+
+    # Write each pin's measured slack and predicted change
+    set worst_setup [dict get $summary setup_wns_ns]
+    set worst_hold [dict get $summary hold_wns_ns]
+    set channel [open $prefix.predict.part w]
+    foreach key $keys {
+        set fields [list $key [dict get $kinds $key] [join [dict keys [dict get $groups $key]] ,]]
+        foreach index {0 1} {
+            set slack [lindex [dict get $measured $key] $index]
+            set old [lindex [dict get $before $key] $index]
+            set new [lindex [dict get $after $key] $index]
+            if {$slack eq "-" || $old eq "-" || $new eq "-"} {
+                lappend fields - -
+                continue
+            }
+            set change [expr {$new - $old}]
+            lappend fields $slack [format %.5f $change]
+            if {$index == 0} {
+                set worst_setup [expr {min($worst_setup, $slack + $change)}]
+            } else {
+                set worst_hold [expr {min($worst_hold, $slack + $change)}]
+            }
+        }
+        puts $channel [join $fields \t]
+    }
+    close $channel
+    file rename -force $prefix.predict.part $prefix.predict
+    dict set summary predicted_setup_wns_ns [format %.4f $worst_setup]
+    dict set summary predicted_hold_wns_ns [format %.4f $worst_hold]
+    puts "abutfix: predicted [llength $keys] pins of [llength [dict get $job moves]] moves,\
+        setup WNS $worst_setup ns, hold WNS $worst_hold ns"
+    abutfix::write_job $prefix.summary $summary
+}
+
+# Setup and hold slack in ns of pins given as "instance<tab>pin", with - where a pin is not timed
+proc abutfix::timing::pin_slacks {keys} {
+    set result [dict create]
+    foreach key $keys {
+        lassign [split $key \t] inst_name pin_name
+        set values {- -}
+        set inst [sta::find_instance $inst_name]
+        if {$inst ne "NULL" && $inst ne ""} {
+            set pin [$inst find_pin $pin_name]
+            if {$pin ne "NULL" && $pin ne ""} {
+                set values {}
+                foreach property {slack_max slack_min} {
+                    set value [get_property $pin $property]
+                    if {[string is double -strict $value] && abs($value) < 1e20} {
+                        lappend values [ns [sta::time_ui_sta $value]]
+                    } else {
+                        lappend values -
+                    }
+                }
+            }
+        }
+        dict set result $key $values
+    }
+    return $result
+}
+
+proc abutfix::timing::write_slacks {path keys slacks} {
+    set channel [open $path.part w]
+    foreach key $keys {
+        puts $channel [join [concat [list $key] [dict get $slacks $key]] \t]
+    }
+    close $channel
+    file rename -force $path.part $path
+}
+
+# Endpoints below the limits, each with the nets of its worst path
+# The nets include the clock leaf nets of the launching and capturing registers, whose latency the ECO can change.
+proc abutfix::timing::lost_paths {limits path} {
+    set register_nets [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} {
+            dict set register_nets [db_inst [get_cells -of_objects $pin]] [db_net $net]
+        }
+    }
+    set channel [open $path.part w]
+    foreach {kind delay} {setup max hold min} {
+        if {![dict exists $limits $kind]} {
+            continue
+        }
+        set limit [sta::time_sta_ui [expr {[dict get $limits $kind] * 1e-9}]]
+        foreach end [find_timing_paths -path_delay $delay -slack_max $limit -group_path_count 500 -endpoint_path_count 1] {
+            set nets [dict create]
+            foreach pin [[$end path] pins] {
+                if {[$pin is_top_level_port]} {
+                    continue
+                }
+                set net [get_nets -quiet -of_objects $pin]
+                if {$net ne ""} {
+                    dict set nets [db_net $net] 1
+                }
+                set inst_name [db_inst [get_cells -of_objects $pin]]
+                if {[dict exists $register_nets $inst_name]} {
+                    dict set nets [dict get $register_nets $inst_name] 1
+                }
+            }
+            puts $channel [join [list $kind [get_full_name [$end pin]] [ns [$end slack]] [join [dict keys $nets] " "]] \t]
+        }
+    }
+    close $channel
+    file rename -force $path.part $path
+}
+
+# Database names of a timer's instance or net
+# The timer unescapes bus brackets (a\[3\] becomes a[3]), so its names never key the database's cells or nets.
+proc abutfix::timing::db_inst {inst} {
+    return [[sta::sta_to_db_inst $inst] getName]
+}
+
+proc abutfix::timing::db_net {net} {
+    return [[sta::sta_to_db_net $net] getName]
 }
 
 proc abutfix::timing::ns {seconds} {

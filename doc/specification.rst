@@ -73,8 +73,8 @@ when it succeeds: the results are built in a staging folder beside it and moved 
    * - ``replay``
      - Applies a change list to the start database and reroutes with the same ECO (`Replay`_).
    * - ``reroute``
-     - The unedited reroute: destroys and reroutes exactly the nets that a change list's moves touched, with every
-       cell where it was. Its figures are the noise of the bars.
+     - The unedited reroute: destroys and reroutes the nets of ``-nets``, or else the nets that the change list's
+       moves and fill would reroute (see `ECO`_), with every cell where it was. Its figures are the noise of the bars.
 
 Common options:
 
@@ -92,6 +92,9 @@ Common options:
      - The output folder. It must not exist, or must be empty.
    * - ``-changes FILE``
      - The change list, for ``replay`` and ``reroute``.
+   * - ``-nets FILE``
+     - For ``reroute``, the nets to reroute, one a line (a repair's ``rerouted_nets.txt``). A net that is not in the
+       database is an error.
    * - ``-rounds N``
      - Rounds that may move cells, 1 to 3 (default 3).
    * - ``-threads N``
@@ -131,8 +134,9 @@ folder the tool is started in.
    * - ``table``
      - The pair table.
    * - ``corner NAME ROLE LIBS``
-     - One line for each corner: its name, its role (``slow`` or ``fast``) and its Liberty files, macros included.
-       Both roles are required.
+     - One line for each corner: its name, its role (``slow``, ``typical`` or ``fast``) and its Liberty files,
+       macros included. Exactly one ``slow`` and one ``fast`` corner are required, and at most one ``typical``
+       corner may be given. Every corner is timed and judged.
    * - ``rc_setup``
      - A Tcl file with the ``set_layer_rc`` and ``set_wire_rc`` commands of the kit.
    * - ``rcx_rules``
@@ -162,9 +166,17 @@ folder the tool is started in.
      - Slack below which a cell's moves carry a timing penalty.
    * - ``reroute_spread_ns``
      - Measured spread of an unedited reroute (default 0). It is added to the guard band, because a rerouted net can
-       lose that much with no move at all.
+       lose that much with no move at all, and the timing bar allows that much.
+   * - ``prediction_margin_ns``
+     - Error of the batch prediction that is tolerated before the route (default 0.002). It is added to each path's
+       allowance, and should be set from the calibration of earlier runs (`Timing`_).
    * - ``min_layer``, ``max_layer``
      - Routing layers of the ECO, as the stock flow set them.
+   * - ``droute_end_iter``
+     - Last detailed routing iteration of each ECO route, counted from 0 (default 8, see `ECO`_).
+   * - ``neighbour_halo_um``
+     - Distance from an edited cell's outline within which the ECO also reroutes the nets on the lowest layers (see
+       `ECO`_). Not set by default, and then only the nets on moved pins are rerouted.
    * - ``threads``
      - Default parallelism.
 
@@ -263,6 +275,8 @@ A ``repair`` writes these files into its output folder:
      - The run report.
    * - ``markers_start.tsv``, ``markers_final.tsv``
      - The deck's markers on the start and on the final layout.
+   * - ``rerouted_nets.txt``
+     - The nets that the ECOs rerouted, one a line, for ``reroute -nets``.
 
 Change list
 ~~~~~~~~~~~
@@ -338,13 +352,57 @@ Run report
 
    {"command": "repair", "start_db": {"path": "...", "sha256": "..."}, "table_sha256": "...", "deck_sha256": "...",
     "identification": {"deck_matches": 412, "table_matches": 409, "deck_only": 3, "table_only": 0},
+    "packed": {"segments": 40, "weakpoints": 12, "segments_beside_macro": 31, "weakpoints_beside_macro": 9,
+               "segments_beside_blockage": 0, "weakpoints_beside_blockage": 0},
     "rounds": [{"round": 1, "windows": 380, "matches_in": 412, "matches_out": 6,
-                "moves": {"flip": 210, "shift": 150, "swap": 12, "evict": 3, "fill": 95},
+                "moves": {"flip": 210, "shift": 150, "swap": 12, "evict": 3, "push": 4, "fill": 95},
                 "slack": {"func/slow": {"setup_wns_ns": 0.0, "setup_tns_ns": 0.0, "hold_wns_ns": 0.0,
-                                        "hold_tns_ns": 0.0, "predicted_setup_wns_ns": 0.0}},
+                                        "hold_tns_ns": 0.0, "start_setup_wns_ns": 0.0, "start_setup_tns_ns": 0.0,
+                                        "start_hold_wns_ns": 0.0, "start_hold_tns_ns": 0.0,
+                                        "predicted_setup_wns_ns": 0.0, "predicted_hold_wns_ns": 0.0}},
+                "prediction": {"passes": 1, "windows_changed": 0, "windows_dropped": 0},
+                "timing_take_back": {"windows": 0, "scenes": []},
+                "calibration": {"func/slow": {"sinks": 0, "median_error_ns": 0.0, "p95_error_ns": 0.0,
+                                              "worst_error_ns": 0.0}},
                 "wirelength_um": 0.0, "router_violations": 0,
-                "seconds": {"solve": 0, "eco": 0, "route": 0, "timing": 0, "deck": 0}}],
+                "seconds": {"solve": 0, "predict": 0, "eco": 0, "check": 0, "total": 0}}],
     "final": {"deck_matches": 0, "residuals": {"FIXED_PAIR": 0}, "wirelength_um": 0.0, "seconds": 0}}
+
+Each round carries these timing figures, one entry for each scene (``MODE/CORNER``), typical corners included:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Key
+     - Contents
+   * - ``slack``
+     - Worst and total setup and hold slack after the round (``setup_wns_ns``, ``setup_tns_ns``, ``hold_wns_ns``,
+       ``hold_tns_ns``), the same four of the start (``start_`` before each), and the worst setup and hold slack
+       that the last prediction pass gave for the batch as it was routed (``predicted_setup_wns_ns``,
+       ``predicted_hold_wns_ns``).
+   * - ``prediction``
+     - ``passes``: prediction passes run (at most 3). ``windows_changed``: windows solved again with another state.
+       ``windows_dropped``: windows left out of the batch because no state within their allowance was found.
+   * - ``timing_take_back``
+     - ``windows``: windows taken back after the round's timing, and ``scenes``: the scenes that lost timing. In
+       the last round, where no round is left to apply a take-back, ``left_in_place`` gives the windows that stay
+       as routed.
+   * - ``calibration``
+     - For each scene, the sinks of the routed windows' nets (``sinks``) and the median, 95th percentile and worst
+       absolute difference between predicted and measured slack change (``median_error_ns``, ``p95_error_ns``,
+       ``worst_error_ns``).
+
+A round whose prediction drops every window routes nothing. It still reports ``slack`` and ``prediction``.
+
+``moves`` counts the cells of the batch by their move: ``flip``, ``shift``, ``swap``, ``evict``, ``revert`` (a cell put
+back by a take-back) and ``fill`` (fill cells removed or inserted). ``push`` counts the shifts of cells on neither side
+of a weakpoint, which make room for a fix, and these are counted among the shifts too.
+
+``packed`` describes the start of a repair. A segment is packed when its logic cells take every site, fill counting as
+spare. The counts give the packed segments and the weakpoints in them, and of both, those with a macro or a hard
+placement blockage within 3 um of either end in the same row. Rows stop at a macro's halo and usually end in an end
+cap, so the distance is measured to the macro's outline, with its halo where the database holds one.
 
 Repair
 ------
@@ -389,31 +447,138 @@ eviction are reserved, so windows never overlap.
 Timing
 ~~~~~~
 
-Timing runs one corner in each OpenROAD session, as signoff does, and the scenes (each mode at each corner) run as
-parallel processes. The start is timed once with its own extracted parasitics, and each pin gets its worst setup and
-hold slack over the scenes. A cell's slack is the worst over every pin of the nets on its pins, because the ECO
-reroutes those nets whole and can slow any path through them. A cell with less slack than ``guard_band_ns`` (plus
-``reroute_spread_ns``) gets a penalty in the window solve of 1 for each picosecond below it, which outweighs the
-displacement cost of the largest shift, so that a cell with slack to spare is moved wherever one clears the window.
+Timing runs one corner in each OpenROAD session, as signoff does, and every scene (each mode at each corner, the
+typical corner included) runs as a parallel process. Clocks are propagated. The start is timed once with its own
+extracted parasitics, and each pin gets its worst setup and hold slack over the scenes. A cell's slack is the worst
+over every pin of the nets on its pins, because the ECO reroutes those nets whole and can slow any path through them.
+
+Penalty
+^^^^^^^
+
+A cell with less slack than ``guard_band_ns`` plus ``reroute_spread_ns`` gets a penalty in the window solve: a step of
+10 for any shortfall, plus 1 for each picosecond below the band. A three-site shift costs 2.5 and its wirelength, so
+the step alone outweighs the largest shift, and a cell with slack to spare is moved wherever one clears the window,
+however little the other cell lacks.
+
+Batch prediction
+^^^^^^^^^^^^^^^^
+
+Before a batch is routed, its timing is predicted at every scene, each in its own session. The session reads the
+database that the round starts from, with the parasitics extracted from it, and measures the slack at every pin of
+the nets on moved pins. Where such a net is a clock net, every pin of each register on it is measured too. The session
+then estimates the parasitics of all nets from placement (``estimate_parasitics -placement`` with the kit's
+``rc_setup``), applies the batch's moves and estimates them again. The difference between the two estimates is the
+predicted change at each pin, and it is added to the measured slack. A flip-flop that moves changes the wire of its
+clock leaf net, so the latency of every register on that net changes in the second estimate, and the change shows
+at their data and output pins.
+
+The difference of two estimates cancels most of the estimate's own error on a net that keeps its shape, and it costs
+two timing updates for each scene. It cannot see which branch the detailed router gives a net with many sinks, so a
+loss of that kind is left to the take-back below.
+
+A pin may lose only its slack above its scene's worst slack at the start less the noise, where the noise is
+``reroute_spread_ns`` plus ``prediction_margin_ns``. Where the start fails, zero takes the place of the worst slack,
+so that no failing path gets worse. A predicted loss inside the margin cannot be told from the prediction's own
+error, and a real loss of that size is left to the take-back. Setup and hold are checked alike, and a loss under
+0.1 ps is rounding. A window with any pin over its allowance, at any scene, is solved again without the states that
+it had, and the whole batch is predicted again. The prediction runs at most three passes. Windows that still lose too much
+after the third are dropped from the round, and their weakpoints go to the next round with those states excluded.
+
+Take-back
+^^^^^^^^^
+
+After the ECO the round's result is extracted and timed at every scene. A scene has lost timing when its worst or
+total setup or hold slack is below the start's by more than ``reroute_spread_ns``. Its lost paths are the worst
+paths to the endpoints below the start's worst slack less the spread, where the worst slack was lost, and to the
+failing endpoints that are worse than at the start by more than the spread, where the total was lost. A window is
+taken back when one of its moved cells has a pin on a net of a lost path. The nets of a path include the clock leaf
+nets of its launching and capturing registers.
+
+The states of a window that is taken back are excluded, its cells are put back where they stood before the round,
+and its weakpoints are solved again in the next round. The ECO of the next round therefore moves those cells from
+their present places to their next-best states, or back to where they were when no other clean state is found. A
+window that loses timing in the last round stays as routed, and the report gives it under ``left_in_place``. A
+weakpoint whose clean states were all rejected by the prediction or the take-back is listed as ``TIMING``.
+
+Calibration
+^^^^^^^^^^^
+
+After each round, the predicted change at every sink of the routed windows' nets is compared with the measured one,
+for each scene. Each sink counts once, with the larger of its setup and hold errors, and the run report gives their
+count, median, 95th percentile and worst (`Run report`_). ``prediction_margin_ns`` is set from these figures.
 
 ECO
 ~~~
 
-One incremental ECO for each batch, in this order: start incremental global routing, remove fill in the touched
-segments, apply the moves, place the table's fill, check placement, destroy the wires of every net on a moved pin, end
-incremental global routing, detailed routing, the router's rule check, connect the supplies, write the database.
+One incremental ECO for each batch, in this order:
+
+#. remove the metal fill;
+#. start incremental global routing;
+#. remove fill in the touched segments, apply the moves and place the table's fill;
+#. check placement;
+#. destroy the wires of every net on a moved pin, and of its neighbours where ``neighbour_halo_um`` is set;
+#. analyse pin access;
+#. end incremental global routing, and check that every pin of a rerouted net lies in one of its guides;
+#. route in detail, with the router's rule check, up to iteration ``droute_end_iter``;
+#. take back the windows near a router violation, at most twice;
+#. fill metal again with ``metal_fill_rules``;
+#. connect the supplies and write the database and its DEF.
+
 Incremental global routing starts before any edit, because the global router learns which nets to redo from the
-database's callbacks on instance moves. If the detailed router stops, the batch is split in two and each half is
-routed in turn. A move that is taken back restores the cell, and its nets are rerouted and checked before the database
+database's callbacks on instance moves. Pin access is analysed before the global route ends, because the access
+points of a flipped cell still describe its old orientation, and the detailed router then routes on those access
+points (``-no_pin_access``) instead of analysing every pin of the die a second time. Routing blockages of the start
+are kept in the written database and in its DEF.
+
+Note that the ECO reshapes more nets than it destroys. The detailed router's iteration 0 routes only the nets without
+wires and leaves violations where they meet the old wires, and the next iterations repair those by ripping up the
+nets around each violation, untouched neighbours included.
+
+A neighbour is a signal net with a wire or via on the first metal, its cut layer or the bottom routing layer
+(``min_layer``) within ``neighbour_halo_um`` of the old or new outline of a moved cell or of a removed or inserted
+fill cell. When the key is set, the wires of the neighbours are destroyed with those of the moved nets, so that
+iteration 0 routes them together. It is not set by default, because on the reduced link controller it doubled the
+rerouted nets without lowering the violations after iteration 0 or the number of nets with new wires.
+
+The router stops after iteration ``droute_end_iter``, counted from 0 (default 8, which is nine iterations), so that a
+move that cannot be routed is taken back early rather than after the router's own limit of 64 iterations. If the
+router stops, the batch is split in two and each half is routed in turn. A move that is taken back restores the cell,
+and its nets (and their neighbours, where ``neighbour_halo_um`` is set) are rerouted and checked before the database
 is written.
+
+The ECO gives these figures, which the run report carries for each round and, for ``replay`` and ``reroute``, under
+``final``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Field
+     - Meaning
+   * - ``router_violations``
+     - Router violations after the batch's first detailed route, before any take-back. These caused the take-backs.
+   * - ``router_violations_left``
+     - Router violations in the written database, after the last take-back.
+   * - ``rerouted_nets``
+     - Nets whose wires the ECO destroyed and routed again, neighbours included.
+   * - ``router_iterations``
+     - The router's violation count after each iteration of the first detailed route, separated by commas.
+
+The time of each step is given in seconds under ``seconds`` as ``eco_STEP``, where STEP is one of
+``metal_fill_remove``, ``neighbours``, ``edit``, ``placement``, ``destroy``, ``pin_access``, ``global_route``,
+``guide_check``, ``detailed_route``, ``takeback1``, ``takeback2``, ``metal_fill`` and ``write``. A step that ran more
+than once (in the halves of a split batch) is summed, and a step that did not run has no entry. ``replay``,
+``reroute`` and ``repair`` write the names of the rerouted nets, one a line after a comment line, to
+``rerouted_nets.txt``.
 
 Rounds
 ~~~~~~
 
-A round ends with extraction, timing in every mode at both corners, and the deck on the whole layout. Every match
-that is left, new ones included, goes to the next round, where each window is solved again without the states that
-failed. Up to three rounds may move cells. A match that is still there after the last round is written to the
-residual list with its reason, and ``ROUND_LIMIT`` where no round had a chance at it.
+A round solves the windows, predicts the batch, routes it, and ends with extraction, timing at every scene, the
+take-back and the deck on the whole layout. Every match that is left, new ones included, and every weakpoint of a
+window taken back go to the next round, where each window is solved again without the states that failed. Up to
+three rounds may move cells. A match that is still there after the last round is written to the residual list with
+its reason, and ``ROUND_LIMIT`` where no round had a chance at it.
 
 Replay
 ------
@@ -434,7 +599,10 @@ Each of these stops the tool with exit status 2 before any edit, and nothing is 
 * a table for another kit, deck or site width, or one that does not parse;
 * a database without routing (no signal net has wires);
 * overlapping cells in the start;
-* a change list whose start hash or start places do not match the database.
+* a change list whose start hash or start places do not match the database;
+* a block too small for the pin access analysis, whose rows of one orientation and track offset cannot hold every
+  master and orientation that the analysis needs, each with four free sites on either side. The message starts with
+  ``abutfix: error: pin access analysis:``.
 
 Bars
 ----

@@ -12,7 +12,10 @@ set default_limit 300
 set limits {
     cli 1800
     eco 1200
+    eco_gaps 1200
+    packed 900
     repair 2700
+    timing_predict 900
 }
 
 # Options

@@ -252,7 +252,7 @@ test takeback_routes_clean {
     set round [round_one $run]
     set violations [router_check [final_db $run]]
     check_equal $violations 0 "router violations on final.odb"
-    check_equal [dict get $round router_violations] $violations "router_violations in report.json against the check"
+    check_equal [dict get $round router_violations_left] $violations "router_violations_left in report.json against the check"
     set start [instances [dump [dict get $run db]]]
     check_equal [lrange [dict get [instances $lines] d4] 0 3] [lrange [dict get $start d4] 0 3] "final place of d4"
 } -broken {
