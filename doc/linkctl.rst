@@ -197,10 +197,10 @@ The three clocks are unrelated. These signals cross between domains:
      - The same.
    * - ``quiet`` (restart phase)
      - tx, receive
-     - Two-stage synchronizer, reset to quiet.
+     - A flip-flop of its own in the transmit side, then a two-stage synchronizer. Reset to quiet.
    * - ``active`` (link up)
      - tx, core
-     - Two-stage synchronizer, gives ``link_up``.
+     - A flip-flop of its own in the transmit side, then a two-stage synchronizer that gives ``link_up``.
    * - ``tx_rst_n``, ``rx_rst_n``
      - pins, core
      - Reset synchronizers (asserted at once, released after two core cycles).
@@ -213,7 +213,9 @@ The three clocks are unrelated. These signals cross between domains:
        domain that detects a change.
 
 A crossing pointer's published value moves one step per write clock, so only one bit of its Gray code changes at a
-time, even when a whole frame is committed at once.
+time, even when a whole frame is committed at once. ``quiet`` and ``active`` are decoded from the two-bit transmit mode
+and registered before they leave the transmit domain, so neither can glitch while the mode changes. Each follows the
+mode one transmit cycle later.
 
 The core queues are single-port SRAMs that serve one write or one read per core cycle, and the link carries
 ``FRAME_BEATS`` words in ``FRAME_BEATS + 2`` transmit cycles. The link therefore runs at its full rate only when

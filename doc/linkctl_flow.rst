@@ -29,7 +29,9 @@ target runs the ORFS stages in order and keeps every stage's database under its 
 
 The results folder holds ``1_synth.odb``, ``2_floorplan.odb``, ``3_place.odb``, ``4_cts.odb``, ``5_route.odb``,
 ``6_final.odb`` with its SDC, DEF and SPEF, ``6_final.gds`` and the synthesized netlist ``1_2_yosys.v``. ``LINKCTL_CORES``
-(default 12) and ``LINKCTL_CI_CORES`` (default 15) set the threads.
+(default 12) and ``LINKCTL_CI_CORES`` (default 15) set the threads. ``LINKCTL_BUILD`` moves the full configuration's
+build folder, so that you can build a new start beside a frozen one, for example
+``make linkctl-start LINKCTL_BUILD=build/linkctl_packed``.
 
 A checkout gives every file a new date, so ORFS's own make would redo the whole flow each time. The targets therefore
 keep a SHA-256 of each stage's inputs in ``stage_hashes`` beside the build (``tools/stage_hash.sh``). The hash of a
@@ -215,11 +217,96 @@ configuration has one SRAM, 42 um tall, so its core is sized for that SRAM (``CO
 ratio of 1.3) rather than for its logic.
 
 ``hooks/macro_place.tcl`` places the SRAMs in two rows along the bottom and top edges of the core. All their pins are
-on the left edge, so each SRAM has a channel of standard-cell rows on its left, 10 um wide, that takes its pin
-wiring and the hold buffers that its 50 ps hold time needs. Rows stop 2 um from a macro
-(``MACRO_ROWS_HALO_X``), so the rows beside the SRAMs are filled to their ends. The top row is filled from the right,
-which puts the four replay-buffer SRAMs together at the right end. Six SRAMs with their channels take 110.2 um of
-the 118.9 um core width, and the two rows leave a band of 34.8 um between them.
+on the left edge, so each SRAM has a channel of standard-cell rows on its left that takes its pin wiring, the registers
+at its ports and the hold buffers that its 50 ps hold time needs. The top row is filled from the right, which puts the
+four replay-buffer SRAMs together at the right end of the two rows.
+
+The channels are kept as narrow as in a dense block, so that the rows beside the SRAMs come out packed and abutfix
+meets segments that it can repair with flips, swaps and evictions only. A channel is ``LINKCTL_SRAM_CHANNEL = 6`` um
+wide. Rows stop 2 um from a macro (``MACRO_ROWS_HALO_X``), so a channel between two SRAMs keeps 2 um of rows
+(37 sites), of which the two end caps take 4. This is the narrowest channel that the stock flow builds. A 5 um channel
+keeps 1 um of rows, too short for the queues' flip-flops, and detailed placement fails (DPL-0036). A 4 um channel with
+a 1 um row halo puts every row inside the 2 um halo of the SRAMs' power grid, where no M5 strap of the core grid can
+reach them, and the power grid step stops (PDN-0179). Six SRAMs with their channels take 86.2 um of the core width,
+which leaves about 33 um of rows open to the right of each SRAM row.
+
+Global placement runs at ``PLACE_DENSITY = 1.0``. The logic is then packed around the SRAM pins and the ports, and the
+free rows lie away from them, while utilization over the whole core stays at about 65%, since the core is still sized
+by ``CORE_UTILIZATION``. The hold buffers and the repair after the clock tree then fill many channel rows to their last
+site.
+
+The settings were chosen from trial runs of the full configuration, built from synthesis through placement by the
+stock steps, with filler cells then placed by the stock filler step and counted on abutfix's own layout model. The
+trials marked "clock tree" went on through the stock clock-tree stage, but with hold repair alone after the tree, to
+see where its buffers go. Setup repair after the tree, global routing and its repair were left out, so the routed
+start will differ. A segment is packed when logic cells take every site (fill counts as free). It is beside an SRAM
+when it ends within 3 um of one, in a row that the SRAM spans. An abutment is flagged when the pair table flags it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 16 16 17 17
+
+   * - SRAM channels
+     - Density
+     - Stage
+     - Packed segments (beside an SRAM)
+     - Flagged abutments in them (beside an SRAM)
+     - Utilization
+   * - 10 um each (run C, the old start)
+     - 0.68
+     - routed
+     - 11 (9)
+     - 3 (3)
+     - 64.2%
+   * - 10 um each (run C)
+     - 0.68
+     - placement
+     - 0 (0)
+     - 0 (0)
+     - 61.6%
+   * - 6 um each
+     - 0.68
+     - placement / clock tree
+     - 12 (8) / 34 (26)
+     - 2 (1) / 9 (8)
+     - 61.8% / 64.9%
+   * - 6 um each
+     - 0.95
+     - placement / clock tree
+     - 83 (74) / 164 (130)
+     - 20 (18) / 45 (35)
+     - 61.6% / 64.4%
+   * - 6 um each
+     - 1.0
+     - placement / clock tree
+     - 131 (122) / 247 (208)
+     - 38 (34) / 78 (60)
+     - 61.5% / 64.2%
+   * - 6 um, shared by pairs facing it
+     - 0.68
+     - placement / clock tree
+     - 3 (3) / 8 (7)
+     - 1 (1) / 2 (2)
+     - 61.3% / 63.9%
+   * - 6 um, shared by pairs facing it
+     - 1.0
+     - placement / clock tree
+     - 47 (46) / 73 (62)
+     - 16 (16) / 15 (12)
+     - 60.9% / 63.4%
+
+Utilization is the cell and SRAM area over the core. Run C's routed layout has 2,970 segments and 1,889 flagged
+abutments. The chosen settings (6 um channels, density 1.0) gave 247 packed segments out of 3,073 after the clock
+tree, and 2,916 flagged abutments. The 1,581 channel segments of that trial that lie beside an SRAM break down
+by free sites as 207 with none, 418 with one or two, 316 with three to five, and 640 with more. Since the narrowest
+logic cell is three sites wide, a nearly full row keeps one or two free sites about twice as often as none.
+
+Channels shared by two SRAMs whose pin edges face each other were tried as well. They halve the number of channels,
+and their rows packed less often than those of one channel for each SRAM, so the SRAMs keep one channel each.
+
+The reduced configuration keeps the old floorplan (a 10 um channel and ``PLACE_DENSITY = 0.68``). Its one SRAM stands
+alone at the core edge, where trial placements with a narrow channel and dense placement packed at most two
+segments.
 
 Clock tree
 ~~~~~~~~~~

@@ -5,6 +5,7 @@ PYTHON_EXE ?= python3
 LINKCTL_FLOW_DIR = blocks/linkctl/flow
 LINKCTL_STAGES = synth floorplan place cts route finish
 LINKCTL_CORES ?= 12
+LINKCTL_BUILD ?= build/linkctl
 LINKCTL_CI_CORES ?= 15
 
 # The platform overwrites DONT_USE_CELLS, so it goes on the command line. DFFHQx4 is barred because synthesis would
@@ -39,7 +40,7 @@ endef
 
 .PHONY: linkctl-start linkctl-ci-start
 linkctl-start:
-	$(call linkctl_flow,config.mk,build/linkctl,$(LINKCTL_CORES))
+	$(call linkctl_flow,config.mk,$(LINKCTL_BUILD),$(LINKCTL_CORES))
 
 linkctl-ci-start:
 	$(call linkctl_flow,config_ci.mk,build/linkctl_ci,$(LINKCTL_CI_CORES))

@@ -42,7 +42,7 @@ reason = "Gray-coded FIFO pointers into two-stage synchronizers; synthesis merge
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*u_transmit.mode"]
+from = ["*u_transmit.quiet", "*u_transmit.active"]
 reason = "the transmit state, read by the receive side and the core as a level through two-stage synchronizers"
 
 [[crossing]]

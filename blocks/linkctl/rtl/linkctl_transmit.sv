@@ -56,8 +56,18 @@ module linkctl_transmit
   logic [SEQ_BITS-1:0] frame_seq;
   logic [31:0] crc [LANES];
 
-  assign quiet = mode == QUIET_MODE;
-  assign active = mode == ACTIVE_MODE;
+  // Register the mode flags before they cross
+  // Both go to synchronizers in other clock domains, so they must come straight from flip-flops. A decode of the
+  // two-bit mode could glitch while mode changes.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      quiet <= 1'b1;
+      active <= 1'b0;
+    end else begin
+      quiet <= mode == QUIET_MODE;
+      active <= mode == ACTIVE_MODE;
+    end
+  end
 
   // Decode the next event
   logic [2:0] event_kind;

@@ -16,10 +16,13 @@ set bottom_count [expr {([llength $sorted] + 1) / 2}]
 set width [[[$block findInst [lindex $sorted 0]] getMaster] getWidth]
 set height [[[$block findInst [lindex $sorted 0]] getMaster] getHeight]
 
-# Channel width: what the core leaves, at most 10 um
-set channel [expr {min(10 * $dbu, ([$core dx] - $bottom_count * $width) / $bottom_count)}]
-if {$channel < 4 * $dbu} {
-    error "the core is too narrow for $bottom_count SRAMs side by side with their channels"
+# Channel width: LINKCTL_SRAM_CHANNEL, or what the core leaves
+# A channel must keep 2 um of rows between the row halos, or the queues' flip-flops do not fit in it.
+set channel [expr {min(round($::env(LINKCTL_SRAM_CHANNEL) * $dbu),
+                       ([$core dx] - $bottom_count * $width) / $bottom_count)}]
+set rows_halo [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+if {$channel - 2 * $rows_halo < 2 * $dbu} {
+    error "the core is too narrow for $bottom_count SRAMs side by side with channels of at least 2 um of rows"
 }
 
 set index 0
