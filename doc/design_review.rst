@@ -27,7 +27,10 @@ README names; *open* means it is not built or not run yet, and the README's know
      - unit test ``solve.exclude_gives_next_best`` (a rejected first solution, the next-best returned); end-to-end test
        ``eco.later_rounds_avoid_failed_states``, where two rounds are taken back after router violations and the third
        applies the next-best state; the full-size repair's empty residual list (run record *Full-size link controller
-       repair*). Open: the tool never rejects a batch for timing yet.
+       repair*). Timing: end-to-end tests ``timing_predict.fanout_sink_loss_caught`` (a window the prediction
+       drops, listed as ``TIMING``) and ``timing_predict.detour_taken_back_then_next_best`` (a window taken back after
+       round 1's route and given its next-best state in round 2); the full-size run's residual list (run record
+       *Full-size link controller repair*).
    * - R2
      - A deck that reads every contact flags INVx1 beside INVx1, because every ASAP7 master but FILLERxp5 has rail
        contacts 45 to 63 nm inside both edges. Such a rule flagged about half of all ordered pairs, and no fill can
@@ -70,7 +73,8 @@ README names; *open* means it is not built or not run yet, and the README's know
      - serious
      - The ECO runs pin access again after the edits and before incremental global routing ends, and then checks
        that every pin of every rerouted net lies inside one of its net's new guides, stopping the batch if one does
-       not.
+       not. The detailed router then routes on those access points (``-no_pin_access``) instead of analysing every
+       pin a second time.
      - the guide check in every ECO (``abutfix: guides of N nets cover their pins`` in each round's log).
    * - R6
      - An ECO detailed route stopped with DRT-1231 on a pin without access. If that pin is a moved cell's, destroying
@@ -82,7 +86,9 @@ README names; *open* means it is not built or not run yet, and the README's know
        database is written.
      - unit test ``solve.denied_state_unused``; end-to-end tests ``eco.batch_bad_window_left_out``,
        ``eco.takeback_routes_clean`` and ``eco.single_window_left_out``, where a via blockage over a moved pin leaves a
-       router violation and the window is taken back. Open: the batch split, because no layout was found on which the
+       router violation and the window is taken back; ``eco_gaps.iteration_cap`` and
+       ``eco_gaps.takeback_reports_cause`` (the router capped at ``droute_end_iter``, and the violations that caused
+       the take-back reported apart from those left). Open: the batch split, because no layout was found on which the
        detailed router stops rather than finishing with violations.
    * - R7
      - A weakpoint cleared by swapping fill had no line in a change list of moves, so replay left the old fill and the
@@ -123,8 +129,10 @@ README names; *open* means it is not built or not run yet, and the README's know
        at every sink of that net.
      - serious
      - A clock sink's timing penalty counts the latency change at every sink of its leaf net.
-     - unit test ``timing.net_slack_reaches_side_load`` for the same rule on a data net, where a cell takes the slack
-       of the worst pin on its nets. Open: no test case has a clock tree, and the batch prediction is not built.
+     - end-to-end test ``timing_predict.clock_leaf_sinks_predicted``, where a flop on a four-flop leaf net moves and
+       the prediction and calibration cover the clock pins of the other three; unit test
+       ``timing.net_slack_reaches_side_load`` for the same rule on a data net. No flip-flop master of the ASAP7 table
+       has a flagged edge, so the test moves the flop by a shift, which reroutes the leaf net all the same.
    * - R12
      - A CI that takes a 5,000-cell block through the stock flow, two repair rounds and two signoff runs takes 18 to
        24 minutes before any other test.

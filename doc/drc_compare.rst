@@ -1,0 +1,233 @@
+Stock-rule DRC comparison
+=========================
+
+Every stock ASAP7 block breaks some rules of the kit's KLayout deck (``M4.S.5`` most of all), so the rules bar cannot
+ask for zero markers. It asks for no new marker: each marker of the repaired layout must also be on the start, by rule
+and by place. signoff's ``drc`` check does not give you that on the link controller. It runs the deck on a sample of
+36 of the die's 169 windows of 10 um, the sample can differ between runs, and it leaves the markers of the rules that
+stock blocks break unjudged, so ``tools/compare_bars.tcl`` can only count them. The tools below run the flow's deck
+directly on the whole die and compare the markers one by one.
+
+Running the deck
+----------------
+
+You run the deck on a layout with
+
+.. code-block:: sh
+
+   tools/stock_drc.sh build/repair/linkctl/final.gds linkctl build/drc/linkctl/repair
+
+and get ``markers.tsv``, the report database ``markers.lyrdb``, the deck's log and ``run.txt`` (wall time and peak
+memory) in the output folder. The deck is the flow's own, ``$FLOW_HOME/platforms/asap7/drc/asap7.lydrc``, the file
+that the flow's ``make drc`` and signoff's ``drc`` check run. The script takes its text unchanged apart from these
+points:
+
+* The tiling lines are dropped and the deck runs in its own deep mode, on ``STOCK_DRC_THREADS`` threads (4 by
+  default). In flat mode, as signoff runs it, one 10 um window of the link controller takes about ten minutes.
+* Each ``output`` is flattened. In deep mode KLayout reports a marker inside a cell once, in that cell, with a
+  single example of its placements, and the comparison needs every placement.
+* The latch-up rule ``ACTIVE.LUP.1`` is left out. In deep mode its 30 um sizing of every device is merged into
+  regions that span the die, and on the link controller that one step ran for over 40 minutes without an end.
+  signoff judges the rule in its windows, since it is not one of the rules that stock blocks break.
+* The verbose line is dropped, and a line is printed at the end, so that a run that stopped is told from one that
+  finished.
+
+If the flow's deck no longer holds exactly the lines that the script changes, the script stops with an error. Rule
+names are taken as signoff takes them: a blank name is read from the rule's description, and a name that the deck
+writes twice is halved.
+
+With ``-wires`` the deck runs on a copy of the layout that holds only the wire and via layers from ``M2`` and ``V2``
+up, flattened. Every rule of the cell layers then has nothing to check, so only the wire rules give markers,
+among them the ``M4`` to ``M7`` rules ``S.3`` to ``S.5`` that the technology LEF does not give the router. On the full
+link controller that run took 253 s on one thread and 1.4 GB (the start, on a machine with a load of about 28 on 15
+cores). The whole deck in deep mode (without the
+latch-up rule) ran for 63 minutes on the start and on the repair, on one thread each, and was stopped unfinished.
+You should therefore use ``-wires`` on the full block, and know that the rules of the cell layers and of ``V1`` are
+then not compared.
+
+The marker list is tab-separated, with ``#`` header lines before the column line and ``# end`` as the last line:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Line
+     - Contents
+   * - ``# deck NAME SHA256``
+     - the flow deck's file name and hash
+   * - ``# layout PATH top CELL``
+     - the GDS and its top cell
+   * - ``# region ...``
+     - ``whole layout``, or ``N boxes of PATH`` for a clip run, with ``wire layers only`` after ``-wires``
+   * - ``# rules ...``
+     - every rule that the deck declared
+   * - ``rule x1_um y1_um x2_um y2_um``
+     - the column line, then one marker a line, its box in microns with five decimals
+
+Comparing two layouts
+---------------------
+
+.. code-block:: sh
+
+   tclsh tools/compare_drc.tcl -start START/markers.tsv -start-cells START/cells.tsv \
+       -other REPAIR/markers.tsv -other-cells REPAIR/cells.tsv -other-db build/repair/linkctl/final.odb \
+       -name repair -work DIR -out REPORT
+
+The instance tables come from ``tools/drc_layout.tcl`` in OpenROAD, which writes every instance with its master,
+LEF class, orientation and outline (``DRC_LAYOUT_MODE=cells DRC_LAYOUT_DB=ODB DRC_LAYOUT_OUT=TSV openroad -no_init
+-exit tools/drc_layout.tcl``).
+
+Each marker gets a key, and the two lists are matched key for key, one marker for one:
+
+* A marker of a rule on the cells' own layers (devices, ``LIG``, ``LISD``, ``V0``, ``M1``) or on ``V1``, which lands
+  on the cells' pins, is keyed in the frame of the instance whose outline holds its whole box. The key is the rule,
+  the instance, its master and the box relative to the instance's lower left corner with its mirroring undone. A
+  moved or flipped cell therefore keeps its own markers.
+* Every other marker, and one that lies across a cell edge, is keyed by rule and its box on the die. Wire rules of
+  ``M2`` and above never move with a cell, even over one.
+* Markers left over after the exact match are matched if all four edges agree within 1 nm.
+* Fill that one layout removed and the other inserted has different instance names, so the markers inside fill
+  present in only one of the two layouts are then matched by rule, master and place in the cell. The report gives
+  how many were matched this way.
+
+The report has one line for each rule with the count on each layout and the new and gone markers, then a ``NEW`` line
+for each new marker with its box, its instance or ``die``, and, for a rule on a routing or via layer (``M1`` to
+``M9``, ``V1`` to ``V9``), the nets whose wires, vias, router patches, supply straps or pins touch its box within
+1 nm. A pin is given as ``NET(INSTANCE/PIN)`` and metal fill as ``(fill)``. These come from the other layout's database through ``tools/drc_layout.tcl``,
+which reads the router's patches from the DEF beside the database (``final.def`` beside ``final.odb``), because
+OpenROAD's Tcl interface does not give them. ``GONE`` lines follow in the report file. The last line is the verdict.
+
+Most wire rules of the deck mark the two facing edges of a violation separately, so one violation of ``M4.S.5`` gives
+two markers, each on one of the two wires, and each with the net of its own wire.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Exit status
+     - Meaning
+   * - 0
+     - no new marker
+   * - 1
+     - at least one new marker
+   * - 2
+     - an input is missing or cannot be read: a list without its end line, an unparsed line, two lists of different
+       decks or regions, an instance table that is cut short, a marker in a rotated instance, or a net lookup that
+       failed
+
+Clips
+-----
+
+``tools/drc_clip.sh [-wires] START.gds START.odb CHANGED.gds CHANGED.odb TOP BOXES.tsv OUT`` runs the deck on the same
+boxes of both layouts and compares them, with the nets of each new marker. It is written to be called after the
+detailed route of an ECO, with boxes around the rerouted wires. The box list has one box a line (``x1_um y1_um
+x2_um y2_um``). Every instance and every top-level shape within 1 um of a box is copied whole, the instances with
+their cells, and only markers that touch a box are kept. A clip has no tap within reach of most of its devices, so it
+shows latch-up markers (``ACTIVE.LUP.1``) that the whole layout does not have. They are the same on both sides, which
+is why a clip list can only be compared with a clip list of the same boxes. The exit status is that of the
+comparison.
+
+Full-size comparison
+--------------------
+
+``make drc-linkctl`` runs the deck and the instance table on the start, the unedited reroute, the repair and the
+baseline of the link controller, compares each with the start and the repair with the reroute, and fails if any of
+them has a new marker. Each layout must have been built first (``make linkctl-start``, ``make repair-linkctl``,
+``make reroute-linkctl``, ``make baseline-linkctl``). ``DRC_LINKCTL_RUNS`` names the runs compared with the start
+(``reroute repair baseline`` by default, ``replay`` can be added), and the reports are
+``build/drc/linkctl/RUN.BASE.txt``.
+
+Results on the link controller
+------------------------------
+
+These figures come from runs of the deck on the wire layers of the start (run C), of repair run 2, of its unedited
+reroute and of its replay (run record *Full-size link controller repair*), compared with ``tools/compare_drc.tcl``.
+The four lists were made by the same steps as ``-wires``, run by hand with the wire shapes copied unmerged, which took
+628 to 656 s and at most 1.5 GB each. ``tools/stock_drc.sh -wires`` then gave the start's list again, line for line.
+The baseline was being rebuilt and was not compared, and the rules of the cell layers were not compared on any run,
+because the whole deck did not finish.
+
+Markers are counted as the deck gives them, so a spacing violation counts twice (one edge on each wire). Each cell
+gives the count and, in parentheses, the markers that are new and gone against the start. No other rule of the wire
+layers has a marker on any of the four layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 16 18 18 20
+
+   * - Rule
+     - Start
+     - Reroute
+     - Repair
+     - Replay
+     - Repair against reroute, new / gone
+   * - ``M4.S.3``
+     - 16
+     - 16 (0 / 0)
+     - 36 (27 / 7)
+     - 36 (27 / 7)
+     - 27 / 7
+   * - ``M4.S.4``
+     - 4
+     - 4 (0 / 0)
+     - 10 (9 / 3)
+     - 10 (9 / 3)
+     - 9 / 3
+   * - ``M4.S.5``
+     - 680
+     - 676 (20 / 24)
+     - 734 (634 / 580)
+     - 728 (628 / 580)
+     - 636 / 578
+   * - ``M5.S.5``
+     - 84
+     - 86 (2 / 0)
+     - 88 (42 / 38)
+     - 88 (42 / 38)
+     - 42 / 40
+   * - ``V5.M6.AUX.2``
+     - 4,562
+     - 4,562 (3 / 3)
+     - 4,592 (718 / 688)
+     - 4,592 (718 / 688)
+     - 718 / 688
+   * - ``V2.M3.AUX.2``
+     - 5,302
+     - 5,302 (0 / 0)
+     - 5,302 (0 / 0)
+     - 5,302 (0 / 0)
+     - 0 / 0
+   * - ``V4.M5.AUX.2``
+     - 14,784
+     - 14,784 (0 / 0)
+     - 14,784 (0 / 0)
+     - 14,784 (0 / 0)
+     - 0 / 0
+   * - total
+     - 25,432
+     - 25,430 (25 / 27)
+     - 25,546 (1,430 / 1,316)
+     - 25,540 (1,424 / 1,316)
+     - 1,432 / 1,316
+
+By count the repair adds 114 markers, but by place it adds 1,430 and removes 1,316, because the detailed router of the
+ECO reshaped the wires of many nets besides those on moved pins. Of the repair's new markers, those on a net of a
+moved cell (a net that the ECO rerouted) number 203 of 634 for ``M4.S.5`` and 313 of 718 for ``V5.M6.AUX.2``, and
+most of the rest lie on nets whose wires changed though no pin of theirs moved. Every new ``M4.S.3`` and ``M4.S.4``
+violation is a signal wire end on the track beside an ``M4`` landing of a ``VDD`` via stack, closer than the 40 nm
+tip-to-tip rule, which the router is not given. The unedited reroute, which reroutes the same nets with no move,
+adds 25 markers by place, so a bar of no new marker by place is missed by the noise alone.
+
+A clip run on the 28 boxes of the repair's new ``M4.S.3`` and ``M4.S.4`` markers (``tools/drc_clip.sh -wires``) found
+the same 36 new markers, with their nets, in 97 s, of which each deck run took 11 to 12 s.
+
+Limits
+------
+
+* The whole deck in deep mode has not finished on the link controller, so the rules of the cell layers and of ``V1``
+  have not been compared on the full block. The cell-frame keying of those rules is tested only by the unit tests.
+* ``ACTIVE.LUP.1`` is never run by these tools.
+* A marker is matched in a cell's frame only when the whole box lies in one outline and its centre is not on an edge.
+  A marker across an abutment moves with neither cell, so moving either cell makes it new.
+* The net lookup is tested only on the full-size layouts. The unit tests (``tests/unit/compare_drc.test``) cover the
+  matching, the verdict and the refusals on hand-written lists and instance tables.

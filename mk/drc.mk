@@ -1,0 +1,45 @@
+# Stock DRC markers of the full-size link controller compared by rule and place (outside CI)
+
+# DRC_MODE=wires runs the deck on the wire and via layers from M2 up, all on the whole layout
+DRC_MODE ?= wires
+DRC_LINKCTL = build/drc/linkctl_$(DRC_MODE)
+STOCK_DRC_THREADS ?= 4
+DRC_LINKCTL_RUNS ?= reroute repair baseline
+DRC_LAYOUT_start := build/linkctl/results/asap7/linkctl/base/6_final
+DRC_LAYOUT_reroute := build/reroute/linkctl/final
+DRC_LAYOUT_repair := build/repair/linkctl/final
+DRC_LAYOUT_replay := build/replay/linkctl/final
+DRC_LAYOUT_baseline := build/baseline/linkctl/results/asap7/linkctl/base/6_final
+
+.PHONY: drc-linkctl
+
+# Run the deck on one layout and list its instances
+define drc_layout_rules
+$(DRC_LINKCTL)/$(1)/markers.tsv: $(DRC_LAYOUT_$(1)).gds
+	STOCK_DRC_THREADS=$(STOCK_DRC_THREADS) tools/stock_drc.sh $(if $(filter wires,$(DRC_MODE)),-wires) $$< linkctl $(DRC_LINKCTL)/$(1)
+
+$(DRC_LINKCTL)/$(1)/cells.tsv: $(DRC_LAYOUT_$(1)).odb
+	@mkdir -p $(DRC_LINKCTL)/$(1)
+	DRC_LAYOUT_MODE=cells DRC_LAYOUT_DB=$$< DRC_LAYOUT_OUT=$$@ openroad -no_init -no_splash -exit tools/drc_layout.tcl
+endef
+$(foreach run,start reroute repair replay baseline,$(eval $(call drc_layout_rules,$(run))))
+
+# Compare each run with the start, and the repair with its unedited reroute, then fail if any has a new marker
+drc-linkctl: $(foreach run,start $(DRC_LINKCTL_RUNS),$(DRC_LINKCTL)/$(run)/markers.tsv $(DRC_LINKCTL)/$(run)/cells.tsv)
+	@status=0; \
+	for pair in $(foreach run,$(DRC_LINKCTL_RUNS),start:$(run)) reroute:repair; do \
+	  base=$${pair%%:*}; run=$${pair#*:}; \
+	  case $$run in \
+	    reroute) database=$(DRC_LAYOUT_reroute).odb ;; \
+	    repair) database=$(DRC_LAYOUT_repair).odb ;; \
+	    replay) database=$(DRC_LAYOUT_replay).odb ;; \
+	    baseline) database=$(DRC_LAYOUT_baseline).odb ;; \
+	    *) echo "drc-linkctl: unknown run $$run"; exit 2 ;; \
+	  esac; \
+	  echo "drc-linkctl: $$run against the $$base"; \
+	  tclsh tools/compare_drc.tcl -start $(DRC_LINKCTL)/$$base/markers.tsv -start-cells $(DRC_LINKCTL)/$$base/cells.tsv \
+	    -other $(DRC_LINKCTL)/$$run/markers.tsv -other-cells $(DRC_LINKCTL)/$$run/cells.tsv -other-db $$database \
+	    -name $$run -work $(DRC_LINKCTL)/$$run.$$base -out $(DRC_LINKCTL)/$$run.$$base.txt || status=1; \
+	done; \
+	echo "drc-linkctl: reports in $(DRC_LINKCTL)/RUN.BASE.txt"; \
+	exit $$status
