@@ -218,7 +218,7 @@ proc abutfix::eco::child_main {job_path} {
     puts "abutfix: rerouting [llength $nets] nets, [llength $neighbours] of them neighbours of an edit"
     dict set result rerouted [llength $nets]
     dict set result nets $nets
-    if {[catch {Route $block $nets $route_options} route_steps]} {
+    if {[catch {Route $block $nets [dict set route_options moved [Moved $groups]]} route_steps]} {
         dict set result message $route_steps
         abutfix::write_job $prefix.result [dict set result steps $steps]
         return
@@ -250,6 +250,8 @@ proc abutfix::eco::child_main {job_path} {
             return
         }
         set back_nets [lsort -unique [concat $back_nets $back_neighbours]]
+        dict set route_options moved [Moved $back_groups]
+        dict set route_options whole_die_access 1
         if {[catch {Route $block $back_nets [dict set route_options report $prefix.drc_back$pass.rpt]} message]} {
             dict set result message $message
             abutfix::write_job $prefix.result [dict set result steps $steps]
@@ -348,11 +350,27 @@ proc abutfix::eco::Route {block nets options} {
     }
     lappend steps destroy $seconds
 
-    # Refresh pin access before the global router reads pin places from it,
-    # because the stored access points of a flipped cell still describe its
-    # old orientation and the router would see no change on its nets
+    # Clear the stored access points of the moved cells' pins
+    # Those of a flipped cell still describe its old orientation, so the global router would see no change on its
+    # nets. Without them it reads the pins from the cell's layout, and the detailed router analyses only their access
+    # again. A whole-die pin_access instead changed the access of unmoved cells too, and the router then reshaped
+    # their nets.
+    # A take-back analyses the whole die again and routes on those points, because with the moved cells' points
+    # cleared alone the router left the violation that caused it in place.
+    set whole_die [dict exists $options whole_die_access]
     abutfix::timed seconds {
-        pin_access
+        if {$whole_die} {
+            pin_access
+        } else {
+            foreach name [dict get $options moved] {
+                set inst [$block findInst $name]
+                if {$inst ne "NULL"} {
+                    foreach iterm [$inst getITerms] {
+                        $iterm clearPrefAccessPoints
+                    }
+                }
+            }
+        }
     }
     lappend steps pin_access $seconds
     abutfix::timed seconds {
@@ -396,10 +414,12 @@ proc abutfix::eco::Route {block nets options} {
     puts "abutfix: guides of [llength $nets] nets cover their pins"
     lappend steps guide_check [format %.1f [expr {[abutfix::now] - $start}]]
 
-    # Route on the access points found above, because the router would otherwise analyse every pin of the die again.
-    # Cap the iterations, so that an unroutable move is taken back early rather than after the router's own limit.
+    # Cap the iterations, so that an unroutable move is taken back early rather than after the router's own limit
     puts "abutfix: detailed route of [llength $nets] nets"
-    set route_options [list -output_drc [dict get $options report] -verbose 1 -no_pin_access]
+    set route_options [list -output_drc [dict get $options report] -verbose 1]
+    if {$whole_die} {
+        lappend route_options -no_pin_access
+    }
     if {[dict get $options end_iter] ne ""} {
         lappend route_options -droute_end_iter [dict get $options end_iter]
     }
@@ -408,6 +428,17 @@ proc abutfix::eco::Route {block nets options} {
     }
     lappend steps detailed_route $seconds
     return $steps
+}
+
+# Cells that a list of groups moves
+proc abutfix::eco::Moved {groups} {
+    set names {}
+    foreach group $groups {
+        foreach move [dict get $group moves] {
+            lappend names [lindex $move 0]
+        }
+    }
+    return $names
 }
 
 # Halo of the neighbour search in DBU, or -1 when the search is off

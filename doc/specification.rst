@@ -517,7 +517,7 @@ One incremental ECO for each batch, in this order:
 #. remove fill in the touched segments, apply the moves and place the table's fill;
 #. check placement;
 #. destroy the wires of every net on a moved pin, and of its neighbours where ``neighbour_halo_um`` is set;
-#. analyse pin access;
+#. clear the stored access points of the moved cells' pins;
 #. end incremental global routing, and check that every pin of a rerouted net lies in one of its guides;
 #. route in detail, with the router's rule check, up to iteration ``droute_end_iter``;
 #. take back the windows near a router violation, at most twice;
@@ -525,14 +525,17 @@ One incremental ECO for each batch, in this order:
 #. connect the supplies and write the database and its DEF.
 
 Incremental global routing starts before any edit, because the global router learns which nets to redo from the
-database's callbacks on instance moves. Pin access is analysed before the global route ends, because the access
-points of a flipped cell still describe its old orientation, and the detailed router then routes on those access
-points (``-no_pin_access``) instead of analysing every pin of the die a second time. Routing blockages of the start
-are kept in the written database and in its DEF.
+database's callbacks on instance moves. The stored access points of a flipped cell still describe its old
+orientation, so the global router would see no change on its nets. They are cleared for every moved cell before the
+global route ends, so that the global router reads those pins from the cells' layout, and the detailed router then
+analyses access for those cells alone. Routing blockages of the start are kept in the written database and in its
+DEF.
 
-Note that the ECO reshapes more nets than it destroys. The detailed router's iteration 0 routes only the nets without
-wires and leaves violations where they meet the old wires, and the next iterations repair those by ripping up the
-nets around each violation, untouched neighbours included.
+Pin access is never analysed again over the whole die. That analysis chose other access points for unmoved cells
+too, and the detailed router then reshaped their nets around the new points: on the reduced link controller, a
+replay of 215 moves gave new wires to 2,817 nets with it and to 658 without it, for 631 nets destroyed. The detailed
+router's iteration 0 still leaves violations where the rerouted nets meet the old wires, and the next iterations
+repair those by ripping up the nets around each violation, so some neighbours are reshaped all the same.
 
 A neighbour is a signal net with a wire or via on the first metal, its cut layer or the bottom routing layer
 (``min_layer``) within ``neighbour_halo_um`` of the old or new outline of a moved cell or of a removed or inserted
