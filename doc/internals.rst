@@ -96,8 +96,9 @@ In a row of orientation ``N`` a cell stands as ``N`` or ``FN``, in a row of orie
 
    ``OPTIONS`` is a dictionary: ``shift_sites`` (default 3), ``swaps`` (0 or 1), ``exclude`` (list of ``{name site
    orient}`` states that an earlier round rejected), ``weights`` (dictionary with ``flag``, ``move``, ``site``,
-   ``hpwl_um``, ``pin_um`` and ``timing``; a weight that is not given keeps its default of 1e6, 1, 0.5, 2, 0.5 and
-   1). A moved cell costs ``move``, plus ``site`` for each site of displacement, ``timing`` times its penalty,
+   ``hpwl_um``, ``pin_um``, ``timing`` and ``timing_step``; a weight that is not given keeps its default of 1e6, 1,
+   0.5, 2, 0.5, 1 and 0). A moved cell costs ``move``, plus ``site`` for each site of displacement, ``timing`` times
+   its penalty and ``timing_step`` once when its penalty is above zero,
    ``hpwl_um`` for each micron by which its pins stretch their nets in x, and ``pin_um`` for each micron that its
    pins travel. The last term is what separates a flip of a wide cell from a one-site shift when both leave the
    nets' spans unchanged. Each flagged abutment, including one inside the fill of a gap, costs ``flag``.
