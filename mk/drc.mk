@@ -27,7 +27,7 @@ $(foreach run,start reroute repair replay baseline,$(eval $(call drc_layout_rule
 # Compare each run with the start, and the repair with its unedited reroute, then fail if any has a new marker
 drc-linkctl: $(foreach run,start $(DRC_LINKCTL_RUNS),$(DRC_LINKCTL)/$(run)/markers.tsv $(DRC_LINKCTL)/$(run)/cells.tsv)
 	@status=0; \
-	for pair in $(foreach run,$(DRC_LINKCTL_RUNS),start:$(run)) reroute:repair; do \
+	for pair in $(foreach run,$(DRC_LINKCTL_RUNS),start:$(run)) $(if $(filter reroute,$(DRC_LINKCTL_RUNS)),$(if $(filter repair,$(DRC_LINKCTL_RUNS)),reroute:repair)); do \
 	  base=$${pair%%:*}; run=$${pair#*:}; \
 	  case $$run in \
 	    reroute) database=$(DRC_LAYOUT_reroute).odb ;; \
