@@ -105,8 +105,10 @@ README names; *open* means it is not built or not run yet, and the README's know
      - serious
      - The first round is budgeted with its restart reserve, and every step's time is reported. The aim holds when
        one round clears everything, and an overrun is recorded.
-     - the run report's time of every step (run records *Reduced link controller repair* and *Full-size link controller
-       repair*, where one round took 50 and 57 minutes).
+     - the run report's time of every step, the ECO's included (run records *Reduced link controller repair* and
+       *Full-size link controller repair*, where one round took 50, 57 and, with prediction and six scenes, 41
+       minutes). Not met for two rounds: the detailed router's first iterations visit the whole die, so a second
+       round's ECO costs about 30 minutes however few windows it holds, and run 3's two rounds took 85 minutes.
    * - R9
      - Noise taken over random reroutes of as many nets as the repair touched catches critical paths that the repair
        never touches, which widens the allowance. Four scenes in one session mix corners in the generated clock's
@@ -139,7 +141,8 @@ README names; *open* means it is not built or not run yet, and the README's know
      - minor
      - The reduced block has about 3,000 cells and one SRAM, and is judged by ``signoff run --only`` on the deck,
        routing and frozen checks.
-     - CI's own time, printed per step by ``.ci/run``. Not met: the reduced block has 5,913 cells and CI took 49 to 83 minutes on a shared machine, 51 in the last run.
+     - CI's own time, printed per step by ``.ci/run``. Not met: the reduced block has about 5,900 cells and CI took 43
+       to 83 minutes on a shared machine; CI repairs it in one round to hold its time.
    * - S1
      - Three cells fill a macro-side segment and only the order C A B is clean. Adjacent swaps reach only B A C and
        A C B, and all three cells are too critical to evict. A search that gives up within its limits would list the

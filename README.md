@@ -15,8 +15,8 @@ You repair a routed ORFS database (`6_final.odb`) with
 
 and get `final.odb`, `final.def`, `final.gds`, the change list `changes.tsv`, the residual list `residuals.tsv` and
 the run report `report.json` in the output folder. `bin/abutfix replay` applies a change list to the same start,
-`bin/abutfix reroute` reroutes the change list's nets with no move (the noise of the bars), and `bin/abutfix check`
-only reports. `bin/abutfix characterize -config tables/asap7.cfg` builds a pair table.
+`bin/abutfix reroute` reroutes the nets that the repair rerouted (`-nets rerouted_nets.txt`) with no move, for the
+noise of the bars, and `bin/abutfix check` only reports. `bin/abutfix characterize -config tables/asap7.cfg` builds a pair table.
 
 | Make target | What it does | Where it runs |
 |---|---|---|
@@ -24,100 +24,128 @@ only reports. `bin/abutfix characterize -config tables/asap7.cfg` builds a pair 
 | `make linkctl-ci-start` | reduced link controller through the stock flow | CI |
 | `make ci-repair`, `make ci-signoff` | repair of the reduced block and its signoff judgement | CI |
 | `make faults` | planted faults, each of which must be caught | CI |
-| `make linkctl-start` | full-size link controller through the stock flow, each stage's database kept | outside CI |
+| `make linkctl-start` | full-size link controller through the stock flow, each stage's database kept (`LINKCTL_BUILD` names the folder, `build/linkctl` by default) | outside CI |
 | `make baseline-linkctl` | the owner's whitespace script on the full-size start | outside CI |
-| `make repair-linkctl`, `make reroute-linkctl`, `make replay-linkctl` | full-size repair, its unedited reroute and the replay of its change list | outside CI |
-| `make judge-linkctl`, `make bars-linkctl` | signoff on start, reroute, repair and baseline, and the bars | outside CI |
+| `make repair-linkctl`, `make reroute-linkctl`, `make replay-linkctl` | full-size repair (`LINKCTL_ROUNDS`, 3 by default), its unedited reroute and the replay of its change list | outside CI |
+| `make -j5 judge-linkctl`, `make bars-linkctl` | signoff on start, reroute, repair, baseline and replay (the replay against the repair), and the bars | outside CI |
+| `make release-linkctl` | repair, reroute and replay, the judges and the bars in one go, after `make baseline-linkctl` | outside CI |
+| `make drc-linkctl` | the flow's KLayout deck on the whole die of start, reroute, repair and baseline, compared by rule and place | outside CI |
 | `make table-asap7` | regenerates `tables/asap7.pairs` | outside CI |
 | `make model` | Murphi model of the link's replay rules | outside CI |
 
 ## Status
 
-Full-size figures come from the runs recorded in `runs/linkctl-start`, `runs/linkctl-baseline` and `runs/linkctl-repair`
-(abutfix at commits `22e5ab0` and `f2ef3e4`), judged by signoff in fresh processes. Test and CI figures come from
-CI's clean-clone runs of commits `bf4fa2c` and `acb53c1`, whose tool and tests are those of this commit. Each line names its run record.
+Full-size figures come from the runs recorded in `runs/linkctl-start`, `runs/linkctl-baseline`, `runs/linkctl-repair`
+and `runs/linkctl-floorplan`, judged by signoff in fresh processes where the line says so. The last full-size repair
+(run 4) ran from commit `3c61e8e`, whose tool is this commit's. Test and CI figures come from CI's clean-clone runs of
+commits `b37536a` and `bf7b2b8`, whose tool and tests are those of this commit. Each line names its run record.
 
 | Bar or deliverable | State | Figure and run |
 |---|---|---|
 | pattern deck (ASAP7) | frozen | SHA-256 `c6076215…d385c`; 39 deck tests pass (`make deck-test`), 6 planted deck faults caught (`make deck-faults`) |
 | pair table (ASAP7) | built | 848 masters, 431 profiles, `m1_tip` flags 5.133% of ordered pairs, `v0_cluster` none; sample of 7,000 boundaries agrees (`runs/table-asap7`) |
-| unit and end-to-end tests | pass, 1 known miss | 148 of 149 unit tests and 39 deck tests pass; `timing.penalty_outweighs_largest_shift` is a listed miss (`make test`) |
+| unit and end-to-end tests | pass, 1 known miss | 168 of 169 unit and end-to-end tests and 39 deck tests pass; `timing_predict.detour_taken_back_then_next_best` is a listed miss (`make test`, CI run of `bf7b2b8`) |
 | planted faults | all caught | 5 active of 7 rows caught, 2 shown equivalent (`make faults`) |
 | full-size start | built | run C: setup +23.0 ps, hold +13.4 ps at every corner and mode, 36,337 placed cells at 64.2%, 1,915 deck markers, no router, DRC or LVS fault (`runs/linkctl-start`) |
-| full-size baseline | run | 369 markers left, setup at SS +18.2 ps, wirelength -0.06%, fails `frozen` (clock buffers moved), 2 h 14 min (`runs/linkctl-baseline`) |
-| full-size: weakpoints | met | 1,915 markers to 0 in one round, no residual, in both runs (`runs/linkctl-repair`) |
-| full-size: netlist, placement | met | signoff frozen, equiv, lvs and placement pass (`runs/linkctl-repair`) |
-| full-size: rules | **not met** | no router marker, open or short; stock-rule DRC markers compared by count rose by 14 (run 1) and 19 (run 2) in the sampled windows (`runs/linkctl-repair`) |
-| full-size: timing | **not met** | setup WNS at SS +23.0 to +14.2 ps (run 1) and +15.1 ps (run 2) with zero noise; hold and FF losses under 1.1 ps (`runs/linkctl-repair`) |
-| full-size: wirelength | **not met** | +0.01% (run 1) and +0.04% (run 2), inside 2%, but above the baseline's -0.06% (`runs/linkctl-repair`) |
-| full-size: replay | run | run 2's change list replayed with every component where the repair put it, router check and deck clean (`runs/linkctl-repair`) |
-| full-size: run time | met | one round in 50 min (run 1) and 57 min (run 2) on 14 threads of a loaded machine (`runs/linkctl-repair`) |
-| reduced block: weakpoints, rules, wirelength | met | 245 markers to 0, signoff drc, routing and frozen pass, +0.03% (`runs/linkctl-ci-repair`) |
-| reduced block: timing | **not met** | slow setup WNS 27.8 to 29.2 ps; hold 0.1 to 0.5 ps worse with zero noise, by abutfix's own timing (`runs/linkctl-ci-repair`) |
-| CI time | **not met** | 51 minutes (`acb53c1`) and 83 minutes (`bf4fa2c`, machine shared with full-size runs), against an aim of twenty (`runs/linkctl-ci-repair`) |
+| full-size baseline | run, legal | 374 markers left, setup at SS +19.4 ps, wirelength -0.034% (171,743.9 um), signoff frozen passes (`runs/linkctl-baseline`) |
+| full-size: weakpoints | met | 1,915 markers to 0 in one round, no residual line; signoff's own-deck check passes (run 4, `runs/linkctl-repair`) |
+| full-size: netlist, placement, routing | met | signoff frozen, equiv, lvs, placement and routing pass (run 4) |
+| full-size: timing | **not met** | setup WNS at SS +23.0 to +20.6 ps; hold at SS, TT and FF 0.2 to 0.5 ps down; TT and FF setup 0.2 ps up (run 4, signoff); the noise comes from the unedited reroute |
+| full-size: wirelength | met | 171,617.2 um, -0.108% against the start and below the legal baseline's 171,743.9 (run 4, signoff) |
+| full-size: rules | **not met** | no router marker, open or short; stock-rule markers on the wire layers compared by place over the whole die: 750 new and 597 gone against the start (legal baseline: 593 and 513) (run 4, `make drc-linkctl`) |
+| full-size: ECO footprint | improved | 4,883 nets with new wires for 4,812 rerouted, against 18,211 in run 2 (signoff frozen); ECO 29 min, repair 41 min on 14 threads of a loaded machine (run 4) |
+| full-size: take-back across rounds | run, old ECO | run 3 took back 19 windows and recovered setup at SS from +9.6 to +20.1 ps in round 2, listing 2 `TIMING` weakpoints; with the new ECO the second round stops (known issue 4) |
+| packed macro-side rows | **not met** | run C holds 3 weakpoints in packed segments, all beside an SRAM; the new floorplan gives about 60 in trials through the clock tree, against about 100, and is not yet built through routing (`runs/linkctl-floorplan`) |
+| reduced block | **timing not met** | 254 markers to 0, setup at SS +33.8 to +42.8 ps, hold 0.2 to 0.8 ps down (CI run of `e70a1f6`, old ECO, one round); with the new ECO and three rounds, setup at TT and FF 31 ps down and 13 `TIMING` weakpoints (CI run of `b37536a`) (`runs/linkctl-ci-repair`) |
+| CI time | **not met** | 52 minutes for 7 of 7 steps (`e70a1f6`), on a machine shared with full-size runs, against an aim of twenty (`runs/linkctl-ci-repair`) |
 
 ## Known issues
 
 Each open target, failing test and part not yet built, with its reason.
 
-1. **Timing bar missed on the full-size block.** Setup WNS at the slow corner fell from +23.0 ps to +14.2 ps in run
-   1 and +15.1 ps in run 2, against an unedited reroute that lost nothing. The ECO reroutes every net on a moved pin
-   as a whole, and a net with many sinks can come back with a longer branch to a critical sink: in run 2 a 74-sink
-   net added 34 ps to one stage of a path that had 44 ps of slack. Two attempts were made: a guard band on the cell's
-   own slack (reduced block, 8.9 ps lost), and the worst slack over the cell's nets with a tenfold timing weight (run
-   2, 7.9 ps lost, while the reduced block gained 1.4 ps of setup with it). The third, the batch timing prediction
-   that takes back the windows whose nets carry a lost path and applies their next-best states, is not built, and
-   the `TIMING` reason is never given. Review rows R1 and R11 stay open with it.
-2. **The noise of an unedited reroute is near zero.** Rerouting the repair's nets without moves gave 417 nets new
-   wires on the full-size block, against about 18,000 in the repair, where the router also reshapes neighbours, and
-   none on the reduced block, even when the global router was made to redo those nets. The routers are
-   deterministic, so losses under a picosecond (at FF and TT on the full-size block, and of hold on the reduced one)
-   fail the timing bar too.
-3. **Wirelength bar missed against the baseline.** Both runs stay within 0.04% of the start, but the baseline's
-   reroute of 6,297 nets shortened the wires by 0.06%, and the bar asks for less than the baseline. The baseline
-   itself fails signoff's `frozen` check, because its legalization moved 11 clock-tree buffers.
-4. **Stock-rule DRC markers rise.** Markers of the kit rules that every stock ASAP7 block breaks (M4.S.5 most of all)
-   are not judged by signoff and are compared by count. They rose by 14 and 19 in the 36 windows that signoff
-   samples, and by 21 in the baseline, so the rules bar fails.
-5. **Known miss `timing.penalty_outweighs_largest_shift`.** A cell less than about 1.5 ps inside the guard band can
-   still be moved in preference to a three-site shift of a free neighbour, because its penalty (1 a ps) is below the
-   shift's cost (0.5 a site), which the specification's Timing section does not allow.
-6. **The full configuration is smaller than planned.** Synthesis gives 33,015 cells for the full link controller
-   against about 45,000. Every unit of the plan is there, and nothing was padded. The reduced configuration has 5,913
-   cells against about 3,000, because the framer, the receive checker and the event crossing alone take about 2,700,
-   which makes CI slower than its aim.
-7. **Only one deck rule fires on ASAP7.** With rails removed, `v0_cluster` flags no pair of the library, because ASAP7
-   keeps signal contacts at least 27 nm from a cell edge. Every weakpoint comes from `m1_tip`, whose flagged gaps of 72
-   to 89 nm lie well above the 31 nm tip-to-tip minimum. No lithography simulation backs either threshold.
-8. **Router stop not seen.** The take-back after a router violation is tested on small cases with a blocked pin
-   (`tests/unit/eco.test`), but no layout was found on which OpenROAD's detailed router stops rather than finishing
-   with violations, so the batch split after a stop has never run (R6).
-9. **ECO weaknesses found by the take-back tests.** The detailed route is not capped in iterations, so an unroutable
-   move costs all 64 of them before its window is taken back. After a take-back, the round's log and `report.json`
-   give the violations left, not those that caused it. `final.def` has no routing blockages, because the ECO removes
-   them before writing it (`final.odb` keeps them). Pin access analysis needs a free row of each orientation, and on
-   a small, full block it stops with an internal error instead of a clear message.
-10. **Metal fill is redone over the whole die.** The detailed router does not see metal fill, so each ECO removes all
-    of it and runs the stock density fill again afterwards. Fill therefore changes everywhere, not only in touched
-    segments.
-11. **Fill is replaced inside solved windows only**, which is narrower than the whole touched segment that the plan
+1. **Timing bar missed on the full-size block.** Run 4 lost 2.4 ps of setup at the slow corner (+23.0 to +20.6 ps) and 0.2 to
+   0.5 ps of hold at each corner, by signoff, with TT and FF setup 0.2 ps up. Three attempts were made: a guard band on
+   the cell's own slack (runs on the reduced block), the worst slack over the cell's nets with a tenfold timing weight
+   (run 2, 7.9 ps lost), and the batch prediction with the timing take-back of the specification (runs 3 and 4). Run 3
+   took back 19 windows and won back 10.5 of the 13.4 ps that its first round lost at SS, but its TT and FF setup stayed
+   5 to 6 ps down, on paths that no moved cell's net carries. Run 4's narrower ECO lost far less, and its one round
+   left its 9 windows over the limit in place. The bar stays missed: the placement estimate cannot see the router's
+   branch choices (item 3), a take-back round stops at the guide check with the new ECO (item 4), and losses on paths
+   that no window owns cannot be taken back. On the reduced block the new ECO lost 31 ps of setup at TT and FF in its
+   first round (CI's fourth run, `runs/linkctl-ci-repair`), and three rounds left 13 weakpoints as `TIMING`, so CI
+   repairs it in one round.
+2. **The noise of an unedited reroute is near zero.** The routers are deterministic: the unedited reroutes of runs 1
+   and 2 changed 417 nets and kept every slack within 1 ps, and on the reduced block an unedited reroute reproduced the
+   start's wiring exactly. Losses under a picosecond therefore fail the timing bar too.
+3. **Prediction error.** The batch prediction takes the difference of two placement estimates, which cannot see the
+   branch that the detailed router gives a net with many sinks. Calibrated on run 3 at full size, its error had a
+   median of 3 to 4 ps, a 95th percentile of 13 to 15 ps and a worst of 66 to 76 ps at the sinks of the rerouted nets
+   (run record *Full-size link controller repair*). `prediction_margin_ns` stays at its default of 2 ps, so it is not
+   derived from that calibration; the guard band of 50 ps lies above the reduced block's worst error (25 ps) but below
+   the full-size worst. Losses caused by wiring that the router changed beside the moved nets are not attributed to
+   any window, so the take-back misses them.
+4. **A take-back round can stop at the guide check.** In run 4 the second round moved a cell back and one step on
+   (`_40983_`), and incremental global routing left its output pin outside its net's guides, so the batch stopped and
+   was split, each half costing a whole-die detailed route. The pin moved into the next global routing cell (x
+   76.08 um against the guides' edge at 75.81 um), and the net kept its old guides, so the global router did not take
+   the net as changed. Replaying that round's ECO with a whole-die access analysis and a second incremental global
+   route after the miss left the pin outside too, so that variant was not kept and the cause is not found. Run 4 was
+   repeated with one round, and the take-back across rounds has run at full size only with the old ECO (run 3).
+5. **Stock-rule DRC markers rise.** The flow's KLayout deck, run directly on the wire and via layers of the whole
+   die (`make drc-linkctl`), finds 750 markers on run 4 that the start lacks and 597 gone, most on `M4.S.5` and
+   `V5.M6.AUX.2`; the legal baseline gives 593 and 513, run 2 gave 1,430 and 1,316, and run 2's unedited reroute 25
+   and 27. Among run 4's new markers are 7 of `M4.S.3` and 3 of `M4.S.4`, signal wire ends beside the M4 landings of
+   supply via stacks, which the router is not given because the technology LEF lacks those rules. The clip check that
+   would reroute the nets of each new marker after the detailed route (`tools/drc_clip.sh` runs the clips) is not
+   built into the ECO. The whole deck in deep mode did not finish on the full block in an hour, so the cell-layer and
+   `V1` rules are not compared at full size, and `ACTIVE.LUP.1` is never run by these tools. signoff's sampled windows
+   count 12,055 stock markers on run 4 against 12,002 on the start.
+6. **Packed macro-side rows not shown at full size.** The frozen start holds 3 weakpoints in packed segments. The new
+   floorplan (6 um SRAM channels, placement density 1.0) gives about 60 beside an SRAM in trials through the clock
+   tree, short of about 100, because rows that keep one or two free sites cannot be closed by stock settings. Its
+   start (`make linkctl-start LINKCTL_BUILD=build/linkctl_packed`) went through synthesis, floorplan and placement
+   and was stopped in the clock tree stage, which had run for 95 minutes on 3 threads of a loaded machine, so it is
+   not frozen and has no start figures, baseline or repair yet (`runs/linkctl-floorplan`).
+7. **Known miss `timing_predict.detour_taken_back_then_next_best`.** Its case relied on a detour that the old whole-die
+   pin access forced. With access analysed for the moved cells alone, the flip loses no slack there, so no take-back
+   happens and the test fails until its case is rebuilt.
+8. **The detailed router sweeps the whole die.** Its iterations 0 and 1 visit every tile whatever the batch size, so
+   an ECO of the full block takes about 28 minutes even for a few windows, and a second round cannot fit in the
+   60-minute aim. The iteration cap (`droute_end_iter`, 8) does not change that.
+9. **The full configuration is smaller than planned.** Synthesis gives 33,015 cells for the full link controller
+   against about 45,000. Every unit of the plan is there, and nothing was padded. The reduced configuration has about
+   5,900 cells against about 3,000, because the framer, the receive checker and the event crossing alone take about
+   2,700, which makes CI slower than its aim.
+10. **Only one deck rule fires on ASAP7.** With rails removed, `v0_cluster` flags no pair of the library, because
+    ASAP7 keeps signal contacts at least 27 nm from a cell edge. Every weakpoint comes from `m1_tip`, whose flagged gaps
+    of 72 to 89 nm lie well above the 31 nm tip-to-tip minimum. No lithography simulation backs either threshold.
+11. **Router stop not seen.** The take-back after a router violation is tested on small cases with a blocked pin
+    (`tests/unit/eco.test`, `tests/unit/eco_gaps.test`), but no layout was found on which OpenROAD's detailed router
+    stops rather than finishing with violations, so the batch split after a router stop has never run (R6). The split
+    after a guide-check stop ran once (item 4).
+12. **Pin access analysis needs room.** The analysis places each master, orientation and track offset in an emptied
+    copy of the block with four free sites on each side, so a small block is refused with a clear error and cannot be
+    repaired.
+13. **Metal fill is redone over the whole die.** Each ECO removes all metal fill and runs the stock density fill
+    again (9 to 14 s at full size), so fill changes everywhere, not only near the moved cells.
+14. **Fill is replaced inside solved windows only**, which is narrower than the whole touched segment that the plan
     named. No case where that leaves a cell and fill match was seen.
-12. **Approximations in the solver.** Wirelength counts each moved cell's pins against the rest of each net as if that
+15. **Approximations in the solver.** Wirelength counts each moved cell's pins against the rest of each net as if that
     cell moved alone, in x only. A proof at its 200,000-state limit takes about 10 s.
-13. **Link controller limits.** The receive side has no flow control (a frame that finds the receive crossing full is
+16. **Link controller limits.** The receive side has no flow control (a frame that finds the receive crossing full is
     dropped and recovered by a negative acknowledgement); a restart at the receiving end loses frames that may already
     be acknowledged; the restart's quiet period of 256 cycles must outlast the round trip; STOP is taken from one word
     with no CRC; the clock mux can glitch if `loopback` changes while `rx_rst_n` is released; the bench only tests a
-    link looped to itself. The Murphi model's liveness was proved at its base size only. The transmit side decodes
-    `quiet` and `active` from its two-bit mode ahead of their synchronizers, where they can glitch; the block is
-    frozen, so this stands in `signoff/pending` for the crossings check.
-14. **Block checks not run.** Of signoff's function and logic groups only design, bench and coverage were run on the
-    link controller, equiv on the full-size runs and crossings on the start, where it fails (item 13); mutants,
-    gatesim, structure and rtl were not.
-    `design.json` gives a target of 0.8 ns while the constraints use 0.9 ns, which stands in `signoff/pending`.
-15. **signoff limits in the bar comparison.** Stock-rule DRC markers lie inside cells and are compared by count; opens
-    and shorts are named five at a time, so a longer list fails as undecided; a large die's DRC is sampled by window.
-16. **IHP SG13G2** (the second release) is not started.
+    link looped to itself. The Murphi model's liveness was proved at its base size only. The transmit mode flags are
+    now registered before they cross, but the frozen start (run C) was built before that fix, so crossings still fails
+    on it.
+17. **Block checks not run.** Of signoff's function and logic groups only design, bench and coverage were run on the
+    link controller, equiv on the full-size runs, and crossings on the start (where it fails, item 16) and on a trial
+    of the new floorplan (where it passes); mutants, gatesim, structure and rtl were not.
+18. **signoff limits in the bar comparison.** `tools/compare_bars.tcl` still compares stock-rule DRC markers by count
+    in signoff's sampled windows; the comparison by place (`make drc-linkctl`) is a separate report that it does not
+    read. Opens and shorts are named five at a time, so a longer list fails as undecided.
+19. **IHP SG13G2** (the second release) is not started.
 
 ## Running the tests
 

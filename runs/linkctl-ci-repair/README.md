@@ -6,6 +6,36 @@ runs. Each took the reduced link controller (`linkctl_ci`, one SRAM) through the
 signoff/linkctl_ci_eco.toml --only drc,routing,frozen`. Deck SHA-256 `c6076215…d385c`, pair table SHA-256
 `f5a17a57…ec11ff`.
 
+## Third and fourth runs: prediction and take-back, the new transmit flags, and the narrower ECO
+
+From commit `e70a1f6` on, the reduced start is rebuilt from RTL whose transmit mode flags are registered before
+they cross, so it differs from the one above: 254 deck markers (252 weakpoints), 19,243.2 um of wire and setup WNS
++33.8 ps at the slow corner by abutfix's count. Both runs are CI's own, on a machine shared with full-size runs (load
+about 25). Figures are abutfix's own timing.
+
+| Figure | Start | Third run (`e70a1f6`, one round) | Fourth run (`b37536a`, three rounds) |
+|---|---|---|---|
+| ECO | | whole-die pin access | moved cells' access points cleared |
+| moves in round 1 | | 81 flips, 131 shifts, 13 pushes | 81 flips, 131 shifts, 13 pushes |
+| router violations after iterations 0, 1, 2, ... | | 1,083, 51, 35, 0 | 707, 75, 72, 1, 1, 0 |
+| windows taken back for timing | | 0 (all six scenes lost timing, no window owned the lost paths) | 15 in round 1, none after |
+| deck markers left, residuals | 254 | 0, none | 13, 13 `TIMING` |
+| setup WNS, slow / typical / fast (ps) | +33.8 / +201.2 / +245.4 | +42.8 / +211.8 / +262.3 | +43.2 / +156.8 / +200.0 |
+| hold WNS, slow / typical / fast, func (ps) | +36.9 / +26.2 / +18.7 | +36.7 / +25.5 / +17.9 | +36.8 / +26.2 / +18.7 |
+| wirelength, abutfix's count (um) | 19,243.2 | 19,241.9 | 19,227.5 |
+| repair time (s) | | 757 | 2,168 |
+| CI step | | pass (7 of 7 steps, 3,100 s in all) | repair and signoff fail |
+
+The fourth run lost 31.6 ps of setup at the fast corner and 30.8 ps at the typical corner in its first round, took
+back 15 windows, and its next two rounds, whose predictions dropped 12 and 8 windows, did not win the slack back;
+13 weakpoints were left as `TIMING` and the run failed CI. The losses at TT and FF lie on paths that no moved cell's
+net carries, so the take-back could not attribute them; their cause is not found. CI's repair step now runs one round
+(`CI_ROUNDS`, set in `mk/ci.mk`), which also keeps CI's time down; the windows that lose timing then stay as routed
+and are reported. The calibration of the prediction in the fourth run's first round gave a median error of 1.2 to
+1.6 ps, a 95th percentile of 13 to 15 ps and a worst of 40 to 43 ps.
+
+CI_RUN5
+
 ## Second run: cell slack taken over the cell's nets
 
 CI's run of commit `bf4fa2c` (load 30 to 35 on 15 cores) repaired the same reduced start (the flow is

@@ -42,7 +42,9 @@ SRAM stands at the core edge, where no trial packed more than 2 segments.
 * Density 1.0 raises the placer's routing congestion estimate to 1.129, against 1.081 for run C, so the routed block
   may take longer or keep violations. Density 0.95 is the fallback, with about 35 flagged abutments beside an SRAM.
 * The new start has not been built through routing, so it is not frozen and has no start figures or baseline yet.
-  `make linkctl-start LINKCTL_BUILD=build/linkctl_packed` builds it beside the frozen start.
+  `make linkctl-start LINKCTL_BUILD=build/linkctl_packed LINKCTL_CORES=3` went through synthesis, floorplan and
+  placement and was stopped after 95 minutes in the clock tree stage, to leave the machine to the full-size repair
+  runs; the stage hashes keep the finished stages for the next build.
 * The crossings check passed (8 of 8) on the chosen trial's clock tree database with the crossing limits that name
   the registered flags. The bench passed 9 of 9 and the design check 14 of 14 on the RTL, and the early sdc,
   constrained, exceptions and taps checks passed on two placed trials. Run C predates the fix, so crossings still

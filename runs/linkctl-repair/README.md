@@ -1,23 +1,116 @@
 # Full-size link controller repair
 
-abutfix ran twice on the frozen start of the link controller (run record *Link controller start*, run C, database
-SHA-256 `d56edc0c…780e`), each time followed by the unedited reroute of its own net set and by signoff in fresh
-processes. Deck SHA-256 `c6076215…d385c`, pair table SHA-256 `f5a17a57…ec11ff`, configuration
-`blocks/linkctl/abutfix.cfg` (14 threads, guard band 50 ps). The machine was shared with the baseline, signoff and
-CI, with a load of 30 to 35 on 15 cores for most of both runs.
+abutfix ran on the frozen start of the link controller (run record *Link controller start*, run C, database SHA-256
+`d56edc0c…780e`) in four runs. Deck SHA-256 `c6076215…d385c`, pair table SHA-256 `f5a17a57…ec11ff`, configuration
+`blocks/linkctl/abutfix.cfg` (14 threads, guard band 50 ps). The machine was shared with the baseline, signoff, CI
+and flow runs throughout, at a load of 13 to 35 on 15 cores.
 
 * Run 1 is `make repair-linkctl` and `make reroute-linkctl` from commit `22e5ab0`.
 * Run 2 is the same from commit `f2ef3e4`, after the cause of run 1's setup loss was found. It takes each cell's
   slack as the worst over every pin of the nets on its pins, and weighs 1 ps of shortfall below the guard band like
   2 sites of shift (timing weight 1000 per ns, 100 before).
+* Run 3 is `make repair-linkctl LINKCTL_ROUNDS=2` from commit `67f2c0c`: the batch timing prediction and the timing
+  take-back, six scenes (typical included), and the capped, timed ECO, which still analysed pin access over the whole
+  die. It was not judged by signoff; its figures are abutfix's own.
+* Run 4 is `make repair-linkctl LINKCTL_ROUNDS=1 LINKCTL_REPAIR=build/repair/run4` and the rest of `make
+  release-linkctl` from commit `3c61e8e`, whose ECO clears the moved cells' pin access points instead (run record
+  *ECO footprint on the reduced link controller*). A first attempt with two rounds was stopped in its second round
+  (below).
 
-Both were judged by `signoff run signoff/linkctl_eco.toml --only timing,routing,drc,lvs,placement,frozen,equiv` with
-`-D run=repair` and `-D run=reroute`, the start without `frozen`, and compared with `tools/compare_bars.tcl` against
-the start and the baseline (run record *Full-size link controller baseline*). `make judge-linkctl` and `make
-bars-linkctl` run the same commands on the folders that the last runs left. Run 1's folders were renamed before run
-2 started, so its bars were printed by calling `compare_bars.tcl` on them by name (`bars_run1.txt`).
+Runs 1 and 2 were judged by `signoff run signoff/linkctl_eco.toml --only timing,routing,drc,lvs,placement,frozen,equiv`
+with `-D run=repair` and `-D run=reroute`, the start without `frozen`, and compared with `tools/compare_bars.tcl`
+against the start and the first baseline (run record *Full-size link controller baseline*). Run 1's folders were
+renamed before run 2 started, so its bars were printed by calling `compare_bars.tcl` on them by name
+(`bars_run1.txt`).
 
-## Result
+## Runs 3 and 4: prediction, take-back and the narrower ECO
+
+Both runs solved the same 1,318 windows (593 flips, 1,218 shifts, 2 swaps, 182 pushes, 5,994 fill changes, no
+eviction) and predicted no window over its allowance in round 1. The start's packed segments, as the run report counts
+them, are 11, with 3 weakpoints, and all lie within 3 um of an SRAM.
+
+| Figure (abutfix's own timing) | Start | Run 3, round 1 | Run 3, round 2 | Run 4, round 1 |
+|---|---|---|---|---|
+| setup WNS, SS / TT / FF (ps) | +23.0 / +155.8 / +213.1 | +9.6 / +150.4 / +207.1 | +20.1 / +150.5 / +207.3 | +20.6 / +156.0 / +213.3 |
+| hold WNS, SS / TT / FF, func (ps) | +14.6 / +16.7 / +12.8 | +15.0 / +17.3 / +13.3 | +15.1 / +17.4 / +13.6 | +14.1 / +16.4 / +12.6 |
+| hold WNS, TT / FF, loopback (ps) | +29.7 / +19.3 | +29.7 / +18.5 | +29.7 / +18.3 | +29.7 / +19.4 |
+| router violations after iterations 0, 1, 2, ... | | 7,371, 651, 307, 2, 0 | 7,444, 547, 275, 2, 0 | 7,480, 308, 190, 5, 0 |
+| nets destroyed / nets with new wires (DEF) | | 4,812 / | 172 / 19,662 after both rounds | 4,812 / 4,882 |
+| wirelength, abutfix's count (um) | 171,782.1 | 171,764.1 | 171,788.6 | see below |
+| ECO time (s) | | 1,979 | 2,039 | 1,688 |
+| windows taken back for timing | | 19, at all six scenes | 5, left in place | 9, at SS, TT and FF |
+
+In run 3 the take-back worked as the specification describes. Round 1 lost 13.4 ps of setup at SS, and took back 19
+windows whose moved pins lay on nets of the lost paths. Round 2 moved those cells back and applied the next-best
+states of 24 windows (3 changed and 1 dropped by the prediction), which recovered SS to +20.1 ps, and listed 2
+weakpoints as `TIMING` (two deck markers left). TT and FF setup stayed 5 to 6 ps down, because the loss came from
+wiring that the router had changed around the moved nets, which no window owns.
+
+Run 4 changes the ECO, not the solve. With the moved cells' access points cleared instead of a whole-die pin access
+analysis, the first round gave new wires to 4,882 nets against run 3's 19,662 for the same 4,812 destroyed, cut the
+ECO by 291 s (pin access 0.1 s instead of 280 s), and left setup at SS 2.4 ps down instead of 13.4, with TT and FF
+setup slightly up and hold within 0.5 ps. A per-net comparison of the DEF puts the moved nets 190 um shorter than on the start and the other
+nets 4 um longer.
+
+The first attempt of run 4, with two rounds, took back 9 windows after round 1. In round 2, incremental global routing
+left the output pin of `_40983_` (mirrored in round 1, taken back and shifted in round 2) outside its net's guides,
+so the guide check stopped the batch, which was split, and each half that passed the check began a whole-die detailed
+route. The pin moved from x 75.780-75.825 um into the next global routing cell (76.077-76.122 um, the
+guides ending at 75.810 um), and the net kept its round-1 guides. A replay of that round's ECO job in which a miss led
+to a whole-die access analysis, each owner moved a site and back, and a second incremental global route left the same
+pin outside, so that variant was dropped. The attempt was stopped and repeated with one round. The cause of the missed
+guide is not found.
+
+Calibration of the prediction, over the sinks of the rerouted nets of run 3 (abutfix's `calibration`):
+
+| Round, scene | Sinks | Median error (ps) | 95th percentile (ps) | Worst (ps) |
+|---|---|---|---|---|
+| 1, func/slow | 25,488 | 3.7 | 13.5 | 66.5 |
+| 1, func/typical | 25,488 | 3.3 | 14.3 | 69.8 |
+| 1, func/fast | 25,488 | 3.1 | 15.3 | 75.9 |
+| 2, func/slow | 992 | 2.5 | 15.1 | 34.9 |
+| 2, func/fast | 992 | 2.2 | 17.5 | 37.0 |
+
+The loopback rows repeat the func rows within 0.1 ps. `report_run3.txt` is run 3's report.
+
+### Run 4, judged
+
+Run 4's one round cleared all 1,915 markers with no residual line, no router violation, and 9 windows over their
+limit left in place (at SS, TT and FF in func and SS in loopback). `make judge-linkctl-repair` judged it in a fresh
+signoff process: every check passes (drc with the own deck, routing, lvs, placement, frozen, equiv, timing).
+
+| Figure (signoff) | Start | Run 4 | Run 2 | Legal baseline |
+|---|---|---|---|---|
+| deck markers (`m1_tip`) | 1,915 | 0 | 0 | 374 |
+| setup WNS, SS / TT / FF (ps) | +23.0 / +155.8 / +212.5 | +20.6 / +155.9 / +212.8 | +15.1 / +155.4 / +211.6 | +19.4 / +155.5 / +211.8 |
+| hold WNS, SS / TT / FF, func (ps) | +14.6 / +17.5 / +13.4 | +14.1 / +17.2 / +13.2 | +15.5 / +17.9 / +14.0 | +14.2 / +17.4 / +13.4 |
+| hold WNS, TT / FF, loopback (ps) | +29.7 / +19.3 | +29.7 / +19.4 | +29.7 / +18.2 | +29.7 / +19.5 |
+| setup and hold TNS, every scene | 0 | 0 | 0 | 0 |
+| router violations, opens, shorts | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
+| wirelength (um) | 171,803.1 | 171,617.2 (-0.108%) | 171,875.4 (+0.04%) | 171,743.9 (-0.034%) |
+| vias | 326,266 | 323,651 | 327,150 | 324,483 |
+| cells moved, nets with new wires (`frozen`) | | 1,813, 4,883 | 1,818, 18,211 | 2,422, 6,325 |
+| stock-rule DRC markers, sampled windows | 12,002 | 12,055 | 12,021 | 12,028 |
+| wire-layer stock markers by place, new / gone (`make drc-linkctl`) | | 750 / 597 | 1,430 / 1,316 | 593 / 513 |
+
+| Step of run 4 | Seconds |
+|---|---|
+| stream, deck and six timing scenes of the start, in parallel | 125 |
+| pin access analysis of the windows' cells | 44 |
+| solve (1,318 windows) | 203 |
+| prediction (six scenes, one pass) | 297 |
+| ECO: edit 3.5, clearing access points 0.1, global route 3.4, guide check 2.3, detailed route 1,710, metal fill 8.6, write 2.2 | 1,741 |
+| closing stream, deck and six timing scenes | 91 |
+| total (wall clock, 14 threads, load about 25) | 2,489 (41 min 29 s) |
+
+The calibration of its prediction over 25,488 sinks gave a median error of 2.7 to 3.4 ps, a 95th percentile of 16.0
+to 16.7 ps and a worst of 62 to 72 ps. `report.txt` is run 4's report, and `placement.png` its placement.
+
+RUN4_BARS
+
+## Runs 1 and 2
+
+### Result
 
 Both runs cleared every weakpoint in one round, with no router violation, no residual line and a clean signoff on
 drc, routing, lvs, placement, frozen and equiv. Both miss the timing bar, by 7.9 to 8.8 ps of setup at the slow
@@ -49,7 +142,7 @@ The unedited reroutes rerouted the same 4,737 (run 1) and 4,829 (run 2) nets wit
 | wirelength (um) | 171,803.1 | 171,812.5 | 171,812.5 |
 | nets with new wires (signoff `frozen`) | | 417 | 417 |
 
-### Bars
+#### Bars
 
 Run 1 passed 29 of 37 bar lines (`bars_run1.txt`):
 
@@ -79,7 +172,7 @@ Run 2 passed 28 of 37 (`bars.txt`, from `make bars-linkctl`):
 
 The loopback lines repeat the func lines at SS, TT and FF.
 
-## Why setup was lost
+### Why setup was lost
 
 In run 1 the worst path after the repair ends at `u_transmit.crc[11]`, whose slack fell from 29.2 to 14.2 ps. On it,
 the stage of `place7351` (BUFx2, 20 sinks) slowed from 95.2 to 107.4 ps as its net's capacitance rose from 15.69 to
@@ -100,7 +193,7 @@ wires, against 18,162 in the repair, where the detailed router also reshapes the
 of the bars therefore stays near zero, and the repair's sub-picosecond differences at FF and TT count against it
 too.
 
-## Times
+### Times
 
 | Step | Run 1 (s) | Run 2 (s) |
 |---|---|---|
@@ -115,7 +208,7 @@ too.
 The windows took 586 flips, 1,204 shifts and 2 swaps in run 1, and 592 flips, 1,224 shifts and 2 swaps in run 2,
 with about 6,000 fill changes and no eviction. Both runs stayed inside the 60-minute aim on a loaded machine.
 
-## What failed or was not checked
+### What failed or was not checked (runs 1 and 2)
 
 * Timing: setup WNS at SS lost 8.8 ps (run 1) and 7.9 ps (run 2) against a noise of zero. Hold at FF in loopback
   lost 0.3 and 1.1 ps. Batch timing prediction, which would take back the windows whose nets carry the lost paths
