@@ -34,8 +34,6 @@ net carries, so the take-back could not attribute them; their cause is not found
 and are reported. The calibration of the prediction in the fourth run's first round gave a median error of 1.2 to
 1.6 ps, a 95th percentile of 13 to 15 ps and a worst of 40 to 43 ps.
 
-CI_RUN5
-
 ## Second run: cell slack taken over the cell's nets
 
 CI's run of commit `bf4fa2c` (load 30 to 35 on 15 cores) repaired the same reduced start (the flow is

@@ -106,7 +106,8 @@ signoff process: every check passes (drc with the own deck, routing, lvs, placem
 The calibration of its prediction over 25,488 sinks gave a median error of 2.7 to 3.4 ps, a 95th percentile of 16.0
 to 16.7 ps and a worst of 62 to 72 ps. `report.txt` is run 4's report, and `placement.png` its placement.
 
-RUN4_BARS
+Run 4's unedited reroute and the replay of its change list, their signoff runs and the bars had not finished
+when this record was written.
 
 ## Runs 1 and 2
 
