@@ -50,21 +50,23 @@ commits `b37536a` and `bf7b2b8`, whose tool and tests are those of this commit. 
 | full-size baseline | run, legal | 374 markers left, setup at SS +19.4 ps, wirelength -0.034% (171,743.9 um), signoff frozen passes (`runs/linkctl-baseline`) |
 | full-size: weakpoints | met | 1,915 markers to 0 in one round, no residual line; signoff's own-deck check passes (run 4, `runs/linkctl-repair`) |
 | full-size: netlist, placement, routing | met | signoff frozen, equiv, lvs, placement and routing pass (run 4) |
-| full-size: timing | **not met** | setup WNS at SS +23.0 to +20.6 ps; hold at SS, TT and FF 0.2 to 0.5 ps down; TT and FF setup 0.2 ps up (run 4, signoff); the noise comes from the unedited reroute |
+| full-size: timing | **not met** | setup passes at every scene against the unedited reroute's noise (SS +20.6 ps, reroute +19.9, start +23.0); five hold lines fail by 0.01 to 0.4 ps; 31 of 37 bar lines pass (run 4, `bars_run4.txt`) |
 | full-size: wirelength | met | 171,617.2 um, -0.108% against the start and below the legal baseline's 171,743.9 (run 4, signoff) |
-| full-size: rules | **not met** | no router marker, open or short; stock-rule markers on the wire layers compared by place over the whole die: 750 new and 597 gone against the start (legal baseline: 593 and 513) (run 4, `make drc-linkctl`) |
+| full-size: rules | **not met** | no router marker, open or short; stock-rule markers in the sampled windows 12,055 against 12,002; stock-rule markers on the wire layers compared by place over the whole die: 750 new and 597 gone against the start (legal baseline: 593 and 513) (run 4, `make drc-linkctl`) |
 | full-size: ECO footprint | improved | 4,883 nets with new wires for 4,812 rerouted, against 18,211 in run 2 (signoff frozen); ECO 29 min, repair 41 min on 14 threads of a loaded machine (run 4) |
+| full-size: replay | run | run 4's change list replayed with every component in place, router check and deck clean, 10 nets wired differently; its signoff run was not finished when this was written (`runs/linkctl-repair`) |
 | full-size: take-back across rounds | run, old ECO | run 3 took back 19 windows and recovered setup at SS from +9.6 to +20.1 ps in round 2, listing 2 `TIMING` weakpoints; with the new ECO the second round stops (known issue 4) |
 | packed macro-side rows | **not met** | run C holds 3 weakpoints in packed segments, all beside an SRAM; the new floorplan gives about 60 in trials through the clock tree, against about 100, and is not yet built through routing (`runs/linkctl-floorplan`) |
-| reduced block | **timing not met** | 254 markers to 0, setup at SS +33.8 to +42.8 ps, hold 0.2 to 0.8 ps down (CI run of `e70a1f6`, old ECO, one round); with the new ECO and three rounds, setup at TT and FF 31 ps down and 13 `TIMING` weakpoints (CI run of `b37536a`) (`runs/linkctl-ci-repair`) |
-| CI time | **not met** | 52 minutes for 7 of 7 steps (`e70a1f6`), on a machine shared with full-size runs, against an aim of twenty (`runs/linkctl-ci-repair`) |
+| reduced block | **timing not met** | one round, new ECO: 254 markers to 0, signoff drc, routing and frozen pass, setup at SS +33.8 to +43.2 ps but at TT and FF 31 ps down, 15 windows over their limit left in place (CI run of `bf7b2b8`); three rounds left 13 `TIMING` weakpoints (CI run of `b37536a`) (`runs/linkctl-ci-repair`) |
+| CI time | **not met** | 69 minutes for 7 of 7 steps (`bf7b2b8`) and 52 (`e70a1f6`), on a machine shared with full-size runs, against an aim of twenty (`runs/linkctl-ci-repair`) |
 
 ## Known issues
 
 Each open target, failing test and part not yet built, with its reason.
 
-1. **Timing bar missed on the full-size block.** Run 4 lost 2.4 ps of setup at the slow corner (+23.0 to +20.6 ps) and 0.2 to
-   0.5 ps of hold at each corner, by signoff, with TT and FF setup 0.2 ps up. Three attempts were made: a guard band on
+1. **Timing bar missed on the full-size block.** Run 4 lost 2.4 ps of setup at the slow corner (+23.0 to +20.6 ps), less
+   than its unedited reroute's 3.1 ps, so setup passes; hold fails at five scenes by 0.01 to 0.4 ps against the
+   reroute. Three attempts were made: a guard band on
    the cell's own slack (runs on the reduced block), the worst slack over the cell's nets with a tenfold timing weight
    (run 2, 7.9 ps lost), and the batch prediction with the timing take-back of the specification (runs 3 and 4). Run 3
    took back 19 windows and won back 10.5 of the 13.4 ps that its first round lost at SS, but its TT and FF setup stayed
@@ -74,9 +76,10 @@ Each open target, failing test and part not yet built, with its reason.
    that no window owns cannot be taken back. On the reduced block the new ECO lost 31 ps of setup at TT and FF in its
    first round (CI's fourth run, `runs/linkctl-ci-repair`), and three rounds left 13 weakpoints as `TIMING`, so CI
    repairs it in one round.
-2. **The noise of an unedited reroute is near zero.** The routers are deterministic: the unedited reroutes of runs 1
-   and 2 changed 417 nets and kept every slack within 1 ps, and on the reduced block an unedited reroute reproduced the
-   start's wiring exactly. Losses under a picosecond therefore fail the timing bar too.
+2. **The noise of an unedited reroute depends on the ECO.** The routers are deterministic. With the whole-die pin
+   access of runs 1 and 2 the unedited reroute changed 417 nets and kept every slack within 1 ps; with run 4's ECO it
+   changed 3,394 nets, lost 3.1 ps of setup at SS and shortened the wires by 0.13%. Hold noise stays at 0 to 0.3 ps, so
+   sub-picosecond hold losses fail the bar.
 3. **Prediction error.** The batch prediction takes the difference of two placement estimates, which cannot see the
    branch that the detailed router gives a net with many sinks. Calibrated on run 3 at full size, its error had a
    median of 3 to 4 ps, a 95th percentile of 13 to 15 ps and a worst of 66 to 76 ps at the sinks of the rerouted nets

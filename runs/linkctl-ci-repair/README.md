@@ -31,7 +31,10 @@ back 15 windows, and its next two rounds, whose predictions dropped 12 and 8 win
 13 weakpoints were left as `TIMING` and the run failed CI. The losses at TT and FF lie on paths that no moved cell's
 net carries, so the take-back could not attribute them; their cause is not found. CI's repair step now runs one round
 (`CI_ROUNDS`, set in `mk/ci.mk`), which also keeps CI's time down; the windows that lose timing then stay as routed
-and are reported. The calibration of the prediction in the fourth run's first round gave a median error of 1.2 to
+and are reported. CI's fifth run (commit `bf7b2b8`, one round, 4,139 s for 7 of 7 steps at a load of 20 to 40) repaired the same
+start in 747 s: 254 markers to 0, no residual line, 15 windows over their limit left in place, signoff drc, routing
+and frozen pass, setup at SS +43.2 ps, at TT +170.4 ps and at FF +213.8 ps (start +33.8, +201.2 and +245.4), hold
+unchanged within 0.1 ps, wirelength 19,229.2 um. The calibration of the prediction in the fourth run's first round gave a median error of 1.2 to
 1.6 ps, a 95th percentile of 13 to 15 ps and a worst of 40 to 43 ps.
 
 ## Second run: cell slack taken over the cell's nets

@@ -106,8 +106,54 @@ signoff process: every check passes (drc with the own deck, routing, lvs, placem
 The calibration of its prediction over 25,488 sinks gave a median error of 2.7 to 3.4 ps, a 95th percentile of 16.0
 to 16.7 ps and a worst of 62 to 72 ps. `report.txt` is run 4's report, and `placement.png` its placement.
 
-Run 4's unedited reroute and the replay of its change list, their signoff runs and the bars had not finished
-when this record was written.
+### Run 4's unedited reroute and bars
+
+`make reroute-linkctl` rerouted exactly the 4,812 nets of run 4's `rerouted_nets.txt` with no move, through the
+same ECO. Unlike the reroutes of runs 1 and 2, which analysed pin access over the whole die first and reproduced the
+start's wiring on all but 417 nets, this one lets the detailed router analyse access itself and gave new wires to
+3,394 nets (signoff `frozen`); it shortened the wires to 171,587.4 um and moved setup at SS by -3.1 ps. That is the
+noise of the bars now, and it comes from exactly the repair's nets, as the specification asks.
+
+| Figure (signoff) | Start | Unedited reroute | Run 4 |
+|---|---|---|---|
+| setup WNS, SS / TT / FF (ps) | +23.0 / +155.8 / +212.5 | +19.9 / +154.9 / +211.8 | +20.6 / +155.9 / +212.8 |
+| hold WNS, SS / TT / FF, func (ps) | +14.6 / +17.5 / +13.4 | +14.4 / +17.3 / +13.5 | +14.1 / +17.2 / +13.2 |
+| hold WNS, FF, loopback (ps) | +19.3 | +19.0 | +19.4 |
+| wirelength (um) | 171,803.1 | 171,587.4 | 171,617.2 |
+| stock-rule DRC markers, sampled windows | 12,002 | 11,995 | 12,055 |
+
+`make bars-linkctl` passes 31 of 37 lines (`bars_run4.txt`). Setup passes at every scene; the repair is 0.7 to 1.0 ps
+better than its reroute. Five hold lines fail by 0.01 to 0.4 ps against the reroute, and the rules line fails on the
+stock-rule marker count in the sampled windows:
+
+    PASS  setup_wns func/SS        repair 0.0205, limit 0.0199 (start 0.0230, reroute 0.0199, noise 0.0031), repair - reroute +0.0007 ns
+    FAIL  hold_wns func/FF         repair 0.0132, limit 0.0134 (start 0.0134, reroute 0.0135, noise 0.0000), repair - reroute -0.0004 ns
+    FAIL  hold_wns func/SS         repair 0.0141, limit 0.0144 (start 0.0146, reroute 0.0144, noise 0.0002), repair - reroute -0.0003 ns
+    FAIL  hold_wns func/TT         repair 0.0172, limit 0.0173 (start 0.0175, reroute 0.0173, noise 0.0001), repair - reroute -0.0001 ns
+    FAIL  hold_wns loopback/SS     repair 0.0141, limit 0.0144 (start 0.0146, reroute 0.0144, noise 0.0002), repair - reroute -0.0003 ns
+    FAIL  hold_wns loopback/TT     repair 0.0297, limit 0.0297 (start 0.0297, reroute 0.0297, noise 0.0000), repair - reroute -0.0000 ns
+    FAIL  rules/drc                4 markers that the start lacks, the deck ran on 36 of the die's 169 windows; ...
+    PASS  wirelength               repair 171617.2 um, at most 175239.1 (start 171803.1) and below baseline 171743.9; reroute 171587.4
+
+The wirelength bar passes against the legal baseline. The repair's wires are 29.8 um longer than its own reroute's,
+so most of the gain over the start comes from rerouting the nets, not from the moves.
+
+`make replay-linkctl` replayed run 4's change list (1,813 moves, 2,575 fill removals, 3,419 fill insertions): every
+component where the repair put it, router check and deck clean, 10 of 36,707 nets wired differently from the repair
+(DEF comparison), 171,596.7 um by abutfix's count against the repair's 171,596.3. Its signoff run against the repair
+(`make judge-linkctl-replay`: frozen, routing and drc) had not finished when this record was written.
+
+### What failed or was not checked (runs 3 and 4)
+
+* Timing: hold at SS, TT and FF lost up to 0.4 ps more than the reroute. The prediction sees no such loss, and the
+  take-back of run 4's one round could not apply.
+* A second round with the new ECO stops at the guide check (above), so runs 3 and 4 differ in ECO as well as rounds.
+* Rules: stock-rule markers by place, 750 new and 597 gone against the start on the wire layers (run 2: 1,430 and
+  1,316; legal baseline: 593 and 513; `make drc-linkctl`, reports in `build/drc/linkctl_wires/`). The unedited
+  reroute of run 4 was not compared by place.
+* Run 3 was not judged by signoff, and its reroute was not run.
+* The machine was loaded throughout (load 13 to 42 on 15 cores), so every time above is longer than on an idle
+  machine.
 
 ## Runs 1 and 2
 
@@ -158,7 +204,7 @@ Run 1 passed 29 of 37 bar lines (`bars_run1.txt`):
     PASS  equiv                    6 items pass
     FAIL  wirelength               repair 171815.2 um, at most 175239.1 (start 171803.1) and below baseline 171691.8; reroute 171812.5
 
-Run 2 passed 28 of 37 (`bars.txt`, from `make bars-linkctl`):
+Run 2 passed 28 of 37 (`bars_run2.txt`, from `make bars-linkctl`):
 
     PASS  weakpoints               0 markers of asap7_abutment on the repair (start 1915)
     FAIL  setup_wns func/SS        repair 0.0151, limit 0.0230 (start 0.0230, reroute 0.0240, noise 0.0000), repair - reroute -0.0089 ns
