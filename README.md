@@ -54,7 +54,7 @@ commits `b37536a` and `bf7b2b8`, whose tool and tests are those of this commit. 
 | full-size: wirelength | met | 171,617.2 um, -0.108% against the start and below the legal baseline's 171,743.9 (run 4, signoff) |
 | full-size: rules | **not met** | no router marker, open or short; stock-rule markers in the sampled windows 12,055 against 12,002; stock-rule markers on the wire layers compared by place over the whole die: 750 new and 597 gone against the start (legal baseline: 593 and 513) (run 4, `make drc-linkctl`) |
 | full-size: ECO footprint | improved | 4,883 nets with new wires for 4,812 rerouted, against 18,211 in run 2 (signoff frozen); ECO 29 min, repair 41 min on 14 threads of a loaded machine (run 4) |
-| full-size: replay | run | run 4's change list replayed with every component in place, router check and deck clean, 10 nets wired differently; its signoff run was not finished when this was written (`runs/linkctl-repair`) |
+| full-size: replay | met | run 4's change list replayed; signoff frozen, routing and drc against the repair pass, with 0 cells moved and 11 nets wired differently (`runs/linkctl-repair`) |
 | full-size: take-back across rounds | run, old ECO | run 3 took back 19 windows and recovered setup at SS from +9.6 to +20.1 ps in round 2, listing 2 `TIMING` weakpoints; with the new ECO the second round stops (known issue 4) |
 | packed macro-side rows | **not met** | run C holds 3 weakpoints in packed segments, all beside an SRAM; the new floorplan gives about 60 in trials through the clock tree, against about 100, and is not yet built through routing (`runs/linkctl-floorplan`) |
 | reduced block | **timing not met** | one round, new ECO: 254 markers to 0, signoff drc, routing and frozen pass, setup at SS +33.8 to +43.2 ps but at TT and FF 31 ps down, 15 windows over their limit left in place (CI run of `bf7b2b8`); three rounds left 13 `TIMING` weakpoints (CI run of `b37536a`) (`runs/linkctl-ci-repair`) |

@@ -141,7 +141,8 @@ so most of the gain over the start comes from rerouting the nets, not from the m
 `make replay-linkctl` replayed run 4's change list (1,813 moves, 2,575 fill removals, 3,419 fill insertions): every
 component where the repair put it, router check and deck clean, 10 of 36,707 nets wired differently from the repair
 (DEF comparison), 171,596.7 um by abutfix's count against the repair's 171,596.3. Its signoff run against the repair
-(`make judge-linkctl-replay`: frozen, routing and drc) had not finished when this record was written.
+(`make judge-linkctl-replay`) passes frozen, routing and drc: 0 cells moved and 11 nets with other wires against the
+repair, 171,617.6 um of wire against 171,617.2, and the same 12,055 stock-rule markers in the sampled windows.
 
 ### What failed or was not checked (runs 3 and 4)
 
