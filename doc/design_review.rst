@@ -97,8 +97,9 @@ README names; *open* means it is not built or not run yet, and the README's know
      - The change list has one start-to-final line per instance and a line for each fill removed or inserted. Replay
        ends with the router's rule check and the deck, and writes nothing if either fails.
      - end-to-end test ``repair.replay_same_placement`` on a small case, fill included; the replay of the full-size
-       change list, which put every component where the repair did and ended clean (run record *Full-size link
-       controller repair*). Replay is not part of CI.
+       change list, which put every component where the repair did and ended clean, and run 4's replay, judged by
+       signoff against the repair (frozen, routing and drc pass, 0 cells moved) (run record *Full-size link controller
+       repair*). Replay is not part of CI.
    * - R8
      - The 60-minute budget added up only by giving later rounds too little. With a detailed route of about nine
        minutes at 45,000 cells, a router restart and whole-layout checks, two rounds take about 75 minutes.
@@ -117,7 +118,7 @@ README names; *open* means it is not built or not run yet, and the README's know
      - The noise comes from the unedited reroute of exactly the repair's nets. Timing runs one corner per session,
        with scenes in parallel.
      - ``tools/compare_bars.tcl`` and its unit tests; the full-size comparison (run record *Full-size link controller
-       repair*).
+       repair*), where run 4's unedited reroute rerouted exactly the nets in the repair's ``rerouted_nets.txt``.
    * - R10
      - Where a free site lies beside a weakpoint, a one-site shift moves pins by 54 nm, while a flip moves a wide
        flop's pins by up to 1.35 um. A flips-first search can lose to the baseline on wirelength.
