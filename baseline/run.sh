@@ -57,7 +57,7 @@ grep '^whitespace:' "$work/whitespace.log" || true
 # The flow's run target pipes through tee and so loses the exit status; the last line of the script stands for it.
 grep -q '^whitespace: wrote ' "$work/whitespace.log" && [ -f "$results/6_final.odb" ] ||
     fail "the whitespace script did not finish; see $work/whitespace.log"
-grep -q '^whitespace: router rule check finds ' "$work/whitespace.log" ||
+grep -q '^whitespace: router rule check \(finds\|not run\)' "$work/whitespace.log" ||
     echo "baseline: the router rule check after the write did not finish, so no rule check count is given; see $work/whitespace.log"
 finish_step whitespace
 

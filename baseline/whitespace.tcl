@@ -255,10 +255,15 @@ write_db $results/6_final.odb
 write_def $results/6_final.def
 puts "whitespace: wrote $results/6_final.odb and 6_final.def"
 
-# Check the routing
-drt::check_drc -output_file $results/whitespace_check_drc.rpt
-set stream [open $results/whitespace_check_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $stream]]
-close $stream
-puts "whitespace: router rule check finds $violations markers (a bare check also marks its own tile edges)"
+# Check the routing, unless BASELINE_CHECK_DRC is 0: the release chain leaves it to signoff's routing check, because
+# the whole-die check needs about 25 GB beside the repair runs
+if {[info exists ::env(BASELINE_CHECK_DRC)] && $::env(BASELINE_CHECK_DRC) eq "0"} {
+  puts "whitespace: router rule check not run (BASELINE_CHECK_DRC=0)"
+} else {
+  drt::check_drc -output_file $results/whitespace_check_drc.rpt
+  set stream [open $results/whitespace_check_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  puts "whitespace: router rule check finds $violations markers (a bare check also marks its own tile edges)"
+}
 

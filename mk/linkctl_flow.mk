@@ -12,10 +12,12 @@ LINKCTL_CI_CORES ?= 15
 # otherwise map every flip-flop that has no reset to that large cell.
 LINKCTL_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-# Inputs that each stage adds
-linkctl_rtl = $(shell $(PYTHON_EXE) -c 'import json; print(",".join(json.load(open("blocks/linkctl/design.json"))["files"]))')
+# Inputs that each stage adds. Each configuration reads the RTL files that its design file lists, so the reduced top
+# (linkctl_ci.sv) is not an input of the full configuration.
+linkctl_design = blocks/linkctl/$(if $(filter config_ci.mk,$(1)),design_ci.json,design.json)
+linkctl_rtl = $(shell $(PYTHON_EXE) -c 'import json, sys; print(",".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 linkctl_inputs = \
-	synth=blocks/linkctl/design.json,$(linkctl_rtl),$(LINKCTL_FLOW_DIR)/config.mk,$(LINKCTL_FLOW_DIR)/$(1),$(LINKCTL_FLOW_DIR)/func.sdc \
+	synth=$(call linkctl_design,$(1)),$(call linkctl_rtl,$(call linkctl_design,$(1))),$(LINKCTL_FLOW_DIR)/config.mk,$(LINKCTL_FLOW_DIR)/$(1),$(LINKCTL_FLOW_DIR)/func.sdc \
 	floorplan=$(LINKCTL_FLOW_DIR)/hooks/set_rc.tcl,$(LINKCTL_FLOW_DIR)/hooks/macro_place.tcl \
 	cts=$(LINKCTL_FLOW_DIR)/hooks/pre_cts.tcl,$(LINKCTL_FLOW_DIR)/hooks/post_cts.tcl \
 	finish=$(LINKCTL_FLOW_DIR)/fill.json

@@ -5,6 +5,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # Design
 export DESIGN_NAME = linkctl_ci
 export DESIGN_NICKNAME = linkctl_ci
+export VERILOG_FILES = $(addprefix $(LINKCTL_ROOT)/,$(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(LINKCTL_ROOT)/blocks/linkctl/design_ci.json))
 
 # Floorplan
 # The one SRAM is 42 um tall, so the core is sized for it rather than for the logic alone. It stands alone at the core

@@ -1,0 +1,48 @@
+# Release chain of the full-size link controller (outside CI)
+#
+# `make release-linkctl-full` runs, from an empty build/, the start through the stock flow, then the baseline, the
+# start's judgement and the repair side by side, then the unedited reroute and the replay, then the judgements of each
+# in fresh signoff processes, the bars, the stock DRC by place and the placement pictures. Each step's time and status
+# go to build/release/times.tsv. A failed flow, baseline, repair, reroute or replay stops the chain; failed bars and
+# DRC comparisons are findings, printed and counted in the status of the last step.
+
+RELEASE := build/release
+RELEASE_CORES ?= 12
+# One repair round: a take-back round can stop at the guide check with the current ECO (README, known issues)
+RELEASE_ROUNDS ?= 1
+RELEASE_MAKE = $(MAKE) --no-print-directory
+
+.PHONY: release-linkctl-full
+
+# Run one step: name, command. Appends the step's start, seconds and exit status to the times file.
+define release_step
+	@echo "release: ---- $(1) started at $$(date +%T)"; begin=$$(date +%s); \
+	$(2); status=$$?; \
+	printf '%s\t%s\t%d\t%d\n' '$(1)' "$$(date -d @$$begin +%FT%T)" $$(($$(date +%s) - begin)) $$status >> $(RELEASE)/times.tsv; \
+	echo "release: ---- $(1) ended with status $$status after $$(($$(date +%s) - begin)) s"; \
+	$(if $(3),true,exit $$status)
+endef
+
+release-linkctl-full:
+	@mkdir -p $(RELEASE); printf 'step\tstarted\tseconds\tstatus\n' > $(RELEASE)/times.tsv; \
+	  echo "release: commit $$(git rev-parse HEAD) $$(git status --porcelain | wc -l) changed files, started $$(date -u +%FT%TZ)" \
+	  | tee $(RELEASE)/commit.txt
+	$(call release_step,start,$(RELEASE_MAKE) linkctl-start LINKCTL_CORES=$(RELEASE_CORES))
+	$(call release_step,baseline+judge-start+repair,$(RELEASE_MAKE) -j3 baseline-linkctl judge-linkctl-start \
+	    repair-linkctl BASELINE_CHECK_DRC=0 LINKCTL_ROUNDS=$(RELEASE_ROUNDS) \
+	    && test -f $(LINKCTL_REPAIR)/final.odb && test -f $(LINKCTL_REPAIR)/report.json)
+	$(call release_step,reroute+replay,$(RELEASE_MAKE) -j2 reroute-linkctl replay-linkctl \
+	    && test -f $(LINKCTL_REROUTE)/final.odb && test -f $(LINKCTL_REPLAY)/final.odb)
+	$(call release_step,judges,$(RELEASE_MAKE) -j4 judge-linkctl-reroute judge-linkctl-repair \
+	    judge-linkctl-baseline judge-linkctl-replay,keep)
+	$(call release_step,bars,$(RELEASE_MAKE) bars-linkctl > $(RELEASE)/bars.txt 2>&1; s=$$?; cat $(RELEASE)/bars.txt; \
+	    (exit $$s),keep)
+	$(call release_step,drc,$(RELEASE_MAKE) -j2 drc-linkctl > $(RELEASE)/drc.txt 2>&1; s=$$?; tail -20 $(RELEASE)/drc.txt; \
+	    (exit $$s),keep)
+	$(call release_step,pictures,failed=0; for run in start:$(LINKCTL_START)/6_final.odb repair:$(LINKCTL_REPAIR)/final.odb \
+	    baseline:$(LINKCTL_BASELINE)/6_final.odb; do \
+	    ODB=$${run#*:} PNG=$(RELEASE)/placement_$${run%%:*}.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit runs/linkctl-start/placement_image.tcl > $(RELEASE)/picture_$${run%%:*}.log 2>&1 \
+	    || failed=1; done; (exit $$failed),keep)
+	@echo "release: step times in $(RELEASE)/times.tsv"; column -t $(RELEASE)/times.tsv; \
+	  awk -F'\t' 'NR > 1 && $$4 != 0 { bad++ } END { exit bad > 0 }' $(RELEASE)/times.tsv
