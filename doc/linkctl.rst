@@ -45,7 +45,8 @@ travels as one frame. Messages pass through these units:
      - Holds the link in reset after any domain reset or mode change.
 
 The full configuration therefore holds 12 SRAM macros. The reduced configuration ``linkctl_ci`` is the same RTL with
-one lane, 4-word flip-flop queues and 4-word crossings, and has one SRAM macro (the replay buffer).
+one lane, two-word messages, 2-word flip-flop queues, 2-word crossings and a 2-event crossing, and has one SRAM macro
+(the replay buffer).
 
 Ports
 -----
@@ -449,7 +450,7 @@ Parameters and size
      - lanes, 32 bits each. Also the width of every queue in SRAM macros.
    * - ``FRAME_BEATS``
      - 4
-     - 4
+     - 2
      - words in a message
    * - ``SEQ_BITS``
      - 8
@@ -461,20 +462,22 @@ Parameters and size
      - core queues in SRAM macros (256 words) or in flip-flops
    * - ``QUEUE_LOG2``
      - 8
-     - 2
+     - 1
      - core queue depth, log2 of words
    * - ``CROSSING_LOG2``
      - 4
-     - 2
+     - 1
      - data crossing depth, log2 of words
    * - ``EVENT_LOG2``
      - 2
-     - 2
+     - 1
      - event crossing depth, log2 of events
 
-The reduced configuration's 4-word crossings hold one frame, so after an error it sends many frames again (the error
-run of the smoke test sends about 2,000 DATA frames for 320 messages). That is enough for CI, which needs the layout
-and not the rate.
+Every queue and crossing of the reduced configuration holds exactly one message, the least that lets a whole frame
+through, because a queue hands out only committed messages. A frame then waits for the one before it to drain, and
+after an error many frames are sent again (the error run of the smoke test sends 2,357 DATA frames for 320 messages).
+With two-word messages the replay buffer's 256 words hold 128 frames, so the window is 128 of the 256 sequence
+numbers. That is enough for CI, which needs the layout and not the rate.
 
 Cell counts after synthesis, with the stock ORFS synthesis of the ASAP7 platform (``make -f $FLOW_HOME/Makefile
 DESIGN_CONFIG=... synth``, with ``SYNTH_HDL_FRONTEND = slang`` and the SRAM's LEF and Liberty added), are given below
@@ -495,12 +498,19 @@ settings: ``SYNTH_ARGS = -noabc``, an empty ``ADDER_MAP_FILE``, ``ASAP7_USE_VT =
      - 33,015
      - about 45,000
    * - ``linkctl_ci``
-     - 5,408
-     - 5,913
+     - 4,341
+     - 4,227
      - about 3,000
 
-Neither configuration meets its target, and the RTL is neither padded nor cut to reach it. In the reduced
-configuration the framer, the receive checker and the event crossing alone take about 2,700 cells.
+The reduced configuration's figures come from its current RTL, with ``ABC_CLOCK_PERIOD_IN_PS = 900`` as
+``config.mk`` now sets it. The flow settings' figure is that of the CI flow run recorded in *Reduced link controller
+repair* (``runs/linkctl-ci-repair``).
+
+Neither configuration meets its target, and the RTL is neither padded nor cut to reach it. A synthesis of the reduced
+configuration that keeps its hierarchy gives 1,483 cells to the framer (its SRAM included) and 1,074 to the receive
+checker, 2,557 of 4,273. Both are sized by one lane's CRC-32 and by the 8-bit sequence numbers, which two-word
+messages need for a window of 128 frames. Shorter timers took off 73 cells in a trial, so they keep the full
+configuration's values.
 
 Replay model
 ------------
@@ -546,14 +556,16 @@ What it found, and what was decided:
 * Without a restart, a reset that only clears one end's state gives an acknowledgement outside the window at once,
   and the link never recovers. The model fault ``no_restart`` keeps this case.
 * A window as large as the number space (4 of 4) delivers a message twice. The model fault ``wide_window`` keeps this
-  case, and the RTL's window is 64 of 256.
+  case. The RTL's window is 64 of 256 in the full configuration and 128 of 256 in the reduced one, both smaller than
+  the number space.
 * INIT at an end that is up, and UP from a peer that was never heard, cannot happen under the model's rules. The RTL
   still treats such an INIT as a peer restart and ignores such an UP.
 
 Smoke testbench
 ---------------
 
-``blocks/linkctl/tb/linkctl_tb.sv`` drives the full configuration, or the reduced one when ``LINKCTL_CI`` is defined.
+``blocks/linkctl/tb/linkctl_tb.sv`` drives the full configuration, or the reduced one, with one lane and two-word
+messages, when ``LINKCTL_CI`` is defined.
 It writes numbered messages with random stalls on both ports and checks every received word, the order, and that a
 message is missing only if it was written before a restart began. It checks on every core cycle that no port is open
 while ``link_up`` is low, and checks the first core cycle after each reset ends. In functional mode a wire model joins

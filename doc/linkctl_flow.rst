@@ -214,7 +214,9 @@ holds 8,423 um² of cells, of which the 12 SRAMs take 4,128 um², so the core is
 Timing and design repair and the clock tree add about 10% to the standard cells' area, which brings the routed block
 to 64% utilization, the figure of about 65% that the specification asks for (run C of the start's run record). The reduced
 configuration has one SRAM, 42 um tall, so its core is sized for that SRAM (``CORE_UTILIZATION = 45`` and an aspect
-ratio of 1.3) rather than for its logic.
+ratio of 1.3) rather than for its logic. Its netlist holds 938 um² of cells, the SRAM's 351 um² included, so the core
+is 2,080 um², about 40 um wide and 52 um tall, which leaves 10 um of rows above the SRAM. The routed block comes to
+50% utilization in the flow run recorded in *Reduced link controller repair*.
 
 ``hooks/macro_place.tcl`` places the SRAMs in two rows along the bottom and top edges of the core. All their pins are
 on the left edge, so each SRAM has a channel of standard-cell rows on its left that takes its pin wiring, the registers

@@ -67,6 +67,31 @@ if {[file exists $expected_path]} {
 
 file mkdir $build
 
+# Start the longest files first, so that the ECO files do not start last and set the run's length. Their times
+# come from the last run in this build folder, or else from their limits.
+set seconds_path [file join $build seconds.tsv]
+set last_seconds {}
+if {[file exists $seconds_path]} {
+    set channel [open $seconds_path r]
+    foreach line [split [read $channel] \n] {
+        if {[llength $line] == 2 && [string is integer -strict [lindex $line 1]]} {
+            dict set last_seconds {*}$line
+        }
+    }
+    close $channel
+}
+proc expected_seconds {path} {
+    global last_seconds limits default_limit
+    set stem [file rootname [file tail $path]]
+    if {[dict exists $last_seconds $stem]} {
+        return [dict get $last_seconds $stem]
+    }
+    return [expr {[dict exists $limits $stem] ? [dict get $limits $stem] : $default_limit}]
+}
+set files [lsort -command {apply {{a b} {
+    expr {[expected_seconds $b] - [expected_seconds $a]}
+}}} $files]
+
 # Wait for another run that uses the same build folder, because the tests share its files
 set lock [file join $build run.lock]
 set waiting 0
@@ -99,6 +124,7 @@ set expected_seen {}
 set fixed_now {}
 set running 0
 set queue $files
+set begin [clock seconds]
 
 if {$broken} {
     puts "broken inputs: every test must fail on its own broken input"
@@ -140,9 +166,9 @@ proc launch {} {
         set channel [open |[list timeout -k 10 $limit tclsh $path 2>@1] r]
         fconfigure $channel -blocking 0 -buffering line
         fileevent $channel readable [list collect $channel $stem $log $limit]
-        dict set ::state $channel {ended 0}
+        dict set ::state $channel [dict create ended 0 start [clock seconds]]
         incr running
-        puts "start $stem (limit $limit s)"
+        puts "start $stem (limit $limit s, [llength $queue] files waiting)"
         flush stdout
     }
     if {$running == 0 && [llength $queue] == 0} {
@@ -190,13 +216,16 @@ proc collect {channel stem log limit} {
     } elseif {!$ended} {
         verdict "FAIL $stem.file: stopped before its end (see build/tests/$stem.log)"
     }
-    puts "end $stem"
+    set elapsed [expr {[clock seconds] - [dict get $::state $channel start]}]
+    dict set ::elapsed $stem $elapsed
+    puts "end $stem ($elapsed s, [expr {$running - 1}] files running, [llength $::queue] waiting)"
     flush stdout
     incr running -1
     launch
 }
 
 set state {}
+set elapsed {}
 launch
 if {![info exists done]} {
     vwait done
@@ -221,8 +250,18 @@ if {[llength $failed]} {
         puts "  $line"
     }
 }
+
+# Keep each file's time for the order of the next run. A run of some files updates only theirs.
+if {!$broken && $only eq "*"} {
+    set channel [open $seconds_path w]
+    dict for {stem seconds} [dict merge $last_seconds $elapsed] {
+        puts $channel "$stem $seconds"
+    }
+    close $channel
+}
 file delete $lock
 puts ""
+puts "[llength $files] test files in [expr {[clock seconds] - $begin}] s with $jobs jobs"
 puts "$passed passed, [expr {[llength $failed] + [llength $expected_seen]}] failed, of which [llength $expected_seen] known misses"
 
 # A listed miss does not fail the run; an unlisted failure, or a listed miss that now passes, does

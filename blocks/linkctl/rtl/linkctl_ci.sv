@@ -23,11 +23,14 @@ module linkctl_ci (
   input  logic [0:0]  lane_rx_control
 );
 
+  // Size every queue and crossing for one two-word message, the least that holds a whole frame
   linkctl #(
     .LANES(1),
+    .FRAME_BEATS(2),
     .QUEUE_SRAM(1'b0),
-    .QUEUE_LOG2(2),
-    .CROSSING_LOG2(2)
+    .QUEUE_LOG2(1),
+    .CROSSING_LOG2(1),
+    .EVENT_LOG2(1)
   ) u_linkctl (.*);
 
 endmodule

@@ -4,11 +4,12 @@ module linkctl_tb;
 
 `ifdef LINKCTL_CI
   localparam int LANES = 1;
+  localparam int FRAME_BEATS = 2;
 `else
   localparam int LANES = 4;
+  localparam int FRAME_BEATS = 4;
 `endif
   localparam int WIDTH = 32 * LANES;
-  localparam int FRAME_BEATS = 4;
   localparam int WIRE_DELAY = 3;
 
   // Plusargs

@@ -20,7 +20,7 @@ noise of the bars, and `bin/abutfix check` only reports. `bin/abutfix characteri
 
 | Make target | What it does | Where it runs |
 |---|---|---|
-| `make test` | unit, end-to-end and deck tests | CI |
+| `make test` | unit, end-to-end and deck tests (`make -j2 test` runs both kinds at once) | CI |
 | `make linkctl-ci-start` | reduced link controller through the stock flow | CI |
 | `make ci-repair`, `make ci-signoff` | repair of the reduced block and its signoff judgement | CI |
 | `make faults` | planted faults, each of which must be caught | CI |
@@ -157,19 +157,27 @@ PASS or FAIL line, and the run ends with a count. A test listed in `tests/expect
 is printed apart and alone does not fail the run, while a listed test that passes does. `make test-broken` runs every unit test against its own broken
 input, where each must fail.
 
+The runner starts `TEST_JOBS` test files at once (6 by default), the longest first. It takes their lengths from
+`build/tests/seconds.tsv`, which each full run writes, or else from their time limits. `make -j2 test` runs the deck
+tests beside the unit tests.
+
 CI runs `.ci/run` (or `make ci`) on a clean clone, as root with an empty home and no input. It checks and installs the
-tools that it uses, creates `build/` as a plain folder, and then runs these steps, printing the time of each:
+tools that it uses, creates `build/` as a plain folder, and then runs these steps, printing the start and time of
+each:
 
-| Step | Command | What it does |
-|---|---|---|
-| test | `make test` | unit and deck tests |
-| linkctl-ci-start | `make linkctl-ci-start` | takes the reduced link controller through the stock flow |
-| repair | `make ci-repair` | runs `abutfix repair` on the reduced start into `build/ci/repair` |
-| signoff | `make ci-signoff` | judges the repair with `signoff run signoff/linkctl_ci.toml --only drc,routing,frozen`, own deck included |
-| faults | `make faults` | plants each fault of the fault table and checks that it is caught |
+| Step | Command | What it does | Runs beside |
+|---|---|---|---|
+| test | `make -j2 test` | unit and deck tests | linkctl-ci-start |
+| linkctl-ci-start | `make linkctl-ci-start` | takes the reduced link controller through the stock flow | test |
+| repair | `make ci-repair` | runs `abutfix repair` on the reduced start into `build/ci/repair` | faults |
+| signoff | `make ci-signoff` | judges the repair with `signoff run signoff/linkctl_ci_eco.toml --only drc,routing,frozen`, own deck included | faults |
+| faults | `make faults` | plants each fault of the fault table and checks that it is caught | repair, then signoff |
 
-A step that cannot run fails, and the later steps still run. The last line reads `N passed, N failed`, and the exit
-status is nonzero if any step failed.
+Steps that run beside each other mark each line of their output with the name of their lane (`[test]`, `[flow]`,
+`[repair]`, `[faults]`). The faults wait for the flow, because `flow-sdc-check` reads its clock tree. A step that
+cannot run fails, and the later steps still run. The last line reads `N passed, N failed`, and the exit status is
+nonzero if any step failed or left no result. `CI_THREADS` caps the repair's threads (`make ci-repair
+CI_THREADS=6`), for a machine that is shared.
 
 ### Planted faults
 

@@ -1,10 +1,86 @@
 # Reduced link controller repair
 
-These runs are CI's own: `.ci/run` in a clean clone with an empty home folder, on a machine shared with full-size
-runs. Each took the reduced link controller (`linkctl_ci`, one SRAM) through the stock flow, repaired it with
-`bin/abutfix repair -config blocks/linkctl/abutfix_ci.cfg` and judged the result with `signoff run
-signoff/linkctl_ci_eco.toml --only drc,routing,frozen`. Deck SHA-256 `c6076215…d385c`, pair table SHA-256
+Most of these runs are CI's own: `.ci/run` in a clean clone with an empty home folder, on a machine shared with
+full-size runs. The first section below says how its runs were made. Each took the reduced link controller
+(`linkctl_ci`, one SRAM) through the stock flow, repaired it with `bin/abutfix repair -config
+blocks/linkctl/abutfix_ci.cfg` and judged the result with `signoff run signoff/linkctl_ci_eco.toml --only
+drc,routing,frozen`. Deck SHA-256 `c6076215…d385c`, pair table SHA-256
 `f5a17a57…ec11ff`.
+
+## Two-word messages: the smaller reduced block, step by step
+
+The reduced configuration now carries two-word messages, and each queue and crossing holds exactly one message
+(`FRAME_BEATS = 2`, `QUEUE_LOG2 = 1`, `CROSSING_LOG2 = 1` and `EVENT_LOG2 = 1` in `linkctl_ci.sv`). In a synthesis
+that kept the hierarchy, the flip-flop storage of the queues and crossings had taken 3,447 of 5,837 cells, and it is
+now a quarter of that. Synthesis with the flow's settings gives 4,227 cells, against 5,742 for the old parameters with
+the same settings. The framer and the receive checker, each built round one lane's CRC-32, keep the block above the
+planned 3,000. The smoke testbench passes every run on the new configuration (`make linkctl-smoke-ci`, whose error run
+sends 2,357 DATA frames for 320 messages), and so do signoff's design and bench checks (`signoff run
+signoff/linkctl_ci.toml --only bench,design`). signoff's early run on the placed database (`make faults-sdc-check`)
+passes sdc, constrained and exceptions, so both modes' constraints still fit. The floorplan settings are unchanged.
+
+These figures do not come from `.ci/run`. Each CI step was run alone, one after the other, on a copy of commit
+`517f8d3` with this change: `make linkctl-ci-start LINKCTL_CI_CORES=6`, `make ci-repair CI_THREADS=6`, `make
+ci-signoff`, `make -j2 test TEST_JOBS=3` and `make faults FAULTS_JOBS=4`. The machine was shared with a 12-thread
+full-size flow and other runs, at a load of 25 to 32 on 15 cores, so every time below is longer than on an idle
+machine. Figures are abutfix's own timing unless signoff is named.
+
+| Figure | Old parameters (CI run of `bf7b2b8`) | Two-word messages |
+|---|---|---|
+| cells after synthesis, flow settings | 5,742 (trial synthesis of the old top) | 4,227 |
+| logic cells placed, besides fill and taps | | 4,615 |
+| die (um) | 48.3 x 61.6 (flow log of an earlier reduced start) | 44.2 x 56.2 |
+| deck markers at the start (`m1_tip`) | 254 | 179 |
+| windows, moves | | 133 windows: 46 flips, 85 shifts, 13 pushes, 679 fill changes |
+| rerouted nets, router violations after iterations 0, 1, 2, 3 | | 395, 605, 59, 56, 0 |
+| deck markers left, residuals | 0, none | 0, none |
+| setup WNS, slow / typical / fast (ps), start | +33.8 / +201.2 / +245.4 | +60.2 / +289.9 / +342.0 |
+| setup WNS, slow / typical / fast (ps), repair | +43.2 / +170.4 / +213.8 | +62.3 / +289.6 / +343.3 |
+| hold WNS, func, slow / typical / fast (ps), start to repair | within 0.1 | +31.7 / +20.6 / +13.4 to +31.9 / +20.7 / +13.5 |
+| windows over their limit, left in place | 15 | 1 (typical corner, 0.3 ps) |
+| wirelength (um), start to repair | 19,243.2 to 19,229.2 | 15,975.3 to 15,978.2 (signoff 15,982) |
+| signoff drc, routing, frozen | pass | pass |
+
+The repair's one window over its limit lost 0.3 ps of setup at the typical corner in both modes. With one round
+there is no round left to take it back, so it stays in place and is reported under `timing_take_back`.
+
+    Round 1
+      windows          133
+      moves            flip 46 shift 85 swap 0 evict 0 push 13 fill 679
+      router_iterations 605,59,56,0
+      timing_take_back windows=1 scenes=func/typical,loopback/typical left_in_place=1
+      seconds          solve 78.1 predict 44.6 eco 837.3 check 40.8 total 1002.5
+
+    PASS  routing      4 of 4 items passed, 63 s
+    PASS  frozen       6 of 6 items passed, 64 s
+    PASS  drc          4 of 4 items passed, 364 s
+
+### Times
+
+| Step | CI run of `acb53c1` (15 threads, one full-size run beside it) | Two-word messages (6 threads, load 25 to 32) |
+|---|---|---|
+| unit and deck tests | 619 s (`make test`, 3 jobs, deck tests after the unit tests) | 393 s (`make -j2 test TEST_JOBS=3`, deck tests beside) |
+| stock flow | 1,308 s | 1,637 s, of which detailed routing 821 s |
+| repair | 731 s | 1,051 s, of which the ECO's detailed route 833 s |
+| signoff drc, routing, frozen | 237 s | 368 s |
+| planted faults | 161 s | 228 s (5 of 5 active rows caught, of which 109 s for the clean copies' checks) |
+
+CI now runs the tests beside the stock flow and the planted faults beside the repair and its judgement, so its length
+is about that of the flow, the repair and signoff in series. Those three took 3,056 s here, so this run does not show
+the twenty-minute aim. The detailed routers set the length: the flow's took 40 minutes of processor time at 6
+threads, and their first iterations visit every routing tile whatever the number of cells (known issue 8), so the
+smaller netlist shortened them less than it shortened synthesis. Every ORFS stage also reads the Liberty files of
+three threshold flavours at two corners before it starts, 15 s for one corner on this machine.
+
+### What failed or was not checked
+
+* `.ci/run` itself was not run end to end, so the overlap of the steps and its total time are not measured. Its
+  control (lanes, counting, a step that leaves no result) was tried with a stand-in `make`.
+* The deck markers fell from 254 to 179, with the cells. That is still enough windows for the repair's single round,
+  but fewer than before.
+* The unedited reroute, the replay and the baseline of the new reduced block were not run, so the 0.3 ps loss at the
+  typical corner is not compared with any noise.
+* The new reduced block is 4,227 cells against the planned 3,000.
 
 ## Third and fourth runs: prediction and take-back, the new transmit flags, and the narrower ECO
 
