@@ -5,8 +5,9 @@ FAULTS_MAIN ?= $(CURDIR)
 
 .PHONY: faults faults-sdc-check flow-sdc-check
 
+# FAULTS_IDS names the rows to run, all of them by default
 faults:
-	FAULTS_JOBS=$(FAULTS_JOBS) tests/faults/run.sh
+	FAULTS_JOBS=$(FAULTS_JOBS) FAULTS_IDS="$(FAULTS_IDS)" tests/faults/run.sh
 
 # Judge the reduced block's constraints on the placed database of the main build, which a fault leaves unchanged
 faults-sdc-check:

@@ -170,6 +170,18 @@ proc apply_row {row tree} {
   return [list [expr {$index + 1}] [string trim $changed]]
 }
 
+# Split FILE or FILE:FIRST-LAST into {file first last}; the range holds line numbers of the file as it is now
+proc span {spec} {
+  if {[regexp {^(.+):([0-9]+)-([0-9]+)$} $spec -> file first last]} {
+    if {$first < 1 || $last < $first} { fail "bad line range in $spec" }
+  } else {
+    lassign [list $spec 1 ""] file first last
+  }
+  if {![file isfile [file join $::root $file]]} { fail "no file $file" }
+  if {$last ne "" && $last > [llength [read_lines [file join $::root $file]]]} { fail "$spec runs past the end of $file" }
+  return [list $file $first $last]
+}
+
 # Draw new rows from the given files and append them to the table; checks pairs file patterns with the check of each
 proc draw {seed count checks files} {
   expr {srand($seed)}
@@ -177,11 +189,15 @@ proc draw {seed count checks files} {
   set taken [lmap row $rows { list [dict get $row file] [dict get $row line] }]
   set next [expr {[llength $rows] + 1}]
   set candidates {}
-  foreach file $files {
+  foreach spec $files {
+    lassign [span $spec] file first last
     set kind [language $file]
     set lines [read_lines [file join $::root $file]]
     set trimmed [lmap line $lines { string trim $line }]
+    set number 0
     foreach line $lines text $trimmed {
+      incr number
+      if {$number < $first || ($last ne "" && $number > $last)} { continue }
       if {$text eq "" || [string index $text 0] eq "#" || [string first "\t" $text] >= 0} { continue }
       if {[llength [lsearch -all -exact $trimmed $text]] != 1 || [list $file $text] in $taken} { continue }
       set usable {}
@@ -218,7 +234,7 @@ proc draw {seed count checks files} {
 set command [lindex $argv 0]
 switch -- $command {
   draw {
-    if {[llength $argv] < 5 || [llength [lindex $argv 3]] % 2} { fail "usage: faults.tcl draw SEED COUNT {PATTERN CHECK ...} FILE..." }
+    if {[llength $argv] < 5 || [llength [lindex $argv 3]] % 2} { fail "usage: faults.tcl draw SEED COUNT {PATTERN CHECK ...} FILE\[:FIRST-LAST\]..." }
     lassign $argv - seed count checks
     draw $seed $count $checks [lrange $argv 4 end]
   }

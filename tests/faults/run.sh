@@ -4,9 +4,10 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/../.." && pwd)
-work=${FAULTS_WORK:-$root/build/faults}
+work=$(realpath -m "${FAULTS_WORK:-$root/build/faults}")
 jobs=${FAULTS_JOBS:-2}
 minutes=${FAULTS_MINUTES:-30}
+only=${FAULTS_IDS:-}
 cd "$root" || exit 2
 begin=$(date +%s)
 
@@ -19,6 +20,9 @@ table=$(tclsh tests/faults/faults.tcl rows) || exit 2
 ids=()
 declare -A file operator check
 while IFS=$'\t' read -r id row_file row_operator row_check status line; do
+    if [ -n "$only" ] && [[ " $only " != *" $id "* ]]; then
+        continue
+    fi
     if [ "$status" != active ]; then
         say "$id not run: $status"
         continue
@@ -28,29 +32,58 @@ while IFS=$'\t' read -r id row_file row_operator row_check status line; do
     operator[$id]=$row_operator
     check[$id]=$row_check
 done <<<"$table"
+for id in $only; do
+    if ! grep -q "^$id	" <<<"$table"; then
+        say "error: the table has no row $id"
+        exit 1
+    fi
+done
 if [ ${#ids[@]} -eq 0 ]; then
-    say "error: the table has no active row"
+    say "error: the table has no active row${only:+ among $only}"
     exit 1
 fi
 checks=$(printf '%s\n' "${check[@]}" | sort -u)
-say "${#ids[@]} faults, checks: $(echo $checks), $jobs at a time, logs in $work"
+say "${#ids[@]} faults${only:+ of $only}, checks: $(echo $checks), $jobs at a time, logs in $work"
 
 rm -rf "$work"
 mkdir -p "$work"
 
-# Copy the source tree, with a plain build folder of its own
+# Take one snapshot of the source tree, so that every copy holds the same files while the tree is edited
+snapshot=$work/source.tar
+git ls-files -z -co --exclude-standard | tar --null --ignore-failed-read -T - -cf "$snapshot" 2>/dev/null
+
+# Copy the snapshot, with a plain build folder of its own
 copy_tree() {
     mkdir -p "$1/build"
-    git ls-files -z -co --exclude-standard | tar --null --ignore-failed-read -T - -cf - 2>/dev/null | tar -xf - -C "$1"
+    tar -xf "$snapshot" -C "$1"
 }
 
 # Run one check in a tree; a unit check names the test files after the colon
+# With a fourth argument of 1, a unit check is stopped at its first failed test and returns 1. It runs in a session
+# of its own, so that every process of the run, the tool's child sessions included, ends with it.
 run_check() {
-    local tree=$1 name=$2 log=$3
+    local tree=$1 name=$2 log=$3 stop_early=${4:-0}
     case $name in
         unit:*)
-            local stems=${name#unit:}
-            (cd "$tree" && timeout "${minutes}m" tclsh tests/run.tcl -j 2 ${stems//,/ }) >"$log" 2>&1 ;;
+            local stems=${name#unit:} session pid
+            (cd "$tree" && exec setsid bash -c 'echo $$ >"$0"; exec "$@"' "$log.session" \
+                timeout "${minutes}m" tclsh tests/run.tcl -j 2 ${stems//,/ }) >"$log" 2>&1 &
+            pid=$!
+            while [ "$stop_early" = 1 ] && kill -0 $pid 2>/dev/null; do
+                if grep -E '^FAIL ' "$log" | grep -qv 'known miss\]$'; then
+                    session=$(cat "$log.session")
+                    if [ -n "$session" ]; then
+                        pkill -TERM -s "$session"
+                        sleep 5
+                        pkill -KILL -s "$session"
+                    fi
+                    wait $pid
+                    echo "faults: stopped at the first failed test" >>"$log"
+                    return 1
+                fi
+                sleep 2
+            done
+            wait $pid ;;
         *)
             timeout "${minutes}m" make --no-print-directory -C "$tree" "$name" FAULTS_MAIN="$root" >"$log" 2>&1 ;;
     esac
@@ -62,7 +95,8 @@ clean_job() {
     copy_tree "$work/clean_$slug"
     run_check "$work/clean_$slug" "$name" "$work/clean_$slug.log"
     status=$?
-    echo "$status" >"$work/clean_$slug.status"
+    echo "$status" >"$work/clean_$slug.part"
+    mv "$work/clean_$slug.part" "$work/clean_$slug.status"
     if [ "$status" -eq 0 ]; then
         say "clean copy passes $name ($((SECONDS - start)) s)"
     else
@@ -72,19 +106,26 @@ clean_job() {
 
 fault_job() {
     local id=$1 tree=$work/$1 start=$SECONDS status
+    if [ "$(cat "$work/clean_${check[$id]//[^A-Za-z0-9]/_}.status")" != 0 ]; then
+        say "$id not run: ${check[$id]} fails on the clean copy"
+        return
+    fi
     copy_tree "$tree"
     if ! tclsh tests/faults/faults.tcl apply "$id" "$tree" >"$work/$id.log" 2>&1; then
         echo "apply" >"$work/$id.status"
         say "$id ERROR: the fault could not be planted: $(tail -1 "$work/$id.log")"
         return
     fi
-    run_check "$tree" "${check[$id]}" "$work/$id.check.log"
+    run_check "$tree" "${check[$id]}" "$work/$id.check.log" 1
     status=$?
     echo "$status" >"$work/$id.status"
+    local first
+    first=$(grep -E '^FAIL ' "$work/$id.check.log" | grep -v 'known miss\]$' | head -1 | cut -d ' ' -f 2)
+    first=${first%:}
     case $status in
         0) say "$id MISSED: ${check[$id]} passes with ${operator[$id]} in ${file[$id]} ($((SECONDS - start)) s)" ;;
         124) say "$id caught: ${check[$id]} timed out after $minutes min with ${operator[$id]} in ${file[$id]}" ;;
-        *) say "$id caught: ${check[$id]} fails with ${operator[$id]} in ${file[$id]} ($((SECONDS - start)) s)" ;;
+        *) say "$id caught: ${check[$id]} fails with ${operator[$id]} in ${file[$id]} ($((SECONDS - start)) s${first:+, first at $first})" ;;
     esac
 }
 
@@ -94,14 +135,30 @@ throttle() {
     done
 }
 
+# Start each fault as soon as its own check has passed on the clean copy
 for name in $checks; do
     throttle
     clean_job "$name" &
 done
-wait
-for id in "${ids[@]}"; do
+pending=("${ids[@]}")
+while [ ${#pending[@]} -gt 0 ]; do
     throttle
-    fault_job "$id" &
+    pick=-1
+    for index in "${!pending[@]}"; do
+        if [ -f "$work/clean_${check[${pending[$index]}]//[^A-Za-z0-9]/_}.status" ]; then
+            pick=$index
+            break
+        fi
+    done
+    if [ $pick -lt 0 ]; then
+        # Stop when no job is left that could still write a clean verdict
+        [ "$(jobs -rp | wc -l)" -eq 0 ] && break
+        sleep 2
+        continue
+    fi
+    fault_job "${pending[$pick]}" &
+    unset "pending[$pick]"
+    pending=("${pending[@]}")
 done
 wait
 

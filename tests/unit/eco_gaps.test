@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] harness.tcl]
 source [file join [file dirname [info script]] e2e.tcl]
+tool_source abutfix eco
 
 set config [case eco_case.config]
 set layers M2-M4
@@ -160,6 +161,11 @@ test iteration_cap {
     }
     check_equal $iterations $expected "iterations of the first detailed route with droute_end_iter $::cap"
     check {[llength $counts] && [lindex $counts end] > 0} "violations after the first route's last iteration ({$counts})"
+
+    # Check the report's figures of the first route against its log
+    set reported [field [round_one $run] router_iterations]
+    progress "router_iterations of round 1: {$reported}"
+    check_equal $reported [join $counts ,] "router_iterations of round 1 against the first route's violations in the log"
     foreach route [lrange $routes 1 end] {
         set last [tcl::mathfunc::max {*}[lmap step $route {lindex $step 0}]]
         check {$last <= $::cap} "last iteration $last of a later detailed route, against the cap of $::cap"
@@ -226,6 +232,51 @@ test full_block_refused {
     check_equal $left {} "files in the existing output folder"
 } -broken {
     accepting_tool
+}
+
+# Windows that the stand-in router stops on
+proc stopping_windows {} {
+    return {g2}
+}
+
+# A batch that the router stops on is halved until the window that stops it is left out alone
+# No layout is known on which the detailed router stops, so the ECO session is replaced by a stand-in that stops on
+# any batch with a window of stopping_windows and routes every other batch clean.
+test split_after_router_stop {
+    set ::attempts {}
+    stub abutfix::eco::Attempt {config in_db groups work label options} {
+        set ids [lmap group $groups {dict get $group id}]
+        lappend ::attempts [list $label [file tail $in_db] $ids]
+        set stops [lmap id $ids {expr {$id in [stopping_windows] ? $id : [continue]}}]
+        if {[llength $stops]} {
+            return [dict create status stopped violations 0 violations_left 0 applied {} taken_back {} rerouted 0 \
+                        nets {} steps {} iterations {} db "" def "" message "router stopped on $stops"]
+        }
+        return [dict create status clean violations 0 violations_left 0 applied $ids taken_back {} \
+                    rerouted [llength $ids] nets $ids steps {detailed_route 1.0} iterations {{0}} \
+                    db [file join $work $label.odb] def [file join $work $label.def]]
+    }
+    set groups [lmap id {g0 g1 g2 g3} {dict create id $id moves {} removes {} inserts {}}]
+    set work [scratch split]
+    set result [abutfix::eco::run {} [file join $work start.odb] $groups $work round1]
+    foreach attempt $::attempts {
+        progress "attempt [lindex $attempt 0] on [lindex $attempt 1]: [lindex $attempt 2]"
+    }
+
+    # Check each half's batch and the database that it starts from
+    set expected [list {round1 start.odb {g0 g1 g2 g3}} {round1a start.odb {g0 g1}} {round1b round1a.odb {g2 g3}} \
+                      {round1ba round1a.odb g2} {round1bb round1a.odb g3}]
+    check_equal $::attempts $expected "ECO attempts as {label start windows}"
+
+    # Check the merged result
+    check_equal [dict get $result status] clean "status of the split batch"
+    check_equal [dict get $result applied] {g0 g1 g3} "applied windows"
+    check_equal [dict get $result dropped] {g2} "windows left out"
+    check_equal [file tail [dict get $result db]] round1bb.odb "database of the last half"
+    check_equal [dict get $result rerouted] 3 "rerouted nets over the halves"
+} -broken {
+    # Let the router finish every batch
+    wrap stopping_windows {} {return {}}
 }
 
 harness::finish
