@@ -2,8 +2,9 @@
 
 .PHONY: help test ci model
 help:
-	@echo "make test      unit tests and deck tests (what CI runs before the reduced block)"
+	@echo "make test      unit tests and deck tests (what CI runs beside the reduced block's flow)"
 	@echo "make ci        everything .ci/run runs"
 	@echo "make model     Murphi model of the link's replay rules (outside CI)"
+	@echo "make release-linkctl-full   the full-size chain from an empty build/ (outside CI)"
 
 include $(sort $(wildcard mk/*.mk))

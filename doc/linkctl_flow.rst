@@ -112,6 +112,11 @@ global route's estimate of this path was 23 ps faster than the extracted layout.
 setup margin (``SETUP_SLACK_MARGIN``), and with it the routed start has 23 ps of setup slack at the slow corner. The
 figures above and the periods tried are those of the run record of the link controller start (runs B and C).
 
+Repair covers the worst 5% of the endpoints below that margin (``TNS_END_PERCENT``). With the packed floorplan and
+every endpoint, repair after the clock tree still had 1,236 endpoints to work through after 70 minutes, at about three
+passes a minute, so the start could not be built in the time of a release run (run record of the link controller
+release).
+
 Every delay is derated by 5% (early 0.95, late 1.05). The SRAM has a typical Liberty view only, so its delays are
 derated by 10% at every corner.
 

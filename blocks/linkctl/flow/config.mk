@@ -56,6 +56,9 @@ export HOLD_SLACK_MARGIN = 20
 # Repair with 30 ps of setup margin. Routed and extracted, the high-fanout select nets of the CRC paths came out 23 ps
 # slower than the global route's estimate, on which repair had stopped at zero slack.
 export SETUP_SLACK_MARGIN = 30
+# Repair the worst 5% of the endpoints below that margin. With every endpoint (the default), the packed floorplan
+# left 1,236 of them to repair after the tree, at about three passes a minute.
+export TNS_END_PERCENT = 5
 
 # Route
 export SKIP_INCREMENTAL_REPAIR = 0
