@@ -347,36 +347,100 @@ test clock_leaf_sinks_predicted {
     }
 }
 
-# A flip that routes slow is taken back, and the next round applies another state
-test detour_taken_back_then_next_best {
-    set run [repair_of detour]
-    set report [report $run]
-    set rounds [dict get $report rounds]
-    check {[llength $rounds] >= 2} "rounds in report.json of the detour case ([llength $rounds])"
-    lassign $rounds first second
+# Change line of an instance in a run's change list, or ""
+proc move_line {run instance} {
+    set moves [lsearch -all -inline -index 0 [tsv_lines [output $run changes.tsv]] move]
+    return [lsearch -inline -index 1 $moves $instance]
+}
 
-    # Check that round 1 flipped mover and lost slack at the slow corner
-    check {[dict get $first moves flip] >= 1} "flips in round 1 ([dict get $first moves])"
+# Placement of the cells of a database that are not fill, as name to {orient x y}
+proc placement_of {db} {
+    set placement [dict create]
+    foreach line [dump $db] {
+        lassign $line kind name - orient x y - fill
+        if {$kind eq "inst" && !$fill} {
+            dict set placement $name [list $orient $x $y]
+        }
+    }
+    return $placement
+}
+
+# Cells whose place in the repaired database differs from the start with the change list's moves applied
+proc placement_mismatches {run} {
+    set expected [placement_of [dict get $run db]]
+    foreach line [lsearch -all -inline -index 0 [tsv_lines [output $run changes.tsv]] move] {
+        lassign $line - name - - - - final_orient final_x final_y
+        dict set expected $name [list $final_orient $final_x $final_y]
+    }
+    set final [placement_of [output $run final.odb]]
+    set mismatches {}
+    dict for {name place} $expected {
+        set actual [expr {[dict exists $final $name] ? [dict get $final $name] : "missing"}]
+        if {$actual ne $place} {
+            lappend mismatches "$name $actual, change list $place"
+        }
+    }
+    progress "[dict get $run name]: [dict size $expected] cells, [llength $mismatches] placed otherwise than the change list says"
+    return $mismatches
+}
+
+# Check that round 1 routed the flip of crit, which the prediction let through, and that its measured loss at the
+# slow corner exceeds the reroute spread and took the window back
+proc round1_taken_back {run} {
+    set name [dict get $run name]
+    set spread [config_value $name reroute_spread_ns 0.0]
+    set first [lindex [dict get [report $run] rounds] 0]
+    check {[dict get $first moves flip] >= 1} "flips in round 1 of the $name case ([dict get $first moves])"
+    check_equal [dict get $first prediction windows_changed] 0 "windows that the prediction changed in round 1"
+    check_equal [dict get $first prediction windows_dropped] 0 "windows that the prediction dropped in round 1"
+    check {[dict exists [predicted_pins $run func/slow] "crit A"]} "crit is among the moved cells of round 1's batch"
+
     set wns [number [dict get $first slack func/slow setup_wns_ns] "round 1 setup WNS at func/slow"]
     set start [number [dict get $first slack func/slow start_setup_wns_ns] "start setup WNS at func/slow"]
-    progress "detour: round 1 setup WNS at func/slow $wns ns against $start ns at the start"
-    check {$wns < $start} "the flip lost setup slack at func/slow"
+    progress "$name: round 1 setup WNS at func/slow $wns ns against $start ns at the start, spread $spread ns"
+    check {$wns < $start - $spread} "the flip of crit lost more than the reroute spread at func/slow"
 
-    # Check the take-back and what round 2 did
     set take_back [dict get $first timing_take_back]
-    progress "detour: round 1 take-back $take_back, round 2 moves [dict get $second moves]"
-    check {[dict get $take_back windows] >= 1} "windows taken back for timing in round 1"
-    check {"func/slow" in [dict get $take_back scenes]} "func/slow among the take-back's scenes"
-    if {![timing_residual $run pinned mover]} {
-        check {[moves_in $second] >= 1} "moves of round 2, which must apply the next-best state or list TIMING"
-        set move [lsearch -inline -index 1 [lsearch -all -inline -index 0 [tsv_lines [output $run changes.tsv]] move] mover]
-        progress "detour: change line of mover {$move}"
-        check {$move ne ""} "a move line for mover"
-        lassign $move - - - orient x y final_orient final_x final_y
-        check {[list $final_x $final_y] ne [list $x $y] || $final_orient eq $orient} \
-            "mover does not end in the flip that was taken back ({$move})"
-        check_equal [llength [abutfix::markers::read [output $run markers_final.tsv]]] 0 "final markers"
-    }
+    progress "$name: round 1 take-back $take_back"
+    check_equal [dict get $take_back windows] 1 "windows taken back for timing in round 1"
+    check {"func/slow" in [dict get $take_back scenes]} "func/slow among the take-back's scenes ([dict get $take_back scenes])"
+    check {![dict exists $take_back left_in_place]} "round 1 leaves no window over its limit in place"
+}
+
+# A flip that loses on the worst path is taken back after round 1, and round 2 applies the next-best state
+test detour_taken_back_then_next_best {
+    set run [repair_of takeback]
+    set report [report $run]
+    set rounds [dict get $report rounds]
+    check_equal [dict get $run status] 0 "exit status of the repair of the takeback case"
+    check_equal [dict get $report identification deck_matches] 1 "start markers of the takeback case"
+    check_equal [llength $rounds] 2 "rounds in report.json of the takeback case"
+    round1_taken_back $run
+
+    # Check that round 2 flipped side instead, routed it beside the revert of crit and kept it
+    set second [lindex $rounds 1]
+    progress "takeback: round 2 moves [dict get $second moves], applied [dict get $second applied],\
+        take-back [dict get $second timing_take_back]"
+    check_equal [dict get $second moves flip] 1 "flips in round 2"
+    check_equal [moves_in $second] 1 "moves in round 2"
+    check_equal [dict get $second applied] 2 "groups applied in round 2, the next-best state and the revert"
+    check_equal [dict get $second timing_take_back windows] 0 "windows taken back for timing in round 2"
+    check_equal [dict get $second matches_out] 0 "weakpoints left after round 2"
+
+    # Check the change list: side ends flipped in place, and crit where it started
+    set side [move_line $run side]
+    progress "takeback: change line of side {$side}, of crit {[move_line $run crit]}"
+    check {$side ne ""} "a move line for side"
+    lassign $side - - - orient x y final_orient final_x final_y
+    check_equal [list $orient $final_orient] {N FN} "orientation of side at the start and the end"
+    check_equal [list $final_x $final_y] [list $x $y] "location of side at the end"
+    check_equal [move_line $run crit] "" "move line for crit, whose flip was taken back"
+
+    # Check the outputs
+    check_equal [llength [abutfix::markers::read [output $run markers_final.tsv]]] 0 "final markers"
+    check_equal [llength [residuals $run]] 0 "residual lines"
+    check_equal [dict get $report final residuals] {} "residual counts in report.json"
+    check_equal [placement_mismatches $run] {} "cells of final.odb placed otherwise than the change list says"
     final_slack_kept $run
 } -broken {
     # Report a round 1 that took nothing back
@@ -390,9 +454,68 @@ test detour_taken_back_then_next_best {
     }
 }
 
+# A window whose only clean state is taken back for timing ends as TIMING with its cells where they started
+test exhausted_window_listed_as_timing {
+    set run [repair_of exhausted]
+    set report [report $run]
+    set rounds [dict get $report rounds]
+    check_equal [dict get $run status] 1 "exit status of the repair of the exhausted case, a TIMING line fails the bar"
+    check_equal [dict get $report identification deck_matches] 1 "start markers of the exhausted case"
+    check_equal [llength $rounds] 3 "rounds in report.json of the exhausted case"
+    round1_taken_back $run
+
+    # Check that round 2 routed only the revert of crit, and that round 3 found nothing to move
+    lassign $rounds - second third
+    progress "exhausted: round 2 moves [dict get $second moves], rerouted nets [dict get $second rerouted_nets],\
+        round 3 moves [dict get $third moves]"
+    check_equal [moves_in $second] 0 "moves in round 2"
+    check_equal [dict get $second applied] 1 "groups applied in round 2, the revert alone"
+    check {[dict get $second rerouted_nets] >= 2} "nets of crit rerouted by the revert ([dict get $second rerouted_nets])"
+    check_equal [dict get $second timing_take_back windows] 0 "windows taken back for timing in round 2"
+    check_equal [moves_in $third] 0 "moves in round 3"
+    check_equal [move_line $run crit] "" "move line for crit, whose flip was taken back"
+
+    # Check the residual line and the counts
+    set lines [residuals $run]
+    progress "exhausted: residuals {$lines}"
+    check_equal [llength $lines] 1 "residual lines"
+    lassign [lindex $lines 0] - - rule left right reason detail
+    check_equal [list $left $right $reason] {pinned crit TIMING} "residual of the weakpoint pinned|crit"
+    check {[string match "1 clean configurations rejected for timing*" $detail]} "detail of the TIMING line ({$detail})"
+    check_equal [dict get $report final residuals] {TIMING 1} "residual counts in report.json"
+    check_equal [dict get $report final deck_matches] 1 "final deck matches"
+    check_equal [placement_mismatches $run] {} "cells of final.odb placed otherwise than the change list says"
+    final_slack_kept $run
+} -broken {
+    # Report the weakpoint as proved unfixable rather than rejected for timing
+    wrap residuals {run} {
+        return [lmap line [@ORIGINAL@ $run] {lreplace $line 5 6 NO_LEGAL_MOVE {no clean arrangement}}]
+    }
+}
+
+# The repaired database holds the placement that the change list gives, also where a wall over a cell
+# leaves a flipped pin with no access point
+test detour_placement_matches_changes {
+    set run [repair_of detour]
+    set mismatches [placement_mismatches $run]
+    foreach mismatch $mismatches {
+        progress "detour: $mismatch"
+    }
+    check_equal $mismatches {} "cells of final.odb placed otherwise than the change list says"
+} -broken {
+    # Report a final database in which load is mirrored
+    wrap placement_of {db} {
+        set placement [@ORIGINAL@ $db]
+        if {[file tail $db] eq "final.odb"} {
+            dict set placement load [lreplace [dict get $placement load] 0 0 FN]
+        }
+        return $placement
+    }
+}
+
 # Every scene of the configuration is timed in every round, typical included
 test typical_scene_timed {
-    foreach name {fanout clock detour} {
+    foreach name {fanout clock takeback exhausted} {
         set run [repair_of $name]
         set scenes [scenes_of $name]
         check {"func/typical" in $scenes} "the $name case configures a typical corner"
@@ -432,7 +555,7 @@ test typical_scene_timed {
 
 # Every round that routed records its prediction error at every scene
 test calibration_every_scene {
-    foreach name {clock detour} {
+    foreach name {clock takeback exhausted} {
         set run [repair_of $name]
         set index 0
         set routed 0
