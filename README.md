@@ -4,7 +4,8 @@ abutfix is a post-route repair step that runs in OpenROAD. It clears the cell-ab
 pattern deck flags on a routed block, by mirroring, shifting and swapping cells and choosing other fill, and routes
 all its moves in one incremental ECO per round. The netlist is never edited. The specification
 (`doc/specification.rst`) describes the commands, the formats and the bars. *ASAP7 abutment pattern deck*
-(`doc/deck_asap7.rst`) gives the deck's rules and their derivation, *Link controller* (`doc/linkctl.rst` and
+(`doc/deck_asap7.rst`) gives the deck's rules and their derivation, *abutfix user guide* (`doc/user_guide.rst`)
+tells a block owner how to configure, run and judge the tool, with a worked example and every error message, *Link controller* (`doc/linkctl.rst` and
 `doc/linkctl_flow.rst`) the first test block, and *Design review* (`doc/design_review.rst`) the review table.
 
 ## Use
