@@ -47,6 +47,23 @@ proc abutfix::timing::collect {config work label statuses {with_cells 1}} {
     foreach scene [abutfix::config::scenes $config] {
         lassign $scene mode corner
         set prefix [file join $work $label.$mode.$corner]
+        if {[file exists $prefix.sdc_error]} {
+            set channel [open $prefix.sdc_error]
+            set message [string trim [read $channel]]
+            close $channel
+
+            # Take the reader's own words from the log, since the error itself carries only its code
+            if {[file exists $prefix.log]} {
+                set channel [open $prefix.log]
+                foreach line [split [read $channel] \n] {
+                    if {[string match {\[ERROR *} $line]} {
+                        append message " ($line)"
+                    }
+                }
+                close $channel
+            }
+            abutfix::fail "constraints of mode $mode cannot be read: $message"
+        }
         if {[dict get $statuses "timing $label $mode/$corner"] != 0 || ![file exists $prefix.summary]} {
             error "timing of $label at $mode/$corner failed; see $prefix.log"
         }
@@ -114,8 +131,14 @@ proc abutfix::timing::scene_main {job_path} {
         set ::abutfix_derated 1
         uplevel 1 [list ::abutfix_set_timing_derate {*}$args]
     }
+    # Leave a bad SDC's message for the parent, which reports it as an input error
     foreach sdc [dict get $job sdcs] {
-        read_sdc $sdc
+        if {[catch {read_sdc $sdc} message]} {
+            set channel [open $prefix.sdc_error w]
+            puts $channel "$sdc: $message"
+            close $channel
+            error "reading $sdc failed: $message"
+        }
     }
     rename ::set_timing_derate {}
     rename ::abutfix_set_timing_derate ::set_timing_derate

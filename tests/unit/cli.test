@@ -56,6 +56,14 @@ test missing_sdc_file {
     accepting_tool
 }
 
+test unreadable_sdc_file {
+    set broken [write_file [scratch broken.sdc] "[read_file [case routed_case.sdc]]\nset_input_delay 100 -clock clk \[get_ports in\n"]
+    set message [refuses unreadable_sdc_file [start] repair -config [config_with broken_sdc [list tests/cases/routed_case.sdc $broken]]]
+    check {[string match "*constraints of mode func cannot be read*STA-*" $message]} "error line names the mode and the reader's error: $message"
+} -broken {
+    accepting_tool
+}
+
 test missing_liberty_file {
     refuses missing_liberty_file [start] repair \
         -config [config_with no_liberty {SEQ_RVT_FF_nldm_220123.lib SEQ_RVT_FF_nldm_missing.lib}]
