@@ -373,14 +373,79 @@ proc abutfix::eco::Route {block nets options} {
         }
     }
     lappend steps pin_access $seconds
+    set placement [Placement $block]
     abutfix::timed seconds {
         global_route -end_incremental
     }
     lappend steps global_route $seconds
 
+    # Stop if the global router placed any cell again
+    # Incremental global routing can run a detailed placement of its own, which was seen to set mirrored cells back to
+    # their row's orientation without an error, so the database would no longer match the change list.
+    Unmoved $block $placement
+
     # Every pin of a rerouted net must lie in one of its new guides
     set start [abutfix::now]
-    set misses 0
+    set misses [Misses $block $nets]
+    if {[llength $misses] > 0} {
+        Reguide $block $misses [dict get $options moved]
+        Unmoved $block $placement
+        set misses [Misses $block $nets]
+    }
+    foreach miss $misses {
+        puts "abutfix: pin [lindex $miss 1] of net [lindex $miss 0] lies outside its guides"
+    }
+    if {[llength $misses] > 0} {
+        error "incremental global routing left [llength $misses] pins outside their nets' guides"
+    }
+    puts "abutfix: guides of [llength $nets] nets cover their pins"
+    lappend steps guide_check [format %.1f [expr {[abutfix::now] - $start}]]
+
+    # Cap the iterations, so that an unroutable move is taken back early rather than after the router's own limit
+    puts "abutfix: detailed route of [llength $nets] nets"
+    set route_options [list -output_drc [dict get $options report] -verbose 1]
+    if {$whole_die} {
+        lappend route_options -no_pin_access
+    }
+    if {[dict get $options end_iter] ne ""} {
+        lappend route_options -droute_end_iter [dict get $options end_iter]
+    }
+    abutfix::timed seconds {
+        detailed_route {*}$route_options
+    }
+    lappend steps detailed_route $seconds
+    return $steps
+}
+
+# Place and orientation of every cell, by name
+proc abutfix::eco::Placement {block} {
+    set placement [dict create]
+    foreach inst [$block getInsts] {
+        dict set placement [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $placement
+}
+
+# Stop if any cell's place or orientation differs from a saved placement
+proc abutfix::eco::Unmoved {block placement} {
+    set displaced {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list {*}[$inst getLocation] [$inst getOrient]]
+        if {![dict exists $placement $name]} {
+            lappend displaced "$name (new) -> $now"
+        } elseif {[dict get $placement $name] ne $now} {
+            lappend displaced "$name [dict get $placement $name] -> $now"
+        }
+    }
+    if {[llength $displaced] > 0} {
+        error "incremental global routing moved or flipped [llength $displaced] cells: [join [lrange $displaced 0 9] {, }]"
+    }
+}
+
+# Pins of the nets that lie outside every guide of their net, as {net pin}
+proc abutfix::eco::Misses {block nets} {
+    set misses {}
     foreach name $nets {
         set net [$block findNet $name]
         if {$net eq "NULL"} {
@@ -403,31 +468,81 @@ proc abutfix::eco::Route {block nets options} {
                 }
             }
             if {!$inside} {
-                incr misses
-                puts "abutfix: pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] of net $name lies outside its guides"
+                lappend misses [list $name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
             }
         }
     }
-    if {$misses > 0} {
-        error "incremental global routing left $misses pins outside their nets' guides"
-    }
-    puts "abutfix: guides of [llength $nets] nets cover their pins"
-    lappend steps guide_check [format %.1f [expr {[abutfix::now] - $start}]]
+    return $misses
+}
 
-    # Cap the iterations, so that an unroutable move is taken back early rather than after the router's own limit
-    puts "abutfix: detailed route of [llength $nets] nets"
-    set route_options [list -output_drc [dict get $options report] -verbose 1]
-    if {$whole_die} {
-        lappend route_options -no_pin_access
+# Route globally again the nets of the moved cells on nets with a pin outside their guides
+# The global router redoes a net only if a pin changed grid cell, and it compares the cell of the
+# pin's stored access point at the start with that of the pin's middle after the edit. A pin whose
+# access point lay beyond its guides can thus move into that cell and keep the old guides. Each
+# such cell is therefore shifted clear of its grid cells before incremental routing starts and put
+# back after. Only moved cells are shifted, because the router destroys the wires of every net of
+# a shifted cell.
+proc abutfix::eco::Reguide {block misses moved} {
+    set names {}
+    foreach miss $misses {
+        foreach iterm [[$block findNet [lindex $miss 0]] getITerms] {
+            set name [[$iterm getInst] getName]
+            if {$name in $moved} {
+                lappend names $name
+            }
+        }
     }
-    if {[dict get $options end_iter] ne ""} {
-        lappend route_options -droute_end_iter [dict get $options end_iter]
+    set names [lsort -unique $names]
+    if {[llength $names] == 0} {
+        return
     }
-    abutfix::timed seconds {
-        detailed_route {*}$route_options
+    set grid [$block getGCellGrid]
+    if {$grid eq "NULL"} {
+        error "the database has no global routing grid"
     }
-    lappend steps detailed_route $seconds
-    return $steps
+    set rows [lsort -integer [$grid getGridY]]
+    set columns [lsort -integer [$grid getGridX]]
+    set die [$block getDieArea]
+
+    # Shift each cell off its grid rows, or else off its grid columns
+    set places {}
+    foreach name $names {
+        set inst [$block findInst $name]
+        lassign [$inst getLocation] x y
+        set master [$inst getMaster]
+        set clear_y [Clear $rows $y [$master getHeight] [$die yMin] [$die yMax]]
+        set clear_x [Clear $columns $x [$master getWidth] [$die xMin] [$die xMax]]
+        if {$clear_y ne ""} {
+            $inst setLocation $x $clear_y
+        } elseif {$clear_x ne ""} {
+            $inst setLocation $clear_x $y
+        } else {
+            error "cell $name covers every global routing row and column that it could move to"
+        }
+        lappend places $inst $x $y
+    }
+    puts "abutfix: [llength $misses] pins outside their guides; routing the nets of [llength $names] moved cells\
+        globally again: [join $names { }]"
+    global_route -start_incremental
+    foreach {inst x y} $places {
+        $inst setLocation $x $y
+    }
+    global_route -end_incremental
+}
+
+# Place along one axis at which a span of SIZE from LOW shares no grid cell with its old place, or ""
+# Grid cells are numbered by the last grid line at or below a point, and a point below the first
+# line counts in the first cell, so a place below the span must end on a line after the first.
+proc abutfix::eco::Clear {lines low size minimum maximum} {
+    set first [lsearch -bisect -integer $lines $low]
+    set last [lsearch -bisect -integer $lines [expr {$low + $size}]]
+    if {$first > 0 && [lindex $lines $first] - $size >= $minimum} {
+        return [expr {[lindex $lines $first] - $size}]
+    }
+    if {$last + 1 < [llength $lines] && [lindex $lines $last+1] + $size <= $maximum} {
+        return [lindex $lines $last+1]
+    }
+    return ""
 }
 
 # Cells that a list of groups moves

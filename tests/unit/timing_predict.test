@@ -502,6 +502,10 @@ test detour_placement_matches_changes {
         progress "detour: $mismatch"
     }
     check_equal $mismatches {} "cells of final.odb placed otherwise than the change list says"
+
+    # Check that round 1's flip was dropped, because the global router's own placement undid it
+    set first [lindex [dict get [report $run] rounds] 0]
+    check_equal [dict get $first dropped] 1 "windows dropped in round 1"
 } -broken {
     # Report a final database in which load is mirrored
     wrap placement_of {db} {
