@@ -237,10 +237,13 @@ a 1 um row halo puts every row inside the 2 um halo of the SRAMs' power grid, wh
 reach them, and the power grid step stops (PDN-0179). Six SRAMs with their channels take 86.2 um of the core width,
 which leaves about 33 um of rows open to the right of each SRAM row.
 
-Global placement runs at ``PLACE_DENSITY = 1.0``. The logic is then packed around the SRAM pins and the ports, and the
+Global placement runs at ``PLACE_DENSITY = 0.95``. The logic is then packed around the SRAM pins and the ports, and the
 free rows lie away from them, while utilization over the whole core stays at about 65%, since the core is still sized
 by ``CORE_UTILIZATION``. The hold buffers and the repair after the clock tree then fill many channel rows to their last
-site.
+site. The trials chose 1.0, but in the full flow, after setup repair and 2,761 hold buffers, the detailed placement
+of the clock tree stage failed on 49 cells in the channels (DPL-0036; run record *Link controller release chain*),
+so the block uses the fallback of 0.95, which gave about 35 flagged abutments beside an SRAM in the trials against
+about 60.
 
 The settings were chosen from trial runs of the full configuration, built from synthesis through placement by the
 stock steps, with filler cells then placed by the stock filler step and counted on abutfix's own layout model. The
@@ -303,7 +306,7 @@ when it ends within 3 um of one, in a row that the SRAM spans. An abutment is fl
      - 60.9% / 63.4%
 
 Utilization is the cell and SRAM area over the core. Run C's routed layout has 2,970 segments and 1,889 flagged
-abutments. The chosen settings (6 um channels, density 1.0) gave 247 packed segments out of 3,073 after the clock
+abutments. The settings first chosen (6 um channels, density 1.0) gave 247 packed segments out of 3,073 after the clock
 tree, and 2,916 flagged abutments. The 1,581 channel segments of that trial that lie beside an SRAM break down
 by free sites as 207 with none, 418 with one or two, 316 with three to five, and 640 with more. Since the narrowest
 logic cell is three sites wide, a nearly full row keeps one or two free sites about twice as often as none.

@@ -8,8 +8,8 @@
 
 RELEASE := build/release
 RELEASE_CORES ?= 12
-# One repair round: a take-back round can stop at the guide check with the current ECO (README, known issues)
-RELEASE_ROUNDS ?= 1
+# Two repair rounds, so that windows whose moves cost timing in the first round are taken back and solved again
+RELEASE_ROUNDS ?= 2
 RELEASE_MAKE = $(MAKE) --no-print-directory
 
 .PHONY: release-linkctl-full

@@ -37,11 +37,13 @@ export CORE_ASPECT_RATIO = 1
 export CORE_MARGIN = 2
 export MACRO_PLACEMENT_TCL = $(LINKCTL_FLOW)/hooks/macro_place.tcl
 export MACRO_PLACE_HALO = 2 2
-# The SRAM channels and the placement are as dense as the stock flow builds them, so that the rows beside the SRAMs
-# come out packed. A 5 um channel leaves rows too short for a flip-flop, and a narrower row halo puts the rows inside
-# the halo of the SRAMs' power grid, where the grid cannot reach them.
+# The SRAM channels and the placement are dense, so that the rows beside the SRAMs come out packed. A 5 um channel
+# leaves rows too short for a flip-flop, and a narrower row halo puts the rows inside the halo of the SRAMs' power
+# grid, where the grid cannot reach them. At density 1.0 the detailed placement after hold repair failed (DPL-0036)
+# on 49 hold buffers and flip-flops inside the channels, which had no free site within the placer's reach; 0.95
+# leaves them room (run record *Link controller release chain*, second attempt).
 export LINKCTL_SRAM_CHANNEL = 6
-export PLACE_DENSITY = 1.0
+export PLACE_DENSITY = 0.95
 
 # Place
 export GPL_ROUTABILITY_DRIVEN = 1
