@@ -10,4 +10,7 @@ reports. A record names the commit it ran from and the SHA-256 of the deck and t
 | `linkctl-ci-repair/` | abutfix on the reduced link controller |
 | `linkctl-repair-dev/` | abutfix on the full-size link controller's first start (development run) |
 | `linkctl-baseline/` | the owner's whitespace script on the full-size start, judged by signoff |
-| `linkctl-repair/` | abutfix twice on the full-size start, with the unedited reroutes, signoff and the bars |
+| `linkctl-repair/` | abutfix five times on the full-size start, with the unedited reroutes, signoff and the bars |
+| `linkctl-eco-footprint/` | which ECO step gave new wires to nets that no moved pin touches, on the reduced link controller |
+| `linkctl-floorplan/` | floorplan trials that leave the rows beside the SRAMs packed |
+| `linkctl-release/` | the full-size release chain from a clean checkout |

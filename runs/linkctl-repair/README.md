@@ -1,7 +1,7 @@
 # Full-size link controller repair
 
 abutfix ran on the frozen start of the link controller (run record *Link controller start*, run C, database SHA-256
-`d56edc0c…780e`) in four runs. Deck SHA-256 `c6076215…d385c`, pair table SHA-256 `f5a17a57…ec11ff`, configuration
+`d56edc0c…780e`) in five runs. Deck SHA-256 `c6076215…d385c`, pair table SHA-256 `f5a17a57…ec11ff`, configuration
 `blocks/linkctl/abutfix.cfg` (14 threads, guard band 50 ps). The machine was shared with the baseline, signoff, CI
 and flow runs throughout, at a load of 13 to 35 on 15 cores.
 
@@ -22,6 +22,30 @@ with `-D run=repair` and `-D run=reroute`, the start without `frozen`, and compa
 against the start and the first baseline (run record *Full-size link controller baseline*). Run 1's folders were
 renamed before run 2 started, so its bars were printed by calling `compare_bars.tcl` on them by name
 (`bars_run1.txt`).
+
+## Run 5: two rounds after the guide check fix
+
+Run 5 is `bin/abutfix repair` with two rounds on run C (the start of runs 1 to 4), from the working tree that became
+commit `90cd520` before that commit's placement check was added: its ECO gives a moved pin that stays in its old
+global routing cell new guides (specification, ECO). It ran on 6 threads of a machine that other runs shared.
+
+| Figure (abutfix's own timing) | Start | Run 4, one round | Run 5, after round 2 |
+|---|---|---|---|
+| setup WNS, SS / TT / FF (ps) | +23.0 / +155.8 / +213.1 | +20.6 / +156.0 / +213.3 | +25.4 / +155.9 / +213.2 |
+| hold WNS, SS / TT / FF, func (ps) | +14.6 / +16.7 / +12.8 | +14.1 / +16.4 / +12.6 | +14.2 / +16.6 / +12.8 |
+| wirelength, abutfix's count (um) | 171,782.1 | 171,596.3 | 171,592.0 |
+| ECO time (s) | | 1,688 | 3,553 and 2,366 |
+
+Round 1 solved as run 4 did and left 9 windows over their limit; round 2 took them back and solved them again. One
+moved pin (`_40983_`, the cell that stopped run 4's first two-round attempt) was given new guides by the fix, and the
+batch passed the guide check. The run ended with 0 deck markers and an empty residual list, in 1 h 55 min. Each ECO
+still ran the detailed router over the whole die (known issue *The detailed router sweeps the whole die*), and the
+shared machine made round 1's ECO twice as long as run 4's.
+
+What failed or was not checked: run 5's unedited reroute and its signoff judgement were started but stopped when the
+machine was shut down, and the machine that held its output was then replaced, so its report file, its reroute and its judgement
+are lost. The figures above were read from its report before that; no bar line exists for run 5, and the timing bar
+is not claimed from it. The loopback mode's figures were not carried over from the report.
 
 ## Runs 3 and 4: prediction, take-back and the narrower ECO
 
