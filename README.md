@@ -30,6 +30,7 @@ noise of the bars, and `bin/abutfix check` only reports. `bin/abutfix characteri
 | `make repair-linkctl`, `make reroute-linkctl`, `make replay-linkctl` | full-size repair (`LINKCTL_ROUNDS`, 3 by default), its unedited reroute and the replay of its change list | outside CI |
 | `make -j5 judge-linkctl`, `make bars-linkctl` | signoff on start, reroute, repair, baseline and replay (the replay against the repair), and the bars | outside CI |
 | `make release-linkctl` | repair, reroute and replay, the judges and the bars in one go, after `make baseline-linkctl` | outside CI |
+| `make release-linkctl-full` | the whole full-size chain from an empty `build/`: start, baseline, repair (`RELEASE_ROUNDS`, 2), reroute, replay, judges, bars, stock DRC by place and pictures, with step times in `build/release/times.tsv` | outside CI |
 | `make drc-linkctl` | the flow's KLayout deck on the whole die of start, reroute, repair and baseline, compared by rule and place | outside CI |
 | `make table-asap7` | regenerates `tables/asap7.pairs` | outside CI |
 | `make model` | Murphi model of the link's replay rules | outside CI |
@@ -38,15 +39,17 @@ noise of the bars, and `bin/abutfix check` only reports. `bin/abutfix characteri
 
 Full-size figures come from the runs recorded in `runs/linkctl-start`, `runs/linkctl-baseline`, `runs/linkctl-repair`
 and `runs/linkctl-floorplan`, judged by signoff in fresh processes where the line says so. The last full-size repair
-(run 4) ran from commit `3c61e8e`, whose tool is this commit's. Test and CI figures come from CI's clean-clone runs of
-commits `b37536a` and `bf7b2b8`, whose tool and tests are those of this commit. Each line names its run record.
+judged by signoff (run 4) ran from commit `3c61e8e`, and run 5 (two rounds, not judged) from the tool of commit
+`90cd520` without its placement check. Test, fault and CI figures come from CI's clean-clone run of commit `f9451cf`
+(CI run 8), whose tool and tests are those of this commit. Each line names its run record. The release chain has not
+run to its end, so release 1.0 is not made and no figure below comes from it.
 
 | Bar or deliverable | State | Figure and run |
 |---|---|---|
 | pattern deck (ASAP7) | frozen | SHA-256 `c6076215…d385c`; 39 deck tests pass (`make deck-test`), 6 planted deck faults caught (`make deck-faults`) |
 | pair table (ASAP7) | built | 848 masters, 431 profiles, `m1_tip` flags 5.133% of ordered pairs, `v0_cluster` none; sample of 7,000 boundaries agrees (`runs/table-asap7`) |
-| unit and end-to-end tests | pass, 1 known miss | 168 of 169 unit and end-to-end tests and 39 deck tests pass; `timing_predict.detour_taken_back_then_next_best` is a listed miss (`make test`, CI run of `bf7b2b8`) |
-| planted faults | all caught | 5 active of 7 rows caught, 2 shown equivalent (`make faults`) |
+| unit and end-to-end tests | pass | 176 of 176 unit and end-to-end tests and 39 of 39 deck tests pass, no known miss (`make test`, CI run 8) |
+| planted faults | all caught | 14 active of 17 rows caught, 3 shown equivalent (`make faults`, CI run 8) |
 | full-size start | built | run C: setup +23.0 ps, hold +13.4 ps at every corner and mode, 36,337 placed cells at 64.2%, 1,915 deck markers, no router, DRC or LVS fault (`runs/linkctl-start`) |
 | full-size baseline | run, legal | 374 markers left, setup at SS +19.4 ps, wirelength -0.034% (171,743.9 um), signoff frozen passes (`runs/linkctl-baseline`) |
 | full-size: weakpoints | met | 1,915 markers to 0 in one round, no residual line; signoff's own-deck check passes (run 4, `runs/linkctl-repair`) |
@@ -56,10 +59,11 @@ commits `b37536a` and `bf7b2b8`, whose tool and tests are those of this commit. 
 | full-size: rules | **not met** | no router marker, open or short; stock-rule markers in the sampled windows 12,055 against 12,002; stock-rule markers on the wire layers compared by place over the whole die: 750 new and 597 gone against the start (legal baseline: 593 and 513) (run 4, `make drc-linkctl`) |
 | full-size: ECO footprint | improved | 4,883 nets with new wires for 4,812 rerouted, against 18,211 in run 2 (signoff frozen); ECO 29 min, repair 41 min on 14 threads of a loaded machine (run 4) |
 | full-size: replay | met | run 4's change list replayed; signoff frozen, routing and drc against the repair pass, with 0 cells moved and 11 nets wired differently (`runs/linkctl-repair`) |
-| full-size: take-back across rounds | run, old ECO | run 3 took back 19 windows and recovered setup at SS from +9.6 to +20.1 ps in round 2, listing 2 `TIMING` weakpoints; with the new ECO the second round stops (known issue 4) |
-| packed macro-side rows | **not met** | run C holds 3 weakpoints in packed segments, all beside an SRAM; the new floorplan gives about 60 in trials through the clock tree, against about 100, and is not yet built through routing (`runs/linkctl-floorplan`) |
-| reduced block | **timing not met** | one round, new ECO: 254 markers to 0, signoff drc, routing and frozen pass, setup at SS +33.8 to +43.2 ps but at TT and FF 31 ps down, 15 windows over their limit left in place (CI run of `bf7b2b8`); three rounds left 13 `TIMING` weakpoints (CI run of `b37536a`) (`runs/linkctl-ci-repair`) |
-| CI time | **not met** | 69 minutes for 7 of 7 steps (`bf7b2b8`) and 52 (`e70a1f6`), on a machine shared with full-size runs, against an aim of twenty (`runs/linkctl-ci-repair`) |
+| full-size: take-back across rounds | run, not judged | run 5 (new ECO, guide check fixed) took back round 1's 9 windows over their limit and solved them again: 0 markers, no residual, setup at SS +25.4 ps against the start's +23.0, hold at SS +14.2 against +14.6 (abutfix's own timing); its reroute and signoff judgement were lost with the machine (`runs/linkctl-repair`) |
+| packed macro-side rows | **not met** | run C holds 3 weakpoints in packed segments, all beside an SRAM; the packed floorplan gives about 60 (density 1.0) or 35 (0.95) in trials through the clock tree, against about 100, and failed the full flow both ways: detailed placement after hold repair at 1.0, global routing congestion at 0.95 (`runs/linkctl-floorplan`, `runs/linkctl-release`) |
+| reduced block | repair met, timing not judged | 4,227 cells after synthesis; one round: 178 markers to 0, no residual, 0 router violations, signoff drc, routing and frozen pass (CI run 8); signoff timing is not run in CI (`runs/linkctl-ci-repair`) |
+| CI time | met | 751 s (12.5 min) for 7 of 7 steps on a clean clone with no other run on the machine: test 86 s beside the flow 424 s, then repair 265 s and signoff 62 s beside the faults 234 s (CI run 8) |
+| release 1.0 | **not made** | `make release-linkctl-full` stopped in the start's flow three times (`runs/linkctl-release`), so the baseline, repair, reroute, replay, judgements and bars of the chain have not run |
 
 ## Known issues
 
@@ -88,13 +92,13 @@ Each open target, failing test and part not yet built, with its reason.
    derived from that calibration; the guard band of 50 ps lies above the reduced block's worst error (25 ps) but below
    the full-size worst. Losses caused by wiring that the router changed beside the moved nets are not attributed to
    any window, so the take-back misses them.
-4. **A take-back round can stop at the guide check.** In run 4 the second round moved a cell back and one step on
-   (`_40983_`), and incremental global routing left its output pin outside its net's guides, so the batch stopped and
-   was split, each half costing a whole-die detailed route. The pin moved into the next global routing cell (x
-   76.08 um against the guides' edge at 75.81 um), and the net kept its old guides, so the global router did not take
-   the net as changed. Replaying that round's ECO with a whole-die access analysis and a second incremental global
-   route after the miss left the pin outside too, so that variant was not kept and the cause is not found. Run 4 was
-   repeated with one round, and the take-back across rounds has run at full size only with the old ECO (run 3).
+4. **Take-back across rounds shown but not judged.** The guide check stopped run 4's second round, because a moved
+   pin that stayed in its old global routing cell kept its old guides. The ECO now gives such pins new guides and
+   stops if incremental global routing re-placed any cell (`tests/unit/eco_guides.test`). Run 5 then ran two rounds
+   at full size with 0 markers and setup at SS above the start, but its unedited reroute and signoff judgement were
+   lost with the machine, so the timing bar is not claimed from it. A weakness found by reasoning: when a take-back
+   needs a whole-die access analysis, pin access runs inside the incremental routing session, which can mark every
+   net as changed and reroute the whole die.
 5. **Stock-rule DRC markers rise.** The flow's KLayout deck, run directly on the wire and via layers of the whole
    die (`make drc-linkctl`), finds 750 markers on run 4 that the start lacks and 597 gone, most on `M4.S.5` and
    `V5.M6.AUX.2`; the legal baseline gives 593 and 513, run 2 gave 1,430 and 1,316, and run 2's unedited reroute 25
@@ -104,29 +108,29 @@ Each open target, failing test and part not yet built, with its reason.
    built into the ECO. The whole deck in deep mode did not finish on the full block in an hour, so the cell-layer and
    `V1` rules are not compared at full size, and `ACTIVE.LUP.1` is never run by these tools. signoff's sampled windows
    count 12,055 stock markers on run 4 against 12,002 on the start.
-6. **Packed macro-side rows not shown at full size.** The frozen start holds 3 weakpoints in packed segments. The new
-   floorplan (6 um SRAM channels, placement density 1.0) gives about 60 beside an SRAM in trials through the clock
-   tree, short of about 100, because rows that keep one or two free sites cannot be closed by stock settings. Its
-   start (`make linkctl-start LINKCTL_BUILD=build/linkctl_packed`) went through synthesis, floorplan and placement
-   and was stopped in the clock tree stage, which had run for 95 minutes on 3 threads of a loaded machine, so it is
-   not frozen and has no start figures, baseline or repair yet (`runs/linkctl-floorplan`).
-7. **Known miss `timing_predict.detour_taken_back_then_next_best`.** Its case relied on a detour that the old whole-die
-   pin access forced. With access analysed for the moved cells alone, the flip loses no slack there, so no take-back
-   happens and the test fails until its case is rebuilt.
+6. **Packed macro-side rows not shown at full size.** The frozen start holds 3 weakpoints in packed segments. The
+   packed floorplan (6 um SRAM channels) gives about 60 beside an SRAM at placement density 1.0 and about 35 at 0.95
+   in trials through the clock tree, short of about 100, because rows that keep one or two free sites cannot be closed
+   by stock settings. In the full flow, density 1.0 failed the clock tree stage's detailed placement after setup and
+   hold repair (DPL-0036, 49 channel cells), and 0.95 failed global routing with 268 overflowing edges, at most 3
+   over a capacity of about 20, where the SRAM data nets leave the channels (`runs/linkctl-release`). No start on the
+   packed floorplan exists, and the committed `blocks/linkctl/flow/config.mk` no longer rebuilds run C (registered
+   transmit flags, new floorplan).
+7. **Release 1.0 not made.** The release chain needs a start that the stock flow completes (item 6), so its baseline,
+   repair, reroute, replay, judgements and bars have not run from a clean checkout, and the tag is not set.
 8. **The detailed router sweeps the whole die.** Its iterations 0 and 1 visit every tile whatever the batch size, so
    an ECO of the full block takes about 28 minutes even for a few windows, and a second round cannot fit in the
    60-minute aim. The iteration cap (`droute_end_iter`, 8) does not change that.
 9. **The full configuration is smaller than planned.** Synthesis gives 33,015 cells for the full link controller
-   against about 45,000. Every unit of the plan is there, and nothing was padded. The reduced configuration has about
-   5,900 cells against about 3,000, because the framer, the receive checker and the event crossing alone take about
-   2,700, which makes CI slower than its aim.
+   against about 45,000. Every unit of the plan is there, and nothing was padded. The reduced configuration has 4,227
+   cells against about 3,000, because the framer (1,483) and the receive checker (1,074) cannot shrink further with
+   the block's parameters. CI still runs in 12.5 minutes on an idle machine (CI run 8).
 10. **Only one deck rule fires on ASAP7.** With rails removed, `v0_cluster` flags no pair of the library, because
     ASAP7 keeps signal contacts at least 27 nm from a cell edge. Every weakpoint comes from `m1_tip`, whose flagged gaps
     of 72 to 89 nm lie well above the 31 nm tip-to-tip minimum. No lithography simulation backs either threshold.
 11. **Router stop not seen.** The take-back after a router violation is tested on small cases with a blocked pin
     (`tests/unit/eco.test`, `tests/unit/eco_gaps.test`), but no layout was found on which OpenROAD's detailed router
-    stops rather than finishing with violations, so the batch split after a router stop has never run (R6). The split
-    after a guide-check stop ran once (item 4).
+    stops rather than finishing with violations, so the batch split after a router stop has run only with a stand-in router (`eco_gaps.split_after_router_stop`, R6).
 12. **Pin access analysis needs room.** The analysis places each master, orientation and track offset in an emptied
     copy of the block with four free sites on each side, so a small block is refused with a clear error and cannot be
     repaired.

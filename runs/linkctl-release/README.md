@@ -66,3 +66,20 @@ Commit `f9451cf` places the full configuration at density 0.95 and runs two repa
 since the guide check fix lets a second round take back windows (run record *Full-size link controller repair*,
 run 5). It was started from a fresh clone with `build/` empty on a machine that was otherwise idle, on 12 threads,
 while CI ran beside it.
+
+Synthesis, floorplan, placement and the clock tree stage passed in 19 minutes, and global routing then stopped with
+congestion:
+
+```
+Total          1821405        417030           22.90%             8 /  8 / 268
+[WARNING GRT-0704] Try reduce the layer adjustment from 25% to 1%
+[ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+```
+
+The congestion report lists 244 global routing cells over capacity, by 2 or 3 tracks on capacities of 19 to 25, all
+between x 100 and 140 um and y 20 and 60 um. Their nets are the SRAM data (`receive_data`, `lane_tx_data`,
+`lane_rx_data`) and the logic packed beside them, so the dense channels leave too few tracks for the nets that leave
+the SRAM pins. The flow's default layer adjustment of 25% was kept; no further attempt was run. A wider channel or a
+placement blockage beside the pins would trade packed rows for tracks, and a lower layer adjustment would hand the
+overflow to the detailed router, so the choice is open.
+
