@@ -252,9 +252,13 @@ The reduced link controller is a small configuration of the first test block wit
 every commit. From a clean clone you build its start with the stock flow. CI's time for each step of this example
 is in the run record *Reduced link controller repair*.
 
+The flow takes 15 threads by default. On a shared machine set ``LINKCTL_CI_CORES`` for the flow,
+``BASELINE_CORES`` (default 4) for the baseline and ``-threads`` for each ``bin/abutfix`` command, as the example
+does with 3.
+
 .. code-block:: sh
 
-   make linkctl-ci-start
+   make linkctl-ci-start LINKCTL_CI_CORES=3
    start=build/linkctl_ci/results/asap7/linkctl_ci/base
 
 First look at what the deck finds. ``check`` streams the start, runs the deck and writes every weakpoint with reason
@@ -262,7 +266,7 @@ First look at what the deck finds. ``check`` streams the start, runs the deck an
 
 .. code-block:: sh
 
-   bin/abutfix check -config blocks/linkctl/abutfix_ci.cfg -db $start/6_final.odb -out build/guide/check
+   bin/abutfix check -config blocks/linkctl/abutfix_ci.cfg -db $start/6_final.odb -out build/guide/check -threads 3
 
 Its ``report.txt`` should show ``deck_only 0`` and ``table_only 0``. A weakpoint that the deck flags and the table
 does not know means that the table is out of date for this library or deck, and the repair will treat it as a table
@@ -272,7 +276,12 @@ Then repair the block. CI runs one round on this block (see `Run time and qualit
 
 .. code-block:: sh
 
-   bin/abutfix repair -config blocks/linkctl/abutfix_ci.cfg -db $start/6_final.odb -rounds 1 -out build/guide/repair
+   bin/abutfix repair -config blocks/linkctl/abutfix_ci.cfg -db $start/6_final.odb -rounds 1 -threads 3 \
+       -out build/guide/repair
+
+With one round, windows that lose timing stay as routed, and the repair says so in a line ``N windows lose timing
+at SCENES, and no round is left to take them back``. They are listed under ``left_in_place`` in the run report and
+do not change the exit status.
 
 The repair writes ``final.odb``, ``final.def`` and ``final.gds`` with the change list, the residual list and the run
 report (see `Reading the results`_). For the timing bar you also need the unedited reroute of the same nets, and for
@@ -281,8 +290,9 @@ the wirelength bar the owner's whitespace baseline on the same start:
 .. code-block:: sh
 
    bin/abutfix reroute -config blocks/linkctl/abutfix_ci.cfg -db $start/6_final.odb \
-       -changes build/guide/repair/changes.tsv -nets build/guide/repair/rerouted_nets.txt -out build/guide/reroute
-   make baseline-linkctl-ci
+       -changes build/guide/repair/changes.tsv -nets build/guide/repair/rerouted_nets.txt -threads 3 \
+       -out build/guide/reroute
+   make baseline-linkctl-ci BASELINE_CORES=3
 
 Judge the start, the reroute, the repair and the baseline with signoff, each in its own output folder. The start is
 the reference of the ``frozen`` check, so that check is left out of its own run.
@@ -337,7 +347,8 @@ Residual list
 ~~~~~~~~~~~~~
 
 ``residuals.tsv`` has one line for each weakpoint left after the last round: its place, the rule, the two instances,
-the reason and a detail. An empty list (the column line only) is what you want. Only ``FIXED_PAIR`` and
+the reason and a detail, below a ``#`` title line and a column line. An empty list (these two lines only) is what
+you want. Only ``FIXED_PAIR`` and
 ``NO_LEGAL_MOVE`` are excused by the weakpoint bar, and ``repair`` exits 1 when any other reason is present.
 
 .. list-table::
