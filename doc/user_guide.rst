@@ -280,8 +280,8 @@ Then repair the block. CI runs one round on this block (see `Run time and qualit
        -out build/guide/repair
 
 With one round, windows that lose timing stay as routed, and the repair says so in a line ``N windows lose timing
-at SCENES, and no round is left to take them back``. They are listed under ``left_in_place`` in the run report and
-do not change the exit status.
+at SCENES, and no round is left to take them back``. The run report counts them as ``left_in_place`` under
+``timing_take_back``, and they do not change the exit status.
 
 The repair writes ``final.odb``, ``final.def`` and ``final.gds`` with the change list, the residual list and the run
 report (see `Reading the results`_). For the timing bar you also need the unedited reroute of the same nets, and for
