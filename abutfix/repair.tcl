@@ -540,7 +540,9 @@ proc abutfix::repair::repair {} {
                    seconds [format %.1f [expr {[abutfix::now] - $run_start}]]]
     set report [dict create command repair identification $identification packed $packed]
     write_report $report $rounds_report [dict get $context seconds] $final
-    abutfix::note "repair done: [dict get $final deck_matches] deck markers left, residuals [dict get $final residuals]"
+    set counts [dict get $final residuals]
+    abutfix::note "repair done: [dict get $final deck_matches] deck markers left, residuals\
+        [expr {[dict size $counts] ? $counts : {none}}]"
     abutfix::stage_commit [info exists ::env(ABUTFIX_KEEP_WORK)]
 
     # Weakpoints left for a reason that the bar does not accept fail the run

@@ -64,6 +64,10 @@ export TNS_END_PERCENT = 5
 
 # Route
 export SKIP_INCREMENTAL_REPAIR = 0
+# Global routing reserves 15% of the tracks, against the platform's 25%, which overflowed the 6 um SRAM channels by
+# 2 to 3 tracks an edge (run record *Link controller release chain*, third attempt). The placement keeps the 25%.
+export PRE_GLOBAL_ROUTE_TCL = $(LINKCTL_FLOW)/hooks/pre_grt.tcl
+export LINKCTL_GRT_ADJUSTMENT = 0.15
 
 # Finish
 export USE_FILL = 1
