@@ -142,8 +142,10 @@ README names; *open* means it is not built or not run yet, and the README's know
      - minor
      - The reduced block has about 3,000 cells and one SRAM, and is judged by ``signoff run --only`` on the deck,
        routing and frozen checks.
-     - CI's own time, printed per step by ``.ci/run``. Not met: the reduced block has about 5,900 cells and CI took 43
-       to 83 minutes on a shared machine; CI repairs it in one round to hold its time.
+     - CI's own time, printed per step by ``.ci/run``. Met for the time: CI took 751 s for its seven steps on a clean
+       clone of an idle machine (CI run 8, run record *Reduced link controller repair*). Open for the size: the
+       reduced block has 4,227 cells after synthesis against the 3,000 named, and CI repairs it in one round, not
+       two, to hold its time.
    * - S1
      - Three cells fill a macro-side segment and only the order C A B is clean. Adjacent swaps reach only B A C and
        A C B, and all three cells are too critical to evict. A search that gives up within its limits would list the

@@ -189,13 +189,16 @@ CI_THREADS=6`), for a machine that is shared.
 `tests/faults/faults.tsv` lists the faults. Each row names a file, the text of one line in it, an operator and the
 check that must catch it. The operators are `invert_comparison`, `swap_logic`, `increment_constant`,
 `decrement_constant`, `drop_line`, `swap_arguments` and `negate_condition`. Rows are drawn, never chosen, by
-`tclsh tests/faults/faults.tcl draw SEED COUNT CHECK FILE...`, which picks lines at random and an operator that applies
-to each, and only appends to the table. A fault follows its line by text, so when you rewrite a line that a row
+`tclsh tests/faults/faults.tcl draw SEED COUNT {PATTERN CHECK ...} FILE[:FIRST-LAST]...`, which picks lines at random
+(within the line range where one is given, counted in the file as it is at the draw) and an operator that applies to
+each, gives each file the check of the first pattern that matches it, and only appends to the table. A fault follows its line by text, so when you rewrite a line that a row
 names, you write the new text into the row. A row leaves the table only if its fault no longer builds or its logic
 is deleted. A fault that is shown to be equivalent keeps its row with the status `equivalent: REASON`, and another is
 drawn.
 
-`make faults` copies the tree for each row into `build/faults/ID`, plants the fault and runs the check there. Each
+`make faults` takes one snapshot of the source tree, copies it for each row into `build/faults/ID`, plants the fault
+and runs the check there, two rows at a time (`FAULTS_JOBS`). `FAULTS_IDS` (for example `FAULTS_IDS="F12 F13"`) runs
+only the rows named. A unit check of a planted copy stops at its first failed test, which is already a catch. Each
 check must first pass on a clean copy, or its faults are not judged and the run fails. The checks are make targets
 run in the copy, or `unit:STEM,...` for the named unit test files. `flow-sdc-check` (`tools/check_flow_sdc.tcl`)
 reads the reduced block's post-CTS database of the main build with the flow's merged-mode constraints, so it needs
