@@ -249,12 +249,13 @@ Worked example: the reduced link controller
 --------------------------------------------
 
 The reduced link controller is a small configuration of the first test block with one SRAM, and CI repairs it on
-every commit. From a clean clone you build its start with the stock flow. CI's time for each step of this example
-is in the run record *Reduced link controller repair*.
+every commit. From a clean clone you build its start with the stock flow. The time of each step of this example on
+3 threads is in the run record *Reduced link controller repair*, section "Guide trial on the reduced block". The
+whole example took about 52 minutes there, of which the flow took 12.
 
-The flow takes 15 threads by default. On a shared machine set ``LINKCTL_CI_CORES`` for the flow,
-``BASELINE_CORES`` (default 4) for the baseline and ``-threads`` for each ``bin/abutfix`` command, as the example
-does with 3.
+The flow takes 15 threads by default, and signoff takes every core that it may run on. On a shared machine set
+``LINKCTL_CI_CORES`` for the flow, ``BASELINE_CORES`` (default 4) for the baseline, ``-threads`` for each
+``bin/abutfix`` command and ``-j`` for each signoff run, as the example does with 3.
 
 .. code-block:: sh
 
@@ -294,12 +295,15 @@ the wirelength bar the owner's whitespace baseline on the same start:
        -out build/guide/reroute
    make baseline-linkctl-ci BASELINE_CORES=3
 
+The baseline ends with a line ``baseline: markers N on the start, M after the baseline``. Its whitespace does not
+clear every weakpoint, so M is not zero.
+
 Judge the start, the reroute, the repair and the baseline with signoff, each in its own output folder. The start is
 the reference of the ``frozen`` check, so that check is left out of its own run.
 
 .. code-block:: sh
 
-   judge="signoff run signoff/linkctl_ci_eco.toml"
+   judge="signoff run signoff/linkctl_ci_eco.toml -j 3"
    checks=timing,routing,drc,lvs,placement,frozen,equiv
    baseline=build/baseline/linkctl_ci/results/asap7/linkctl_ci/base
    $judge -D run=start -D odb=$start/6_final.odb -D gds=$start/6_final.gds \
@@ -314,16 +318,39 @@ the reference of the ``frozen`` check, so that check is left out of its own run.
 Each run prints a line for each check and ends with its verdict. The repair should end with ``SIGNOFF PARTIAL``,
 which means that every check run passed and ``--only`` left the others out. The start, the reroute and the
 baseline keep weakpoints, so their ``drc`` check fails on the pattern deck's markers and they end with ``SIGNOFF
-FAIL``. That is expected, and the comparison reads their figures all the same. Last, compare the four:
+FAIL``. That is expected, and the comparison reads their figures all the same. Then compare the four:
 
 .. code-block:: sh
 
    tclsh tools/compare_bars.tcl -start build/guide/judge/start -reroute build/guide/judge/reroute \
        -repair build/guide/judge/repair -baseline build/guide/judge/baseline -residuals build/guide/repair/residuals.tsv
 
+Expect the comparison to exit 1 on this block. In the guide trial 28 bars passed and 9 failed. Setup WNS at the
+slow corner lost 0.25 ps against the unedited reroute in both modes, five hold WNS lines lost 0.02 ps or less, the
+stock-rule DRC counts rose for four rules, and the repair's wire was 0.06 um longer than the baseline's. The weakpoint,
+routing, frozen, equiv and placement bars passed. Slack is printed to 0.1 ps but judged unrounded, so a ``FAIL``
+line can show the repair equal to its limit. The exact figures are under ``checks.slack.figures`` in each
+``report.json``. The README's known issues 1, 2 and 5 give the causes of the timing and DRC lines.
+
+Last, replay the repair's change list on the start. ``replay`` takes no ``-nets``, because it reroutes the nets on the
+moved pins itself. The replay must reproduce the repair, so you judge it with the repair as the reference of the
+``frozen`` check (``-D start``), and only ``frozen``, ``routing`` and ``drc`` are run.
+
+.. code-block:: sh
+
+   bin/abutfix replay -config blocks/linkctl/abutfix_ci.cfg -db $start/6_final.odb \
+       -changes build/guide/repair/changes.tsv -threads 3 -out build/guide/replay
+   $judge -D run=replay -D odb=build/guide/replay/final.odb -D gds=build/guide/replay/final.gds \
+       -D start=build/guide/repair/final.odb --only frozen,routing,drc --out build/guide/judge/replay
+
+The replay should exit 0 with ``deck_matches 0`` in its ``report.txt`` and an empty residual list. signoff should end
+with ``SIGNOFF PARTIAL``, and its ``frozen`` check should count no cell moved and no net rerouted against the repair
+(``cells_moved`` and ``nets_rerouted`` in ``report.json``). In the guide trial the replay's ``final.def`` was
+identical to the repair's.
+
 ``make ci-repair`` and ``make ci-signoff`` run the same repair and a shorter judgement (``drc``, ``routing`` and
-``frozen``) as CI does. The figures of this block change with its configuration, so none are given here. CI's runs,
-with their moves, timing and times, are in the run record *Reduced link controller repair*.
+``frozen``) as CI does. CI's runs, with their moves, timing and times, are in the run record *Reduced link
+controller repair*.
 
 Reading the results
 -------------------
@@ -436,8 +463,9 @@ signoff judges the repair in a fresh process, with its own extraction and timing
 start. Use the ``_eco`` configuration of the block (``signoff/linkctl_eco.toml`` or ``signoff/linkctl_ci_eco.toml``),
 whose ``[frozen]`` section compares the netlist, ports, clock tree, pins and outline with the start while allowing
 cells to move, and whose ``[decks] own`` runs the pattern deck. ``-D odb=``, ``-D gds=`` and ``-D start=`` name the
-databases, and ``--out`` keeps each run apart. For the full-size block ``make -j5 judge-linkctl`` runs the five
-judgements and ``make bars-linkctl`` the comparison.
+databases, and ``--out`` keeps each run apart. A replay is judged against the repair, with ``-D start`` naming the
+repair's ``final.odb``, on ``frozen``, ``routing`` and ``drc``. For the full-size block ``make -j5 judge-linkctl``
+runs the five judgements and ``make bars-linkctl`` the comparison.
 
 ``tools/compare_bars.tcl`` reads the four ``report.json`` files and prints a ``PASS`` or ``FAIL`` line for each bar,
 ending with a count, and exits 1 if any bar fails. A missing file, check or figure fails that bar with its reason.

@@ -7,6 +7,75 @@ blocks/linkctl/abutfix_ci.cfg` and judged the result with `signoff run signoff/l
 drc,routing,frozen`. Deck SHA-256 `c6076215…d385c`, pair table SHA-256
 `f5a17a57…ec11ff`.
 
+## Guide trial on the reduced block
+
+The worked example of the user guide was run from a clean clone of commit `257b987`, with an empty home folder, by its
+commands alone, on 3 threads of a machine shared with a full-size run (load 13 to 15 during the flow, about 1 at the
+end). Every command block was run in order, and then `replay` and its judgement as the guide's Commands and Judging
+sections describe them. The guide gave signoff no core count, and signoff takes every core that it may run on, so
+`-j 3` was added to each signoff run. Deck and table hashes are those above.
+
+| Step | Command | Seconds | Outcome |
+|---|---|---|---|
+| start | `make linkctl-ci-start LINKCTL_CI_CORES=3` | 721 | `6_final.odb`, 12,419 instances |
+| check | `bin/abutfix check ... -threads 3` | 8 | 178 markers, 176 weakpoints, `deck_only 0`, `table_only 0` |
+| repair | `bin/abutfix repair ... -rounds 1 -threads 3` | 439 | exit 0, 176 weakpoints to 0, no residual, 2 windows left in place |
+| reroute | `bin/abutfix reroute ... -threads 3` | 293 | exit 0, 359 nets, 0 router violations |
+| baseline | `make baseline-linkctl-ci BASELINE_CORES=3` | 349 | 178 markers to 65 |
+| signoff, start | `--only timing,routing,drc,lvs,placement,equiv` | 195 | `SIGNOFF FAIL`, drc on 178 `m1_tip` markers, as the guide says |
+| signoff, reroute | `--only` every check | 192 | `SIGNOFF FAIL`, drc on 178 `m1_tip` markers, as the guide says |
+| signoff, repair | `--only` every check | 184 | `SIGNOFF PARTIAL`, 14 checks pass |
+| signoff, baseline | `--only` every check | 193 | `SIGNOFF FAIL`, drc on 65 `m1_tip` markers, as the guide says |
+| bars | `tclsh tools/compare_bars.tcl ...` | under 1 | exit 1, 28 passed, 9 failed |
+| replay | `bin/abutfix replay ... -threads 3` | 321 | exit 0, 0 markers, no residual |
+| signoff, replay | `-D start=` the repair, `--only frozen,routing,drc` | 209 | `SIGNOFF PARTIAL`, 0 cells moved, 0 nets rerouted |
+
+The whole example took 3,104 s of commands. The repair's detailed route took 323 s of its 439 s.
+
+    abutfix: round 1: 2 windows lose timing at func/slow, func/typical, func/fast, loopback/slow, and no round is left to take them back
+    abutfix: repair done: 0 deck markers left, residuals none
+    baseline: markers 178 on the start, 65 after the baseline
+    abutfix: replaying 123 moves, 318 fill removals, 371 fill insertions
+    abutfix: replay: clean, 0 router violations after the first route, 0 left
+
+signoff's figures (slack in ps, from the `slack` check's unrounded figures):
+
+| Figure | Start | Unedited reroute | Repair | Baseline |
+|---|---|---|---|---|
+| own-deck markers (`m1_tip`) | 178 | 178 | 0 | 65 |
+| setup WNS, func, slow | 65.44 | 64.68 | 64.43 | 63.86 |
+| hold WNS, func, fast | 17.487 | 17.369 | 17.365 | 17.544 |
+| hold WNS, loopback, slow | 45.919 | 45.880 | 45.860 | 45.779 |
+| stock-rule DRC markers that signoff drc counts and does not judge | 8,333 | 8,343 | 8,348 | 8,340 |
+| wirelength (um) | 16,062.6 | 16,044.8 | 16,057.6 | 16,057.5 |
+
+The weakpoint, routing, opens and shorts, frozen, equiv and placement bars passed, and so did every TNS line. Four
+of the nine failing lines:
+
+    FAIL  setup_wns func/SS        repair 0.0644, limit 0.0647 (start 0.0654, reroute 0.0647, noise 0.0008), repair - reroute -0.0003 ns
+    FAIL  hold_wns loopback/FF     repair 0.0199, limit 0.0199 (start 0.0199, reroute 0.0199, noise 0.0000), repair - reroute -0.0000 ns
+    FAIL  rules/drc                4 markers that the start lacks: 3 more M1.S.2 (stock rule, 51 against 48); 6 more M4.S.5 (stock rule, 54 against 48); 4 more V1.S.4 (stock rule, 963 against 959); and 1 more
+    FAIL  wirelength               repair 16057.6 um, at most 16383.9 (start 16062.6) and below baseline 16057.5; reroute 16044.8
+
+Setup WNS at the slow corner lost 0.25 ps against the reroute in both modes. Hold WNS failed at five scenes by 0.001
+to 0.02 ps, which the printed figures, rounded to 0.1 ps, do not show. The stock-rule line counts four rules, though
+it calls them markers (16 markers: `M1.S.2`, `M4.S.5`, `V1.S.4` and `V5.M6.AUX.2`), and the unedited reroute also
+gains markers on three of them, but the bar compares with the start only. The repair's wire is 0.06 um longer than the
+baseline's, so the wirelength bar is missed on this block. The replay's `final.def` is byte-identical to the repair's.
+
+Every command block ran as written, apart from signoff's core count. The guide was changed in four places: it now sets
+`-j` for signoff beside the other thread settings, says what the baseline prints and that it leaves markers, says that
+the comparison exits 1 on this block and why a `FAIL` line can show equal figures, and has a replay step with its
+judgement against the repair.
+
+### What failed or was not checked
+
+* Nine bars failed, as above, so this run does not meet the timing, stock-rule or wirelength bar on the reduced block.
+* The two windows left in place were not traced to the lost slack.
+* Timing, placement, lvs and equiv were not run on the replay, and the stock-rule DRC comparison by place
+  (`tools/stock_drc.sh`, `tools/compare_drc.tcl`) was not run on any of the five layouts.
+* The example was run once, so its figures are not shown to repeat.
+
 ## Two-word messages: the smaller reduced block, step by step
 
 The reduced configuration now carries two-word messages, and each queue and crossing holds exactly one message
