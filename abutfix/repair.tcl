@@ -1777,6 +1777,8 @@ proc abutfix::repair::write_report {report rounds seconds final} {
             dict for {scene summary} $value {
                 puts $channel [format "  %-16s %s" $scene [join [lmap {k v} $summary {string cat $k=$v}] { }]]
             }
+        } elseif {$key eq "residuals" && [dict size $value] == 0} {
+            puts $channel [format "  %-16s %s" $key none]
         } else {
             puts $channel [format "  %-16s %s" $key $value]
         }

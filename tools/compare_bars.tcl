@@ -327,9 +327,13 @@ judge rules/drc {
     }
   }
   set new [new_entries $places(start) $places(repair)]
+  set new_count [llength $new]
   dict for {rule count} $stock(repair) {
     set before [expr {[dict exists $stock(start) $rule] ? [dict get $stock(start) $rule] : 0}]
-    if {$count > $before} { lappend new "[expr {$count - $before}] more $rule (stock rule, $count against $before)" }
+    if {$count > $before} {
+      lappend new "[expr {$count - $before}] more $rule (stock rule, $count against $before)"
+      incr new_count [expr {$count - $before}]
+    }
   }
   set stock_total [tcl::mathop::+ 0 {*}[dict values $stock(repair)]]
   set sample [lsearch -inline -glob [dict get [check repair drc] notes] "the deck ran on *"]
@@ -337,7 +341,7 @@ judge rules/drc {
   if {$new eq ""} {
     bar PASS rules/drc "no marker that the start lacks ([llength $places(repair)] judged, $stock_total stock$sample)"
   } else {
-    bar FAIL rules/drc "[llength $new] markers that the start lacks$sample: [first $new]"
+    bar FAIL rules/drc "$new_count markers that the start lacks$sample: [first $new]"
   }
 }
 

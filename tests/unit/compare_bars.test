@@ -79,6 +79,14 @@ test more_stock_markers {
     set neutral 1
 }
 
+# The count on the line is of markers, not of rules
+test stock_markers_counted_one_by_one {
+    expect_fail stock_markers_two {{append repair drc/violations.txt "GATE.S.1 1.0 1.0 1.1 1.1\nGATE.S.1 2.0 1.0 2.1 1.1\n"}} \
+        rules/drc "*2 markers that the start lacks*2 more GATE.S.1 (stock rule, 4 against 2)*"
+} -broken {
+    set neutral 1
+}
+
 test new_router_marker {
     expect_fail new_router_marker {{append repair routing/violations.txt "Short/M2: n5 and n6 at 12.000 5.000 um\n"}} rules/routing "*Short/M2 12.000 5.000*"
 } -broken {

@@ -281,6 +281,10 @@ test free_neighbour_moved {
     check {abs($final_x - $x) <= 3 * 54} "free moved by [expr {($final_x - $x) / 54}] sites, at most three"
     check_equal [llength [abutfix::markers::read [output markers_final.tsv]]] 0 "final markers"
     check_equal [llength [lrange [tsv_lines [output residuals.tsv]] 1 end]] 0 "residuals"
+    set channel [open [output report.txt]]
+    set report [read $channel]
+    close $channel
+    check {[regexp -line {^  residuals +none$} $report]} "report.txt says 'residuals none' for an empty residual list"
 } -broken {
     # Move side instead
     wrap changes {} {
