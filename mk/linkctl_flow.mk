@@ -20,7 +20,6 @@ linkctl_inputs = \
 	synth=$(call linkctl_design,$(1)),$(call linkctl_rtl,$(call linkctl_design,$(1))),$(LINKCTL_FLOW_DIR)/config.mk,$(LINKCTL_FLOW_DIR)/$(1),$(LINKCTL_FLOW_DIR)/func.sdc \
 	floorplan=$(LINKCTL_FLOW_DIR)/hooks/set_rc.tcl,$(LINKCTL_FLOW_DIR)/hooks/macro_place.tcl \
 	cts=$(LINKCTL_FLOW_DIR)/hooks/pre_cts.tcl,$(LINKCTL_FLOW_DIR)/hooks/post_cts.tcl \
-	route=$(LINKCTL_FLOW_DIR)/hooks/pre_grt.tcl \
 	finish=$(LINKCTL_FLOW_DIR)/fill.json
 
 # Run the stages of one configuration: config file, build folder, cores

@@ -2,7 +2,7 @@
 #
 # `make release-linkctl-full` runs, from an empty build/, the start through the stock flow, then the baseline, the
 # start's judgement and the repair side by side, then the unedited reroute and the replay, then the judgements of each
-# in fresh signoff processes, the bars, the stock DRC by place and the placement pictures. Each step's time and status
+# in fresh signoff processes, the bars, the placement pictures and the stock DRC by place. Each step's time and status
 # go to build/release/times.tsv. A failed flow, baseline, repair, reroute or replay stops the chain; failed bars and
 # DRC comparisons are findings, printed and counted in the status of the last step.
 
@@ -37,12 +37,12 @@ release-linkctl-full:
 	    judge-linkctl-baseline judge-linkctl-replay,keep)
 	$(call release_step,bars,$(RELEASE_MAKE) bars-linkctl > $(RELEASE)/bars.txt 2>&1; s=$$?; cat $(RELEASE)/bars.txt; \
 	    (exit $$s),keep)
-	$(call release_step,drc,$(RELEASE_MAKE) -j2 drc-linkctl > $(RELEASE)/drc.txt 2>&1; s=$$?; tail -20 $(RELEASE)/drc.txt; \
-	    (exit $$s),keep)
 	$(call release_step,pictures,failed=0; for run in start:$(LINKCTL_START)/6_final.odb repair:$(LINKCTL_REPAIR)/final.odb \
 	    baseline:$(LINKCTL_BASELINE)/6_final.odb; do \
 	    ODB=$${run#*:} PNG=$(RELEASE)/placement_$${run%%:*}.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit runs/linkctl-start/placement_image.tcl > $(RELEASE)/picture_$${run%%:*}.log 2>&1 \
 	    || failed=1; done; (exit $$failed),keep)
+	$(call release_step,drc,$(RELEASE_MAKE) -j2 drc-linkctl > $(RELEASE)/drc.txt 2>&1; s=$$?; tail -20 $(RELEASE)/drc.txt; \
+	    (exit $$s),keep)
 	@echo "release: step times in $(RELEASE)/times.tsv"; column -t $(RELEASE)/times.tsv; \
 	  awk -F'\t' 'NR > 1 && $$4 != 0 { bad++ } END { exit bad > 0 }' $(RELEASE)/times.tsv

@@ -37,13 +37,13 @@ export CORE_ASPECT_RATIO = 1
 export CORE_MARGIN = 2
 export MACRO_PLACEMENT_TCL = $(LINKCTL_FLOW)/hooks/macro_place.tcl
 export MACRO_PLACE_HALO = 2 2
-# The SRAM channels and the placement are dense, so that the rows beside the SRAMs come out packed. A 5 um channel
-# leaves rows too short for a flip-flop, and a narrower row halo puts the rows inside the halo of the SRAMs' power
-# grid, where the grid cannot reach them. At density 1.0 the detailed placement after hold repair failed (DPL-0036)
-# on 49 hold buffers and flip-flops inside the channels, which had no free site within the placer's reach; 0.95
-# leaves them room (run record *Link controller release chain*, second attempt).
-export LINKCTL_SRAM_CHANNEL = 6
-export PLACE_DENSITY = 0.95
+# The SRAM channels are 10 um wide and the placement density is 0.68, the floorplan of the first frozen start. Packed
+# channels (6 um) failed the stock flow three ways: detailed placement after hold repair at density 1.0, global-route
+# overflow at 0.95, and at 0.95 with a lower track reservation, a legalization after repair at global route that
+# moved cells up to 31 um and lengthened the wires by 9%, after which incremental global routing ran for over an hour
+# (run record *Link controller release chain*).
+export LINKCTL_SRAM_CHANNEL = 10
+export PLACE_DENSITY = 0.68
 
 # Place
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -64,10 +64,6 @@ export TNS_END_PERCENT = 5
 
 # Route
 export SKIP_INCREMENTAL_REPAIR = 0
-# Global routing reserves 15% of the tracks, against the platform's 25%, which overflowed the 6 um SRAM channels by
-# 2 to 3 tracks an edge (run record *Link controller release chain*, third attempt). The placement keeps the 25%.
-export PRE_GLOBAL_ROUTE_TCL = $(LINKCTL_FLOW)/hooks/pre_grt.tcl
-export LINKCTL_GRT_ADJUSTMENT = 0.15
 
 # Finish
 export USE_FILL = 1

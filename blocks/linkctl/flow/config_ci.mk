@@ -15,8 +15,6 @@ export CORE_UTILIZATION = 45
 export CORE_ASPECT_RATIO = 1.3
 export LINKCTL_SRAM_CHANNEL = 10
 export PLACE_DENSITY = 0.68
-# Its wide channel routed with the platform's 25% track reservation, which it keeps.
-export LINKCTL_GRT_ADJUSTMENT = 0.25
 
 # Reports
 # CI judges the block with signoff, so the flow's own timing reports at each stage are left out to save time.
