@@ -228,22 +228,26 @@ on the left edge, so each SRAM has a channel of standard-cell rows on its left t
 at its ports and the hold buffers that its 50 ps hold time needs. The top row is filled from the right, which puts the
 four replay-buffer SRAMs together at the right end of the two rows.
 
-The channels are kept as narrow as in a dense block, so that the rows beside the SRAMs come out packed and abutfix
-meets segments that it can repair with flips, swaps and evictions only. A channel is ``LINKCTL_SRAM_CHANNEL = 6`` um
-wide. Rows stop 2 um from a macro (``MACRO_ROWS_HALO_X``), so a channel between two SRAMs keeps 2 um of rows
-(37 sites), of which the two end caps take 4. This is the narrowest channel that the stock flow builds. A 5 um channel
-keeps 1 um of rows, too short for the queues' flip-flops, and detailed placement fails (DPL-0036). A 4 um channel with
-a 1 um row halo puts every row inside the 2 um halo of the SRAMs' power grid, where no M5 strap of the core grid can
-reach them, and the power grid step stops (PDN-0179). Six SRAMs with their channels take 86.2 um of the core width,
-which leaves about 33 um of rows open to the right of each SRAM row.
+Each channel is ``LINKCTL_SRAM_CHANNEL = 10`` um wide and global placement runs at ``PLACE_DENSITY = 0.68``, the
+floorplan of the first frozen start (run C). Rows stop 2 um from a macro (``MACRO_ROWS_HALO_X``), so a channel
+between two SRAMs keeps 6 um of rows.
 
-Global placement runs at ``PLACE_DENSITY = 0.95``. The logic is then packed around the SRAM pins and the ports, and the
-free rows lie away from them, while utilization over the whole core stays at about 65%, since the core is still sized
-by ``CORE_UTILIZATION``. The hold buffers and the repair after the clock tree then fill many channel rows to their last
-site. The trials chose 1.0, but in the full flow, after setup repair and 2,761 hold buffers, the detailed placement
-of the clock tree stage failed on 49 cells in the channels (DPL-0036; run record *Link controller release chain*),
-so the block uses the fallback of 0.95, which gave about 35 flagged abutments beside an SRAM in the trials against
-about 60.
+Narrower channels were tried so that the rows beside the SRAMs would come out packed, as in a dense block, and abutfix
+would meet segments that it can repair only with flips, swaps and evictions. The table below gives the trials. A 6 um
+channel is the narrowest that the stock flow builds. It keeps 2 um of rows (37 sites), of which the two end caps take
+4. A 5 um channel keeps 1 um of rows, too short for the queues' flip-flops, and detailed placement fails (DPL-0036).
+A 4 um channel with a 1 um row halo puts every row inside the 2 um halo of the SRAMs' power grid, where no M5 strap of
+the core grid can reach them, and the power grid step stops (PDN-0179).
+
+The 6 um channels pack only at a high placement density, where the logic is drawn around the SRAM pins and the ports
+and the free rows lie away from them. The full flow then failed three times (run record *Link controller release
+chain*). At density 1.0 the detailed placement of the clock tree stage failed on 49 cells in the channels after setup
+repair and 2,761 hold buffers (DPL-0036). At 0.95 global routing overflowed by 2 to 3 tracks an edge where the SRAM
+data nets leave the channels (GRT-0116). With 15% of the tracks reserved in place of the platform's 25%, global
+routing passed, but its estimate put the slowest path 444 ps below the 30 ps margin, and the legalization after the
+repair at global route moved cells by up to 31 um and lengthened the wires by 9%. Incremental global routing then ran
+single-threaded for more than an hour. The block therefore keeps run C's floorplan, and the repair of packed
+macro-side rows is not shown at full size.
 
 The settings were chosen from trial runs of the full configuration, built from synthesis through placement by the
 stock steps, with filler cells then placed by the stock filler step and counted on abutfix's own layout model. The
@@ -314,9 +318,8 @@ logic cell is three sites wide, a nearly full row keeps one or two free sites ab
 Channels shared by two SRAMs whose pin edges face each other were tried as well. They halve the number of channels,
 and their rows packed less often than those of one channel for each SRAM, so the SRAMs keep one channel each.
 
-The reduced configuration keeps the old floorplan (a 10 um channel and ``PLACE_DENSITY = 0.68``). Its one SRAM stands
-alone at the core edge, where trial placements with a narrow channel and dense placement packed at most two
-segments.
+The reduced configuration has the same channel and density. Its one SRAM stands alone at the core edge, where trial
+placements with a narrow channel and dense placement packed at most two segments.
 
 Clock tree
 ~~~~~~~~~~

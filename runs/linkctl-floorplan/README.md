@@ -29,9 +29,11 @@ abutments, 208 and 60 of them beside an SRAM, the same as the table above.
 
 ## Decision
 
-The full configuration now uses a 6 um channel and a placement density of 1.0 (`blocks/linkctl/flow/config.mk`,
-*Link controller: constraints and flow*, Floorplan). The reduced configuration keeps the old floorplan, because its one
+The trials chose a 6 um channel and a placement density of 1.0 for the full configuration. The reduced configuration keeps the old floorplan, because its one
 SRAM stands at the core edge, where no trial packed more than 2 segments.
+
+The full flow failed on this floorplan at density 1.0 and at 0.95 (run record *Link controller release chain*,
+attempts two to four), and the block went back to run C's floorplan (10 um channels, density 0.68).
 
 ## What failed or was not checked
 

@@ -3,9 +3,9 @@
 `make release-linkctl-full` runs the whole full-size chain from an empty `build/`: the start through the stock flow,
 then the baseline, the start's judgement and the repair side by side, then the unedited reroute and the replay, the
 judgements in fresh signoff processes, the bars, the stock DRC by place and the placement pictures. Each step's time
-and status go to `build/release/times.tsv`. The chain has not yet run to its end: both attempts below stopped in the
-clock tree stage of the new packed floorplan (6 um SRAM channels, placement density 1.0), so no release figures exist
-and the tool's release is not tagged.
+and status go to `build/release/times.tsv`. The first four attempts below stopped in the start's flow on
+the packed floorplan (6 um SRAM channels, placement density 1.0 or 0.95), and the fifth runs on the first start's
+floorplan (10 um channels, density 0.68).
 
 Both attempts ran in a fresh clone under `/var/cache/saverne-dfm/release`, with `build/` empty, on 12 threads of a
 machine that other runs shared (load 15 to 35 on 15 cores).
@@ -52,14 +52,6 @@ setup repair's 82 buffers and 1,087 resized cells. The rows of the 6 um channels
 | placement | 12 min 41 s |
 | clock tree and repair, to the failure | 51 min 42 s |
 
-## What is open
-
-* No start on the packed floorplan exists, so the chain's baseline, repair, reroute, replay, judgements and bars
-  have not run, and the packed macro-side rows have not been shown at full size.
-* The floorplan record names density 0.95 as the fallback, with about 35 flagged abutments beside an SRAM in trials
-  after the clock tree. A start at 0.95 was begun after the second attempt in a separate clone, and was lost with its
-  machine, which was replaced before it was read.
-
 ## Third attempt: density 0.95, two repair rounds
 
 Commit `f9451cf` places the full configuration at density 0.95 and runs two repair rounds (`RELEASE_ROUNDS = 2`),
@@ -83,3 +75,47 @@ the SRAM pins. The flow's default layer adjustment of 25% was kept; no further a
 placement blockage beside the pins would trade packed rows for tracks, and a lower layer adjustment would hand the
 overflow to the detailed router, so the choice is open.
 
+
+## Fourth attempt: 15% of the tracks reserved in global routing
+
+Commit `257b987` gives global routing alone a track reservation of 15% in place of the platform's 25% (a
+`PRE_GLOBAL_ROUTE_TCL` hook), so that the placement is spread as before and the detailed router takes the extra
+tracks. It ran from a fresh clone with `build/` empty on 12 threads, beside CI and a three-thread trial of the
+same start at 10%.
+
+Global routing now passed with no overflow, but the start did not finish. The hold repair after the tree put 2,791
+buffers on 939 endpoints, and the detailed placement that follows it in the clock tree hook displaced the packed
+channel cells by up to 42 um:
+
+```
+total displacement      39143.7 u
+max displacement           42.2 u
+original HPWL          139003.9 u
+legalized HPWL         185851.0 u
+delta HPWL                   34 %
+```
+
+At global route the estimate then put the slowest path 444 ps below the 30 ps setup margin, on the receive frame
+registers, and the repair there took 39 minutes (188 buffers, 1,346 resized cells) to come within 8 ps of the margin.
+Its legalization moved cells by up to 30.6 um again and lengthened the wires by another 9%, and
+`global_route -end_incremental` then routed the changed nets single-threaded in FastRoute's maze router for 80 minutes
+without an end, when the run was stopped.
+
+| Stage | Time |
+|---|---|
+| synthesis, floorplan, placement | 8 min 21 s |
+| clock tree and its repair | 10 min 53 s |
+| global route and its repair, to the stop | 2 h 13 min |
+
+The three-thread trial at 10% was stopped at the start of global routing once the 15% run had routed without
+overflow.
+
+## Decision after four attempts
+
+The packed floorplan failed the stock flow three different ways, each attempt aimed at the cause of the one before:
+detailed placement at density 1.0, global-route overflow at 0.95, and the legalization after repair at 0.95 with the
+lower track reservation. The rows beside the SRAMs can only be packed by drawing the logic against them, and the
+stock repair steps then have no room for their buffers there. The block returns to the first start's floorplan
+(10 um channels, density 0.68) in commit `9b6aee0`, and the packed macro-side rows stay open. Their best figure comes from the trials through the
+clock tree, about 60 flagged abutments beside an SRAM at density 1.0 against about 100 asked for (run record *Packed
+macro-side rows: floorplan trials of the full link controller*), and no routed start holds them.
