@@ -61,7 +61,7 @@ run to its end, so release 1.0 is not made and no figure below comes from it.
 | full-size: replay | met | run 4's change list replayed; signoff frozen, routing and drc against the repair pass, with 0 cells moved and 11 nets wired differently (`runs/linkctl-repair`) |
 | full-size: take-back across rounds | run, not judged | run 5 (new ECO, guide check fixed) took back round 1's 9 windows over their limit and solved them again: 0 markers, no residual, setup at SS +25.4 ps against the start's +23.0, hold at SS +14.2 against +14.6 (abutfix's own timing); its reroute and signoff judgement were lost with the machine (`runs/linkctl-repair`) |
 | packed macro-side rows | **not met** | run C holds 3 weakpoints in packed segments, all beside an SRAM; the packed floorplan gives about 60 (density 1.0) or 35 (0.95) in trials through the clock tree, against about 100, and failed the full flow both ways: detailed placement after hold repair at 1.0, global routing congestion at 0.95 (`runs/linkctl-floorplan`, `runs/linkctl-release`) |
-| reduced block | repair met, timing not judged | 4,227 cells after synthesis; one round: 178 markers to 0, no residual, 0 router violations, signoff drc, routing and frozen pass (CI run 8); signoff timing is not run in CI (`runs/linkctl-ci-repair`) |
+| reduced block | repair met, 28 of 37 bars | 4,227 cells after synthesis; one round: 178 markers to 0, no residual, 0 router violations, signoff drc, routing and frozen pass (CI run 8). All bars in the guide trial (commit `257b987`, 3 threads): setup WNS at SS 0.25 ps below the unedited reroute in both modes, five hold WNS lines 0.02 ps or less below, four stock rules with more markers in the sampled windows, and wire 0.06 um longer than the baseline's (16,057.6 um against 16,057.5); the replay reproduced the repair exactly (`runs/linkctl-ci-repair`, Guide trial on the reduced block) |
 | CI time | met | 751 s (12.5 min) for 7 of 7 steps on a clean clone with no other run on the machine: test 86 s beside the flow 424 s, then repair 265 s and signoff 62 s beside the faults 234 s (CI run 8) |
 | release 1.0 | **not made** | `make release-linkctl-full` stopped in the start's flow three times (`runs/linkctl-release`), so the baseline, repair, reroute, replay, judgements and bars of the chain have not run |
 
@@ -108,16 +108,18 @@ Each open target, failing test and part not yet built, with its reason.
    built into the ECO. The whole deck in deep mode did not finish on the full block in an hour, so the cell-layer and
    `V1` rules are not compared at full size, and `ACTIVE.LUP.1` is never run by these tools. signoff's sampled windows
    count 12,055 stock markers on run 4 against 12,002 on the start.
-6. **Packed macro-side rows not shown at full size.** The frozen start holds 3 weakpoints in packed segments. The
-   packed floorplan (6 um SRAM channels) gives about 60 beside an SRAM at placement density 1.0 and about 35 at 0.95
-   in trials through the clock tree, short of about 100, because rows that keep one or two free sites cannot be closed
-   by stock settings. In the full flow, density 1.0 failed the clock tree stage's detailed placement after setup and
-   hold repair (DPL-0036, 49 channel cells), and 0.95 failed global routing with 268 overflowing edges, at most 3
-   over a capacity of about 20, where the SRAM data nets leave the channels (`runs/linkctl-release`). No start on the
-   packed floorplan exists, and the committed `blocks/linkctl/flow/config.mk` no longer rebuilds run C (registered
-   transmit flags, new floorplan).
-7. **Release 1.0 not made.** The release chain needs a start that the stock flow completes (item 6), so its baseline,
-   repair, reroute, replay, judgements and bars have not run from a clean checkout, and the tag is not set.
+6. **Packed macro-side rows not shown at full size.** The block is built on the first start's floorplan (10 um SRAM
+   channels, placement density 0.68), whose routed start held 3 weakpoints in packed segments (run C). Packing the
+   rows beside the SRAMs needs 6 um channels and a high placement density, which gave about 60 flagged abutments
+   beside an SRAM at density 1.0 and about 35 at 0.95 in trials through the clock tree, short of about 100. Three
+   different attempts to take that floorplan through the stock flow failed: detailed placement after hold repair at
+   1.0 (DPL-0036), global-route overflow at 0.95, and at 0.95 with 15% of the tracks reserved, legalizations after the
+   tree's and the global route's repairs that lengthened the wires by 34% and 9%, after which incremental global
+   routing ran for over an hour (`runs/linkctl-release`). The stock repair steps find no room for their buffers in
+   rows that are packed against the SRAMs. The tool's eviction and push on packed segments are tested on small cases
+   only (`tests/unit/packed.test`).
+7. **Release 1.0 not made.** Its chain (`make release-linkctl-full`) is running from a clean clone of commit
+   `9b6aee0` on the first start's floorplan, and none of its figures is in this README yet.
 8. **The detailed router sweeps the whole die.** Its iterations 0 and 1 visit every tile whatever the batch size, so
    an ECO of the full block takes about 28 minutes even for a few windows, and a second round cannot fit in the
    60-minute aim. The iteration cap (`droute_end_iter`, 8) does not change that.
@@ -153,7 +155,11 @@ Each open target, failing test and part not yet built, with its reason.
 18. **signoff limits in the bar comparison.** `tools/compare_bars.tcl` still compares stock-rule DRC markers by count
     in signoff's sampled windows; the comparison by place (`make drc-linkctl`) is a separate report that it does not
     read. Opens and shorts are named five at a time, so a longer list fails as undecided.
-19. **IHP SG13G2** (the second release) is not started.
+19. **Bars missed on the reduced block.** In the guide trial the repair missed 9 of 37 bar lines: setup and hold by
+    0.02 to 0.25 ps against the unedited reroute (items 1 and 2), stock-rule markers on four rules (item 5), and
+    wirelength, 0.06 um above the baseline. The baseline's whitespace clears only some weakpoints (65 of 178 left), so
+    it moves fewer cells, and the repair's own wirelength term (item 15) does not see the router's detours.
+20. **IHP SG13G2** (the second release) is not started.
 
 ## Running the tests
 
