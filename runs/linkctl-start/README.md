@@ -4,7 +4,8 @@ The start of the link controller on ASAP7 is the full configuration taken from R
 layout by `make linkctl-start`, with every repair step of the stock flow on. abutfix is judged against it. The
 constraints and flow settings are explained in *Link controller: constraints and flow*.
 
-Three full-size runs decided the settings. Run C is the frozen start. Run B, the first start, is kept as a routed
+Three full-size runs decided the settings. Run C is the frozen start of the development runs, and run D, built by
+the release chain on the same floorplan (section *Run D*), is the start of the release. Run B, the first start, is kept as a routed
 block for developing abutfix (`build/snap/`, database SHA-256 beginning `4550a4a37fb57f58`), but it is not the start.
 
 ## What was run
@@ -68,6 +69,36 @@ endpoint fails in either run's hold checks or in run C's setup checks, so those 
 The synthesized netlist holds 32,960 cells, the 12 SRAMs among them. Run C's 1,915 deck markers are also what
 `deck/run_deck.sh` finds on its whole GDS. The die is 123.1 um square, with a core of 14,139 um².
 
+## Run D
+
+Run D is the first step of `make release-linkctl-full`, run from a clean clone of commit `9b6aee0` with `build/`
+empty, on 12 threads. Its inputs differ from run C's in the registered transmit mode flags, the 0.9 ns clock target
+in `design.json` and the repair of the worst 5% of the endpoints below the setup margin (`TNS_END_PERCENT = 5`). The
+floorplan is run C's. Figures are from the chain's own signoff run on the start (`judge-linkctl-start`, `--only
+timing,routing,drc,lvs,placement,equiv`), at SS, TT and FF with 5% derates.
+
+| Figure | Run C | Run D |
+|---|---|---|
+| setup WNS, SS / TT / FF, both modes | +23.0 / +155.8 / +212.6 ps | +3.3 / +168.5 / +224.1 ps |
+| hold WNS, SS / TT / FF, func | +14.6 / +17.5 / +13.4 ps | +6.6 / +20.7 / +11.8 ps |
+| hold WNS, SS / TT / FF, loopback | +14.6 / +29.7 / +19.5 ps | +6.6 / +27.1 / +11.8 ps |
+| router violations, opens, shorts | 0, 0, 0 | 0, 0, 0 |
+| deck markers `m1_tip` (signoff) | 1,915 | 2,054 |
+| stock DRC markers in the sampled windows (not judged) | 12,002 | 12,480 |
+| wirelength | 171,803 um | 175,503 um, 340,039 vias |
+| placed cells, utilization | 36,337, 64.2% | 37,632, 64.7% |
+| clock skew, latency | 20 ps, 348 ps at TT | 27 ps, 350 ps at SS |
+| start `6_final.odb` SHA-256 | `d56edc0c…` | `a53df2eb…` |
+
+The repair of only the worst 5% left run D with 3.3 ps of setup slack at SS, against run C's 23.0 ps after repair of
+every endpoint below the margin, which took 97 minutes at global routing there. Run D's repair at global routing
+took 22 minutes. The flow's stages took 57 min 33 s in all: synthesis 1 min 15 s, floorplan 1 min 35 s, placement
+6 min 54 s, the clock tree and its repair 6 min 4 s, global and detailed routing 38 min 16 s (detailed route 11 min
+7 s), and the final stage 3 min 29 s.
+
+On run D, signoff's `crossings` (8 of 8 items), `structure` (6 of 6) and `rtl` (7 of 7) checks pass. The `rtl` check
+notes that 24 of its 17,397 compare points (receive CRC bits) rest on 20,000 random cycles, not on a proof.
+
 ## Stage times
 
 | Stage | Run B (10 threads) | Run C (12 threads) |
@@ -124,14 +155,13 @@ setup +27.8 ps and hold +14.6 ps at SS, wirelength 19,368 um, 245 deck markers, 
 
 ## Open and unchecked
 
-- Signoff's `sdc` check fails `target/*` in both configurations, because `design.json` gives `target_ns` 0.8 while the
-  constraints use 0.9 ns. It stands in `signoff/pending` until the design's figures follow the constraints.
-- The `crossings` check, run apart from the five groups above, fails on both configurations: the transmit side's
-  `quiet` and `active` are decoded from its two-bit `mode` in front of their synchronizers and can glitch. This is an
-  RTL fault and stands in `signoff/pending`.
+- On runs B and C signoff's `sdc` check failed `target/*`, because `design.json` gave `target_ns` 0.8 while the
+  constraints use 0.9 ns, and `crossings` failed, because the transmit side's `quiet` and `active` were decoded from
+  its two-bit `mode` in front of their synchronizers and could glitch. Both were fixed before run D, where `sdc` and
+  `crossings` pass.
 - The deck's `m1_tip` markers are open by design, since clearing them is abutfix's job.
-- No other signoff group (function, logic apart from crossings, grid, antenna, power, drop, macros) was run on the
-  start.
+- No other signoff group (function, grid, antenna, power, drop, macros) was run on the start, and of the logic
+  group only `crossings`, `structure` and `rtl` were run, on run D.
 - Periods between 800 and 900 ps were not tried, so the limit lies somewhere in that range.
 - The reduced configuration took 29 min 53 s on 3 threads with other work on the machine. Its time on 15 free cores,
   which CI aims to keep under 8 minutes, was not measured. Detailed routing took 20 minutes of it, and every stage
