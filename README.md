@@ -147,11 +147,13 @@ Each open target, failing test and part not yet built, with its reason.
     be acknowledged; the restart's quiet period of 256 cycles must outlast the round trip; STOP is taken from one word
     with no CRC; the clock mux can glitch if `loopback` changes while `rx_rst_n` is released; the bench only tests a
     link looped to itself. The Murphi model's liveness was proved at its base size only. The transmit mode flags are
-    now registered before they cross, but the frozen start (run C) was built before that fix, so crossings still fails
-    on it.
-17. **Block checks not run.** Of signoff's function and logic groups only design, bench and coverage were run on the
-    link controller, equiv on the full-size runs, and crossings on the start (where it fails, item 16) and on a trial
-    of the new floorplan (where it passes); mutants, gatesim, structure and rtl were not.
+    registered before they cross since run D, where crossings passes; run C was built before that fix and fails it.
+17. **The link controller's bench catches too few mutants.** On run D signoff's `mutants` check fails: the bench
+    caught 17 of 30 mutants (56.7%, at least 85% needed). Survivors include a transmit retry timer bit, the receive
+    lane-agreement check, a write-pointer synchronizer bit, the clock mux select and the NAK frame type
+    (`runs/linkctl-start`, Run D). The bench was not extended. Of the other block checks, design, bench, coverage,
+    crossings, structure, rtl (24 of 17,397 compare points on random cycles, not proved) and gatesim pass on run D or
+    its RTL, and equiv on the full-size runs.
 18. **signoff limits in the bar comparison.** `tools/compare_bars.tcl` still compares stock-rule DRC markers by count
     in signoff's sampled windows; the comparison by place (`make drc-linkctl`) is a separate report that it does not
     read. Opens and shorts are named five at a time, so a longer list fails as undecided.

@@ -98,6 +98,14 @@ took 22 minutes. The flow's stages took 57 min 33 s in all: synthesis 1 min 15 s
 
 On run D, signoff's `crossings` (8 of 8 items), `structure` (6 of 6) and `rtl` (7 of 7) checks pass. The `rtl` check
 notes that 24 of its 17,397 compare points (receive CRC bits) rest on 20,000 random cycles, not on a proof.
+`gatesim` passes (8 of 8). `mutants` fails: the bench caught 17 of 30 mutants, against at least 85%.
+
+```
+FAIL  mutants      1 of 2 items passed, 882 s
+        fail all: 56.667 % (at least 85), 17 of 30 caught (0 others proved equivalent)
+        note: survivor 1 (all): blocks/linkctl/rtl/linkctl_receive.sv:63: 'control_beat && data_q[32*lane +: 32] != word' stuck at 0
+        note: survivor 7 (all): blocks/linkctl/rtl/linkctl_clock_mux.sv:10: '~select' stuck at 1, in the logic of u_clock_mux.clock
+```
 
 ## Stage times
 
