@@ -2,12 +2,12 @@
 
 `make release-linkctl-full` runs the whole full-size chain from an empty `build/`: the start through the stock flow,
 then the baseline, the start's judgement and the repair side by side, then the unedited reroute and the replay, the
-judgements in fresh signoff processes, the bars, the stock DRC by place and the placement pictures. Each step's time
+judgements in fresh signoff processes, the bars, the placement pictures and the stock DRC by place. Each step's time
 and status go to `build/release/times.tsv`. The first four attempts below stopped in the start's flow on
-the packed floorplan (6 um SRAM channels, placement density 1.0 or 0.95), and the fifth runs on the first start's
-floorplan (10 um channels, density 0.68).
+the packed floorplan (6 um SRAM channels, placement density 1.0 or 0.95). The fifth, on the first start's floorplan
+(10 um channels, density 0.68), ran to its end and is the release run.
 
-Both attempts ran in a fresh clone under `/var/cache/saverne-dfm/release`, with `build/` empty, on 12 threads of a
+The first two attempts ran in a fresh clone under `/var/cache/saverne-dfm/release`, with `build/` empty, on 12 threads of a
 machine that other runs shared (load 15 to 35 on 15 cores).
 
 ## First attempt: repair of every endpoint below the margin
@@ -119,3 +119,110 @@ stock repair steps then have no room for their buffers there. The block returns 
 (10 um channels, density 0.68) in commit `9b6aee0`, and the packed macro-side rows stay open. Their best figure comes from the trials through the
 clock tree, about 60 flagged abutments beside an SRAM at density 1.0 against about 100 asked for (run record *Packed
 macro-side rows: floorplan trials of the full link controller*), and no routed start holds them.
+
+## Fifth attempt: the release run
+
+Commit `9b6aee0`, from a fresh clone with `build/` empty, on 12 threads. The chain ran to its end in 2 h 5 min.
+signoff's crossings, structure, rtl, gatesim and mutants checks ran on the start beside it, on 2 threads.
+
+| Step | Seconds | Status |
+|---|---|---|
+| start (stock flow, run D) | 3,453 | 0 |
+| baseline, start's judgement and repair, side by side | 1,996 | 0 |
+| unedited reroute and replay, side by side | 1,022 | 0 |
+| judgements of reroute, repair, baseline and replay | 580 | 0 |
+| bars | 0 | 2 (4 bars fail) |
+| placement pictures | 4 | 0 |
+| stock DRC by place on the whole die | 421 | 2 (new markers) |
+
+`times.tsv` is the chain's own table, and `bars.txt` the comparison's full output.
+
+### Repair
+
+The start (run D, run record *Link controller start*) has 2,054 deck markers on 2,033 weakpoints, all in the table,
+12 packed segments holding 1 weakpoint, 9 of them beside an SRAM. One round cleared them all. The prediction dropped
+no window, no window lost timing beyond its allowance, and the router left no violation, so the second round that
+`RELEASE_ROUNDS = 2` allowed did not run.
+
+```
+Round 1
+  windows          1414
+  matches_in       2033
+  matches_out      0
+  moves            flip 600 shift 890 swap 0 evict 0 push 111 fill 6680
+  taken_back       0
+  router_violations 0
+  rerouted_nets    4240
+  calibration      func/slow sinks=24406 median_error_ns=0.0030 p95_error_ns=0.0149 worst_error_ns=0.0464
+  seconds          solve 62.9 predict 89.4 eco 617.6 check 51.3 total 828.0
+Final
+  deck_matches     0
+  residuals        none
+```
+
+The repair took 14 min 53 s (peak 14.6 GB), of which the ECO's detailed route took 10 min 5 s. The unedited reroute
+and the replay took about 17 minutes each.
+
+### Bars
+
+33 of 37 bar lines pass. Every setup line passes, at SS with 4.7 ps gained over the start. Three hold lines fail,
+and the stock-rule count in the sampled windows rises:
+
+```
+PASS  weakpoints               0 markers of asap7_abutment on the repair (start 2054)
+PASS  setup_wns func/SS        repair 0.0080, limit 0.0033 (start 0.0033, reroute 0.0060, noise 0.0000), repair - reroute +0.0020 ns
+FAIL  hold_wns func/FF         repair 0.0108, limit 0.0118 (start 0.0118, reroute 0.0118, noise 0.0000), repair - reroute -0.0010 ns
+FAIL  hold_wns func/TT         repair 0.0206, limit 0.0207 (start 0.0207, reroute 0.0215, noise 0.0000), repair - reroute -0.0009 ns
+FAIL  hold_wns loopback/FF     repair 0.0108, limit 0.0118 (start 0.0118, reroute 0.0118, noise 0.0000), repair - reroute -0.0010 ns
+FAIL  rules/drc                58 markers that the start lacks, the deck ran on 36 of the die's 169 windows; --seed draws others: 8 more M1.S.2 (stock rule, 184 against 176); 26 more M4.S.5 (stock rule, 164 against 138); 24 more V5.M6.AUX.2 (stock rule, 930 against 906)
+PASS  wirelength               repair 175275.7 um, at most 179012.9 (start 175502.9) and below baseline 175391.4; reroute 175253.2
+33 passed, 4 failed
+```
+
+The repair's own timing saw the same hold losses at TT and FF (func/fast 10.8 against 11.8 ps) but found no window
+whose moved pins lie on the nets of the lost paths, so nothing was taken back. Which moves cost the 1 ps was not
+traced.
+
+signoff passed every check that it ran on the repair (timing, routing, drc, lvs, placement, frozen, equiv, 14
+groups), and on the replay against the repair (frozen, routing, drc), where no cell moved and 16 nets were wired
+differently. The baseline passed frozen (1,896 cells moved, every clock-tree, tap, end and dont-touch cell locked),
+with 714 of its 2,054 markers left.
+
+The flow's KLayout deck on the wire and via layers of the whole die, compared by rule and place:
+
+| Layout | New against the start | Gone | New `M4.S.3`, `M4.S.4` |
+|---|---|---|---|
+| unedited reroute | 318 | 374 | 15, 2 |
+| repair | 680 | 553 | 8, 0 |
+| baseline | 577 | 495 | not read |
+| repair against the reroute | 601 | 418 | not read |
+
+Most new markers are `M4.S.5` (340) and `V5.M6.AUX.2` (328) on the rerouted nets.
+
+### Against run 4
+
+| Figure | Run 4 (run C, one round) | Release (run D, one round) |
+|---|---|---|
+| weakpoints | 1,915 markers to 0 | 2,054 markers to 0 |
+| setup WNS at SS, start / reroute / repair | +23.0 / +19.9 / +20.6 ps | +3.3 / +6.0 / +8.0 ps |
+| hold lines failed | 5, by 0.01 to 0.4 ps | 3, by 0.1 to 1.0 ps |
+| bar lines passed | 31 of 37 | 33 of 37 |
+| wirelength against the start | -0.108% | -0.129% |
+| stock markers by place, new / gone | 750 / 597 | 680 / 553 |
+| nets with new wires (signoff frozen) | 4,883 | 4,324 |
+| repair time | 41 min (14 threads, loaded machine) | 15 min (12 threads) |
+
+### What failed or went unchecked
+
+* The timing bar fails on three hold lines, and the rules bar on the stock-rule markers (README known issues 1, 2
+  and 5).
+* The packed macro-side rows are not shown: the start holds 1 weakpoint in a packed segment, and no cell was
+  evicted (README known issue 6).
+* The whole-die comparison reads the wire and via layers only, as before.
+* The chain took the whole machine for its start and repair, but signoff's checks of the start shared it during the
+  repair and the judgements, so the times are those of a lightly loaded machine.
+
+![placement of the repair](placement_repair.png)
+
+`placement_repair.png` and `placement_baseline.png` were drawn by the chain from the repair's and the baseline's
+databases with `runs/linkctl-start/placement_image.tcl`.
