@@ -108,7 +108,8 @@ README names; *open* means it is not built or not run yet, and the README's know
        one round clears everything, and an overrun is recorded.
      - the run report's time of every step, the ECO's included (run records *Reduced link controller repair* and
        *Full-size link controller repair*, where one round took 50, 57 and, with prediction and six scenes, 41
-       minutes). Not met for two rounds: the detailed router's first iterations visit the whole die, so a second
+       minutes, and *Link controller release chain*, where the release run's one round took 15 minutes on 12
+       threads). Not met for two rounds: the detailed router's first iterations visit the whole die, so a second
        round's ECO costs about 30 minutes however few windows it holds, and run 3's two rounds took 85 minutes.
    * - R9
      - Noise taken over random reroutes of as many nets as the repair touched catches critical paths that the repair

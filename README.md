@@ -37,41 +37,42 @@ noise of the bars, and `bin/abutfix check` only reports. `bin/abutfix characteri
 
 ## Status
 
-Full-size figures come from the runs recorded in `runs/linkctl-start`, `runs/linkctl-baseline`, `runs/linkctl-repair`
-and `runs/linkctl-floorplan`, judged by signoff in fresh processes where the line says so. The last full-size repair
-judged by signoff (run 4) ran from commit `3c61e8e`, and run 5 (two rounds, not judged) from the tool of commit
-`90cd520` without its placement check. Test, fault and CI figures come from CI's clean-clone run of commit `f9451cf`
-(CI run 8), whose tool and tests are those of this commit. Each line names its run record. The release chain has not
-run to its end, so release 1.0 is not made and no figure below comes from it.
+Release 1.0 is the release run of `make release-linkctl-full`, from a clean clone of commit `9b6aee0` with `build/`
+empty (run record *Link controller release chain*, fifth attempt). Every full-size figure below comes from that run,
+judged by signoff in fresh processes, unless the line names an earlier run. The tool and tests of this commit are those
+of `9b6aee0`. Test, fault and CI figures come from CI's clean-clone run of commit `f7fc395` (CI run 12). Each line
+names its run record.
 
 | Bar or deliverable | State | Figure and run |
 |---|---|---|
 | pattern deck (ASAP7) | frozen | SHA-256 `c6076215…d385c`; 39 deck tests pass (`make deck-test`), 6 planted deck faults caught (`make deck-faults`) |
 | pair table (ASAP7) | built | 848 masters, 431 profiles, `m1_tip` flags 5.133% of ordered pairs, `v0_cluster` none; sample of 7,000 boundaries agrees (`runs/table-asap7`) |
-| unit and end-to-end tests | pass | 176 of 176 unit and end-to-end tests and 39 of 39 deck tests pass, no known miss (`make test`, CI run 8) |
-| planted faults | all caught | 14 active of 17 rows caught, 3 shown equivalent (`make faults`, CI run 8) |
-| full-size start | built | run C: setup +23.0 ps, hold +13.4 ps at every corner and mode, 36,337 placed cells at 64.2%, 1,915 deck markers, no router, DRC or LVS fault (`runs/linkctl-start`) |
-| full-size baseline | run, legal | 374 markers left, setup at SS +19.4 ps, wirelength -0.034% (171,743.9 um), signoff frozen passes (`runs/linkctl-baseline`) |
-| full-size: weakpoints | met | 1,915 markers to 0 in one round, no residual line; signoff's own-deck check passes (run 4, `runs/linkctl-repair`) |
-| full-size: netlist, placement, routing | met | signoff frozen, equiv, lvs, placement and routing pass (run 4) |
-| full-size: timing | **not met** | setup passes at every scene against the unedited reroute's noise (SS +20.6 ps, reroute +19.9, start +23.0); five hold lines fail by 0.01 to 0.4 ps; 31 of 37 bar lines pass (run 4, `bars_run4.txt`) |
-| full-size: wirelength | met | 171,617.2 um, -0.108% against the start and below the legal baseline's 171,743.9 (run 4, signoff) |
-| full-size: rules | **not met** | no router marker, open or short; stock-rule markers in the sampled windows 12,055 against 12,002; stock-rule markers on the wire layers compared by place over the whole die: 750 new and 597 gone against the start (legal baseline: 593 and 513) (run 4, `make drc-linkctl`) |
-| full-size: ECO footprint | improved | 4,883 nets with new wires for 4,812 rerouted, against 18,211 in run 2 (signoff frozen); ECO 29 min, repair 41 min on 14 threads of a loaded machine (run 4) |
-| full-size: replay | met | run 4's change list replayed; signoff frozen, routing and drc against the repair pass, with 0 cells moved and 11 nets wired differently (`runs/linkctl-repair`) |
-| full-size: take-back across rounds | run, not judged | run 5 (new ECO, guide check fixed) took back round 1's 9 windows over their limit and solved them again: 0 markers, no residual, setup at SS +25.4 ps against the start's +23.0, hold at SS +14.2 against +14.6 (abutfix's own timing); its reroute and signoff judgement were lost with the machine (`runs/linkctl-repair`) |
-| packed macro-side rows | **not met** | run C holds 3 weakpoints in packed segments, all beside an SRAM; the packed floorplan gives about 60 (density 1.0) or 35 (0.95) in trials through the clock tree, against about 100, and failed the full flow both ways: detailed placement after hold repair at 1.0, global routing congestion at 0.95 (`runs/linkctl-floorplan`, `runs/linkctl-release`) |
-| reduced block | repair met, 28 of 37 bars | 4,227 cells after synthesis; one round: 178 markers to 0, no residual, 0 router violations, signoff drc, routing and frozen pass (CI run 8). All bars in the guide trial (commit `257b987`, 3 threads): setup WNS at SS 0.25 ps below the unedited reroute in both modes, five hold WNS lines 0.02 ps or less below, four stock rules with more markers in the sampled windows, and wire 0.06 um longer than the baseline's (16,057.6 um against 16,057.5); the replay reproduced the repair exactly (`runs/linkctl-ci-repair`, Guide trial on the reduced block) |
-| CI time | met | 751 s (12.5 min) for 7 of 7 steps on a clean clone with no other run on the machine: test 86 s beside the flow 424 s, then repair 265 s and signoff 62 s beside the faults 234 s (CI run 8) |
-| release 1.0 | **not made** | `make release-linkctl-full` stopped in the start's flow three times (`runs/linkctl-release`), so the baseline, repair, reroute, replay, judgements and bars of the chain have not run |
+| unit and end-to-end tests | pass | CI_TESTS |
+| planted faults | all caught | CI_FAULTS |
+| full-size start | built | run D: setup +3.3 ps and hold +6.6 ps at SS, 37,632 placed cells at 64.7%, 2,054 deck markers on 2,033 weakpoints, no router, DRC or LVS fault; crossings, structure, rtl and gatesim pass, mutants fails (`runs/linkctl-start`) |
+| full-size baseline | run, legal | 714 markers left, 1,896 cells moved with clock-tree, tap, end and dont-touch cells locked, wirelength 175,391.4 um (-0.064%), signoff frozen passes (release run) |
+| full-size: weakpoints | met | 2,054 markers to 0 in one round, no residual line; signoff's own-deck check passes (release run) |
+| full-size: netlist, placement, routing | met | signoff frozen, equiv, lvs, placement and routing pass; 1,490 cells moved, no cell added, removed or resized (release run) |
+| full-size: timing | **not met** | every setup line passes (SS +8.0 ps against the start's +3.3 and the reroute's +6.0); hold WNS fails at func/FF and loopback/FF by 1.0 ps and at func/TT by 0.1 ps, with no noise; 33 of 37 bar lines pass (release run, `runs/linkctl-release/bars.txt`) |
+| full-size: wirelength | met | 175,275.7 um, -0.129% against the start and below the legal baseline's 175,391.4 (release run) |
+| full-size: rules | **not met** | no router marker, open or short; stock-rule markers in the sampled windows rise on three rules by 58; on the wire and via layers of the whole die, compared by place, 680 new and 553 gone against the start (unedited reroute 318 and 374, baseline 577 and 495) (release run, `make drc-linkctl`) |
+| full-size: ECO footprint | improved | 4,324 nets with new wires for 4,240 rerouted (signoff frozen); ECO 10 min 18 s, repair 14 min 53 s on 12 threads (release run) |
+| full-size: replay | met | signoff frozen, routing and drc against the repair pass, with 0 cells moved and 16 nets wired differently (release run) |
+| full-size: take-back across rounds | run, not judged | not needed in the release run (no window over its allowance). Run 5 on run C took back round 1's 9 windows and solved them again, with 0 markers and setup at SS above the start by abutfix's own timing, but its reroute and signoff judgement were lost with the machine (`runs/linkctl-repair`) |
+| packed macro-side rows | **not met** | run D holds 1 weakpoint in 12 packed segments, and no cell was evicted (111 pushes); the packed floorplan gives about 60 beside an SRAM in trials through the clock tree, against about 100, and failed the stock flow in three attempts (`runs/linkctl-floorplan`, `runs/linkctl-release`) |
+| reduced block | repair met, 28 of 37 bars | 4,227 cells after synthesis; one round: 178 markers to 0, no residual, 0 router violations, signoff drc, routing and frozen pass (CI run 12). All bars in the guide trial (commit `257b987`, 3 threads): setup WNS at SS 0.25 ps below the unedited reroute in both modes, five hold WNS lines 0.02 ps or less below, four stock rules with more markers in the sampled windows, and wire 0.06 um longer than the baseline's (16,057.6 um against 16,057.5); the replay reproduced the repair exactly (`runs/linkctl-ci-repair`, Guide trial on the reduced block) |
+| CI time | CI_STATE | CI_TIME |
+| release 1.0 | made, with misses | the release run above, tagged `v1.0`; the timing, rules and packed-row bars are not met |
 
 ## Known issues
 
 Each open target, failing test and part not yet built, with its reason.
 
-1. **Timing bar missed on the full-size block.** Run 4 lost 2.4 ps of setup at the slow corner (+23.0 to +20.6 ps), less
-   than its unedited reroute's 3.1 ps, so setup passes; hold fails at five scenes by 0.01 to 0.4 ps against the
-   reroute. Three attempts were made: a guard band on
+1. **Timing bar missed on the full-size block.** In the release run every setup line passes (SS +8.0 ps against the
+   start's +3.3), but hold WNS fails at func/FF and loopback/FF by 1.0 ps and at func/TT by 0.1 ps, where the
+   unedited reroute lost nothing. The repair's own timing saw the same losses but found no window whose moved pins lie
+   on the nets of the lost paths, so it took nothing back. Run 4 on run C failed five hold lines by 0.01 to 0.4 ps.
+   Three attempts were made: a guard band on
    the cell's own slack (runs on the reduced block), the worst slack over the cell's nets with a tenfold timing weight
    (run 2, 7.9 ps lost), and the batch prediction with the timing take-back of the specification (runs 3 and 4). Run 3
    took back 19 windows and won back 10.5 of the 13.4 ps that its first round lost at SS, but its TT and FF setup stayed
@@ -83,16 +84,19 @@ Each open target, failing test and part not yet built, with its reason.
    repairs it in one round.
 2. **The noise of an unedited reroute depends on the ECO.** The routers are deterministic. With the whole-die pin
    access of runs 1 and 2 the unedited reroute changed 417 nets and kept every slack within 1 ps; with run 4's ECO it
-   changed 3,394 nets, lost 3.1 ps of setup at SS and shortened the wires by 0.13%. Hold noise stays at 0 to 0.3 ps, so
-   sub-picosecond hold losses fail the bar.
+   changed 3,394 nets, lost 3.1 ps of setup at SS and shortened the wires by 0.13%. In the release run it changed
+   3,099 nets, gained 0.1 to 2.7 ps of setup at every corner and lost about 1 ps of hold at SS. Hold noise stays at 0 to 1 ps, so sub-picosecond hold losses
+   fail the bar.
 3. **Prediction error.** The batch prediction takes the difference of two placement estimates, which cannot see the
    branch that the detailed router gives a net with many sinks. Calibrated on run 3 at full size, its error had a
    median of 3 to 4 ps, a 95th percentile of 13 to 15 ps and a worst of 66 to 76 ps at the sinks of the rerouted nets
-   (run record *Full-size link controller repair*). `prediction_margin_ns` stays at its default of 2 ps, so it is not
+   (run record *Full-size link controller repair*). In the release run it was 2.6 to 3.0, 14.9 to 15.8 and 46 to 58 ps
+   over about 24,400 sinks a scene. `prediction_margin_ns` stays at its default of 2 ps, so it is not
    derived from that calibration; the guard band of 50 ps lies above the reduced block's worst error (25 ps) but below
    the full-size worst. Losses caused by wiring that the router changed beside the moved nets are not attributed to
    any window, so the take-back misses them.
-4. **Take-back across rounds shown but not judged.** The guide check stopped run 4's second round, because a moved
+4. **Take-back across rounds shown but not judged.** The release run needed one round, so it did not take back.
+   The guide check stopped run 4's second round, because a moved
    pin that stayed in its old global routing cell kept its old guides. The ECO now gives such pins new guides and
    stops if incremental global routing re-placed any cell (`tests/unit/eco_guides.test`). Run 5 then ran two rounds
    at full size with 0 markers and setup at SS above the start, but its unedited reroute and signoff judgement were
@@ -100,16 +104,18 @@ Each open target, failing test and part not yet built, with its reason.
    needs a whole-die access analysis, pin access runs inside the incremental routing session, which can mark every
    net as changed and reroute the whole die.
 5. **Stock-rule DRC markers rise.** The flow's KLayout deck, run directly on the wire and via layers of the whole
-   die (`make drc-linkctl`), finds 750 markers on run 4 that the start lacks and 597 gone, most on `M4.S.5` and
-   `V5.M6.AUX.2`; the legal baseline gives 593 and 513, run 2 gave 1,430 and 1,316, and run 2's unedited reroute 25
-   and 27. Among run 4's new markers are 7 of `M4.S.3` and 3 of `M4.S.4`, signal wire ends beside the M4 landings of
+   die (`make drc-linkctl`), finds 680 markers on the release run's repair that the start lacks and 553 gone, most on
+   `M4.S.5` (340) and `V5.M6.AUX.2` (328); the unedited reroute gives 318 and 374, and the legal baseline 577 and 495.
+   Run 4 gave 750 and 597, and run 2 1,430 and 1,316. signoff's sampled windows count 58 more markers on three stock
+   rules in the release run. The release run's repair has 8 new `M4.S.3` markers (and 8 gone), and run 4 had 7 of
+   `M4.S.3` and 3 of `M4.S.4`, signal wire ends beside the M4 landings of
    supply via stacks, which the router is not given because the technology LEF lacks those rules. The clip check that
    would reroute the nets of each new marker after the detailed route (`tools/drc_clip.sh` runs the clips) is not
    built into the ECO. The whole deck in deep mode did not finish on the full block in an hour, so the cell-layer and
-   `V1` rules are not compared at full size, and `ACTIVE.LUP.1` is never run by these tools. signoff's sampled windows
-   count 12,055 stock markers on run 4 against 12,002 on the start.
+   `V1` rules are not compared at full size, and `ACTIVE.LUP.1` is never run by these tools.
 6. **Packed macro-side rows not shown at full size.** The block is built on the first start's floorplan (10 um SRAM
-   channels, placement density 0.68), whose routed start held 3 weakpoints in packed segments (run C). Packing the
+   channels, placement density 0.68), whose routed starts hold few weakpoints in packed segments (3 in run C, 1 in
+   run D, where the repair evicted no cell). Packing the
    rows beside the SRAMs needs 6 um channels and a high placement density, which gave about 60 flagged abutments
    beside an SRAM at density 1.0 and about 35 at 0.95 in trials through the clock tree, short of about 100. Three
    different attempts to take that floorplan through the stock flow failed: detailed placement after hold repair at
@@ -118,11 +124,12 @@ Each open target, failing test and part not yet built, with its reason.
    routing ran for over an hour (`runs/linkctl-release`). The stock repair steps find no room for their buffers in
    rows that are packed against the SRAMs. The tool's eviction and push on packed segments are tested on small cases
    only (`tests/unit/packed.test`).
-7. **Release 1.0 not made.** Its chain (`make release-linkctl-full`) is running from a clean clone of commit
-   `9b6aee0` on the first start's floorplan, and none of its figures is in this README yet.
+7. **Release 1.0 made with misses.** The timing bar (item 1), the rules bar (item 5) and the packed macro-side rows
+   (item 6) are not met in the release run. signoff's checks of the start shared the machine with the chain during
+   the repair and the judgements, so its step times are those of a lightly loaded machine.
 8. **The detailed router sweeps the whole die.** Its iterations 0 and 1 visit every tile whatever the batch size, so
-   an ECO of the full block takes about 28 minutes even for a few windows, and a second round cannot fit in the
-   60-minute aim. The iteration cap (`droute_end_iter`, 8) does not change that.
+   an ECO of the full block takes 10 minutes (release run, 12 threads) to 28 minutes (run 4, loaded machine) even for
+   a few windows. The iteration cap (`droute_end_iter`, 8) does not change that.
 9. **The full configuration is smaller than planned.** Synthesis gives 33,015 cells for the full link controller
    against about 45,000. Every unit of the plan is there, and nothing was padded. The reduced configuration has 4,227
    cells against about 3,000, because the framer (1,483) and the receive checker (1,074) cannot shrink further with
