@@ -199,18 +199,21 @@ The flow's KLayout deck on the wire and via layers of the whole die, compared by
 
 Most new markers are `M4.S.5` (340) and `V5.M6.AUX.2` (328) on the rerouted nets.
 
-### Against run 4
+### Against runs 2 and 4
 
-| Figure | Run 4 (run C, one round) | Release (run D, one round) |
-|---|---|---|
-| weakpoints | 1,915 markers to 0 | 2,054 markers to 0 |
-| setup WNS at SS, start / reroute / repair | +23.0 / +19.9 / +20.6 ps | +3.3 / +6.0 / +8.0 ps |
-| hold lines failed | 5, by 0.01 to 0.4 ps | 3, by 0.1 to 1.0 ps |
-| bar lines passed | 31 of 37 | 33 of 37 |
-| wirelength against the start | -0.108% | -0.129% |
-| stock markers by place, new / gone | 750 / 597 | 680 / 553 |
-| nets with new wires (signoff frozen) | 4,883 | 4,324 |
-| repair time | 41 min (14 threads, loaded machine) | 15 min (12 threads) |
+Runs 2 and 4 repaired run C in one round (run record *Full-size link controller repair*). Run C and run D differ, so
+losses are taken against each run's own start.
+
+| Figure | Run 2 (run C) | Run 4 (run C) | Release (run D) |
+|---|---|---|---|
+| weakpoints | 1,915 markers to 0 | 1,915 markers to 0 | 2,054 markers to 0 |
+| setup WNS at SS, start / reroute / repair | +23.0 / +24.0 / +15.1 ps | +23.0 / +19.9 / +20.6 ps | +3.3 / +6.0 / +8.0 ps |
+| setup and hold lines failed | 6 setup, 1 hold | 0 setup, 5 hold by 0.01 to 0.4 ps | 0 setup, 3 hold by 0.1 to 1.0 ps |
+| bar lines passed | 28 of 37 | 31 of 37 | 33 of 37 |
+| wirelength against the start | +0.04% | -0.108% | -0.129% |
+| stock markers by place, new / gone | 1,430 / 1,316 | 750 / 597 | 680 / 553 |
+| nets with new wires (signoff frozen) | 18,211 | 4,883 | 4,324 |
+| repair time | 57 min | 41 min (14 threads, loaded machine) | 15 min (12 threads) |
 
 ### What failed or went unchecked
 
