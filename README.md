@@ -47,8 +47,8 @@ names its run record.
 |---|---|---|
 | pattern deck (ASAP7) | frozen | SHA-256 `c6076215…d385c`; 39 deck tests pass (`make deck-test`), 6 planted deck faults caught (`make deck-faults`) |
 | pair table (ASAP7) | built | 848 masters, 431 profiles, `m1_tip` flags 5.133% of ordered pairs, `v0_cluster` none; sample of 7,000 boundaries agrees (`runs/table-asap7`) |
-| unit and end-to-end tests | pass | CI_TESTS |
-| planted faults | all caught | CI_FAULTS |
+| unit and end-to-end tests | pass | 177 of 177 unit and end-to-end tests and 39 of 39 deck tests pass, no known miss (`make test`, CI run 12) |
+| planted faults | all caught | 14 active of 17 rows caught, 3 shown equivalent (`make faults`, CI run 12) |
 | full-size start | built | run D: setup +3.3 ps and hold +6.6 ps at SS, 37,632 placed cells at 64.7%, 2,054 deck markers on 2,033 weakpoints, no router, DRC or LVS fault; crossings, structure, rtl and gatesim pass, mutants fails (`runs/linkctl-start`) |
 | full-size baseline | run, legal | 714 markers left, 1,896 cells moved with clock-tree, tap, end and dont-touch cells locked, wirelength 175,391.4 um (-0.064%), signoff frozen passes (release run) |
 | full-size: weakpoints | met | 2,054 markers to 0 in one round, no residual line; signoff's own-deck check passes (release run) |
@@ -61,7 +61,7 @@ names its run record.
 | full-size: take-back across rounds | run, not judged | not needed in the release run (no window over its allowance). Run 5 on run C took back round 1's 9 windows and solved them again, with 0 markers and setup at SS above the start by abutfix's own timing, but its reroute and signoff judgement were lost with the machine (`runs/linkctl-repair`) |
 | packed macro-side rows | **not met** | run D holds 1 weakpoint in 12 packed segments, and no cell was evicted (111 pushes); the packed floorplan gives about 60 beside an SRAM in trials through the clock tree, against about 100, and failed the stock flow in three attempts (`runs/linkctl-floorplan`, `runs/linkctl-release`) |
 | reduced block | repair met, 28 of 37 bars | 4,227 cells after synthesis; one round: 178 markers to 0, no residual, 0 router violations, signoff drc, routing and frozen pass (CI run 12). All bars in the guide trial (commit `257b987`, 3 threads): setup WNS at SS 0.25 ps below the unedited reroute in both modes, five hold WNS lines 0.02 ps or less below, four stock rules with more markers in the sampled windows, and wire 0.06 um longer than the baseline's (16,057.6 um against 16,057.5); the replay reproduced the repair exactly (`runs/linkctl-ci-repair`, Guide trial on the reduced block) |
-| CI time | CI_STATE | CI_TIME |
+| CI time | met | 879 s (14.7 min) for 7 of 7 steps on a clean clone: test 117 s beside the flow 526 s, then repair 272 s and signoff 81 s beside the faults 228 s (CI run 12); 751 s on an idle machine (CI run 8) |
 | release 1.0 | made, with misses | the release run above, tagged `v1.0`; the timing, rules and packed-row bars are not met |
 
 ## Known issues

@@ -7,6 +7,27 @@ blocks/linkctl/abutfix_ci.cfg` and judged the result with `signoff run signoff/l
 drc,routing,frozen`. Deck SHA-256 `c6076215…d385c`, pair table SHA-256
 `f5a17a57…ec11ff`.
 
+## CI's clean-clone runs of the 4,227-cell block
+
+CI's runs below are numbered as the README's status names them. Both ran `.ci/run` in a clean clone with an empty
+home folder. Run 8 had the machine to itself, and run 12 followed the release run on an otherwise idle machine.
+
+| Step | CI run 8 (`f9451cf`) | CI run 12 (`f7fc395`) |
+|---|---|---|
+| unit and deck tests, beside the flow | 86 s | 117 s (177 and 39 tests) |
+| stock flow | 424 s | 526 s |
+| repair, then signoff drc, routing and frozen | 265 s, 62 s | 272 s, 81 s |
+| planted faults, beside the repair | 234 s | 228 s (14 caught, 3 equivalent) |
+| total, 7 of 7 steps passed | 751 s | 879 s |
+
+In run 12 the repair cleared every marker in one round and left 2 windows that lose timing in place, as CI's one
+round allows:
+
+```
+abutfix: round 1: 2 windows lose timing at func/slow, func/typical, func/fast, loopback/slow, and no round is left to take them back
+abutfix: repair done: 0 deck markers left, residuals none
+```
+
 ## Guide trial on the reduced block
 
 The worked example of the user guide was run from a clean clone of commit `257b987`, with an empty home folder, by its
