@@ -6,11 +6,11 @@ reports. A record names the commit it ran from and the SHA-256 of the deck and t
 | Record | What it decided |
 |---|---|
 | `table-asap7/` | the ASAP7 pair table and the share of library pairs that each deck rule flags |
-| `linkctl-start/` | the link controller's start: its frozen sources and settings, and its signoff figures |
+| `linkctl-start/` | the link controller's starts (run C for development, run D for the release): sources, settings and signoff figures |
 | `linkctl-ci-repair/` | abutfix on the reduced link controller |
 | `linkctl-repair-dev/` | abutfix on the full-size link controller's first start (development run) |
 | `linkctl-baseline/` | the owner's whitespace script on the full-size start, judged by signoff |
 | `linkctl-repair/` | abutfix five times on the full-size start, with the unedited reroutes, signoff and the bars |
 | `linkctl-eco-footprint/` | which ECO step gave new wires to nets that no moved pin touches, on the reduced link controller |
 | `linkctl-floorplan/` | floorplan trials that leave the rows beside the SRAMs packed |
-| `linkctl-release/` | the full-size release chain from a clean checkout |
+| `linkctl-release/` | the full-size release chain from a clean checkout, and the release run of 1.0 |

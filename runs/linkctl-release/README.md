@@ -122,7 +122,8 @@ macro-side rows: floorplan trials of the full link controller*), and no routed s
 
 ## Fifth attempt: the release run
 
-Commit `9b6aee0`, from a fresh clone with `build/` empty, on 12 threads. The chain ran to its end in 2 h 5 min.
+Commit `9b6aee0`, from a fresh clone with `build/` empty, on 12 threads, with the deck of SHA-256 `c6076215…d385c`
+and the pair table of SHA-256 `f5a17a57…6ec11ff`. The chain ran to its end in 2 h 5 min.
 signoff's crossings, structure, rtl, gatesim and mutants checks ran on the start beside it, on 2 threads.
 
 | Step | Seconds | Status |
