@@ -525,9 +525,10 @@ configuration and a run record, and repair no block with a table whose header na
 Run time and quality
 --------------------
 
-Most of a repair's time is the ECO's detailed route. Run 4 of the full-size link controller took 41 minutes on 14
-threads of a loaded machine, of which the detailed route took 1,710 s, the solve 203 s and the prediction 297 s
-(run record *Full-size link controller repair*). The router's first two iterations visit every tile of the die
+Most of a repair's time is the ECO's detailed route. The release run of the full-size link controller took 15
+minutes on 12 threads, of which the detailed route took 605 s, the prediction 89 s and the solve 63 s (run record
+*Link controller release chain*). Run 4 took 41 minutes on 14 threads of a loaded machine (run record *Full-size
+link controller repair*). The router's first two iterations visit every tile of the die
 however few nets were destroyed, so every round costs about that much again, and even a replay of an empty change
 list routes the whole die.
 
@@ -541,8 +542,8 @@ list routes the whole die.
    * - ``-rounds``
      - a later round takes back windows that lost timing and tries their next-best states. In run 3 at full size
        the second round won back setup at the slow corner from +9.6 to +20.1 ps.
-     - a whole-die detailed route each (2,039 s in run 3's second round). With the current ECO a take-back round can
-       stop at the guide check (README, known issue 4), so the release runs one round.
+     - a whole-die detailed route each (2,039 s in run 3's second round). A round runs only when the one before it
+       took something back, so the release chain allows two (``RELEASE_ROUNDS``), and its release run needed one.
    * - ``guard_band_ns``
      - a penalty on moving cells on nets with little slack, so the solver prefers other cells and states
      - fewer cheap states, and more ``TIMING`` residuals if set high. A band that is the same for every net does
@@ -733,9 +734,9 @@ matter most when you use the tool:
 
 * The timing bar is not met at full size. Moves can cost sub-picosecond hold, and the prediction cannot see which
   branch the detailed router gives a net with many sinks (known issues 1 to 3).
-* A take-back round can stop at the guide check, so run one round (known issue 4).
+* The take-back across rounds ran at full size (run 5) but was not judged by signoff (known issue 4).
 * The detailed router sweeps the whole die in every ECO, and metal fill is redone over the whole die (known issues 8
   and 13).
 * Stock-rule DRC markers by place rise after a repair. Check them with ``make drc-linkctl`` (known issue 5).
-* Only ASAP7 is characterized. IHP SG13G2 is accepted by the configuration but has no table yet (known issue 19).
+* Only ASAP7 is characterized. IHP SG13G2 is accepted by the configuration but has no table yet (known issue 20).
 * A small block is refused by the pin access analysis (known issue 12).
