@@ -340,7 +340,9 @@ proc abutfix::repair::repair {} {
 
     # Identify
     set clock_cells [abutfix::timing::clock_cells $block $timing]
-    set penalties [abutfix::timing::penalties $timing [expr {[config guard_band_ns] + [config reroute_spread_ns]}]]
+    set penalties [abutfix::timing::penalties $timing [expr {[config guard_band_ns] + [config reroute_spread_ns]}] \
+                       $start_timing]
+    abutfix::note "timing: [dict size $penalties] cells within the guard band of the start's worst slack"
     set model [abutfix::layout::build $block $abutfix::config $clock_cells]
     set found [identify $model $markers [dict get $context table]]
     set identification [identification_json $found [llength $markers]]
@@ -525,7 +527,8 @@ proc abutfix::repair::repair {} {
         }
 
         # Weakpoints of the next round, those of the windows taken back included
-        set penalties [abutfix::timing::penalties $timing [expr {[config guard_band_ns] + [config reroute_spread_ns]}]]
+        set penalties [abutfix::timing::penalties $timing [expr {[config guard_band_ns] + [config reroute_spread_ns]}] \
+                           [dict get $context start_timing]]
         set model [abutfix::layout::build $block $abutfix::config $clock_cells]
         set found [identify $model $markers [dict get $context start_table]]
         foreach key [dict get $found deck_only] {
@@ -1467,10 +1470,12 @@ proc abutfix::repair::read_lost {work label} {
                 continue
             }
             set fields [split $line \t]
-            if {[llength $fields] != 4 || [lindex $fields 0] ni {setup hold} || ![string is double -strict [lindex $fields 2]]} {
+            if {[llength $fields] ni {4 5} || [lindex $fields 0] ni {setup hold}
+                    || ![string is double -strict [lindex $fields 2]]} {
                 error "path list $path has a line that does not parse: $line"
             }
-            lappend lines $fields
+            # A line without the capture side's nets counts every net on the launch side
+            lappend lines [lrange [concat $fields {{}}] 0 4]
         }
         close $channel
         dict set result $mode/$corner $lines
@@ -1545,6 +1550,10 @@ proc abutfix::repair::take_back {timing groups applied work label} {
     set nets [dict create]
     set scene_nets [dict create]
     set scenes {}
+    # For each scene and net of a lost path, the sign of a coupling change that makes the loss worse: more
+    # capacitance slows the data path and the launch clock, which costs setup and helps hold, and slows the capture
+    # clock, which helps setup and costs hold. A net on both sides is given 0.
+    set harm [dict create]
     dict for {scene summary} [dict get $timing scenes] {
         set start [dict get $context start_timing scenes $scene]
         set scene_lost 0
@@ -1563,16 +1572,29 @@ proc abutfix::repair::take_back {timing groups applied work label} {
                 }
             }
             foreach entry [dict get $lost $scene] {
-                lassign $entry entry_kind endpoint slack path_nets
+                lassign $entry entry_kind endpoint slack path_nets capture_nets
                 if {$entry_kind ne $kind} {
                     continue
                 }
                 set old [expr {[dict exists $before $endpoint] ? [dict get $before $endpoint] : 0.0}]
                 if {($wns_lost && $slack < [dict get $start ${kind}_wns_ns] - $spread)
                         || ($tns_lost && $slack < 0 && $slack < $old - $spread)} {
+                    set capture [dict create]
+                    foreach net [split $capture_nets " "] {
+                        dict set capture $net 1
+                    }
                     foreach net [split $path_nets " "] {
+                        if {$net eq ""} {
+                            continue
+                        }
                         dict set nets $net 1
                         dict set scene_nets $scene $net 1
+                        set sign [expr {([dict exists $capture $net] ? -1 : 1) * ($kind eq "setup" ? 1 : -1)}]
+                        set key [list $scene $net]
+                        if {[dict exists $harm $key] && [dict get $harm $key] != $sign} {
+                            set sign 0
+                        }
+                        dict set harm $key $sign
                     }
                 }
             }
@@ -1585,10 +1607,13 @@ proc abutfix::repair::take_back {timing groups applied work label} {
         return [dict create ids {} scenes $scenes coupled 0]
     }
 
-    # Nets whose coupling to a lost path changed since the start
+    # Nets whose coupling to a lost path changed since the start in the direction of the loss
     # The ECO reroutes a net on a moved pin whole, and the router can lay it beside a clock trunk or a data net
-    # that carries no moved pin. Changes under the floor are left out as extraction noise.
+    # that carries no moved pin. Each neighbour's changes are summed over the lost paths' nets with the sign that
+    # makes the loss worse, so that a rerouted net whose coupling helped the path is left in place. Sums under the
+    # floor are left out as extraction noise.
     set beside [dict create]
+    set sums [dict create]
     dict for {scene path_nets} $scene_nets {
         lassign [split $scene /] mode corner
         set path_nets [dict keys $path_nets]
@@ -1597,12 +1622,17 @@ proc abutfix::repair::take_back {timing groups applied work label} {
         foreach net $path_nets {
             set old [expr {[dict exists $before $net] ? [dict get $before $net] : {}}]
             set new [expr {[dict exists $after $net] ? [dict get $after $net] : {}}]
+            set sign [dict get $harm [list $scene $net]]
             foreach neighbour [lsort -unique [concat [dict keys $old] [dict keys $new]]] {
                 set change [expr {[dict_value $new $neighbour 0.0] - [dict_value $old $neighbour 0.0]}]
-                if {abs($change) >= $coupling_floor_ff} {
-                    dict set beside $neighbour 1
-                }
+                set key [list $scene $neighbour]
+                dict set sums $key [expr {[dict_value $sums $key 0.0] + $sign * $change}]
             }
+        }
+    }
+    dict for {key sum} $sums {
+        if {$sum >= $coupling_floor_ff} {
+            dict set beside [lindex $key 1] 1
         }
     }
 

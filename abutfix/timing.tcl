@@ -38,10 +38,10 @@ proc abutfix::timing::spef_of {config work label mode corner} {
 }
 
 # Gather the scenes of a label
-# Returns {scenes {MODE/CORNER summary} cells {inst {setup hold}} clock_nets
-# {net 1} sinks {net {inst ...}}}, with slacks in ns, worst over the scenes.
+# Returns {scenes {MODE/CORNER summary} cells {inst {setup hold}} scene_cells {MODE/CORNER {inst {setup hold}}}
+# clock_nets {net 1} sinks {net {inst ...}}}, with slacks in ns; cells holds the worst over the scenes.
 proc abutfix::timing::collect {config work label statuses {with_cells 1}} {
-    set result [dict create scenes {} cells {} clock_nets {} sinks {}]
+    set result [dict create scenes {} cells {} scene_cells {} clock_nets {} sinks {}]
     set sinks [dict create]
     array set seen {}
     foreach scene [abutfix::config::scenes $config] {
@@ -77,6 +77,7 @@ proc abutfix::timing::collect {config work label statuses {with_cells 1}} {
                 continue
             }
             lassign [split $line \t] inst setup hold
+            dict set result scene_cells $mode/$corner $inst [list $setup $hold]
             if {[dict exists $result cells $inst]} {
                 lassign [dict get $result cells $inst] old_setup old_hold
                 set setup [expr {min($setup, $old_setup)}]
@@ -406,7 +407,9 @@ proc abutfix::timing::write_slacks {path keys slacks} {
 # Endpoints below the limits, each with the nets of its worst path
 # The nets include the clock leaf nets of the launching and capturing registers, whose latency the ECO can change,
 # and every net of the launch and capture clock paths from the clock source, whose coupling to rerouted nets can
-# change it too.
+# change it too. A line is KIND ENDPOINT SLACK NETS CAPTURE_NETS, where CAPTURE_NETS are the nets that lie only on
+# the capture clock side (its clock path and the capturing register's leaf net), and the rest of NETS lie on the data
+# path or its launch clock path, or on both clock paths.
 proc abutfix::timing::lost_paths {limits path} {
     set register_nets [dict create]
     foreach pin [all_registers -clock_pins] {
@@ -422,26 +425,38 @@ proc abutfix::timing::lost_paths {limits path} {
         }
         set limit [sta::time_sta_ui [expr {[dict get $limits $kind] * 1e-9}]]
         foreach end [find_timing_paths -path_delay $delay -slack_max $limit -group_path_count 500 -endpoint_path_count 1] {
-            set nets [dict create]
-            set pins [[$end path] pins]
+            set launch [dict create]
+            set capture [dict create]
+            set data_pins [[$end path] pins]
+            set end_inst [expr {[[$end pin] is_top_level_port] ? "" : [db_inst [get_cells -of_objects [$end pin]]]}]
+            set clock_pins {}
             set clock_path [$end target_clk_path]
             if {$clock_path ni {NULL {}}} {
-                set pins [concat $pins [$clock_path pins]]
+                set clock_pins [$clock_path pins]
             }
-            foreach pin $pins {
-                if {[$pin is_top_level_port]} {
-                    continue
-                }
-                set net [get_nets -quiet -of_objects $pin]
-                if {$net ne ""} {
-                    dict set nets [db_net $net] 1
-                }
-                set inst_name [db_inst [get_cells -of_objects $pin]]
-                if {[dict exists $register_nets $inst_name]} {
-                    dict set nets [dict get $register_nets $inst_name] 1
+            foreach side {launch capture} pins [list $data_pins $clock_pins] {
+                foreach pin $pins {
+                    if {[$pin is_top_level_port]} {
+                        continue
+                    }
+                    set net [get_nets -quiet -of_objects $pin]
+                    if {$net ne ""} {
+                        dict set $side [db_net $net] 1
+                    }
+                    set inst_name [db_inst [get_cells -of_objects $pin]]
+                    if {[dict exists $register_nets $inst_name]} {
+                        # The endpoint's register is captured, every other register on the data path launches
+                        set leaf_side [expr {$side eq "launch" && $inst_name eq $end_inst ? "capture" : $side}]
+                        dict set $leaf_side [dict get $register_nets $inst_name] 1
+                    }
                 }
             }
-            puts $channel [join [list $kind [get_full_name [$end pin]] [ns [$end slack]] [join [dict keys $nets] " "]] \t]
+            set nets [dict merge $launch $capture]
+            set capture_only [lmap net [dict keys $capture] {
+                expr {[dict exists $launch $net] ? [continue] : $net}
+            }]
+            puts $channel [join [list $kind [get_full_name [$end pin]] [ns [$end slack]] [join [dict keys $nets] " "] \
+                                     [join $capture_only " "]] \t]
         }
     }
     close $channel
@@ -549,13 +564,45 @@ proc abutfix::timing::ns {seconds} {
     return [format %.4f [expr {$seconds * 1e9}]]
 }
 
+# Each cell's setup and hold margin in ns, from the scenes of timing against the start's worst slacks in reference
+# Without a reference, or without slacks by scene, the margin is the cell's own worst slack over the scenes.
+proc abutfix::timing::margins {timing reference} {
+    if {$reference eq "" || ![dict exists $timing scene_cells] || [dict size [dict get $timing scene_cells]] == 0} {
+        return [dict get $timing cells]
+    }
+    set result [dict create]
+    dict for {scene cells} [dict get $timing scene_cells] {
+        if {![dict exists $reference scenes $scene]} {
+            error "the reference timing has no scene $scene"
+        }
+        set start [dict get $reference scenes $scene]
+        set setup_ref [expr {max([dict get $start setup_wns_ns], 0.0)}]
+        set hold_ref [expr {max([dict get $start hold_wns_ns], 0.0)}]
+        dict for {inst slacks} $cells {
+            lassign $slacks setup hold
+            set setup [expr {$setup - $setup_ref}]
+            set hold [expr {$hold - $hold_ref}]
+            if {[dict exists $result $inst]} {
+                lassign [dict get $result $inst] old_setup old_hold
+                set setup [expr {min($setup, $old_setup)}]
+                set hold [expr {min($hold, $old_hold)}]
+            }
+            dict set result $inst [list $setup $hold]
+        }
+    }
+    return $result
+}
+
 # Penalty of moving each cell, and whether it is critical
 # A cell below the guard band costs its shortfall in ns. A register's clock pin
 # sits on a leaf net that the ECO reroutes whole, so it also carries the
 # shortfall of every other sink of that net.
-proc abutfix::timing::penalties {timing guard} {
+# With the start's timing as reference, the band is counted from each scene's worst slack at the start (zero where
+# the start fails), since the timing bar allows no loss of worst slack however large it is: a cell's margin is the
+# least, over the scenes, of its slack less that reference, for setup and for hold.
+proc abutfix::timing::penalties {timing guard {reference {}}} {
     set own [dict create]
-    dict for {inst slacks} [dict get $timing cells] {
+    dict for {inst slacks} [margins $timing $reference] {
         lassign $slacks setup hold
         set shortfall [expr {max(0.0, $guard - $setup) + max(0.0, $guard - $hold)}]
         if {$shortfall > 0} {

@@ -180,7 +180,7 @@ folder the tool is started in.
    * - ``evict_radius_um``
      - Largest distance of an eviction (default 20).
    * - ``guard_band_ns``
-     - Slack below which a cell's moves carry a timing penalty.
+     - Margin above each scene's worst slack at the start below which a cell's moves carry a timing penalty.
    * - ``reroute_spread_ns``
      - Measured spread of an unedited reroute (default 0). It is added to the guard band, because a rerouted net can
        lose that much with no move at all, and the timing bar allows that much.
@@ -716,8 +716,13 @@ over every pin of the nets on its pins, because the ECO reroutes those nets whol
 Penalty
 ^^^^^^^
 
-A cell with less slack than ``guard_band_ns`` plus ``reroute_spread_ns`` gets a penalty in the window solve: a step of
-10 for any shortfall, plus 1 for each picosecond below the band. A three-site shift costs 2.5 and its wirelength, so
+A cell's margin at a scene is its slack less the scene's worst slack at the start, or less zero where the start
+fails, for setup and for hold alike, and its margin is the least over the scenes. A cell with less margin than
+``guard_band_ns`` plus ``reroute_spread_ns`` gets a penalty in the window solve: a step of 10 for any shortfall, plus
+1 for each picosecond below the band. The band is counted from the worst slack, not from zero, because the timing bar
+allows no loss of worst slack however large it is: on a start with 151 ps of setup slack at its slow corner, a band
+counted from zero would leave the cells of the worst path free to move. Later rounds count the band from the start's
+worst slack too, with the round's own slacks. A three-site shift costs 2.5 and its wirelength, so
 the step alone outweighs the largest shift, and a cell with slack to spare is moved wherever one clears the window,
 however little the other cell lacks.
 
@@ -755,9 +760,18 @@ failing endpoints that are worse than at the start by more than the spread, wher
 path are those of its data path and every net of its launch and capture clock paths from the clock source, the clock
 leaf nets of its launching and capturing registers among them. A window is taken back when one of its moved cells has
 a pin on a net of a lost path, or on a net whose coupling capacitance to a net of a lost path differs between the
-start's extraction and the round's by 0.1 fF or more. The ECO reroutes a net on a moved pin whole, and the detailed
-router can lay it beside a clock trunk or a data net that carries no moved pin. The floor is the extractor's own
-coupling threshold, below which it grounds a coupling capacitor.
+start's extraction and the round's, in the direction of the loss, by 0.1 fF or more. The ECO reroutes a net on a
+moved pin whole, and the detailed router can lay it beside a clock trunk or a data net that carries no moved pin.
+The floor is the extractor's own coupling threshold, below which it grounds a coupling capacitor.
+
+The direction follows the side of the path that a net lies on. More capacitance on a net of the data path or the
+launch clock path makes the arrival later, which costs setup and helps hold; more on a net of the capture clock path
+only (the capturing register's clock leaf net included) makes the capture later, which helps setup and costs hold. A
+net on both clock paths changes both alike and counts for neither. For each neighbour and scene, the changes of its
+coupling to every net of the lost paths are summed with the sign that makes the scene's lost kind worse, and the
+neighbour counts when the sum reaches the floor. A rerouted net that moved away from a data path of a lost setup
+path, or toward its capture clock, is therefore left in place. The list of lost paths gives for each path the nets
+that lie on its capture clock side only.
 
 The states of a window that is taken back are excluded, its cells are put back where they stood before the round,
 and its weakpoints are solved again in the next round. The ECO of the next round therefore moves those cells from

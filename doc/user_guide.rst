@@ -157,7 +157,7 @@ that you start the tool in. ``blocks/linkctl/abutfix.cfg`` is a complete example
      - 20
      -
    * - ``guard_band_ns``
-     - slack below which a cell's moves carry a timing penalty
+     - margin above each scene's worst slack at the start below which a cell's moves carry a timing penalty
      -
      - ``repair``
    * - ``reroute_spread_ns``
