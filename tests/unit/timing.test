@@ -307,4 +307,60 @@ test penalty_outweighs_largest_shift {
     wrap shift_window {penalty_ns} {@ORIGINAL@ 0.0}
 }
 
+# Slacks by scene agree with the worst over the scenes, and each scene's least cell slack is its worst slack
+test scene_slacks_by_scene {
+    set timing [start_timing]
+    set scenes [dict keys [dict get $timing scenes]]
+    check_equal [lsort [dict keys [dict get $timing scene_cells]]] [lsort $scenes] "scenes with cell slacks"
+    set least [dict create]
+    set differ 0
+    dict for {inst slacks} [dict get $timing cells] {
+        set worst_setup 1e30
+        set worst_hold 1e30
+        foreach scene $scenes {
+            check {[dict exists $timing scene_cells $scene $inst]} "$inst has slacks at $scene"
+            lassign [dict get $timing scene_cells $scene $inst] setup hold
+            set worst_setup [expr {min($worst_setup, $setup)}]
+            set worst_hold [expr {min($worst_hold, $hold)}]
+            foreach kind {setup hold} value [list $setup $hold] {
+                if {![dict exists $least $scene $kind] || $value < [dict get $least $scene $kind]} {
+                    dict set least $scene $kind $value
+                }
+            }
+        }
+        lassign $slacks setup hold
+        check {[near $setup $worst_setup] && [near $hold $worst_hold]} \
+            "slacks of $inst ($slacks) are the worst over the scenes ($worst_setup $worst_hold)"
+        foreach scene $scenes {
+            lassign [dict get $timing scene_cells $scene $inst] scene_setup scene_hold
+            if {!([near $scene_setup $setup] && [near $scene_hold $hold])} {
+                incr differ
+            }
+        }
+    }
+    progress "[dict size [dict get $timing cells]] cells at [llength $scenes] scenes,\
+        $differ slacks of a cell at a scene differ from its worst"
+    check {$differ > 0} "some cell has other slacks at some scene than its worst"
+
+    # Check each scene's least cell slack against its worst slack
+    foreach scene $scenes {
+        set summary [dict get $timing scenes $scene]
+        progress "$scene: least cell setup [dict get $least $scene setup] ns and hold [dict get $least $scene hold] ns,\
+            worst slack [dict get $summary setup_wns_ns] ns and [dict get $summary hold_wns_ns] ns"
+        foreach kind {setup hold} {
+            check {[near [dict get $least $scene $kind] [dict get $summary ${kind}_wns_ns]]} \
+                "least cell $kind slack at $scene is the scene's worst"
+        }
+    }
+} -broken {
+    # Give every scene the worst slacks over the scenes
+    wrap start_timing {} {
+        set timing [@ORIGINAL@]
+        foreach scene [dict keys [dict get $timing scenes]] {
+            dict set timing scene_cells $scene [dict get $timing cells]
+        }
+        return $timing
+    }
+}
+
 harness::finish

@@ -81,12 +81,15 @@ test capture_clock_path_listed {
     }
 }
 
-# Take back the round of the coupling case, with the database's cells and nets given by the case
+# Take back the round of a coupling case, with the database's cells and nets given by the case
+# The case's round.tcl may name its scene, func/fast by default.
 proc coupling_take_back {work} {
-    source [case takeback_coupling/round.tcl]
-    set abutfix::config [dict create mode {func {}} corner {fast {}} reroute_spread_ns 0.0]
+    set scene func/fast
+    source [file join $work round.tcl]
+    lassign [split $scene /] mode corner
+    set abutfix::config [dict create mode [dict create $mode {}] corner [dict create $corner {}] reroute_spread_ns 0.0]
     dict set abutfix::repair::context start_lost [abutfix::repair::read_lost $work start]
-    dict set abutfix::repair::context start_timing [dict create scenes [dict create func/fast $start_summary]]
+    dict set abutfix::repair::context start_timing [dict create scenes [dict create $scene $start_summary]]
     dict set abutfix::repair::context block case_block
     set ::case_nets $cell_nets
     stub abutfix::layout::cell_nets {inst} {
@@ -99,7 +102,7 @@ proc coupling_take_back {work} {
         lappend groups [dict create id $id moves $moves plain [dict create id $id moves $moves]]
     }
     set ids [lmap window $windows {lindex $window 0}]
-    return [abutfix::repair::take_back [dict create scenes [dict create func/fast $round_summary]] $groups $ids \
+    return [abutfix::repair::take_back [dict create scenes [dict create $scene $round_summary]] $groups $ids \
                 $work round1]
 }
 
@@ -136,6 +139,174 @@ test coupling_needs_parasitics {
     wrap coupling_take_back {work} {
         file copy [case takeback_coupling/round1.func.fast.spef] $work
         @ORIGINAL@ $work
+    }
+}
+
+# Nets and capture side of the listed path of a kind to an endpoint at a scene
+proc path_entry {lost scene kind endpoint} {
+    foreach entry [dict get $lost $scene] {
+        lassign $entry entry_kind name slack nets capture
+        if {$entry_kind eq $kind && $name eq $endpoint} {
+            return [list [split $nets " "] [lsearch -all -inline -not -exact [split $capture " "] ""]]
+        }
+    }
+    fail "no $kind path to $endpoint listed at $scene"
+}
+
+# The capture side of a path to capture/D holds its capture trunk and leaf, and neither the root nor the data path
+test capture_side_listed {
+    set lost [tree_lost]
+    foreach scene [dict keys $lost] {
+        foreach kind {hold setup} {
+            lassign [path_entry $lost $scene $kind capture/D] nets capture
+            progress "$scene: $kind path to capture/D lists [lsort $capture] on its capture side only"
+            check_equal [lsort $capture] {clk_capture clk_trunk} "capture side of the $kind path to capture/D at $scene"
+            foreach net $capture {
+                check {$net in $nets} "capture side net $net among the nets of the $kind path at $scene"
+            }
+            foreach net {clk_root clk_launch q_launch} {
+                check {$net in $nets} "net $net on the $kind path to capture/D at $scene"
+            }
+        }
+
+        # Check the path that capture launches to out_q, whose capture clock has no net
+        lassign [path_entry $lost $scene setup out_q] nets capture
+        progress "$scene: setup path to out_q lists {[lsort $capture]} on its capture side only"
+        check {"clk_capture" in $nets && "clk_capture" ni $capture} \
+            "clk_capture, the leaf net of the launching register, on the launch side at $scene"
+    }
+} -broken {
+    # Put the root on the capture side too
+    wrap tree_lost {} {
+        set lost [@ORIGINAL@]
+        dict for {scene entries} $lost {
+            dict set lost $scene [lmap entry $entries {
+                lreplace $entry 4 4 [string trim "[lindex $entry 4] clk_root"]
+            }]
+        }
+        return $lost
+    }
+}
+
+# Change a file by a string map, and fail if the map changes nothing
+proc edit_file {path mapping} {
+    set text [read_file $path]
+    set changed [string map $mapping $text]
+    if {$changed eq $text} {
+        fail "edit of $path changed nothing"
+    }
+    write_file $path $changed
+}
+
+# Scratch copy of the coupling case whose round loses setup on the same path, with the same coupling changes
+proc setup_coupling_case {name} {
+    set work [scratch $name]
+    file delete -force $work
+    file copy [case takeback_coupling] $work
+    edit_file [file join $work round.tcl] {
+        "set round_summary {setup_wns_ns 0.2246 setup_tns_ns 0.0 hold_wns_ns 0.0108 hold_tns_ns 0.0}"
+        "set round_summary {setup_wns_ns 0.2100 setup_tns_ns 0.0 hold_wns_ns 0.0118 hold_tns_ns 0.0}"
+    }
+    edit_file [file join $work round1.func.fast.lost] [list "hold\tbank_ram/addr_in\[0\]\t0.0108\t" \
+                                                           "setup\tbank_ram/addr_in\[0\]\t0.2100\t"]
+    return $work
+}
+
+# Rerouted nets that moved toward the capture clock help setup, so a setup loss takes none of them back
+test setup_loss_keeps_capture_side_coupling {
+    set taken [coupling_take_back [setup_coupling_case coupling_setup]]
+    progress "coupling case losing setup: take-back $taken"
+    check_equal [dict get $taken scenes] {func/fast} "scenes that lost timing"
+    check_equal [dict get $taken ids] {} "windows taken back"
+} -broken {
+    # Drop the capture side from the lost line
+    wrap setup_coupling_case {name} {
+        set work [@ORIGINAL@ $name]
+        set path [file join $work round1.func.fast.lost]
+        write_file $path "[join [lrange [split [string trim [read_file $path]] \t] 0 3] \t]\n"
+        return $work
+    }
+}
+
+# On a setup loss, a neighbour whose coupling to the data path rose is taken back, one whose coupling fell is not,
+# and one whose rise and fall sum to less than the floor is not
+test setup_coupling_direction_on_data_path {
+    set taken [coupling_take_back [case takeback_direction]]
+    progress "direction case: take-back $taken"
+    check_equal [dict get $taken scenes] {func/slow} "scenes that lost timing"
+    set ids [dict get $taken ids]
+    check {"w_toward" in $ids} "w_toward, whose toward_net was laid beside d_2, is taken back"
+    check {"w_away" ni $ids} "w_away, whose away_net moved away from d_1, is left in place"
+    check {"w_shuffle" ni $ids} "w_shuffle, whose shuffle_net moved from d_1 to d_2 for 0.05 fF, is left in place"
+} -broken {
+    # Swap the start's and the round's parasitics
+    set work [scratch direction_swapped]
+    file delete -force $work
+    file copy [case takeback_direction] $work
+    file rename [file join $work start.func.slow.spef] [file join $work swap.spef]
+    file rename [file join $work round1.func.slow.spef] [file join $work start.func.slow.spef]
+    file rename [file join $work swap.spef] [file join $work round1.func.slow.spef]
+    redirect_case takeback_direction $work
+}
+
+# A net on both clock paths counts for neither side, so coupling to the clock root alone takes nothing back
+test common_clock_net_counts_for_neither {
+    set taken [coupling_take_back [case takeback_direction]]
+    progress "direction case: take-back $taken"
+    check {"w_root" ni [dict get $taken ids]} "w_root, whose root_net was laid beside clk_root only, is left in place"
+} -broken {
+    # Lay root_net beside d_1 instead of clk_root
+    set work [scratch direction_root_on_data]
+    file delete -force $work
+    file copy [case takeback_direction] $work
+    edit_file [file join $work round1.func.slow.spef] {
+        "2 *1:1 *10:1 0.000600\n" ""
+        "2 *10:1 *1:1 0.000600" "2 *10:1 *5:1 0.000600"
+        "2 *5:1 *7:1 0.000200\n" "2 *5:1 *7:1 0.000200\n3 *5:1 *10:1 0.000600\n"
+    }
+    redirect_case takeback_direction $work
+}
+
+# Folder with a start list of lost paths at func/fast, one line a path
+proc lost_folder {name lines} {
+    set work [scratch $name]
+    file delete -force $work
+    write_file [file join $work start.func.fast.lost] "[join $lines \n]\n"
+    set abutfix::config [dict create mode {func {}} corner {fast {}}]
+    return $work
+}
+
+# A line of three or six fields stops the reading
+test lost_line_field_count {
+    foreach line [list "hold\tcapture/D\t0.0233" "hold\tcapture/D\t0.0233\tq_launch clk_trunk\tclk_trunk\tclk_root"] {
+        set work [lost_folder lost_fields [list $line]]
+        set count [llength [split $line \t]]
+        set message [check_error {abutfix::repair::read_lost $work start} "*start.func.fast.lost*" \
+                         "reading a line of $count fields"]
+        progress "line of $count fields: $message"
+    }
+} -broken {
+    # Write a line of five fields instead
+    wrap lost_folder {name lines} {
+        @ORIGINAL@ $name [list "hold\tcapture/D\t0.0233\tq_launch clk_trunk\tclk_trunk"]
+    }
+}
+
+# A line of four fields, as written before the capture side was listed, is read with an empty capture side
+test four_field_line_read {
+    set nets "q_launch clk_launch clk_root clk clk_capture clk_trunk"
+    set work [lost_folder lost_four [list "setup\tcapture/D\t0.3232\t$nets"]]
+    set entries [dict get [abutfix::repair::read_lost $work start] func/fast]
+    progress "four-field line read as $entries"
+    check_equal [llength $entries] 1 "paths read"
+    set entry [lindex $entries 0]
+    check_equal [llength $entry] 5 "fields of the path read"
+    check_equal [lrange $entry 0 3] [list setup capture/D 0.3232 $nets] "kind, endpoint, slack and nets"
+    check_equal [lindex $entry 4] "" "capture side"
+} -broken {
+    # Give the line a capture side
+    wrap lost_folder {name lines} {
+        @ORIGINAL@ $name [lmap line $lines {string cat $line "\tclk_capture clk_trunk"}]
     }
 }
 
