@@ -1470,12 +1470,12 @@ proc abutfix::repair::read_lost {work label} {
                 continue
             }
             set fields [split $line \t]
-            if {[llength $fields] ni {4 5} || [lindex $fields 0] ni {setup hold}
+            if {[llength $fields] ni {4 5 6} || [lindex $fields 0] ni {setup hold}
                     || ![string is double -strict [lindex $fields 2]]} {
                 error "path list $path has a line that does not parse: $line"
             }
-            # A line without the capture side's nets counts every net on the launch side
-            lappend lines [lrange [concat $fields {{}}] 0 4]
+            # A line without the capture side's or the common nets counts every net on the launch side
+            lappend lines [lrange [concat $fields {{} {}}] 0 5]
         }
         close $channel
         dict set result $mode/$corner $lines
@@ -1572,7 +1572,7 @@ proc abutfix::repair::take_back {timing groups applied work label} {
                 }
             }
             foreach entry [dict get $lost $scene] {
-                lassign $entry entry_kind endpoint slack path_nets capture_nets
+                lassign $entry entry_kind endpoint slack path_nets capture_nets common_nets
                 if {$entry_kind ne $kind} {
                     continue
                 }
@@ -1581,7 +1581,10 @@ proc abutfix::repair::take_back {timing groups applied work label} {
                         || ($tns_lost && $slack < 0 && $slack < $old - $spread)} {
                     set capture [dict create]
                     foreach net [split $capture_nets " "] {
-                        dict set capture $net 1
+                        dict set capture $net -1
+                    }
+                    foreach net [split $common_nets " "] {
+                        dict set capture $net 0
                     }
                     foreach net [split $path_nets " "] {
                         if {$net eq ""} {
@@ -1589,7 +1592,8 @@ proc abutfix::repair::take_back {timing groups applied work label} {
                         }
                         dict set nets $net 1
                         dict set scene_nets $scene $net 1
-                        set sign [expr {([dict exists $capture $net] ? -1 : 1) * ($kind eq "setup" ? 1 : -1)}]
+                        set side [expr {[dict exists $capture $net] ? [dict get $capture $net] : 1}]
+                        set sign [expr {$side * ($kind eq "setup" ? 1 : -1)}]
                         set key [list $scene $net]
                         if {[dict exists $harm $key] && [dict get $harm $key] != $sign} {
                             set sign 0

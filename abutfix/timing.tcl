@@ -407,9 +407,9 @@ proc abutfix::timing::write_slacks {path keys slacks} {
 # Endpoints below the limits, each with the nets of its worst path
 # The nets include the clock leaf nets of the launching and capturing registers, whose latency the ECO can change,
 # and every net of the launch and capture clock paths from the clock source, whose coupling to rerouted nets can
-# change it too. A line is KIND ENDPOINT SLACK NETS CAPTURE_NETS, where CAPTURE_NETS are the nets that lie only on
-# the capture clock side (its clock path and the capturing register's leaf net), and the rest of NETS lie on the data
-# path or its launch clock path, or on both clock paths.
+# change it too. A line is KIND ENDPOINT SLACK NETS CAPTURE_NETS COMMON_NETS, where CAPTURE_NETS lie only on the
+# capture clock side (its clock path and the capturing register's leaf net), COMMON_NETS on both the launch and the
+# capture side, and the rest of NETS on the data path or its launch clock path.
 proc abutfix::timing::lost_paths {limits path} {
     set register_nets [dict create]
     foreach pin [all_registers -clock_pins] {
@@ -452,11 +452,17 @@ proc abutfix::timing::lost_paths {limits path} {
                 }
             }
             set nets [dict merge $launch $capture]
-            set capture_only [lmap net [dict keys $capture] {
-                expr {[dict exists $launch $net] ? [continue] : $net}
-            }]
+            set capture_only {}
+            set common {}
+            foreach net [dict keys $capture] {
+                if {[dict exists $launch $net]} {
+                    lappend common $net
+                } else {
+                    lappend capture_only $net
+                }
+            }
             puts $channel [join [list $kind [get_full_name [$end pin]] [ns [$end slack]] [join [dict keys $nets] " "] \
-                                     [join $capture_only " "]] \t]
+                                     [join $capture_only " "] [join $common " "]] \t]
         }
     }
     close $channel
@@ -565,10 +571,13 @@ proc abutfix::timing::ns {seconds} {
 }
 
 # Each cell's setup and hold margin in ns, from the scenes of timing against the start's worst slacks in reference
-# Without a reference, or without slacks by scene, the margin is the cell's own worst slack over the scenes.
+# Without a reference, the margin is the cell's own worst slack over the scenes.
 proc abutfix::timing::margins {timing reference} {
-    if {$reference eq "" || ![dict exists $timing scene_cells] || [dict size [dict get $timing scene_cells]] == 0} {
+    if {$reference eq ""} {
         return [dict get $timing cells]
+    }
+    if {![dict exists $timing scene_cells] || [dict size [dict get $timing scene_cells]] == 0} {
+        error "the timing has no slacks by scene to count the guard band from the start's worst slack"
     }
     set result [dict create]
     dict for {scene cells} [dict get $timing scene_cells] {

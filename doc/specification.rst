@@ -771,7 +771,7 @@ net on both clock paths changes both alike and counts for neither. For each neig
 coupling to every net of the lost paths are summed with the sign that makes the scene's lost kind worse, and the
 neighbour counts when the sum reaches the floor. A rerouted net that moved away from a data path of a lost setup
 path, or toward its capture clock, is therefore left in place. The list of lost paths gives for each path the nets
-that lie on its capture clock side only.
+that lie on its capture clock side only and those that lie on both clock paths.
 
 The states of a window that is taken back are excluded, its cells are put back where they stood before the round,
 and its weakpoints are solved again in the next round. The ECO of the next round therefore moves those cells from

@@ -276,9 +276,9 @@ proc lost_folder {name lines} {
     return $work
 }
 
-# A line of three or six fields stops the reading
+# A line of three or seven fields stops the reading
 test lost_line_field_count {
-    foreach line [list "hold\tcapture/D\t0.0233" "hold\tcapture/D\t0.0233\tq_launch clk_trunk\tclk_trunk\tclk_root"] {
+    foreach line [list "hold\tcapture/D\t0.0233" "hold\tcapture/D\t0.0233\tq_launch clk_trunk\tclk_trunk\tclk_root\tclk"] {
         set work [lost_folder lost_fields [list $line]]
         set count [llength [split $line \t]]
         set message [check_error {abutfix::repair::read_lost $work start} "*start.func.fast.lost*" \
@@ -300,9 +300,10 @@ test four_field_line_read {
     progress "four-field line read as $entries"
     check_equal [llength $entries] 1 "paths read"
     set entry [lindex $entries 0]
-    check_equal [llength $entry] 5 "fields of the path read"
+    check_equal [llength $entry] 6 "fields of the path read"
     check_equal [lrange $entry 0 3] [list setup capture/D 0.3232 $nets] "kind, endpoint, slack and nets"
     check_equal [lindex $entry 4] "" "capture side"
+    check_equal [lindex $entry 5] "" "nets on both clock paths"
 } -broken {
     # Give the line a capture side
     wrap lost_folder {name lines} {
