@@ -10,6 +10,7 @@ namespace eval abutfix::repair {
     variable prediction_passes 3
     # The extractor grounds coupling under 0.1 fF (RCX-0440), so a smaller change between two extractions is noise.
     variable coupling_floor_ff 0.1
+    variable rounding_ns 0.0001
     variable window_log {}
     variable evict_serial 0
 }
@@ -1433,12 +1434,12 @@ proc abutfix::repair::scene_fields {args} {
 
 # Job fields of a round's timing: the pins that the prediction watched, and the limits of lost paths
 proc abutfix::repair::check_fields {files start} {
+    variable rounding_ns
     set result [dict create]
-    set spread [config reroute_spread_ns]
     dict for {scene summary} [dict get $start scenes] {
         set limits [dict create]
         foreach kind {setup hold} {
-            dict set limits $kind [expr {max([dict get $summary ${kind}_wns_ns] - $spread, 0.0)}]
+            dict set limits $kind [expr {max([dict get $summary ${kind}_wns_ns] - $rounding_ns, 0.0)}]
         }
         dict set result $scene limits $limits
         if {[dict exists $files $scene]} {
@@ -1536,7 +1537,7 @@ proc abutfix::repair::calibrate {files work label applied} {
 }
 
 # Windows to take back after a round
-# A scene whose worst or total setup or hold slack fell below the start by more than the reroute spread has lost
+# A scene whose worst or total setup or hold slack fell below the start by more than rounding has lost
 # paths: those to endpoints below the start's worst slack, and for the total, failing endpoints that got worse.
 # A window is taken back when a net on one of its moved pins lies on such a path, or runs beside one with a coupling
 # that changed since the start. Returns {ids scenes coupled}, where coupled counts the windows found by coupling
@@ -1544,7 +1545,11 @@ proc abutfix::repair::calibrate {files work label applied} {
 proc abutfix::repair::take_back {timing groups applied work label} {
     variable context
     variable coupling_floor_ff
-    set spread [config reroute_spread_ns]
+    variable rounding_ns
+
+    # The bar counts a loss against the same run's unedited reroute, which can lose less than the calibrated spread,
+    # so only rounding is allowed here
+    set spread $rounding_ns
     set lost [read_lost $work $label]
     set start_lost [dict get $context start_lost]
     set nets [dict create]

@@ -182,8 +182,8 @@ folder the tool is started in.
    * - ``guard_band_ns``
      - Margin above each scene's worst slack at the start below which a cell's moves carry a timing penalty.
    * - ``reroute_spread_ns``
-     - Measured spread of an unedited reroute (default 0). It is added to the guard band, because a rerouted net can
-       lose that much with no move at all, and the timing bar allows that much.
+     - Measured spread of an unedited reroute (default 0). It is added to the guard band and to each path's
+       allowance in the prediction, because a rerouted net can lose that much with no move at all.
    * - ``prediction_margin_ns``
      - Error of the batch prediction that is tolerated before the route (default 0.002). It is added to each path's
        allowance, and should be set from the calibration of earlier runs (`Timing`_).
@@ -754,9 +754,11 @@ Take-back
 ^^^^^^^^^
 
 After the ECO the round's result is extracted and timed at every scene. A scene has lost timing when its worst or
-total setup or hold slack is below the start's by more than ``reroute_spread_ns``. Its lost paths are the worst
-paths to the endpoints below the start's worst slack less the spread, where the worst slack was lost, and to the
-failing endpoints that are worse than at the start by more than the spread, where the total was lost. The nets of a
+total setup or hold slack is below the start's by more than 0.1 ps, which is rounding. The spread is not allowed here,
+because the timing bar counts a loss against the unedited reroute of the same run, which can lose less than the
+calibrated spread. Its lost paths are the worst paths to the endpoints below the start's worst slack less 0.1 ps,
+where the worst slack was lost, and to the failing endpoints that are worse than at the start by more than 0.1 ps,
+where the total was lost. The nets of a
 path are those of its data path and every net of its launch and capture clock paths from the clock source, the clock
 leaf nets of its launching and capturing registers among them. A window is taken back when one of its moved cells has
 a pin on a net of a lost path, or on a net whose coupling capacitance to a net of a lost path differs between the

@@ -4,7 +4,7 @@ AEAD_THREADS ?= 4
 AEAD_ROUNDS ?= 3
 AEAD_CHECKS ?= timing,routing,drc,lvs,placement,frozen,equiv,antenna
 AEAD_SIGNOFF_CORES ?= 4
-AEAD_RELEASE_ROUNDS ?= 2
+AEAD_RELEASE_ROUNDS ?= 3
 AEAD_DRC_THREADS ?= 4
 AEAD_STOCK_DECK ?= $(FLOW_HOME)/platforms/ihp-sg13g2/drc/sg13g2_minimal.lydrc
 AEAD_REPAIR_CONFIG ?= blocks/aead/abutfix.cfg
@@ -150,7 +150,7 @@ pictures-$(2):
 release-$(2):
 	$$(MAKE) --no-print-directory repair-$(2)
 	$$(MAKE) --no-print-directory -j2 reroute-$(2) replay-$(2)
-	$$(MAKE) --no-print-directory -j5 judge-$(2)
+	$$(MAKE) --no-print-directory -j$$(RELEASE_JUDGE_JOBS) judge-$(2)
 	$$(MAKE) --no-print-directory bars-$(2)
 
 # The whole chain from an empty build/, with each step's start, seconds and exit status in times.tsv
@@ -168,7 +168,7 @@ release-$(2)-full:
 	    && test -f $$($(2)_REPAIR)/final.odb && test -f $$($(2)_REPAIR)/report.json)
 	$$(call release_step,reroute+replay,$$(RELEASE_MAKE) -j2 reroute-$(2) replay-$(2) \
 	    && test -f $$($(2)_REROUTE)/final.odb && test -f $$($(2)_REPLAY)/final.odb)
-	$$(call release_step,judges,$$(RELEASE_MAKE) -j4 judge-$(2)-reroute judge-$(2)-repair judge-$(2)-baseline \
+	$$(call release_step,judges,$$(RELEASE_MAKE) -j$$(RELEASE_JUDGE_JOBS) judge-$(2)-reroute judge-$(2)-repair judge-$(2)-baseline \
 	    judge-$(2)-replay,keep)
 	$$(call release_step,bars,$$(RELEASE_MAKE) bars-$(2) > $$(RELEASE)/bars.txt 2>&1; s=$$$$?; cat $$(RELEASE)/bars.txt; \
 	    (exit $$$$s),keep)

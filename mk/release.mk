@@ -8,8 +8,11 @@
 
 RELEASE := build/release
 RELEASE_CORES ?= 12
-# Two repair rounds, so that windows whose moves cost timing in the first round are taken back and solved again
-RELEASE_ROUNDS ?= 2
+# Three repair rounds, so that windows whose moves cost timing are taken back and solved again twice. A round runs
+# only when the one before it took something back.
+RELEASE_ROUNDS ?= 3
+# Judges side by side; five full-size link controller judges at once ran out of memory on 48 GB
+RELEASE_JUDGE_JOBS ?= 2
 RELEASE_MAKE = $(MAKE) --no-print-directory
 
 .PHONY: release-linkctl-full
@@ -33,7 +36,7 @@ release-linkctl-full:
 	    && test -f $(LINKCTL_REPAIR)/final.odb && test -f $(LINKCTL_REPAIR)/report.json)
 	$(call release_step,reroute+replay,$(RELEASE_MAKE) -j2 reroute-linkctl replay-linkctl \
 	    && test -f $(LINKCTL_REROUTE)/final.odb && test -f $(LINKCTL_REPLAY)/final.odb)
-	$(call release_step,judges,$(RELEASE_MAKE) -j4 judge-linkctl-reroute judge-linkctl-repair \
+	$(call release_step,judges,$(RELEASE_MAKE) -j$(RELEASE_JUDGE_JOBS) judge-linkctl-reroute judge-linkctl-repair \
 	    judge-linkctl-baseline judge-linkctl-replay,keep)
 	$(call release_step,bars,$(RELEASE_MAKE) bars-linkctl > $(RELEASE)/bars.txt 2>&1; s=$$?; cat $(RELEASE)/bars.txt; \
 	    (exit $$s),keep)

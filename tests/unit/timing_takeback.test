@@ -83,11 +83,12 @@ test capture_clock_path_listed {
 
 # Take back the round of a coupling case, with the database's cells and nets given by the case
 # The case's round.tcl may name its scene, func/fast by default.
-proc coupling_take_back {work} {
+proc coupling_take_back {work {spread 0.0}} {
     set scene func/fast
     source [file join $work round.tcl]
     lassign [split $scene /] mode corner
-    set abutfix::config [dict create mode [dict create $mode {}] corner [dict create $corner {}] reroute_spread_ns 0.0]
+    set abutfix::config [dict create mode [dict create $mode {}] corner [dict create $corner {}] \
+                             reroute_spread_ns $spread]
     dict set abutfix::repair::context start_lost [abutfix::repair::read_lost $work start]
     dict set abutfix::repair::context start_timing [dict create scenes [dict create $scene $start_summary]]
     dict set abutfix::repair::context block case_block
@@ -312,3 +313,15 @@ test four_field_line_read {
 }
 
 harness::finish
+
+# A loss smaller than the reroute spread but above rounding is taken back, since the bar compares with the same
+# run's unedited reroute, which can lose less than the spread
+test loss_under_spread_taken_back {
+    set taken [coupling_take_back [case takeback_coupling] 0.003]
+    progress "coupling case with a spread of 3 ps against a hold loss of 1 ps: take-back $taken"
+    check_equal [lsort [dict get $taken ids]] {w_flip w_shift} "windows taken back"
+    check_equal [dict get $taken scenes] {func/fast} "scenes that lost timing"
+} -broken {
+    # Allow the spread in the take-back, as before
+    set abutfix::repair::rounding_ns 0.003
+}
