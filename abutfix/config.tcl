@@ -33,6 +33,8 @@ namespace eval abutfix::config {
         prediction_margin_ns number 0.002
         min_layer       word    {}
         max_layer       word    {}
+        eco_max_layer   word    {}
+        eol_keepout     keepout {}
         droute_end_iter count   8
         neighbour_halo_um number {}
         stock_deck      file    {}
@@ -89,7 +91,8 @@ proc abutfix::config::read {path command} {
 
     # Defaults
     set config [dict create path [file normalize $path] corner {} mode {} spef {} dont_touch {} \
-                    fill_masters {} fill_forbidden {} fill_density_layer {} metal_fill_rules {} layer_map {} deck_layers {}]
+                    fill_masters {} fill_forbidden {} fill_density_layer {} metal_fill_rules {} layer_map {} deck_layers {} \
+                    eol_keepout {}]
     set kinds [dict create]
     foreach {key kind default} $keys {
         dict set kinds $key $kind
@@ -121,7 +124,7 @@ proc abutfix::config::read {path command} {
             abutfix::fail "$path line $line_number: unknown key '$key'"
         }
         set kind [dict get $kinds $key]
-        if {$kind ni {corner mode spef} && $key in $seen} {
+        if {$kind ni {corner mode spef keepout} && $key in $seen} {
             abutfix::fail "$path line $line_number: key $key is given twice"
         }
         lappend seen $key
@@ -213,6 +216,26 @@ proc abutfix::config::read {path command} {
                     lappend files [file_value $sdc $path $line_number]
                 }
                 dict set config mode $name $files
+            }
+            keepout {
+                if {[llength $values] != 5} {
+                    abutfix::fail "$path line $line_number: eol_keepout takes a layer, the end-of-line width and the backward, side and forward extensions in um"
+                }
+                set layer [lindex $values 0]
+                if {[dict exists $config eol_keepout $layer]} {
+                    abutfix::fail "$path line $line_number: eol_keepout on $layer is given twice"
+                }
+                set sizes [lrange $values 1 end]
+                foreach value $sizes {
+                    if {![string is double -strict $value] || $value < 0} {
+                        abutfix::fail "$path line $line_number: eol_keepout value '$value' is not a length of zero or more"
+                    }
+                }
+                lassign $sizes width backward side forward
+                if {$width == 0 || $side == 0 || $backward + $forward == 0} {
+                    abutfix::fail "$path line $line_number: eol_keepout on $layer needs a width, a side extension and a backward or forward extension above zero"
+                }
+                dict set config eol_keepout $layer $sizes
             }
             spef {
                 if {[llength $values] != 2} {

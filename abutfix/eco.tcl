@@ -75,6 +75,7 @@ proc abutfix::eco::Attempt {config in_db groups work label options} {
     set job [dict create in_db $in_db out_db $prefix.odb out_def $prefix.def prefix $prefix \
                  groups $groups extra_nets [dict get $options extra_nets] takeback [dict get $options takeback] \
                  min_layer [dict get $config min_layer] max_layer [Value $options max_layer [dict get $config max_layer]] \
+                 guide_max_layer [Value $config eco_max_layer ""] eol_keepout [Value $config eol_keepout {}] \
                  metal_fill_rules [dict get $config metal_fill_rules] threads [abutfix::threads]]
     foreach key {droute_end_iter neighbour_halo_um} {
         dict set job $key [expr {[dict exists $config $key] ? [dict get $config $key] : ""}]
@@ -192,14 +193,16 @@ proc abutfix::eco::child_main {job_path} {
     set tech [[$block getDataBase] getTech]
     set min_layer [dict get $job min_layer]
     set max_layer [dict get $job max_layer]
-    set_routing_layers -signal $min_layer-$max_layer
-    if {[$block getMinLayerForClock] > 0} {
-        set clock_bottom [[$tech findRoutingLayer [$block getMinLayerForClock]] getName]
-        set_routing_layers -clock $clock_bottom-$max_layer
-    }
+    set guide_max_layer [expr {[Value $job guide_max_layer ""] ne "" ? [dict get $job guide_max_layer] : $max_layer}]
+    Layers $block $min_layer $guide_max_layer
+
+    # Give the router the configuration's end-of-line keep-outs before any router step reads the technology
+    set keepouts [Keepouts $tech [Value $job eol_keepout {}]]
+
     set groups [dict get $job groups]
     set direction [expr {[dict exists $job direction] && [dict get $job direction] ne "" ? [dict get $job direction] : "forward"}]
-    set route_options [dict create report $prefix.drc.rpt end_iter [dict get $job droute_end_iter]]
+    set route_options [dict create report $prefix.drc.rpt end_iter [dict get $job droute_end_iter] \
+                           layers [list $min_layer $guide_max_layer $max_layer]]
     if {[dict exists $job blocks]} {
         dict set route_options blocks [dict get $job blocks]
     }
@@ -362,8 +365,11 @@ proc abutfix::eco::child_main {job_path} {
         puts "abutfix: metal fill redone, [llength [$block getFills]] shapes for $metal_fill"
     }
 
-    # Connect supplies and write
+    # Connect supplies and write, with the technology as it was read
     abutfix::timed seconds {
+        foreach rule $keepouts {
+            odb::dbTechLayerEolKeepOutRule_destroy $rule
+        }
         global_connect
         write_db [dict get $job out_db]
         write_def [dict get $job out_def]
@@ -371,6 +377,40 @@ proc abutfix::eco::child_main {job_path} {
     lappend steps write $seconds
     dict set result status [expr {[llength $markers] ? "violations" : "clean"}]
     abutfix::write_job $prefix.result [dict set result steps $steps]
+}
+
+# Set the signal and clock routing layers
+proc abutfix::eco::Layers {block bottom top} {
+    set_routing_layers -signal $bottom-$top
+    if {[$block getMinLayerForClock] > 0} {
+        set tech [[$block getDataBase] getTech]
+        set_routing_layers -clock [[$tech findRoutingLayer [$block getMinLayerForClock]] getName]-$top
+    }
+}
+
+# Add end-of-line keep-outs to the technology, from a dictionary of layer to {width backward side forward} in um
+# Each keep-out is corner only, as LEF58_EOLKEEPOUT ... CORNERONLY: the router flags a corner of another shape that
+# lies strictly inside the box around a line end narrower than the width.
+proc abutfix::eco::Keepouts {tech rules} {
+    set dbu [$tech getDbUnitsPerMicron]
+    set made {}
+    dict for {name sizes} $rules {
+        set layer [$tech findLayer $name]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+            error "eol_keepout names $name, which is not a routing layer of the technology"
+        }
+        lassign [lmap size $sizes {expr {round($size * $dbu)}}] width backward side forward
+        set rule [odb::dbTechLayerEolKeepOutRule_create $layer]
+        $rule setEolWidth $width
+        $rule setBackwardExt $backward
+        $rule setSideExt $side
+        $rule setForwardExt $forward
+        $rule setCornerOnly 1
+        lappend made $rule
+        puts "abutfix: router rule on $name: end-of-line keep-out below width $width, backward $backward, side $side,\
+            forward $forward (DBU), corners only"
+    }
+    return $made
 }
 
 # Apply groups forward or take them back; returns the nets on moved pins
@@ -531,10 +571,19 @@ proc abutfix::eco::Route {block nets options} {
         }
         lappend steps pin_access $seconds
     }
+    # Give the detailed router the whole range, because the nets that it was not given keep their guides up to
+    # max_layer and it stops on a guide outside its range (DRT-0155). Only the global route is capped.
+    lassign [Value $options layers {}] bottom guide_top top
+    if {$guide_top ne $top} {
+        Layers $block $bottom $top
+    }
     abutfix::timed seconds {
         detailed_route {*}$route_options
     }
     lappend steps detailed_route $seconds
+    if {$guide_top ne $top} {
+        Layers $block $bottom $guide_top
+    }
     foreach obstruction $obstructions {
         odb::dbObstruction_destroy $obstruction
     }

@@ -47,6 +47,7 @@ proc abutfix::repair::prepare {} {
     if {$layer ne "" && [[$db getTech] findLayer $layer] eq "NULL"} {
         abutfix::fail "fill_density_layer $layer is not a layer of the technology"
     }
+    check_router_layers [$db getTech]
     set dbu [$block getDbUnitsPerMicron]
     set fill_area [dict create]
     foreach name [config fill_masters] {
@@ -91,6 +92,31 @@ proc abutfix::repair::prepare {} {
                      top [$block getName] seconds {}]
     abutfix::note "start database [$block getName]: [llength [$block getInsts]] instances, table and deck match"
     return $context
+}
+
+# Check the ECO's layer cap and router rules against the technology
+proc abutfix::repair::check_router_layers {tech} {
+    foreach layer [dict keys [abutfix::eco::Value $abutfix::config eol_keepout {}]] {
+        set found [$tech findLayer $layer]
+        if {$found eq "NULL" || [$found getType] ne "ROUTING"} {
+            abutfix::fail "eol_keepout names $layer, which is not a routing layer of the technology"
+        }
+    }
+    if {![dict exists $abutfix::config eco_max_layer]} {
+        return
+    }
+    set levels {}
+    foreach key {min_layer eco_max_layer max_layer} {
+        set found [$tech findLayer [config $key]]
+        if {$found eq "NULL" || [$found getType] ne "ROUTING"} {
+            abutfix::fail "$key [config $key] is not a routing layer of the technology"
+        }
+        lappend levels [$found getRoutingLevel]
+    }
+    lassign $levels bottom cap top
+    if {$cap < $bottom || $cap > $top} {
+        abutfix::fail "eco_max_layer [config eco_max_layer] lies outside min_layer [config min_layer] to max_layer [config max_layer]"
+    }
 }
 
 # Private copy of the start, so that a flow that rewrites the original cannot change the run

@@ -189,6 +189,14 @@ folder the tool is started in.
        allowance, and should be set from the calibration of earlier runs (`Timing`_).
    * - ``min_layer``, ``max_layer``
      - Routing layers of the ECO, as the stock flow set them.
+   * - ``eco_max_layer``
+     - Top routing layer of the ECO's global route, from ``min_layer`` to ``max_layer`` (see `Router rules and
+       layer cap`_). The detailed route keeps ``max_layer``. Not set by default, and then the global route goes up
+       to ``max_layer``.
+   * - ``eol_keepout LAYER WIDTH BACKWARD SIDE FORWARD``
+     - One line for each routing layer: an end-of-line keep-out, in um, that each ECO session adds to the router's
+       technology before it routes and takes out before it writes the database (see `Router rules and layer
+       cap`_). Not set by default, and then the router has the technology LEF's rules alone.
    * - ``droute_end_iter``
      - Last detailed routing iteration of each ECO route, counted from 0 (default 8, see `ECO`_).
    * - ``neighbour_halo_um``
@@ -205,7 +213,11 @@ folder the tool is started in.
    * - ``threads``
      - Default parallelism.
 
-An unknown key, a missing required key or a file that does not exist is an error (exit 2). ``repair`` requires
+An unknown key, a missing required key or a file that does not exist is an error (exit 2), and so is an
+``eol_keepout`` line with other than a layer and four lengths, a negative length, a zero width or side extension, no
+backward or forward extension, or a layer given twice. Once the database is read, a layer of ``eol_keepout`` or an
+``eco_max_layer`` that is not a routing layer of the technology, or an ``eco_max_layer`` outside ``min_layer`` to
+``max_layer``, is an error as well. ``repair`` requires
 ``guard_band_ns``, ``fill_masters``, ``min_layer`` and ``max_layer``, ``replay`` the last three, and ``reroute`` the
 routing layers. ``threads`` defaults to 4.
 
@@ -791,6 +803,7 @@ ECO
 
 One incremental ECO for each batch, in this order:
 
+#. add the ``eol_keepout`` rules to the router's technology, and cap the global route at ``eco_max_layer``;
 #. remove the metal fill;
 #. start incremental global routing;
 #. remove fill in the touched segments, apply the moves and place the table's fill;
@@ -802,7 +815,7 @@ One incremental ECO for each batch, in this order:
 #. route in detail, with the router's rule check, up to iteration ``droute_end_iter``, and check antennas again;
 #. take back the windows near a router violation or on a net with a new antenna violation, at most twice;
 #. fill metal again with ``metal_fill_rules``;
-#. connect the supplies and write the database and its DEF;
+#. take the added rules out, connect the supplies and write the database and its DEF;
 #. in ``repair``, where ``stock_deck`` is set, check the stock rules on clips (`Stock rules on clips`_).
 
 Where ``stock_deck`` is set, the ECO also holds the wires of every net that it does not reroute (`Held wires`_), in
@@ -860,6 +873,48 @@ it stops on a design without guides (``DRT-0626``).
 On the reduced link controller the held route of 359 nets took 154 s, the whole die's access analysis included,
 against 300 s for the plain route, and left one violation that the plain route cleared (run record *Reduced link controller repair*, section "Held wires and the second
 stock-rule check").
+
+Router rules and layer cap
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The technology LEF does not give the router every rule of the kit's deck, so an ECO can add markers of that deck
+that the router's own check never sees (`Stock rules on clips`_). Two keys act on the route itself, and both are off
+by default.
+
+``eol_keepout`` adds a LEF58 end-of-line keep-out, corners only, to a routing layer of the router's technology. A
+corner of another shape that lies strictly inside the box from BACKWARD behind to FORWARD beyond a line end narrower
+than WIDTH, and SIDE to each side of it, is a violation of the router's check, which the router then repairs like
+any other. The session adds the keep-outs after it reads the database and before any router step, and takes them
+out before it writes the database, so the written technology is the start's.
+
+ASAP7's design rule manual gives ``M4.S.5`` as a minimum parallel run length of 44 nm between two ``M4`` polygons
+on adjacent tracks (table 3.14.1, which applies to ``M5`` as well), and the flow deck flags a run under 44 nm between
+``M4`` edges less than 25 nm apart. ``M4`` wires are 24 nm wide on a 48 nm pitch, so the wire on the next track lies
+24 nm away. The technology LEF does give ``M4`` and ``M5`` a keep-out (``EXTENSION 0.048 0.02425 0.048
+CORNERONLY``), but at its 1,000 database units a micron the side extension is read as 24 nm. That is the next wire's
+edge, a corner on the edge of the box is not inside it, and the router therefore never flags a short run. With
+
+.. code-block:: text
+
+   eol_keepout M4 0.025 0.044 0.025 0.040
+   eol_keepout M5 0.025 0.044 0.025 0.040
+
+the box reaches 25 nm to the side, so a corner of a wire on the next track within 44 nm behind a line end (a run
+under 44 nm) or within 40 nm beyond it (tip to tip, ``M4.S.3``) is a violation. The keep-out is stricter than the
+deck, never looser: it also flags two overlapping wires whose ends are staggered by less than 44 nm.
+
+``eco_max_layer`` caps the global route of the ECO, so that a net that the global router routes again gets guides no
+higher than that layer. ASAP7's flow deck takes the vertical edges of ``V5`` in ``V5.M6.AUX.2`` although ``M6`` runs
+horizontally, so it flags every ``V5``, and only a rerouted net without a new ``V5`` is clear of it. The detailed
+router keeps the whole range up to ``max_layer``, because the nets that the ECO does not reroute keep their guides
+up to ``max_layer``, and a router capped below them stops (``DRT-0155``). The cap does not reach a net whose wire
+alone was destroyed: incremental global routing keeps its old guides, which may reach ``M6``, and the detailed router
+follows them. Nor does it reach a net that the detailed router reshapes without being given it.
+
+On the reduced link controller the keep-out cleared every ``M4.S.5`` marker of the die, the start's own included,
+but the router reshaped other nets to do so and moved their ``V5`` vias, and the cap removed the new ``V5`` of the
+rerouted nets but not those. Neither key nor both together met the rules bar there (run record *Reduced link
+controller repair*, section "Third stock-rule attempt"), so the link controller's configurations leave both unset.
 
 Antennas
 ^^^^^^^^

@@ -172,6 +172,17 @@ that you start the tool in. ``blocks/linkctl/abutfix.cfg`` is a complete example
      - routing layers of the ECO, as the flow set them
      -
      - ``repair``, ``replay``, ``reroute``
+   * - ``eco_max_layer``
+     - top layer of the ECO's global route, so that a net that it routes again gets no guide above it (the
+       detailed route keeps ``max_layer``)
+     - not set
+     -
+   * - ``eol_keepout LAYER WIDTH BACKWARD SIDE FORWARD``
+     - one line a layer: an end-of-line keep-out in um that each ECO session gives the router and takes out before
+       it writes, for a rule that the technology LEF lacks (ASAP7's ``M4.S.5`` is ``eol_keepout M4 0.025 0.044
+       0.025 0.040``)
+     - not set
+     -
    * - ``droute_end_iter``
      - last detailed routing iteration of each ECO, counted from 0
      - 8
@@ -195,7 +206,7 @@ that you start the tool in. ``blocks/linkctl/abutfix.cfg`` is a complete example
      - 4
      -
 
-An unknown key, a key given twice (except ``corner``, ``mode`` and ``spef``) or a file that does not exist stops the
+An unknown key, a key given twice (except ``corner``, ``mode``, ``spef`` and ``eol_keepout`` on other layers) or a file that does not exist stops the
 tool before it reads the database.
 
 Commands
@@ -707,6 +718,12 @@ list routes the whole die.
    * - ``window_cells``, ``shift_sites``, ``evict_radius_um``
      - more arrangements per window, and fewer ``SEARCH_LIMIT`` residuals
      - longer solve, more pin-access analysis, and longer moves that stretch more nets
+   * - ``eol_keepout``, ``eco_max_layer``
+     - the router sees ``M4.S.5``, and the rerouted nets get no guide up to ``M6``. On the reduced block the
+       keep-out left no ``M4.S.5`` marker on the die, and the cap cut the new ``V5.M6.AUX.2`` markers from 14 to 2
+     - the keep-out makes the router reshape nets that it was not given, and their new ``V5`` vias gave 24 new
+       markers with the keep-out and 12 with both keys, against 24 for the plain ECO (run record *Reduced link
+       controller repair*, section "Third stock-rule attempt"). Both stay unset
    * - ``neighbour_halo_um``
      - also reroutes low-layer neighbours of edited cells with the moved nets
      - on the reduced block a halo of 0.036 um nearly doubled the destroyed nets (1,197 against 631) and did not

@@ -43,3 +43,35 @@ drc-linkctl: $(foreach run,start $(DRC_LINKCTL_RUNS),$(DRC_LINKCTL)/$(run)/marke
 	done; \
 	echo "drc-linkctl: reports in $(DRC_LINKCTL)/RUN.BASE.txt"; \
 	exit $$status
+
+# Stock DRC markers of the reduced link controller, for its start and repair folders under build/ci
+# DRC_CI_PAIRS lists BASE:RUN pairs, each run a folder build/ci/RUN holding final.gds and final.odb, or start.
+DRC_CI = build/drc/linkctl_ci
+DRC_CI_PAIRS ?= start:repair
+drc_ci_runs = $(sort $(subst :, ,$(DRC_CI_PAIRS)))
+
+.PHONY: drc-linkctl-ci
+drc-linkctl-ci:
+	@set -e; \
+	for run in $(drc_ci_runs); do \
+	  if [ $$run = start ]; then layout=$(CI_START)/6_final; else layout=build/ci/$$run/final; fi; \
+	  [ -f $$layout.gds ] && [ -f $$layout.odb ] || { echo "drc-linkctl-ci: $$layout.gds or .odb is missing"; exit 2; }; \
+	  if [ ! $(DRC_CI)/$$run/markers.tsv -nt $$layout.gds ]; then \
+	    STOCK_DRC_THREADS=$(STOCK_DRC_THREADS) tools/stock_drc.sh -wires $$layout.gds linkctl_ci $(DRC_CI)/$$run; \
+	  fi; \
+	  if [ ! $(DRC_CI)/$$run/cells.tsv -nt $$layout.odb ]; then \
+	    DRC_LAYOUT_MODE=cells DRC_LAYOUT_DB=$$layout.odb DRC_LAYOUT_OUT=$(DRC_CI)/$$run/cells.tsv \
+	      openroad -no_init -no_splash -exit tools/drc_layout.tcl; \
+	  fi; \
+	done; \
+	status=0; \
+	for pair in $(DRC_CI_PAIRS); do \
+	  base=$${pair%%:*}; run=$${pair#*:}; \
+	  if [ $$run = start ]; then database=$(CI_START)/6_final.odb; else database=build/ci/$$run/final.odb; fi; \
+	  echo "drc-linkctl-ci: $$run against $$base"; \
+	  tclsh tools/compare_drc.tcl -start $(DRC_CI)/$$base/markers.tsv -start-cells $(DRC_CI)/$$base/cells.tsv \
+	    -other $(DRC_CI)/$$run/markers.tsv -other-cells $(DRC_CI)/$$run/cells.tsv -other-db $$database \
+	    -name $$run -work $(DRC_CI)/$$run.$$base -out $(DRC_CI)/$$run.$$base.txt || { code=$$?; [ $$code -le $$status ] || status=$$code; }; \
+	done; \
+	echo "drc-linkctl-ci: reports in $(DRC_CI)/RUN.BASE.txt"; \
+	exit $$status

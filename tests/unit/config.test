@@ -100,4 +100,38 @@ test missing_named_file {
     stub absent {name} {return [small_config stand_in]}
 }
 
+# End-of-line keep-outs and the ECO's top layer are off unless given
+test router_keys {
+    set config [abutfix::config::read [small_config router_off] repair]
+    check_equal [dict get $config eol_keepout] {} "eol_keepout without a line"
+    check {![dict exists $config eco_max_layer]} "eco_max_layer without a line"
+    set config [abutfix::config::read [small_config router_on \
+        {"eol_keepout M4 0.025 0.044 0.025 0.040" "eol_keepout M5 0.025 0.044 0.025 0" "eco_max_layer M5"}] repair]
+    check_equal [dict get $config eol_keepout M4] {0.025 0.044 0.025 0.040} "keep-out on M4"
+    check_equal [dict get $config eol_keepout M5] {0.025 0.044 0.025 0} "keep-out on M5"
+    check_equal [dict get $config eco_max_layer] M5 "eco_max_layer"
+} -broken {
+    wrap small_config {name {extra {}}} {
+        return [@ORIGINAL@ $name [string map {"eol_keepout M5" "eol_keepout M4"} $extra]]
+    }
+}
+
+set bad_keepouts {
+    {"eol_keepout M4 0.025 0.044 0.025"} "*eol_keepout takes a layer*"
+    {"eol_keepout M4 0.025 -0.044 0.025 0.040"} "*eol_keepout value '-0.044' is not a length*"
+    {"eol_keepout M4 0.025 0.044 0 0.040"} "*needs a width, a side extension*"
+    {"eol_keepout M4 0.025 0 0.025 0"} "*needs a width, a side extension and a backward or forward extension*"
+    {"eol_keepout M4 0.025 0.044 0.025 0.040" "eol_keepout M4 0.025 0.044 0.025 0"} "*eol_keepout on M4 is given twice*"
+    {"eco_max_layer M4 M5"} "*key eco_max_layer takes one value*"
+}
+
+test router_keys_refused {
+    set index 0
+    foreach {lines pattern} $::bad_keepouts {
+        refused [small_config bad_router[incr index] $lines] $pattern "configuration with [join $lines { and }]"
+    }
+} -broken {
+    set ::bad_keepouts [list {"eol_keepout M4 0.025 0.044 0.025 0.040"} "*"]
+}
+
 harness::finish

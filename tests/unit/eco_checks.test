@@ -293,6 +293,74 @@ test clip_marker_window_taken_back {
     wrap zone_deck {name zone} {return [@ORIGINAL@ $name {0.1 0.1 0.2 0.2}]}
 }
 
+# Router rules that the technology LEF does not give
+
+# The router's check of two M4 wires on adjacent tracks with a keep-out on M4
+# The flow deck's M4.S.5 flags a parallel run under 44 nm there. The LEF's own keep-out reaches 0.02425 um to the
+# side, which the LEF's 1 nm grid makes 24 nm, the adjacent track's edge, so it never sees that wire.
+proc keepout_probe {label prl sizes} {
+    set report [scratch $label.rpt]
+    file delete $report
+    set log [scratch $label.log]
+    openroad_run $log [case keepout_probe.tcl] \
+        [list ABUTFIX_HOME [repo] KEEPOUT_PROBE_ARGS [list [case_start eco_guides.spec eco_case.tcl] $report $prl $sizes]]
+    set text [read_file $report]
+    foreach line [split [read_file $log] \n] {
+        if {[string match "keepout probe: *" $line] || [string match "abutfix: *" $line]} {
+            progress $line
+        }
+    }
+    return [list [regexp -all -line {^violation type: Lef58EolKeepOut$} $text] [regexp -all -line {^violation type:} $text] \
+                [read_file $log]]
+}
+
+set m4_s5_keepout {0.025 0.044 0.025 0.040}
+
+test router_keepout_seen {
+    lassign [keepout_probe keepout_lef 34 {}] keepouts violations
+    check_equal $violations 0 "router violations with the LEF's rules alone at 34 nm of parallel run"
+    lassign [keepout_probe keepout_short 34 $::m4_s5_keepout] keepouts violations log
+    check_equal $keepouts 1 "keep-out violations at 34 nm of parallel run"
+    check_equal $violations 1 "router violations at 34 nm of parallel run"
+    check {[regexp {M4 keep-outs 2 during the check, 1 after, 1 in the LEF} $log]} "keep-out taken out again"
+    lassign [keepout_probe keepout_long 44 $::m4_s5_keepout] keepouts violations
+    check_equal $violations 0 "router violations at 44 nm of parallel run"
+} -broken {
+    # The LEF's own side extension on the 1 nm grid stops at the adjacent track's edge
+    set ::m4_s5_keepout {0.025 0.044 0.024 0.040}
+}
+
+# The ECO's global route of the rerouted nets stays at or below eco_max_layer, and the detailed router keeps
+# the whole range
+proc capped_run {label cap} {
+    global asap7
+    set abutfix::config [dict create tech_lef $asap7/lef/asap7_tech_1x_201209.lef min_layer M2 max_layer M4 \
+                             eco_max_layer $cap metal_fill_rules {} droute_end_iter 8 neighbour_halo_um {} threads 3]
+    set abutfix::options [dict create threads 3]
+    set work [scratch $label]
+    file delete -force $work
+    set groups [list [dict create id 1 moves {{g FS 3942 810 S 3942 810}} removes {} inserts {}]]
+    set result [abutfix::eco::run $abutfix::config [case_start eco_guides.spec eco_case.tcl] $groups $work round1]
+    return [list $result [read_file $work/round1.job] [read_file $work/round1.log]]
+}
+
+test eco_max_layer_caps_reroute {
+    lassign [capped_run eco_cap M3] result job log
+    check_equal [dict get $job guide_max_layer] M3 "top layer of the ECO's global route"
+    check_equal [dict get $job max_layer] M4 "top layer of the ECO's detailed route"
+    check {[regexp {detailed route of [0-9]+ nets} $log]} "detailed route ran"
+    check_equal [dict get $result status] clean "ECO status"
+    check_equal [dict get $result applied] 1 "windows applied"
+    set facts [net_facts [dict get $result db]]
+    foreach name [dict get $result nets] {
+        set layers [lsort -unique [lmap shape [lindex [dict get $facts $name] 2] {lindex $shape 0}]]
+        check {"M4" ni $layers} "layers of rerouted net $name: $layers"
+    }
+    check_equal [router_violations [dict get $result db]] 0 "router violations on the result"
+} -broken {
+    wrap capped_run {label cap} {return [@ORIGINAL@ $label M4]}
+}
+
 # IHP SG13G2: the flow's own deck runs on the wire layers of clips and of the whole layout
 
 # The kit's layer file names its map file relative to itself, and the streamer reads it relative to the DEF, so the

@@ -161,8 +161,13 @@ Each open target, failing test and part not yet built, with its reason.
    21 (same run record, *Held wires and the second stock-rule check*). The causes found: the technology LEF lacks
    `M4.S.5` (44 nm of parallel run), so the router never sees it, and the kit's `V5.M6.AUX.2` checks the vertical edges
    of V5 although M6 runs horizontally, so it flags every V5 via (37 of 37 in a 10 um patch of the start), and every
-   via that a reroute places somewhere new is a new marker. The drop's first repair, with the tool as released, gave
-   757 new and 637 gone on the whole die (unedited reroute 347 and 425). Two attempts of this release have missed the
+   via that a reroute places somewhere new is a new marker. A third attempt gives the router the missing rule as an
+   end-of-line keep-out (`eol_keepout`; the LEF's own keep-out reaches 24.25 nm to the side, which its 1 nm grid
+   makes 24 nm, the next wire's edge) and caps the ECO's global route at `M5` (`eco_max_layer`). On the reduced
+   block the plain ECO gave 24 new markers, the keep-out 24 (0 `M4.S.5`, 24 `V5.M6.AUX.2` on nets that the router
+   reshaped to clear the start's own `M4.S.5`), the cap 8 and both 12, so both keys stay unset (same run record,
+   *Third stock-rule attempt*). The drop's first repair, with the tool as released, gave
+   757 new and 637 gone on the whole die (unedited reroute 347 and 425). Three attempts of this release have missed the
    bar. The whole deck in deep mode did not finish on the full block in an hour, so the cell-layer and
    `V1` rules are not compared at full size, and `ACTIVE.LUP.1` is never run by these tools.
 6. **Packed macro-side rows not shown at full size.** The block is built on the first start's floorplan (10 um SRAM

@@ -35,6 +35,98 @@ abutfix: round 1: 2 windows lose timing at func/slow, func/typical, func/fast, l
 abutfix: repair done: 0 deck markers left, residuals none
 ```
 
+## Third stock-rule attempt
+
+Runs on branch `wt-stock3` over commit `c778397`, on a start rebuilt by `make linkctl-ci-start
+LINKCTL_CI_CORES=4` (12,461 instances, 161 deck markers, 159 weakpoints; not the start of the sections below). Each
+repair ran as `make ci-repair CI_THREADS=4`, one round, with a copy of `blocks/linkctl/abutfix_ci.cfg` that added the
+keys named below, on a machine with a load of 13 to 23. Every repair solved the same 123 windows and rerouted the same
+411 nets. The whole-die comparison is `make drc-linkctl-ci` (`tools/stock_drc.sh -wires`, then
+`tools/compare_drc.tcl`), 17 s a layout. signoff was not run on any result.
+
+### Cause
+
+The flow deck's `M4.S.5` flags a parallel run under 44 nm between `M4` edges less than 25 nm apart, which is the
+design rule manual's "minimum parallel run length of two M4 layer polygons on adjacent tracks, 44 nm". The technology
+LEF gives `M4` and `M5` an end-of-line keep-out, `EOLKEEPOUT 0.025 EXTENSION 0.048 0.02425 0.048 CORNERONLY`, meant to
+reach just past the next track. At the LEF's 1,000 units a micron OpenDB reads its side extension as 24 nm:
+
+```
+M4 keepout eolw 25 back 48 side 24 fwd 48 corner 1
+```
+
+The next wire's edge lies exactly 24 nm away, and the router counts only corners strictly inside the box, so it never
+sees a short run. Every `M4.S.5` marker of the start (56) was left that way by the flow's own router.
+
+### What was built
+
+`eol_keepout LAYER WIDTH BACKWARD SIDE FORWARD` adds a corner-only keep-out through OpenDB
+(`dbTechLayerEolKeepOutRule`) in each ECO session before any router step and takes it out before the database is
+written. The runs set `0.025 0.044 0.025 0.040` on `M4` and `M5`: 25 nm to the side, 44 nm behind a line end
+(`M4.S.5`) and 40 nm beyond it (`M4.S.3`). `eco_max_layer` caps the ECO's global route. A cap of the whole session at
+`M5` stopped the detailed router at once, because the nets that were not rerouted keep guides up to `M7`:
+
+```
+[ERROR DRT-0155] Guide in net _0005_ uses layer M6 (12) that is outside the allowed routing range [M2 (4), M5 (10)] with via access on [M1 (2)].
+```
+
+so only the global route is capped, and the detailed router gets `M2` to `M7` again.
+
+The router's check names the rule. In `tests/unit/eco_checks.test` (`router_keepout_seen`) two `M4` wires on adjacent
+tracks with 34 nm of run give one `Lef58EolKeepOut` violation with the keep-out and none with the LEF's rules alone,
+and 44 nm gives none. In the reduced block's ECO the first iteration found 38 keep-out violations on `M4` and 1 on `M5`,
+which the later iterations cleared:
+
+```
+Viol/Layer          M1     M2     V2     M3     V3     M4     M5     V5     M6
+eolKeepOut           0    123      0     34      0     38      1      0      0
+```
+
+### Result
+
+New and gone markers against the start, and against the plain ECO (both by rule and place on the whole die):
+
+| Run | Keys | New / gone against the start | By rule, new | New / gone against the plain ECO | Router violations by iteration | Wire um | ECO (s) | Repair (s) |
+|---|---|---|---|---|---|---|---|---|
+| plain ECO | none | 24 / 17 | 8 `M4.S.5`, 2 `M5.S.5`, 14 `V5.M6.AUX.2` | - | 612 44 41 0 | 15,413.2 | 231.5 | 314.4 |
+| keep-out | `eol_keepout` | 24 / 71 | 24 `V5.M6.AUX.2` | 13 / 67 | 651 72 73 1 0 | 15,405.2 | 253.3 | 336.4 |
+| cap | `eco_max_layer M5` | 8 / 16 | 6 `M4.S.5`, 2 `V5.M6.AUX.2` | 3 / 18 | 606 46 43 0 | 15,455.0 | 257.4 | 357.8 |
+| both | both | 12 / 70 | 12 `V5.M6.AUX.2` | 13 / 78 | 647 74 70 1 0 | 15,451.6 | 253.3 | 338.9 |
+
+The start has 15,409.2 um of wire. Timing as the repair reports it, func mode (loopback is the same to 0.1 ps):
+
+| Run | SS setup / hold WNS (ps) | TT setup / hold WNS (ps) | FF setup / hold WNS (ps) |
+|---|---|---|---|
+| start | 59.9 / 39.9 | 285.7 / 26.1 | 340.6 / 16.9 |
+| plain ECO | 60.8 / 39.9 | 284.2 / 26.1 | 341.0 / 16.9 |
+| keep-out | 60.5 / 39.9 | 284.6 / 26.0 | 340.9 / 16.8 |
+| cap | 60.6 / 39.9 | 284.3 / 26.0 | 341.9 / 16.8 |
+| both | 60.5 / 39.9 | 284.7 / 26.0 | 341.9 / 16.8 |
+
+Each run left one window that loses timing at TT (and at other scenes), which CI's one round leaves in place. With
+the keep-out no `M4.S.5` or `M5.S.5` marker is left on the die: the router repaired the start's 56 as well. It did so
+by rerouting nets that the ECO did not give it, and those nets, which keep guides up to `M7`, moved their `V5` vias:
+10 of the 12 new markers with both keys lie on nets off the rerouted list (`_1856_`, `_1786_`,
+`u_linkctl.tx_frame_data[6]`, `_1767_`, `net705`, `net633`). The cap alone removed the rerouted nets' new `V5` but two:
+`core_clk`, a clock net off the list that the router reshaped, and `_2931_`, a rerouted net whose wire alone was
+destroyed, so incremental global routing kept its start guides up to `M6` (checked in the result: guides on `M6` as at
+the start). A disconnect and reconnect of one of its pins did not make the global router route such nets again
+(8 nets touched, identical result), and that change was removed.
+
+The bar is not met. The best result is the cap alone, 8 new markers against the plain ECO's 24: 6 `M4.S.5`, the same
+runs as the plain ECO's, and 2 `V5.M6.AUX.2`. The keep-out clears `M4.S.5` but reshapes other nets onto new `V5`
+places. Both keys stay unset in the link controller's configurations.
+
+### What failed or was not checked
+
+* The keep-out's 40 nm forward reach (`M4.S.3`) and its 44 nm backward reach on staggered overlapping ends are
+  stricter than the deck; what that costs in routing was seen only as the router violations above.
+* The router's check of the whole start with the keep-out was not compared place by place with the deck's 56 markers.
+* The unedited reroute was not run, so nothing was compared against it, and no run was judged by signoff.
+* A way to give new guides to a rerouted net whose pins did not move was not found, so `_2931_` keeps a new `V5`.
+* `eco_max_layer_caps_reroute` in `tests/unit/eco_checks.test` checks the job's layers and that the small case routes
+  clean, but the case's nets never reach the capped layer, so it cannot show a net held below it.
+
 ## Held wires and the second stock-rule check
 
 Runs on branch `wt-stock2` over commit `7a8e870`, on a start rebuilt by `make linkctl-ci-start LINKCTL_CI_CORES=4`
