@@ -7,4 +7,9 @@ help:
 	@echo "make model     Murphi model of the link's replay rules (outside CI)"
 	@echo "make release-linkctl-full   the full-size chain from an empty build/ (outside CI)"
 
+# Tools and kits where the machine has them, for runs from a bare environment
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
 include $(sort $(wildcard mk/*.mk))
