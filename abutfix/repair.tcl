@@ -369,7 +369,9 @@ proc abutfix::repair::repair {} {
     set clock_cells [abutfix::timing::clock_cells $block $timing]
     set penalties [abutfix::timing::penalties $timing [expr {[config guard_band_ns] + [config reroute_spread_ns]}] \
                        $start_timing]
-    abutfix::note "timing: [dict size $penalties] cells within the guard band of the start's worst slack"
+    dict set context critical [abutfix::timing::penalties $timing [expr {[config guard_band_ns] + [config reroute_spread_ns]}]]
+    abutfix::note "timing: [dict size $penalties] cells within the guard band of the start's worst slack,\
+        [dict size [dict get $context critical]] critical"
     set model [abutfix::layout::build $block $abutfix::config $clock_cells]
     set found [identify $model $markers [dict get $context table]]
     set identification [identification_json $found [llength $markers]]
@@ -556,6 +558,8 @@ proc abutfix::repair::repair {} {
         # Weakpoints of the next round, those of the windows taken back included
         set penalties [abutfix::timing::penalties $timing [expr {[config guard_band_ns] + [config reroute_spread_ns]}] \
                            [dict get $context start_timing]]
+        dict set context critical [abutfix::timing::penalties $timing \
+                                       [expr {[config guard_band_ns] + [config reroute_spread_ns]}]]
         set model [abutfix::layout::build $block $abutfix::config $clock_cells]
         set found [identify $model $markers [dict get $context start_table]]
         foreach key [dict get $found deck_only] {
@@ -856,11 +860,17 @@ proc abutfix::repair::evict {model problem table penalties options reserved peri
     set radius [expr {round([config evict_radius_um] * [dict get $model dbu])}]
     set cells [dict get $problem cells]
 
-    # Order candidates by penalty, then by the pins they carry; critical cells stay
+    # Order candidates by the pins they carry; critical cells stay
+    # A cell is critical when its own slack, counted from zero, is inside the guard band. The band counted from the
+    # worst slack covers most cells of a block that meets timing, and would leave nothing to evict.
+    variable context
+    set known [dict exists $context critical]
+    set critical [expr {$known ? [dict get $context critical] : {}}]
     set candidates {}
     set index 0
     foreach cell $cells {
-        if {[dict get $cell penalty] == 0} {
+        set stays [expr {$known ? [dict exists $critical [dict get $cell name]] : [dict get $cell penalty] > 0}]
+        if {!$stays} {
             lappend candidates [list $index [llength [dict get $cell pins]]]
         }
         incr index

@@ -714,7 +714,10 @@ reroutes that whole net.
 
 A packed segment allows only flips and swaps. If no configuration of its window is clean, one cell is evicted to the
 nearest free run of sites in another segment within ``evict_radius_um``, taking that row's orientation, and both
-segments are solved again. A cell that is critical at any scene is never evicted. Sites used by a solved window or an
+segments are solved again. A cell that is critical at any scene, with less slack than ``guard_band_ns`` plus ``reroute_spread_ns`` counted from
+zero, is never evicted. The band counted from the worst slack (`Penalty`_) covers most cells of a block that meets
+timing by a wide margin, so it would leave nothing to evict, and the prediction still checks every eviction against
+its allowance. Sites used by a solved window or an
 eviction are reserved, so windows never overlap.
 
 Timing

@@ -69,6 +69,11 @@ proc moves {run} {
     return $total
 }
 
+# Moves of the last round, whose states stand where a take-back made a window solve again
+proc last_moves {run} {
+    return [dict get [lindex [dict get [report $run] rounds] end] moves]
+}
+
 proc move_lines {run} {
     set lines {}
     foreach line [tsv_lines [output $run changes.tsv]] {
@@ -120,8 +125,8 @@ test evict_and_push {
     check {"b" in $beside} "b moved to open the gap ({$beside})"
     check {"e" in $pushed} "e pushed ({$pushed})"
 
-    # Check the report's move counts against the change list
-    set moves [moves $run]
+    # Check the last round's move counts against the change list
+    set moves [last_moves $run]
     if {![dict exists $moves push]} {
         fail "report.json counts no push moves (moves: $moves)"
     }

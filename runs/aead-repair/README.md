@@ -100,3 +100,57 @@ The repair's placement, drawn by `make pictures-aead` (`runs/linkctl-start/place
 colours:
 
 ![repair placement](placement_repair.png)
+
+## Second repair: the guard band counted from the worst slack
+
+### Cause of the first repair's setup loss
+
+The first repair's worst setup path at the slow corner runs from the input `iv_text_bytes[0]` through a ripple chain
+of 40 cells to `jobs_left_q[27]`. Against the start it lost 1.6 ps of launch latency, 8.6 ps in the data path and 3.3
+ps of capture latency. One cell of the chain (`_21766_`) was shifted by one site, the capture register's clock leaf
+net `clknet_leaf_100_clk` was rerouted because a register on it moved, and five nets of the chain were wired anew
+beside the rerouted nets (their shape counts changed in the repair but not in the unedited reroute). In the tool's
+own timing the path had 233 ps of slack at the start, above the guard band of 100 ps, so no cell on it carried a
+penalty: the band was counted from zero, while the bar allows no loss of worst slack however large it is.
+
+The fix (commit `c778397`) counts the band from each scene's worst slack at the start (from zero where the start
+fails), so that the cells within 100 ps of the worst path carry the penalty (specification, *Timing*, *Penalty*).
+The same commit makes the take-back by coupling follow the direction of the loss.
+
+### Run and figures
+
+The repair ran with that tool on the frozen start as `bin/abutfix repair -config blocks/aead/abutfix.cfg -rounds 3
+-threads 8`, then `make -j2 reroute-aead replay-aead AEAD_THREADS=4`, the judges of repair, reroute and replay, and
+`make bars-aead` (`bars_second.txt`). The start's and the baseline's judgements are those of the start's record.
+
+| Figure | First repair | Second repair |
+|---|---|---|
+| rounds, windows | 3: 1,200, 13, 10 | 1: 1,200 |
+| moves (flip, shift, push) | 119, 178, 22 (round 1) | 124, 184, 32 |
+| rerouted nets | 852, 100, 78 | 874 |
+| windows taken back, left in place | 13, 10, 9 left | 0 |
+| repair time, peak memory | 24 min 31 s, 2.5 GB | 3 min 46 s, 2.4 GB |
+| deck markers left | 0 | 0 |
+| setup WNS at slow, start / reroute / repair (signoff) | 151.0 / 155.3 / 137.5 ps | 151.0 / 153.9 / 153.6 ps |
+| setup WNS at typical, the same | 835.6 / 835.6 / 835.9 ps | 835.6 / 834.4 / 834.1 ps |
+| setup WNS at fast, the same | 1,091.9 / 1,091.9 / 1,092.0 ps | 1,091.9 / 1,091.2 / 1,090.9 ps |
+| hold WNS, every corner | below the start by under 0.05 ps | equal to the start |
+| wirelength | 831,179.5 um | 831,142.8 um (start 831,203.5) |
+| replay | met | met (signoff frozen, routing and drc pass) |
+| bar lines passed | 22 of 26 | 24 of 26 |
+
+The slow corner's setup is now above the start. Two lines still fail, setup WNS at typical and fast, by 0.3 and 0.4
+ps against the limit that the unedited reroute sets. Their worst path is the port-to-port path from `text_out_ready`
+to `text_in_ready`, which carries no moved pin and whose nets keep their wires: its data path got 1.6 ps slower in the
+repair and 1.3 ps in the unedited reroute, through coupling to rerouted nets beside `net7221`. The tool's own timing
+saw losses of 1.5 ps at typical and 1.1 ps at fast, inside the calibrated reroute spread of 3 ps, so the take-back
+did not run. The bar counts a loss against the same run's unedited reroute, which here lost only 0.7 and 1.2 ps.
+
+The fix (commit `fad504e`) lets the take-back run on any loss above rounding (0.1 ps), and leaves the spread in the
+guard band and the prediction's allowance only. It was not run on the kept start; the release chain is its first run
+at full size.
+
+### What failed or was not run
+
+- The whole-die stock DRC was not run on this repair, so its rules line is by count in signoff's sample.
+- The relative band was not run on the small configuration.
