@@ -14,7 +14,7 @@ the start's libraries and SDC, takes the drivers of the clock network (`sta::fin
 and makes every cell that must stay FIRM while `detailed_placement` legalizes, giving each its own status back
 afterwards and stopping if one moved. Everything else is as before. It locked 1,266 cells (391 clock-tree cells among
 them) and was run as `make baseline-linkctl BASELINE_CORES=6` from commit `8f572f9`, on a machine shared with the
-full-size repair, CI and helper runs (load 13 to 27 on 15 cores). It was judged by `make judge-linkctl-baseline`
+full-size repair, CI and other runs (load 13 to 27 on 15 cores). It was judged by `make judge-linkctl-baseline`
 (`signoff run signoff/linkctl_eco.toml -D run=baseline --only timing,routing,drc,lvs,placement,frozen,equiv`) in a
 fresh process.
 

@@ -27,6 +27,15 @@ its faults step: in the clean copy that judges the fault rows, `cli.rotated_cell
 by another test file in the moment between its wait and its take, and failed. The harness now waits again in that
 case (`687d835`), and run 16 passed on an idle machine.
 
+CI run 17 (`fdad3e9`, beside the full-size release chain of the link controller) failed its test and faults steps:
+with the guard band counted from each scene's worst slack, every cell of the small repair cases carried a penalty, and
+eviction took only cells without one, so `repair.packed_pair_evicted`, `packed.evict_and_push` and three tests that
+follow from them failed, and the faults step's clean copy failed the same tests. Eviction now keeps only cells whose
+own slack is inside the band (`e9c0a04`). CI run 18 (`e9c0a04`, beside both release chains, load 20 to 30) passed 7
+of 7 steps in 1,120 s: tests 243 s (238 unit and end-to-end tests and the known miss, 39 and 58 deck tests), flow
+653 s, repair 390 s and signoff 77 s, planted faults 417 s (20 caught). Its repair cleared 161 markers in one round
+and left 1 window that loses timing in place.
+
 In run 12 the repair cleared every marker in one round and left 2 windows that lose timing in place, as CI's one
 round allows:
 
@@ -37,7 +46,7 @@ abutfix: repair done: 0 deck markers left, residuals none
 
 ## Third stock-rule attempt
 
-Runs on branch `wt-stock3` over commit `c778397`, on a start rebuilt by `make linkctl-ci-start
+Runs over commit `c778397`, on a start rebuilt by `make linkctl-ci-start
 LINKCTL_CI_CORES=4` (12,461 instances, 161 deck markers, 159 weakpoints; not the start of the sections below). Each
 repair ran as `make ci-repair CI_THREADS=4`, one round, with a copy of `blocks/linkctl/abutfix_ci.cfg` that added the
 keys named below, on a machine with a load of 13 to 23. Every repair solved the same 123 windows and rerouted the same
@@ -129,7 +138,7 @@ places. Both keys stay unset in the link controller's configurations.
 
 ## Held wires and the second stock-rule check
 
-Runs on branch `wt-stock2` over commit `7a8e870`, on a start rebuilt by `make linkctl-ci-start LINKCTL_CI_CORES=4`
+Runs over commit `7a8e870`, on a start rebuilt by `make linkctl-ci-start LINKCTL_CI_CORES=4`
 (12,419 instances, 176 weakpoints, the same as the guide trial's). Each repair ran as `make ci-repair CI_THREADS=4`,
 one round, on a machine with a load of 14 to 21. The whole-die comparison ran `tools/stock_drc.sh -wires` on the
 final GDS (19 s on this block) and `tools/compare_drc.tcl` against the start, as `mk/drc.mk` does. signoff was not
@@ -209,7 +218,7 @@ between one rerouted and one held net, and no net off the list changed its wire.
 
 ## Stock rules on clips and antennas after the ECO
 
-One repair of the reduced start with the ECO's new checks, on branch `wt-eco` over commit `47072c1` (the repair's
+One repair of the reduced start with the ECO's new checks, over commit `47072c1` (the repair's
 code as committed with this record, except that the nets of a marker were then read as a Tcl list, which dropped the
 two nets with escaped brackets from the blocked reroute; that reading is fixed). The start was built by `make
 linkctl-ci-start` with `LINKCTL_CI_CORES=3`, and the repair ran as `make ci-repair CI_THREADS=3` with `stock_deck

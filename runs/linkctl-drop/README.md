@@ -332,3 +332,13 @@ of 37 lines pass.
 The replay refused the change list because of the 14 residuals, so its judgement found no layout and failed. The
 repair also fails signoff's `electrical` check, as the start does on the same net (known issue 24). The whole-die
 stock comparison was not run for this repair.
+
+## Third repair, stopped
+
+A third repair of the drop started from `/work/main` with the guard band counted from each scene's worst slack
+(commit `c778397`), `-rounds 3 -threads 8`. It counted 30,787 of the start's cells inside that band (most of them
+for hold at FF, where the worst slack is +13.8 ps and the band 50 ps), solved 1,369 windows with no eviction and
+routed round 1. It then stopped with an internal error while reading its own list of lost paths, because the
+list's format was changed in the checkout while the run was going: the scene sessions, which start as child
+processes, wrote six fields and the running parent read five. No figure of that run is used. Later development runs
+were made from clones at a fixed commit, and the release chain below from a clean clone.
