@@ -32,7 +32,7 @@ noise of the bars, and `bin/abutfix check` only reports. `bin/abutfix characteri
 | `make repair-linkctl`, `make reroute-linkctl`, `make replay-linkctl` | full-size repair (`LINKCTL_ROUNDS`, 3 by default), its unedited reroute and the replay of its change list | outside CI |
 | `make -j5 judge-linkctl`, `make bars-linkctl` | signoff on start, reroute, repair, baseline and replay (the replay against the repair), and the bars | outside CI |
 | `make release-linkctl` | repair, reroute and replay, the judges and the bars in one go, after `make baseline-linkctl` | outside CI |
-| `make release-linkctl-full` | the whole full-size chain from an empty `build/`: start, baseline, repair (`RELEASE_ROUNDS`, 2), reroute, replay, judges, bars, stock DRC by place and pictures, with step times in `build/release/times.tsv` | outside CI |
+| `make release-linkctl-full` | the whole full-size chain from an empty `build/`: start, baseline, repair (`RELEASE_ROUNDS`, 3), reroute, replay, judges, bars, stock DRC by place and pictures, with step times in `build/release/times.tsv` | outside CI |
 | `make drc-linkctl` | the flow's KLayout deck on the whole die of start, reroute, repair and baseline, compared by rule and place | outside CI |
 | `make aead-start`, `make aead-small-start` | the AEAD engine's full and small configurations through the stock IHP SG13G2 flow (`build/aead`, `build/aead_small`) | outside CI |
 | `make aead-sim`, `make aead-model`, `make aead-flow-check` | the engine's bench on both configurations (in `make test`), its reference model's self-test, and the check of its flow settings and SDC against its document (in `make faults`) | CI |
@@ -46,11 +46,14 @@ noise of the bars, and `bin/abutfix check` only reports. `bin/abutfix characteri
 
 ## Status
 
-The second release is not made: its bars are not yet met on either block, and no `v2.0` tag exists (known issue 20).
-This section gives the latest figures of each block and of the tool's tests. The tool and blocks are those of commit
-`300cb7f`, unchanged since in code but for the test harness's lock fix of `687d835` (later commits are otherwise run
-records and documents), and every run below used that code unless its line names another. Each line names its run record. Release 1.0's figures stay in the
-run record *Link controller release chain* (tag `v1.0`).
+Release 2.0 is tagged `v2.0` with misses: the weakpoint, netlist, placement, routing, wirelength and replay bars are
+met on both blocks, the engine's timing bar is missed by 0.2 ps on one line, and the link controller's timing and
+stock-rule bars are missed after three attempts each (known issues 1 and 5). The figures below come from the release
+chains of both blocks, each run from a clean clone with an empty `build/`: the engine at commit `e9c0a04` (run record
+*AEAD engine repair*, *Release chain*) and the link controller's drop with the tool of `fdad3e9`, whose code differs
+from `e9c0a04` only in an eviction rule that the drop's repair never reached (run record *Link controller drop*,
+*Release chain of the drop*). Each line names its run record. Release 1.0's figures stay in the run record *Link
+controller release chain* (tag `v1.0`).
 
 ### Decks, tables, tests and CI
 
@@ -60,9 +63,9 @@ run record *Link controller release chain* (tag `v1.0`).
 | pattern deck (IHP SG13G2) | frozen | SHA-256 `b9c1bd25a40eaef94673205d459e51891f0cfca8ea3a9d2829bde43e9cda1696`, recorded here before any flow or tool run used it; `cont_cluster` flags 5.80% and `m1_tip` 1.57% of the library's ordered pairs (7.09% either); 58 deck tests pass, 15 planted deck faults caught (`make deck-faults-sg13g2`); *IHP SG13G2 abutment pattern deck* (`doc/deck_sg13g2.rst`) |
 | pair table (ASAP7) | built | 848 masters, 431 profiles, `m1_tip` flags 5.133% of ordered pairs, `v0_cluster` none; sample of 7,000 boundaries agrees (`runs/table-asap7`) |
 | pair table (IHP SG13G2) | built | 84 masters, 310 profiles, 7.086% of ordered pairs flagged, 26 s on 3 threads; agrees with the deck on all 56,448 ordered pairs and on samples of stacked rows and three-cell chains (`runs/table-sg13g2`) |
-| unit, end-to-end and deck tests | pass, one known miss | 219 unit and end-to-end tests pass and `eco_gaps.full_block_refused` is a listed miss (known issue 12); 39 ASAP7 and 58 IHP deck tests and 21 engine bench runs pass (`make test`, CI run 16) |
-| planted faults | all caught | 20 active of 25 rows caught, 5 shown equivalent, among them a changed derate in the engine's SDC caught by `make aead-flow-check` (CI run 16) |
-| CI time | met | 775 s (12.9 min) for 7 of 7 steps on a clean clone of `687d835` with an empty home on an idle machine: test 175 s beside the flow 454 s, then repair 196 s and signoff 93 s beside the faults 321 s (CI run 16). On a loaded machine CI run 14 took 1,659 s, and CI run 15 failed its faults step on a race in the test harness's routed-case lock, fixed in `687d835` (`runs/linkctl-ci-repair`) |
+| unit, end-to-end and deck tests | pass, one known miss | 238 unit and end-to-end tests pass and `eco_gaps.full_block_refused` is a listed miss (known issue 12); 39 ASAP7 and 58 IHP deck tests and 21 engine bench runs pass (`make test`, CI run 18) |
+| planted faults | all caught | 20 active of 25 rows caught, 5 shown equivalent, among them a changed derate in the engine's SDC caught by `make aead-flow-check` (CI run 18) |
+| CI time | met on an idle machine | 775 s (12.9 min) for 7 of 7 steps on a clean clone of `687d835` with an empty home on an idle machine (CI run 16). CI run 18 of `e9c0a04`, beside both release chains (load 20 to 30), passed 7 of 7 in 1,120 s: tests 243 s beside the flow 653 s, then repair 390 s and signoff 77 s beside the faults 417 s. CI run 17 failed five repair and packed tests on the eviction rule, fixed in `e9c0a04` (`runs/linkctl-ci-repair`) |
 
 ### Link controller on ASAP7
 
@@ -74,7 +77,9 @@ run record *Link controller release chain* (tag `v1.0`).
 | drop: start | built | the flow's default repair effort on run D's floorplan: setup +28.5 ps at SS and hold +13.8 ps at FF (loopback), 36,649 placed cells at 64.4%, 2,100 deck markers on 2,071 weakpoints, 2 packed segments; signoff's `electrical` fails on one net's slew at FF (known issue 24) |
 | drop: baseline | run, legal | 519 markers left, signoff frozen passes, wirelength 168,225.5 um (`runs/linkctl-drop`) |
 | drop: first repair, tool as released | run, 29 of 37 bars | 2,100 markers to 0, no residual; frozen, equiv, placement, routing and wirelength (168,165.8 um) pass; setup WNS at SS 14.1 ps below the unedited reroute (the second round's re-solve), hold at loopback/FF 1.6 ps; 757 new stock markers on the whole die (reroute 347) (`runs/linkctl-drop`, *First repair, with the tool as released*) |
-| drop: repair with this release's tool | **not met**, 28 of 37 bars | three rounds: the coupling take-back took back 181, 100 and 53 windows and left 14 weakpoints as `TIMING`; setup WNS at SS 7.1 ps below the unedited reroute (first repair 14.1), hold at loopback/FF 0.9 ps; frozen, equiv, placement, routing and wirelength (168,199.3 um) pass; the replay refuses the change list (known issue 22) (`runs/linkctl-drop`, *Second repair, with this release's tool*) |
+| drop: second repair, tool of `ebac5d1` | **not met**, 28 of 37 bars | three rounds: the coupling take-back took back 181, 100 and 53 windows and left 14 weakpoints as `TIMING`; setup WNS at SS 7.1 ps below the unedited reroute (first repair 14.1), hold at loopback/FF 0.9 ps; frozen, equiv, placement, routing and wirelength (168,199.3 um) pass; the replay refuses the change list (known issue 22) (`runs/linkctl-drop`, *Second repair, with this release's tool*) |
+| drop: release chain | **not met**, 31 of 37 bars | 2,100 markers to 0 in three rounds, no residual; the direction-weighted take-back took back 83, then 31 windows, and round 3 left 26 in place; setup WNS at SS +11.9 ps against the start's +28.5 and the reroute's +28.2; hold WNS at SS and loopback/FF 0.6 and 1.0 ps below the reroute; frozen, equiv, placement, routing, replay and wirelength (168,166.8 um, below the baseline's 168,225.5) pass; flow deck on the whole die 704 new and 629 gone (reroute 331 and 418); 46 min 29 s and 14.4 GB on 14 threads (`runs/linkctl-drop`, *Release chain of the drop*) |
+| stock-rule bar | **not met**, three attempts | on the reduced block the plain ECO gave 24 new markers, the clip check and the held wires more, the router keep-out for `M4.S.5` 24 (none of that rule) and the ECO's layer cap 8; the keys stay unset (known issue 5, `runs/linkctl-ci-repair`) |
 | packed macro-side rows | **not met** | run D holds 1 weakpoint in 12 packed segments and the drop 0 in 2; the packed floorplan failed the stock flow three ways (known issue 6) |
 | reduced block (CI) | repair met | 161 deck markers to 0 in one round, no residual, 0 router violations; signoff drc, routing and frozen pass (CI run 14) |
 
@@ -87,39 +92,32 @@ run record *Link controller release chain* (tag `v1.0`).
 | calibration (small configuration) | run | 10,999 markers to 2 `TIMING`; IHP margins set from it before the start was frozen: `guard_band_ns` 0.1, `reroute_spread_ns` 0.003, `prediction_margin_ns` 0.01 (`runs/aead-calibration`) |
 | start | frozen | 8.0 ns, the fastest trial met: setup +151 ps at slow, hold +72 ps at fast, 23,422 placed cells at 62.4%, 9,532 deck markers on 9,060 weakpoints, 5 packed segments holding none, 0 antenna, router or kit DRC violations (`runs/aead-start`) |
 | baseline | run, legal | 9,532 markers to 9,183: 271 sites of whitespace at the 271 abutments of two cells, 488 cells moved with 420 clock-tree and dont-touch cells locked; the 9,198 weakpoints with fill on one side are left to the stock refill, which places decaps side by side again; signoff frozen passes, setup +149 ps at slow, wirelength 831,404.2 um (`runs/aead-start`) |
-| repair: weakpoints | met | 9,532 markers to 0 in three rounds, no residual; signoff's own-deck check passes (`runs/aead-repair`) |
-| repair: timing | **not met** | setup WNS at slow +137.5 ps against the start's +151.0 and the unedited reroute's +155.3; hold WNS at the three corners below the start by under 0.05 ps with no noise; 22 of 26 bar lines pass. Round 3 left 9 windows over their allowance; the prediction's worst error at slow was 295 ps against 96 ps on the small configuration (`runs/aead-repair`) |
-| repair: rules | met | no router, drc, lvs, open or short item new; antenna 0 on start and repair, and no ECO made a new antenna violation; the flow's deck (`sg13g2_minimal.lydrc`, density included) on the whole die, by rule and place: 0 new and 0 gone against the start and against the unedited reroute, the same 7 density markers of Metal2 to Metal5 on each, so Metal1 density stays above 35%; the kit's full deck was not run (`runs/aead-repair`) |
-| repair: netlist, placement, wirelength | met | frozen, equiv and placement pass, 307 cells moved, none added, removed or resized; wirelength 831,179.5 um, -0.003% and below the baseline's 831,404.2 (`runs/aead-repair`) |
-| repair: replay | met | signoff frozen, routing and drc against the repair pass, 0 cells moved, 200 nets wired differently (`runs/aead-repair`) |
-| repair: run time | met | 24 min 31 s on 8 threads of a loaded machine, 2.5 GB (`runs/aead-repair`) |
+| repair: weakpoints | met | 9,532 markers to 0 in two rounds, no residual; signoff's own-deck check passes (`runs/aead-repair`, *Release chain*) |
+| repair: timing | **not met** by 0.2 ps | setup WNS at slow +150.8 ps against the start's +151.0 and the reroute's +153.6, where the tool's own timing gave +234.2 against +232.9; setup at typical and fast and every hold line pass; 25 of 26 bar lines. Round 1 took back 7 windows and round 2 took back none. The first repair lost 13.5 ps, and the second, with the band counted from the worst slack, 0.3 and 0.4 ps at typical and fast (`runs/aead-repair`) |
+| repair: rules | met | no router, drc, lvs, open or short item new; antenna 0 on start and repair, and no ECO made a new antenna violation; the flow's deck (`sg13g2_minimal.lydrc`, density included) on the whole die by rule and place: 0 new and 0 gone against the start, the same 7 density markers of Metal2 to Metal5 on start, reroute, repair and baseline; the kit's full deck was not run (`runs/aead-repair`) |
+| repair: netlist, placement, wirelength | met | frozen, equiv and placement pass, no cell added, removed or resized; wirelength 831,151.5 um, below the start's 831,203.5 and the baseline's 831,404.2 (`runs/aead-repair`, *Release chain*) |
+| repair: replay | met | signoff frozen, routing and drc against the repair pass (`runs/aead-repair`, *Release chain*) |
+| repair: run time | met | 15 min 56 s and 2.1 GB on 6 threads of a loaded machine; the whole chain from an empty `build/` took 69 min to the judges (`runs/aead-repair`, *Release chain*) |
 
 ## Known issues
 
 Each open target, failing test and part not yet built, with its reason.
 
-1. **Timing bar missed on the full-size block.** In the release run every setup line passes (SS +8.0 ps against the
-   start's +3.3), but hold WNS fails at func/FF and loopback/FF by 1.0 ps and at func/TT by 0.1 ps, where the
-   unedited reroute lost nothing. The repair's own timing saw the same losses but found no window whose moved pins lie
-   on the nets of the lost paths, so it took nothing back. The FF loss was traced to two nets that the ECO rerouted
-   beside the capture clock trunk of an SRAM (1.6 fF more coupling, 0.8 ps more capture latency), and the take-back
-   now reads the capture clock path and coupling to rerouted nets (run record *Hold loss trace of the release run*).
-   On the drop's second repair this take-back by coupling took back 181, then 100 windows, and three rounds ended
-   with 14 `TIMING` residuals (item 25). On the engine, the first repair lost 13.5 ps of setup WNS at the slow corner
-   in windows that round 3 left in place, with a prediction error of up to 295 ps there (run record *AEAD engine
-   repair*), and its hold lines are below the start by under 0.05 ps. The drop's first repair, with the tool as
-   released, lost 14.1 ps of setup at SS in its second round's re-solve. Run 4 on run C failed five hold lines by 0.01
-   to 0.4 ps.
-   Three attempts were made: a guard band on
-   the cell's own slack (runs on the reduced block), the worst slack over the cell's nets with a tenfold timing weight
-   (run 2, 7.9 ps lost), and the batch prediction with the timing take-back of the specification (runs 3 and 4). Run 3
-   took back 19 windows and won back 10.5 of the 13.4 ps that its first round lost at SS, but its TT and FF setup stayed
-   5 to 6 ps down, on paths that no moved cell's net carries. Run 4's narrower ECO lost far less, and its one round
-   left its 9 windows over the limit in place. The bar stays missed: the placement estimate cannot see the router's
-   branch choices (item 3), a take-back round stops at the guide check with the new ECO (item 4), and losses on paths
-   that no window owns cannot be taken back. On the reduced block the new ECO lost 31 ps of setup at TT and FF in its
-   first round (CI's fourth run, `runs/linkctl-ci-repair`), and three rounds left 13 weakpoints as `TIMING`, so CI
-   repairs it in one round.
+1. **Timing bar missed on both blocks.** In release 1.0's run hold WNS failed at FF by 1.0 ps, traced to two nets
+   that the ECO rerouted beside an SRAM's capture clock trunk; the take-back now maps such losses to windows by the
+   change of coupling, in the direction of the loss (run record *Hold loss trace of the release run*). On the engine
+   the first repair lost 13.5 ps of setup at slow on a path whose cells sat above a guard band counted from zero; the
+   band is now counted from each scene's worst slack, and the take-back runs at any loss above 0.1 ps. The engine's
+   release chain then missed one line by 0.2 ps (setup WNS at slow +150.8 against +151.0), where the tool's own timing
+   saw a gain of 1.3 ps on the same layout: a cell of the worst path was flipped, and the tool's extraction does not
+   resolve what signoff's does at that size. On the drop's release chain round 3 re-solved 32 windows, which the
+   prediction put at +24.3 ps and the router left at +11.9 ps at SS, and as the last round it kept its 26 losing
+   windows (item 28); hold lines at SS and loopback/FF lost 0.6 and 1.0 ps against the reroute. Attempts over both
+   releases: a guard band on the cell's own slack, the worst slack over the cell's nets with a tenfold weight, the
+   batch prediction with the timing take-back, the take-back by coupling, and the band counted from the worst slack
+   with the direction-weighted take-back at rounding. The bar stays missed on the link controller; its best figure
+   is release 1.0's (every setup line met, hold 1.0 ps down at FF). On the reduced block CI repairs in one round and
+   leaves its losing windows in place.
 2. **The noise of an unedited reroute depends on the ECO.** The routers are deterministic. With the whole-die pin
    access of runs 1 and 2 the unedited reroute changed 417 nets and kept every slack within 1 ps; with run 4's ECO it
    changed 3,394 nets, lost 3.1 ps of setup at SS and shortened the wires by 0.13%. In the release run it changed
@@ -236,11 +234,11 @@ Each open target, failing test and part not yet built, with its reason.
     0.02 to 0.25 ps against the unedited reroute (items 1 and 2), stock-rule markers on four rules (item 5), and
     wirelength, 0.06 um above the baseline. The baseline's whitespace clears only some weakpoints (65 of 178 left), so
     it moves fewer cells, and the repair's own wirelength term (item 15) does not see the router's detours.
-20. **The second release is not made.** On IHP SG13G2 the deck, the pair table, the kit support, the engine's RTL,
-    bench, start and baseline and its first repair chain have run; on the link controller the drop's start, baseline
-    and two repair chains. The bars that both blocks miss are listed in Status, and no `v2.0` tag exists. The tag
-    `v1.0` was created again on `47072c1` in this checkout, where it had been lost; that commit's tool and tests are
-    those of the release run's `9b6aee0`.
+20. **Release 2.0 made with misses.** The engine's timing bar (0.2 ps), the link controller's timing and stock-rule
+    bars and its packed macro-side rows are missed (items 1, 5 and 6). The drop's release chain started from a start
+    built in the same clean clone at an earlier commit with the same flow inputs (run record *Link controller drop*).
+    The tag `v1.0` was created again on `47072c1` in this checkout, where it had been lost; that commit's tool and
+    tests are those of the release run's `9b6aee0`.
 21. **Metal1 density after a repair on IHP SG13G2.** The flow fills the engine's rows with decaps side by side, and
     the deck flags every decap beside a decap, so the repair parts most of them with `fill_1` or `fill_2`. Choosing
     the clean fill of fewest cells took Metal1 on the small AEAD configuration from 36.57% to 34.65%, under the 35% of
@@ -259,14 +257,25 @@ Each open target, failing test and part not yet built, with its reason.
     ns slew limit by up to 7.6 ps: a 24x buffer with 80 loads that enables row 11 of the receive crossing's storage.
     The flow's own report counts no slew violation. Run D's record gives no electrical figure to compare with
     (`runs/linkctl-drop`).
-25. **The take-back by coupling is coarse.** A window is taken back when a rerouted net on it changed its coupling to a
-    lost path's net by 0.1 fF or more, whichever way the slack moved, so windows whose coupling helped are taken back
-    too. On the drop it took back 181 of 1,369 windows after round 1, 166 of them by coupling alone, and on the
-    engine 13 of 1,200, 8 by coupling alone. The tool's own extraction of each round is compared, not signoff's.
+25. **The take-back by coupling counts every rerouted neighbour.** A window is taken back when the coupling of its
+    rerouted nets to a lost path's nets, summed with the sign that makes the loss worse, changed by 0.1 fF or more.
+    On the drop this cut the windows taken back after round 1 from 181 to 83, 73 of them by coupling alone; the
+    router also reshapes nets of no window, whose changes no take-back can undo. The tool's own extraction of each
+    round is compared, not signoff's.
 26. **The engine's period search stopped at 8.0 ns.** A trial at 7.75 ns was not run (run record *AEAD engine
     start*), so the period is the fastest of the trials that met, not shown to be the fastest that the flow closes.
 27. **The small AEAD configuration is not a closed start.** It was built once at 8.0 ns from an RTL that still had the
     two chained adders on the header's length and misses setup by 305 ps there; it serves only the calibration.
+28. **The last round keeps what it loses.** A window that loses timing in the last round stays as routed, even when
+    the round before left that window's layout closer to the start (the drop's release chain: +24.3 ps at SS after
+    round 2, +11.9 ps after round 3). Putting the last round's losing windows back to their state of the round before,
+    which needs one more ECO, is not built.
+29. **The guard band covers most cells of the drop.** Counted from each scene's worst slack, the band of 50 ps holds
+    30,787 of the drop's cells, most for hold at FF, where the worst slack is +13.8 ps. The penalty then ranks cells
+    by their shortfall, and eviction takes only cells whose own slack, counted from zero, is outside the band.
+30. **The start's judgement of the drop's release chain shared its folder for three minutes** with the judgement of a
+    first try that had stopped, whose stale step line was removed from `times.tsv` by hand. The start's figures equal
+    those of the drop's own record (run record *Link controller drop*, *Release chain of the drop*).
 
 ## Running the tests
 

@@ -154,3 +154,48 @@ at full size.
 
 - The whole-die stock DRC was not run on this repair, so its rules line is by count in signoff's sample.
 - The relative band was not run on the small configuration.
+
+## Release chain
+
+`make release-aead-full AEAD_CORES=6 AEAD_THREADS=6` ran in a clean clone of commit `e9c0a04` with an empty
+`build/` and home folder, in a bare environment, beside the link controller's release chain and CI (load up to 30
+on 15 cores). The start was rebuilt from nothing and its SHA-256 is again `1e5bc2d3...`, as in the start's record.
+
+| Step (`build/release/aead/times.tsv`) | Seconds |
+|---|---|
+| start through the stock flow | 1,659 |
+| baseline, start's judgement and repair, side by side | 956 |
+| unedited reroute and replay | 419 |
+| judges of reroute, repair, baseline and replay, two at a time | 1,082 |
+| bars, pictures | 3 |
+| flow deck on the whole die, compared by place | 445 |
+
+| Figure | Round 1 | Round 2 |
+|---|---|---|
+| windows | 1,200 | 7 |
+| moves (flip, shift, push) | 124, 184, 32 | 3, 10, 4 |
+| rerouted nets | 874 | 41 |
+| taken back for timing (by coupling alone) | 7 (5) | 0 |
+| setup WNS at slow, tool's own timing (start +232.9 ps) | +231.0 ps | +234.2 ps |
+| prediction error at slow: median, 95th percentile, worst | 9.4, 38.2, 335.2 ps | 6.1, 20.5, 27.9 ps |
+
+The repair took 15 min 56 s and 2.1 GB and ended with 0 deck markers and no residual. `bars_release.txt` (after the
+whole-die DRC): 25 of 26 lines pass.
+
+| Bar | State | Figure |
+|---|---|---|
+| weakpoints | met | 9,532 markers to 0 |
+| timing | **not met** by 0.2 ps | setup WNS at slow +150.8 ps against the start's +151.0 and the reroute's +153.6; typical +836.0 and fast +1,092.1 ps pass; every hold line equals the start |
+| rules | met | no drc, routing, lvs, open, short or antenna item new; flow deck on the whole die 0 new and 0 gone against the start, the same 7 density markers on every layout |
+| netlist, placement | met | frozen, equiv and placement pass |
+| wirelength | met | 831,151.5 um against the start's 831,203.5 and the baseline's 831,404.2 |
+| replay | met | signoff frozen, routing and drc pass against the repair |
+
+The worst path at slow is still `iv_text_bytes[0]` to `jobs_left_q[27]`. Its cell `_21766_` was flipped in place
+(N to FN), the cheapest clean state of its window despite its penalty, and the tool's own timing of the final layout
+shows a gain of 1.3 ps at slow where signoff shows a loss of 0.2 ps, so the take-back saw nothing to take back. The
+loss is below what the tool's extraction resolves against signoff's.
+
+![repair placement of the release chain](placement_release_repair.png)
+
+Not run: the kit's full deck, signoff's logic checks (which the ECO cannot change).

@@ -342,3 +342,65 @@ routed round 1. It then stopped with an internal error while reading its own lis
 list's format was changed in the checkout while the run was going: the scene sessions, which start as child
 processes, wrote six fields and the running parent read five. No figure of that run is used. Later development runs
 were made from clones at a fixed commit, and the release chain below from a clean clone.
+
+## Release chain of the drop
+
+`make release-linkctl-full RELEASE_CORES=12` ran in a clean clone (`git clone /work/main`, bare environment with an
+empty home, `build/` a plain empty folder) on a machine shared with the engine's release chain and CI (load up to
+30 on 15 cores). The clone was made at `e9846da`, whose `make linkctl-start LINKCTL_CORES=7` built the start from
+nothing (synthesis started at 09:11, the last stage at 10:38), while the tool was changed elsewhere. The clone was then brought forward to `fdad3e9`, where
+every flow input is unchanged, and the full target found each flow stage up to date by content. Its first try at
+`a4626c6` stopped at once, because `baseline/run.sh` and `abutfix` need `FLOW_HOME`, which the bare environment
+lacked (fixed in `fdad3e9`). That try's start judgement kept running into the folder of the second try for three
+minutes and wrote a failed step line into the second try's `times.tsv`, which was removed by hand. The start's
+judgement gives the same figures as the drop's own record above.
+
+The tool of `fdad3e9` counts the guard band from each scene's worst slack, takes back windows by coupling only in
+the direction of the loss, and takes back at any loss above 0.1 ps. The eviction fix of `e9c0a04` came later; this
+repair evicted no cell in any round, where that fix alone differs.
+
+| Step (`build/release/times.tsv`) | Seconds |
+|---|---|
+| start (up to date) | 1 |
+| baseline, start's judgement and repair, side by side | 2,789 |
+| unedited reroute and replay | 1,038 |
+| judges of reroute, repair, baseline and replay, two at a time | 826 |
+| bars, pictures | 4 |
+| flow deck on the whole die, compared by place | 381 |
+
+The start's SHA-256 is `95e98b75...`, the same as the drop's frozen start.
+
+| Figure | Round 1 | Round 2 | Round 3 |
+|---|---|---|---|
+| windows | 1,369 | 83 | 32 |
+| moves (flip, shift, push) | 636, 1,183, 163 | 24, 146, 27 | 2, 73, 16 |
+| rerouted nets | 4,798 | 572 | 246 |
+| taken back for timing (by coupling alone) | 83 (73) | 31 (27) | 26 (20), left in place |
+| setup WNS at SS, tool's own timing (start +28.5 ps) | +15.8 ps | +24.3 ps | +11.9 ps |
+| prediction error at SS: median, 95th percentile, worst | 5.9, 23.4, 56.5 ps | 2.6, 16.5, 59.9 ps | 1.2, 8.0, 17.7 ps |
+| time | 17 min 49 s | 13 min 22 s | 13 min 46 s |
+
+The repair took 46 min 29 s and 14.4 GB, and ended with 0 deck markers and no residual. The direction of the
+coupling take-back cut the windows taken back after round 1 from 181 (second repair) to 83, and the process
+converged in size, but round 3 re-solved 32 windows that the prediction put at +24.3 ps and routed them at +11.9 ps,
+and as the last round it left its 26 losing windows in place. Round 2's layout was 4.2 ps from the start.
+
+`bars_release.txt` (after the whole-die DRC): 31 of 37 lines pass.
+
+| Bar | State | Figure |
+|---|---|---|
+| weakpoints | met | 2,100 markers to 0 |
+| setup | **not met** | WNS at SS +11.9 ps in both modes against the reroute's +28.2 (16.3 ps lost); TT and FF pass |
+| hold | **not met** | WNS at SS +21.3 ps (start +21.5, reroute +22.0) and at loopback/FF +13.6 ps (start +13.8, reroute +14.6), 0.6 and 1.0 ps below the reroute; func/FF and TT pass |
+| rules | **not met** on stock rules | flow deck on the wire and via layers of the whole die: 704 new and 629 gone against the start (308 `M4.S.5`, 375 `V5.M6.AUX.2`, 18 `M5.S.5`, 2 `M4.S.3`, 1 `M4.S.4`); unedited reroute 331 and 418, baseline 627 and 639; routing, opens, shorts, lvs pass |
+| netlist, placement | met | frozen, equiv (6 items) and placement (4 items) pass |
+| wirelength | met | 168,166.8 um against the start's 168,353.2 and the baseline's 168,225.5 |
+| replay | met | signoff frozen, drc and routing pass against the repair |
+
+![repair placement of the release chain](placement_release_repair.png)
+
+The timing miss is the last round's re-solve, as in the first repair of the drop: a round whose windows lose timing
+has no later round to take them back, and the layout of the round before, which was closer to the start, is not kept.
+Keeping the best round's state of each window, or putting the last round's losing windows back to their state of
+the round before, is not built. The electrical check, which fails on the start, passes on the repair. Not run: the
+logic checks (crossings, structure, rtl, gatesim), which the ECO cannot change.
