@@ -528,8 +528,8 @@ start. Use the ``_eco`` configuration of the block (``signoff/linkctl_eco.toml``
 whose ``[frozen]`` section compares the netlist, ports, clock tree, pins and outline with the start while allowing
 cells to move, and whose ``[decks] own`` runs the pattern deck. ``-D odb=``, ``-D gds=`` and ``-D start=`` name the
 databases, and ``--out`` keeps each run apart. A replay is judged against the repair, with ``-D start`` naming the
-repair's ``final.odb``, on ``frozen``, ``routing`` and ``drc``. For the full-size block ``make -j5 judge-linkctl``
-runs the five judgements and ``make bars-linkctl`` the comparison.
+repair's ``final.odb``, on ``frozen``, ``routing`` and ``drc``. For the full-size block ``make -j2 judge-linkctl``
+runs the five judgements two at a time (five at once ran out of 48 GB) and ``make bars-linkctl`` the comparison.
 
 ``tools/compare_bars.tcl`` reads the four ``report.json`` files and prints a ``PASS`` or ``FAIL`` line for each bar,
 ending with a count, and exits 1 if any bar fails. A missing file, check or figure fails that bar with its reason.

@@ -30,7 +30,7 @@ noise of the bars, and `bin/abutfix check` only reports. `bin/abutfix characteri
 | `make linkctl-start` | full-size link controller through the stock flow, each stage's database kept (`LINKCTL_BUILD` names the folder, `build/linkctl` by default) | outside CI |
 | `make baseline-linkctl` | the owner's whitespace script on the full-size start | outside CI |
 | `make repair-linkctl`, `make reroute-linkctl`, `make replay-linkctl` | full-size repair (`LINKCTL_ROUNDS`, 3 by default), its unedited reroute and the replay of its change list | outside CI |
-| `make -j5 judge-linkctl`, `make bars-linkctl` | signoff on start, reroute, repair, baseline and replay (the replay against the repair), and the bars | outside CI |
+| `make -j2 judge-linkctl`, `make bars-linkctl` | signoff (two at a time: five full-size judges at once ran out of 48 GB) on start, reroute, repair, baseline and replay (the replay against the repair), and the bars | outside CI |
 | `make release-linkctl` | repair, reroute and replay, the judges and the bars in one go, after `make baseline-linkctl` | outside CI |
 | `make release-linkctl-full` | the whole full-size chain from an empty `build/`: start, baseline, repair (`RELEASE_ROUNDS`, 3), reroute, replay, judges, bars, stock DRC by place and pictures, with step times in `build/release/times.tsv` | outside CI |
 | `make drc-linkctl` | the flow's KLayout deck on the whole die of start, reroute, repair and baseline, compared by rule and place | outside CI |
@@ -38,7 +38,7 @@ noise of the bars, and `bin/abutfix check` only reports. `bin/abutfix characteri
 | `make aead-sim`, `make aead-model`, `make aead-flow-check` | the engine's bench on both configurations (in `make test`), its reference model's self-test, and the check of its flow settings and SDC against its document (in `make faults`) | CI |
 | `make check-aead-small`, `make baseline-aead-small` | the small AEAD engine's weakpoints by the IHP deck and table, and the whitespace baseline on its start (`build/aead_small`); each `-aead-small` target has an `-aead` twin for the full configuration | outside CI |
 | `make repair-aead-small`, `make reroute-aead-small`, `make replay-aead-small` | its repair (`AEAD_ROUNDS`, 3 by default, on `AEAD_THREADS`, 4), unedited reroute and replay, each at the clock period that the start's own SDC gives | outside CI |
-| `make -j5 judge-aead-small`, `make bars-aead-small` | signoff with `signoff/aead_small_eco.toml` on start, reroute, repair, baseline and replay, antenna check included, and the bars | outside CI |
+| `make -j2 judge-aead-small`, `make bars-aead-small` | signoff with `signoff/aead_small_eco.toml` on start, reroute, repair, baseline and replay, antenna check included, and the bars | outside CI |
 | `make drc-aead-small`, `make pictures-aead-small` | the kit's flow deck (`sg13g2_minimal.lydrc`) on the whole die of start, reroute, repair and baseline, compared by rule and place, and placement pictures | outside CI |
 | `make release-aead-small-full`, `make release-aead-full` | the whole chain from an empty `build/`, as `release-linkctl-full` runs it, with step times in `build/release/aead_small/times.tsv` or `build/release/aead/times.tsv` | outside CI |
 | `make table-asap7`, `make table-sg13g2` | regenerate `tables/asap7.pairs` and `tables/sg13g2.pairs` | outside CI |
