@@ -65,7 +65,7 @@ controller release chain* (tag `v1.0`).
 | pair table (IHP SG13G2) | built | 84 masters, 310 profiles, 7.086% of ordered pairs flagged, 26 s on 3 threads; agrees with the deck on all 56,448 ordered pairs and on samples of stacked rows and three-cell chains (`runs/table-sg13g2`) |
 | unit, end-to-end and deck tests | pass, one known miss | 238 unit and end-to-end tests pass and `eco_gaps.full_block_refused` is a listed miss (known issue 12); 39 ASAP7 and 58 IHP deck tests and 21 engine bench runs pass (`make test`, CI run 18) |
 | planted faults | all caught | 20 active of 25 rows caught, 5 shown equivalent, among them a changed derate in the engine's SDC caught by `make aead-flow-check` (CI run 18) |
-| CI time | met on an idle machine | 775 s (12.9 min) for 7 of 7 steps on a clean clone of `687d835` with an empty home on an idle machine (CI run 16). CI run 18 of `e9c0a04`, beside both release chains (load 20 to 30), passed 7 of 7 in 1,120 s: tests 243 s beside the flow 653 s, then repair 390 s and signoff 77 s beside the faults 417 s. CI run 17 failed five repair and packed tests on the eviction rule, fixed in `e9c0a04` (`runs/linkctl-ci-repair`) |
+| CI time | met | 839 s (14.0 min) for 7 of 7 steps on a clean clone of `ae2238a` with an empty home, after the release chains had ended (CI run 19); later commits change documents only. 775 s on an idle machine for `687d835` (CI run 16). CI run 18 of `e9c0a04`, beside both release chains (load 20 to 30), passed 7 of 7 in 1,120 s: tests 243 s beside the flow 653 s, then repair 390 s and signoff 77 s beside the faults 417 s. CI run 17 failed five repair and packed tests on the eviction rule, fixed in `e9c0a04` (`runs/linkctl-ci-repair`) |
 
 ### Link controller on ASAP7
 
