@@ -36,6 +36,10 @@ of 7 steps in 1,120 s: tests 243 s (238 unit and end-to-end tests and the known 
 653 s, repair 390 s and signoff 77 s, planted faults 417 s (20 caught). Its repair cleared 161 markers in one round
 and left 1 window that loses timing in place.
 
+CI run 19 (`ae2238a`, after both release chains had ended) passed 7 of 7 steps in 839 s: tests 167 s beside the flow
+467 s, then repair 211 s and signoff 108 s beside the planted faults 371 s (238 unit and end-to-end tests and the
+known miss, 39 and 58 deck tests, 20 faults caught).
+
 In run 12 the repair cleared every marker in one round and left 2 windows that lose timing in place, as CI's one
 round allows:
 
