@@ -274,7 +274,7 @@ Each open target, failing test and part not yet built, with its reason.
     30,787 of the drop's cells, most for hold at FF, where the worst slack is +13.8 ps. The penalty then ranks cells
     by their shortfall, and eviction takes only cells whose own slack, counted from zero, is outside the band.
 30. **The start's judgement of the drop's release chain shared its folder for three minutes** with the judgement of a
-    first try that had stopped, whose stale step line was removed from `times.tsv` by hand. The start's figures equal
+    first try that had stopped, and its stale step line was deleted from `times.tsv`. The start's figures equal
     those of the drop's own record (run record *Link controller drop*, *Release chain of the drop*).
 
 ## Running the tests

@@ -352,7 +352,7 @@ nothing (synthesis started at 09:11, the last stage at 10:38), while the tool wa
 every flow input is unchanged, and the full target found each flow stage up to date by content. Its first try at
 `a4626c6` stopped at once, because `baseline/run.sh` and `abutfix` need `FLOW_HOME`, which the bare environment
 lacked (fixed in `fdad3e9`). That try's start judgement kept running into the folder of the second try for three
-minutes and wrote a failed step line into the second try's `times.tsv`, which was removed by hand. The start's
+minutes and wrote a failed step line into the second try's `times.tsv`, which was deleted from the file. The start's
 judgement gives the same figures as the drop's own record above.
 
 The tool of `fdad3e9` counts the guard band from each scene's worst slack, takes back windows by coupling only in
