@@ -97,7 +97,9 @@ Common options:
      - For ``reroute``, the nets to reroute, one a line (a repair's ``rerouted_nets.txt``). A net that is not in the
        database is an error.
    * - ``-rounds N``
-     - Rounds that may move cells, 1 to 3 (default 3).
+     - Rounds that may move cells, 1 to 5 (default 3).
+   * - ``-minutes N``
+     - Time budget of ``repair`` in minutes, a positive number (default 120, `Time budget`_).
    * - ``-threads N``
      - Parallel processes and router threads (default: the configuration's ``threads``).
 
@@ -183,7 +185,12 @@ folder the tool is started in.
      - Margin above each scene's worst slack at the start below which a cell's moves carry a timing penalty.
    * - ``reroute_spread_ns``
      - Measured spread of an unedited reroute (default 0). It is added to the guard band and to each path's
-       allowance in the prediction, because a rerouted net can lose that much with no move at all.
+       allowance in the prediction, because a rerouted net can lose that much with no move at all. A round whose
+       loss names no window commits only within it (`Rounds`_).
+   * - ``change_error_ns``
+     - Largest error of the tool's timing in an endpoint's change of slack, against signoff's, from the kit's
+       correlation run (default 0). A changed endpoint must stay above the start's worst slack by this much
+       (`Losing windows`_).
    * - ``prediction_margin_ns``
      - Error of the batch prediction that is tolerated before the route (default 0.002). It is added to each path's
        allowance, and should be set from the calibration of earlier runs (`Timing`_).
@@ -570,7 +577,8 @@ Residual list
        exist.
      - yes
    * - ``TIMING``
-     - Every clean configuration that was tried costs more timing than the budget allows.
+     - Every clean configuration that was tried was rejected by the prediction or named on a lost path after its
+       route. The detail lists the states that were routed, each with its round and the loss that it showed.
      - yes
    * - ``ROUTE``
      - Every clean configuration that was tried left a pin without access or a net that the router could not finish.
@@ -581,6 +589,9 @@ Residual list
      - yes
    * - ``ROUND_LIMIT``
      - The match was found by the closing deck run after the last round, so no round was left to repair it.
+     - yes
+   * - ``BUDGET``
+     - The time budget ended the repair before its last round, so no round was left to repair it.
      - yes
    * - ``OPEN``
      - Written only by ``check``, which repairs nothing.
@@ -604,7 +615,10 @@ Run report
                                         "start_hold_wns_ns": 0.0, "start_hold_tns_ns": 0.0,
                                         "predicted_setup_wns_ns": 0.0, "predicted_hold_wns_ns": 0.0}},
                 "prediction": {"passes": 1, "windows_changed": 0, "windows_dropped": 0},
-                "timing_take_back": {"windows": 0, "coupled": 0, "scenes": []},
+                "routes": [{"route": 1, "windows": 380, "applied": 380, "named": 0, "named_timing": 0,
+                            "named_coupled": 0, "named_rules": 0, "scenes": [], "worst_loss_ns": 0.0,
+                            "seconds": {"eco": 0, "check": 0}}],
+                "outcome": "committed", "outcome_reason": "no window named",
                 "calibration": {"func/slow": {"sinks": 0, "median_error_ns": 0.0, "p95_error_ns": 0.0,
                                               "worst_error_ns": 0.0}},
                 "wirelength_um": 0.0, "router_violations": 0,
@@ -614,6 +628,8 @@ Run report
                        "area_layer": "Metal1", "removed_area_um2": 0.00, "placed_area_um2": 0.00,
                        "masters": {"sg13g2_decap_8": {"removed_cells": 0, "placed_cells": 0,
                                                       "removed_sites": 0, "placed_sites": 0}}},
+              "database": {"round": 1, "reason": "round 1 committed"},
+              "budget": {"minutes": 120, "used_minutes": 0.0, "rounds_left": 0},
               "wirelength_um": 0.0, "seconds": 0}}
 
 Each round carries these timing figures, one entry for each scene (``MODE/CORNER``), typical corners included:
@@ -632,16 +648,24 @@ Each round carries these timing figures, one entry for each scene (``MODE/CORNER
    * - ``prediction``
      - ``passes``: prediction passes run (at most 3). ``windows_changed``: windows solved again with another state.
        ``windows_dropped``: windows left out of the batch because no state within their allowance was found.
-   * - ``timing_take_back``
-     - ``windows``: windows taken back after the round's timing, ``coupled``: those of them whose moved pins lie
-       only on nets beside a lost path, and ``scenes``: the scenes that lost timing. In the last round, where no
-       round is left to apply a take-back, ``left_in_place`` gives the windows that stay as routed.
+   * - ``routes``
+     - One entry for each judged route of the round, in order (`Rounds`_): the windows routed (``windows``) and
+       applied by the ECO (``applied``), the windows named (``named``), of them by a lost path (``named_timing``),
+       by coupling alone (``named_coupled``) and by a router or antenna violation (``named_rules``), the scenes that
+       lost timing (``scenes``), the largest loss of a worst or total slack against the start at any scene
+       (``worst_loss_ns``, 0 where none), and the route's ``eco`` and ``check`` seconds.
+   * - ``outcome``, ``outcome_reason``
+     - ``committed`` or ``dropped``, and why in words (``no window named``, ``4 windows named after the second
+       re-route``, ``loss of 1.2 ps with no window named exceeds the spread``, ``no time for a re-route``).
    * - ``calibration``
      - For each scene, the sinks of the routed windows' nets (``sinks``) and the median, 95th percentile and worst
        absolute difference between predicted and measured slack change (``median_error_ns``, ``p95_error_ns``,
        ``worst_error_ns``).
 
-A round whose prediction drops every window routes nothing. It still reports ``slack`` and ``prediction``.
+A round whose prediction drops every window routes nothing. It still reports ``slack`` and ``prediction``. The
+slack and the ECO's figures of a round are those of the route that it committed, or of its last route where it was
+dropped. ``database`` under ``final`` gives the round whose database is handed back (0 for the start) and why, and
+``budget`` the time budget, the minutes used and the rounds that the count still allowed when the repair ended.
 
 Each routed round also carries the ECO's figures of `ECO`_, among them the antenna figures (``antenna_check``,
 ``antenna_start_nets``, ``antenna_new_nets``, ``antenna_new_left``) and those of the stock-rule check on clips
@@ -649,7 +673,7 @@ Each routed round also carries the ECO's figures of `ECO`_, among them the anten
 nothing to judge or was not configured is said, never left out.
 
 ``moves`` counts the cells of the batch by their move: ``flip``, ``shift``, ``swap``, ``evict``, ``revert`` (a cell put
-back by a take-back) and ``fill`` (fill cells removed or inserted). ``push`` counts the shifts of cells on neither side
+back in a later round) and ``fill`` (fill cells removed or inserted). ``push`` counts the shifts of cells on neither side
 of a weakpoint, which make room for a fix, and these are counted among the shifts too.
 
 ``fill`` under ``final`` compares the fill of the final database with that of the start: the cells and sites removed
@@ -755,31 +779,30 @@ at their data and output pins.
 
 The difference of two estimates cancels most of the estimate's own error on a net that keeps its shape, and it costs
 two timing updates for each scene. It cannot see which branch the detailed router gives a net with many sinks, so a
-loss of that kind is left to the take-back below.
+loss of that kind is left to the round's judgement (`Rounds`_).
 
 A pin may lose only its slack above its scene's worst slack at the start less the noise, where the noise is
 ``reroute_spread_ns`` plus ``prediction_margin_ns``. Where the start fails, zero takes the place of the worst slack,
 so that no failing path gets worse. A predicted loss inside the margin cannot be told from the prediction's own
-error, and a real loss of that size is left to the take-back. Setup and hold are checked alike, and a loss under
+error, and a real loss of that size is left to the round's judgement. Setup and hold are checked alike, and a loss under
 0.1 ps is rounding. A window with any pin over its allowance, at any scene, is solved again without the states that
 it had, and the whole batch is predicted again. The prediction runs at most three passes. Windows that still lose too much
 after the third are dropped from the round, and their weakpoints go to the next round with those states excluded.
 
-Take-back
-^^^^^^^^^
+Losing windows
+^^^^^^^^^^^^^^
 
-After the ECO the round's result is extracted and timed at every scene. A scene has lost timing when its worst or
-total setup or hold slack is below the start's by more than 0.1 ps, which is rounding. The spread is not allowed here,
-because the timing bar counts a loss against the unedited reroute of the same run, which can lose less than the
-calibrated spread. Its lost paths are the worst paths to the endpoints below the start's worst slack less 0.1 ps,
-where the worst slack was lost, and to the failing endpoints that are worse than at the start by more than 0.1 ps,
-where the total was lost. The nets of a
-path are those of its data path and every net of its launch and capture clock paths from the clock source, the clock
-leaf nets of its launching and capturing registers among them. A window is taken back when one of its moved cells has
-a pin on a net of a lost path, or on a net whose coupling capacitance to a net of a lost path differs between the
-start's extraction and the round's, in the direction of the loss, by 0.1 fF or more. The ECO reroutes a net on a
-moved pin whole, and the detailed router can lay it beside a clock trunk or a data net that carries no moved pin.
-The floor is the extractor's own coupling threshold, below which it grounds a coupling capacitor.
+After each route of a round (`Rounds`_) the result is extracted and timed at every scene, and the windows that it
+loses on are named. A scene has lost timing when its worst or total setup or hold slack is below the start's by more
+than 0.1 ps, which is rounding. Its lost paths are the worst paths to the endpoints below the start's worst slack less
+0.1 ps, where the worst slack was lost, and to the failing endpoints that are worse than at the start by more than
+0.1 ps, where the total was lost. The nets of a path are those of its data path and every net of its launch and
+capture clock paths from the clock source, the clock leaf nets of its launching and capturing registers among them.
+A window is named when one of its moved cells has a pin on a net of a lost path, or on a net whose coupling
+capacitance to a net of a lost path differs between the start's extraction and the round's, in the direction of the
+loss, by 0.1 fF or more. The ECO reroutes a net on a moved pin whole, and the detailed router can lay it beside a
+clock trunk or a data net that carries no moved pin. The floor is the extractor's own coupling threshold, below which
+it grounds a coupling capacitor.
 
 The direction follows the side of the path that a net lies on. More capacitance on a net of the data path or the
 launch clock path makes the arrival later, which costs setup and helps hold; more on a net of the capture clock path
@@ -790,11 +813,18 @@ neighbour counts when the sum reaches the floor. A rerouted net that moved away 
 path, or toward its capture clock, is therefore left in place. The list of lost paths gives for each path the nets
 that lie on its capture clock side only and those that lie on both clock paths.
 
-The states of a window that is taken back are excluded, its cells are put back where they stood before the round,
-and its weakpoints are solved again in the next round. The ECO of the next round therefore moves those cells from
-their present places to their next-best states, or back to where they were when no other clean state is found. A
-window that loses timing in the last round stays as routed, and the report gives it under ``left_in_place``. A
-weakpoint whose clean states were all rejected by the prediction or the take-back is listed as ``TIMING``.
+The tool's timing is not signoff's, and the bar is judged by signoff. ``change_error_ns`` is the kit's largest error
+in the change of an endpoint's slack from start to repair, among endpoints within the guard band of the worst slack,
+as the correlation run measured it (`Correlation with signoff`_). An endpoint whose slack changed by more than 0.1 ps
+is also lost when its slack less ``change_error_ns`` is below the start's worst slack less 0.1 ps, so that a change
+that signoff may see as a loss is never committed. A gain smaller than the error is therefore treated as a loss. The
+start's timing lists every endpoint up to its worst slack plus ``change_error_ns`` and 0.1 ps, so that each such
+endpoint's change can be read. With the default of 0 the rule is the one above.
+
+A window is named for the rules too: when one of its moved cells is on a net that carries a router violation after the
+route, or an antenna violation that it did not carry in the round's input, and when the route reshaped a net that it
+was not given (a neighbour) and left a new router or antenna violation on it, every window with a rerouted net whose
+routed bounding box, grown by ``neighbour_halo_um`` or 1 um where that is unset, overlaps the neighbour's is named.
 
 Calibration
 ^^^^^^^^^^^
@@ -1051,11 +1081,46 @@ than once (in the halves of a split batch) is summed, and a step that did not ru
 Rounds
 ~~~~~~
 
-A round solves the windows, predicts the batch, routes it, and ends with extraction, timing at every scene, the
-take-back and the deck on the whole layout. Every match that is left, new ones included, and every weakpoint of a
-window taken back go to the next round, where each window is solved again without the states that failed. Up to
-three rounds may move cells. A match that is still there after the last round is written to the residual list with
-its reason, and ``ROUND_LIMIT`` where no round had a chance at it.
+A round solves the windows, predicts the batch and then routes it as a transaction on its input database: it hands
+on either a result that holds timing and rules, or its input unchanged.
+
+#. The batch is routed from the round's input, and the result is extracted, timed at every scene and run through the
+   deck on the whole layout. The windows that it loses on are named (`Losing windows`_).
+#. Where windows are named, the batch is routed again from the round's input without them, and judged again. This
+   is done at most twice, so a round routes at most three times. The named windows of every route add up.
+#. Where a route names no window, it is committed if no worst or total setup or hold slack at any scene is below the
+   start's or the round input's by more than ``reroute_spread_ns``. A loss that names no window comes from the
+   router's own reshaping of nets that no moved cell is on, and it is judged against the kit's calibrated reroute
+   spread, because routing the same batch again would give the same result.
+#. Otherwise the round is dropped: a named window is still left after the second re-route, the time budget leaves
+   no room for another route, or a route that names no window loses more than the spread. Its input stands as its
+   output and no cell of the round moves.
+
+A window left out of a round, named or in a dropped round, goes to the next round with the states that it had
+excluded, and a window that was not named in a dropped round is solved again. A batch is never routed twice
+unchanged: where a round was dropped with no named window, the next round's batch would be the same, so the repair
+ends there. The layout model takes the moves of a round only once it commits.
+
+The database that the tool hands back is the last committed round's, or the start where none committed. It is never
+below the start, in the tool's own timing, by more than ``reroute_spread_ns`` at any scene, and it carries no named
+window. The run report gives which round's database it is and why (``final.database``).
+
+After the last round, each weakpoint that is left is written to the residual list with its reason. A weakpoint of a
+window that was named in every round that tried it is ``TIMING``, or ``ROUTE`` where only the rules named it, and its
+detail lists each state tried with the round, the moves and the loss that it showed (``r2 flip u_tx/_1234_: setup
+func/slow -1.3 ps``). A match that no round had a chance at is ``ROUND_LIMIT``, or ``BUDGET`` where the time budget
+ended the repair before its last round.
+
+Time budget
+~~~~~~~~~~~
+
+``repair -minutes N`` gives the repair a time budget, 120 minutes by default, beside the round count of ``-rounds``.
+The first round always starts. A later round starts only when the time spent so far, plus twice the longest judged
+route of the repair so far (its ECO, extraction, timing and deck), fits in the budget, so that its route and one
+re-route fit. A re-route starts only when one more judged route fits, and the round is dropped otherwise. The run
+report gives every step's time, for each route of each round, under ``seconds``, and the note of each round gives
+the budget left. The requirement's aim of 60 minutes for the full-size link controller is a figure for the run record,
+not a limit of the tool.
 
 Replay
 ------
