@@ -7,7 +7,7 @@ answers it, and the test or run that covers it. A row whose cover is not yet in 
 
 The AEAD engine's plan (*AEAD engine* and the IHP SG13G2 section of the specification) was reviewed the same way
 before its RTL was written, and its rows are E1 to E6. Rows R13 to R18 come from the review of the second release's
-plan.
+plan. Rows R19 to R27 come from the review of the plan that followed the second release.
 
 Status of a cover: *in place* means the test or run exists in this repository and was run at the commit that the
 README names; *open* means it is not built or not run yet, and the README's known issues list it.
@@ -307,3 +307,73 @@ README names; *open* means it is not built or not run yet, and the README's know
        the slow corner and hold at the fast (*AEAD engine*, Clock and Flow settings).
      - the engine start's run record (*AEAD engine start*): setup at the slow corner +151 ps and hold at the fast
        corner +72 ps at 8.0 ns in the third trial, with the corners named in ``config.mk``.
+   * - R19
+     - The drop's round 1 names 83 windows and is routed again without them. The new batch gets other rip-ups, and an
+       unedited reroute alone lost about 1 ps of hold at SS in the release run. A loss on a reshaped net names no
+       window, so a third route would repeat the second, the round is dropped, and its 1,286 unnamed windows are
+       solved and routed again in round 2. Within the round cap the tool hands back the start with 2,100 markers.
+     - serious
+     - A batch is never routed twice unchanged. A loss that names no window is judged against the kit's calibrated
+       reroute spread, and a round is dropped only when a named window stays or that loss exceeds the spread
+       (*abutfix specification*, Rounds).
+     - COVER_R19
+   * - R20
+     - With one re-route a round the drop needs six ECOs, so a cap of five refuses round 3's re-route and leaves its
+       32 windows as ``TIMING``. The plan's claim that the 60-minute aim holds when round 1 commits at once never held
+       on a full-size run (83 and 7 windows taken back in round 1), and a judged route costs extraction and timing
+       beside its route.
+     - serious
+     - Two judged routes are budgeted a round. The repair takes a time budget (``-minutes``), starts a round only
+       when its route and one re-route fit, and reports every step's time. A missed 60-minute aim is recorded.
+     - COVER_R20
+   * - R21
+     - The plain ECO gave 17 nets outside its list new wires on the reduced block (about 170 at the drop's size), so
+       a left-out window's net on the lost path can be reshaped again and the loss returns. Holding every other net
+       made 38 corner-spacing markers.
+     - serious
+     - The guarantee rests on the judgement after each route, not on exact restoration. Holding only the left-out
+       windows' and the lost paths' nets is measured on the reduced block before it is used.
+     - COVER_R21
+   * - R22
+     - On the engine a flip on the worst path was a 1.3 ps gain to the tool and a 0.2 ps loss to signoff, an error
+       of 1.5 ps in the change. A correlation of one database at 1 ps passes a constant offset and never measures
+       that error, and ASAP7 passes on one equal figure.
+     - serious
+     - A correlation run on a start and a repaired database of each kit, endpoint by endpoint, absolute and in the
+       change. The largest change error among endpoints within the guard band is the kit's ``change_error_ns``,
+       and a changed endpoint must stay above the start's worst slack by that much.
+     - COVER_R22
+   * - R23
+     - The drop's round 1 rerouted 4,798 nets whole. The router redraws first metal and the first via at every pin of
+       those nets, on unmoved cells far from any move, and on reshaped nets too (27 beyond the 631 destroyed in a
+       replay of 215 moves). Clips drawn around moved cells and changed fill never see them.
+     - serious
+     - Clips come from a whole-die XOR of the start and the final layout on the layers below second metal.
+     - COVER_R23
+   * - R24
+     - A round that leaves a new antenna violation on a reshaped neighbour (``antenna_new_left``) or a router
+       violation is committed, because the commit judges timing only.
+     - minor
+     - Router and antenna violations name windows in the round's judgement, as lost paths do, a reshaped
+       neighbour's by the overlap of its routed box with the rerouted nets' boxes.
+     - COVER_R24
+   * - R25
+     - Replay routes every committed move in one ECO from the start and does not time it, so the guarantee does not
+       carry over to a replayed database.
+     - minor
+     - Replay times every scene as the repair does, and both exit 1 while residuals that count against the bar
+       remain.
+     - COVER_R25
+   * - R26
+     - A clip margin above the full deck's longest reach takes in latch-up rules that reach to the nearest tap, and
+       around about 1,980 moved cells the clips merge into most of the die, where the deep deck did not finish in an
+       hour.
+     - minor
+     - Each rule gets its own margin, and long-reach and density rules run on the whole die on their few layers.
+     - COVER_R26
+   * - R27
+     - The plan put the drop's loss at 16.3 ps. That is the loss against the unedited reroute (+28.2 ps); against the
+       start (+28.5 ps) it is 16.6 ps.
+     - minor
+     - Both figures are given wherever the loss is quoted.
+     - none needed; the drop's run record (*Link controller drop*, *Release chain of the drop*) gives both figures.

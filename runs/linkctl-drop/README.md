@@ -390,7 +390,7 @@ and as the last round it left its 26 losing windows in place. Round 2's layout w
 | Bar | State | Figure |
 |---|---|---|
 | weakpoints | met | 2,100 markers to 0 |
-| setup | **not met** | WNS at SS +11.9 ps in both modes against the reroute's +28.2 (16.3 ps lost); TT and FF pass |
+| setup | **not met** | WNS at SS +11.9 ps in both modes against the reroute's +28.2 (16.3 ps lost against the reroute, 16.6 ps against the start's +28.5); TT and FF pass |
 | hold | **not met** | WNS at SS +21.3 ps (start +21.5, reroute +22.0) and at loopback/FF +13.6 ps (start +13.8, reroute +14.6), 0.6 and 1.0 ps below the reroute; func/FF and TT pass |
 | rules | **not met** on stock rules | flow deck on the wire and via layers of the whole die: 704 new and 629 gone against the start (308 `M4.S.5`, 375 `V5.M6.AUX.2`, 18 `M5.S.5`, 2 `M4.S.3`, 1 `M4.S.4`); unedited reroute 331 and 418, baseline 627 and 639; routing, opens, shorts, lvs pass |
 | netlist, placement | met | frozen, equiv (6 items) and placement (4 items) pass |
