@@ -415,11 +415,11 @@ prediction of round 3 at +24.3 ps.
 The worst path after round 3 ends at `u_transmit.crc[103]$_DFFE_PN1P_/D` (+11.9 ps at func/slow), and the next four
 endpoints (`crc[110]`, `crc[100]`, `crc[122]`, `crc[121]`) run through the same nets. Of the path's 34 nets, one
 carries moved pins: `net7806`, a select net of the transmit crossing with 71 pins, driven by `place7810`. Windows 2, 4
-and 5 of round 3 flipped or shifted three of its sinks (`_40983_`, `_41174_`, `_41178_` and their neighbours), so the
-ECO rerouted the whole net. The prediction, which takes the difference of two placement estimates, put the change at
+and 5 of round 3 hold five of its sinks (`_40983_`, `_40984_`, `_41174_`, `_41178_`, `_41209_`) and moved cells on it,
+so the ECO rerouted the whole net. The prediction, which takes the difference of two placement estimates, put the change at
 its sinks at -2.9 to +0.4 ps, since three sinks that move by a few sites barely change the estimated tree. The router
-rebuilt the tree: the net's capacitance rose from 15.54 to 16.08 fF, and the measured slack at its 93 watched pins
-fell by a median of 2.8 ps and by up to 16.8 ps, at `_41248_/C` from +28.4 to +11.9 ps, which is the path's own sink.
+rebuilt the tree: the net's capacitance rose from 15.54 to 16.08 fF, and the measured slack at the 93 watched pins of
+the path's nets fell by a median of 2.8 ps and by up to 16.8 ps, at `_41248_/C` from +28.4 to +11.9 ps, which is the path's own sink.
 
 | Pin of `net7806` | Slack before | Predicted change | Predicted | Measured |
 |---|---|---|---|---|
@@ -429,7 +429,7 @@ fell by a median of 2.8 ps and by up to 16.8 ps, at `_41248_/C` from +28.4 to +1
 | `_41037_/A2` | +78.6 ps | -2.9 ps | +75.7 ps | +78.1 ps |
 
 The cause is the one that known issue 3 names: the prediction cannot see the branch that the router gives a net with
-many sinks, and a flip of one sink of a 71-pin net reroutes all of it. The fix is not in the prediction. A round is
+many sinks, and a move of one sink of a 71-pin net reroutes all of it. The fix is not in the prediction. A round is
 now judged after its route, and a route that loses names the windows on the lost path's nets (windows 2, 4 and 5 on
 `net7806`) and is routed again without them (*abutfix specification*, Rounds). Not done: a penalty that grows with the
 fanout of a moved cell's nets, which would steer the solver away from such sinks before the route.
