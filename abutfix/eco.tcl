@@ -5,9 +5,10 @@ namespace eval abutfix::eco {}
 # Run one batch in a child session, splitting it when the router stops
 # A group holds one window's moves {name orient x y start_orient start_x
 # start_y}, removes and inserts {name master orient x y}. Groups that the
-# router stopped on alone come back under dropped.
+# router stopped on alone come back under dropped. The option hold_nets names
+# nets that keep their input wires while the batch is routed.
 proc abutfix::eco::run {config in_db groups work label args} {
-    set options [dict merge [dict create extra_nets {} takeback 1 split 1 clip {}] $args]
+    set options [dict merge [dict create extra_nets {} takeback 1 split 1 clip {} hold_nets {}] $args]
     file mkdir $work
 
     # Route first, then check the stock rules on clips around the rerouted wires
@@ -84,6 +85,7 @@ proc abutfix::eco::Attempt {config in_db groups work label options} {
         dict set job $key [expr {[dict exists $options $key] ? [dict get $options $key] : ""}]
     }
     dict set job hold [expr {[dict exists $options hold] ? [dict get $options hold] : [dict exists $config stock_deck]}]
+    dict set job hold_nets [Value $options hold_nets {}]
     abutfix::write_job $prefix.job $job
     set nets_note [expr {[llength [dict get $options extra_nets]] ? ", [llength [dict get $options extra_nets]] nets" : ""}]
     abutfix::note "$label: ECO of [llength $groups] windows$nets_note"
@@ -208,6 +210,9 @@ proc abutfix::eco::child_main {job_path} {
     }
     set hold [expr {[dict exists $job hold] && [dict get $job hold] ne "" && [dict get $job hold]}]
     dict set route_options hold $hold
+    set hold_nets [Value $job hold_nets {}]
+    dict set route_options hold_nets $hold_nets
+    set held_route [expr {$hold || [llength $hold_nets] > 0}]
 
     # Judge antennas on the input first, so that a net that breaks a rule there is not blamed on the ECO
     abutfix::timed seconds {
@@ -266,12 +271,13 @@ proc abutfix::eco::child_main {job_path} {
     puts "abutfix: rerouting [llength $nets] nets, [llength $neighbours] of them neighbours of an edit"
     dict set result rerouted [llength $nets]
     dict set result nets $nets
-    if {[catch {Route $block $nets [dict set route_options moved [Moved $groups]]} route_steps]} {
-        dict set result message $route_steps
+    if {[catch {Route $block $nets [dict set route_options moved [Moved $groups]]} route]} {
+        dict set result message $route
         abutfix::write_job $prefix.result [dict set result steps $steps]
         return
     }
-    set steps [concat $steps $route_steps]
+    dict set result held_nets [dict get $route held_nets]
+    set steps [concat $steps [dict get $route steps]]
     set markers [Markers $prefix.drc.rpt]
     dict set result violations [llength $markers]
     abutfix::timed seconds {
@@ -300,7 +306,7 @@ proc abutfix::eco::child_main {job_path} {
         # Leave a take-back with held wires to a new session from the batch's input without the guilty windows
         # A take-back in this session would reroute the applied windows' nets on guides that no longer reach the
         # taken-back cells' pins (DRT-0218), and held wires cannot make room for a restored start wire.
-        if {$hold} {
+        if {$held_route} {
             puts "abutfix: [llength $guilty] windows near [llength $markers] router violations or on [dict size $added]\
                 nets with a new antenna violation are left to a new session"
             dict set result retry $guilty
@@ -464,11 +470,13 @@ proc abutfix::eco::Edit {block groups direction} {
     return [lsort -unique $nets]
 }
 
-# Destroy the nets' wires and route them again; returns the steps' seconds
-# With hold set, every other signal net is held while the router runs.
+# Destroy the nets' wires and route them again; returns {steps held_nets}, the steps' seconds and the held nets
+# With hold set, every other signal net is held while the router runs, and with hold_nets those nets alone.
 proc abutfix::eco::Route {block nets options} {
     set steps {}
-    set hold [expr {[dict exists $options hold] && [dict get $options hold]}]
+    set hold_all [expr {[dict exists $options hold] && [dict get $options hold]}]
+    set hold_nets [Value $options hold_nets {}]
+    set hold [expr {$hold_all || [llength $hold_nets] > 0}]
     abutfix::timed seconds {
         foreach name $nets {
             set net [$block findNet $name]
@@ -533,15 +541,16 @@ proc abutfix::eco::Route {block nets options} {
     puts "abutfix: guides of [llength $nets] nets cover their pins"
     lappend steps guide_check [format %.1f [expr {[abutfix::now] - $start}]]
 
-    # Hold every net that is not routed
+    # Hold every net that is not routed, or the listed ones
     set held {}
     if {$hold} {
         abutfix::timed seconds {
-            set held [Hold $block $nets]
+            set held [Hold $block $nets [expr {$hold_all ? {} : $hold_nets}]]
         }
         lappend steps hold $seconds
         puts "abutfix: [llength $held] nets held"
     }
+    set held_names [lmap entry $held {[lindex $entry 0] getName}]
 
     # Cap the iterations, so that an unroutable move is taken back early rather than after the router's own limit
     puts "abutfix: detailed route of [llength $nets] nets"
@@ -552,12 +561,13 @@ proc abutfix::eco::Route {block nets options} {
     if {[dict get $options end_iter] ne ""} {
         lappend route_options -droute_end_iter [dict get $options end_iter]
     }
-    # Skip the router when every net is held, because it stops on a design without guides (DRT-0626)
+    # Skip the router when no net is left to route, because with every other net held it stops on a design without
+    # guides (DRT-0626)
     if {$hold && [llength $nets] == 0} {
-        puts "abutfix: every net is held, so nothing is routed"
+        puts "abutfix: no net is left to route, so the router is not run"
         close [open [dict get $options report] w]
         Release $block $held
-        return $steps
+        return [dict create steps $steps held_nets $held_names]
     }
     set obstructions [Block $block [expr {[dict exists $options blocks] ? [dict get $options blocks] : {}}]]
 
@@ -588,7 +598,7 @@ proc abutfix::eco::Route {block nets options} {
         odb::dbObstruction_destroy $obstruction
     }
     Release $block $held
-    return $steps
+    return [dict create steps $steps held_nets $held_names]
 }
 
 # Clear the stored access points of every cell and master
@@ -610,21 +620,38 @@ proc abutfix::eco::Forget_access {block} {
     }
 }
 
-# Hold the wires of every routed signal net that is not free, as special wires of a special net
+# Hold the wires of every routed signal net that is not free, or of the chosen nets alone, as special wires of a
+# special net
 # The detailed router rips up and reshapes nets that it was not given to clear violations beside the rerouted ones,
 # and neither wire type FIXED nor dont_touch stops it. It never edits a special net, so each held net's wire is
-# detached, its shapes are copied into a special wire, and Release puts the wire back. Returns {net wire guides}
-# entries.
-proc abutfix::eco::Hold {block free} {
+# detached, its shapes are copied into a special wire, and Release puts the wire back. A chosen net that is free,
+# has no wire or is not a signal net is not held. Returns {net wire guides} entries.
+proc abutfix::eco::Hold {block free {chosen {}}} {
     set routed [dict create]
     foreach name $free {
         dict set routed $name 1
+    }
+    if {[llength $chosen] == 0} {
+        set candidates [$block getNets]
+    } else {
+        set candidates {}
+        foreach name [lsort -unique $chosen] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "held net $name is not in the database"
+            }
+            if {[dict exists $routed $name]} {
+                puts "abutfix: held net $name is rerouted with the batch, so it is not held"
+                continue
+            }
+            lappend candidates $net
+        }
     }
     set path [odb::dbWirePath]
     set path_shape [odb::dbWirePathShape]
     set iterator [odb::dbWirePathItr]
     set held {}
-    foreach net [$block getNets] {
+    foreach net $candidates {
         if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" \
                 || [dict exists $routed [$net getName]]} {
             continue

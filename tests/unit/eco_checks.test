@@ -22,14 +22,14 @@ proc case_start {spec builder} {
     return $db
 }
 
-# Run one ECO session on a job of the given groups
-proc eco_session {db groups label layers {hold 0}} {
+# Run one ECO session on a job of the given groups, with any further job fields
+proc eco_session {db groups label layers {hold 0} {fields {}}} {
     set prefix [scratch $label]
     file delete {*}[glob -nocomplain $prefix.*]
     lassign [split $layers -] bottom top
     set job [dict create in_db $db out_db $prefix.odb out_def $prefix.def prefix $prefix groups $groups \
                  extra_nets {} takeback 1 min_layer $bottom max_layer $top metal_fill_rules {} threads 3 \
-                 droute_end_iter 8 neighbour_halo_um {} hold $hold]
+                 droute_end_iter 8 neighbour_halo_um {} hold $hold {*}$fields]
     write_file $prefix.job "$job\n"
     openroad_run $prefix.log [repo abutfix abutfix.tcl] [list ABUTFIX_HOME [repo] ABUTFIX_ARGS "_eco\n-job\n$prefix.job\n"]
     if {![file exists $prefix.result]} {
@@ -214,6 +214,64 @@ test held_nets_keep_wires_and_guides {
     check_equal [router_violations [dict get $result db] Metal2-Metal4] 0 "router violations on the result"
 } -broken {
     wrap eco_session {db groups label layers {hold 0}} {return [@ORIGINAL@ $db $groups $label $layers 0]}
+}
+
+# Listed nets alone are held; a listed net on a moved pin is rerouted
+test held_listed_nets_alone {
+    set start [net_facts [ihp_start]]
+    set result [eco_session [ihp_start] [kept_move] held_listed Metal2-Metal4 0 {hold_nets {a long b2}}]
+    check_equal [dict get $result held] 0 "held flag of the ECO"
+    check_equal [lsort [dict get $result held_nets]] {a long} "held nets"
+    check_equal [lsort [dict get $result nets]] {b2 over} "rerouted nets"
+    check {[regexp -line {held net b2 is rerouted with the batch} [read_file [scratch held_listed.log]]]} \
+        "b2 reported as rerouted rather than held"
+    set after [net_facts [dict get $result db]]
+    foreach name {a long} {
+        lassign [dict get $start $name] special guides shapes
+        lassign [dict get $after $name] special_after guides_after shapes_after
+        check_equal $special_after 0 "special flag of $name"
+        check {$guides_after == $guides && $guides > 0} "guides of $name ($guides_after, start $guides)"
+        check_equal $shapes_after $shapes "wire shapes of $name"
+    }
+    check_equal [router_violations [dict get $result db] Metal2-Metal4] 0 "router violations on the result"
+} -broken {
+    wrap eco_session {db groups label layers {hold 0} {fields {}}} {return [@ORIGINAL@ $db $groups $label $layers $hold]}
+}
+
+# A held net that the database does not have stops the session with its name
+test held_net_unknown {
+    catch {eco_session [ihp_start] [kept_move] held_unknown Metal2-Metal4 0 {hold_nets {a no_such_net}}}
+    set result [read_file [scratch held_unknown.result]]
+    check_equal [dict get $result status] stopped "status of the ECO"
+    check {[string match "*held net no_such_net is not in the database*" [dict get $result message]]} \
+        "message names the net ([dict get $result message])"
+} -broken {
+    wrap eco_session {db groups label layers {hold 0} {fields {}}} {
+        return [@ORIGINAL@ $db $groups $label $layers $hold {hold_nets {a}}]
+    }
+}
+
+# With listed nets held, a take-back routes the batch again from its input, so the window's nets keep their start wires
+proc held_list_run {label nets} {
+    global ihp
+    set abutfix::config [dict create tech_lef $ihp/lef/sg13g2_tech.lef min_layer Metal2 max_layer Metal4 \
+                             metal_fill_rules {} droute_end_iter 8 neighbour_halo_um {} threads 3]
+    set abutfix::options [dict create threads 3]
+    set work [scratch $label]
+    file delete -force $work
+    return [abutfix::eco::run $abutfix::config [ihp_start] [long_move] $work round1 hold 0 hold_nets $nets]
+}
+
+test held_list_takeback_restores_start_wires {
+    set result [held_list_run antenna_held_list {a2}]
+    check_equal [dict get $result taken_back] 1 "windows taken back"
+    check_equal [dict get $result applied] {} "windows applied"
+    check_equal [dict get $result violations_left] 0 "router violations left"
+    check_equal [changed_nets [ihp_start] [dict get $result db]] {} "nets whose wires differ from the start"
+    check_equal [dict get $result held] 0 "held flag of the ECO"
+} -broken {
+    # Without a held list the take-back runs in the session and routes long again, on other wires
+    wrap held_list_run {label nets} {return [@ORIGINAL@ $label {}]}
 }
 
 # Clip check on the ASAP7 guide case, with a test deck that flags every M2 shape reaching into one zone
