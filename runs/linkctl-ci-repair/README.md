@@ -48,6 +48,100 @@ abutfix: round 1: 2 windows lose timing at func/slow, func/typical, func/fast, l
 abutfix: repair done: 0 deck markers left, residuals none
 ```
 
+## Held nets in the re-route
+
+Runs over commit `986efd9`, on a start rebuilt by `make linkctl-ci-start LINKCTL_CI_CORES=4` (12,461 instances, 161
+deck markers, 159 weakpoints, the same as the third stock-rule attempt's). `ABUTFIX_KEEP_WORK=1 make ci-repair
+CI_THREADS=4` solved 123 windows in one round and routed them (router violations by iteration 612 44 41 0, as in that
+attempt). Its take-back named one window (60), on paths lost at func/typical and loopback/typical. The round's batch
+was then routed again from the round's input without the left-out windows by `tools/held_nets_trial.tcl`, each route
+as one `abutfix::eco::run` with 4 threads:
+
+```
+HELD_TRIAL_ARGS="blocks/linkctl/abutfix_ci.cfg build/ci/repair/work build/held/trial1" \
+    openroad -no_init -no_splash -exit tools/held_nets_trial.tcl
+```
+
+A single named window is too few to measure, so each sample adds every fifth of the 62 applied windows whose nets no
+other window shares, to leave out 12 of the 123. Sample A starts at the first of those (windows 60, 5, 22, 30, 39, 45,
+56, 69, 85, 91, 96, 106) and sample B at the fourth (`HELD_TRIAL_OFFSET=3`: 60, 18, 27, 37, 42, 52, 64, 83, 88, 94,
+102, 110). The held list is the nets on the left-out windows' moved cells, the nets of window 60's lost paths (28),
+and the nets of the worst setup path at func/slow through each left-out cell, timed on the input. A listed net on a
+kept window's cell is rerouted with the batch and cannot be held. Each route kept 111 windows and was compared net by
+net with the input's wires (every shape and via of each signal net from the database). The whole die was compared by
+`make drc-linkctl-ci` (`tools/stock_drc.sh -wires`, then `tools/compare_drc.tcl`), with the routes streamed from
+their DEF as the repair streams a round.
+
+### Result
+
+| Figure | A plain | A held | B plain | B held | A, windows' nets held alone |
+|---|---|---|---|---|---|
+| listed nets (on the windows' cells, on paths alone) | 161 (32, 129) | 161 | 114 (24, 90) | 114 | 32 |
+| listed nets on kept windows' cells, rerouted | 12 | 12 | 5 | 5 | 2 |
+| nets held | - | 149 | - | 109 | 30 |
+| left-out windows' own nets with their input wires | 30 of 30 | 30 of 30 | 22 of 22 | 22 of 22 | 30 of 30 |
+| path nets with their input wires | 107 of 119 | 119 of 119 | 74 of 87 | 87 of 87 | 107 of 119 |
+| rerouted nets (changed) | 381 (380) | 381 (380) | 389 (388) | 389 (388) | 381 (380) |
+| other nets changed | 9 | 3 | 6 | 4 | 8 |
+| router violations by iteration | 602 50 44 0 | 533 16 5 0 | 613 45 42 0 | 597 26 15 0 | 597 52 47 0 |
+| detailed route (s) | 244.8 | 133.2 | 238.8 | 173.6 | 251.4 |
+| stock deck, new / gone against the input | 24 / 15 | 32 / 21 | 24 / 17 | 21 / 18 | 22 / 15 |
+| new `M2.S.6` and `M3.S.6` against the input | 0 | 4 | 0 | 0 | 0 |
+| new / gone against the plain route | - | 17 / 15 | - | 8 / 12 | 2 / 4 |
+
+"Other nets" are off the rerouted list and off sample A's full list. The routes left no router violation and took
+no window back. The pattern deck flags the left-out windows' weakpoints, 15 markers in A and 14 in B, the same in
+both routes of each sample. The whole batch of 123 windows gave 24 new and 17 gone. New markers against the input,
+by rule:
+
+| Rule | A plain | A held | B plain | B held | A, windows' nets held alone |
+|---|---|---|---|---|---|
+| `M2.S.6` | 0 | 2 | 0 | 0 | 0 |
+| `M3.S.6` | 0 | 2 | 0 | 0 | 0 |
+| `M4.S.5` | 10 | 12 | 8 | 4 | 8 |
+| `M5.S.5` | 2 | 2 | 2 | 2 | 2 |
+| `V5.M6.AUX.2` | 12 | 14 | 14 | 15 | 12 |
+
+The plain re-route kept every left-out window's own net in both samples. What it reshaped were nets of the paths
+through them (12 of 119 and 13 of 87), and those are the nets on which a lost path would lose again. Holding the list
+kept every held net exactly and cut the route's time and its router violations after iteration 0. In sample A it made
+four corner-to-corner markers that the plain route did not make, each between a rerouted net and a held path net:
+
+```
+NEW  M2.S.6 23.0212 40.1202 23.0358 40.1418  die, nets: _1335_ _1344_
+NEW  M2.S.6 22.8412 40.3903 22.8558 40.4117  die, nets: _1344_ _1345_
+NEW  M3.S.6 26.6580 39.8263 26.6760 39.8438  die, nets: _0595_ _1329_
+NEW  M3.S.6 23.8843 41.6332 23.9058 41.6478  die, nets: _1558_ _1592_
+```
+
+These are the markers that holding every net made 38 of (section "Held wires and the second stock-rule check"), fewer
+because fewer nets are held. The technology LEF gives `M2` a corner spacing of 20 nm (`LEF58_CORNERSPACING
+CONVEXCORNER`), and the router reported no violation at these places, so it does not check that rule against a
+special wire. Sample B made none, and no new
+marker lay on a held net. Holding the windows' nets alone made no corner-spacing marker, but it kept nothing that the
+plain route did not keep: the same 12 path nets changed.
+
+Holding the listed nets is therefore not used in the round's re-route. It keeps the nets exactly, but not without new
+corner-spacing markers, and the commit judgement must still catch a loss on the reshaped nets. The option
+`hold_nets` stays in the ECO for a later attempt once the router keeps corner spacing to held wires.
+
+### Times
+
+The stock flow took 13.5 minutes with 4 cores. The repair took 354 s (its ECO 243 s). A trial took 7 to 8 minutes
+(selection with one scene's timing in about 40 s, then both routes), the held route alone 5 minutes, and `make
+drc-linkctl-ci` 2 minutes for four pairs.
+
+### What failed or was not checked
+
+* The take-back named one window, so 11 of the 12 left-out windows of each sample are a sample and not windows that
+  lost timing. Their paths are the worst setup path at func/slow through each cell, not a lost path.
+* Two samples and one variant were run. Whether corner-spacing markers come with most held lists was not shown.
+* The re-routes were not timed, so whether the held route keeps the lost path's slack was not measured. signoff and
+  the unedited reroute were not run.
+* Why the router does not keep corner spacing to special wires was not traced in its source.
+* The held route also analyses pin access on the whole die, which the plain route does not. Its effect on the nets
+  that were neither held nor rerouted (3 and 4 changed against 9 and 6) was not separated from that of the holding.
+
 ## Third stock-rule attempt
 
 Runs over commit `c778397`, on a start rebuilt by `make linkctl-ci-start
