@@ -879,6 +879,20 @@ On the reduced link controller the held route of 359 nets took 154 s, the whole 
 against 300 s for the plain route, and left one violation that the plain route cleared (run record *Reduced link controller repair*, section "Held wires and the second
 stock-rule check").
 
+The ECO can also hold a list of nets alone, which you give as the option ``hold_nets`` of ``abutfix::eco::run`` (job
+field ``hold_nets``). Every other net that is not rerouted stays an ordinary net, which the router may reshape. A
+listed net on a moved cell is rerouted with the batch and is not held, and a listed net that the database lacks stops
+the session. The held route analyses access on the whole die and leaves a take-back to a new session, as above.
+Where ``stock_deck`` is set, every other net is held and the list adds nothing.
+
+The option was measured for the round's re-route, in which a batch is routed again without the windows on a lost
+path. On the reduced link controller, with 12 of 123 windows left out, the plain re-route kept every left-out
+window's own net but reshaped 12 of 119 and 13 of 87 nets of the paths through them, in two samples. Holding the
+windows' nets and those path nets kept all 149 and 109 held nets exactly, and the route took 133 s and 174 s against
+245 s and 239 s. In one sample it made 4 corner-spacing markers (``M2.S.6``, ``M3.S.6``) between a rerouted and a
+held net, which the plain route did not make, and none in the other (run record *Reduced link controller repair*,
+section "Held nets in the re-route"). A round's re-route is therefore a plain ECO.
+
 Router rules and layer cap
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 

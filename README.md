@@ -156,7 +156,9 @@ Each open target, failing test and part not yet built, with its reason.
    every net that the ECO does not reroute as special wires and takes a window back from the batch's input, so that
    its nets keep their start wires: no other net changed, but the held route made 38 corner-spacing markers
    (`M2.S.6`, `M3.S.6`) between rerouted and held nets, and the whole die had 47 new markers against the plain ECO's
-   21 (same run record, *Held wires and the second stock-rule check*). The causes found: the technology LEF lacks
+   21 (same run record, *Held wires and the second stock-rule check*). Holding only the nets of the windows that a
+   re-route leaves out and of their paths (`hold_nets`) kept every held net, but made 4 such markers in one of two
+   samples (same run record, *Held nets in the re-route*). The causes found: the technology LEF lacks
    `M4.S.5` (44 nm of parallel run), so the router never sees it, and the kit's `V5.M6.AUX.2` checks the vertical edges
    of V5 although M6 runs horizontally, so it flags every V5 via (37 of 37 in a 10 um patch of the start), and every
    via that a reroute places somewhere new is a new marker. A third attempt gives the router the missing rule as an
