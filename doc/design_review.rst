@@ -333,7 +333,10 @@ README names; *open* means it is not built or not run yet, and the README's know
      - serious
      - The guarantee rests on the judgement after each route, not on exact restoration. Holding only the left-out
        windows' and the lost paths' nets is measured on the reduced block before it is used.
-     - COVER_R21
+     - the reduced block's re-routes of two samples of 12 left-out windows, plain and with those nets held, rules
+       compared by place (run record *Reduced link controller repair*, section "Held nets in the re-route"): holding
+       kept every held net but made 4 new corner-spacing markers in one sample, so the round's re-route holds no net;
+       ``eco_checks.held_listed_nets_alone`` and ``eco_checks.held_list_takeback_restores_start_wires``.
    * - R22
      - On the engine a flip on the worst path was a 1.3 ps gain to the tool and a 0.2 ps loss to signoff, an error
        of 1.5 ps in the change. A correlation of one database at 1 ps passes a constant offset and never measures
