@@ -654,7 +654,7 @@ half a minute (run record *IHP SG13G2 pair table*).
 The kit's timing settings in ``blocks/aead/abutfix.cfg`` were calibrated on the AEAD engine's small configuration
 (``aead_small``, 20,196 placed cells at 8.0 ns), before the full configuration's start was frozen, so that no figure
 of that start sets them (run record *AEAD engine calibration on the small configuration*). The repair that gave the
-figures ran with the link controller's values (0.05, 0 and 0.002 ns). ``reroute_spread_ns`` is 0.003 ns, the largest
+figures ran with the link controller's values of the time (0.05, 0 and 0.002 ns). ``reroute_spread_ns`` is 0.003 ns, the largest
 loss of worst or total slack at any scene from the start to the unedited reroute of the repair's 1,024 nets, as
 signoff judged both: the total setup slack at the slow corner fell from -1.576 to -1.579 ns, and no other figure fell
 by more than 0.5 ps. Endpoint by endpoint the same reroute moved setup slack at the slow corner by up to 31.6 ps

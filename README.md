@@ -34,6 +34,7 @@ noise of the bars, and `bin/abutfix check` only reports. `bin/abutfix characteri
 | `make release-linkctl` | repair, reroute and replay, the judges and the bars in one go, after `make baseline-linkctl` | outside CI |
 | `make release-linkctl-full` | the whole full-size chain from an empty `build/`: start, baseline, repair (`RELEASE_ROUNDS`, 3), reroute, replay, judges, bars, stock DRC by place and pictures, with step times in `build/release/times.tsv` | outside CI |
 | `make drc-linkctl` | the flow's KLayout deck on the whole die of start, reroute, repair and baseline, compared by rule and place | outside CI |
+| `make calibrate-spread-linkctl-ci` | the reduced block's start, CI's repair and its unedited reroute, timed at every scene by the tool (`tools/scene_timing.tcl`) and by signoff, with the loss of each figure and the reroute spread (`CALIBRATE_THREADS`, 4) | outside CI |
 | `make aead-start`, `make aead-small-start` | the AEAD engine's full and small configurations through the stock IHP SG13G2 flow (`build/aead`, `build/aead_small`) | outside CI |
 | `make aead-sim`, `make aead-model`, `make aead-flow-check` | the engine's bench on both configurations (in `make test`), its reference model's self-test, and the check of its flow settings and SDC against its document (in `make faults`) | CI |
 | `make check-aead-small`, `make baseline-aead-small` | the small AEAD engine's weakpoints by the IHP deck and table, and the whitespace baseline on its start (`build/aead_small`); each `-aead-small` target has an `-aead` twin for the full configuration | outside CI |
@@ -82,6 +83,7 @@ controller release chain* (tag `v1.0`).
 | stock-rule bar | **not met**, three attempts | on the reduced block the plain ECO gave 24 new markers, the clip check and the held wires more, the router keep-out for `M4.S.5` 24 (none of that rule) and the ECO's layer cap 8; the keys stay unset (known issue 5, `runs/linkctl-ci-repair`) |
 | packed macro-side rows | **not met** | run D holds 1 weakpoint in 12 packed segments and the drop 0 in 2; the packed floorplan failed the stock flow three ways (known issue 6) |
 | reduced block (CI) | repair met | 161 deck markers to 0 in one round, no residual, 0 router violations; signoff drc, routing and frozen pass (CI run 14) |
+| reroute spread (reduced block) | set | `reroute_spread_ns` 0.0009 in both link controller configurations: the unedited reroute of CI's 411 nets lost at most 0.9 ps (setup WNS at fast, both modes) in the tool's timing and 0.875 ps in signoff's; total slack 0 throughout; the repair with the new value is identical byte for byte (`runs/linkctl-ci-repair`, *Reroute spread of the reduced block*) |
 
 ### AEAD engine on IHP SG13G2
 

@@ -48,6 +48,98 @@ abutfix: round 1: 2 windows lose timing at func/slow, func/typical, func/fast, l
 abutfix: repair done: 0 deck markers left, residuals none
 ```
 
+## Reroute spread of the reduced block
+
+`reroute_spread_ns` is the largest loss of worst or total setup or hold slack at any scene from the start to the
+unedited reroute of the repair's nets, in the tool's own timing. A round whose loss names no window is judged against
+it, and it widens the penalty band and each pin's allowance in the prediction. The link controller's configurations
+had left it at 0, which was never measured. It was calibrated here on the reduced block only, because the full-size
+starts are bar blocks and must not set it.
+
+`make calibrate-spread-linkctl-ci` (`mk/calibrate.mk`, commit `c33220e`) ran on 4 threads of a machine with a load of 4
+to 7. It takes the start from `make linkctl-ci-start`, repairs it as CI does (`make ci-repair`, one round), reroutes
+the repair's `rerouted_nets.txt` with `bin/abutfix reroute`, times both databases at every scene of
+`blocks/linkctl/abutfix_ci.cfg` with `tools/scene_timing.tcl` and judges both with `signoff run
+signoff/linkctl_ci_eco.toml --only timing`, each in its own `--out`. `tools/reroute_spread.tcl` then prints each
+figure's loss. `tools/scene_timing.tcl` calls the tool's own `abutfix::timing::jobs`, `abutfix::run_jobs` and
+`abutfix::timing::collect`, so each scene runs in its own session with the tool's extraction, and its start figures
+equal those that the repair reports for its start at every scene.
+
+The start was built by `make linkctl-ci-start LINKCTL_CI_CORES=4` in 10 min 43 s: 12,461 instances, 15,409.2 um of
+wire, 161 deck markers on 159 weakpoints, `6_final.odb` SHA-256 `e522515f…`. Its figures equal those of the start of
+*Third stock-rule attempt* below. The repair solved 123 windows (flip 52, shift 89, push 15), cleared every marker
+and rerouted 411 nets (router violations 612, 44, 41, 0), and left 1 window that loses 1.5 ps of setup at TT in place.
+The reroute of those 411 nets ended clean (545, 42, 46, 3, 3, 0), with 161 markers as on the start and 15,399.4 um of
+wire.
+
+| Step | Time |
+|---|---|
+| repair (`make ci-repair CI_THREADS=4`), ECO 287 s | 6 min 23 s |
+| unedited reroute of 411 nets, ECO 311 s | 5 min 19 s |
+| scene timing of start and reroute, 6 scenes each | 35 s |
+| signoff timing of start and reroute | 1 min 13 s |
+| whole target, start up to date | 13 min 31 s |
+
+The target was run twice. The first run stopped in the comparison on a fault of `tools/reroute_spread.tcl`, fixed
+in `c33220e`, and the fixed script read its outputs. Both runs gave the same figures to the last place.
+
+### Result
+
+Worst slack in ps, as the tool times it. Total negative slack is 0 at every scene on both databases.
+
+| Scene | Setup start | Setup reroute | Loss | Hold start | Hold reroute | Loss |
+|---|---|---|---|---|---|---|
+| func/slow | 59.9 | 59.6 | 0.3 | 39.9 | 39.9 | 0.0 |
+| func/typical | 285.7 | 285.4 | 0.3 | 26.1 | 26.0 | 0.1 |
+| func/fast | 340.6 | 339.7 | **0.9** | 16.9 | 16.8 | 0.1 |
+| loopback/slow | 59.9 | 59.6 | 0.3 | 42.2 | 42.0 | 0.2 |
+| loopback/typical | 285.7 | 285.4 | 0.3 | 26.1 | 26.0 | 0.1 |
+| loopback/fast | 340.6 | 339.7 | **0.9** | 16.9 | 16.8 | 0.1 |
+
+The same as signoff judges it. Every endpoint passes on both, so signoff's total negative slack is 0 too.
+
+| Scene | Setup start | Setup reroute | Loss | Hold start | Hold reroute | Loss |
+|---|---|---|---|---|---|---|
+| func/SS | 59.936 | 59.647 | 0.289 | 39.598 | 39.576 | 0.022 |
+| func/TT | 283.403 | 282.967 | 0.436 | 27.103 | 27.044 | 0.059 |
+| func/FF | 336.687 | 335.812 | **0.875** | 18.758 | 18.696 | 0.062 |
+| loopback/SS | 59.936 | 59.647 | 0.289 | 45.043 | 44.894 | 0.149 |
+| loopback/TT | 283.403 | 282.967 | 0.436 | 29.107 | 28.832 | 0.275 |
+| loopback/FF | 336.687 | 335.812 | **0.875** | 19.228 | 19.286 | -0.058 |
+
+```
+reroute_spread: tool's largest loss 0.0009 ns (setup_wns_ns at func/fast), so reroute_spread_ns 0.0009
+reroute_spread: signoff's largest loss 0.000875 ns (setup_wns_ns at func/fast)
+```
+
+Both timers put the largest loss on setup at the fast corner, 0.9 ps. The tool's hold losses are within 0.1 ps of
+signoff's, apart from loopback/TT (0.1 against 0.275 ps) and loopback/FF (0.1 ps lost against 0.058 ps gained).
+`reroute_spread_ns` is now 0.0009 in `blocks/linkctl/abutfix.cfg` and `blocks/linkctl/abutfix_ci.cfg`.
+
+### What the value changes
+
+The spread is added to the guard band, so the band of the penalty goes from 50 to 50.9 ps, and a cell is critical
+for eviction below 50.9 ps counted from zero. It is added to the prediction margin too, so a pin may lose 2.9 ps below
+its scene's worst slack at the start, where it was 2 ps. In the tool of this commit the take-back still allows
+rounding only (0.1 ps), and the commit of a round within the spread is not built yet.
+
+The repair was run again with the new value (`make ci-repair CI_THREADS=4`, 5 min 34 s, of which ECO 243 s). The band
+held 4,091 cells against 4,069, and 2,684 were critical against 2,647. The windows, moves and rerouted nets were the
+same, and `changes.tsv` and `final.odb` were identical byte for byte to the repair with 0. On this block the value
+changes no result.
+
+### What failed or was not checked
+
+* The spread comes from one set of nets, those of CI's one-round repair (411 nets). A repair of more rounds or a
+  larger batch reroutes other nets, whose spread was not measured.
+* Total slack is 0 on both databases, so the figure rests on worst slack alone. A start that fails timing may spread
+  differently in its total.
+* The tool's figures are rounded to 0.1 ps, so 0.9 ps is the loss of two rounded figures (signoff 0.875 ps).
+* No full-size reroute was used. Full-size unedited reroutes have lost about 1 ps of hold at SS and, with an earlier
+  ECO, 3.1 ps of setup at SS (README, known issue 2), so the full-size block's own spread may be larger than this
+  figure, which its configuration now carries.
+* signoff ran the timing group only. The reroute's routing, DRC and frozen checks were not judged.
+
 ## Third stock-rule attempt
 
 Runs over commit `c778397`, on a start rebuilt by `make linkctl-ci-start
