@@ -65,8 +65,9 @@ proc abutfix::parse_args {words} {
     if {$command ni $commands} {
         fail "unknown command '$command'; expected one of [join [lrange $commands 0 4] {, }]"
     }
-    set options [dict create command $command rounds 3]
-    set takes_value {-config config -db db -out out -changes changes -nets nets -rounds rounds -threads threads -job job}
+    set options [dict create command $command rounds 3 minutes 120]
+    set takes_value {-config config -db db -out out -changes changes -nets nets -rounds rounds -minutes minutes
+        -threads threads -job job}
     set rest [lrange $words 1 end]
     while {[llength $rest] > 0} {
         set flag [lindex $rest 0]
@@ -98,8 +99,12 @@ proc abutfix::parse_args {words} {
         }
     }
     set rounds [dict get $options rounds]
-    if {![string is integer -strict $rounds] || $rounds < 1 || $rounds > 3} {
-        fail "option -rounds must be 1, 2 or 3, not '$rounds'"
+    if {![string is integer -strict $rounds] || $rounds < 1 || $rounds > 5} {
+        fail "option -rounds must be an integer from 1 to 5, not '$rounds'"
+    }
+    set minutes [dict get $options minutes]
+    if {![regexp {^([0-9]+\.?[0-9]*|\.[0-9]+)$} $minutes] || $minutes <= 0} {
+        fail "option -minutes must be a positive number, not '$minutes'"
     }
     if {[dict exists $options threads]} {
         set threads [dict get $options threads]

@@ -30,6 +30,7 @@ namespace eval abutfix::config {
         evict_radius_um number  20
         guard_band_ns   number  {}
         reroute_spread_ns number 0.0
+        change_error_ns number 0.0
         prediction_margin_ns number 0.002
         min_layer       word    {}
         max_layer       word    {}

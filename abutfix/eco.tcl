@@ -63,10 +63,15 @@ proc abutfix::eco::run {config in_db groups work label args} {
     foreach key {applied taken_back dropped steps iterations nets clips antenna_left} {
         dict set second $key [concat [Value $first $key {}] [Value $second $key {}]]
     }
+    foreach key {violation_nets antenna_nets} {
+        dict set second $key [lsort -unique [concat [Value $first $key {}] [Value $second $key {}]]]
+    }
     foreach key {violations rerouted antenna_new antenna_new_left} {
         dict set second $key [expr {[Value $first $key 0] + [Value $second $key 0]}]
     }
-    dict set second owners [dict merge [Value $first owners {}] [Value $second owners {}]]
+    foreach key {owners net_boxes group_boxes} {
+        dict set second $key [dict merge [Value $first $key {}] [Value $second $key {}]]
+    }
     return $second
 }
 
@@ -344,6 +349,12 @@ proc abutfix::eco::child_main {job_path} {
     dict set result held $hold
     dict set result antenna_new_left [dict size $added]
     dict set result antenna_left [dict values $added]
+
+    # Name the nets of the violations left, with the routed extents that the round's judgement needs
+    dict set result violation_nets [lsort -unique [concat {*}[lmap marker $markers {lindex $marker 4}]]]
+    dict set result antenna_nets [dict keys $added]
+    set result [dict merge $result [Rule_extents $block $groups $applied \
+                                        [concat [dict get $result violation_nets] [dict get $result antenna_nets]]]]
 
     # List the clips around the rerouted wires, and what each window owns, for the stock-rule check
     if {[dict exists $job clip_tile_um] && [dict get $job clip_tile_um] ne ""} {
@@ -1144,6 +1155,73 @@ proc abutfix::eco::Window_owners {block groups} {
     return $owners
 }
 
+# Routed extents of the nets with a violation, and of each applied window's nets where a violation lies on a net of
+# no moved cell
+# Returns {net_boxes {net box} group_boxes {id {net box ...}}}, each box {x1 y1 x2 y2} in microns. The windows' extents
+# are only listed when some violation lies on a neighbour, since the search walks every wire of their nets.
+proc abutfix::eco::Rule_extents {block groups applied nets} {
+    set net_boxes [dict create]
+    foreach name [lsort -unique $nets] {
+        set box [Wire_box $block $name]
+        if {$box ne ""} {
+            dict set net_boxes $name $box
+        }
+    }
+    set applied_groups [lmap group $groups {expr {[dict get $group id] in $applied ? $group : [continue]}}]
+    set moved_nets [Nets_of $block $applied_groups]
+    set neighbour 0
+    foreach name $nets {
+        if {$name ni $moved_nets} {
+            set neighbour 1
+        }
+    }
+    set group_boxes [dict create]
+    if {$neighbour} {
+        foreach group $applied_groups {
+            set boxes {}
+            foreach name [Nets_of $block [list $group]] {
+                set box [Wire_box $block $name]
+                if {$box ne ""} {
+                    lappend boxes $name $box
+                }
+            }
+            dict set group_boxes [dict get $group id] $boxes
+        }
+    }
+    return [list net_boxes $net_boxes group_boxes $group_boxes]
+}
+
+# Bounding box of a net's routed wire in microns, or empty where it has none
+proc abutfix::eco::Wire_box {block name} {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+        return ""
+    }
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set iterator [odb::dbWirePathItr]
+    set box {}
+    $iterator begin [$net getWire]
+    while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            set corners [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            if {$box eq ""} {
+                set box $corners
+            } else {
+                lassign $box x1 y1 x2 y2
+                set box [list [expr {min($x1, [lindex $corners 0])}] [expr {min($y1, [lindex $corners 1])}] \
+                             [expr {max($x2, [lindex $corners 2])}] [expr {max($y2, [lindex $corners 3])}]]
+            }
+        }
+    }
+    if {$box eq ""} {
+        return ""
+    }
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    return [lmap value $box {expr {$value / $dbu}}]
+}
+
 # Routing obstructions over stock-rule markers, as {layer x1 y1 x2 y2} in microns
 # A rule names its layers in the kit's short form (M4, V5), which is also matched to the database's long names
 # (Metal4, Via5). Each box is widened by the layer's pitch, or by twice its width for a cut layer, so that the
@@ -1307,8 +1385,9 @@ proc abutfix::eco::Clip_check {config in_db groups options result work label cli
             set before [llength $found]
             set again_found [Clip_run $config $clip $again $boxes $work ${label}_clip[incr checks]]
             if {[llength $again_found] < $before} {
-                foreach key {db def violations_left status applied nets antenna_new_left antenna_left owners} {
-                    dict set result $key [dict get $again $key]
+                foreach key {db def violations_left status applied nets antenna_new_left antenna_left owners
+                             violation_nets antenna_nets net_boxes group_boxes} {
+                    dict set result $key [Value $again $key {}]
                 }
                 dict set result taken_back [lsort -unique [concat [dict get $result taken_back] [dict get $again taken_back]]]
                 dict set result clip_below [expr {$before - [llength $again_found]}]
@@ -1339,8 +1418,9 @@ proc abutfix::eco::Clip_check {config in_db groups options result work label cli
             error "$label: the take-back of [llength $guilty] windows for stock-rule markers ended as\
                 [dict get $back status]: [dict get $back message]"
         }
-        foreach key {db def violations_left status applied nets antenna_new_left antenna_left} {
-            dict set result $key [dict get $back $key]
+        foreach key {db def violations_left status applied nets antenna_new_left antenna_left
+                     violation_nets antenna_nets net_boxes group_boxes} {
+            dict set result $key [Value $back $key {}]
         }
         set refused [lmap group $groups {expr {[dict get $group id] in [dict get $back applied] ? [continue] : \
                                                    [dict get $group id]}}]
@@ -1369,6 +1449,11 @@ proc abutfix::eco::Clip_check {config in_db groups options result work label cli
         dict set result nets [lsort -unique [concat [dict get $result nets] [dict get $back nets]]]
         dict set result antenna_new_left [expr {[Value $result antenna_new_left 0] + [Value $back antenna_new_left 0]}]
         dict set result antenna_left [concat [Value $result antenna_left {}] [Value $back antenna_left {}]]
+        dict set result violation_nets [Value $back violation_nets {}]
+        dict set result antenna_nets [lsort -unique [concat [Value $result antenna_nets {}] [Value $back antenna_nets {}]]]
+        foreach key {net_boxes group_boxes} {
+            dict set result $key [dict merge [Value $result $key {}] [Value $back $key {}]]
+        }
         dict set result clip_taken_back [llength $guilty]
         Join_clips [concat [list $boxes] [dict get $back clips]] $boxes
         set found [Clip_run $config $clip $back $boxes $work ${label}_clip[incr checks]]

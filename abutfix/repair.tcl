@@ -8,6 +8,8 @@ namespace eval abutfix::repair {
     variable weights {flag 1000000.0 move 1.0 site 0.5 hpwl_um 2.0 pin_um 0.5 timing 1000.0 timing_step 10.0}
     variable prove_limit 200000
     variable prediction_passes 3
+    # Routes of one round: the batch and at most two re-routes without the windows named
+    variable route_limit 3
     # The extractor grounds coupling under 0.1 fF (RCX-0440), so a smaller change between two extractions is noise.
     variable coupling_floor_ff 0.1
     variable rounding_ns 0.0001
@@ -346,11 +348,14 @@ proc abutfix::repair::repair {} {
     set start_db [start_copy $work]
 
     # Time the start and run the deck on it, in parallel
-    # The start's timing lists its failing endpoints, against which a later round's total slack is judged.
+    # The start's timing lists its failing endpoints, against which a later round's total slack is judged, and every
+    # endpoint up to its worst slack plus the change error, whose change a round must read.
     abutfix::timed seconds {
         write_def [file join $work start.def]
         lassign [deck_job $work start [file join $work start.def]] job gds markers_path
-        set timing_jobs [abutfix::timing::jobs $abutfix::config $start_db $work start 1 [scene_fields limits {setup 0.0 hold 0.0}]]
+        set listed [expr {[config change_error_ns] + $abutfix::repair::rounding_ns}]
+        set timing_jobs [abutfix::timing::jobs $abutfix::config $start_db $work start 1 \
+            [scene_fields limits {setup 0.0 hold 0.0} relative_limits [list setup $listed hold $listed]]]
         set deck_status [abutfix::run_jobs [concat [list $job] $timing_jobs]]
         set timing [abutfix::timing::collect $abutfix::config $work start $deck_status]
     }
@@ -388,14 +393,11 @@ proc abutfix::repair::repair {} {
 
     # History of every weakpoint by its two instances
     set history [dict create]
-    set points [dict create]
     foreach weakpoint $weakpoints {
         dict set history [lrange $weakpoint 0 1] [dict create found_round 0 table_miss \
             [expr {[lrange $weakpoint 0 1] in [dict get $found deck_only]}]]
-        dict set points [lrange $weakpoint 0 1] $weakpoint
     }
     set exclude [dict create]
-    set reverts {}
     set rounds_report {}
     set current_db $start_db
     set current_label start
@@ -407,11 +409,24 @@ proc abutfix::repair::repair {} {
     set fill_serial 0
     set last_round 0
     set rerouted {}
-    set timing_report [timing_json $timing $timing]
+    set final_slack [timing_json $timing $timing]
     set clip [expr {[dict exists $abutfix::config stock_deck] ? [dict create gds $gds db $start_db top [dict get $context top]] : ""}]
+    dict set context budget [expr {[option minutes] * 60.0}]
+    dict set context run_start $run_start
+    dict set context longest_route 0.0
+    set budget_ended 0
+    set database [dict create round 0 reason "no round committed"]
 
     for {set round 1} {$round <= $rounds} {incr round} {
         if {[llength $weakpoints] == 0} {
+            break
+        }
+
+        # Start a later round only when its route and one re-route fit in the budget
+        if {$round > 1 && ![fits 2]} {
+            set budget_ended 1
+            abutfix::note "round $round not started: [minutes_used] of [option minutes] min used, and a route and a\
+                re-route take about [format %.1f [expr {2 * [dict get $context longest_route] / 60.0}]] min"
             break
         }
         set round_start [abutfix::now]
@@ -444,7 +459,7 @@ proc abutfix::repair::repair {} {
         }
         set move_counts [move_counts $plain]
         abutfix::note "round $round: [llength $windows] windows, [llength $plain] with moves ($move_counts)"
-        if {[llength $plain] == 0 && [llength $reverts] == 0} {
+        if {[llength $plain] == 0} {
             lappend rounds_report [dict create round $round windows [llength $windows] matches_in [llength $weakpoints] \
                 matches_out [llength $weakpoints] moves $move_counts slack [timing_json $timing $start_timing] \
                 seconds [dict create solve $solve_seconds]]
@@ -453,154 +468,144 @@ proc abutfix::repair::repair {} {
 
         # Predict the batch's timing, and solve again the windows that lose too much
         abutfix::timed predict_seconds {
-            set prediction [predict $plain $reverts [dict create model $model windows $windows table $table \
+            set prediction [predict $plain [dict create model $model windows $windows table $table \
                 penalties $penalties period $period spans $spans] $current_db $current_label $work $round \
                 exclude history fill_serial]
         }
         seconds predict $predict_seconds
         set groups [dict get $prediction groups]
-        set move_counts [move_counts [dict get $prediction plain]]
-        set reverts {}
+        set move_counts [move_counts $groups]
         if {[llength $groups] == 0} {
             lappend rounds_report [dict create round $round windows [llength $windows] matches_in [llength $weakpoints] \
                 matches_out [llength $weakpoints] moves $move_counts \
                 slack [timing_json $timing $start_timing [dict get $prediction scenes]] \
-                prediction [dict get $prediction report] timing_take_back [dict create windows 0 scenes {} coupled 0] \
+                prediction [dict get $prediction report] routes {} \
                 seconds [dict create solve $solve_seconds predict $predict_seconds]]
             abutfix::note "round $round: prediction left no window to route"
             continue
         }
 
-        # Route the batch
-        abutfix::timed eco_seconds {
-            set eco [abutfix::eco::run $abutfix::config $current_db $groups $work round$round clip $clip]
-        }
-        seconds eco $eco_seconds
-        dict for {step value} [abutfix::eco::step_totals [dict get $eco steps]] {
-            seconds eco_$step $value
-        }
-        if {[dict get $eco status] in {placement stopped}} {
-            error "round $round ECO failed ([dict get $eco status]): [dict get $eco message]"
-        }
-        set applied [dict get $eco applied]
-        set rejected [concat [dict get $eco taken_back] [dict get $eco dropped]]
+        # Route the batch as a transaction on the round's input
+        set input [dict create db $current_db def $current_def gds $current_gds markers $current_markers \
+                       label $current_label timing $timing]
+        set deal [transaction $round $groups $input $prediction $clip]
+        set chosen [dict get $deal route]
+        set eco [dict get $chosen eco]
+        set committed [expr {[dict get $deal outcome] eq "committed"}]
+
+        # Record what each window's routes showed, and exclude the states that failed
+        set named [dict get $deal named]
+        set rejected [dict get $deal rejected]
         foreach group $groups {
             set id [dict get $group id]
-            if {$id in $applied} {
-                if {[dict get $group plain] ne ""} {
-                    abutfix::layout::apply $block [changes_of [dict get $group plain]]
-                }
-            } elseif {$id in $rejected} {
-                abutfix::layout::apply $block [dict get $group undo]
+            set failed [expr {[dict exists $named $id] || $id in $rejected}]
+            if {$failed} {
                 exclude_states exclude $group
-                foreach key [dict get $group weakpoints] {
-                    if {[dict exists $history $key]} {
-                        dict set history $key route_rejects [expr {[dict_value [dict get $history $key] route_rejects 0] + 1}]
-                    }
-                }
             }
-        }
-        if {[dict get $eco status] ne "empty"} {
-            set current_db [dict get $eco db]
-            set current_def [dict get $eco def]
-            set current_label round$round
-        }
-        set rerouted [concat $rerouted [dict_value $eco nets {}]]
-
-        # Time the result, with the predicted pins and the paths below the start, and run the deck on the whole layout
-        abutfix::timed check_seconds {
-            lassign [deck_job $work round$round $current_def] job current_gds current_markers
-            set timing_jobs [abutfix::timing::jobs $abutfix::config $current_db $work round$round 1 \
-                [check_fields [dict get $prediction files] $start_timing]]
-            set deck_status [abutfix::run_jobs [concat [list $job] $timing_jobs]]
-            set timing [abutfix::timing::collect $abutfix::config $work round$round $deck_status]
-        }
-        seconds check $check_seconds
-        if {[dict get $deck_status [lindex $job 0]] != 0} {
-            error "streaming or the deck failed after round $round; see [lindex $job 2]"
-        }
-        set markers [read_markers $current_markers]
-        set calibration [calibrate [dict get $prediction files] $work round$round $applied]
-
-        # Take back the windows on lost paths; the next round moves their cells back and tries their next-best states
-        set taken [take_back $timing $groups $applied $work round$round]
-        set take_back_report [dict create windows [llength [dict get $taken ids]] scenes [dict get $taken scenes] \
-                                  coupled [dict get $taken coupled]]
-        set returned {}
-        foreach group $groups {
-            if {[dict get $group id] ni [dict get $taken ids]} {
-                continue
-            }
-            set group_plain [dict get $group plain]
-            exclude_states exclude $group
             foreach key [dict get $group weakpoints] {
-                if {[dict exists $history $key]} {
-                    dict set history $key timing_rejects [expr {[dict_value [dict get $history $key] timing_rejects 0] + 1}]
+                if {![dict exists $history $key]} {
+                    continue
                 }
-            }
-            if {$round < $rounds} {
-                set revert [revert_of $group_plain $round]
-                abutfix::layout::apply $block [changes_of $revert]
-                lappend reverts $revert
-                set returned [concat $returned [dict get $group_plain weakpoints]]
-            }
-        }
-        if {[llength [dict get $taken ids]] > 0} {
-            if {$round < $rounds} {
-                abutfix::note "round $round: [llength [dict get $taken ids]] windows taken back for timing at [join [dict get $taken scenes] {, }],\
-                    [dict get $taken coupled] of them by coupling alone"
-            } else {
-                abutfix::note "round $round: [llength [dict get $taken ids]] windows lose timing at [join [dict get $taken scenes] {, }], and no round is left to take them back"
-                dict set take_back_report left_in_place [llength [dict get $taken ids]]
+                set entry [dict get $history $key]
+                if {$id in $rejected} {
+                    dict set entry route_rejects [expr {[dict_value $entry route_rejects 0] + 1}]
+                }
+                if {$id in [dict get $deal routed]} {
+                    dict lappend entry tried_rounds $round
+                }
+                if {[dict exists $named $id]} {
+                    dict lappend entry named_rounds $round
+                    foreach cause [dict get $named $id] {
+                        lassign $cause kind text
+                        dict set entry named_$kind [expr {[dict_value $entry named_$kind 0] + 1}]
+                        dict lappend entry states "r$round [describe $group]: $text"
+                    }
+                } elseif {!$committed && $id in [dict get $deal routed] && $id ni $rejected} {
+                    dict lappend entry dropped_rounds $round
+                    dict lappend entry states "r$round [describe $group]: round dropped, [dict get $deal reason]"
+                }
+                dict set history $key $entry
             }
         }
 
-        # Weakpoints of the next round, those of the windows taken back included
-        set penalties [abutfix::timing::penalties $timing [expr {[config guard_band_ns] + [config reroute_spread_ns]}] \
-                           [dict get $context start_timing]]
-        dict set context critical [abutfix::timing::penalties $timing \
-                                       [expr {[config guard_band_ns] + [config reroute_spread_ns]}]]
-        set model [abutfix::layout::build $block $abutfix::config $clock_cells]
-        set found [identify $model $markers [dict get $context start_table]]
-        foreach key [dict get $found deck_only] {
-            set table [add_miss $table $model $key $found]
-        }
-        set weakpoints [dict get $found weakpoints]
-        set unmapped [dict get $found unmapped]
-        foreach weakpoint $weakpoints {
-            set key [lrange $weakpoint 0 1]
-            if {![dict exists $history $key]} {
-                dict set history $key [dict create found_round $round]
+        # Take the committed route's moves into the layout model; a dropped round leaves its input standing
+        set timing_report [timing_json [dict get $chosen timing] $start_timing [dict get $prediction scenes]]
+        if {$committed} {
+            set applied [dict get $eco applied]
+            foreach group $groups {
+                if {[dict get $group id] in $applied} {
+                    abutfix::layout::apply $block [changes_of $group]
+                }
             }
-            if {$key in [dict get $found deck_only]} {
-                dict set history $key table_miss 1
+            if {[dict get $eco status] ne "empty"} {
+                set current_db [dict get $chosen db]
+                set current_def [dict get $chosen def]
+                set current_gds [dict get $chosen gds]
+                set current_markers [dict get $chosen markers_path]
+                set current_label [dict get $chosen label]
             }
-            dict set points $key $weakpoint
-        }
-        set known [lmap weakpoint $weakpoints {lrange $weakpoint 0 1}]
-        foreach key $returned {
-            if {$key ni $known && [dict exists $points $key]} {
-                lappend weakpoints [dict get $points $key]
+            set rerouted [concat $rerouted [dict_value $eco nets {}]]
+            set timing [dict get $chosen timing]
+            set final_slack [timing_json $timing $start_timing]
+            set database [dict create round $round reason "round $round committed, [dict get $deal reason]"]
+            set markers [dict get $chosen markers]
+
+            # Weakpoints of the next round
+            set penalties [abutfix::timing::penalties $timing [expr {[config guard_band_ns] + [config reroute_spread_ns]}] \
+                               [dict get $context start_timing]]
+            dict set context critical [abutfix::timing::penalties $timing \
+                                           [expr {[config guard_band_ns] + [config reroute_spread_ns]}]]
+            set model [abutfix::layout::build $block $abutfix::config $clock_cells]
+            set found [identify $model $markers [dict get $context start_table]]
+            foreach key [dict get $found deck_only] {
+                set table [add_miss $table $model $key $found]
             }
+            set weakpoints [dict get $found weakpoints]
+            set unmapped [dict get $found unmapped]
+            foreach weakpoint $weakpoints {
+                set key [lrange $weakpoint 0 1]
+                if {![dict exists $history $key]} {
+                    dict set history $key [dict create found_round $round]
+                }
+                if {$key in [dict get $found deck_only]} {
+                    dict set history $key table_miss 1
+                }
+            }
+        } else {
+            dict set database reason "[expr {[dict get $database round] ? "round [dict get $database round] committed" : "no round committed"}],\
+                round $round dropped: [dict get $deal reason]"
         }
-        set timing_report [timing_json $timing $start_timing [dict get $prediction scenes]]
+        set round_seconds [dict create solve $solve_seconds predict $predict_seconds \
+                               eco [dict get $deal seconds eco] check [dict get $deal seconds check] \
+                               total [format %.1f [expr {[abutfix::now] - $round_start}]]]
         lappend rounds_report [dict create round $round windows [llength $windows] matches_in $matches_in \
-            matches_out [expr {[llength $weakpoints] + [llength $unmapped]}] deck_markers [llength $markers] moves $move_counts \
-            applied [llength $applied] taken_back [llength [dict get $eco taken_back]] dropped [llength [dict get $eco dropped]] \
+            matches_out [expr {[llength $weakpoints] + [llength $unmapped]}] \
+            deck_markers [llength [read_markers $current_markers]] moves $move_counts \
+            applied [llength [dict get $eco applied]] taken_back [llength [dict get $eco taken_back]] \
+            dropped [llength [dict_value $eco dropped {}]] \
             router_violations [dict get $eco violations] router_violations_left [dict_value $eco violations_left [dict get $eco violations]] \
             rerouted_nets [dict get $eco rerouted] \
             router_iterations [join [lindex [dict_value $eco iterations {}] 0] ,] \
             {*}[abutfix::eco::figures $eco [expr {$clip eq "" ? "not run, no stock_deck in the configuration" : ""}]] \
-            wirelength_um [wirelength $current_db $work round$round] slack $timing_report \
-            prediction [dict get $prediction report] timing_take_back $take_back_report calibration $calibration \
-            seconds [dict create solve $solve_seconds predict $predict_seconds eco $eco_seconds check $check_seconds \
-                         total [format %.1f [expr {[abutfix::now] - $round_start}]]]]
-        abutfix::note "round $round: [llength $markers] deck markers left, [dict get $eco violations] router violations"
+            wirelength_um [wirelength [dict get $chosen db] $work [dict get $chosen label]] slack $timing_report \
+            prediction [dict get $prediction report] routes [dict get $deal routes] \
+            outcome [dict get $deal outcome] outcome_reason [dict get $deal reason] \
+            calibration [dict get $chosen calibration] seconds $round_seconds]
+        set verdict [expr {$committed ? "committed" : "dropped"}]
+        abutfix::note "round $round $verdict: [dict get $deal reason];\
+            [llength [read_markers $current_markers]] deck markers left in the [expr {$committed ? "round's" : "input"}] database"
+        abutfix::note "budget: [format %.1f [expr {[option minutes] - [minutes_used]}]] min left"
+
+        # A round dropped without changing any window's states would route the same batch again
+        if {!$committed && [dict size $named] == 0 && [llength $rejected] == 0} {
+            abutfix::note "round $round was dropped with no window named, so the next batch would be the same; the repair ends"
+            break
+        }
     }
 
     # Reasons of what is left
     abutfix::timed reason_seconds {
-        set residuals [reasons $model $weakpoints $unmapped $history $table $last_round $rounds]
+        set residuals [reasons $model $weakpoints $unmapped $history $table $last_round $rounds $budget_ended]
     }
     seconds reasons $reason_seconds
 
@@ -613,9 +618,14 @@ proc abutfix::repair::repair {} {
     write_residuals [abutfix::stage_path residuals.tsv] $residuals
     abutfix::eco::write_nets [abutfix::stage_path rerouted_nets.txt] $rerouted
     set fill [fill_figures $start_placement [abutfix::layout::placement $block]]
+    abutfix::note "database handed back: [expr {[dict get $database round] ? "round [dict get $database round]" : "the start"}]\
+        ([dict get $database reason])"
     set final [dict create deck_matches [llength [read_markers $current_markers]] residuals [reason_counts $residuals] \
-                   fill $fill wirelength_um [wirelength $current_db $work final] \
-                   start_wirelength_um [wirelength $start_db $work start] slack $timing_report \
+                   fill $fill database $database \
+                   budget [dict create minutes [option minutes] used_minutes [format %.1f [minutes_used]] \
+                               rounds_left [expr {$rounds - $last_round}]] \
+                   wirelength_um [wirelength $current_db $work final] \
+                   start_wirelength_um [wirelength $start_db $work start] slack $final_slack \
                    seconds [format %.1f [expr {[abutfix::now] - $run_start}]]]
     set report [dict create command repair identification $identification packed $packed]
     write_report $report $rounds_report [dict get $context seconds] $final
@@ -1198,8 +1208,8 @@ proc abutfix::repair::move_counts {groups} {
 # Batch timing prediction
 # Each pass predicts the whole batch at every scene. A window whose pins are predicted to lose more than their
 # allowance at any scene is solved again without its states, and after the last pass it is dropped. Returns
-# {groups plain report scenes files}.
-proc abutfix::repair::predict {plain reverts solve db label work round exclude_var history_var serial_var} {
+# {groups report scenes files}.
+proc abutfix::repair::predict {plain solve db label work round exclude_var history_var serial_var} {
     variable prediction_passes
     upvar 1 $exclude_var exclude $history_var history $serial_var serial
     set changed 0
@@ -1208,7 +1218,7 @@ proc abutfix::repair::predict {plain reverts solve db label work round exclude_v
     set scenes [dict create]
     set files [dict create]
     for {set pass 1} {$pass <= $prediction_passes} {incr pass} {
-        set groups [with_reverts $plain $reverts]
+        set groups $plain
         if {[llength $groups] == 0} {
             break
         }
@@ -1244,7 +1254,7 @@ proc abutfix::repair::predict {plain reverts solve db label work round exclude_v
             }
         }
         set candidates [lmap group $groups {
-            expr {[dict get $group id] in [dict keys $failing] && [dict get $group plain] ne "" ? [dict get $group id] : [continue]}
+            expr {[dict exists $failing [dict get $group id]] ? [dict get $group id] : [continue]}
         }]
         abutfix::note "round $round: prediction pass $pass, [llength $candidates] of [llength $groups] windows lose more than their allowance"
         if {[llength $candidates] == 0} {
@@ -1267,7 +1277,7 @@ proc abutfix::repair::predict {plain reverts solve db label work round exclude_v
         if {$pass == $prediction_passes} {
             incr dropped [llength $candidates]
             set plain $kept
-            set groups [with_reverts $plain $reverts]
+            set groups $plain
             break
         }
         set reserved [dict create]
@@ -1302,7 +1312,7 @@ proc abutfix::repair::predict {plain reverts solve db label work round exclude_v
         dict set worst $scene predicted_setup_wns_ns [format %.4f [expr {min($setup, [dict get $summary setup_wns_ns])}]]
         dict set worst $scene predicted_hold_wns_ns [format %.4f [expr {min($hold, [dict get $summary hold_wns_ns])}]]
     }
-    return [dict create groups $groups plain $plain scenes $worst files $files \
+    return [dict create groups $groups scenes $worst files $files \
                 report [dict create passes $passes windows_changed $changed windows_dropped $dropped]]
 }
 
@@ -1370,92 +1380,12 @@ proc abutfix::repair::predicted_worst {path routed} {
     return $worst
 }
 
-# Groups of a batch: each solved window with the revert of any window taken back in the round before
-# A group keeps its solved part as plain, and as undo the changes that put the main database back where the
-# ECO leaves it when the group is rejected.
-proc abutfix::repair::with_reverts {plain reverts} {
-    set result {}
-    set used {}
-    foreach group $plain {
-        set combined [dict merge $group [dict create plain $group undo {}]]
-        set names [concat [lmap move [dict get $group moves] {lindex $move 0}] [lmap fill [dict get $group removes] {lindex $fill 0}]]
-        foreach revert $reverts {
-            set revert_names [concat [lmap move [dict get $revert moves] {lindex $move 0}] \
-                                  [lmap fill [dict get $revert inserts] {lindex $fill 0}]]
-            if {[dict get $revert id] in $used || [llength [lmap name $revert_names {expr {$name in $names ? $name : [continue]}}]] == 0} {
-                continue
-            }
-            lappend used [dict get $revert id]
-            set combined [combine $combined $revert]
-        }
-        lappend result $combined
-    }
-    foreach revert $reverts {
-        if {[dict get $revert id] ni $used} {
-            lappend result [dict merge $revert [dict create plain "" undo [dict get $revert undo]]]
-        }
-    }
-    return $result
-}
-
-# One group that first applies a revert and then a window's new solution, from the database as the ECO finds it
-proc abutfix::repair::combine {group revert} {
-    set moves [dict create]
-    foreach move [dict get $revert moves] {
-        dict set moves [lindex $move 0] $move
-    }
-    foreach move [dict get $group moves] {
-        lassign $move name orient x y
-        if {[dict exists $moves $name]} {
-            lassign [dict get $moves $name] - - - - start_orient start_x start_y
-            dict set moves $name [list $name $orient $x $y $start_orient $start_x $start_y]
-        } else {
-            dict set moves $name $move
-        }
-    }
-    set move_list {}
-    dict for {name move} $moves {
-        lassign $move - orient x y start_orient start_x start_y
-        if {$orient ne $start_orient || $x != $start_x || $y != $start_y} {
-            lappend move_list $move
-        }
-    }
-    set revert_inserts [lmap fill [dict get $revert inserts] {lindex $fill 0}]
-    set group_removes [lmap fill [dict get $group removes] {lindex $fill 0}]
-    set removes [concat [dict get $revert removes] \
-                     [lmap fill [dict get $group removes] {expr {[lindex $fill 0] in $revert_inserts ? [continue] : $fill}}]]
-    set inserts [concat [lmap fill [dict get $revert inserts] {expr {[lindex $fill 0] in $group_removes ? [continue] : $fill}}] \
-                     [dict get $group inserts]]
-    set kinds [dict merge [dict get $revert kinds] [dict get $group kinds]]
-    return [dict merge $group [dict create moves $move_list removes $removes inserts $inserts kinds $kinds \
-                undo [concat [dict get $group undo] [dict get $revert undo]] \
-                weakpoints [lsort -unique [concat [dict get $group weakpoints] [dict get $revert weakpoints]]]]]
-}
-
-# Group that puts a routed window back as it was before its round
-proc abutfix::repair::revert_of {group round} {
-    set moves {}
-    set kinds [dict create]
-    foreach move [dict get $group moves] {
-        lassign $move name orient x y start_orient start_x start_y
-        lappend moves [list $name $start_orient $start_x $start_y $orient $x $y]
-        dict set kinds $name revert
-    }
-    return [dict create id revert$round.[dict get $group id] moves $moves removes [dict get $group inserts] \
-                inserts [dict get $group removes] sites {} kinds $kinds fill [dict get $group fill] swapped 0 \
-                weakpoints [dict get $group weakpoints] undo [changes_of $group]]
-}
-
-# Exclude the states that a group's solved part gave its cells
+# Exclude the states that a group gave its cells
 proc abutfix::repair::exclude_states {exclude_var group} {
     upvar 1 $exclude_var exclude
-    set plain [dict get $group plain]
-    if {$plain eq ""} {
-        return
-    }
-    foreach move [dict get $plain moves] {
+    foreach move [dict get $group moves] {
         lassign $move name orient
-        dict lappend exclude $name [list [dict get $plain sites $name] $orient]
+        dict lappend exclude $name [list [dict get $group sites $name] $orient]
     }
 }
 
@@ -1469,13 +1399,13 @@ proc abutfix::repair::scene_fields {args} {
 }
 
 # Job fields of a round's timing: the pins that the prediction watched, and the limits of lost paths
+# The limits reach the change error above the start's worst slack, where a changed endpoint counts as lost too.
 proc abutfix::repair::check_fields {files start} {
-    variable rounding_ns
     set result [dict create]
     dict for {scene summary} [dict get $start scenes] {
         set limits [dict create]
         foreach kind {setup hold} {
-            dict set limits $kind [expr {max([dict get $summary ${kind}_wns_ns] - $rounding_ns, 0.0)}]
+            dict set limits $kind [expr {max([dict get $summary ${kind}_wns_ns] + [config change_error_ns], 0.0)}]
         }
         dict set result $scene limits $limits
         if {[dict exists $files $scene]} {
@@ -1572,13 +1502,15 @@ proc abutfix::repair::calibrate {files work label applied} {
     return $result
 }
 
-# Windows to take back after a round
+# Windows that a route loses timing on
 # A scene whose worst or total setup or hold slack fell below the start by more than rounding has lost
-# paths: those to endpoints below the start's worst slack, and for the total, failing endpoints that got worse.
-# A window is taken back when a net on one of its moved pins lies on such a path, or runs beside one with a coupling
-# that changed since the start. Returns {ids scenes coupled}, where coupled counts the windows found by coupling
-# alone.
-proc abutfix::repair::take_back {timing groups applied work label} {
+# paths: those to endpoints below the start's worst slack, and for the total, failing endpoints that got worse. An
+# endpoint whose slack changed is lost as well when its slack less the change error is below the start's worst slack.
+# A window is named when a net on one of its moved pins lies on such a path, or runs beside one with a coupling
+# that changed since the start. Returns {ids scenes coupled losses}, where coupled counts the windows found by
+# coupling alone and losses gives each window's worst path as {kind scene loss_ns}, its slack less the start's worst
+# slack (or, for a failing endpoint that got worse, less its own start slack).
+proc abutfix::repair::losing_windows {timing groups applied work label} {
     variable context
     variable coupling_floor_ff
     variable rounding_ns
@@ -1586,11 +1518,14 @@ proc abutfix::repair::take_back {timing groups applied work label} {
     # The bar counts a loss against the same run's unedited reroute, which can lose less than the calibrated spread,
     # so only rounding is allowed here
     set spread $rounding_ns
+    set error [dict_value $abutfix::config change_error_ns 0.0]
     set lost [read_lost $work $label]
     set start_lost [dict get $context start_lost]
     set nets [dict create]
     set scene_nets [dict create]
     set scenes {}
+    # Worst path of each scene and net, as {loss kind scene}
+    set worst [dict create]
     # For each scene and net of a lost path, the sign of a coupling change that makes the loss worse: more
     # capacitance slows the data path and the launch clock, which costs setup and helps hold, and slows the capture
     # clock, which helps setup and costs hold. A net on both sides is given 0.
@@ -1599,12 +1534,8 @@ proc abutfix::repair::take_back {timing groups applied work label} {
         set start [dict get $context start_timing scenes $scene]
         set scene_lost 0
         foreach kind {setup hold} {
-            set wns_lost [expr {[dict get $summary ${kind}_wns_ns] < [dict get $start ${kind}_wns_ns] - $spread}]
+            set start_wns [dict get $start ${kind}_wns_ns]
             set tns_lost [expr {[dict get $summary ${kind}_tns_ns] < [dict get $start ${kind}_tns_ns] - $spread}]
-            if {!$wns_lost && !$tns_lost} {
-                continue
-            }
-            set scene_lost 1
             set before [dict create]
             foreach entry [dict get $start_lost $scene] {
                 lassign $entry entry_kind endpoint slack
@@ -1617,29 +1548,44 @@ proc abutfix::repair::take_back {timing groups applied work label} {
                 if {$entry_kind ne $kind} {
                     continue
                 }
-                set old [expr {[dict exists $before $endpoint] ? [dict get $before $endpoint] : 0.0}]
-                if {($wns_lost && $slack < [dict get $start ${kind}_wns_ns] - $spread)
-                        || ($tns_lost && $slack < 0 && $slack < $old - $spread)} {
-                    set capture [dict create]
-                    foreach net [split $capture_nets " "] {
-                        dict set capture $net -1
+
+                # An endpoint that the start did not list lay above the start's worst slack by more than the change
+                # error, so one that is now within it has changed
+                set listed [dict exists $before $endpoint]
+                set old [expr {$listed ? [dict get $before $endpoint] : 0.0}]
+                set changed [expr {!$listed || abs($slack - $old) > $spread}]
+                set below [expr {$changed && $slack - $error < $start_wns - $spread}]
+                set worse [expr {$tns_lost && $slack < 0 && $slack < min($old, 0.0) - $spread}]
+                if {!$below && !$worse} {
+                    continue
+                }
+                set loss [expr {$below ? $slack - $start_wns : $slack - min($old, 0.0)}]
+                if {$worse} {
+                    set loss [expr {min($loss, $slack - min($old, 0.0))}]
+                }
+                set scene_lost 1
+                set capture [dict create]
+                foreach net [split $capture_nets " "] {
+                    dict set capture $net -1
+                }
+                foreach net [split $common_nets " "] {
+                    dict set capture $net 0
+                }
+                foreach net [split $path_nets " "] {
+                    if {$net eq ""} {
+                        continue
                     }
-                    foreach net [split $common_nets " "] {
-                        dict set capture $net 0
+                    dict set nets $net 1
+                    dict set scene_nets $scene $net 1
+                    set side [expr {[dict exists $capture $net] ? [dict get $capture $net] : 1}]
+                    set sign [expr {$side * ($kind eq "setup" ? 1 : -1)}]
+                    set key [list $scene $net]
+                    if {[dict exists $harm $key] && [dict get $harm $key] != $sign} {
+                        set sign 0
                     }
-                    foreach net [split $path_nets " "] {
-                        if {$net eq ""} {
-                            continue
-                        }
-                        dict set nets $net 1
-                        dict set scene_nets $scene $net 1
-                        set side [expr {[dict exists $capture $net] ? [dict get $capture $net] : 1}]
-                        set sign [expr {$side * ($kind eq "setup" ? 1 : -1)}]
-                        set key [list $scene $net]
-                        if {[dict exists $harm $key] && [dict get $harm $key] != $sign} {
-                            set sign 0
-                        }
-                        dict set harm $key $sign
+                    dict set harm $key $sign
+                    if {![dict exists $worst $key] || $loss < [lindex [dict get $worst $key] 0]} {
+                        dict set worst $key [list $loss $kind $scene]
                     }
                 }
             }
@@ -1649,7 +1595,7 @@ proc abutfix::repair::take_back {timing groups applied work label} {
         }
     }
     if {[dict size $nets] == 0} {
-        return [dict create ids {} scenes $scenes coupled 0]
+        return [dict create ids {} scenes $scenes coupled 0 coupled_ids {} losses {}]
     }
 
     # Nets whose coupling to a lost path changed since the start in the direction of the loss
@@ -1659,6 +1605,7 @@ proc abutfix::repair::take_back {timing groups applied work label} {
     # floor are left out as extraction noise.
     set beside [dict create]
     set sums [dict create]
+    set beside_worst [dict create]
     dict for {scene path_nets} $scene_nets {
         lassign [split $scene /] mode corner
         set path_nets [dict keys $path_nets]
@@ -1672,58 +1619,350 @@ proc abutfix::repair::take_back {timing groups applied work label} {
                 set change [expr {[dict_value $new $neighbour 0.0] - [dict_value $old $neighbour 0.0]}]
                 set key [list $scene $neighbour]
                 dict set sums $key [expr {[dict_value $sums $key 0.0] + $sign * $change}]
+                set path_worst [dict get $worst [list $scene $net]]
+                if {$sign * $change > 0 && (![dict exists $beside_worst $key]
+                        || [lindex $path_worst 0] < [lindex [dict get $beside_worst $key] 0])} {
+                    dict set beside_worst $key $path_worst
+                }
             }
         }
     }
     dict for {key sum} $sums {
         if {$sum >= $coupling_floor_ff} {
-            dict set beside [lindex $key 1] 1
+            set neighbour [lindex $key 1]
+            set entry [dict get $beside_worst $key]
+            if {![dict exists $beside $neighbour] || [lindex $entry 0] < [lindex [dict get $beside $neighbour] 0]} {
+                dict set beside $neighbour $entry
+            }
+        }
+    }
+
+    # Worst path of each bare net name
+    set bare_nets [dict create]
+    dict for {key entry} $worst {
+        set bare [string map {\\ {}} [lindex $key 1]]
+        if {![dict exists $bare_nets $bare] || [lindex $entry 0] < [lindex [dict get $bare_nets $bare] 0]} {
+            dict set bare_nets $bare $entry
         }
     }
 
     # Windows with a moved pin on a lost path's net or on a net beside one
-    set bare_nets [dict create]
-    foreach net [dict keys $nets] {
-        dict set bare_nets [string map {\\ {}} $net] 1
-    }
     set ids {}
     set coupled 0
+    set coupled_ids {}
+    set losses [dict create]
     set block [dict get $context block]
     foreach group $groups {
         set id [dict get $group id]
-        if {$id ni $applied || [dict get $group plain] eq ""} {
+        if {$id ni $applied} {
             continue
         }
         set on_path 0
         set on_neighbour 0
+        set window_worst ""
         foreach move [dict get $group moves] {
             foreach net [abutfix::layout::cell_nets [$block findInst [lindex $move 0]]] {
                 set bare [string map {\\ {}} $net]
+                set entry ""
                 if {[dict exists $bare_nets $bare]} {
                     set on_path 1
+                    set entry [dict get $bare_nets $bare]
                 } elseif {[dict exists $beside $bare]} {
                     set on_neighbour 1
+                    set entry [dict get $beside $bare]
+                }
+                if {$entry ne "" && ($window_worst eq "" || [lindex $entry 0] < [lindex $window_worst 0])} {
+                    set window_worst $entry
                 }
             }
         }
         if {$on_path || $on_neighbour} {
             lappend ids $id
+            lassign $window_worst loss kind scene
+            dict set losses $id [list $kind $scene [format %.4f $loss]]
         }
         if {!$on_path && $on_neighbour} {
             incr coupled
+            lappend coupled_ids $id
         }
     }
-    return [dict create ids $ids scenes $scenes coupled $coupled]
+    return [dict create ids $ids scenes $scenes coupled $coupled coupled_ids $coupled_ids losses $losses]
+}
+
+# Windows that a route names for the rules
+# A window is named when a net on one of its moved pins carries a router violation left after the route or a new
+# antenna violation. A violation on a net of no moved cell lies on a net that the router reshaped, and names every
+# window with a rerouted net whose routed extent, grown by the neighbour halo, overlaps that net's. Returns a
+# dictionary from window to its cause in words.
+proc abutfix::repair::rule_windows {eco groups applied} {
+    variable context
+    set block [dict get $context block]
+    set causes [dict create]
+    foreach net [dict_value $eco antenna_nets {}] {
+        dict set causes $net "new antenna violation on $net"
+    }
+    foreach net [dict_value $eco violation_nets {}] {
+        dict set causes $net "router violation on $net"
+    }
+    if {[dict size $causes] == 0} {
+        return {}
+    }
+    set halo [dict_value $abutfix::config neighbour_halo_um ""]
+    if {$halo eq ""} {
+        set halo 1.0
+    }
+
+    # Windows with a moved cell on a net with a violation
+    set named [dict create]
+    set moved_nets [dict create]
+    foreach group $groups {
+        set id [dict get $group id]
+        if {$id ni $applied} {
+            continue
+        }
+        foreach move [dict get $group moves] {
+            foreach net [abutfix::layout::cell_nets [$block findInst [lindex $move 0]]] {
+                dict set moved_nets $net 1
+                if {[dict exists $causes $net] && ![dict exists $named $id]} {
+                    dict set named $id [dict get $causes $net]
+                }
+            }
+        }
+    }
+
+    # Windows whose rerouted nets lie about a reshaped neighbour with a violation
+    set boxes [dict_value $eco group_boxes {}]
+    dict for {net cause} $causes {
+        if {[dict exists $moved_nets $net] || ![dict exists $eco net_boxes $net]} {
+            continue
+        }
+        lassign [dict get $eco net_boxes $net] x1 y1 x2 y2
+        dict for {id owned} $boxes {
+            if {$id ni $applied || [dict exists $named $id]} {
+                continue
+            }
+            foreach {owned_net box} $owned {
+                lassign $box bx1 by1 bx2 by2
+                if {$bx1 - $halo <= $x2 && $bx2 + $halo >= $x1 && $by1 - $halo <= $y2 && $by2 + $halo >= $y1} {
+                    dict set named $id "[string map {{ on } { on neighbour }} $cause] beside $owned_net"
+                    break
+                }
+            }
+        }
+    }
+    return $named
+}
+
+# Moves of a group in words, as "flip a, shift b"
+proc abutfix::repair::describe {group} {
+    set words {}
+    dict for {name kind} [dict get $group kinds] {
+        lappend words "$kind $name"
+    }
+    if {[llength $words] == 0} {
+        return fill
+    }
+    return [join $words ", "]
+}
+
+# Budget
+proc abutfix::repair::minutes_used {} {
+    variable context
+    return [expr {([abutfix::now] - [dict get $context run_start]) / 60.0}]
+}
+
+# Whether a number of judged routes, each as long as the longest so far, fits in the time left
+proc abutfix::repair::fits {routes} {
+    variable context
+    set elapsed [expr {[abutfix::now] - [dict get $context run_start]}]
+    return [expr {$elapsed + $routes * [dict get $context longest_route] <= [dict get $context budget]}]
+}
+
+# Round as a transaction on its input
+# The batch is routed from the round's input and judged. Where windows are named, it is routed again from the input
+# without every window named so far, at most twice. A route that names no window is committed when it keeps every
+# scene's slack within the reroute spread of the start and of the input; otherwise the round is dropped. Returns
+# {outcome reason route routes named rejected routed seconds}, where route is the committed route or the last one,
+# named maps each named window to its causes as {kind text} (kind timing or rules), rejected holds the windows that
+# the ECO took back or left out, and routed every window that a route applied.
+proc abutfix::repair::transaction {round groups input prediction clip} {
+    variable context
+    variable route_limit
+    set named [dict create]
+    set rejected {}
+    set routed {}
+    set routes {}
+    set batch $groups
+    set seconds [dict create eco 0.0 check 0.0]
+    set spread [config reroute_spread_ns]
+    for {set attempt 1} {$attempt <= $route_limit} {incr attempt} {
+        set label [expr {$attempt == 1 ? "round$round" : "round${round}_route$attempt"}]
+        set route [judged_route $round $label $batch $input $prediction $clip]
+        foreach step {eco check} {
+            dict set seconds $step [format %.1f [expr {[dict get $seconds $step] + [dict get $route seconds $step]}]]
+        }
+        set length [expr {[dict get $route seconds eco] + [dict get $route seconds check]}]
+        dict set context longest_route [expr {max([dict get $context longest_route], $length)}]
+        set applied [dict get $route eco applied]
+        set rejected [lsort -unique [concat $rejected [dict get $route rejected]]]
+        set routed [lsort -unique [concat $routed $applied]]
+
+        # Name the windows that the route loses timing or rules on
+        set fresh [dict get $route named]
+        set counts [dict create timing 0 coupled 0 rules 0]
+        dict for {id causes} $fresh {
+            dict set named $id [concat [dict_value $named $id {}] $causes]
+            dict incr counts [dict get $route named_by $id]
+        }
+        lappend routes [dict create route $attempt windows [llength $batch] applied [llength $applied] \
+            named [dict size $fresh] named_timing [dict get $counts timing] named_coupled [dict get $counts coupled] \
+            named_rules [dict get $counts rules] scenes [dict get $route scenes] \
+            worst_loss_ns [dict get $route worst_loss_ns] seconds [dict get $route seconds]]
+
+        # Commit a route that names no window and keeps its slack within the spread
+        if {[dict size $fresh] == 0} {
+            set loss [dict get $route loss_ns]
+            if {[dict get $route eco status] eq "empty"} {
+                set outcome dropped
+                set reason "the router left out every window"
+            } elseif {$loss > $spread + 1e-7} {
+                set outcome dropped
+                set reason "loss of [format %.1f [expr {1000.0 * $loss}]] ps with no window named exceeds the spread"
+            } else {
+                set outcome committed
+                set reason [expr {$attempt == 1 ? "no window named" : "no window named after [llength $named] were left out"}]
+            }
+            break
+        }
+
+        # Route again without the named windows, or drop the round
+        set batch [lmap group $batch {
+            expr {[dict exists $named [dict get $group id]] || [dict get $group id] in $rejected ? [continue] : $group}
+        }]
+        set words "[dict size $fresh] windows named\
+            ([expr {[dict get $counts timing] + [dict get $counts coupled]}] timing, [dict get $counts rules] rules)"
+        if {$attempt == $route_limit} {
+            set outcome dropped
+            set reason "[dict size $fresh] windows named after the second re-route"
+            abutfix::note "round $round: route $attempt of $route_limit: $words"
+            break
+        }
+        if {[llength $batch] == 0} {
+            set outcome dropped
+            set reason "every window of the batch was named"
+            abutfix::note "round $round: route $attempt of $route_limit: $words; no window is left to route"
+            break
+        }
+        if {![fits 1]} {
+            set outcome dropped
+            set reason "no time for a re-route"
+            abutfix::note "round $round: route $attempt of $route_limit: $words; no time for a re-route\
+                ([format %.1f [minutes_used]] of [option minutes] min used)"
+            break
+        }
+        abutfix::note "round $round: route $attempt of $route_limit: $words; routing [llength $batch] windows again\
+            from the round's input"
+    }
+    return [dict create outcome $outcome reason $reason route $route routes $routes named $named rejected $rejected \
+                routed $routed seconds $seconds]
+}
+
+# One route of a batch from the round's input, judged on the whole layout and at every scene
+# Returns {eco db def gds markers markers_path label timing calibration named named_by scenes worst_loss_ns loss_ns
+# rejected seconds}: named maps each named window to its causes, named_by to timing, coupled or rules, worst_loss_ns is
+# the largest loss against the start and loss_ns against the start or the input.
+proc abutfix::repair::judged_route {round label batch input prediction clip} {
+    variable context
+    set work [dict get $context work]
+    abutfix::timed eco_seconds {
+        set eco [abutfix::eco::run $abutfix::config [dict get $input db] $batch $work $label clip $clip]
+    }
+    seconds eco $eco_seconds
+    dict for {step value} [abutfix::eco::step_totals [dict get $eco steps]] {
+        seconds eco_$step $value
+    }
+    if {[dict get $eco status] in {placement stopped}} {
+        error "round $round ECO failed ([dict get $eco status]): [dict get $eco message]"
+    }
+    set applied [dict get $eco applied]
+    set route [dict create eco $eco label $label rejected [concat [dict get $eco taken_back] [dict_value $eco dropped {}]] \
+                   named {} named_by {} scenes {} worst_loss_ns 0.0 loss_ns 0.0 calibration {}]
+
+    # Nothing was routed, so the input stands as the route's result
+    if {[dict get $eco status] eq "empty"} {
+        return [dict merge $route [dict create db [dict get $input db] def [dict get $input def] gds [dict get $input gds] \
+            markers_path [dict get $input markers] markers [read_markers [dict get $input markers]] \
+            timing [dict get $input timing] seconds [dict create eco $eco_seconds check 0.0]]]
+    }
+
+    # Time the result, with the predicted pins and the paths below the start, and run the deck on the whole layout
+    abutfix::timed check_seconds {
+        lassign [deck_job $work $label [dict get $eco def]] job gds markers_path
+        set timing_jobs [abutfix::timing::jobs $abutfix::config [dict get $eco db] $work $label 1 \
+            [check_fields [dict get $prediction files] [dict get $context start_timing]]]
+        set deck_status [abutfix::run_jobs [concat [list $job] $timing_jobs]]
+        set timing [abutfix::timing::collect $abutfix::config $work $label $deck_status]
+    }
+    seconds check $check_seconds
+    if {[dict get $deck_status [lindex $job 0]] != 0} {
+        error "streaming or the deck failed after round $round; see [lindex $job 2]"
+    }
+    dict set route db [dict get $eco db]
+    dict set route def [dict get $eco def]
+    dict set route gds $gds
+    dict set route markers_path $markers_path
+    dict set route markers [read_markers $markers_path]
+    dict set route timing $timing
+    dict set route seconds [dict create eco $eco_seconds check $check_seconds]
+    dict set route calibration [calibrate [dict get $prediction files] $work $label $applied]
+
+    # Name the windows on lost paths, then those on nets with a router or antenna violation
+    set losing [losing_windows $timing $batch $applied $work $label]
+    dict set route scenes [dict get $losing scenes]
+    set named [dict create]
+    set named_by [dict create]
+    foreach id [dict get $losing ids] {
+        lassign [dict get $losing losses $id] kind scene loss
+        dict set named $id [list [list timing "$kind $scene [format %+.1f [expr {1000.0 * $loss}]] ps"]]
+        dict set named_by $id [expr {$id in [dict get $losing coupled_ids] ? "coupled" : "timing"}]
+    }
+    dict for {id cause} [rule_windows $eco $batch $applied] {
+        dict lappend named $id [list rules $cause]
+        if {![dict exists $named_by $id]} {
+            dict set named_by $id rules
+        }
+    }
+
+    dict set route named $named
+    dict set route named_by $named_by
+
+    # Largest loss of a worst or total slack, against the start and against the input
+    set against_start 0.0
+    set against_input 0.0
+    dict for {scene summary} [dict get $timing scenes] {
+        foreach key {setup_wns_ns setup_tns_ns hold_wns_ns hold_tns_ns} {
+            set value [dict get $summary $key]
+            set against_start [expr {max($against_start, [dict get $context start_timing scenes $scene $key] - $value)}]
+            set against_input [expr {max($against_input, [dict get $input timing scenes $scene $key] - $value)}]
+        }
+    }
+    dict set route worst_loss_ns [format %.4f $against_start]
+    dict set route loss_ns [expr {max($against_start, $against_input)}]
+    return $route
 }
 
 # Residual lines for the weakpoints that are left
-proc abutfix::repair::reasons {model weakpoints unmapped history table last_round rounds} {
+# With the budget ended, a weakpoint that a later round could still have tried is listed as BUDGET.
+proc abutfix::repair::reasons {model weakpoints unmapped history table last_round rounds {budget_ended 0}} {
     set residuals {}
     foreach weakpoint $weakpoints {
         lassign $weakpoint left right rules x y
         set key [list $left $right]
         set entry [expr {[dict exists $history $key] ? [dict get $history $key] : [dict create found_round $last_round]}]
         dict set entry rounds $rounds
+        if {$budget_ended} {
+            dict set entry budget_round $last_round
+        }
         if {[fixed_pair $model $weakpoint]} {
             dict set entry fixed_pair 1
         } elseif {[dict get $entry found_round] < $rounds && ![dict_value $entry table_miss 0]} {
@@ -1875,6 +2114,9 @@ proc abutfix::repair::json_object {dictionary {nested {}}} {
     dict for {key value} $dictionary {
         if {[dict exists $nested $key] && [dict get $nested $key] eq "@list"} {
             set text "\[[join [lmap item $value {json $item}] {, }]\]"
+        } elseif {[dict exists $nested $key] && [lindex [dict get $nested $key] 0] eq "@objects"} {
+            set inner [lindex [dict get $nested $key] 1]
+            set text "\[[join [lmap item $value {json_object $item $inner}] {, }]\]"
         } elseif {[dict exists $nested $key]} {
             set text [json_object $value [dict get $nested $key]]
         } else {
@@ -1922,7 +2164,7 @@ proc abutfix::repair::write_report {report rounds seconds final} {
     }
     set round_texts {}
     foreach round $rounds {
-        set nesting [dict create moves {} seconds {} prediction {} timing_take_back {scenes @list}]
+        set nesting [dict create moves {} seconds {} prediction {} routes {@objects {scenes @list seconds {}}}]
         foreach key {slack calibration} {
             if {[dict exists $round $key]} {
                 set scenes [dict create]
@@ -1940,7 +2182,8 @@ proc abutfix::repair::write_report {report rounds seconds final} {
     if {[dict exists $final fill]} {
         set fill_nesting [dict create masters [dict map {master -} [dict get $final fill masters] {list}]]
     }
-    append text "\"final\": [json_object $final [dict create residuals {} slack $slack_nesting fill $fill_nesting]]\}"
+    append text "\"final\": [json_object $final [dict create residuals {} slack $slack_nesting fill $fill_nesting \
+                                                     database {} budget {}]]\}"
     set channel [open [abutfix::stage_path report.json] w]
     puts $channel $text
     close $channel
@@ -1974,8 +2217,14 @@ proc abutfix::repair::write_report {report rounds seconds final} {
                     puts $channel [format "  %-16s %s" "calibration" \
                         "$scene [join [lmap {k v} $summary {string cat $k=$v}] { }]"]
                 }
-            } elseif {$key in {prediction timing_take_back}} {
+            } elseif {$key eq "prediction"} {
                 puts $channel [format "  %-16s %s" $key [join [lmap {k v} $value {string cat $k=[join $v ,]}] { }]]
+            } elseif {$key eq "routes"} {
+                foreach route $value {
+                    set fields [lmap {k v} [dict remove $route route seconds] {string cat $k=[join $v ,]}]
+                    lappend fields "eco_seconds=[dict get $route seconds eco]" "check_seconds=[dict get $route seconds check]"
+                    puts $channel [format "  %-16s %s" "route [dict get $route route]" [join $fields { }]]
+                }
             } elseif {$key ne "round"} {
                 puts $channel [format "  %-16s %s" $key $value]
             }
@@ -1990,6 +2239,8 @@ proc abutfix::repair::write_report {report rounds seconds final} {
             }
         } elseif {$key eq "residuals" && [dict size $value] == 0} {
             puts $channel [format "  %-16s %s" $key none]
+        } elseif {$key in {database budget}} {
+            puts $channel [format "  %-16s %s" $key [join [lmap {k v} $value {string cat $k=$v}] { }]]
         } elseif {$key eq "fill"} {
             dict for {name figure} $value {
                 if {$name eq "masters"} {

@@ -808,6 +808,26 @@ proc ::abutfix::solve::classify {history} {
         return [list NO_LEGAL_MOVE $detail]
     }
 
+    # A window named in every round that routed it
+    set tried [lsort -unique [Option $history tried_rounds {}]]
+    set named [lsort -unique [Option $history named_rounds {}]]
+    set states [join [Option $history states {}] "; "]
+    if {[llength $tried] > 0 && $named eq $tried} {
+        if {[Option $history named_timing 0] == 0} {
+            return [list ROUTE $states]
+        }
+        return [list TIMING $states]
+    }
+    if {[Option $history budget_round ""] ne ""} {
+        return [list BUDGET "the time budget ended the repair after round [dict get $history budget_round]"]
+    }
+
+    # A window whose every route was named or lost with its dropped round
+    set failed [lsort -unique [concat $named [Option $history dropped_rounds {}]]]
+    if {[llength $tried] > 0 && [llength [lmap round $tried {expr {$round in $failed ? [continue] : $round}}]] == 0} {
+        return [list TIMING $states]
+    }
+
     if {$timing + $route + $access > 0} {
         set detail "$timing clean configurations rejected for timing, $route for routing"
         if {$access} {

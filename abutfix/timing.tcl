@@ -4,7 +4,8 @@ namespace eval abutfix::timing {}
 
 # Jobs that time every scene of a database, one child session a scene
 # extra maps MODE/CORNER to further job fields: watch (a file of pins to report), limits (setup and hold slack
-# below which endpoints and their paths are listed), or moves and spef for a prediction.
+# below which endpoints and their paths are listed), relative_limits (the same, counted above the session's own worst
+# slack), or moves and spef for a prediction.
 proc abutfix::timing::jobs {config db work label {with_cells 1} {extra {}}} {
     file mkdir $work
     set jobs {}
@@ -187,8 +188,9 @@ proc abutfix::timing::scene_main {job_path} {
         close $channel
         write_slacks $prefix.watch $keys [pin_slacks $keys]
     }
-    if {[dict exists $job limits]} {
-        lost_paths [dict get $job limits] $prefix.lost
+    if {[dict exists $job limits] || [dict exists $job relative_limits]} {
+        lost_paths [expr {[dict exists $job limits] ? [dict get $job limits] : {}}] $prefix.lost \
+            [expr {[dict exists $job relative_limits] ? [dict get $job relative_limits] : {}}] $summary
     }
 
     # Worst slack of each pin
@@ -410,7 +412,23 @@ proc abutfix::timing::write_slacks {path keys slacks} {
 # change it too. A line is KIND ENDPOINT SLACK NETS CAPTURE_NETS COMMON_NETS, where CAPTURE_NETS lie only on the
 # capture clock side (its clock path and the capturing register's leaf net), COMMON_NETS on both the launch and the
 # capture side, and the rest of NETS on the data path or its launch clock path.
-proc abutfix::timing::lost_paths {limits path} {
+# A relative limit is added to the scene's worst slack of its kind, and where both are given the higher one holds.
+proc abutfix::timing::lost_paths {limits path {relative {}} {summary {}}} {
+    foreach kind {setup hold} {
+        if {![dict exists $relative $kind]} {
+            continue
+        }
+        set worst [dict get $summary ${kind}_wns_ns]
+        if {$worst >= 1e20} {
+            continue
+        }
+        set limit [expr {$worst + [dict get $relative $kind]}]
+        if {[dict exists $limits $kind]} {
+            set limit [expr {max($limit, [dict get $limits $kind])}]
+        }
+        dict set limits $kind $limit
+    }
+
     set register_nets [dict create]
     foreach pin [all_registers -clock_pins] {
         set net [get_nets -quiet -of_objects $pin]

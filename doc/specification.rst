@@ -672,8 +672,8 @@ Each routed round also carries the ECO's figures of `ECO`_, among them the anten
 (``clip_check`` to ``clip_left_rules``). ``antenna_check`` and ``clip_check`` are always present, so a check that had
 nothing to judge or was not configured is said, never left out.
 
-``moves`` counts the cells of the batch by their move: ``flip``, ``shift``, ``swap``, ``evict``, ``revert`` (a cell put
-back in a later round) and ``fill`` (fill cells removed or inserted). ``push`` counts the shifts of cells on neither side
+``moves`` counts the cells of the batch by their move: ``flip``, ``shift``, ``swap``, ``evict`` and ``fill`` (fill
+cells removed or inserted). ``push`` counts the shifts of cells on neither side
 of a weakpoint, which make room for a fix, and these are counted among the shifts too.
 
 ``fill`` under ``final`` compares the fill of the final database with that of the start: the cells and sites removed
@@ -959,7 +959,8 @@ reports are compared net by net. A net that breaks a rule after the route and di
 router violation: each window with a moved cell on that net is taken back, and the nets are routed and checked
 again. A net that already broke a rule before the ECO never causes a take-back, however its ratio changes. The
 baseline is the ECO's own input, which is the start in the first round. A new violation on a net that no moved cell
-is on (a neighbour reshaped by the router) cannot be taken back and stays, counted in ``antenna_new_left``. Diodes are
+is on (a neighbour reshaped by the router) cannot be taken back in the session and stays, counted in
+``antenna_new_left``, and the round's judgement then names the windows around it (`Losing windows`_). Diodes are
 never inserted, because the netlist must not change.
 
 When no layer of the technology LEF has an antenna rule, as in ASAP7, or no cell pin has a gate area, the check has
@@ -1098,8 +1099,8 @@ on either a result that holds timing and rules, or its input unchanged.
 
 A window left out of a round, named or in a dropped round, goes to the next round with the states that it had
 excluded, and a window that was not named in a dropped round is solved again. A batch is never routed twice
-unchanged: where a round was dropped with no named window, the next round's batch would be the same, so the repair
-ends there. The layout model takes the moves of a round only once it commits.
+unchanged: where a round was dropped with no named window and no window that the ECO took back, the next round's
+batch would be the same, so the repair ends there. The layout model takes the moves of a round only once it commits.
 
 The database that the tool hands back is the last committed round's, or the start where none committed. It is never
 below the start, in the tool's own timing, by more than ``reroute_spread_ns`` at any scene, and it carries no named
@@ -1109,7 +1110,9 @@ After the last round, each weakpoint that is left is written to the residual lis
 window that was named in every round that tried it is ``TIMING``, or ``ROUTE`` where only the rules named it, and its
 detail lists each state tried with the round, the moves and the loss that it showed (``r2 flip u_tx/_1234_: setup
 func/slow -1.3 ps``). A match that no round had a chance at is ``ROUND_LIMIT``, or ``BUDGET`` where the time budget
-ended the repair before its last round.
+ended the repair before its last round. Where the budget ended it, every other weakpoint that a later round would have
+solved again is ``BUDGET`` as well. A weakpoint whose window was routed only in rounds that named it or were dropped
+is ``TIMING``, and the detail also lists the states of the dropped rounds with the reason of each drop.
 
 Time budget
 ~~~~~~~~~~~

@@ -164,6 +164,11 @@ that you start the tool in. ``blocks/linkctl/abutfix.cfg`` is a complete example
      - measured spread of an unedited reroute, added to the guard band and to each path's allowance
      - 0
      -
+   * - ``change_error_ns``
+     - largest error of the tool's timing in an endpoint's change of slack against signoff's, from the kit's
+       correlation run. A changed endpoint must stay this far above the start's worst slack.
+     - 0
+     -
    * - ``prediction_margin_ns``
      - error of the batch prediction that is tolerated before the route
      - 0.002
@@ -227,7 +232,8 @@ mode and prints a line for each step as it goes. Results are built in a staging 
      - runs the deck on the start, maps each marker to its two cells and compares with the table. Edits nothing.
      - ``-config``, ``-db``, ``-out``
    * - ``repair``
-     - the repair: up to ``-rounds`` rounds of solve, prediction, ECO, timing and deck
+     - the repair: up to ``-rounds`` rounds of solve, prediction, ECO, timing and deck, within the ``-minutes``
+       budget. Each round hands on a result that holds timing and rules, or its input unchanged.
      - ``-config``, ``-db``, ``-out``
    * - ``replay``
      - applies a change list to the same start with the same ECO, and checks the result with the router and the deck
@@ -257,7 +263,10 @@ mode and prints a line for each step as it goes. Results are built in a staging 
    * - ``-nets FILE``
      - a repair's ``rerouted_nets.txt``, one net a line
    * - ``-rounds N``
-     - rounds that may move cells, 1, 2 or 3 (default 3)
+     - rounds that may move cells, 1 to 5 (default 3)
+   * - ``-minutes N``
+     - time budget of ``repair`` in minutes, a positive number (default 120). A later round starts only when twice
+       the longest judged route so far still fits.
    * - ``-threads N``
      - overrides the configuration's ``threads``
 
@@ -317,9 +326,11 @@ Then repair the block. CI runs one round on this block (see `Run time and qualit
    bin/abutfix repair -config blocks/linkctl/abutfix_ci.cfg -db $start/6_final.odb -rounds 1 -threads 3 \
        -out build/guide/repair
 
-With one round, windows that lose timing stay as routed, and the repair says so in a line ``N windows lose timing
-at SCENES, and no round is left to take them back``. The run report counts them as ``left_in_place`` under
-``timing_take_back``, and they do not change the exit status.
+The round routes its batch, times the result at every scene and runs the deck on the whole layout. Where windows
+lose timing or rules, it prints ``round 1: route 1 of 3: N windows named (T timing, R rules); routing M windows again
+from the round's input`` and routes the batch again without them, at most twice. It ends with ``round 1 committed:
+...`` or ``round 1 dropped: ...``, and a dropped round hands back the start. With one round a named window is never
+kept: its weakpoint is listed as ``TIMING`` or ``ROUTE``, and the repair exits 1.
 
 The repair writes ``final.odb``, ``final.def`` and ``final.gds`` with the change list, the residual list and the run
 report (see `Reading the results`_). For the timing bar you also need the unedited reroute of the same nets, and for
@@ -435,7 +446,9 @@ you want. Only ``FIXED_PAIR`` and
        was shown not to exist. Widen the limits and repair again.
      - yes
    * - ``TIMING``
-     - every clean arrangement tried lost more timing than allowed. See `Run time and quality`_.
+     - every clean arrangement tried lost more timing than allowed. Where its window was routed, the detail lists
+       each state with its round, moves and loss, for example ``r2 flip u_tx/_1234_: setup func/slow -1.3 ps``. See
+       `Run time and quality`_.
      - yes
    * - ``ROUTE``
      - every clean arrangement tried left a pin without access or a net that the router could not finish
@@ -446,6 +459,9 @@ you want. Only ``FIXED_PAIR`` and
      - yes
    * - ``ROUND_LIMIT``
      - the match appeared in the last round's closing deck run, so no round was left to repair it
+     - yes
+   * - ``BUDGET``
+     - the time budget ended the repair before its last round. Give a larger ``-minutes``.
      - yes
    * - ``OPEN``
      - written by ``check`` only
@@ -472,33 +488,40 @@ for each scene ``MODE/CORNER``.
      - packed segments of the start and the weakpoints in them, and of both those beside a macro or a blockage
    * - ``rounds``
      - one entry per round: ``windows``, ``matches_in``, ``matches_out``, ``deck_markers``, ``moves`` (``flip``,
-       ``shift``, ``swap``, ``evict``, ``push``, ``fill``, and ``revert`` after a take-back), ``applied``,
+       ``shift``, ``swap``, ``evict``, ``push``, ``fill``), ``applied``,
        ``taken_back``, ``dropped``, ``router_violations``, ``router_violations_left``, ``rerouted_nets``,
        ``router_iterations``, the antenna figures (``antenna_check``, ``antenna_start_nets``, ``antenna_new_nets``,
        ``antenna_new_left``), the stock-rule figures of the clip check (``clip_check``, ``clip_boxes``, ``clip_new``,
        ``clip_fix_nets``, ``clip_fixed``, ``clip_below``, ``clip_taken_back``, ``clip_left``, ``clip_left_rules``),
-       ``wirelength_um``, ``slack``, ``prediction``, ``timing_take_back``, ``calibration`` and ``seconds``
+       ``wirelength_um``, ``slack``, ``prediction``, ``routes``, ``outcome``, ``outcome_reason``, ``calibration``
+       and ``seconds``. The slack and the ECO's figures are those of the route that the round committed, or of its
+       last route where it was dropped.
    * - ``seconds``
      - the time of each step of the run, the ECO's steps as ``eco_STEP``
    * - ``final``
      - ``deck_matches`` on the final layout, ``residuals`` counted by reason, ``fill`` (cells and sites of fill
        removed and placed, for each master too, and the area on ``fill_density_layer``), ``wirelength_um`` and
-       ``start_wirelength_um``, the last ``slack`` and the run's ``seconds``. For ``replay`` and ``reroute`` the
-       ECO's router figures and ``rerouted_nets`` are here too.
+       ``start_wirelength_um``, the ``slack`` of the database handed back, ``database`` (the round whose database
+       is handed back, 0 for the start, and why), ``budget`` (the budget's minutes, the minutes used and the rounds
+       that ``-rounds`` still allowed) and the run's ``seconds``. For ``replay`` and ``reroute`` the ECO's router
+       figures and ``rerouted_nets`` are here too.
 
 Under ``slack``, each scene gives ``setup_wns_ns``, ``setup_tns_ns``, ``hold_wns_ns`` and ``hold_tns_ns`` after the
 round, the same four of the start with ``start_`` before each, and the predicted worst setup and hold slack.
-``timing_take_back`` gives the windows taken back, of which ``coupled`` were found only through a rerouted net beside
-a lost path, the scenes that lost timing, and ``left_in_place`` the windows that lost timing in the last round and
-stay as routed. ``calibration`` compares the predicted and measured slack
+``routes`` has one entry for each judged route of the round: the windows routed and applied, the windows ``named``,
+of them ``named_timing`` on a lost path, ``named_coupled`` only through a rerouted net beside a lost path and
+``named_rules`` for a router or antenna violation, the ``scenes`` that lost timing, the largest loss against the start
+(``worst_loss_ns``) and the route's ``eco`` and ``check`` seconds. ``outcome`` is ``committed`` or ``dropped``, and
+``outcome_reason`` says why. ``calibration`` compares the predicted and measured slack
 change at the sinks of the rerouted nets (median, 95th percentile and worst). The *abutfix specification*, section
 "Run report", defines every field.
 
 After each ECO the tool checks antennas and the kit's stock DRC rules around what it rerouted. ``antenna_check``
 reads ``checked`` on a kit whose technology LEF has antenna rules (IHP SG13G2), and otherwise says why nothing was
 judged (``no antenna rules in the technology LEF`` on ASAP7). A net that breaks an antenna rule after the route and
-did not before it takes its windows back, as a router violation does, so ``antenna_new_left`` should be 0. A net
-that already broke a rule before the ECO is counted in ``antenna_start_nets`` and never blamed on a move.
+did not before it takes its windows back, as a router violation does. One left on a net that the router reshaped
+(``antenna_new_left``) names the windows around it, so a committed round carries none. A net that already broke a
+rule before the ECO is counted in ``antenna_start_nets`` and never blamed on a move.
 
 ``clip_check`` reads ``run`` when the configuration gives ``stock_deck``. The ECO then holds every net that it does
 not reroute, so those nets keep their start wires exactly, and a window that is taken back gets its nets' start
@@ -658,7 +681,7 @@ figures ran with the link controller's values (0.05, 0 and 0.002 ns). ``reroute_
 loss of worst or total slack at any scene from the start to the unedited reroute of the repair's 1,024 nets, as
 signoff judged both: the total setup slack at the slow corner fell from -1.576 to -1.579 ns, and no other figure fell
 by more than 0.5 ps. Endpoint by endpoint the same reroute moved setup slack at the slow corner by up to 31.6 ps
-(95th percentile 21.9 ps), in both directions, but the bars and the take-back read the worst and total figures.
+(95th percentile 21.9 ps), in both directions, but the bars and the round's judgement read the worst and total figures.
 ``prediction_margin_ns`` is 0.01 ns, the median error of the batch prediction at the slow corner (9.5 ps over 2,709
 sinks, against 7.1 ps typical and 5.9 ps fast), because a predicted loss below it cannot be told from the
 prediction's own error. That error is about three times ASAP7's, so the link controller's 2 ps would reject moves for
@@ -683,11 +706,13 @@ list routes the whole die.
    * - Setting
      - What it buys
      - What it costs
-   * - ``-rounds``
-     - a later round takes back windows that lost timing and tries their next-best states. In run 3 at full size
-       the second round won back setup at the slow corner from +9.6 to +20.1 ps.
-     - a whole-die detailed route each (2,039 s in run 3's second round). A round runs only when the one before it
-       took something back, so the release chain allows two (``RELEASE_ROUNDS``), and its release run needed one.
+   * - ``-rounds``, ``-minutes``
+     - a later round solves the windows that an earlier round left out again, without the states that lost. In run
+       3 at full size, under the earlier take-back in the next round, the second round won back setup at the slow
+       corner from +9.6 to +20.1 ps.
+     - a whole-die detailed route for each judged route (2,039 s in run 3's second round), and a round may route up
+       to three times. A later round starts only when twice the longest judged route so far fits in the budget, and
+       a re-route only when one more fits, so a tight budget leaves ``BUDGET`` residuals.
    * - ``guard_band_ns``
      - a penalty on moving cells on nets with little slack, so the solver prefers other cells and states
      - fewer cheap states, and more ``TIMING`` residuals if set high. A band that is the same for every net does
@@ -747,7 +772,8 @@ Every input error exits 2 before any edit and writes nothing.
        needs a value``, ``option -config is required``, ``repair needs option -db``
      - the command line
      - give one of the commands with the options in `Commands`_
-   * - ``option -rounds must be 1, 2 or 3, not 'N'``, ``option -threads must be a positive integer, not 'N'``
+   * - ``option -rounds must be an integer from 1 to 5, not 'N'``, ``option -minutes must be a positive number, not
+       'N'``, ``option -threads must be a positive integer, not 'N'``
      - an option value out of range
      - correct the value
    * - ``-db file PATH does not exist``
@@ -893,7 +919,8 @@ matter most when you use the tool:
 
 * The timing bar is not met at full size. Moves can cost sub-picosecond hold, and the prediction cannot see which
   branch the detailed router gives a net with many sinks (known issues 1 to 3).
-* The take-back across rounds ran at full size (run 5) but was not judged by signoff (known issue 4).
+* Rounds as transactions on their input have run on the unit cases and the reduced block only, not at full size
+  (known issue 28).
 * The detailed router sweeps the whole die in every ECO, and metal fill is redone over the whole die (known issues 8
   and 13).
 * Stock-rule DRC markers by place rise after a repair. Check them with ``make drc-linkctl`` (known issue 5).

@@ -1,4 +1,4 @@
-# Batch timing prediction and timing take-back
+# Batch timing prediction and the judgement of routed rounds
 
 source [file join [file dirname [info script]] harness.tcl]
 source [file join [file dirname [info script]] e2e.tcl]
@@ -148,6 +148,17 @@ proc round_sum {report path} {
     return $total
 }
 
+# Sum of a figure over every judged route of every round
+proc route_sum {report key} {
+    set total 0
+    foreach round [dict get $report rounds] {
+        foreach route [expr {[dict exists $round routes] ? [dict get $round routes] : {}}] {
+            incr total [dict get $route $key]
+        }
+    }
+    return $total
+}
+
 proc moves_in {round} {
     set count 0
     foreach kind {flip shift swap evict} {
@@ -253,12 +264,12 @@ test fanout_sink_loss_caught {
     # Check that the move was stopped before or after the route
     set changed [round_sum $report {prediction windows_changed}]
     set dropped [round_sum $report {prediction windows_dropped}]
-    set taken [round_sum $report {timing_take_back windows}]
+    set taken [route_sum $report named_timing]
     set listed [timing_residual $run pinned far_sink]
-    progress "fanout: prediction changed $changed and dropped $dropped windows, $taken taken back,\
+    progress "fanout: prediction changed $changed and dropped $dropped windows, $taken named on a lost path,\
         TIMING residual for pinned|far_sink: $listed"
     check {$changed + $dropped + $taken > 0 || $listed} \
-        "the prediction or the take-back stopped the flip of far_sink, or the weakpoint is listed as TIMING"
+        "the prediction or the round's judgement stopped the flip of far_sink, or the weakpoint is listed as TIMING"
     final_slack_kept $run
 } -broken {
     # Report a tool that neither predicts nor takes back
@@ -267,7 +278,9 @@ test fanout_sink_loss_caught {
         set rounds {}
         foreach round [dict get $report rounds] {
             dict set round prediction {passes 1 windows_changed 0 windows_dropped 0}
-            dict set round timing_take_back {windows 0 scenes {}}
+            if {[dict exists $round routes]} {
+                dict set round routes [lmap route [dict get $round routes] {dict set route named_timing 0}]
+            }
             lappend rounds $round
         }
         dict set report rounds $rounds
@@ -385,7 +398,7 @@ proc placement_mismatches {run} {
 }
 
 # Check that round 1 routed the flip of crit, which the prediction let through, and that its measured loss at the
-# slow corner exceeds the reroute spread and took the window back
+# slow corner exceeds the reroute spread, named the window and dropped the round
 proc round1_taken_back {run} {
     set name [dict get $run name]
     set spread [config_value $name reroute_spread_ns 0.0]
@@ -400,14 +413,16 @@ proc round1_taken_back {run} {
     progress "$name: round 1 setup WNS at func/slow $wns ns against $start ns at the start, spread $spread ns"
     check {$wns < $start - $spread} "the flip of crit lost more than the reroute spread at func/slow"
 
-    set take_back [dict get $first timing_take_back]
-    progress "$name: round 1 take-back $take_back"
-    check_equal [dict get $take_back windows] 1 "windows taken back for timing in round 1"
-    check {"func/slow" in [dict get $take_back scenes]} "func/slow among the take-back's scenes ([dict get $take_back scenes])"
-    check {![dict exists $take_back left_in_place]} "round 1 leaves no window over its limit in place"
+    set routes [dict get $first routes]
+    progress "$name: round 1 routes $routes, [dict get $first outcome]: [dict get $first outcome_reason]"
+    check_equal [llength $routes] 1 "routes of round 1, whose one window was named"
+    set route [lindex $routes 0]
+    check_equal [dict get $route named_timing] 1 "windows named on a lost path in round 1"
+    check {"func/slow" in [dict get $route scenes]} "func/slow among the scenes that lost timing ([dict get $route scenes])"
+    check_equal [dict get $first outcome] dropped "outcome of round 1, which commits no named window"
 }
 
-# A flip that loses on the worst path is taken back after round 1, and round 2 applies the next-best state
+# A flip that loses on the worst path is named in round 1, which is dropped, and round 2 applies the next-best state
 test detour_taken_back_then_next_best {
     set run [repair_of takeback]
     set report [report $run]
@@ -417,15 +432,17 @@ test detour_taken_back_then_next_best {
     check_equal [llength $rounds] 2 "rounds in report.json of the takeback case"
     round1_taken_back $run
 
-    # Check that round 2 flipped side instead, routed it beside the revert of crit and kept it
+    # Check that round 2 flipped side instead from the start, which round 1 left standing, and committed it
     set second [lindex $rounds 1]
     progress "takeback: round 2 moves [dict get $second moves], applied [dict get $second applied],\
-        take-back [dict get $second timing_take_back]"
+        routes [dict get $second routes], [dict get $second outcome]"
     check_equal [dict get $second moves flip] 1 "flips in round 2"
     check_equal [moves_in $second] 1 "moves in round 2"
-    check_equal [dict get $second applied] 2 "groups applied in round 2, the next-best state and the revert"
-    check_equal [dict get $second timing_take_back windows] 0 "windows taken back for timing in round 2"
+    check_equal [dict get $second applied] 1 "groups applied in round 2, the next-best state"
+    check_equal [route_sum [dict create rounds [list $second]] named] 0 "windows named in round 2"
+    check_equal [dict get $second outcome] committed "outcome of round 2"
     check_equal [dict get $second matches_out] 0 "weakpoints left after round 2"
+    check_equal [dict get $report final database round] 2 "round whose database is handed back"
 
     # Check the change list: side ends flipped in place, and crit where it started
     set side [move_line $run side]
@@ -434,7 +451,7 @@ test detour_taken_back_then_next_best {
     lassign $side - - - orient x y final_orient final_x final_y
     check_equal [list $orient $final_orient] {N FN} "orientation of side at the start and the end"
     check_equal [list $final_x $final_y] [list $x $y] "location of side at the end"
-    check_equal [move_line $run crit] "" "move line for crit, whose flip was taken back"
+    check_equal [move_line $run crit] "" "move line for crit, whose flip was named"
 
     # Check the outputs
     check_equal [llength [abutfix::markers::read [output $run markers_final.tsv]]] 0 "final markers"
@@ -443,37 +460,34 @@ test detour_taken_back_then_next_best {
     check_equal [placement_mismatches $run] {} "cells of final.odb placed otherwise than the change list says"
     final_slack_kept $run
 } -broken {
-    # Report a round 1 that took nothing back
+    # Report a round 1 that named nothing
     wrap report {run} {
         set report [@ORIGINAL@ $run]
         set rounds [dict get $report rounds]
         set first [lindex $rounds 0]
-        dict set first timing_take_back {windows 0 scenes {}}
+        dict set first routes [lmap route [dict get $first routes] {dict set route named_timing 0}]
         dict set report rounds [lreplace $rounds 0 0 $first]
         return $report
     }
 }
 
-# A window whose only clean state is taken back for timing ends as TIMING with its cells where they started
+# A window whose only clean state is named for timing ends as TIMING with its cells where they started
 test exhausted_window_listed_as_timing {
     set run [repair_of exhausted]
     set report [report $run]
     set rounds [dict get $report rounds]
     check_equal [dict get $run status] 1 "exit status of the repair of the exhausted case, a TIMING line fails the bar"
     check_equal [dict get $report identification deck_matches] 1 "start markers of the exhausted case"
-    check_equal [llength $rounds] 3 "rounds in report.json of the exhausted case"
+    check_equal [llength $rounds] 2 "rounds in report.json of the exhausted case"
     round1_taken_back $run
 
-    # Check that round 2 routed only the revert of crit, and that round 3 found nothing to move
-    lassign $rounds - second third
-    progress "exhausted: round 2 moves [dict get $second moves], rerouted nets [dict get $second rerouted_nets],\
-        round 3 moves [dict get $third moves]"
+    # Check that round 2 found nothing to move and routed nothing, and that the start is handed back
+    set second [lindex $rounds 1]
+    progress "exhausted: round 2 moves [dict get $second moves], final database [dict get $report final database]"
     check_equal [moves_in $second] 0 "moves in round 2"
-    check_equal [dict get $second applied] 1 "groups applied in round 2, the revert alone"
-    check {[dict get $second rerouted_nets] >= 2} "nets of crit rerouted by the revert ([dict get $second rerouted_nets])"
-    check_equal [dict get $second timing_take_back windows] 0 "windows taken back for timing in round 2"
-    check_equal [moves_in $third] 0 "moves in round 3"
-    check_equal [move_line $run crit] "" "move line for crit, whose flip was taken back"
+    check {![dict exists $second routes] || [llength [dict get $second routes]] == 0} "routes of round 2"
+    check_equal [dict get $report final database round] 0 "round whose database is handed back, the start"
+    check_equal [move_line $run crit] "" "move line for crit, whose flip was named"
 
     # Check the residual line and the counts
     set lines [residuals $run]
@@ -481,7 +495,7 @@ test exhausted_window_listed_as_timing {
     check_equal [llength $lines] 1 "residual lines"
     lassign [lindex $lines 0] - - rule left right reason detail
     check_equal [list $left $right $reason] {pinned crit TIMING} "residual of the weakpoint pinned|crit"
-    check {[string match "1 clean configurations rejected for timing*" $detail]} "detail of the TIMING line ({$detail})"
+    check {[regexp {^r1 flip crit: setup func/slow -[0-9.]+ ps$} $detail]} "detail of the TIMING line ({$detail})"
     check_equal [dict get $report final residuals] {TIMING 1} "residual counts in report.json"
     check_equal [dict get $report final deck_matches] 1 "final deck matches"
     check_equal [placement_mismatches $run] {} "cells of final.odb placed otherwise than the change list says"

@@ -103,7 +103,7 @@ proc coupling_take_back {work {spread 0.0}} {
         lappend groups [dict create id $id moves $moves plain [dict create id $id moves $moves]]
     }
     set ids [lmap window $windows {lindex $window 0}]
-    return [abutfix::repair::take_back [dict create scenes [dict create $scene $round_summary]] $groups $ids \
+    return [abutfix::repair::losing_windows [dict create scenes [dict create $scene $round_summary]] $groups $ids \
                 $work round1]
 }
 
