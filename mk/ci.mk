@@ -11,7 +11,7 @@ ci:
 
 # Repair the reduced start into a fresh folder
 # CI repairs in one round to hold its time: three rounds took 36 minutes on the reduced block against 13 for one.
-# Windows that lose timing in that round stay as routed and are reported under timing_take_back.
+# Windows that lose timing in that round are left out of it, and their weakpoints are listed as TIMING.
 CI_ROUNDS ?= 1
 # CI_THREADS overrides the configuration's thread count, for a machine that is shared
 CI_THREADS ?=

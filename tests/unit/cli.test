@@ -78,6 +78,16 @@ test unknown_config_key {
     accepting_tool
 }
 
+# Option faults
+test bad_round_and_budget_options {
+    foreach {name option value} {rounds_zero -rounds 0 rounds_six -rounds 6 minutes_zero -minutes 0
+            minutes_negative -minutes -5 minutes_word -minutes soon} {
+        refuses $name [start] repair -config $::config $option $value
+    }
+} -broken {
+    accepting_tool
+}
+
 # Pair table faults, each in a copy of the real table
 proc table_copy {name mapping} {
     set text [read_file [repo tables asap7.pairs]]

@@ -584,4 +584,40 @@ test classify_order_of_rules {
     }
 }
 
+# Reason and detail of a weakpoint from its history
+proc classified {args} {
+    return [abutfix::solve::classify [dict create {*}$args]]
+}
+
+# A window named in every round that routed it is TIMING, or ROUTE where only the rules named it, with its states
+test classify_named_rounds {
+    set states {{r1 flip crit: setup func/slow -1.3 ps} {r2 shift crit: hold func/fast -0.4 ps}}
+    lassign [classified found_round 0 tried_rounds {1 2} named_rounds {1 2} named_timing 2 states $states] reason detail
+    progress "named in rounds 1 and 2: $reason {$detail}"
+    check_equal $reason TIMING "reason of a window named for timing in both rounds"
+    check_equal $detail [join $states "; "] "detail of the TIMING line"
+    check_equal [lindex [classified tried_rounds 1 named_rounds 1 named_rules 1 states {{r1 flip a: router violation on n}}] 0] \
+        ROUTE "reason of a window named for the rules alone"
+    check_equal [reason tried_rounds {1 2} named_rounds 1 named_timing 1] SEARCH_LIMIT \
+        "reason of a window that a committed round 2 routed without naming it"
+    check_equal [reason tried_rounds {1 2} named_rounds 1 named_timing 1 dropped_rounds 2] TIMING \
+        "reason of a window named in round 1 and routed in the dropped round 2"
+    check_equal [reason found_round 2 rounds 3 budget_round 2] BUDGET "a match found after round 2 when the budget ended"
+    check_equal [reason tried_rounds 1 named_rounds 1 named_timing 1 budget_round 1] TIMING \
+        "a window named in its only round, when the budget ended"
+    check_equal [reason fixed_pair 1 budget_round 1] FIXED_PAIR "a fixed pair when the budget ended"
+} -broken {
+    # Read the rounds that routed a window as those that named it
+    wrap classified {args} {
+        set history [dict create {*}$args]
+        if {[dict exists $history tried_rounds]} {
+            dict set history named_rounds [dict get $history tried_rounds]
+        }
+        return [abutfix::solve::classify $history]
+    }
+    wrap reason {args} {
+        return [lindex [classified {*}$args] 0]
+    }
+}
+
 harness::finish

@@ -83,12 +83,12 @@ test capture_clock_path_listed {
 
 # Take back the round of a coupling case, with the database's cells and nets given by the case
 # The case's round.tcl may name its scene, func/fast by default.
-proc coupling_take_back {work {spread 0.0}} {
+proc coupling_take_back {work {spread 0.0} {error 0.0}} {
     set scene func/fast
     source [file join $work round.tcl]
     lassign [split $scene /] mode corner
     set abutfix::config [dict create mode [dict create $mode {}] corner [dict create $corner {}] \
-                             reroute_spread_ns $spread]
+                             reroute_spread_ns $spread change_error_ns $error]
     dict set abutfix::repair::context start_lost [abutfix::repair::read_lost $work start]
     dict set abutfix::repair::context start_timing [dict create scenes [dict create $scene $start_summary]]
     dict set abutfix::repair::context block case_block
@@ -309,6 +309,95 @@ test four_field_line_read {
     # Give the line a capture side
     wrap lost_folder {name lines} {
         @ORIGINAL@ $name [lmap line $lines {string cat $line "\tclk_capture clk_trunk"}]
+    }
+}
+
+# Scratch copy of the coupling case whose worst hold endpoint gains 0.4 ps and no scene figure falls
+proc change_error_case {name} {
+    set work [scratch $name]
+    file delete -force $work
+    file copy [case takeback_coupling] $work
+    edit_file [file join $work round.tcl] {
+        "set round_summary {setup_wns_ns 0.2246 setup_tns_ns 0.0 hold_wns_ns 0.0108 hold_tns_ns 0.0}"
+        "set round_summary {setup_wns_ns 0.2246 setup_tns_ns 0.0 hold_wns_ns 0.0118 hold_tns_ns 0.0}"
+    }
+    set line [string trim [read_file [file join $work round1.func.fast.lost]]]
+    write_file [file join $work start.func.fast.lost] "[string map [list "\t0.0108\t" "\t0.0118\t"] $line]\n"
+    write_file [file join $work round1.func.fast.lost] "[string map [list "\t0.0108\t" "\t0.0122\t"] $line]\n"
+    return $work
+}
+
+# A changed endpoint whose gain is smaller than the change error is lost, though no scene figure fell
+test gain_within_change_error_named {
+    set work [change_error_case change_error]
+    set plain [coupling_take_back $work 0.0 0.0]
+    progress "gain of 0.4 ps with no change error: [dict get $plain ids] named, scenes {[dict get $plain scenes]}"
+    check_equal [dict get $plain ids] {} "windows named without a change error"
+    set taken [coupling_take_back $work 0.0 0.001]
+    progress "gain of 0.4 ps with a change error of 1 ps: $taken"
+    check_equal [lsort [dict get $taken ids]] {w_flip w_shift} "windows named with a change error of 1 ps"
+    check_equal [dict get $taken scenes] {func/fast} "scenes that lost timing"
+    check_equal [dict get $taken losses w_flip] {hold func/fast 0.0004} "worst path of w_flip"
+} -broken {
+    # Ignore the change error
+    wrap coupling_take_back {work {spread 0.0} {error 0.0}} {
+        @ORIGINAL@ $work $spread 0.0
+    }
+}
+
+# An unchanged endpoint stays, whatever the change error
+test unchanged_endpoint_kept {
+    set work [change_error_case change_error_same]
+    write_file [file join $work round1.func.fast.lost] [read_file [file join $work start.func.fast.lost]]
+    set taken [coupling_take_back $work 0.0 0.001]
+    progress "unchanged endpoint with a change error of 1 ps: $taken"
+    check_equal [dict get $taken ids] {} "windows named"
+} -broken {
+    # Empty the start's list, so that every listed endpoint counts as changed
+    wrap coupling_take_back {work {spread 0.0} {error 0.0}} {
+        write_file [file join $work start.func.fast.lost] ""
+        @ORIGINAL@ $work $spread $error
+    }
+}
+
+# Windows named for the rules by a round's ECO figures, with the database's cells and nets given by the test
+proc rule_named {eco {halo ""}} {
+    set abutfix::config [dict create]
+    if {$halo ne ""} {
+        dict set abutfix::config neighbour_halo_um $halo
+    }
+    dict set abutfix::repair::context block case_block
+    set ::case_nets {a {n_a shared} b {n_b} c {n_c} d {n_d}}
+    stub abutfix::layout::cell_nets {inst} {
+        return [dict get $::case_nets $inst]
+    }
+    set groups {}
+    foreach {id cell} {w_a a w_b b w_c c w_d d} {
+        lappend groups [dict create id $id moves [list [list $cell FN 0 0 N 0 0]]]
+    }
+    return [abutfix::repair::rule_windows $eco $groups {w_a w_b w_c}]
+}
+
+# A window on a net with a router or new antenna violation is named, and a reshaped neighbour with a violation names
+# the windows whose rerouted nets lie within the halo of it
+test rule_windows_named {
+    set eco [dict create violation_nets {n_a neighbour} antenna_nets {n_b} \
+                 net_boxes {n_a {0 0 1 1} neighbour {10 10 12 12} n_b {0 0 1 1}} \
+                 group_boxes {w_a {n_a {0 0 1 1}} w_b {n_b {0 0 1 1}} w_c {n_c {12.5 12.5 14 14}} w_d {n_d {10 10 11 11}}}]
+    set named [rule_named $eco]
+    progress "named with the default halo: $named"
+    check_equal [lsort [dict keys $named]] {w_a w_b w_c} "windows named with the default halo of 1 um"
+    check {[string match "router violation on n_a" [dict get $named w_a]]} "cause of w_a ([dict get $named w_a])"
+    check {[string match "new antenna violation on n_b" [dict get $named w_b]]} "cause of w_b ([dict get $named w_b])"
+    check {[string match "*neighbour*" [dict get $named w_c]]} "cause of w_c ([dict get $named w_c])"
+    set narrow [rule_named $eco 0.2]
+    check_equal [lsort [dict keys $narrow]] {w_a w_b} "windows named with a halo of 0.2 um"
+    check_equal [rule_named [dict create violation_nets {} antenna_nets {}]] {} "windows named without a violation"
+} -broken {
+    # Give the ECO no boxes, as before the neighbours' extents were returned
+    wrap rule_named {eco {halo ""}} {
+        dict set eco net_boxes {}
+        @ORIGINAL@ $eco $halo
     }
 }
 
