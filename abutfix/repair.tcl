@@ -13,6 +13,8 @@ namespace eval abutfix::repair {
     variable rounding_ns 0.0001
     variable window_log {}
     variable evict_serial 0
+    variable residual_reasons {FIXED_PAIR NO_LEGAL_MOVE SEARCH_LIMIT TIMING ROUTE TABLE_MISS ROUND_LIMIT}
+    variable excused {FIXED_PAIR NO_LEGAL_MOVE}
 }
 
 proc abutfix::repair::config {key} {
@@ -624,10 +626,15 @@ proc abutfix::repair::repair {} {
         [expr {[dict size $counts] ? $counts : {none}}]"
     abutfix::stage_commit [info exists ::env(ABUTFIX_KEEP_WORK)]
 
-    # Weakpoints left for a reason that the bar does not accept fail the run
+    check_residuals $residuals
+}
+
+# Fail a run that leaves weakpoints for reasons that the bar does not excuse
+proc abutfix::repair::check_residuals {residuals} {
+    variable excused
     set counted 0
     foreach residual $residuals {
-        if {[lindex $residual 5] ni {FIXED_PAIR NO_LEGAL_MOVE}} {
+        if {[lindex $residual 5] ni $excused} {
             incr counted
         }
     }
@@ -1806,10 +1813,8 @@ proc abutfix::repair::write_changes {path start final residuals} {
         puts $channel $line
     }
     foreach residual $residuals {
-        lassign $residual x y rule left right reason
-        if {$reason in {FIXED_PAIR NO_LEGAL_MOVE}} {
-            puts $channel [join [list accept $reason $left $right [format %.3f $x] [format %.3f $y]] \t]
-        }
+        lassign $residual x y rule left right reason detail
+        puts $channel [join [list accept $reason $left $right [format %.3f $x] [format %.3f $y] $detail] \t]
     }
     close $channel
 }
@@ -2064,6 +2069,7 @@ proc abutfix::repair::fill_figures {start final} {
 
 # Change list reader
 proc abutfix::repair::read_changes {path} {
+    variable residual_reasons
     set channel [open $path]
     set lines [split [read $channel] \n]
     close $channel
@@ -2109,8 +2115,12 @@ proc abutfix::repair::read_changes {path} {
                     [lrange $fields 1 end]
             }
             accept {
-                if {[llength $fields] != 6 || [lindex $fields 1] ni {FIXED_PAIR NO_LEGAL_MOVE}} {
-                    abutfix::fail "$where: expected 'accept FIXED_PAIR|NO_LEGAL_MOVE left right x y'"
+                if {[llength $fields] ni {6 7} || [lindex $fields 1] ni $residual_reasons
+                        || ![string is double -strict [lindex $fields 4]] || ![string is double -strict [lindex $fields 5]]} {
+                    abutfix::fail "$where: expected 'accept REASON left right x y ?detail?' with REASON one of [join $residual_reasons {, }]"
+                }
+                if {[llength $fields] == 6} {
+                    lappend fields "accepted in the change list"
                 }
                 dict lappend changes accepts [lrange $fields 1 end]
             }
@@ -2176,51 +2186,71 @@ proc abutfix::repair::replay {} {
     set staging [abutfix::stage_open]
     set work [file join $staging work]
     file mkdir $work
+    set run_start [abutfix::now]
     abutfix::note "replaying [llength [dict get $changes moves]] moves, [llength [dict get $changes removes]] fill removals,\
-        [llength [dict get $changes inserts]] fill insertions"
+        [llength [dict get $changes inserts]] fill insertions, [llength [dict get $changes accepts]] accepted weakpoints"
 
     # One group, routed with the same ECO; nothing is taken back
     set group [change_group $changes]
+    set start_db [start_copy $work]
     abutfix::timed seconds {
-        set eco [abutfix::eco::run $abutfix::config [start_copy $work] [list $group] $work replay takeback 0 split 0]
+        set eco [abutfix::eco::run $abutfix::config $start_db [list $group] $work replay takeback 0 split 0]
     }
     seconds eco $seconds
     if {[dict get $eco status] ne "clean"} {
         abutfix::bar_failed "replay ECO ended as [dict get $eco status] with [dict get $eco violations_left] router violations [dict get $eco message]"
     }
 
-    # Deck on the result, against the accepted residuals
+    # Run the deck on the result, and time the start and the result at every scene as the repair does
     abutfix::timed seconds {
         lassign [deck_job $work replay [dict get $eco def]] job gds markers_path
-        set status [abutfix::run_jobs [list $job] 1]
+        set timing_jobs [concat [abutfix::timing::jobs $abutfix::config $start_db $work start 0] \
+                             [abutfix::timing::jobs $abutfix::config [dict get $eco db] $work replay 0]]
+        set status [abutfix::run_jobs [concat [list $job] $timing_jobs]]
     }
-    seconds deck $seconds
+    seconds check $seconds
     if {[dict get $status [lindex $job 0]] != 0} {
         error "streaming or the deck failed; see [lindex $job 2]"
     }
+    set start_timing [abutfix::timing::collect $abutfix::config $work start $status 0]
+    set timing [abutfix::timing::collect $abutfix::config $work replay $status 0]
     set markers [read_markers $markers_path]
     abutfix::layout::apply $block [changes_of $group]
     set model [abutfix::layout::build $block $abutfix::config {}]
     set found [identify $model $markers [dict get $context table]]
-    set accepted [dict create]
-    foreach accept [dict get $changes accepts] {
-        dict set accepted [lrange $accept 1 2] [lindex $accept 0]
-    }
-    set residuals {}
-    set unexpected 0
+
+    # Match the deck against the accept lines: cell pairs by name, markers on no boundary by place
+    set flagged [dict create]
     foreach weakpoint [dict get $found weakpoints] {
         lassign $weakpoint left right rules x y
-        set key [list $left $right]
-        if {[dict exists $accepted $key]} {
-            lappend residuals [list $x $y [join $rules ,] $left $right [dict get $accepted $key] "accepted in the change list"]
-        } else {
-            incr unexpected
-            abutfix::note "new deck match [join $rules ,] between $left and $right at ($x, $y)"
-        }
+        dict set flagged [list $left $right] [list $x $y [join $rules ,]]
     }
-    incr unexpected [llength [dict get $found unmapped]]
-    if {$unexpected > 0} {
-        abutfix::bar_failed "replay left $unexpected deck matches that the change list does not accept"
+    foreach marker [dict get $found unmapped] {
+        lassign $marker rule x1 y1 x2 y2
+        set x [format %.3f [expr {($x1 + $x2) / 2.0}]]
+        set y [format %.3f [expr {($y1 + $y2) / 2.0}]]
+        dict set flagged [list - - $x $y] [list $x $y $rule]
+    }
+    set residuals {}
+    set cleared 0
+    foreach accept [dict get $changes accepts] {
+        lassign $accept reason left right x y detail
+        set key [expr {$left eq "-" && $right eq "-" ? [list - - $x $y] : [list $left $right]}]
+        if {![dict exists $flagged $key]} {
+            incr cleared
+            abutfix::note "accepted $reason weakpoint between $left and $right at ($x, $y) is not flagged in the replay"
+            continue
+        }
+        lassign [dict get $flagged $key] x y rules
+        lappend residuals [list $x $y $rules $left $right $reason $detail]
+        dict unset flagged $key
+    }
+    dict for {key place} $flagged {
+        lassign $place x y rules
+        abutfix::note "new deck match $rules between [lindex $key 0] and [lindex $key 1] at ($x, $y)"
+    }
+    if {[dict size $flagged] > 0} {
+        abutfix::bar_failed "replay left [dict size $flagged] deck matches that the change list does not accept"
     }
 
     file copy [dict get $eco db] [abutfix::stage_path final.odb]
@@ -2229,11 +2259,17 @@ proc abutfix::repair::replay {} {
     file copy $markers_path [abutfix::stage_path markers_final.tsv]
     write_residuals [abutfix::stage_path residuals.tsv] $residuals
     abutfix::eco::write_nets [abutfix::stage_path rerouted_nets.txt] [dict get $eco nets]
-    set final [dict merge [dict create deck_matches [llength $markers] residuals [reason_counts $residuals]] \
-                   [eco_figures $eco] [dict create wirelength_um [wirelength [dict get $eco db] $work final]]]
+    set final [dict merge [dict create deck_matches [llength $markers] residuals [reason_counts $residuals] \
+                               accepted_cleared $cleared] \
+                   [eco_figures $eco] [dict create wirelength_um [wirelength [dict get $eco db] $work final] \
+                   start_wirelength_um [wirelength $start_db $work start] slack [timing_json $timing $start_timing] \
+                   seconds [format %.1f [expr {[abutfix::now] - $run_start}]]]]
     write_report [dict create command replay identification [identification_json $found [llength $markers]]] {} \
         [dict get $context seconds] $final
+    set counts [dict get $final residuals]
+    abutfix::note "replay done: [llength $markers] deck markers, residuals [expr {[dict size $counts] ? $counts : {none}}]"
     abutfix::stage_commit [info exists ::env(ABUTFIX_KEEP_WORK)]
+    check_residuals $residuals
 }
 
 # The change list as one ECO group

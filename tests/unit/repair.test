@@ -311,4 +311,74 @@ test replay_unaccepted_match {
     wrap write_file {path text} {@ORIGINAL@ $path [read_file [output changes.tsv]]}
 }
 
+# Replay of a repair that moved nothing and left three weakpoints for reasons that count against the bar
+# Replay takes each reason and detail from its accept line and does not judge them, so the case gives the fixed pair
+# a reason of its own as well.
+proc residual_case {} {
+    set lines {}
+    foreach fields [tsv_lines [case replay_residuals.tsv]] {
+        lassign $fields left right reason detail
+        lassign [boundary [start_dump] $left $right] x y
+        check {$x ne ""} "$left and $right abut in the start"
+        lappend lines [list [format %.3f $x] [format %.3f $y] $left $right $reason $detail]
+    }
+    return $lines
+}
+
+proc residual_changes {name {skip {}}} {
+    set lines [lsearch -all -inline -regexp [split [read_file [output changes.tsv]] \n] {^(#|start_db|table|deck|dbu_per_um)}]
+    foreach line [residual_case] {
+        lassign $line x y left right reason detail
+        if {"$left $right" ne $skip} {
+            lappend lines [join [list accept $reason $left $right $x $y $detail] \t]
+        }
+    }
+    return [write_file [scratch $name.tsv] [join $lines \n]\n]
+}
+
+proc replayed_residuals {out} {
+    return [lrange [tsv_lines [file join $out residuals.tsv]] 1 end]
+}
+
+test replay_counted_residuals {
+    set out [scratch replay_residuals]
+    file delete -force $out
+    set result [abutfix_run [scratch replay_residuals.log] replay -config $::config -db [dict get [repair] db] \
+        -changes [residual_changes residuals] -out $out]
+    check_equal [dict get $result status] 1 "exit status of the replay"
+    check {[string match "*3 weakpoints are left for reasons that count against the bar*" [dict get $result output]]} \
+        "the replay's failure names the three residuals"
+    foreach name {final.odb final.def final.gds markers_final.tsv residuals.tsv report.json} {
+        check {[file exists [file join $out $name]]} "the replay wrote $name"
+    }
+    set expected {}
+    foreach line [residual_case] {
+        lassign $line x y left right reason detail
+        lappend expected [list $x $y m1_tip $left $right $reason $detail]
+    }
+    check_equal [replayed_residuals $out] $expected "residual list of the replay"
+
+    # Timing of every scene, the start's beside it
+    set report [json::json2dict [read_file [file join $out report.json]]]
+    check_equal [dict get $report final residuals] {ROUTE 1 TIMING 1 TABLE_MISS 1} "residual counts in report.json"
+    set slack [dict get $report final slack]
+    check_equal [lsort [dict keys $slack]] {func/fast func/slow} "scenes timed by the replay"
+    dict for {scene figures} $slack {
+        foreach key {setup_wns_ns hold_wns_ns start_setup_wns_ns start_hold_wns_ns} {
+            check {[string is double -strict [dict get $figures $key]]} "$key of $scene in report.json"
+        }
+    }
+    progress "replay kept [llength $expected] accepted weakpoints and timed [dict size $slack] scenes"
+} -broken {
+    wrap replayed_residuals {out} {return [lrange [@ORIGINAL@ $out] 1 end]}
+}
+
+# The pair c|d has no accept line, so its match is new and the replay must fail and write nothing
+test replay_residual_not_accepted {
+    set changes [residual_changes not_accepted {c d}]
+    fails_cleanly replay_residual_not_accepted 1 [dict get [repair] db] replay -config $::config -changes $changes
+} -broken {
+    wrap residual_changes {name {skip {}}} {return [@ORIGINAL@ $name]}
+}
+
 harness::finish
