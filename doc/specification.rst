@@ -102,8 +102,9 @@ Common options:
      - Parallel processes and router threads (default: the configuration's ``threads``).
 
 Exit status is 0 on success, 1 when the command ran to its end but a bar of its own failed, 2 for bad or unsupported
-input, and 3 when a tool step crashed or stopped. ``repair`` exits 1, and still writes its outputs, when weakpoints
-that count against the bar are left. ``replay`` exits 1, and writes nothing, when its closing check finds a new match.
+input, and 3 when a tool step crashed or stopped. ``repair`` and ``replay`` exit 1, and still write their outputs,
+when weakpoints that count against the bar are left. ``replay`` exits 1 and writes nothing when its closing check
+finds a router violation or a deck match that the change list does not accept.
 An error prints one line that starts with ``abutfix: error:`` and names the object and the rule it broke. Two runs
 may not write to the same output folder at once.
 
@@ -526,8 +527,11 @@ Change list
 
 The change list has one line for each instance whose orientation or location differs between the start and the
 final database, from start to final, and one line for each fill instance removed or inserted. Locations are the
-instance's placement origin in database units. Weakpoints left with a reason that the bars accept are listed too, so
-that ``replay`` can tell them from new ones.
+instance's placement origin in database units. Every line of the residual list is repeated as an ``accept`` line
+with its reason, its two instances, its place in microns and its detail, so that ``replay`` can tell the weakpoints
+that the repair left from new ones and write the same residual list. Every reason of the residual list except
+``OPEN`` may appear. A marker that lies on no cell boundary has ``-`` for both instances and is matched by its
+place. The detail field may be left out, and ``replay`` then writes ``accepted in the change list`` in its place.
 
 .. code-block:: text
 
@@ -539,7 +543,8 @@ that ``replay`` can tell them from new ones.
    move	u_tx/_1234_	NAND2xp5_ASAP7_75t_R	N	10260	40500	FN	10314	40500
    fill_remove	FILLER_1_77	FILLER_ASAP7_75t_R	FS	11070	40770
    fill_insert	abutfix_fill_12	FILLERxp5_ASAP7_75t_R	FS	11070	40770
-   accept	FIXED_PAIR	TAP_412	clkbuf_3_1_0_clk	21.546	80.460
+   accept	FIXED_PAIR	TAP_412	clkbuf_3_1_0_clk	21.546	80.460	both cells are fixed cells
+   accept	TIMING	u_rx/_0871_	u_rx/_0872_	33.480	61.020	2 clean configurations rejected for timing, 0 for routing
 
 Residual list
 ~~~~~~~~~~~~~
@@ -1064,7 +1069,17 @@ Replay
 every line's start orientation and location, and every removed fill instance, match the database. It stops with an
 error before any edit if one does not. It then applies the moves and fill with the same ECO, runs the router's rule
 check and the deck, and fails (writing nothing) on a router violation or on a deck match that is not among the list's
-``accept`` lines.
+``accept`` lines. Cell pairs are matched by their two instances, and markers on no cell boundary by their place.
+
+The residual list of a replay holds, in the order of the ``accept`` lines, each accepted weakpoint that the deck
+still flags, with the reason and detail of its line and the rule and place that the deck gives on the replayed layout.
+For the repair's own change list on its own start it is the repair's residual list. An accepted weakpoint that the
+deck no longer flags is left out and counted in ``accepted_cleared`` under ``final`` in the run report.
+
+The start and the replayed database are timed at every scene with the repair's timing sessions (the start with the
+configured ``spef`` where given, the replay with its own extraction), and ``slack`` under ``final`` gives each
+scene's four figures and the start's, as a repair's rounds do. The replay's exit status then follows the residual
+list as a repair's does.
 
 Bad input
 ---------

@@ -230,7 +230,8 @@ mode and prints a line for each step as it goes. Results are built in a staging 
      - the repair: up to ``-rounds`` rounds of solve, prediction, ECO, timing and deck
      - ``-config``, ``-db``, ``-out``
    * - ``replay``
-     - applies a change list to the same start with the same ECO, and checks the result with the router and the deck
+     - applies a change list to the same start with the same ECO, checks the result with the router and the deck,
+       and times the start and the result at every scene
      - ``-config``, ``-db``, ``-changes``, ``-out``
    * - ``reroute``
      - the unedited reroute: reroutes the nets of ``-nets`` (or those that the change list would reroute) with every
@@ -270,8 +271,9 @@ mode and prints a line for each step as it goes. Results are built in a staging 
    * - 0
      - the command succeeded
    * - 1
-     - the command ran to its end but failed its own bar. ``repair`` still writes its outputs when weakpoints that
-       count against the bar are left. ``replay`` and ``characterize`` write nothing.
+     - the command ran to its end but failed its own bar. ``repair`` and ``replay`` still write their outputs when
+       weakpoints that count against the bar are left. ``replay`` writes nothing when it finds a router violation or
+       a deck match that the change list does not accept, and ``characterize`` writes nothing.
    * - 2
      - bad or unsupported input. The line ``abutfix: error: ...`` names the object and the rule, and nothing is
        written.
@@ -380,7 +382,10 @@ moved pins itself. The replay must reproduce the repair, so you judge it with th
    $judge -D run=replay -D odb=build/guide/replay/final.odb -D gds=build/guide/replay/final.gds \
        -D start=build/guide/repair/final.odb --only frozen,routing,drc --out build/guide/judge/replay
 
-The replay should exit 0 with ``deck_matches 0`` in its ``report.txt`` and an empty residual list. signoff should end
+The replay should exit 0 with ``deck_matches 0`` in its ``report.txt`` and an empty residual list. If the repair left
+weakpoints that count against the bar, the replay exits 1 as the repair did, writes its outputs all the same, and its
+residual list should equal the repair's. Its ``report.txt`` gives each scene's slack after the replay beside the
+start's, timed as the repair times its rounds, so you can compare it with the repair's ``final`` slack. signoff should end
 with ``SIGNOFF PARTIAL``, and its ``frozen`` check should count no cell moved and no net rerouted against the repair
 (``cells_moved`` and ``nets_rerouted`` in ``report.json``). In the guide trial the replay's ``final.def`` was
 identical to the repair's.
@@ -397,15 +402,17 @@ Change list
 
 ``changes.tsv`` has one ``move`` line for each instance whose orientation or location differs between the start and
 the final database, with its start and final orientation and origin in database units. Each fill cell removed or
-inserted has a ``fill_remove`` or ``fill_insert`` line. A weakpoint left with a reason that the bar accepts has an
-``accept`` line, so that ``replay`` can tell it from a new match. The header holds the SHA-256 of the start database,
-the table and the deck, and ``replay`` refuses a start whose hash differs.
+inserted has a ``fill_remove`` or ``fill_insert`` line. Each line of the residual list has an ``accept`` line with
+its reason, its two instances, its place in microns and its detail, whatever the reason, so that ``replay`` can tell
+it from a new match and write the same residual list. The header holds the SHA-256 of the start database, the table
+and the deck, and ``replay`` refuses a start whose hash differs.
 
 .. code-block:: text
 
    move	u_tx/_1234_	NAND2xp5_ASAP7_75t_R	N	10260	40500	FN	10314	40500
    fill_remove	FILLER_1_77	FILLER_ASAP7_75t_R	FS	11070	40770
    fill_insert	abutfix_fill_12	FILLERxp5_ASAP7_75t_R	FS	11070	40770
+   accept	TIMING	u_rx/_0871_	u_rx/_0872_	33.480	61.020	2 clean configurations rejected for timing, 0 for routing
 
 Residual list
 ~~~~~~~~~~~~~
@@ -413,7 +420,9 @@ Residual list
 ``residuals.tsv`` has one line for each weakpoint left after the last round: its place, the rule, the two instances,
 the reason and a detail, below a ``#`` title line and a column line. An empty list (these two lines only) is what
 you want. Only ``FIXED_PAIR`` and
-``NO_LEGAL_MOVE`` are excused by the weakpoint bar, and ``repair`` exits 1 when any other reason is present.
+``NO_LEGAL_MOVE`` are excused by the weakpoint bar, and ``repair`` and ``replay`` exit 1 when any other reason is
+present. A replay writes the lines of its change list's ``accept`` lines that the deck still flags, so the replay of a
+repair's own change list gives the repair's residual list.
 
 .. list-table::
    :header-rows: 1
@@ -484,7 +493,8 @@ for each scene ``MODE/CORNER``.
      - ``deck_matches`` on the final layout, ``residuals`` counted by reason, ``fill`` (cells and sites of fill
        removed and placed, for each master too, and the area on ``fill_density_layer``), ``wirelength_um`` and
        ``start_wirelength_um``, the last ``slack`` and the run's ``seconds``. For ``replay`` and ``reroute`` the
-       ECO's router figures and ``rerouted_nets`` are here too.
+       ECO's router figures and ``rerouted_nets`` are here too, and ``replay`` adds ``accepted_cleared``, the
+       accepted weakpoints that the deck no longer flags.
 
 Under ``slack``, each scene gives ``setup_wns_ns``, ``setup_tns_ns``, ``hold_wns_ns`` and ``hold_tns_ns`` after the
 round, the same four of the start with ``start_`` before each, and the predicted worst setup and hold slack.
@@ -868,7 +878,8 @@ this guide, and the others are taken from the code:
      - Cause
      - What you do
    * - ``abutfix: failed: N weakpoints are left for reasons that count against the bar; see residuals.tsv`` (exit 1)
-     - a repair that left ``SEARCH_LIMIT``, ``TIMING``, ``ROUTE``, ``TABLE_MISS`` or ``ROUND_LIMIT`` lines
+     - a repair that left ``SEARCH_LIMIT``, ``TIMING``, ``ROUTE``, ``TABLE_MISS`` or ``ROUND_LIMIT`` lines, or the
+       replay of its change list
      - read the residual list and the run report
    * - ``abutfix: failed: replay left N deck matches that the change list does not accept`` (exit 1), or ``replay
        ECO ended as ...``
