@@ -154,9 +154,9 @@ release-$(2):
 	$$(MAKE) --no-print-directory bars-$(2)
 
 # The whole chain from an empty build/, with each step's start, seconds and exit status in times.tsv
-# A failed flow, baseline, repair, reroute or replay stops the chain. The repair exits 1 when it leaves weakpoints that
-# count against the bar, so its step is judged by the files that it writes. Failed bars and DRC comparisons are
-# findings, printed and counted in the status of the last step.
+# A failed flow, baseline, repair, reroute or replay stops the chain. The repair and the replay exit 1 when they leave
+# weakpoints that count against the bar, so their steps are judged by the files that they write. Failed bars and DRC
+# comparisons are findings, printed and counted in the status of the last step.
 release-$(2)-full: RELEASE := $$($(2)_RELEASE)
 release-$(2)-full:
 	@mkdir -p $$(RELEASE); printf 'step\tstarted\tseconds\tstatus\n' > $$(RELEASE)/times.tsv; \
@@ -166,8 +166,8 @@ release-$(2)-full:
 	$$(call release_step,baseline+judge-start+repair,$$(RELEASE_MAKE) -k -j3 baseline-$(2) judge-$(2)-start repair-$(2) \
 	    BASELINE_CHECK_DRC=0 AEAD_ROUNDS=$$(AEAD_RELEASE_ROUNDS); test -f $$($(2)_BASELINE)/6_final.odb \
 	    && test -f $$($(2)_REPAIR)/final.odb && test -f $$($(2)_REPAIR)/report.json)
-	$$(call release_step,reroute+replay,$$(RELEASE_MAKE) -j2 reroute-$(2) replay-$(2) \
-	    && test -f $$($(2)_REROUTE)/final.odb && test -f $$($(2)_REPLAY)/final.odb)
+	$$(call release_step,reroute+replay,$$(RELEASE_MAKE) -k -j2 reroute-$(2) replay-$(2); \
+	    test -f $$($(2)_REROUTE)/final.odb && test -f $$($(2)_REPLAY)/final.odb)
 	$$(call release_step,judges,$$(RELEASE_MAKE) -j$$(RELEASE_JUDGE_JOBS) judge-$(2)-reroute judge-$(2)-repair judge-$(2)-baseline \
 	    judge-$(2)-replay,keep)
 	$$(call release_step,bars,$$(RELEASE_MAKE) bars-$(2) > $$(RELEASE)/bars.txt 2>&1; s=$$$$?; cat $$(RELEASE)/bars.txt; \

@@ -24,3 +24,33 @@ ci-repair:
 ci-signoff:
 	signoff run signoff/linkctl_ci_eco.toml -D run=repair -D odb=$(CI_REPAIR)/final.odb -D gds=$(CI_REPAIR)/final.gds \
 	    -D start=$(CI_START)/6_final.odb --only drc,routing,frozen --out build/ci/signoff
+
+# Repair with residuals, its replay and the replay's judgement against the repair (outside CI, about 25 minutes)
+# Flips and swaps alone (shift_sites 0) in one round leave weakpoints that count against the bar, so the repair and
+# the replay must both exit 1 and write the same residual list.
+CI_RESIDUALS ?= build/ci/residuals
+.PHONY: ci-residuals
+ci-residuals:
+	rm -rf $(CI_RESIDUALS)
+	mkdir -p $(CI_RESIDUALS)
+	cp $(CI_ABUTFIX_CONFIG) $(CI_RESIDUALS)/abutfix.cfg
+	printf '\n# Flips and swaps only\nshift_sites 0\n' >> $(CI_RESIDUALS)/abutfix.cfg
+	bin/abutfix repair -config $(CI_RESIDUALS)/abutfix.cfg -db $(CI_START)/6_final.odb -rounds 1 \
+	    $(if $(CI_THREADS),-threads $(CI_THREADS)) -out $(CI_RESIDUALS)/repair > $(CI_RESIDUALS)/repair.log 2>&1; \
+	    status=$$?; tail -n 2 $(CI_RESIDUALS)/repair.log; test $$status -eq 1
+	@counted=$$(awk -F'\t' 'NR > 2 && $$6 != "FIXED_PAIR" && $$6 != "NO_LEGAL_MOVE"' $(CI_RESIDUALS)/repair/residuals.tsv | wc -l); \
+	    echo "ci-residuals: the repair left $$counted weakpoints that count against the bar"; test $$counted -gt 0
+	bin/abutfix replay -config $(CI_RESIDUALS)/abutfix.cfg -db $(CI_START)/6_final.odb \
+	    -changes $(CI_RESIDUALS)/repair/changes.tsv $(if $(CI_THREADS),-threads $(CI_THREADS)) \
+	    -out $(CI_RESIDUALS)/replay > $(CI_RESIDUALS)/replay.log 2>&1; \
+	    status=$$?; tail -n 2 $(CI_RESIDUALS)/replay.log; test $$status -eq 1
+	cmp $(CI_RESIDUALS)/repair/residuals.tsv $(CI_RESIDUALS)/replay/residuals.tsv
+	@echo "ci-residuals: the replay wrote the repair's residual list"
+	signoff run signoff/linkctl_ci_eco.toml -D run=repair -D odb=$(CI_RESIDUALS)/repair/final.odb \
+	    -D gds=$(CI_RESIDUALS)/repair/final.gds -D start=$(CI_START)/6_final.odb --only drc,routing,frozen \
+	    --out $(CI_RESIDUALS)/judge_repair > $(CI_RESIDUALS)/judge_repair.log 2>&1 || true
+	tail -n 1 $(CI_RESIDUALS)/judge_repair.log
+	signoff run signoff/linkctl_ci_eco.toml -D run=replay -D odb=$(CI_RESIDUALS)/replay/final.odb \
+	    -D gds=$(CI_RESIDUALS)/replay/final.gds -D start=$(CI_RESIDUALS)/repair/final.odb --only drc,routing,frozen \
+	    --out $(CI_RESIDUALS)/judge_replay > $(CI_RESIDUALS)/judge_replay.log 2>&1 || true
+	tail -n 1 $(CI_RESIDUALS)/judge_replay.log
