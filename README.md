@@ -26,6 +26,7 @@ noise of the bars, and `bin/abutfix check` only reports. `bin/abutfix characteri
 | `make test` | unit, end-to-end and deck tests (`make -j2 test` runs both kinds at once) | CI |
 | `make linkctl-ci-start` | reduced link controller through the stock flow | CI |
 | `make ci-repair`, `make ci-signoff` | repair of the reduced block and its signoff judgement | CI |
+| `make ci-residuals` | a one-round repair of the reduced block with flips and swaps alone, which leaves residuals that count against the bar, the replay of its change list, and signoff on both (the replay against the repair) | outside CI |
 | `make faults` | planted faults, each of which must be caught | CI |
 | `make linkctl-start` | full-size link controller through the stock flow, each stage's database kept (`LINKCTL_BUILD` names the folder, `build/linkctl` by default) | outside CI |
 | `make baseline-linkctl` | the owner's whitespace script on the full-size start | outside CI |
@@ -246,9 +247,18 @@ Each open target, failing test and part not yet built, with its reason.
     configuration), and the rerun left 35.405% with no new flow deck marker, 10,370 decap sites lost against 16,120.
     That repair was not judged by signoff, and the full configuration's margin is not known (`runs/aead-calibration`,
     *Fill choice by Metal1 area*).
-22. **Replay of a repair with residuals that count against the bar.** `abutfix replay` fails on every weakpoint that
-    its change list does not accept, and `TIMING`, `ROUTE` and `TABLE_MISS` residuals are not accepted, so such a
-    repair cannot be replayed and judged (small AEAD configuration, 2 `TIMING` residuals).
+22. **Replay of a repair with residuals that count against the bar, shown for `SEARCH_LIMIT` only.** The change list
+    now carries every residual line as an `accept` line with its reason and detail, and `abutfix replay` writes the
+    residual list that the deck still flags, times the start and its result at every scene, and exits 1 with its
+    outputs written, as the repair does; a new match or a router violation still fails it with nothing written
+    (`repair.replay_counted_residuals`, `repair.replay_residual_not_accepted`). On the reduced link controller a
+    one-round repair with flips and swaps alone left 4 `SEARCH_LIMIT` residuals, and its replay wrote the same
+    residual list and the same slack at all six scenes, with signoff's frozen and routing checks passing against the
+    repair (`make ci-residuals`, run record *Reduced link controller repair*, *Replay with residuals*). Still open: no
+    routed block has given `TIMING`, `ROUTE`, `TABLE_MISS` or `ROUND_LIMIT` residuals to replay (the unit test gives
+    them by hand), the small AEAD configuration's repair with 2 `TIMING` residuals was not replayed, a marker on no
+    cell boundary is matched by place with no test, and signoff's own-deck check fails on every repair and replay
+    that has residuals, so only `tools/compare_bars.tcl` excuses them.
 23. **ASAP7's `V5.M6.AUX.2` rule flags every V5 via.** The ASAP7 flow deck checks the vertical edges of V5 where M6
     runs horizontally (its `V3.M4.AUX.2` takes the right edges), so the rule fails every V5 on every layout, start
     included, and compared by place any new V5 is a new marker. The tools report the rule as the deck gives it; no

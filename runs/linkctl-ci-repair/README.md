@@ -48,6 +48,82 @@ abutfix: round 1: 2 windows lose timing at func/slow, func/typical, func/fast, l
 abutfix: repair done: 0 deck markers left, residuals none
 ```
 
+## Replay with residuals
+
+Runs over commit `2e2c799` on a start rebuilt by `make linkctl-ci-start LINKCTL_CI_CORES=4` (12,461 instances, 161
+deck markers, 159 weakpoints, the same start as *Third stock-rule attempt* by its figures), on a machine shared with
+other runs (load about 20 when read). The replay used to fail on every weakpoint that its change list did not accept, and only `FIXED_PAIR`
+and `NO_LEGAL_MOVE` were accepted, so a repair that left other residuals could not be replayed. The change list now
+carries every residual line as an `accept` line with its reason and detail, and the replay writes the residual list
+that the deck still flags, times the start and its result at every scene, and exits 1 as the repair does.
+
+Residuals had to be made first. A one-round repair with CI's configuration (4 threads) cleared all 159 weakpoints and
+left no residual, and so did two one-round repairs with `guard_band_ns` 0.02 (the value that the configuration's
+comment says let a cell lose 17 ps on this block) and 0.0 (2 threads each): the prediction found no window over its
+allowance in any of them, since a path's allowance counts from the start's worst slack and no predicted loss reached it.
+The run kept is a repair with flips and swaps alone (`shift_sites 0` added to a copy of
+`blocks/linkctl/abutfix_ci.cfg`), `-rounds 1`, 4 threads:
+
+```
+abutfix: round 1: 123 windows, 122 with moves (flip 97 shift 0 swap 58 evict 1 push 0 fill 123)
+abutfix: round 1: 3 windows lose timing at func/typical, func/fast, loopback/typical, loopback/fast, and no round is left to take them back
+abutfix: repair done: 4 deck markers left, residuals SEARCH_LIMIT 4
+abutfix: failed: 4 weakpoints are left for reasons that count against the bar; see residuals.tsv
+```
+
+Its change list has 156 moves, 60 fill removals, 63 fill insertions and 4 `accept SEARCH_LIMIT` lines. The replay of
+that list on the same start (2 threads, 614 s, of which the ECO took 539 s) routed clean, with router violations by
+iteration 578, 54, 40 and 0, and ended:
+
+```
+abutfix: replay done: 4 deck markers, residuals SEARCH_LIMIT 4
+abutfix: failed: 4 weakpoints are left for reasons that count against the bar; see residuals.tsv
+```
+
+Its `residuals.tsv` is byte for byte the repair's (`cmp`), and its slack equals the repair's final slack to 0.1 ps
+at every scene. Each start figure below comes from the same timing sessions as the repair's, on the start:
+
+| Scene | Setup WNS start / repair / replay (ps) | Hold WNS start / repair / replay (ps) |
+|---|---|---|
+| func/slow | 59.9 / 60.1 / 60.1 | 39.9 / 39.9 / 39.9 |
+| func/typical | 285.7 / 284.5 / 284.5 | 26.1 / 25.8 / 25.8 |
+| func/fast | 340.6 / 340.7 / 340.7 | 16.9 / 16.6 / 16.6 |
+| loopback/slow | 59.9 / 60.1 / 60.1 | 42.2 / 42.1 / 42.1 |
+| loopback/typical | 285.7 / 284.5 / 284.5 | 26.1 / 25.8 / 25.8 |
+| loopback/fast | 340.6 / 340.7 / 340.7 | 16.9 / 16.6 / 16.6 |
+
+Total negative slack is 0 everywhere. Wirelength is 15,528.5 um for repair and replay (start 15,409.2 um), as the
+tool measures it.
+
+signoff judged the repair against the start and the replay against the repair, each with `signoff run
+signoff/linkctl_ci_eco.toml --only drc,routing,frozen` in its own folder:
+
+| Check | Repair against the start | Replay against the repair |
+|---|---|---|
+| frozen | PASS, 6 of 6 | PASS, 6 of 6; `cells_moved` 0, `nets_rerouted` 0 |
+| routing | PASS, 4 of 4; 15,532 um | PASS, 4 of 4; 15,532 um |
+| drc | FAIL, 4 of 5: `own/asap7_abutment/m1_tip` 4 markers | FAIL, 4 of 5: `own/asap7_abutment/m1_tip` 4 markers at the same places |
+
+The own deck's four markers are the four residuals (signoff names them at (23.54, 44.51), (36.50, 24.88), (6.21,
+17.51) and one more; the residual list gives the boundaries at x 23.544, 36.504, 6.210 and 39.852 um). signoff allows
+no own-deck marker, so its drc check fails on any repair with residuals, and it is the bars comparison that excuses
+listed `FIXED_PAIR` and `NO_LEGAL_MOVE` lines. Every other drc item passed on both.
+
+`make ci-residuals` runs the same steps (configuration copy, repair, the check that counted residuals are left,
+replay, `cmp` of the residual lists, both judgements). It was written from the commands of this run and was not run
+as a whole.
+
+### What failed or was not checked
+
+* No `TIMING`, `ROUTE`, `TABLE_MISS` or `ROUND_LIMIT` residual was made on this block. A two-round repair with
+  `shift_sites 0` (2 threads, 19 min 46 s) took 3 windows back after round 1, cleared them in round 2, and left the
+  same 4 `SEARCH_LIMIT` weakpoints, so it was not replayed. Those reasons are replayed only in the unit test
+  `repair.replay_counted_residuals`, whose change list gives them by hand to pairs of the routed case.
+* A marker on no cell boundary is matched by its place; no case makes one, so that path is not tested.
+* The replay's timing was compared with the repair's own figures, not with signoff's `timing` check, which was not
+  run on this block.
+* The small AEAD configuration's repair with 2 `TIMING` residuals was not replayed.
+
 ## Third stock-rule attempt
 
 Runs over commit `c778397`, on a start rebuilt by `make linkctl-ci-start
