@@ -266,10 +266,18 @@ Each open target, failing test and part not yet built, with its reason.
     start*), so the period is the fastest of the trials that met, not shown to be the fastest that the flow closes.
 27. **The small AEAD configuration is not a closed start.** It was built once at 8.0 ns from an RTL that still had the
     two chained adders on the header's length and misses setup by 305 ps there; it serves only the calibration.
-28. **The last round keeps what it loses.** A window that loses timing in the last round stays as routed, even when
+28. **The last round kept what it lost.** A window that lost timing in the last round used to stay as routed, even when
     the round before left that window's layout closer to the start (the drop's release chain: +24.3 ps at SS after
-    round 2, +11.9 ps after round 3). Putting the last round's losing windows back to their state of the round before,
-    which needs one more ECO, is not built.
+    round 2, +11.9 ps after round 3). Each round is now a transaction on its input database: the windows that a
+    route loses timing or rules on are named, the batch is routed again from the input without them at most twice,
+    and the round commits only a route that names no window and keeps every scene within `reroute_spread_ns` of the
+    start and of its input. Otherwise it is dropped and its input stands. The repair takes a time budget
+    (`-minutes`, default 120). This has run on the unit cases and the reduced link controller only, not on the drop,
+    so the issue stays open until the drop's chain runs again. On the reduced block, with the link controller's
+    `reroute_spread_ns` of 0, the re-route that left out the one named window lost 0.1 ps of setup WNS at the
+    typical corner with no window named, so the round was dropped and its 159 weakpoints are `TIMING` residuals
+    (run record *Reduced link controller repair*, section "Rounds as transactions"). The kit's spread is therefore
+    needed before the transaction can commit anything on that block.
 29. **The guard band covers most cells of the drop.** Counted from each scene's worst slack, the band of 50 ps holds
     30,787 of the drop's cells, most for hold at FF, where the worst slack is +13.8 ps. The penalty then ranks cells
     by their shortfall, and eviction takes only cells whose own slack, counted from zero, is outside the band.

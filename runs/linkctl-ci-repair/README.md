@@ -48,6 +48,42 @@ abutfix: round 1: 2 windows lose timing at func/slow, func/typical, func/fast, l
 abutfix: repair done: 0 deck markers left, residuals none
 ```
 
+## Rounds as transactions
+
+Runs of commit `8155c51` on the start of `make linkctl-ci-start LINKCTL_CI_CORES=4` (12,461 instances, 161 deck
+markers, 159 weakpoints), each with `blocks/linkctl/abutfix_ci.cfg` unchanged (`reroute_spread_ns` and
+`change_error_ns` at their default of 0) and 4 threads, on a machine shared with other runs. The first is
+`make ci-repair CI_THREADS=4` (one round, as CI runs it), the second the same with `-rounds 3`. signoff was not run on
+either result.
+
+In round 1 the first route named one window for a setup loss at the typical corner. The batch was routed again from
+the start without it, that route named no window, and its setup WNS at the typical corner was 0.1 ps below the
+start's. A loss that names no window is judged against the spread, which is 0 here, so the round was dropped:
+
+```
+abutfix: round 1: route 1 of 3: 1 windows named (1 timing, 0 rules); routing 122 windows again from the round's input
+abutfix: round 1 dropped: loss of 0.1 ps with no window named exceeds the spread; 161 deck markers left in the input database
+```
+
+With one round the start is handed back, all 159 weakpoints are `TIMING` residuals, and the repair exits 1, so CI's
+repair step fails on this block until the kit's reroute spread is set. With three rounds, round 2 solved the same
+windows with the named window's state excluded, routed them once and committed:
+
+| Figure | Round 1, route 1 | Round 1, route 2 | Round 2 (committed) |
+|---|---|---|---|
+| windows routed, named | 123, 1 (timing) | 122, 0 | 123, 0 |
+| moves | flip 52, shift 89 | the same less one window | flip 51, shift 90 |
+| setup WNS at typical (start +285.7 ps) | | +285.6 ps | +285.7 ps |
+| setup WNS at slow (start +59.9 ps) | | +60.8 ps | +60.8 ps |
+| hold WNS at fast (start +16.9 ps) | | +16.9 ps | +16.9 ps |
+| worst loss against the start | 1.5 ps | 0.1 ps | 0 |
+| ECO, check | 251 s, 19 s | 255 s, 21 s | 279 s, 20 s |
+| outcome | | round dropped | 0 deck markers, no residual |
+
+The three-round repair took 15.9 minutes of its 120 (953 s), with wirelength 15,413.8 um against the start's
+15,409.2. The one-round repair took 601 s. Each judged route costs a whole detailed route of about four minutes on
+this block, so a dropped round about doubles a round's time.
+
 ## Third stock-rule attempt
 
 Runs over commit `c778397`, on a start rebuilt by `make linkctl-ci-start
