@@ -31,6 +31,7 @@ namespace eval abutfix::config {
         guard_band_ns   number  {}
         reroute_spread_ns number 0.0
         prediction_margin_ns number 0.002
+        change_error_ns number 0.0
         min_layer       word    {}
         max_layer       word    {}
         eco_max_layer   word    {}

@@ -178,6 +178,11 @@ proc abutfix::timing::scene_main {job_path} {
         return
     }
 
+    # Slack of every endpoint, for correlation with signoff
+    if {[dict exists $job endpoints]} {
+        write_endpoints [dict get $job endpoints]
+    }
+
     # Slack of the watched pins and the paths below the limits
     if {[dict exists $job watch]} {
         set channel [open [dict get $job watch]]
@@ -393,6 +398,20 @@ proc abutfix::timing::pin_slacks {keys} {
         dict set result $key $values
     }
     return $result
+}
+
+# Each endpoint's worst setup and hold slack, a line "KIND ROLE PIN SLACK" with the slack in ns
+# An endpoint that two path groups reach is written once for each.
+proc abutfix::timing::write_endpoints {path} {
+    set channel [open $path.part w]
+    foreach {kind delay} {setup max hold min} {
+        foreach end [find_timing_paths -path_delay $delay -group_path_count 100000000 -endpoint_path_count 1] {
+            puts $channel [join [list $kind [$end check_role] [get_full_name [$end pin]] \
+                                     [format %.6f [expr {[$end slack] * 1e9}]]] \t]
+        }
+    }
+    close $channel
+    file rename -force $path.part $path
 }
 
 proc abutfix::timing::write_slacks {path keys slacks} {
