@@ -185,11 +185,11 @@ proc correlate::spread {values} {
     return [list $median $p95 [lindex $sorted end]]
 }
 
-proc correlate::ps {value} {
+proc correlate::ps {value {digits 1}} {
     if {$value eq "-"} {
         return -
     }
-    return [format %.1f [expr {$value * 1000.0}]]
+    return [format %.${digits}f [expr {$value * 1000.0}]]
 }
 
 # Compare the tool's and signoff's endpoint slacks on a start and a repair
@@ -314,7 +314,7 @@ proc correlate::compare {scenes guard tool_dir signoff_dirs out} {
         repair_tool_wns_ps repair_signoff_wns_ps repair_offset_ps repair_median_ps repair_p95_ps repair_max_ps
         change_median_ps change_p95_ps change_max_ps band_endpoints band_max_ps}
     set text [join $columns \t]\n$summary
-    append text "# largest change error within the guard band of [ps $guard] ps: [ps $band_error] ps ($band_where)\n"
+    append text "# largest change error within the guard band of [ps $guard] ps: [ps $band_error 3] ps ($band_where)\n"
     write_text [file join $out summary.tsv] $text
     return [list $band_error $band_where]
 }
@@ -344,15 +344,21 @@ proc correlate::main {argv} {
     }
     set read [read_config [dict get $options -config]]
     set limit [expr {[dict exists $options -limit] ? [dict get $options -limit] : [dict get $read change_error]}]
-    lassign [compare [dict get $read scenes] [dict get $read guard] [dict get $options -tool] \
-                 [dict create start [dict get $options -signoff-start] repair [dict get $options -signoff-repair]] \
-                 [dict get $options -out]] error where
-    puts [read_text [file join [dict get $options -out] summary.tsv]]
+    set status [judge [dict get $read scenes] [dict get $read guard] $limit [dict get $options -tool] \
+                    [dict get $options -signoff-start] [dict get $options -signoff-repair] [dict get $options -out]]
+    exit $status
+}
+
+# Compare, print the summary, and return 1 where the change error within the band is above the limit
+proc correlate::judge {scenes guard limit tool signoff_start signoff_repair out} {
+    lassign [compare $scenes $guard $tool [dict create start $signoff_start repair $signoff_repair] $out] error where
+    puts [read_text [file join $out summary.tsv]]
     if {$error > $limit + 1e-9} {
-        note "FAIL: change error [ps $error] ps within the band ($where) is above the limit of [ps $limit] ps"
-        exit 1
+        note "FAIL: change error [ps $error 3] ps within the band ($where) is above the limit of [ps $limit 3] ps"
+        return 1
     }
-    note "PASS: change error [ps $error] ps within the band is within the limit of [ps $limit] ps"
+    note "PASS: change error [ps $error 3] ps within the band ($where) is within the limit of [ps $limit 3] ps"
+    return 0
 }
 
 if {[info exists argv0] && [file normalize $argv0] eq [file normalize [info script]]} {

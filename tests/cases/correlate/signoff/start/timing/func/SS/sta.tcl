@@ -1,0 +1,1 @@
+set ::so::vars [list "SIGNOFF_CORNER" "SS" "SIGNOFF_ROLE" "slow" "SIGNOFF_MODE" "func"]
