@@ -17,6 +17,7 @@ namespace eval abutfix::config {
         corner          corner  {}
         rc_setup        file    {}
         rcx_rules       file    {}
+        cap_scale       scale   {}
         spef            spef    {}
         mode            mode    {}
         derate          number  0.05
@@ -93,7 +94,7 @@ proc abutfix::config::read {path command} {
     # Defaults
     set config [dict create path [file normalize $path] corner {} mode {} spef {} dont_touch {} \
                     fill_masters {} fill_forbidden {} fill_density_layer {} metal_fill_rules {} layer_map {} deck_layers {} \
-                    eol_keepout {}]
+                    eol_keepout {} cap_scale {}]
     set kinds [dict create]
     foreach {key kind default} $keys {
         dict set kinds $key $kind
@@ -125,7 +126,7 @@ proc abutfix::config::read {path command} {
             abutfix::fail "$path line $line_number: unknown key '$key'"
         }
         set kind [dict get $kinds $key]
-        if {$kind ni {corner mode spef keepout} && $key in $seen} {
+        if {$kind ni {corner mode spef keepout scale} && $key in $seen} {
             abutfix::fail "$path line $line_number: key $key is given twice"
         }
         lappend seen $key
@@ -238,6 +239,16 @@ proc abutfix::config::read {path command} {
                 }
                 dict set config eol_keepout $layer $sizes
             }
+            scale {
+                lassign $values name factor
+                if {[llength $values] != 2 || ![string is double -strict $factor] || $factor <= 0} {
+                    abutfix::fail "$path line $line_number: cap_scale takes a corner name and a factor above zero"
+                }
+                if {[dict exists $config cap_scale $name]} {
+                    abutfix::fail "$path line $line_number: cap_scale of corner $name is given twice"
+                }
+                dict set config cap_scale $name $factor
+            }
             spef {
                 if {[llength $values] != 2} {
                     abutfix::fail "$path line $line_number: spef takes a corner name and a file"
@@ -281,6 +292,11 @@ proc abutfix::config::read {path command} {
         dict for {name file} [dict get $config spef] {
             if {![dict exists $config corner $name]} {
                 abutfix::fail "configuration $path: spef names corner $name, which is not defined"
+            }
+        }
+        dict for {name factor} [dict get $config cap_scale] {
+            if {![dict exists $config corner $name]} {
+                abutfix::fail "configuration $path: cap_scale names corner $name, which is not defined"
             }
         }
     }

@@ -15,11 +15,15 @@ proc abutfix::timing::jobs {config db work label {with_cells 1} {extra {}}} {
         if {[dict exists $config spef $corner] && $label eq "start"} {
             set spef [dict get $config spef $corner]
         }
+        set cap_scale 1.0
+        if {[dict exists $config cap_scale $corner]} {
+            set cap_scale [dict get $config cap_scale $corner]
+        }
         set prefix [file join $work $label.$mode.$corner]
         set job [dict create db $db mode $mode corner $corner libs [dict get $corner_info libs] \
                      sdcs [dict get $config mode $mode] rc_setup [dict get $config rc_setup] \
                      rcx_rules [dict get $config rcx_rules] spef $spef derate [dict get $config derate] \
-                     prefix $prefix with_cells $with_cells]
+                     cap_scale $cap_scale prefix $prefix with_cells $with_cells]
         if {[dict exists $extra $mode/$corner]} {
             set job [dict merge $job [dict get $extra $mode/$corner]]
         }
@@ -122,6 +126,27 @@ proc abutfix::timing::scene_main {job_path} {
     foreach library [dict get $job libs] {
         read_liberty $library
     }
+    source [dict get $job rc_setup]
+
+    # Parasitics, from the flow's SPEF or extracted here
+    # They are read ahead of the SDC, because its port budgets count from the clock arrival at a register that it
+    # picks by the timing of the moment.
+    if {[dict get $job spef] ne ""} {
+        set spef [dict get $job spef]
+    } else {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file [dict get $job rcx_rules]
+
+        # Scale the capacitance to the corner's RC, since a kit's rules can be nominal only
+        if {[dict exists $job cap_scale] && [dict get $job cap_scale] != 1.0} {
+            set scale [dict get $job cap_scale]
+            adjust_rc -cc_factor $scale -gndc_factor $scale
+        }
+        set spef $prefix.spef
+        write_spef $spef
+    }
+    read_spef $spef
+
     # Tell the SDC that the tree is built, since some create their mux clocks only then
     set ::clock_tree_built 1
 
@@ -144,18 +169,10 @@ proc abutfix::timing::scene_main {job_path} {
     rename ::set_timing_derate {}
     rename ::abutfix_set_timing_derate ::set_timing_derate
     set derated $::abutfix_derated
-    source [dict get $job rc_setup]
     set_propagated_clock [all_clocks]
 
-    # Parasitics, from the flow's SPEF or extracted here
-    if {[dict get $job spef] ne ""} {
-        read_spef [dict get $job spef]
-    } else {
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file [dict get $job rcx_rules]
-        write_spef $prefix.spef
-        read_spef $prefix.spef
-    }
+    # Read the parasitics again, since nets that the SDC timed keep reduced models that its later loads do not reach
+    read_spef $spef
 
     # Apply the derate only where the SDC sets none
     if {!$derated} {
