@@ -154,6 +154,9 @@ folder the tool is started in.
      - A Tcl file with the ``set_layer_rc`` and ``set_wire_rc`` commands of the kit.
    * - ``rcx_rules``
      - The extraction rules for ``extract_parasitics``.
+   * - ``cap_scale CORNER FACTOR``
+     - Optional factor on the extracted ground and coupling capacitance at one corner (default 1), for rules that
+       are nominal only, so that the corner is timed at the RC that signoff gives it.
    * - ``spef CORNER FILE``
      - Optional parasitics of the start at one corner, read in place of a fresh extraction.
    * - ``mode NAME SDC...``
@@ -187,6 +190,9 @@ folder the tool is started in.
    * - ``prediction_margin_ns``
      - Error of the batch prediction that is tolerated before the route (default 0.002). It is added to each path's
        allowance, and should be set from the calibration of earlier runs (`Timing`_).
+   * - ``change_error_ns``
+     - Largest error in the change of endpoint slack from start to repair, against signoff, among endpoints within
+       the guard band, as the kit's correlation run measured it (default 0, `Correlation with signoff`_).
    * - ``min_layer``, ``max_layer``
      - Routing layers of the ECO, as the stock flow set them.
    * - ``eco_max_layer``
@@ -428,7 +434,9 @@ own flow settings must name the slow and fast corners for the stock repair steps
 
 The platform has one set of OpenRCX rules (``rcx_patterns.rules``, a link to ``IHP_rcx_patterns.rules``), with
 seven layers (Metal1 to Metal5, TopMetal1 and TopMetal2) and a single model, which the configuration names as
-``rcx_rules``. The same extracted parasitics are therefore read at every corner. The ``rc_setup`` file is the
+``rcx_rules``. signoff times the slow corner at maximum RC and the fast corner at minimum RC by scaling the
+capacitance of that extraction by 1.12 and 0.88, the spread of the kit's other rule sets, so the configuration gives
+the same factors (``cap_scale slow 1.12``, ``cap_scale fast 0.88``). The ``rc_setup`` file is the
 platform's ``setRC.tcl``. It sets the Metal1 capacitance to 1e-10 per micron, next to nothing. This changes only
 the global-route estimate, which never routes on Metal1. The placement estimate of the batch prediction
 (``estimate_parasitics -placement``) uses the wire RC of ``set_wire_rc -signal``, which does not depend on the
@@ -724,7 +732,9 @@ Timing
 ~~~~~~
 
 Timing runs one corner in each OpenROAD session, as signoff does, and every scene (each mode at each corner, the
-typical corner included) runs as a parallel process. Clocks are propagated. The start is timed once with its own
+typical corner included) runs as a parallel process. Each session reads the parasitics before the SDC and again after
+it, as signoff does, because the blocks' port budgets count from the clock arrival at a register that the SDC picks
+from the timing at the moment it is read. Clocks are propagated. The start is timed once with its own
 extracted parasitics, and each pin gets its worst setup and hold slack over the scenes. A cell's slack is the worst
 over every pin of the nets on its pins, because the ECO reroutes those nets whole and can slow any path through them.
 
@@ -802,6 +812,50 @@ Calibration
 After each round, the predicted change at every sink of the routed windows' nets is compared with the measured one,
 for each scene. Each sink counts once, with the larger of its setup and hold errors, and the run report gives their
 count, median, 95th percentile and worst (`Run report`_). ``prediction_margin_ns`` is chosen against these figures.
+
+Correlation with signoff
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The timing bar is judged by signoff, and the take-back acts on changes of 0.1 ps, so the tool's scene timing must
+agree with signoff's in the change from start to repair, not only in the worst slack. ``make correlate-aead`` and
+``make correlate-linkctl`` time a start and a repaired database of the block (``AEAD_CORRELATE_START`` and
+``AEAD_CORRELATE_REPAIR``, or the ``LINKCTL_`` pair, by default the start under ``build/`` and ``build/repair/``) in
+the tool's own scene sessions and with ``signoff run --only timing``, and ``tools/correlate.tcl`` compares every
+endpoint's setup and hold slack at every scene. The scene sessions write their endpoints when the job asks for them
+(``endpoints``), and signoff's are read from the ``slack`` lines of each scene's ``sta.tsv``, which lists every timed
+endpoint with its check role. The endpoints of both must match one to one, and each dump's worst slack must equal
+its session's own.
+
+The run writes ``start.tsv`` and ``repair.tsv`` (both slacks of every endpoint), ``change.tsv`` (the change of each
+from start to repair as both see it) and ``summary.tsv``. For each scene and kind the summary gives each tool's worst
+slack and the median, 95th percentile and largest difference over the endpoints, on each database and in the change.
+An endpoint is within the band when its start slack, by either tool, lies within ``guard_band_ns`` of that tool's
+worst slack of the scene at the start. The target fails when the largest change error within the band is above the
+configuration's ``change_error_ns``.
+
+The run record *Timing correlation with signoff* holds the figures. Before the fix the engine's tool read 232.9 ps of
+setup slack at slow where signoff read 151.0 ps, and its largest change error within the band was 2.4 ps (the link
+controller's drop 0.37 ps). The tool then extracted nominal capacitance at every corner, and it read the SDC before
+the parasitics, so its port budgets counted from another register. With both removed, every endpoint of both blocks
+agrees with signoff at every scene, and the change error within the band is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kit
+     - Block
+     - Largest change error in the band
+     - ``change_error_ns``
+   * - IHP SG13G2
+     - AEAD engine, start and release repair
+     - 0.002 ps
+     - 0.00001
+   * - ASAP7
+     - link controller drop, start and release repair
+     - 0.000 ps
+     - 0
+
+The engine's residue is the rounding of the scaled parasitics as the tool writes them.
 
 ECO
 ~~~

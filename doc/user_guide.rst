@@ -112,6 +112,10 @@ that you start the tool in. ``blocks/linkctl/abutfix.cfg`` is a complete example
      - the extraction rules
      -
      - ``repair``, ``replay``, ``reroute``
+   * - ``cap_scale CORNER FACTOR``
+     - factor on the extracted capacitance at one corner, for rules that are nominal only
+     - 1
+     -
    * - ``spef CORNER FILE``
      - parasitics of the start at one corner, read in place of a fresh extraction
      - none
@@ -167,6 +171,11 @@ that you start the tool in. ``blocks/linkctl/abutfix.cfg`` is a complete example
    * - ``prediction_margin_ns``
      - error of the batch prediction that is tolerated before the route
      - 0.002
+     -
+   * - ``change_error_ns``
+     - largest error against signoff in the change of endpoint slack within the guard band, from the kit's
+       correlation run (``make correlate-aead``, ``make correlate-linkctl``)
+     - 0
      -
    * - ``min_layer``, ``max_layer``
      - routing layers of the ECO, as the flow set them

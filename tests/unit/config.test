@@ -49,6 +49,7 @@ set optional {
     shift_sites       3     2
     evict_radius_um   20    10
     reroute_spread_ns 0     0.1
+    change_error_ns   0     0.001
 }
 foreach {key default other} $optional {
     test default_$key [string map [list @KEY@ $key @DEFAULT@ $default] {
@@ -79,6 +80,20 @@ test given_values {
 }
 
 # Refused configurations
+# Capacitance factors by corner, and their refusals
+test cap_scale {
+    set config [abutfix::config::read [small_config scaled {"cap_scale slow 1.12" "cap_scale fast 0.88"}] repair]
+    check_equal [dict get $config cap_scale] {slow 1.12 fast 0.88} "factors by corner"
+    check_equal [dict get [abutfix::config::read [small_config unscaled] repair] cap_scale] {} "no factor by default"
+    refused [small_config scale_twice {"cap_scale slow 1.12" "cap_scale slow 1.1"}] "*given twice*" "factor given twice"
+    refused [small_config scale_zero {"cap_scale slow 0"}] "*factor above zero*" "factor of zero"
+    refused [small_config scale_unknown {"cap_scale worst 1.12"}] "*cap_scale names corner worst*" "unknown corner"
+} -broken {
+    wrap small_config {name {extra {}}} {
+        return [@ORIGINAL@ $name [lsearch -all -inline -not $extra cap_scale*]]
+    }
+}
+
 test unknown_key {
     refused [small_config unknown_key {"window_sites 4"}] "*unknown key 'window_sites'*" "configuration with window_sites"
 } -broken {

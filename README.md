@@ -41,6 +41,7 @@ noise of the bars, and `bin/abutfix check` only reports. `bin/abutfix characteri
 | `make -j2 judge-aead-small`, `make bars-aead-small` | signoff with `signoff/aead_small_eco.toml` on start, reroute, repair, baseline and replay, antenna check included, and the bars | outside CI |
 | `make drc-aead-small`, `make pictures-aead-small` | the kit's flow deck (`sg13g2_minimal.lydrc`) on the whole die of start, reroute, repair and baseline, compared by rule and place, and placement pictures | outside CI |
 | `make release-aead-small-full`, `make release-aead-full` | the whole chain from an empty `build/`, as `release-linkctl-full` runs it, with step times in `build/release/aead_small/times.tsv` or `build/release/aead/times.tsv` | outside CI |
+| `make correlate-aead`, `make correlate-linkctl` | the tool's scene timing against signoff's, endpoint by endpoint, on a start and a repair (`AEAD_CORRELATE_START`, `AEAD_CORRELATE_REPAIR` and the `LINKCTL_` pair); fails where the change error within the guard band is above `change_error_ns` (`runs/timing-correlation`) | outside CI |
 | `make table-asap7`, `make table-sg13g2` | regenerate `tables/asap7.pairs` and `tables/sg13g2.pairs` | outside CI |
 | `make model` | Murphi model of the link's replay rules | outside CI |
 

@@ -21,3 +21,4 @@ reports. A record names the commit it ran from and the SHA-256 of the deck and t
 | `aead-estimate/` | the AEAD engine's cell count and first trial periods, from its units synthesized alone |
 | `aead-start/` | the AEAD engine's period trials and its frozen start and baseline, judged by signoff |
 | `aead-repair/` | the first repair chain on the engine's start: repair, unedited reroute, replay, judges, bars and the flow deck on the whole die |
+| `timing-correlation/` | the tool's scene timing against signoff's, endpoint by endpoint, on a start and a repair of each kit: the cause of the engine's 82 ps offset at slow (nominal capacitance, and the SDC read before the parasitics), its fix, and each kit's change error within the guard band |
