@@ -2,6 +2,7 @@
 
 AEAD_THREADS ?= 4
 AEAD_ROUNDS ?= 3
+AEAD_MINUTES ?= 120
 AEAD_CHECKS ?= timing,routing,drc,lvs,placement,frozen,equiv,antenna
 AEAD_SIGNOFF_CORES ?= 4
 AEAD_RELEASE_ROUNDS ?= 3
@@ -54,7 +55,7 @@ repair-$(2):
 	mkdir -p $$(dir $$($(2)_REPAIR))
 	@$$(call aead_need_period,$$($(2)_START)); echo "aead: repair of $(1) at $$$$period ns"; \
 	$$(call aead_logged,$$($(2)_REPAIR),AEAD_PERIOD=$$$$period /usr/bin/time -v bin/abutfix repair \
-	    -config $$(AEAD_REPAIR_CONFIG) -db $$($(2)_START)/6_final.odb -rounds $$(AEAD_ROUNDS) -threads $$(AEAD_THREADS) \
+	    -config $$(AEAD_REPAIR_CONFIG) -db $$($(2)_START)/6_final.odb -rounds $$(AEAD_ROUNDS) -minutes $$(AEAD_MINUTES) -threads $$(AEAD_THREADS) \
 	    -out $$($(2)_REPAIR))
 
 # Reroute exactly the nets that the repair rerouted, with no move, for the noise of the bars

@@ -12,11 +12,12 @@ comma := ,
 
 # Repair the routed start into a fresh folder
 LINKCTL_ROUNDS ?= 3
+LINKCTL_MINUTES ?= 120
 repair-linkctl:
 	rm -rf $(LINKCTL_REPAIR)
 	mkdir -p $(dir $(LINKCTL_REPAIR))
 	/usr/bin/time -v bin/abutfix repair -config blocks/linkctl/abutfix.cfg -db $(LINKCTL_START)/6_final.odb \
-	    -rounds $(LINKCTL_ROUNDS) -out $(LINKCTL_REPAIR) 2>&1 | tee $(LINKCTL_REPAIR).log
+	    -rounds $(LINKCTL_ROUNDS) -minutes $(LINKCTL_MINUTES) -out $(LINKCTL_REPAIR) 2>&1 | tee $(LINKCTL_REPAIR).log
 
 # Reroute exactly the nets that the repair rerouted, with no move, for the noise of the bars
 reroute-linkctl:
