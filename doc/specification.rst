@@ -440,7 +440,7 @@ the same factors (``cap_scale slow 1.12``, ``cap_scale fast 0.88``). The ``rc_se
 platform's ``setRC.tcl``. It sets the Metal1 capacitance to 1e-10 per micron, next to nothing. This changes only
 the global-route estimate, which never routes on Metal1. The placement estimate of the batch prediction
 (``estimate_parasitics -placement``) uses the wire RC of ``set_wire_rc -signal``, which does not depend on the
-layer.
+layer and is not scaled by ``cap_scale``.
 
 Router layers
 ~~~~~~~~~~~~~
