@@ -93,5 +93,6 @@ set to 0.00001 (0.002 ps rounded up) for IHP SG13G2 and to 0 for ASAP7, in both 
   about 12% at slow, to about 10.6 and 108 ps. Both margins could then need raising; the calibration was not rerun,
   because it needs the small configuration's start through the flow and its repair chain.
 * The engine's repair was not rerun with the fixed timing, so the effect on the 0.2 ps miss is not shown.
-* Unit and end-to-end tests run after the fix: `timing`, `timing_band`, `timing_predict`, `timing_takeback`, `config`,
-  `ihp` (60 tests) and `correlate` (9 tests, each also seen to fail on its broken input) passed; the whole `make test` was not run here.
+* `make test` after the fix (commit of this record): the engine's bench runs, 39 ASAP7 and 58 IHP deck tests and 249
+  unit and end-to-end tests passed, with the listed miss `eco_gaps.full_block_refused` (188 s for the unit tests on
+  4 jobs). Each `correlate` test and the new `config` tests were also seen to fail on their broken inputs.
