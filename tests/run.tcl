@@ -16,6 +16,8 @@ set limits {
     eco_gaps 1200
     packed 900
     repair 2700
+    rounds 1200
+    rounds_judge 1200
     timing_predict 900
 }
 
