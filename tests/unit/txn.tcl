@@ -2,10 +2,17 @@
 
 set runs {}
 
+# Builder of the cases, which a test file may name before it sources this file
+if {[info commands case_builder] eq ""} {
+    proc case_builder {} {
+        return txn_case.tcl
+    }
+}
+
 # Build a case from its spec once, and reuse it while the spec and the builder stay the same
 proc case_start {name} {
     set spec [case txn_$name.spec]
-    set builder [case txn_case.tcl]
+    set builder [case [case_builder]]
     set key [string range [exec sha256sum << "[read_file $spec][read_file $builder]"] 0 15]
     set folder [scratch case_${name}_$key]
     set db [file join $folder start.odb]
