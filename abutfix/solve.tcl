@@ -795,7 +795,12 @@ proc ::abutfix::solve::classify {history} {
     if {[Option $history found_round 0] >= [Option $history rounds 3]} {
         return [list ROUND_LIMIT "found by the deck run after round [Option $history found_round 0]"]
     }
+    # With the budget ended, a later round would have searched again with the pair flagged in the run's table
     if {[Option $history table_miss 0]} {
+        if {[Option $history budget_round ""] ne ""} {
+            return [list BUDGET "the deck flags a pair that the table calls clean, and the time budget ended the\
+                repair after round [dict get $history budget_round]"]
+        }
         return [list TABLE_MISS "deck flags a pair that the table calls clean"]
     }
 
