@@ -316,7 +316,12 @@ README names; *open* means it is not built or not run yet, and the README's know
      - A batch is never routed twice unchanged. A loss that names no window is judged against the kit's calibrated
        reroute spread, and a round is dropped only when a named window stays or that loss exceeds the spread
        (*abutfix specification*, Rounds).
-     - COVER_R19
+     - ``rounds_judge.unnamed_loss_within_spread_commits`` (a re-route whose loss names no window commits within the
+       spread) and ``rounds_judge.unnamed_loss_over_spread_drops`` (over it, the round is dropped and the repair ends
+       without routing the batch again); ``rounds.named_window_left_out`` and ``rounds.chain_round_dropped``; the
+       ASAP7 spread measured on the reduced block (run record *Reduced link controller repair*, section "Reroute
+       spread of the reduced block"); the drop's full-size repair (run record *Link controller drop*, section
+       *Repair with rounds as transactions*).
    * - R20
      - With one re-route a round the drop needs six ECOs, so a cap of five refuses round 3's re-route and leaves its
        32 windows as ``TIMING``. The plan's claim that the 60-minute aim holds when round 1 commits at once never held
@@ -325,7 +330,9 @@ README names; *open* means it is not built or not run yet, and the README's know
      - serious
      - Two judged routes are budgeted a round. The repair takes a time budget (``-minutes``), starts a round only
        when its route and one re-route fit, and reports every step's time. A missed 60-minute aim is recorded.
-     - COVER_R20
+     - ``rounds_judge.budget_ends_before_round_two`` and ``rounds_judge.options_checked``; each full-size run
+       record gives every step's time and the budget used (run record *Link controller drop*, section *Repair with
+       rounds as transactions*).
    * - R21
      - The plain ECO gave 17 nets outside its list new wires on the reduced block (about 170 at the drop's size), so
        a left-out window's net on the lost path can be reshaped again and the loss returns. Holding every other net
@@ -345,7 +352,9 @@ README names; *open* means it is not built or not run yet, and the README's know
      - A correlation run on a start and a repaired database of each kit, endpoint by endpoint, absolute and in the
        change. The largest change error among endpoints within the guard band is the kit's ``change_error_ns``,
        and a changed endpoint must stay above the start's worst slack by that much.
-     - COVER_R22
+     - the correlation run of each kit on a start and a repair, endpoint by endpoint (run record *Timing
+       correlation with signoff*: change error in the band 0.002 ps on IHP and 0 on ASAP7 after the fix, 2.351 and
+       0.372 ps before); ``tests/unit/correlate.test`` with planted differences; ``rounds_judge.small_gain_named_under_change_error``.
    * - R23
      - The drop's round 1 rerouted 4,798 nets whole. The router redraws first metal and the first via at every pin of
        those nets, on unmoved cells far from any move, and on reshaped nets too (27 beyond the 631 destroyed in a
@@ -359,14 +368,18 @@ README names; *open* means it is not built or not run yet, and the README's know
      - minor
      - Router and antenna violations name windows in the round's judgement, as lost paths do, a reshaped
        neighbour's by the overlap of its routed box with the rerouted nets' boxes.
-     - COVER_R24
+     - ``rounds_rules.neighbour_antenna_names_window`` on an IHP case whose neighbour's reroute gains an antenna
+       violation: the window beside it is named for the rules and the re-route without it commits.
    * - R25
      - Replay routes every committed move in one ECO from the start and does not time it, so the guarantee does not
        carry over to a replayed database.
      - minor
      - Replay times every scene as the repair does, and both exit 1 while residuals that count against the bar
        remain.
-     - COVER_R25
+     - ``repair.replay_counted_residuals`` and ``repair.replay_residual_not_accepted``; a reduced-block repair
+       with four ``SEARCH_LIMIT`` residuals, replayed and judged by signoff (run record *Reduced link controller
+       repair*, section "Replay with residuals"). Open: no repair with ``TIMING`` residuals has been replayed on a
+       routed block.
    * - R26
      - A clip margin above the full deck's longest reach takes in latch-up rules that reach to the nearest tap, and
        around about 1,980 moved cells the clips merge into most of the die, where the deep deck did not finish in an
