@@ -1,0 +1,152 @@
+#!/usr/bin/env bash
+# Full kit deck on the clips that a repair changed, and its long-reach rules on the whole die
+
+set -euo pipefail
+
+here=$(cd "$(dirname "${BASH_SOURCE[0]}")" && pwd)
+python=${PYTHON_EXE:-python3}
+threads=${FULL_DRC_THREADS:-4}
+usage="usage: tools/full_drc.sh [-die] DECK TOP START REPAIR [BASELINE] OUT_DIR
+  START, REPAIR and BASELINE name a layout without its extension (LAYOUT.gds and LAYOUT.odb, or
+  LAYOUT.cells.tsv in place of the database, in which case no nets are looked up);
+  -die also runs the whole deck on the whole die of each layout"
+
+fail() {
+    echo "full_drc: error: $*" >&2
+    exit 2
+}
+
+# Read the arguments
+die=0
+if [ "${1:-}" = -die ]; then
+    die=1
+    shift
+fi
+[ $# -eq 5 ] || [ $# -eq 6 ] || fail "$usage"
+deck=$1
+top=$2
+declare -A layout=([start]=$3 [repair]=$4)
+runs=(start repair)
+if [ $# -eq 6 ]; then
+    layout[baseline]=$5
+    runs+=(baseline)
+fi
+out=${!#}
+[ -f "$deck" ] || fail "no deck $deck"
+for run in "${runs[@]}"; do
+    [ -f "${layout[$run]}.gds" ] || fail "no layout ${layout[$run]}.gds for the $run"
+    [ -f "${layout[$run]}.odb" ] || [ -f "${layout[$run]}.cells.tsv" ] ||
+        fail "no database ${layout[$run]}.odb or instance table ${layout[$run]}.cells.tsv for the $run"
+    if [ -f "${layout[$run]}.odb" ]; then
+        command -v openroad >/dev/null || fail "openroad is not on PATH"
+    fi
+done
+command -v klayout >/dev/null || fail "klayout is not on PATH"
+command -v "$python" >/dev/null || fail "$python is not on PATH"
+mkdir -p "$out"
+rm -f "$out"/*.txt
+times=$out/times.tsv
+printf 'step\tseconds\n' > "$times"
+
+step() {
+    local name=$1
+    shift
+    local began=$SECONDS
+    echo "full_drc: $name"
+    "$@" || fail "$name failed"
+    printf '%s\t%d\n' "$name" $((SECONDS - began)) >> "$times"
+}
+
+# Run one sliced deck on one layout and list its markers
+run_deck() {
+    local part=$1 run=$2 input=$3 boxes=$4
+    local folder=$out/$run/$part
+    mkdir -p "$folder"
+    rm -f "$folder/markers.lyrdb" "$folder/raw.tsv" "$folder/markers.tsv"
+    /usr/bin/time -f "wall_s %e\npeak_kb %M" -o "$folder/run.txt" \
+        klayout -b -r "$out/$part.drc" -rd in_gds="$(realpath "$input")" -rd report_file="$(realpath "$folder")/markers.lyrdb" \
+        > "$folder/deck.log" 2>&1 || { tail -n 20 "$folder/deck.log" >&2; return 1; }
+    grep -q "^STOCK DRC FINISHED" "$folder/deck.log" || { echo "full_drc: the $part deck on the $run did not reach its end" >&2; return 1; }
+    "$python" "$here/stock_drc.py" markers "$folder/markers.lyrdb" "$top" "$out/$part.drc" "${layout[$run]}.gds" \
+        "$folder/raw.tsv" "$boxes" all
+    if [ "$boxes" = - ]; then
+        mv "$folder/raw.tsv" "$folder/markers.tsv"
+    else
+        "$python" "$here/full_drc.py" judge "$folder/raw.tsv" "$out/rules.tsv" "$boxes" "$folder/markers.tsv"
+    fi
+    echo "full_drc: $part deck on the $run: $(tr '\n' ' ' < "$folder/run.txt")"
+}
+
+# Derive each rule's reach and class from the deck
+kit=$("$python" "$here/stock_drc.py" kit "$deck")
+step rules "$python" "$here/full_drc.py" rules "$deck" "$kit" "${layout[start]}.gds,${layout[repair]}.gds" "$out/rules.tsv"
+step decks bash -c "'$python' '$here/full_drc.py' deck '$deck' '$out/rules.tsv' clips $threads '$out/clips.drc' && \
+    '$python' '$here/full_drc.py' deck '$deck' '$out/rules.tsv' whole $threads '$out/whole.drc'"
+
+# Find every change below the second metal, and the clips around it
+step clips "$python" "$here/full_drc.py" clips "${layout[start]}.gds" "${layout[repair]}.gds" "$top" "$kit" "$out/rules.tsv" "$out/boxes.tsv"
+
+# Run the clip rules on the clips and the long-reach and density rules on the whole die of every layout
+for run in "${runs[@]}"; do
+    mkdir -p "$out/$run"
+    step "cut $run" "$python" "$here/full_drc.py" cut "${layout[$run]}.gds" "$top" "$out/boxes.tsv" "$out/rules.tsv" clips "$out/$run/clips.gds"
+    step "clips $run" run_deck clips "$run" "$out/$run/clips.gds" "$out/boxes.tsv"
+    step "whole $run" run_deck whole "$run" "${layout[$run]}.gds" -
+    if [ $die = 1 ]; then
+        step "die $run" env STOCK_DRC_THREADS="$threads" "$here/stock_drc.sh" -deck "$deck" "${layout[$run]}.gds" "$top" "$out/$run/die"
+    fi
+    if [ -f "${layout[$run]}.odb" ]; then
+        step "cells $run" env DRC_LAYOUT_MODE=cells DRC_LAYOUT_DB="${layout[$run]}.odb" DRC_LAYOUT_OUT="$out/$run/cells.tsv" \
+            openroad -no_init -no_splash -exit "$here/drc_layout.tcl"
+    else
+        cp "${layout[$run]}.cells.tsv" "$out/$run/cells.tsv"
+    fi
+done
+
+# Compare each part of every layout with the start's, by rule and place
+parts=(clips whole)
+[ $die = 0 ] || parts+=(die)
+for run in "${runs[@]:1}"; do
+    report=$out/$run.start.txt
+    new=0
+    gone=0
+    {
+        echo "full_drc: deck $(basename "$deck") $(sha256sum "$deck" | cut -d' ' -f1), kit $kit"
+        echo "full_drc: $run ${layout[$run]} against the start ${layout[start]}"
+        sed -n 's/^# \(margin\|changed\)/full_drc: clips: \1/p' "$out/boxes.tsv"
+        echo "full_drc: $(grep -vc '^#\|^x1_um' "$out/boxes.tsv") clips in $out/boxes.tsv"
+        echo "full_drc: rule classes: $(awk -F'\t' '!/^#/ && $1 != "rule" { count[$2]++ } END { for (kind in count) printf "%s %d, ", kind, count[kind] }' "$out/rules.tsv" | sed 's/, $//')"
+        echo "rule	class	reach_um	polygon	margin_um	layers	reason"
+        grep -v '^#\|^rule	' "$out/rules.tsv" | sed 's/^/RULE /'
+    } > "$report.part"
+    status=0
+    for part in "${parts[@]}"; do
+        case $part in
+            die) start_list=$out/start/die/markers.tsv; other_list=$out/$run/die/markers.tsv ;;
+            *) start_list=$out/start/$part/markers.tsv; other_list=$out/$run/$part/markers.tsv ;;
+        esac
+        code=0
+        database=()
+        [ ! -f "${layout[$run]}.odb" ] || database=(-other-db "${layout[$run]}.odb")
+        tclsh "$here/compare_drc.tcl" -start "$start_list" -start-cells "$out/start/cells.tsv" \
+            -other "$other_list" -other-cells "$out/$run/cells.tsv" "${database[@]}" \
+            -name "$run" -work "$out/$run.$part" -out "$out/$run.$part.txt" > "$out/$run.$part.log" 2>&1 || code=$?
+        [ $code -le 1 ] || { cat "$out/$run.$part.log" >&2; fail "the $part comparison of the $run could not run"; }
+        verdict=$(tail -n 1 "$out/$run.$part.txt")
+        [[ $verdict =~ ^(PASS|FAIL)\ \ stock\ DRC\ of\ [^:]+:\ ([0-9]+)\ new,\ ([0-9]+)\ gone$ ]] ||
+            fail "cannot read the verdict of $out/$run.$part.txt: $verdict"
+        new=$((new + BASH_REMATCH[2]))
+        gone=$((gone + BASH_REMATCH[3]))
+        [ $code = 0 ] || status=1
+        {
+            echo "PART $part ${BASH_REMATCH[1]} ${BASH_REMATCH[2]} new ${BASH_REMATCH[3]} gone"
+            cat "$out/$run.$part.txt"
+        } >> "$report.part"
+    done
+    verdict=PASS
+    [ $status = 0 ] || verdict=FAIL
+    echo "RESULT $verdict full deck of $run: $new new, $gone gone in ${#parts[@]} parts (${parts[*]})" >> "$report.part"
+    mv "$report.part" "$report"
+    echo "full_drc: $(tail -n 1 "$report"), report $report"
+done
+echo "full_drc: step times in $times"
