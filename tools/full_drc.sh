@@ -63,6 +63,15 @@ run_deck() {
     local folder=$out/$run/$part
     mkdir -p "$folder"
     rm -f "$folder/markers.lyrdb" "$folder/raw.tsv" "$folder/markers.tsv"
+
+    # Write an empty list where nothing below the second metal changed, since there is no clip to judge
+    if [ "$boxes" != - ] && ! grep -qv '^#\|^x1_um' "$boxes"; then
+        printf '# stock DRC markers\n# deck %s %s\n# layout %s top %s\n# region 0 boxes of %s, no change below the second metal\n# rules\nrule\tx1_um\ty1_um\tx2_um\ty2_um\n# end\n' \
+            "$(basename "$out/$part.drc")" "$(sha256sum "$out/$part.drc" | cut -d' ' -f1)" "${layout[$run]}.gds" "$top" "$boxes" \
+            > "$folder/markers.tsv"
+        echo "full_drc: no clip, so the $part deck was not run on the $run"
+        return 0
+    fi
     /usr/bin/time -f "wall_s %e\npeak_kb %M" -o "$folder/run.txt" \
         klayout -b -r "$out/$part.drc" -rd in_gds="$(realpath "$input")" -rd report_file="$(realpath "$folder")/markers.lyrdb" \
         > "$folder/deck.log" 2>&1 || { tail -n 20 "$folder/deck.log" >&2; return 1; }
@@ -89,7 +98,9 @@ step clips "$python" "$here/full_drc.py" clips "${layout[start]}.gds" "${layout[
 # Run the clip rules on the clips and the long-reach and density rules on the whole die of every layout
 for run in "${runs[@]}"; do
     mkdir -p "$out/$run"
-    step "cut $run" "$python" "$here/full_drc.py" cut "${layout[$run]}.gds" "$top" "$out/boxes.tsv" "$out/rules.tsv" clips "$out/$run/clips.gds"
+    if grep -qv '^#\|^x1_um' "$out/boxes.tsv"; then
+        step "cut $run" "$python" "$here/full_drc.py" cut "${layout[$run]}.gds" "$top" "$out/boxes.tsv" "$out/rules.tsv" clips "$out/$run/clips.gds"
+    fi
     step "clips $run" run_deck clips "$run" "$out/$run/clips.gds" "$out/boxes.tsv"
     step "whole $run" run_deck whole "$run" "${layout[$run]}.gds" -
     if [ $die = 1 ]; then
@@ -104,6 +115,7 @@ for run in "${runs[@]}"; do
 done
 
 # Compare each part of every layout with the start's, by rule and place
+result=0
 parts=(clips whole)
 [ $die = 0 ] || parts+=(die)
 for run in "${runs[@]:1}"; do
@@ -148,5 +160,7 @@ for run in "${runs[@]:1}"; do
     echo "RESULT $verdict full deck of $run: $new new, $gone gone in ${#parts[@]} parts (${parts[*]})" >> "$report.part"
     mv "$report.part" "$report"
     echo "full_drc: $(tail -n 1 "$report"), report $report"
+    [ $status = 0 ] || result=1
 done
 echo "full_drc: step times in $times"
+exit $result
