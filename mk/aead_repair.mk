@@ -112,7 +112,8 @@ judge-$(2)-replay:
 bars-$(2):
 	tclsh tools/compare_bars.tcl -deck sg13g2_abutment -start $$($(2)_JUDGE)/start -reroute $$($(2)_JUDGE)/reroute \
 	    -repair $$($(2)_JUDGE)/repair -baseline $$($(2)_JUDGE)/baseline -residuals $$($(2)_REPAIR)/residuals.tsv \
-	    $$(if $$(wildcard $$($(2)_DRC)/repair.start.txt),-stock-drc $$($(2)_DRC)/repair.start.txt)
+	    $$(if $$(wildcard $$($(2)_DRC)/repair.start.txt),-stock-drc $$($(2)_DRC)/repair.start.txt) \
+	    -full-drc build/fulldrc/$(1)/repair.start.txt
 
 $$(foreach run,start reroute repair baseline,$$(eval $$(call aead_drc_run,$(2),$(1),$$(run))))
 

@@ -73,7 +73,7 @@ LINKCTL_STOCK_DRC ?= build/drc/linkctl_wires/repair.start.txt
 bars-linkctl:
 	tclsh tools/compare_bars.tcl -start $(LINKCTL_JUDGE)/start -reroute $(LINKCTL_JUDGE)/reroute \
 	    -repair $(LINKCTL_JUDGE)/repair -baseline $(LINKCTL_JUDGE)/baseline -residuals $(LINKCTL_REPAIR)/residuals.tsv \
-	    $(if $(wildcard $(LINKCTL_STOCK_DRC)),-stock-drc $(LINKCTL_STOCK_DRC))
+	    $(if $(wildcard $(LINKCTL_STOCK_DRC)),-stock-drc $(LINKCTL_STOCK_DRC)) -full-drc $(FULLDRC_LINKCTL)/repair.start.txt
 
 # Every full-size run on the frozen start: repair, then its reroute and replay side by side, then the judges and bars
 # The baseline has its own target (make baseline-linkctl), which must have run first.

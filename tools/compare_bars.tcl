@@ -5,11 +5,11 @@ package require Tcl 8.6
 package require json
 
 set usage "usage: tclsh tools/compare_bars.tcl -start DIR -reroute DIR -repair DIR -baseline DIR \[-residuals FILE\] \[-deck NAME\]\
-\[-stock-drc REPORT\]"
-set options [dict create -deck asap7_abutment -residuals "" -stock-drc ""]
+\[-stock-drc REPORT\] \[-full-drc REPORT\]"
+set options [dict create -deck asap7_abutment -residuals "" -stock-drc "" -full-drc ""]
 if {[llength $argv] % 2} { puts stderr $usage; exit 2 }
 foreach {key value} $argv {
-  if {$key ni {-start -reroute -repair -baseline -residuals -deck -stock-drc}} { puts stderr $usage; exit 2 }
+  if {$key ni {-start -reroute -repair -baseline -residuals -deck -stock-drc -full-drc}} { puts stderr $usage; exit 2 }
   dict set options $key $value
 }
 foreach key {-start -reroute -repair -baseline} {
@@ -390,6 +390,50 @@ judge rules/drc {
     bar PASS rules/drc "no marker that the start lacks ([llength $places(repair)] judged, $stock_total stock; $how)"
   } else {
     bar FAIL rules/drc "$new_count markers that the start lacks ($how): [first $new]"
+  }
+}
+
+# Read the full kit deck's comparison of the repair with the start (tools/full_drc.sh) as {parts new_lines gone}
+# Every part must hold its verdict, and the parts' counts must add up to the result line.
+proc full_by_place {path} {
+  set parts {}
+  set new {}
+  set result ""
+  set part_new 0
+  set part_gone 0
+  foreach line [split [read_text $path] "\n"] {
+    if {[regexp {^PART (\S+) (PASS|FAIL) (\d+) new (\d+) gone$} $line -> part verdict count gone]} {
+      if {($verdict eq "PASS") != ($count == 0)} { error "the full-deck part $part of $path has the verdict $verdict with $count new" }
+      lappend parts $part
+      incr part_new $count
+      incr part_gone $gone
+      continue
+    }
+    if {[regexp {^NEW  (\S+) (.*)$} $line -> rule rest]} { lappend new "$rule $rest"; continue }
+    if {[regexp {^RESULT (PASS|FAIL) full deck of \S+: (\d+) new, (\d+) gone in (\d+) parts} $line -> verdict count gone number]} {
+      set result [list $verdict $count $gone $number]
+    }
+  }
+  if {$result eq ""} { error "cannot read the full-deck comparison $path: no result line, so the run did not end" }
+  lassign $result verdict count gone number
+  foreach part {clips whole} {
+    if {$part ni $parts} { error "the full-deck comparison $path has no $part part" }
+  }
+  if {[llength $parts] != $number || $count != $part_new || $gone != $part_gone || $count != [llength $new] || ($verdict eq "PASS") != ($count == 0)} {
+    error "the full-deck comparison $path does not add up: [llength $parts] of $number parts, $part_new and [llength $new] new against $count"
+  }
+  return [list $parts $new $gone]
+}
+
+# Rules of the full kit deck on the layers that a repair redraws, by place in clips of the changes and on the whole die
+judge rules/full_deck {
+  set report [dict get $options -full-drc]
+  if {$report eq ""} { error "no full-deck comparison given (-full-drc)" }
+  lassign [full_by_place $report] parts new gone
+  if {$new eq ""} {
+    bar PASS rules/full_deck "no marker of the kit's full deck that the start lacks ([join $parts {, }]; $gone gone)"
+  } else {
+    bar FAIL rules/full_deck "[llength $new] markers of the kit's full deck that the start lacks ([join $parts {, }]; $gone gone): [first $new]"
   }
 }
 

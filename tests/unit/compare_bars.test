@@ -12,6 +12,7 @@ proc variant {name changes} {
     foreach run $::runs {
         file copy [file join [case compare] $run] [file join $root $run]
     }
+    file copy [file join [case compare] full_drc.txt] [file join $root full_drc.txt]
     foreach change $changes {
         lassign $change operation run path
         set file [file join $root $run $path]
@@ -39,6 +40,9 @@ proc compare {root} {
     if {[file exists [file join $root stock_drc.txt]]} {
         lappend command -stock-drc [file join $root stock_drc.txt]
     }
+    if {[file exists [file join $root full_drc.txt]]} {
+        lappend command -full-drc [file join $root full_drc.txt]
+    }
     set status 0
     if {[catch {exec {*}$command 2>@1} output options]} {
         set code [lindex [dict get $options -errorcode] 0]
@@ -64,7 +68,7 @@ test clean_case_passes {
     progress "compare_bars on the clean case"
     lassign [compare [variant clean {}]] status output
     check_equal $status 0 "exit status"
-    check {[regexp -line {^21 passed, 0 failed$} $output]} "summary line"
+    check {[regexp -line {^22 passed, 0 failed$} $output]} "summary line"
     check {![regexp -line {^FAIL} $output]} "no FAIL line"
 } -broken {
     redirect_case compare [variant clean_broken {{map repair report.json {"wire_length_um": 1010.0} {"wire_length_um": 1040.0}}}]
@@ -260,6 +264,35 @@ test stock_clip_report_refused {
 test stock_report_cut {
     set report [join [lrange [split [stock_report "whole layout" {}] \n] 0 end-2] \n]
     expect_fail stock_cut [list [list write . stock_drc.txt $report]] rules/drc "*cannot read the stock-rule comparison*"
+} -broken {
+    set neutral 1
+}
+
+# Full kit deck: a missing, cut or failing comparison fails its own line
+test full_deck_missing {
+    expect_fail full_missing {{delete . full_drc.txt}} rules/full_deck "*no full-deck comparison given*"
+} -broken {
+    set neutral 1
+}
+
+test full_deck_new_marker {
+    set changes [list {map . full_drc.txt "PART clips PASS 0 new 2 gone" "PART clips FAIL 1 new 2 gone"} \
+        {map . full_drc.txt "PASS  stock DRC of repair: 0 new, 2 gone" "NEW  V1.AUX.1 1.0 2.0 1.1 2.1  die\nFAIL  stock DRC of repair: 1 new, 2 gone"} \
+        {map . full_drc.txt "RESULT PASS full deck of repair: 0 new" "RESULT FAIL full deck of repair: 1 new"}]
+    expect_fail full_new $changes rules/full_deck "*1 markers of the kit's full deck that the start lacks*V1.AUX.1 1.0 2.0*"
+} -broken {
+    set neutral 1
+}
+
+test full_deck_cut {
+    expect_fail full_cut {{map . full_drc.txt "RESULT PASS full deck of repair: 0 new, 2 gone in 2 parts (clips whole)\n" ""}} rules/full_deck \
+        "*no result line*"
+} -broken {
+    set neutral 1
+}
+
+test full_deck_part_missing {
+    expect_fail full_part {{map . full_drc.txt "PART whole PASS 0 new 0 gone" "part whole"}} rules/full_deck "*no whole part*"
 } -broken {
     set neutral 1
 }
