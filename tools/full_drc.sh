@@ -48,6 +48,17 @@ rm -f "$out"/*.txt
 times=$out/times.tsv
 printf 'step\tseconds\n' > "$times"
 
+# Tell whether a result is newer than every input, so that a rerun keeps it
+fresh() {
+    local result=$1
+    shift
+    [ -f "$result" ] || return 1
+    local input
+    for input in "$@"; do
+        [ "$result" -nt "$input" ] || return 1
+    done
+}
+
 step() {
     local name=$1
     shift
@@ -62,6 +73,12 @@ run_deck() {
     local part=$1 run=$2 input=$3 boxes=$4
     local folder=$out/$run/$part
     mkdir -p "$folder"
+    local inputs=("$input" "$out/$part.drc" "$out/rules.tsv")
+    [ "$boxes" = - ] || inputs+=("$boxes")
+    if fresh "$folder/markers.tsv" "${inputs[@]}"; then
+        echo "full_drc: kept the $part markers of the $run, $(tr '\n' ' ' < "$folder/run.txt")"
+        return 0
+    fi
     rm -f "$folder/markers.lyrdb" "$folder/raw.tsv" "$folder/markers.tsv"
 
     # Write an empty list where nothing below the second metal changed, since there is no clip to judge
@@ -88,26 +105,31 @@ run_deck() {
 
 # Derive each rule's reach and class from the deck
 kit=$("$python" "$here/stock_drc.py" kit "$deck")
-step rules "$python" "$here/full_drc.py" rules "$deck" "$kit" "${layout[start]}.gds,${layout[repair]}.gds" "$out/rules.tsv"
-step decks bash -c "'$python' '$here/full_drc.py' deck '$deck' '$out/rules.tsv' clips $threads '$out/clips.drc' && \
-    '$python' '$here/full_drc.py' deck '$deck' '$out/rules.tsv' whole $threads '$out/whole.drc'"
+step rules "$python" "$here/full_drc.py" rules "$deck" "$kit" "${layout[start]}.gds,${layout[repair]}.gds" "$out/rules.tsv.new"
+if cmp -s "$out/rules.tsv.new" "$out/rules.tsv"; then rm "$out/rules.tsv.new"; else mv "$out/rules.tsv.new" "$out/rules.tsv"; fi
+# Keep each deck file where its text is unchanged, so that a rerun keeps the lists made with it
+for part in clips whole; do
+    step "deck $part" "$python" "$here/full_drc.py" deck "$deck" "$out/rules.tsv" $part $threads "$out/$part.drc.new"
+    if cmp -s "$out/$part.drc.new" "$out/$part.drc"; then rm "$out/$part.drc.new"; else mv "$out/$part.drc.new" "$out/$part.drc"; fi
+done
 
 # Find every change below the second metal, and the clips around it
-step clips "$python" "$here/full_drc.py" clips "${layout[start]}.gds" "${layout[repair]}.gds" "$top" "$kit" "$out/rules.tsv" "$out/boxes.tsv"
+fresh "$out/boxes.tsv" "${layout[start]}.gds" "${layout[repair]}.gds" "$out/rules.tsv" ||
+    step clips "$python" "$here/full_drc.py" clips "${layout[start]}.gds" "${layout[repair]}.gds" "$top" "$kit" "$out/rules.tsv" "$out/boxes.tsv"
 
 # Run the clip rules on the clips and the long-reach and density rules on the whole die of every layout
 for run in "${runs[@]}"; do
     mkdir -p "$out/$run"
     if grep -qv '^#\|^x1_um' "$out/boxes.tsv"; then
-        step "cut $run" "$python" "$here/full_drc.py" cut "${layout[$run]}.gds" "$top" "$out/boxes.tsv" "$out/rules.tsv" clips "$out/$run/clips.gds"
+        fresh "$out/$run/clips.gds" "${layout[$run]}.gds" "$out/boxes.tsv" "$out/rules.tsv" || step "cut $run" "$python" "$here/full_drc.py" cut "${layout[$run]}.gds" "$top" "$out/boxes.tsv" "$out/rules.tsv" clips "$out/$run/clips.gds"
     fi
     step "clips $run" run_deck clips "$run" "$out/$run/clips.gds" "$out/boxes.tsv"
     step "whole $run" run_deck whole "$run" "${layout[$run]}.gds" -
-    if [ $die = 1 ]; then
+    if [ $die = 1 ] && ! fresh "$out/$run/die/markers.tsv" "${layout[$run]}.gds" "$deck"; then
         step "die $run" env STOCK_DRC_THREADS="$threads" "$here/stock_drc.sh" -deck "$deck" "${layout[$run]}.gds" "$top" "$out/$run/die"
     fi
     if [ -f "${layout[$run]}.odb" ]; then
-        step "cells $run" env DRC_LAYOUT_MODE=cells DRC_LAYOUT_DB="${layout[$run]}.odb" DRC_LAYOUT_OUT="$out/$run/cells.tsv" \
+        fresh "$out/$run/cells.tsv" "${layout[$run]}.odb" || step "cells $run" env DRC_LAYOUT_MODE=cells DRC_LAYOUT_DB="${layout[$run]}.odb" DRC_LAYOUT_OUT="$out/$run/cells.tsv" \
             openroad -no_init -no_splash -exit "$here/drc_layout.tcl"
     else
         cp "${layout[$run]}.cells.tsv" "$out/$run/cells.tsv"
