@@ -250,6 +250,70 @@ adds 25 markers by place, so a bar of no new marker by place is missed by the no
 A clip run on the 28 boxes of the repair's new ``M4.S.3`` and ``M4.S.4`` markers (``tools/drc_clip.sh -wires``) found
 the same 36 new markers, with their nets, in 97 s, of which each deck run took 11 to 12 s.
 
+Full deck on the redrawn layers
+-------------------------------
+
+A flip, shift or fill change redraws the cell layers inside the moved cells and the changed fill, and the router
+redraws first metal and the first via at every pin of each rerouted or reshaped net, far from any move. The
+comparison above covers the wire layers from ``M2`` up. ``tools/full_drc.sh`` covers the rest with each kit's full
+deck: the flow's ``asap7.lydrc`` with every rule, and the kit's ``sg13g2_maximal.lydrc`` for IHP SG13G2.
+
+.. code-block:: sh
+
+   tools/full_drc.sh [-die] DECK TOP START REPAIR [BASELINE] OUT_DIR
+
+Each layout is named without its extension (``LAYOUT.gds`` and ``LAYOUT.odb``). The script takes these steps:
+
+#. It derives each rule's reach from the deck (``tools/full_drc.py rules``). The deck is split into its top-level
+   statements, and the reach of a derived layer is the reach of its inputs plus the largest length in each
+   operation that measures or grows (``space``, ``width``, ``separation``, ``enclosing``, ``enclosed``, ``notch``,
+   ``sized``, ``extended``, the IHP deck's ``ext_`` forms and ``ext_enlarge_inside``), summed along the chain. A
+   rule that selects whole polygons (by area, holes, interaction, bounding box, edge length or the die's extent)
+   gets one cell row more (0.27 um on ASAP7, 3.78 um on IHP SG13G2), because a cell's own polygons lie in its row.
+   The rule's margin is its reach plus 0.1 um. The rule also gets the GDS layers that it reads.
+#. It puts each rule in a class. A rule that reads no layer of the start or the repair is ``absent`` and not run. A
+   rule that reads only layers from the second metal up is ``wires`` and left to the wire comparison above. A
+   density rule, and a rule whose margin is above 5 um, is ``whole``. Every other rule is ``clips``.
+#. It finds every change below the second metal by a flat XOR of the start and the repair on every layer of either
+   layout that is not a wire layer (``tools/full_drc.py clips``). Second metal is compared as well, but only its
+   changes within the largest clip margin of a first via on either side count, because only the first via's rules
+   read it from below. The changes are grown by twice the largest margin of a ``clips`` rule and covered by squares
+   (5 um on ASAP7, 10 um on IHP SG13G2), joined along each row into clip boxes.
+#. It cuts the clips out of the start, the repair and the baseline, each instance that touches a box (with 1 um
+   around it) copied whole with its hierarchy and each top-level polygon that touches one copied whole, on the
+   layers of the ``clips`` rules only, and runs a slice of the deck that holds the ``clips`` rules and the
+   statements that they need, in deep mode, on ``FULL_DRC_THREADS`` threads.
+#. It keeps a clip marker only if its box lies inside the union of the clips shrunk by its own rule's margin.
+   Because the clips are grown by twice the largest margin, every marker that a change can make lies at least one
+   margin inside, and a marker that a clip border cuts, or that a missing neighbour outside the border makes,
+   lies within one margin of the border and is never counted new or gone.
+#. It runs a slice of the ``whole`` rules in flat mode on the whole die of each layout, because deep mode merged
+   the 30 um latch-up sizing of ``ACTIVE.LUP.1`` across the die for over 40 minutes. With ``-die`` it also runs
+   the whole deck on the whole die of each layout (``tools/stock_drc.sh -deck``).
+#. It compares each part of the repair and of the baseline with the start's by rule and place with
+   ``tools/compare_drc.tcl``, with the instance tables of their databases, so that a moved or flipped cell keeps
+   its own markers.
+
+The report ``OUT_DIR/RUN.start.txt`` gives the deck and its hash, the clips, one ``RULE`` line for each rule with its
+class, reach, margin and layers, then each part as a ``PART NAME PASS|FAIL N new M gone`` line followed by that
+part's comparison, and ends with ``RESULT PASS|FAIL full deck of RUN: N new, M gone in K parts``. ``times.tsv``
+gives each step's seconds. The exit status is 1 when a run has a new marker, and 2 when a step cannot run. A rerun
+keeps a list whose layout, deck slice and clips are older than it. When nothing below the second metal changed
+there is no clip, and the clip lists are written empty.
+
+``make fulldrc-linkctl`` and ``make fulldrc-aead`` run it on the start, repair and baseline that
+``FULLDRC_LINKCTL_START``, ``_REPAIR`` and ``_BASELINE`` (``FULLDRC_AEAD_...``) name, by default those of the
+full-size chains in ``build/``, into ``build/fulldrc/linkctl`` and ``build/fulldrc/aead``. An empty baseline leaves
+it out. ``fulldrc-aead`` passes ``-die``. ``make bars-linkctl`` and ``make bars-aead`` give
+``build/fulldrc/BLOCK/repair.start.txt`` to ``tools/compare_bars.tcl -full-drc``, whose line ``rules/full_deck``
+fails where the report is missing, has no result line, lacks the ``clips`` or ``whole`` part, or where its parts
+and ``NEW`` lines do not add up to its result.
+
+The unit test ``tests/unit/full_drc.test`` writes a row of ten ASAP7 cells from the kit's library with
+``tests/cases/full_drc/make_case.py``, plants a cell shifted 4 nm into its left neighbour and a first via moved
+36 nm off its first-metal landing, and checks that both are reported new, that the start against itself passes and
+that a marker within its margin of a clip border is left out. It takes about 20 s.
+
 Limits
 ------
 

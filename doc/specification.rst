@@ -1105,7 +1105,8 @@ on the unedited reroute and on the baseline, each with its own output folder. ``
    * - rules
      - individual DRC markers by rule and place, router markers by rule, layer and place, opens and shorts by net
        (signoff ``drc``, ``routing``, ``lvs``), stock-rule markers by rule and place on the whole die
-       (``tools/compare_drc.tcl``), antenna violations by net (signoff ``antenna``)
+       (``tools/compare_drc.tcl``), the kit's full deck on the redrawn layers by rule and place (``tools/full_drc.sh``),
+       antenna violations by net (signoff ``antenna``)
      - no marker, open, short or antenna violation that the start does not have, even where the item already fails
        on the start
    * - netlist
@@ -1125,6 +1126,17 @@ verdict line and list as many ``NEW`` lines as its verdict counts. Rules that it
 layers and ``V1`` after a run on the wire layers alone) are compared by count in signoff's sample, as they are when
 no report is given. The antenna line reads signoff's ``antenna`` check of start and repair and its report net by net;
 when signoff finds nothing to judge on both (a kit without antenna rules) the line reads ``N/A`` with that reason.
+
+The rules of the cell layers, first metal and the first via are judged with each kit's full deck (the flow's
+``asap7.lydrc`` with every rule, IHP's ``sg13g2_maximal.lydrc``) by ``tools/full_drc.sh``, whose report
+``compare_bars.tcl -full-drc REPORT`` reads into its own line, ``rules/full_deck``. Clips are taken from a whole-die
+XOR of the start and the repair on every layer below the second metal (and second metal near a first via), grown by
+twice the largest margin of the rules run on them. Each rule's margin is its reach, derived from the deck, plus
+0.1 um, and a marker counts only where its box lies inside the clips shrunk by its own rule's margin, so that a
+marker cut by a clip border is never counted new or gone. Density rules and rules whose margin is above 5 um (the
+latch-up rules among them) run on the whole die on their own layers. The line fails on any new marker, and where the
+report is missing, has no result line, lacks a part or does not add up. The method and its figures are in *Stock-rule
+DRC comparison*, section "Full deck on the redrawn layers".
 
 The noise of one slack figure is the loss, if any, from the start to the unedited reroute of the repair's own net set:
 ``noise = max(0, start - reroute)``. The repaired figure passes if ``repair >= start - noise``. The difference

@@ -1,6 +1,6 @@
 # Full kit deck on the layers that a repair redraws, by rule and place (outside CI)
 
-# Each layout is named without its extension; its .gds and .odb must both exist
+# Each layout is named without its extension; its .gds and .odb must both exist. An empty baseline leaves it out.
 FULL_DRC_THREADS ?= 4
 FULLDRC_LINKCTL_START ?= build/linkctl/results/asap7/linkctl/base/6_final
 FULLDRC_LINKCTL_REPAIR ?= build/repair/linkctl/final
