@@ -34,6 +34,7 @@ noise of the bars, and `bin/abutfix check` only reports. `bin/abutfix characteri
 | `make release-linkctl` | repair, reroute and replay, the judges and the bars in one go, after `make baseline-linkctl` | outside CI |
 | `make release-linkctl-full` | the whole full-size chain from an empty `build/`: start, baseline, repair (`RELEASE_ROUNDS`, 3), reroute, replay, judges, bars, stock DRC by place and pictures, with step times in `build/release/times.tsv` | outside CI |
 | `make drc-linkctl` | the flow's KLayout deck on the whole die of start, reroute, repair and baseline, compared by rule and place | outside CI |
+| `make fulldrc-linkctl`, `make fulldrc-aead` | each kit's full deck (ASAP7's flow deck with every rule, IHP's `sg13g2_maximal`) on clips of every change below the second metal, its long-reach and density rules on the whole die, and on the engine the whole deck on the whole die as well, compared by rule and place (`FULLDRC_LINKCTL_START`, `_REPAIR`, `_BASELINE` and their `FULLDRC_AEAD_` twins name the layouts) | outside CI |
 | `make aead-start`, `make aead-small-start` | the AEAD engine's full and small configurations through the stock IHP SG13G2 flow (`build/aead`, `build/aead_small`) | outside CI |
 | `make aead-sim`, `make aead-model`, `make aead-flow-check` | the engine's bench on both configurations (in `make test`), its reference model's self-test, and the check of its flow settings and SDC against its document (in `make faults`) | CI |
 | `make check-aead-small`, `make baseline-aead-small` | the small AEAD engine's weakpoints by the IHP deck and table, and the whitespace baseline on its start (`build/aead_small`); each `-aead-small` target has an `-aead` twin for the full configuration | outside CI |
