@@ -42,7 +42,9 @@ USAGE = """usage:
   full_drc.py layers RULES.tsv clips|whole
   full_drc.py clips START.gds CHANGED.gds[,CHANGED.gds...] TOP KIT RULES.tsv OUT_BOXES.tsv
   full_drc.py cut GDS TOP BOXES.tsv RULES.tsv clips|whole OUT.gds
-  full_drc.py judge MARKERS.tsv RULES.tsv BOXES.tsv OUT.tsv"""
+  full_drc.py judge MARKERS.tsv RULES.tsv BOXES.tsv OUT.tsv
+  full_drc.py bands BOXES.tsv COUNT OUT_STEM
+  full_drc.py join MARKERS.tsv:BAND.tsv... OUT.tsv"""
 
 
 def fail(message):
@@ -545,6 +547,63 @@ def cut(gds, top, boxes_path, rules_path, kind, out):
     print(f"full_drc: {what}, {len(layers)} layers: {instances} instances and {polygons} top-level polygons in {out}")
 
 
+def bands(boxes_path, count, out):
+    # Split the clips into bands of whole tile rows, each widened by one row on either side, so that a marker of a
+    # band's own rows sees every neighbour within its margin
+    boxes = stock_drc.read_boxes(boxes_path)
+    rows = sorted({(box[1], box[3]) for box in boxes})
+    count = max(1, min(int(count), len(rows)))
+    size = math.ceil(len(rows) / count)
+    written = 0
+    for index in range(count):
+        own = rows[index * size:(index + 1) * size]
+        if not own:
+            continue
+        low, high = own[0][0], own[-1][1]
+        step = own[0][1] - own[0][0]
+        with open(f"{out}.{written}.tsv", "w") as handle:
+            handle.write(f"# band {written} of {boxes_path}: own rows {low:.4f} to {high:.4f} um\n# own {low:.4f} {high:.4f}\n")
+            handle.write("x1_um\ty1_um\tx2_um\ty2_um\n")
+            for box in boxes:
+                if box[3] > low - step - 1e-6 and box[1] < high + step + 1e-6:
+                    handle.write("\t".join(f"{value:.4f}" for value in box) + "\n")
+        written += 1
+    print(written)
+
+
+def join_bands(paths, out):
+    # Keep each band's markers whose centre lies in its own rows, and write one list
+    header = None
+    markers = []
+    for path in paths:
+        band_path = path.rsplit(":", 1)[1]
+        path = path.rsplit(":", 1)[0]
+        own = None
+        for line in open(band_path):
+            if line.startswith("# own "):
+                own = tuple(float(value) for value in line.split()[2:4])
+        if own is None:
+            fail(f"{band_path} names no own rows")
+        lines = open(path).read().split("\n")
+        if "# end" not in lines:
+            fail(f"{path} has no end line")
+        if header is None:
+            header = [line for line in lines if line.startswith("#") and line != "# end" or line.startswith("rule\t")]
+        for line in lines:
+            if not line or line.startswith("#") or line.startswith("rule\t"):
+                continue
+            fields = line.split("\t")
+            centre = (float(fields[2]) + float(fields[4])) / 2
+            if own[0] <= centre < own[1]:
+                markers.append(line)
+    header = [re.sub(r"^# region \d+ boxes of (\S+?)\.\d+\.tsv", lambda match: f"# region {len(paths)} bands of {match.group(1)}", line)
+              for line in header]
+    with open(out + ".part", "w") as handle:
+        handle.write("\n".join(header + sorted(markers) + ["# end"]) + "\n")
+    os.replace(out + ".part", out)
+    print(f"full_drc: {len(markers)} markers from {len(paths)} bands in {out}")
+
+
 def judge(markers_path, rules_path, boxes_path, out):
     import klayout.db as db
 
@@ -607,6 +666,10 @@ def main():
         clips(arguments[1], arguments[2].split(","), arguments[3], arguments[4], arguments[5], arguments[6])
     elif command == ["cut"] and len(arguments) == 7 and arguments[5] in ("clips", "whole"):
         cut(*arguments[1:])
+    elif command == ["bands"] and len(arguments) == 4:
+        bands(*arguments[1:])
+    elif command == ["join"] and len(arguments) >= 3:
+        join_bands(arguments[1:-1], arguments[-1])
     elif command == ["judge"] and len(arguments) == 5:
         judge(*arguments[1:])
     else:

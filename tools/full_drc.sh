@@ -6,6 +6,7 @@ set -euo pipefail
 here=$(cd "$(dirname "${BASH_SOURCE[0]}")" && pwd)
 python=${PYTHON_EXE:-python3}
 threads=${FULL_DRC_THREADS:-4}
+bands=${FULL_DRC_BANDS:-1}
 usage="usage: tools/full_drc.sh [-die] DECK TOP START REPAIR [BASELINE] OUT_DIR
   START, REPAIR and BASELINE name a layout without its extension (LAYOUT.gds and LAYOUT.odb, or
   LAYOUT.cells.tsv in place of the database, in which case no nets are looked up);
@@ -103,13 +104,54 @@ run_deck() {
     echo "full_drc: $part deck on the $run: $(tr '\n' ' ' < "$folder/run.txt")"
 }
 
+# Run the clip deck on each band of the clips at once, one thread each, and join their lists
+run_bands() {
+    local run=$1
+    local folder=$out/$run/clips
+    mkdir -p "$folder"
+    local inputs=("${layout[$run]}.gds" "$out/clips.drc" "$out/rules.tsv" "$out/boxes.tsv")
+    if fresh "$folder/markers.tsv" "${inputs[@]}"; then
+        echo "full_drc: kept the clips markers of the $run, $(tr '\n' ' ' < "$folder/run.txt")"
+        return 0
+    fi
+    rm -f "$folder/markers.tsv" "$folder/run.txt"
+    local band pids=() joined=()
+    for band in "$out"/band.*.tsv; do
+        local name
+        name=$(basename "$band" .tsv)
+        (
+            "$python" "$here/full_drc.py" cut "${layout[$run]}.gds" "$top" "$band" "$out/rules.tsv" clips "$folder/$name.gds" &&
+            /usr/bin/time -f "wall_s %e\npeak_kb %M" -o "$folder/$name.run.txt" \
+                klayout -b -r "$out/clips.drc" -rd in_gds="$(realpath "$folder/$name.gds")" \
+                -rd report_file="$(realpath "$folder")/$name.lyrdb" > "$folder/$name.log" 2>&1 &&
+            grep -q "^STOCK DRC FINISHED" "$folder/$name.log" &&
+            "$python" "$here/stock_drc.py" markers "$folder/$name.lyrdb" "$top" "$out/clips.drc" "${layout[$run]}.gds" \
+                "$folder/$name.raw.tsv" "$band" all &&
+            "$python" "$here/full_drc.py" judge "$folder/$name.raw.tsv" "$out/rules.tsv" "$band" "$folder/$name.tsv"
+        ) > "$folder/$name.steps.log" 2>&1 &
+        pids+=($!)
+        joined+=("$folder/$name.tsv:$band")
+    done
+    local pid failed=0
+    for pid in "${pids[@]}"; do
+        wait "$pid" || failed=1
+    done
+    [ $failed = 0 ] || { tail -n 5 "$folder"/band.*.steps.log >&2; echo "full_drc: a band of the clips deck on the $run failed" >&2; return 1; }
+    "$python" "$here/full_drc.py" join "${joined[@]}" "$folder/markers.tsv"
+    awk '/^wall_s/ { if ($2 > wall) wall = $2 } /^peak_kb/ { peak += $2 } END { printf "wall_s %s\npeak_kb %d\n", wall, peak }' \
+        "$folder"/band.*.run.txt > "$folder/run.txt"
+    echo "full_drc: clips deck on the $run in ${#pids[@]} bands: $(tr '\n' ' ' < "$folder/run.txt")"
+}
+
 # Derive each rule's reach and class from the deck
 kit=$("$python" "$here/stock_drc.py" kit "$deck")
 step rules "$python" "$here/full_drc.py" rules "$deck" "$kit" "${layout[start]}.gds,${layout[repair]}.gds" "$out/rules.tsv.new"
 if cmp -s "$out/rules.tsv.new" "$out/rules.tsv"; then rm "$out/rules.tsv.new"; else mv "$out/rules.tsv.new" "$out/rules.tsv"; fi
 # Keep each deck file where its text is unchanged, so that a rerun keeps the lists made with it
 for part in clips whole; do
-    step "deck $part" "$python" "$here/full_drc.py" deck "$deck" "$out/rules.tsv" $part $threads "$out/$part.drc.new"
+    part_threads=$threads
+    [ $part = whole ] || [ "$bands" = 1 ] || part_threads=1
+    step "deck $part" "$python" "$here/full_drc.py" deck "$deck" "$out/rules.tsv" $part $part_threads "$out/$part.drc.new"
     if cmp -s "$out/$part.drc.new" "$out/$part.drc"; then rm "$out/$part.drc.new"; else mv "$out/$part.drc.new" "$out/$part.drc"; fi
 done
 
@@ -117,13 +159,23 @@ done
 fresh "$out/boxes.tsv" "${layout[start]}.gds" "${layout[repair]}.gds" "$out/rules.tsv" ||
     step clips "$python" "$here/full_drc.py" clips "${layout[start]}.gds" "${layout[repair]}.gds" "$top" "$kit" "$out/rules.tsv" "$out/boxes.tsv"
 
+# Split the clips into bands where they run at once
+if [ "$bands" != 1 ]; then
+    rm -f "$out"/band.*.tsv
+    "$python" "$here/full_drc.py" bands "$out/boxes.tsv" "$bands" "$out/band" > /dev/null
+fi
+
 # Run the clip rules on the clips and the long-reach and density rules on the whole die of every layout
 for run in "${runs[@]}"; do
     mkdir -p "$out/$run"
-    if grep -qv '^#\|^x1_um' "$out/boxes.tsv"; then
+    if [ "$bands" != 1 ] && grep -qv '^#\|^x1_um' "$out/boxes.tsv"; then
+        step "clips $run" run_bands "$run"
+    elif grep -qv '^#\|^x1_um' "$out/boxes.tsv"; then
         fresh "$out/$run/clips.gds" "${layout[$run]}.gds" "$out/boxes.tsv" "$out/rules.tsv" || step "cut $run" "$python" "$here/full_drc.py" cut "${layout[$run]}.gds" "$top" "$out/boxes.tsv" "$out/rules.tsv" clips "$out/$run/clips.gds"
+        step "clips $run" run_deck clips "$run" "$out/$run/clips.gds" "$out/boxes.tsv"
+    else
+        step "clips $run" run_deck clips "$run" "$out/$run/clips.gds" "$out/boxes.tsv"
     fi
-    step "clips $run" run_deck clips "$run" "$out/$run/clips.gds" "$out/boxes.tsv"
     step "whole $run" run_deck whole "$run" "${layout[$run]}.gds" -
     if [ $die = 1 ] && ! fresh "$out/$run/die/markers.tsv" "${layout[$run]}.gds" "$deck"; then
         step "die $run" env STOCK_DRC_THREADS="$threads" "$here/stock_drc.sh" -deck "$deck" "${layout[$run]}.gds" "$top" "$out/$run/die"
