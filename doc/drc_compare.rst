@@ -283,6 +283,11 @@ Each layout is named without its extension (``LAYOUT.gds`` and ``LAYOUT.odb``). 
    around it) copied whole with its hierarchy and each top-level polygon that touches one copied whole, on the
    layers of the ``clips`` rules only, and runs a slice of the deck that holds the ``clips`` rules and the
    statements that they need, in deep mode, on ``FULL_DRC_THREADS`` threads.
+   With ``FULL_DRC_BANDS`` set to N above 1, the clips are split into N bands of whole tile rows, each band widened
+   by one tile row on either side, and the bands run at once on one thread each. A band keeps only the markers
+   whose centre lies in its own rows. A tile row (5 um) is wider than twice the largest clip margin, so every
+   marker of a band's own rows sees all of its neighbours. On the link controller one deck run on all clips with
+   three threads used little more than one core and had not ended after 40 minutes, so its runs use three bands.
 #. It keeps a clip marker only if its box lies inside the union of the clips shrunk by its own rule's margin.
    Because the clips are grown by twice the largest margin, every marker that a change can make lies at least one
    margin inside, and a marker that a clip border cuts, or that a missing neighbour outside the border makes,

@@ -6,6 +6,8 @@ FULLDRC_LINKCTL_START ?= build/linkctl/results/asap7/linkctl/base/6_final
 FULLDRC_LINKCTL_REPAIR ?= build/repair/linkctl/final
 FULLDRC_LINKCTL_BASELINE ?= build/baseline/linkctl/results/asap7/linkctl/base/6_final
 FULLDRC_LINKCTL ?= build/fulldrc/linkctl
+# The ASAP7 clip deck in deep mode keeps to about one core, so its clips run as bands at once
+FULLDRC_LINKCTL_BANDS ?= 3
 FULLDRC_AEAD_START ?= build/aead/results/ihp-sg13g2/aead/base/6_final
 FULLDRC_AEAD_REPAIR ?= build/repair/aead/final
 FULLDRC_AEAD_BASELINE ?= build/baseline/aead/results/ihp-sg13g2/aead/base/6_final
@@ -17,7 +19,7 @@ FULLDRC_AEAD_DIE ?= -die
 
 # Run the flow's ASAP7 deck with every rule on the clips of the link controller's repair
 fulldrc-linkctl:
-	FULL_DRC_THREADS=$(FULL_DRC_THREADS) tools/full_drc.sh $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc linkctl \
+	FULL_DRC_THREADS=$(FULL_DRC_THREADS) FULL_DRC_BANDS=$(FULLDRC_LINKCTL_BANDS) tools/full_drc.sh $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc linkctl \
 	    $(FULLDRC_LINKCTL_START) $(FULLDRC_LINKCTL_REPAIR) $(FULLDRC_LINKCTL_BASELINE) $(FULLDRC_LINKCTL)
 
 # Run the kit's sg13g2_maximal deck on the clips of the engine's repair and on its whole die
