@@ -95,7 +95,7 @@ controller release chain* (tag `v1.0`).
 | baseline | run, legal | 9,532 markers to 9,183: 271 sites of whitespace at the 271 abutments of two cells, 488 cells moved with 420 clock-tree and dont-touch cells locked; the 9,198 weakpoints with fill on one side are left to the stock refill, which places decaps side by side again; signoff frozen passes, setup +149 ps at slow, wirelength 831,404.2 um (`runs/aead-start`) |
 | repair: weakpoints | met | 9,532 markers to 0 in two rounds, no residual; signoff's own-deck check passes (`runs/aead-repair`, *Release chain*) |
 | repair: timing | **not met** by 0.2 ps | setup WNS at slow +150.8 ps against the start's +151.0 and the reroute's +153.6, where the tool's own timing gave +234.2 against +232.9; setup at typical and fast and every hold line pass; 25 of 26 bar lines. Round 1 took back 7 windows and round 2 took back none. The first repair lost 13.5 ps, and the second, with the band counted from the worst slack, 0.3 and 0.4 ps at typical and fast (`runs/aead-repair`) |
-| repair: rules | met | no router, drc, lvs, open or short item new; antenna 0 on start and repair, and no ECO made a new antenna violation; the flow's deck (`sg13g2_minimal.lydrc`, density included) on the whole die by rule and place: 0 new and 0 gone against the start, the same 7 density markers of Metal2 to Metal5 on start, reroute, repair and baseline; the kit's full deck was not run (`runs/aead-repair`) |
+| repair: rules | met | no router, drc, lvs, open or short item new; antenna 0 on start and repair, and no ECO made a new antenna violation; the flow's deck (`sg13g2_minimal.lydrc`, density included) on the whole die by rule and place: 0 new and 0 gone against the start, the same 7 density markers of Metal2 to Metal5 on start, reroute, repair and baseline (`runs/aead-repair`); the kit's full deck (`sg13g2_maximal`) on clips of every change below Metal2, on the whole die for its long-reach and density rules, and whole on the whole die: 0 new and 0 gone, no marker of the cell layers, Metal1 or Via1 on start or repair (`runs/full-deck`) |
 | repair: netlist, placement, wirelength | met | frozen, equiv and placement pass, no cell added, removed or resized; wirelength 831,151.5 um, below the start's 831,203.5 and the baseline's 831,404.2 (`runs/aead-repair`, *Release chain*) |
 | repair: replay | met | signoff frozen, routing and drc against the repair pass (`runs/aead-repair`, *Release chain*) |
 | repair: run time | met | 15 min 56 s and 2.1 GB on 6 threads of a loaded machine; the whole chain from an empty `build/` took 69 min to the judges (`runs/aead-repair`, *Release chain*) |

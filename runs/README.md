@@ -21,3 +21,4 @@ reports. A record names the commit it ran from and the SHA-256 of the deck and t
 | `aead-estimate/` | the AEAD engine's cell count and first trial periods, from its units synthesized alone |
 | `aead-start/` | the AEAD engine's period trials and its frozen start and baseline, judged by signoff |
 | `aead-repair/` | the first repair chain on the engine's start: repair, unedited reroute, replay, judges, bars and the flow deck on the whole die |
+| `full-deck/` | each kit's full deck on the layers that the release 2.0 repairs redrew, by rule and place on clips of a whole-die XOR and on the whole die |
