@@ -324,16 +324,23 @@ Limits
 
 * The whole deck in deep mode has not finished on the link controller, so the rules of the cell layers and of ``V1``
   have not been compared on the full block. The cell-frame keying of those rules is tested only by the unit tests.
-* ``ACTIVE.LUP.1`` is never run by these tools.
+* ``tools/stock_drc.sh`` leaves ``ACTIVE.LUP.1`` out. ``tools/full_drc.sh`` runs it, in flat mode on the whole die.
 * A marker is matched in a cell's frame only when the whole box lies in one outline and its centre is not on an edge.
   A marker across an abutment moves with neither cell, so moving either cell makes it new.
 * A clip check sees only markers that touch a clip, and the ECO's clip check runs with ``-wires``, so it does not
   see the rules of the cell layers, ``M1`` and ``V1``. The ECO's clips cover the tiles that the rerouted wires and the
   edited cells touch, so a marker on a net that the router reshaped away from them, or on metal fill outside them,
   is found only by the whole-die comparison.
-* The kit's full deck of IHP SG13G2 is run through the kit's own Python runner with several rule files, which
-  ``tools/stock_drc.sh`` does not drive. The flow's own ``sg13g2_minimal.lydrc`` is driven, and is tested only on
-  the small antenna case (``tests/unit/eco_checks.test``), whose layout holds a few cells and no metal fill.
+* The IHP platform's ``sg13g2_maximal.lydrc`` is driven by both scripts. The kit's own runner (``run_drc.py`` with
+  the rule decks under ``libs.tech/klayout``) is not. ``sg13g2_minimal.lydrc`` is tested only on the small antenna
+  case (``tests/unit/eco_checks.test``), whose layout holds a few cells and no metal fill.
+* The reach of a rule is derived from the operations that ``tools/full_drc.py`` knows by name. A deck method of
+  another name that grows or measures shapes would add no reach, so a new deck must be read against that list.
+* A rule that selects whole polygons gets one row height of reach. A polygon merged along a row (a well, an implant
+  or a rail) can reach further, and where a clip border cuts it the selection can differ from the whole layout's.
+  Both sides are cut at the same borders, so such a marker shows as new only where the change itself reaches it.
+* The baseline is judged in the clips of the repair's changes only, so a change of the baseline outside them is not
+  seen.
 * The net lookup is tested only on the full-size layouts and on the ECO's small clip cases
   (``tests/unit/eco_checks.test``). The unit tests (``tests/unit/compare_drc.test``) cover the
   matching, the verdict and the refusals on hand-written lists and instance tables.

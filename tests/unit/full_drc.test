@@ -2,27 +2,35 @@
 
 source [file join [file dirname [info script]] harness.tcl]
 
-# Build the planted-fault case once
-proc full_case {} {
-    set folder [scratch case]
+# Build the planted-fault case of a kit once
+proc full_case {kit} {
+    set folder [scratch case_$kit]
     if {![file exists [file join $folder both.gds]]} {
-        if {![info exists ::env(FLOW_HOME)]} {
-            fail "FLOW_HOME is not set"
+        foreach name {FLOW_HOME PDK_ROOT} {
+            if {![info exists ::env($name)]} { fail "$name is not set" }
         }
-        set library [file join $::env(FLOW_HOME) platforms asap7 gds asap7sc7p5t_28_R_220121a.gds]
+        if {$kit eq "asap7"} {
+            set library [file join $::env(FLOW_HOME) platforms asap7 gds asap7sc7p5t_28_R_220121a.gds]
+        } else {
+            set library [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref sg13g2_stdcell gds sg13g2_stdcell.gds]
+        }
         set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
-        progress "writing the planted-fault case"
-        exec $python [repo tests cases full_drc make_case.py] $library $folder 2>@1
+        progress "writing the planted-fault case of $kit"
+        exec $python [repo tests cases full_drc make_case.py] $library $folder $kit 2>@1
     }
     return $folder
 }
 
 # Run the check on the case's start against one variant and return its exit status and report
-proc full_check {variant} {
-    set folder [full_case]
-    set out [scratch run_$variant]
+proc full_check {variant {kit asap7}} {
+    set folder [full_case $kit]
+    set out [scratch run_${kit}_$variant]
     file delete -force $out
-    set deck [file join $::env(FLOW_HOME) platforms asap7 drc asap7.lydrc]
+    if {$kit eq "asap7"} {
+        set deck [file join $::env(FLOW_HOME) platforms asap7 drc asap7.lydrc]
+    } else {
+        set deck [file join $::env(FLOW_HOME) platforms ihp-sg13g2 drc sg13g2_maximal.lydrc]
+    }
     set status 0
     if {[catch {exec env FULL_DRC_THREADS=2 [repo tools full_drc.sh] $deck fullcase [file join $folder start] \
             [file join $folder $variant] $out 2>@1} output options]} {
@@ -59,6 +67,18 @@ test same_layout_passes {
     check {[regexp -line {^RESULT PASS full deck of repair: 0 new, 0 gone in 2 parts} $report]} "verdict line"
 } -broken {
     set variant shift
+}
+
+test ihp_planted_faults_are_new {
+    if {![info exists variant]} { set variant both }
+    progress "sg13g2_maximal on a cell shifted 10 nm into its neighbour and a via moved off its landing"
+    lassign [full_check $variant ihp-sg13g2] status report
+    check_equal $status 1 "exit status"
+    check {[regexp -line {^RESULT FAIL full deck of repair: ([1-9][0-9]*) new, 0 gone in 2 parts} $report]} "verdict line"
+    check {[regexp -line {^NEW  V1\.\S+ } $report]} "the via off its landing is new"
+    check {[regexp -line {^NEW  (Act|Gat|Cnt|NW|pSD|nSD|M1)\.\S+ } $report]} "the overlap of the shifted cell is new"
+} -broken {
+    set variant start
 }
 
 # A marker closer to a clip border than its rule's margin is left out, one further in is kept
