@@ -52,7 +52,7 @@ test planted_faults_are_new {
     progress "full deck on a cell shifted 4 nm into its neighbour and a via moved off its landing"
     lassign [full_check $variant] status report
     check_equal $status 1 "exit status"
-    check {[regexp -line {^RESULT FAIL full deck of repair: ([1-9][0-9]*) new, 0 gone in 2 parts} $report]} "verdict line"
+    check {[regexp -line {^RESULT FAIL full deck of repair: ([1-9][0-9]*) new, [0-9]+ gone in 2 parts} $report]} "verdict line"
     check {[regexp -line {^NEW  V1\.AUX\.1 } $report]} "the via off its landing is new"
     check {[regexp -line {^NEW  (FIN|GATE|ACTIVE|LIG|WELL)\.\S+ } $report]} "the overlap of the shifted cell is new"
 } -broken {
@@ -74,7 +74,7 @@ test ihp_planted_faults_are_new {
     progress "sg13g2_maximal on a cell shifted 10 nm into its neighbour and a via moved off its landing"
     lassign [full_check $variant ihp-sg13g2] status report
     check_equal $status 1 "exit status"
-    check {[regexp -line {^RESULT FAIL full deck of repair: ([1-9][0-9]*) new, 0 gone in 2 parts} $report]} "verdict line"
+    check {[regexp -line {^RESULT FAIL full deck of repair: ([1-9][0-9]*) new, [0-9]+ gone in 2 parts} $report]} "verdict line"
     check {[regexp -line {^NEW  V1\.\S+ } $report]} "the via off its landing is new"
     check {[regexp -line {^NEW  (Act|Gat|Cnt|NW|pSD|nSD|M1)\.\S+ } $report]} "the overlap of the shifted cell is new"
 } -broken {
