@@ -322,8 +322,9 @@ that a marker within its margin of a clip border is left out. It takes about 20 
 Limits
 ------
 
-* The whole deck in deep mode has not finished on the link controller, so the rules of the cell layers and of ``V1``
-  have not been compared on the full block. The cell-frame keying of those rules is tested only by the unit tests.
+* The whole deck in deep mode has not finished on the link controller. Its rules of the cell layers, ``M1`` and
+  ``V1`` are compared on clips (`Full deck on the redrawn layers`_), where one band of the drop's clips took 35
+  minutes on one thread, and a run of all clips at once did not end in 40 minutes.
 * ``tools/stock_drc.sh`` leaves ``ACTIVE.LUP.1`` out. ``tools/full_drc.sh`` runs it, in flat mode on the whole die.
 * A marker is matched in a cell's frame only when the whole box lies in one outline and its centre is not on an edge.
   A marker across an abutment moves with neither cell, so moving either cell makes it new.

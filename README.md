@@ -167,8 +167,8 @@ Each open target, failing test and part not yet built, with its reason.
    reshaped to clear the start's own `M4.S.5`), the cap 8 and both 12, so both keys stay unset (same run record,
    *Third stock-rule attempt*). The drop's first repair, with the tool as released, gave
    757 new and 637 gone on the whole die (unedited reroute 347 and 425). Three attempts of this release have missed the
-   bar. The whole deck in deep mode did not finish on the full block in an hour, so the cell-layer and
-   `V1` rules are not compared at full size, and `ACTIVE.LUP.1` is never run by these tools.
+   bar. The whole deck in deep mode did not finish on the full block in an hour. The cell-layer, `M1` and
+   `V1` rules are now compared on clips of every change below `M2` (item 31).
 6. **Packed macro-side rows not shown at full size.** The block is built on the first start's floorplan (10 um SRAM
    channels, placement density 0.68), whose routed starts hold few weakpoints in packed segments (3 in run C, 1 in
    run D, where the repair evicted no cell). Packing the
@@ -277,6 +277,15 @@ Each open target, failing test and part not yet built, with its reason.
 30. **The start's judgement of the drop's release chain shared its folder for three minutes** with the judgement of a
     first try that had stopped, and its stale step line was deleted from `times.tsv`. The start's figures equal
     those of the drop's own record (run record *Link controller drop*, *Release chain of the drop*).
+31. **Full deck on the redrawn layers.** `make fulldrc-linkctl` and `make fulldrc-aead` run each kit's full deck on
+    clips of a whole-die XOR below the second metal and its long-reach and density rules on the whole die, and the
+    bars read the result as `rules/full_deck`. On the engine's release chain the maximal deck gives 0 new and 0 gone
+    on clips, on the whole-die rules and whole on the whole die. On the drop the ASAP7 deck in deep mode is slow on
+    the clips, which cover 76.5% of the die: the band of rows 90 to 125 um finished on start and repair and gives 19
+    new markers (`M1.S.2` 11, `V1.S.4` 8) and 10 gone, all at pins that the router reached again, and the other two
+    bands and the whole-die rules had not finished when the record was written, so the drop's line is not yet
+    decided. The unedited reroute and the drop's baseline were not run through it (run record *Full kit decks on
+    the redrawn layers*).
 
 ## Running the tests
 
