@@ -285,7 +285,7 @@ Each open target, failing test and part not yet built, with its reason.
     new markers (`M1.S.2` 11, `V1.S.4` 8) and 10 gone, all at pins that the router reached again, and the other two
     bands and the whole-die rules had not finished when the record was written, so the drop's line is not yet
     decided. The unedited reroute and the drop's baseline were not run through it (run record *Full kit decks on
-    the redrawn layers*).
+    the redrawn layers of the release 2.0 chains*).
 
 ## Running the tests
 
