@@ -36,6 +36,7 @@ noise of the bars, and `bin/abutfix check` only reports. `bin/abutfix characteri
 | `make release-linkctl-full` | the whole full-size chain from an empty `build/`: start, baseline, repair (`RELEASE_ROUNDS`, 3), reroute, replay, judges, bars, stock DRC by place and pictures, with step times in `build/release/times.tsv` | outside CI |
 | `make drc-linkctl` | the flow's KLayout deck on the whole die of start, reroute, repair and baseline, compared by rule and place | outside CI |
 | `make calibrate-spread-linkctl-ci` | the reduced block's start, CI's repair and its unedited reroute, timed at every scene by the tool (`tools/scene_timing.tcl`) and by signoff, with the loss of each figure and the reroute spread (`CALIBRATE_THREADS`, 4) | outside CI |
+| `make fulldrc-linkctl`, `make fulldrc-aead` | each kit's full deck (ASAP7's flow deck with every rule, IHP's `sg13g2_maximal`) on clips of every change below the second metal, its long-reach and density rules on the whole die, and on the engine the whole deck on the whole die as well, compared by rule and place (`FULLDRC_LINKCTL_START`, `_REPAIR`, `_BASELINE` and their `FULLDRC_AEAD_` twins name the layouts) | outside CI |
 | `make aead-start`, `make aead-small-start` | the AEAD engine's full and small configurations through the stock IHP SG13G2 flow (`build/aead`, `build/aead_small`) | outside CI |
 | `make aead-sim`, `make aead-model`, `make aead-flow-check` | the engine's bench on both configurations (in `make test`), its reference model's self-test, and the check of its flow settings and SDC against its document (in `make faults`) | CI |
 | `make check-aead-small`, `make baseline-aead-small` | the small AEAD engine's weakpoints by the IHP deck and table, and the whitespace baseline on its start (`build/aead_small`); each `-aead-small` target has an `-aead` twin for the full configuration | outside CI |
@@ -98,7 +99,7 @@ controller release chain* (tag `v1.0`).
 | baseline | run, legal | 9,532 markers to 9,183: 271 sites of whitespace at the 271 abutments of two cells, 488 cells moved with 420 clock-tree and dont-touch cells locked; the 9,198 weakpoints with fill on one side are left to the stock refill, which places decaps side by side again; signoff frozen passes, setup +149 ps at slow, wirelength 831,404.2 um (`runs/aead-start`) |
 | repair: weakpoints | met | 9,532 markers to 0 in two rounds, no residual; signoff's own-deck check passes (`runs/aead-repair`, *Release chain*) |
 | repair: timing | **not met** by 0.2 ps | setup WNS at slow +150.8 ps against the start's +151.0 and the reroute's +153.6, where the tool's own timing gave +234.2 against +232.9; setup at typical and fast and every hold line pass; 25 of 26 bar lines. Round 1 took back 7 windows and round 2 took back none. The first repair lost 13.5 ps, and the second, with the band counted from the worst slack, 0.3 and 0.4 ps at typical and fast (`runs/aead-repair`) |
-| repair: rules | met | no router, drc, lvs, open or short item new; antenna 0 on start and repair, and no ECO made a new antenna violation; the flow's deck (`sg13g2_minimal.lydrc`, density included) on the whole die by rule and place: 0 new and 0 gone against the start, the same 7 density markers of Metal2 to Metal5 on start, reroute, repair and baseline; the kit's full deck was not run (`runs/aead-repair`) |
+| repair: rules | met | no router, drc, lvs, open or short item new; antenna 0 on start and repair, and no ECO made a new antenna violation; the flow's deck (`sg13g2_minimal.lydrc`, density included) on the whole die by rule and place: 0 new and 0 gone against the start, the same 7 density markers of Metal2 to Metal5 on start, reroute, repair and baseline (`runs/aead-repair`); the kit's full deck (`sg13g2_maximal`) on clips of every change below Metal2, on the whole die for its long-reach and density rules, and whole on the whole die: 0 new and 0 gone, no marker of the cell layers, Metal1 or Via1 on start or repair (`runs/full-deck`) |
 | repair: netlist, placement, wirelength | met | frozen, equiv and placement pass, no cell added, removed or resized; wirelength 831,151.5 um, below the start's 831,203.5 and the baseline's 831,404.2 (`runs/aead-repair`, *Release chain*) |
 | repair: replay | met | signoff frozen, routing and drc against the repair pass (`runs/aead-repair`, *Release chain*) |
 | repair: run time | met | 15 min 56 s and 2.1 GB on 6 threads of a loaded machine; the whole chain from an empty `build/` took 69 min to the judges (`runs/aead-repair`, *Release chain*) |
@@ -172,8 +173,8 @@ Each open target, failing test and part not yet built, with its reason.
    reshaped to clear the start's own `M4.S.5`), the cap 8 and both 12, so both keys stay unset (same run record,
    *Third stock-rule attempt*). The drop's first repair, with the tool as released, gave
    757 new and 637 gone on the whole die (unedited reroute 347 and 425). Three attempts of this release have missed the
-   bar. The whole deck in deep mode did not finish on the full block in an hour, so the cell-layer and
-   `V1` rules are not compared at full size, and `ACTIVE.LUP.1` is never run by these tools.
+   bar. The whole deck in deep mode did not finish on the full block in an hour. The cell-layer, `M1` and
+   `V1` rules are now compared on clips of every change below `M2` (item 31).
 6. **Packed macro-side rows not shown at full size.** The block is built on the first start's floorplan (10 um SRAM
    channels, placement density 0.68), whose routed starts hold few weakpoints in packed segments (3 in run C, 1 in
    run D, where the repair evicted no cell). Packing the
@@ -299,6 +300,15 @@ Each open target, failing test and part not yet built, with its reason.
 30. **The start's judgement of the drop's release chain shared its folder for three minutes** with the judgement of a
     first try that had stopped, and its stale step line was deleted from `times.tsv`. The start's figures equal
     those of the drop's own record (run record *Link controller drop*, *Release chain of the drop*).
+31. **Full deck on the redrawn layers.** `make fulldrc-linkctl` and `make fulldrc-aead` run each kit's full deck on
+    clips of a whole-die XOR below the second metal and its long-reach and density rules on the whole die, and the
+    bars read the result as `rules/full_deck`. On the engine's release chain the maximal deck gives 0 new and 0 gone
+    on clips, on the whole-die rules and whole on the whole die. On the drop the ASAP7 deck in deep mode is slow on
+    the clips, which cover 76.5% of the die: the band of rows 90 to 125 um finished on start and repair and gives 19
+    new markers (`M1.S.2` 11, `V1.S.4` 8) and 10 gone, all at pins that the router reached again, and the other two
+    bands and the whole-die rules had not finished when the record was written, so the drop's line is not yet
+    decided. The unedited reroute and the drop's baseline were not run through it (run record *Full kit decks on
+    the redrawn layers of the release 2.0 chains*).
 
 ## Running the tests
 
