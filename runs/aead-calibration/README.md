@@ -202,6 +202,120 @@ Not checked or not run for this section:
   cases.
 * The search keeps a clean gap between unmoved cells as it was, even where another chain would hold more Metal1.
 
+## Second calibration, timing on signoff's scale
+
+The tool's scene timing now scales the extracted capacitance to each corner's RC (`cap_scale slow 1.12`, `cap_scale
+fast 0.88`), which moved its setup slack at the slow corner by about 84 ps (run record *Timing correlation with
+signoff*). The batch prediction adds to the measured slack the difference of two placement estimates, which are not
+scaled, so its error against the scaled measurement could change, and the three margins were calibrated again on the
+same start before any engine repair with the new tool. No figure of the full configuration set them.
+
+The start is the one of the first calibration, copied unchanged from an earlier build folder into `build/aead_small`:
+`6_final.odb` SHA-256 `0425f62b…cdb6f`, and `make check-aead-small` again gives 10,999 markers on 10,485 weakpoints
+(13 s). The tool is that of main at `a532407`, with `blocks/aead/abutfix.cfg` as that commit holds it. The calibration
+repair ran on a copy of it with the first calibration's temporary margins (`guard_band_ns` 0.05, `reroute_spread_ns`
+0, `prediction_margin_ns` 0.002), given as `AEAD_REPAIR_CONFIG`. Its other keys are the current ones, among them
+`cap_scale` and `change_error_ns` 0.00001, which the first calibration did not have. Every run used 4 threads of a
+machine loaded to about 12 by a full-size run, and signoff `-j 4`.
+
+| Step | Command | Result | Time |
+|---|---|---|---|
+| calibration repair | `make repair-aead-small AEAD_ROUNDS=2 AEAD_THREADS=4 AEAD_REPAIR_CONFIG=...` | round 1: 1,062 windows, 1,061 routed in one ECO (detailed route 310 s, violations 869, 331, 368, 2, 0), committed with no window named. Round 2 rejected the last window in three prediction passes. Exit 1 with 2 `TIMING` residuals, in the window of the first calibration | 8 min 22 s, 1.8 GB |
+| unedited reroute | `make reroute-aead-small` | the repair's 1,028 nets, 0 violations left, ECO 308 s, 10,999 markers | about 5 min |
+| judges | `make judge-aead-small-{start,reroute,repair} AEAD_CHECKS=timing` | `slack` fails on all three, because the start misses setup at slow | 52 to 56 s each |
+| tool's timing | `tools/scene_timing.tcl` on start, reroute and repair, then `tools/reroute_spread.tcl` | `spread_second.txt` | 10 s a database |
+| endpoints | `sta_endpoints.py` on signoff's `sta.tsv` of each scene, then `slack_spread.py` | `endpoint_spread_second.tsv` | seconds |
+
+`tools/correlate.tcl` compared the tool with signoff on the start and the calibration repair, endpoint by endpoint.
+Every endpoint agrees at every scene (largest difference 0.0 ps), and the change error within the band is 0.002 ps,
+so on this block the tool now measures what signoff measures.
+
+### Figures
+
+The prediction's error in round 1 (`report.json`, `calibration`), in ps:
+
+| Scene | First: median, 95th percentile, worst | Second: median, 95th percentile, worst |
+|---|---|---|
+| func/slow | 9.5, 44.5, 96.3 | 9.4, 35.5, 106.3 |
+| func/typical | 7.1, 28.0, 61.1 | 6.3, 20.1, 60.9 |
+| func/fast | 5.9, 16.9, 54.1 | 4.3, 12.4, 50.1 |
+| sinks | 2,709 | 2,710 |
+
+The worst error at slow rose by 10 ps (10%), close to what the unscaled estimate against the scaled measurement
+allows (12%). The median and the 95th percentile fell at every corner, typical too, whose capacitance is not scaled.
+That fall was not traced. The repairs differ in the tool between the two runs (rounds as transactions, the port
+budgets' reference register), and in their moves (flip 132, shift 236 and push 34 in round 1's solve, against 130, 234 and 32).
+
+The unedited reroute against the start, as the tool and signoff measure each (`spread_second.txt`). Hold is unchanged
+at every corner, and setup gains 0.1 to 0.2 ps at typical and fast.
+
+| Slow corner | Start | Reroute | Loss, tool | Loss, signoff |
+|---|---|---|---|---|
+| setup WNS (ns) | -0.3048 | -0.3053 | 0.5 ps | 0.455 ps |
+| setup TNS (ns) | -1.576 | -1.579 | 3.0 ps | 3.0 ps |
+
+```
+reroute_spread: tool's largest loss 0.0030 ns (setup_tns_ns at func/slow), so reroute_spread_ns 0.0030
+reroute_spread: signoff's largest loss 0.003000 ns (setup_tns_ns at func/slow)
+```
+
+Endpoint by endpoint at the slow corner, by signoff (ps). The first calibration's lists were timed again with
+`endpoint_slack.tcl` from signoff's SPEF, and the second's are signoff's own `sta.tsv` lines. Both give signoff's
+worst slack.
+
+| Against the start | Reroute setup | Reroute hold | Repair setup | Repair hold |
+|---|---|---|---|---|
+| endpoints changed (first / second) | 3,652 / 3,625 | 2,749 / 2,736 | 3,697 / 3,663 | 2,822 / 2,850 |
+| 95th percentile of the change | 21.9 / 17.6 | 15.6 / 15.8 | 41.3 / 32.0 | 14.2 / 12.9 |
+| largest loss | 31.6 / 31.6 | 21.7 / 21.7 | 36.0 / 37.9 | 51.7 / 51.7 |
+| largest gain | 39.5 / 39.5 | 18.1 / 14.3 | 106.8 / 106.8 | 25.8 / 25.8 |
+
+The calibration repair ends at setup WNS -0.2945 ns and TNS -1.525 ns at slow by signoff (start -0.3048 and -1.576),
+with hold unchanged and setup at typical and fast above the start.
+
+### Runs with the new values
+
+The rule applied to the calibration run alone puts `guard_band_ns` at 0.11 ns. The repair was then run with 0.11 and
+with 0.13 (`bin/abutfix repair` on the same start, 2 rounds, 4 threads, into separate folders). A wider band puts
+a penalty on more cells, so the solve chose other moves, 33 more nets were rerouted, and the prediction's worst
+error moved with the batch:
+
+| Run | `guard_band_ns` | Moves applied (flip, shift, push) | Rerouted nets | Error at slow: median, 95th percentile, worst | Worst at typical, fast | Setup WNS, TNS at slow (tool) | Time |
+|---|---|---|---|---|---|---|---|
+| calibration | 0.05 | 132, 234, 34 | 1,028 | 9.4, 35.5, 106.3 ps | 60.9, 50.1 ps | -0.2945, -1.5248 ns | 8 min 22 s |
+| new values | 0.11 | 133, 241, 38 | 1,061 | 9.6, 38.0, 122.2 ps | 61.2, 39.8 ps | -0.2964, -1.5397 ns | 8 min 21 s |
+| new values | 0.13 | 133, 240, 37 | 1,061 | 10.1, 37.5, 120.7 ps | 62.0, 39.8 ps | -0.2963, -1.5389 ns | 7 min 38 s |
+
+Each run committed round 1 with no window named and left the same two `TIMING` residuals, and each is above the
+start in the tool's timing, which agrees with signoff's. With 0.11 the worst error (122.2 ps) lay above the band, so
+that value would contradict its own rule. With 0.13 the worst error of the run stayed below the band.
+
+### Values
+
+| Setting | First calibration | Second calibration | Derivation |
+|---|---|---|---|
+| `guard_band_ns` | 0.1 | 0.13 | the smallest 10 ps step above the prediction's worst error in all three runs (106.3, 122.2 and 120.7 ps at slow). It also covers the repair's largest endpoint loss, 51.7 ps of hold at slow |
+| `prediction_margin_ns` | 0.01 | 0.01, unchanged | the calibration run's median error at slow, 9.4 ps, rounded up. The runs with wider margins gave 9.6 and 10.1 ps |
+| `reroute_spread_ns` | 0.003 | 0.003, unchanged | the largest loss of worst or total slack at any scene from the start to the unedited reroute: setup TNS at slow, 3.0 ps by signoff and by the tool |
+
+`make correlate-aead` was run again on the engine's start and release repair (the release chain's kept databases,
+read in place, with signoff's output in this build folder) to check `change_error_ns` against the wider band, which it only reads: 0.002 ps within 130 ps, within the
+limit of 0.01 ps. The engine's figures set no margin.
+
+### What was not run or is open
+
+* The runs with 0.11 and 0.13 were not rerouted or judged by signoff. Their slack figures are the tool's own, which
+  agree with signoff's on the calibration repair endpoint by endpoint.
+* No replay, baseline, bars or kit DRC ran in this calibration, because none of them bears on the three figures.
+  The judges ran the timing check only.
+* The guard band rests on three batches, whose worst errors spread over 16 ps. A fourth batch can exceed 130 ps. The
+  engine's release repair, with the old timing, had a worst error of 294.6 ps at slow, so the band does not bound the
+  error of a full-size batch either (known issue 3 of the README).
+* The prediction's median is close to the margin (10.1 ps with the new values). The margin was not raised, because
+  it is a loss allowance and a higher value would let more loss through.
+* The calibration start still fails setup at slow, as in the first calibration.
+* The fall of the median and 95th percentile between the two calibrations was not traced.
+
 ## Files
 
 | File | What it holds |
@@ -211,3 +325,6 @@ Not checked or not run for this section:
 | `slack_spread.py` | the change of endpoint slack between two such lists |
 | `endpoint_spread.tsv` | generated by `slack_spread.py`: reroute, repair and baseline against the start at each corner |
 | `metal1_density.py` | Metal1 density of a whole layout, measured as the flow deck's `M1.j/k` does |
+| `sta_endpoints.py` | endpoint setup and hold slack of one scene from signoff's `sta.tsv`, in the form that `slack_spread.py` reads |
+| `endpoint_spread_second.tsv` | generated by `slack_spread.py` from `sta_endpoints.py` lists: the second calibration's reroute and repair against the start |
+| `spread_second.txt` | `tools/reroute_spread.tcl` on the second calibration's start and reroute, by the tool and by signoff |
