@@ -695,18 +695,22 @@ half a minute (run record *IHP SG13G2 pair table*).
 
 The kit's timing settings in ``blocks/aead/abutfix.cfg`` were calibrated on the AEAD engine's small configuration
 (``aead_small``, 20,196 placed cells at 8.0 ns), before the full configuration's start was frozen, so that no figure
-of that start sets them (run record *AEAD engine calibration on the small configuration*). The repair that gave the
-figures ran with the link controller's values of the time (0.05, 0 and 0.002 ns). ``reroute_spread_ns`` is 0.003 ns, the largest
-loss of worst or total slack at any scene from the start to the unedited reroute of the repair's 1,024 nets, as
-signoff judged both: the total setup slack at the slow corner fell from -1.576 to -1.579 ns, and no other figure fell
-by more than 0.5 ps. Endpoint by endpoint the same reroute moved setup slack at the slow corner by up to 31.6 ps
-(95th percentile 21.9 ps), in both directions, but the bars and the round's judgement read the worst and total figures.
-``prediction_margin_ns`` is 0.01 ns, the median error of the batch prediction at the slow corner (9.5 ps over 2,709
-sinks, against 7.1 ps typical and 5.9 ps fast), because a predicted loss below it cannot be told from the
+of that start sets them (run record *AEAD engine calibration on the small configuration*). They were calibrated again
+on the same start once the tool's timing was brought onto signoff's scale (same record, *Second calibration, timing
+on signoff's scale*). The repair that gives the figures runs with the link controller's earlier values (0.05, 0 and
+0.002 ns) and is rerouted without moves and judged by signoff. ``reroute_spread_ns`` is 0.003 ns, the largest loss
+of worst or total slack at any scene from the start to the unedited reroute of the repair's 1,028 nets: the total
+setup slack at the slow corner fell from -1.576 to -1.579 ns by signoff and by the tool alike, and no other figure
+fell by more than 0.5 ps. Endpoint by endpoint the same reroute moved setup slack at the slow corner by up to 31.6 ps
+(95th percentile 17.6 ps), in both directions, but the bars and the round's judgement read the worst and total
+figures. ``prediction_margin_ns`` is 0.01 ns, the median error of the batch prediction at the slow corner (9.4 ps over
+2,710 sinks, against 6.3 ps typical and 4.3 ps fast), because a predicted loss below it cannot be told from the
 prediction's own error. That error is about three times ASAP7's, so the link controller's 2 ps would reject moves for
-losses that the prediction cannot resolve. ``guard_band_ns`` is 0.1 ns, just above the prediction's worst error at
-any scene (96.3 ps at the slow corner). It therefore also covers the largest loss that the repair caused at any
-endpoint (51.7 ps of hold at the slow corner).
+losses that the prediction cannot resolve. ``guard_band_ns`` is 0.13 ns, above the prediction's worst error at any
+scene. That error was 106.3 ps at the slow corner in the calibration repair, and 122.2 and 120.7 ps in repairs of the
+same start with 0.11 and 0.13 ns, because a wider band changes the batch. The band therefore also covers the largest
+loss that the repair caused at any endpoint (51.7 ps of hold at the slow corner). Before the timing was scaled the
+same procedure gave 0.1 ns (worst error 96.3 ps), and the spread and the margin did not change.
 
 Run time and quality
 --------------------

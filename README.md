@@ -93,7 +93,7 @@ controller release chain* (tag `v1.0`).
 |---|---|---|
 | RTL and bench | built | AES-128-GCM, U = 1, d = 16, tower S-box; bench against the reference model with the standards' known-answer vectors, stalls, back-pressure, tag mismatch, key change, mid-traffic reset, first cycle after reset; 21 runs pass; signoff coverage 218 of 218 lines, mutants 29 of 30 (*AEAD engine*) |
 | size | **not met** | 20,753 cells after synthesis against about 25,000; small configuration 17,764 against a few thousand (known issue 9) |
-| calibration (small configuration) | run | 10,999 markers to 2 `TIMING`; IHP margins set from it before the start was frozen: `guard_band_ns` 0.1, `reroute_spread_ns` 0.003, `prediction_margin_ns` 0.01 (`runs/aead-calibration`) |
+| calibration (small configuration) | run twice | 10,999 markers to 2 `TIMING`; IHP margins set from it before the start was frozen: `guard_band_ns` 0.1, `reroute_spread_ns` 0.003, `prediction_margin_ns` 0.01. Run again with the timing on signoff's scale: prediction's worst error 106.3 ps at slow (122.2 and 120.7 ps in repairs with the new values), median 9.4 ps, reroute loss 3.0 ps of setup TNS by the tool and by signoff, so `guard_band_ns` 0.13 and the other two unchanged (`runs/aead-calibration`, *Second calibration, timing on signoff's scale*) |
 | start | frozen | 8.0 ns, the fastest trial met: setup +151 ps at slow, hold +72 ps at fast, 23,422 placed cells at 62.4%, 9,532 deck markers on 9,060 weakpoints, 5 packed segments holding none, 0 antenna, router or kit DRC violations (`runs/aead-start`) |
 | baseline | run, legal | 9,532 markers to 9,183: 271 sites of whitespace at the 271 abutments of two cells, 488 cells moved with 420 clock-tree and dont-touch cells locked; the 9,198 weakpoints with fill on one side are left to the stock refill, which places decaps side by side again; signoff frozen passes, setup +149 ps at slow, wirelength 831,404.2 um (`runs/aead-start`) |
 | repair: weakpoints | met | 9,532 markers to 0 in two rounds, no residual; signoff's own-deck check passes (`runs/aead-repair`, *Release chain*) |
