@@ -361,7 +361,12 @@ README names; *open* means it is not built or not run yet, and the README's know
        replay of 215 moves). Clips drawn around moved cells and changed fill never see them.
      - serious
      - Clips come from a whole-die XOR of the start and the final layout on the layers below second metal.
-     - COVER_R23
+     - ``full_drc.planted_faults_are_new`` and ``full_drc.ihp_planted_faults_are_new`` (a cell shifted a few
+       nanometres into its neighbour and a via moved off its landing, both reported new) and
+       ``full_drc.border_markers_left_out``; the full decks on the clips of both blocks' release 2.0 repairs (run
+       record *Full kit decks on the redrawn layers of the release 2.0 chains*): the engine 0 new and 0 gone, the drop decided in one band of rows
+       only (19 new, 10 gone on ``M1.S.2`` and ``V1.S.4``). Open: the drop's other bands and baseline, and the
+       repairs of this release.
    * - R24
      - A round that leaves a new antenna violation on a reshaped neighbour (``antenna_new_left``) or a router
        violation is committed, because the commit judges timing only.
@@ -386,7 +391,8 @@ README names; *open* means it is not built or not run yet, and the README's know
        hour.
      - minor
      - Each rule gets its own margin, and long-reach and density rules run on the whole die on their few layers.
-     - COVER_R26
+     - the full-deck run record (*Full kit decks on the redrawn layers of the release 2.0 chains*, sections "Rules and margins" and "Engine"):
+       each rule's margin from its own reach, long-reach and density rules on the whole die, with their run times.
    * - R27
      - The plan put the drop's loss at 16.3 ps. That is the loss against the unedited reroute (+28.2 ps); against the
        start (+28.5 ps) it is 16.6 ps.
