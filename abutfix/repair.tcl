@@ -15,7 +15,7 @@ namespace eval abutfix::repair {
     variable rounding_ns 0.0001
     variable window_log {}
     variable evict_serial 0
-    variable residual_reasons {FIXED_PAIR NO_LEGAL_MOVE SEARCH_LIMIT TIMING ROUTE TABLE_MISS ROUND_LIMIT}
+    variable residual_reasons {FIXED_PAIR NO_LEGAL_MOVE SEARCH_LIMIT TIMING ROUTE TABLE_MISS ROUND_LIMIT BUDGET}
     variable excused {FIXED_PAIR NO_LEGAL_MOVE}
 }
 

@@ -325,10 +325,13 @@ proc residual_case {} {
     return $lines
 }
 
-proc residual_changes {name {skip {}}} {
+proc residual_changes {name {skip {}} {reasons {}}} {
     set lines [lsearch -all -inline -regexp [split [read_file [output changes.tsv]] \n] {^(#|start_db|table|deck|dbu_per_um)}]
     foreach line [residual_case] {
         lassign $line x y left right reason detail
+        if {[dict exists $reasons "$left $right"]} {
+            set reason [dict get $reasons "$left $right"]
+        }
         if {"$left $right" ne $skip} {
             lappend lines [join [list accept $reason $left $right $x $y $detail] \t]
         }
@@ -371,6 +374,19 @@ test replay_counted_residuals {
     progress "replay kept [llength $expected] accepted weakpoints and timed [dict size $slack] scenes"
 } -broken {
     wrap replayed_residuals {out} {return [lrange [@ORIGINAL@ $out] 1 end]}
+}
+
+# A weakpoint that the time budget left is accepted and kept like the others
+test replay_budget_residual {
+    set out [scratch replay_budget]
+    file delete -force $out
+    set result [abutfix_run [scratch replay_budget.log] replay -config $::config -db [dict get [repair] db] \
+        -changes [residual_changes budget {} {{p q} BUDGET}] -out $out]
+    check_equal [dict get $result status] 1 "exit status of the replay"
+    set reasons [lmap line [replayed_residuals $out] {lindex $line 5}]
+    check_equal [lsort $reasons] {BUDGET ROUTE TIMING} "reasons in the replay's residual list"
+} -broken {
+    wrap residual_changes {name {skip {}} {reasons {}}} {return [@ORIGINAL@ $name $skip {{p q} NO_SUCH_REASON}]}
 }
 
 # The pair c|d has no accept line, so its match is new and the replay must fail and write nothing
