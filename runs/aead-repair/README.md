@@ -199,3 +199,59 @@ loss is below what the tool's extraction resolves against signoff's.
 ![repair placement of the release chain](placement_release_repair.png)
 
 Not run: the kit's full deck, signoff's logic checks (which the ECO cannot change).
+
+## Repair with rounds as transactions, first run as it came
+
+`make frozen-aead FROZEN=<release 2.0 chain's build/> AEAD_THREADS=6` ran in a clone of commit `52e3d5c` on the
+frozen start of the release chain above (SHA-256 `1e5bc2d3...`), with its baseline and the start's and baseline's
+signoff judgements taken from that chain. The tool times each scene on signoff's scale (run record *Timing
+correlation with signoff*), its rounds are transactions (*abutfix specification*, Rounds), and the kit's margins are
+those of the second calibration (`guard_band_ns` 0.13, run record *AEAD engine calibration on the small
+configuration*). The machine ran the drop's repair, CI and a full-deck run beside it (load 15 to 30 on 15 cores).
+Nothing was changed for this block before the run.
+
+| Round | Route | Windows | Named (timing, coupling, rules) | Worst loss against the start | ECO + check | Outcome |
+|---|---|---|---|---|---|---|
+| 1 | 1 | 1,200 | 1 (0, 1, 0) | 1.5 ps, setup at typical | 349 + 29 s | |
+| 1 | 2 | 1,199 | 0 | 0 | 519 + 37 s | committed: 9,060 weakpoints to 1 |
+| 2 | 1 | 1 | 0 | 2.7 ps, setup at slow | 357 + 22 s | dropped: a loss of 5.9 ps against round 1's database with no window named |
+
+Round 2 moved the two cells of the one weakpoint left and lost 5.9 ps of setup at slow against round 1's database,
+on a path that no moved cell is on: the detailed router reshaped it while it swept the die. The round was dropped,
+and since its batch would have been the same again, the repair ended. Round 1's database is handed back, with one
+`TIMING` residual whose detail gives both states tried:
+
+    684.480  635.040  m1_tip  _27998_  place7072  TIMING  r1 flip place7072, shift output846: setup func/typical -1.5 ps;
+        r2 shift place7072, shift output846: round dropped, loss of 5.9 ps with no window named exceeds the spread
+
+`bars_transaction.txt`: 25 of 27 lines pass.
+
+| Bar | Release 2.0 chain | This run |
+|---|---|---|
+| weakpoints | met, 9,532 to 0 | **not met**, 9,532 to 1 (the `TIMING` residual above) |
+| setup WNS at slow | **not met**, +150.8 ps against +151.0 | met, +154.2 ps against +151.0 (reroute +153.4) |
+| setup WNS at typical and fast | met | met, +835.9 and +1,092.1 ps against +835.6 and +1,091.9 |
+| hold WNS, every corner | met | met, equal to the start at every corner |
+| rules (signoff, antenna, flow deck on the whole die) | met | met: 0 new and 0 gone by place, antenna 0 on both |
+| rules, full deck (`rules/full_deck`) | not run | **not decided**: the line fails because `make fulldrc-aead` had not finished when the bars ran |
+| netlist, placement | met | met |
+| wirelength | met, 831,151.5 um | met, 831,116.8 um (start 831,203.5, baseline 831,404.2, reroute 831,209.2) |
+| replay | met | signoff frozen and routing pass against the repair; its drc fails only on the own-deck marker of the one residual, which the replay lists with the same reason and detail |
+
+The tool's own figures and signoff's agree on every line of the final database (setup at slow +154.2 ps by both).
+
+| Step (`build/frozen/aead/times.tsv`) | Seconds |
+|---|---|
+| repair (start 30, solve 37, prediction 58, three routes 1,225, checks 87) | 1,461 |
+| unedited reroute and replay | 696 |
+| judges of reroute, repair and replay, two at a time | 1,168 |
+| flow deck on the whole die, compared by place | 456 |
+
+The repair took 24 min 21 s of its 120-minute budget and 2.1 GB. The prediction's worst error at slow was 368 ps
+over 2,432 sinks (median 10.5 ps), above the guard band of 130 ps that the small configuration's error set.
+
+![placement of the repair](placement_transaction_repair.png)
+
+What failed or was not run: the weakpoint bar misses one residual, because a route of one window reshaped a path that
+no moved cell is on and no later round was allowed to route the same batch again; the full deck's line was not
+decided in the chain; the baseline was not run again.
