@@ -433,3 +433,48 @@ many sinks, and a move of one sink of a 71-pin net reroutes all of it. The fix i
 now judged after its route, and a route that loses names the windows on the lost path's nets (windows 2, 4 and 5 on
 `net7806`) and is routed again without them (*abutfix specification*, Rounds). Not done: a penalty that grows with the
 fanout of a moved cell's nets, which would steer the solver away from such sinks before the route.
+
+## Repair with rounds as transactions, first run as it came
+
+`make frozen-linkctl FROZEN=<release 2.0 drop chain's build/>` ran in a clone of commit `a532407` on the drop's frozen
+start (the release chain's `build/linkctl`), with that chain's baseline and the start's and baseline's signoff
+judgements. The tool times each scene on signoff's scale (run record *Timing correlation with signoff*), its rounds
+are transactions (*abutfix specification*, Rounds), `reroute_spread_ns` is 0.9 ps (run record *Reduced link
+controller repair*, section "Reroute spread of the reduced block") and the budget is the default of 120 minutes, on
+14 threads. The engine's repair, two CI runs and a full-deck run shared the machine (load 15 to 34 on 15 cores).
+Nothing was changed for this block before the run.
+
+| Round | Route | Windows | Named (timing, coupling) | Worst loss against the start | ECO + check | Outcome |
+|---|---|---|---|---|---|---|
+| 1 | 1 | 1,369 | 83 (10, 73) | 12.7 ps | 983 + 65 s | |
+| 1 | 2 | 1,286 | 15 (0, 15) | 0.2 ps | 1,281 + 63 s | |
+| 1 | 3 | 1,271 | 8 (1, 7) | 0.4 ps | 855 + 116 s | dropped: 8 windows named after the second re-route |
+| 2 | 1 | 1,369 | 108 (16, 92) | 3.6 ps | 1,008 + 80 s | |
+| 2 | 2 | 1,261 | 0 | 0 | 1,116 + 66 s | committed: 2,071 weakpoints to 186 |
+| 3 | | | | | | not started: 105.6 of 120 minutes used, and a route and a re-route take about 44.8 |
+
+Round 2's database is handed back. In the tool's timing, which agrees with signoff's endpoint by endpoint on this
+kit, no figure is below the start's: setup WNS at SS +28.7 ps against +28.5, hold at SS +21.9 against +21.5, hold at
+FF +15.3 and +13.8 ps (func and loopback), equal to the start's. The repair left 188 deck markers on 186 weakpoints:
+64 `TIMING` (windows named in every route that tried them) and 122 `BUDGET`. Wirelength is 168,194.9 um by the
+tool (start 168,332.0). It took 1 h 45 min 57 s and 14.5 GB, against the 60-minute aim, which is missed.
+
+The round did not converge in three routes because each route rips up other nets and some path always loses a
+little. After the first route the losses of the paths that named windows were small: the second and third routes
+lost at most 0.2 and 0.4 ps against the start, below the calibrated spread of 0.9 ps, and named 15 and 8 windows,
+most by coupling alone. The `TIMING` details show that: 48 of the 128 losses listed are 0.2 ps, and 18 each are 3.6
+and 12.7 ps. A detailed route took 14 to 21 minutes on the loaded machine, so two rounds of two and three routes
+used the budget. The second round's second route named nothing and was committed.
+
+| Figure | Release 2.0 chain (`fdad3e9`) | This run (`a532407`) |
+|---|---|---|
+| deck markers left | 0 | 188 (64 `TIMING`, 122 `BUDGET`) |
+| setup WNS at SS, tool's timing | +11.9 ps | +28.7 ps (start +28.5) |
+| hold WNS at SS and loopback/FF, tool's timing | +20.9 and +13.2 ps | +21.9 and +13.8 ps (start +21.5 and +13.8) |
+| routed rounds, routes | 3, 3 | 2 (one dropped), 5 |
+| repair time | 46 min 29 s | 1 h 45 min 57 s (budget 120 minutes) |
+
+The reroute and replay stopped at once on the first run: the change list carried `accept BUDGET` lines, which the
+change list reader did not take. The reader was fixed in `d6857ea` (test `repair.replay_budget_residual`), and the
+chain went on from the reroute at that commit; the repair's code is the same in both commits. The signoff judgements,
+bars and the whole-die comparison of this run were still running when this record was written.
