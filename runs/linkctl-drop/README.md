@@ -466,11 +466,11 @@ most by coupling alone. The `TIMING` details show that: 48 of the 128 losses lis
 and 12.7 ps. A detailed route took 14 to 21 minutes on the loaded machine, so two rounds of two and three routes
 used the budget. The second round's second route named nothing and was committed.
 
-| Figure | Release 2.0 chain (`fdad3e9`) | This run (`a532407`) |
+| Figure | Release 2.0 chain (`fdad3e9`), by signoff | This run (`a532407`), by the tool |
 |---|---|---|
 | deck markers left | 0 | 188 (64 `TIMING`, 122 `BUDGET`) |
-| setup WNS at SS, tool's timing | +11.9 ps | +28.7 ps (start +28.5) |
-| hold WNS at SS and loopback/FF, tool's timing | +20.9 and +13.2 ps | +21.9 and +13.8 ps (start +21.5 and +13.8) |
+| setup WNS at SS | +11.9 ps | +28.7 ps (start +28.5) |
+| hold WNS at SS and loopback/FF | +21.3 and +13.6 ps | +21.9 and +13.8 ps (start +21.5 and +13.8) |
 | routed rounds, routes | 3, 3 | 2 (one dropped), 5 |
 | repair time | 46 min 29 s | 1 h 45 min 57 s (budget 120 minutes) |
 
