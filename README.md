@@ -59,6 +59,15 @@ from `e9c0a04` only in an eviction rule that the drop's repair never reached (ru
 *Release chain of the drop*). Each line names its run record. Release 1.0's figures stay in the run record *Link
 controller release chain* (tag `v1.0`).
 
+Since release 2.0, main carries the work toward release 2.1, which is not made: each round is a transaction that
+commits only a route that holds timing and rules, the tool times every scene on signoff's scale, a repair with
+residuals can be replayed, and each kit's full deck runs on the layers that a repair redraws. Their first full-size
+runs on the frozen starts, as they came: the engine at commit `52e3d5c` met every timing line and left one `TIMING`
+residual (25 of 27 bars, run record *AEAD engine repair*, *Repair with rounds as transactions, first run as it
+came*), and the drop at commit `a532407` held every timing line in the tool's figures but left 186 weakpoints when
+its time budget ran out (run record *Link controller drop*, same section; its judgements were still running at
+commit time). Run D was not run with this tool. The release 2.0 figures below stay as they were.
+
 ### Decks, tables, tests and CI
 
 | Deliverable | State | Figure and run |
@@ -67,9 +76,13 @@ controller release chain* (tag `v1.0`).
 | pattern deck (IHP SG13G2) | frozen | SHA-256 `b9c1bd25a40eaef94673205d459e51891f0cfca8ea3a9d2829bde43e9cda1696`, recorded here before any flow or tool run used it; `cont_cluster` flags 5.80% and `m1_tip` 1.57% of the library's ordered pairs (7.09% either); 58 deck tests pass, 15 planted deck faults caught (`make deck-faults-sg13g2`); *IHP SG13G2 abutment pattern deck* (`doc/deck_sg13g2.rst`) |
 | pair table (ASAP7) | built | 848 masters, 431 profiles, `m1_tip` flags 5.133% of ordered pairs, `v0_cluster` none; sample of 7,000 boundaries agrees (`runs/table-asap7`) |
 | pair table (IHP SG13G2) | built | 84 masters, 310 profiles, 7.086% of ordered pairs flagged, 26 s on 3 threads; agrees with the deck on all 56,448 ordered pairs and on samples of stacked rows and three-cell chains (`runs/table-sg13g2`) |
-| unit, end-to-end and deck tests | pass, one known miss | 238 unit and end-to-end tests pass and `eco_gaps.full_block_refused` is a listed miss (known issue 12); 39 ASAP7 and 58 IHP deck tests and 21 engine bench runs pass (`make test`, CI run 18) |
-| planted faults | all caught | 20 active of 25 rows caught, 5 shown equivalent, among them a changed derate in the engine's SDC caught by `make aead-flow-check` (CI run 18) |
-| CI time | met | 839 s (14.0 min) for 7 of 7 steps on a clean clone of `ae2238a` with an empty home, after the release chains had ended (CI run 19); later commits change documents only. 775 s on an idle machine for `687d835` (CI run 16). CI run 18 of `e9c0a04`, beside both release chains (load 20 to 30), passed 7 of 7 in 1,120 s: tests 243 s beside the flow 653 s, then repair 390 s and signoff 77 s beside the faults 417 s. CI run 17 failed five repair and packed tests on the eviction rule, fixed in `e9c0a04` (`runs/linkctl-ci-repair`) |
+| unit, end-to-end and deck tests | pass, one known miss | 278 unit and end-to-end tests pass and `eco_gaps.full_block_refused` is a listed miss (known issue 12); 39 ASAP7 and 58 IHP deck tests and 21 engine bench runs pass (`make test`, CI run 21) |
+| planted faults | all caught | 20 active of 25 rows caught, 5 shown equivalent (CI run 21); the row F16 follows the start's worst slack into the naming of losing windows, where the rewrite of the round loop moved it |
+| CI time | **not met** on a loaded machine | 1,710 s (28.5 min) for 7 of 7 steps on a clean clone of `1a5736a` with an empty home, beside two full-size repairs and a full-deck run (load 20 to 34): tests 494 s beside the flow 955 s, then repair 609 s and signoff 146 s beside the faults 589 s (CI run 21). CI run 20 of `1723beb` failed its faults step, because row F16's line had moved (fixed). 839 s on a quieter machine for `ae2238a` (CI run 19) |
+| rounds as transactions | built | 11 end-to-end tests of named windows, re-routes, dropped rounds, the spread, the change error, the budget and the IHP neighbour's antenna (`rounds`, `rounds_judge`, `rounds_rules`), each seen to fail on the release 2.0 tool; the drop's round 3 prediction miss traced to the whole reroute of a 71-pin select net (`runs/linkctl-drop`, *Round 3's prediction miss traced*) |
+| timing on signoff's scale | met on both kits | the engine's 82 ps offset at slow was nominal capacitance (84.1 ps) and the SDC read before the parasitics (-2.2 ps); after the fix the tool equals signoff on every endpoint of start and repair of both blocks, change error within the guard band 0.002 ps (IHP) and 0 (ASAP7), set as `change_error_ns` (`runs/timing-correlation`) |
+| replay with residuals | built | every residual is an accept line with its reason and detail, replay keeps the residual list and times every scene; the engine's replay kept its `TIMING` residual with the same detail, and signoff frozen and routing pass against the repair (`runs/aead-repair`, *Repair with rounds as transactions*) |
+| full deck on the redrawn layers | engine met, drop open | ASAP7's flow deck with every rule and IHP's `sg13g2_maximal` on clips of a whole-die XOR below the second metal, long-reach and density rules on the whole die; planted faults caught; the engine's release 2.0 repair 0 new and 0 gone, the drop decided in one band of rows only (known issue 31, `runs/full-deck`) |
 
 ### Link controller on ASAP7
 
@@ -83,6 +96,7 @@ controller release chain* (tag `v1.0`).
 | drop: first repair, tool as released | run, 29 of 37 bars | 2,100 markers to 0, no residual; frozen, equiv, placement, routing and wirelength (168,165.8 um) pass; setup WNS at SS 14.1 ps below the unedited reroute (the second round's re-solve), hold at loopback/FF 1.6 ps; 757 new stock markers on the whole die (reroute 347) (`runs/linkctl-drop`, *First repair, with the tool as released*) |
 | drop: second repair, tool of `ebac5d1` | **not met**, 28 of 37 bars | three rounds: the coupling take-back took back 181, 100 and 53 windows and left 14 weakpoints as `TIMING`; setup WNS at SS 7.1 ps below the unedited reroute (first repair 14.1), hold at loopback/FF 0.9 ps; frozen, equiv, placement, routing and wirelength (168,199.3 um) pass; the replay refuses the change list (known issue 22) (`runs/linkctl-drop`, *Second repair, with this release's tool*) |
 | drop: release chain | **not met**, 31 of 37 bars | 2,100 markers to 0 in three rounds, no residual; the direction-weighted take-back took back 83, then 31 windows, and round 3 left 26 in place; setup WNS at SS +11.9 ps against the start's +28.5 and the reroute's +28.2; hold WNS at SS and loopback/FF 0.6 and 1.0 ps below the reroute; frozen, equiv, placement, routing, replay and wirelength (168,166.8 um, below the baseline's 168,225.5) pass; flow deck on the whole die 704 new and 629 gone (reroute 331 and 418); 46 min 29 s and 14.4 GB on 14 threads (`runs/linkctl-drop`, *Release chain of the drop*) |
+| drop: repair with rounds as transactions | **not met**, first run as it came | round 1 dropped after three routes that named 83, 15 and 8 windows, round 2 committed its second route; 2,071 weakpoints to 186 (64 `TIMING`, 122 `BUDGET`, round 3 not started in the 120-minute budget); in the tool's timing, which equals signoff's on this kit, every line at or above the start (setup at SS +28.7 ps against +28.5); 1 h 46 min and 14.5 GB; signoff judgements and bars not yet recorded (known issue 32, `runs/linkctl-drop`, *Repair with rounds as transactions, first run as it came*) |
 | stock-rule bar | **not met**, three attempts | on the reduced block the plain ECO gave 24 new markers, the clip check and the held wires more, the router keep-out for `M4.S.5` 24 (none of that rule) and the ECO's layer cap 8; the keys stay unset (known issue 5, `runs/linkctl-ci-repair`) |
 | packed macro-side rows | **not met** | run D holds 1 weakpoint in 12 packed segments and the drop 0 in 2; the packed floorplan failed the stock flow three ways (known issue 6) |
 | reduced block (CI) | repair met | 161 deck markers to 0 in one round, no residual, 0 router violations; signoff drc, routing and frozen pass (CI run 14) |
@@ -103,6 +117,7 @@ controller release chain* (tag `v1.0`).
 | repair: netlist, placement, wirelength | met | frozen, equiv and placement pass, no cell added, removed or resized; wirelength 831,151.5 um, below the start's 831,203.5 and the baseline's 831,404.2 (`runs/aead-repair`, *Release chain*) |
 | repair: replay | met | signoff frozen, routing and drc against the repair pass (`runs/aead-repair`, *Release chain*) |
 | repair: run time | met | 15 min 56 s and 2.1 GB on 6 threads of a loaded machine; the whole chain from an empty `build/` took 69 min to the judges (`runs/aead-repair`, *Release chain*) |
+| repair with rounds as transactions | **not met**, 25 of 27 bars, first run as it came | 9,532 markers to 1 in one committed round; every timing line met (setup at slow +154.2 ps against +151.0, reroute +153.4; hold equal to the start at every corner); one `TIMING` residual, whose second round lost 5.9 ps on a path that no moved cell is on and was dropped; rules, netlist, placement and wirelength (831,116.8 um) met; the full deck's line not decided in the chain; 24 min 21 s and 2.1 GB on 6 threads (known issue 33, `runs/aead-repair`, *Repair with rounds as transactions, first run as it came*) |
 
 ## Known issues
 
@@ -121,8 +136,11 @@ Each open target, failing test and part not yet built, with its reason.
    releases: a guard band on the cell's own slack, the worst slack over the cell's nets with a tenfold weight, the
    batch prediction with the timing take-back, the take-back by coupling, and the band counted from the worst slack
    with the direction-weighted take-back at rounding. The bar stays missed on the link controller; its best figure
-   is release 1.0's (every setup line met, hold 1.0 ps down at FF). On the reduced block CI repairs in one round and
-   leaves its losing windows in place.
+   is release 1.0's (every setup line met, hold 1.0 ps down at FF). Since release 2.0 the tool times every scene on
+   signoff's scale (the engine's 0.2 ps miss came from nominal capacitance and the SDC read before the parasitics,
+   run record *Timing correlation with signoff*) and commits a round only when no window is named; the engine's first
+   run with both met every timing line (item 33), and the drop's held every line in the tool's own timing but left
+   186 weakpoints (item 32), so its signoff judgement does not yet decide the bar.
 2. **The noise of an unedited reroute depends on the ECO.** The routers are deterministic. With the whole-die pin
    access of runs 1 and 2 the unedited reroute changed 417 nets and kept every slack within 1 ps; with run 4's ECO it
    changed 3,394 nets, lost 3.1 ps of setup at SS and shortened the wires by 0.13%. In the release run it changed
@@ -253,16 +271,18 @@ Each open target, failing test and part not yet built, with its reason.
     configuration), and the rerun left 35.405% with no new flow deck marker, 10,370 decap sites lost against 16,120.
     That repair was not judged by signoff, and the full configuration's margin is not known (`runs/aead-calibration`,
     *Fill choice by Metal1 area*).
-22. **Replay of a repair with residuals that count against the bar, shown for `SEARCH_LIMIT` only.** The change list
+22. **Replay of a repair with residuals that count against the bar, shown for `SEARCH_LIMIT` and `TIMING` only.** The change list
     now carries every residual line as an `accept` line with its reason and detail, and `abutfix replay` writes the
     residual list that the deck still flags, times the start and its result at every scene, and exits 1 with its
     outputs written, as the repair does; a new match or a router violation still fails it with nothing written
     (`repair.replay_counted_residuals`, `repair.replay_residual_not_accepted`). On the reduced link controller a
     one-round repair with flips and swaps alone left 4 `SEARCH_LIMIT` residuals, and its replay wrote the same
     residual list and the same slack at all six scenes, with signoff's frozen and routing checks passing against the
-    repair (`make ci-residuals`, run record *Reduced link controller repair*, *Replay with residuals*). Still open: no
-    routed block has given `TIMING`, `ROUTE`, `TABLE_MISS` or `ROUND_LIMIT` residuals to replay (the unit test gives
-    them by hand), the small AEAD configuration's repair with 2 `TIMING` residuals was not replayed, a marker on no
+    repair (`make ci-residuals`, run record *Reduced link controller repair*, *Replay with residuals*). The engine's first repair with
+    rounds as transactions left one `TIMING` residual, and its replay kept it with the same detail (run record *AEAD
+    engine repair*, *Repair with rounds as transactions, first run as it came*). Still open: no routed block has given `ROUTE`, `TABLE_MISS` or
+    `ROUND_LIMIT` residuals to replay (the unit test gives them by hand), `BUDGET` residuals are replayed in a
+    unit test (`repair.replay_budget_residual`) and on the drop's run, whose judgement was not recorded, a marker on no
     cell boundary is matched by place with no test, and signoff's own-deck check fails on every repair and replay
     that has residuals, so only `tools/compare_bars.tcl` excuses them.
 23. **ASAP7's `V5.M6.AUX.2` rule flags every V5 via.** The ASAP7 flow deck checks the vertical edges of V5 where M6
@@ -288,12 +308,9 @@ Each open target, failing test and part not yet built, with its reason.
     route loses timing or rules on are named, the batch is routed again from the input without them at most twice,
     and the round commits only a route that names no window and keeps every scene within `reroute_spread_ns` of the
     start and of its input. Otherwise it is dropped and its input stands. The repair takes a time budget
-    (`-minutes`, default 120). This has run on the unit cases and the reduced link controller only, not on the drop,
-    so the issue stays open until the drop's chain runs again. On the reduced block, with the link controller's
-    `reroute_spread_ns` of 0, the re-route that left out the one named window lost 0.1 ps of setup WNS at the
-    typical corner with no window named, so the round was dropped and its 159 weakpoints are `TIMING` residuals
-    (run record *Reduced link controller repair*, section "Rounds as transactions"). The kit's spread is therefore
-    needed before the transaction can commit anything on that block.
+    (`-minutes`, default 120). On the drop's first run the database handed back is at or above the start on every
+    line in the tool's timing (run record *Link controller drop*, *Repair with rounds as transactions, first run as
+    it came*); the issue stays open until signoff has judged that run.
 29. **The guard band covers most cells of the drop.** Counted from each scene's worst slack, the band of 50 ps holds
     30,787 of the drop's cells, most for hold at FF, where the worst slack is +13.8 ps. The penalty then ranks cells
     by their shortfall, and eviction takes only cells whose own slack, counted from zero, is outside the band.
@@ -309,6 +326,35 @@ Each open target, failing test and part not yet built, with its reason.
     bands and the whole-die rules had not finished when the record was written, so the drop's line is not yet
     decided. The unedited reroute and the drop's baseline were not run through it (run record *Full kit decks on
     the redrawn layers of the release 2.0 chains*).
+
+32. **The drop's rounds do not converge within the budget.** On the drop's first run with rounds as transactions,
+    round 1's three routes named 83, 15 and 8 windows, and the second and third routes lost at most 0.2 and 0.4 ps
+    against the start, below the calibrated spread of 0.9 ps; 48 of the losses listed in the `TIMING` details are
+    0.2 ps, most found by coupling alone. Each route rips up other nets, so a batch of 1,300 windows nearly always
+    loses a tenth of a picosecond somewhere, and the naming at 0.1 ps finds windows on it. Round 1 was dropped,
+    round 2 committed on its second route, and round 3 did not fit in the 120-minute budget with detailed routes of
+    14 to 21 minutes on a loaded machine: 64 `TIMING` and 122 `BUDGET` weakpoints are left, and the 60-minute aim is
+    missed (1 h 46 min). Not yet tried: more re-routes while the named set shrinks, naming only windows whose loss
+    exceeds what the route's other nets lose, and a budget that the block owner sets for the machine.
+33. **One weakpoint of the engine left as `TIMING`.** The engine's first run with rounds as transactions cleared
+    9,059 of 9,060 weakpoints in round 1. Round 2 routed the last window alone and lost 5.9 ps of setup at slow
+    against round 1 on a path that no moved cell is on, which the detailed router reshaped while it swept the die.
+    No window was named, so the round was dropped and the repair ended, since routing the same batch again would
+    give the same result. The weakpoint bar therefore misses one residual (run record *AEAD engine repair*,
+    *Repair with rounds as transactions, first run as it came*).
+34. **The prediction's worst error is above the IHP guard band.** The second calibration set `guard_band_ns` to
+    0.13 ns from the small configuration's worst error (106.3 ps, and 122.2 ps in a repair with the new value), but
+    the engine's first run with it had a worst error of 368 ps at slow over 2,432 sinks (median 10.5 ps). The round's
+    judgement after the route caught what the prediction missed.
+35. **Weaknesses of the round transaction found by reasoning and by its tests.** The paths below a limit are listed
+    up to 500 per path group, so with a large `change_error_ns` a round's list could miss a lost endpoint (a start's
+    list cut short only names more windows). An evicted cell's target sites are not among a window's excluded states,
+    so the same eviction can come back in a later round. The test cases `rounds_rules` and `rounds_judge` put
+    obstructions over the start's wires after routing, so their starts are not legal for signoff, and the chain case
+    rests on slack margins of 1.4 ps between three paths.
+36. **Release 2.1 not made.** Run D was not repaired with this tool, no block has a make target that runs its whole
+    chain with this release's tool from an empty `build/` through the full deck (run D's start needs release 1.0's
+    RTL), the drop's judgements had not finished when this was written, and no chain ran from a clean checkout.
 
 ## Running the tests
 
