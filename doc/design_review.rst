@@ -320,8 +320,10 @@ README names; *open* means it is not built or not run yet, and the README's know
        spread) and ``rounds_judge.unnamed_loss_over_spread_drops`` (over it, the round is dropped and the repair ends
        without routing the batch again); ``rounds.named_window_left_out`` and ``rounds.chain_round_dropped``; the
        ASAP7 spread measured on the reduced block (run record *Reduced link controller repair*, section "Reroute
-       spread of the reduced block"); the drop's full-size repair (run record *Link controller drop*, section
-       *Repair with rounds as transactions*).
+       spread of the reduced block"); the drop's full-size repair, whose round 1 was dropped after three routes that
+       named 83, 15 and 8 windows and whose round 2 committed, leaving 186 weakpoints when the budget ran out (run
+       record *Link controller drop*, section *Repair with rounds as transactions, first run as it came*). Open: the
+       drop does not converge within the budget (README known issue 32).
    * - R20
      - With one re-route a round the drop needs six ECOs, so a cap of five refuses round 3's re-route and leaves its
        32 windows as ``TIMING``. The plan's claim that the 60-minute aim holds when round 1 commits at once never held
@@ -331,8 +333,9 @@ README names; *open* means it is not built or not run yet, and the README's know
      - Two judged routes are budgeted a round. The repair takes a time budget (``-minutes``), starts a round only
        when its route and one re-route fit, and reports every step's time. A missed 60-minute aim is recorded.
      - ``rounds_judge.budget_ends_before_round_two`` and ``rounds_judge.options_checked``; each full-size run
-       record gives every step's time and the budget used (run record *Link controller drop*, section *Repair with
-       rounds as transactions*).
+       record gives every step's time and the budget used (run records *Link controller drop* and *AEAD engine
+       repair*, sections *Repair with rounds as transactions, first run as it came*): the drop took 1 h 46 min of a
+       120-minute budget, so the 60-minute aim is missed, and the engine 24 min.
    * - R21
      - The plain ECO gave 17 nets outside its list new wires on the reduced block (about 170 at the drop's size), so
        a left-out window's net on the lost path can be reshaped again and the loss returns. Holding every other net
