@@ -45,6 +45,7 @@ noise of the bars, and `bin/abutfix check` only reports. `bin/abutfix characteri
 | `make drc-aead-small`, `make pictures-aead-small` | the kit's flow deck (`sg13g2_minimal.lydrc`) on the whole die of start, reroute, repair and baseline, compared by rule and place, and placement pictures | outside CI |
 | `make release-aead-small-full`, `make release-aead-full` | the whole chain from an empty `build/`, as `release-linkctl-full` runs it, with step times in `build/release/aead_small/times.tsv` or `build/release/aead/times.tsv` | outside CI |
 | `make correlate-aead`, `make correlate-linkctl` | the tool's scene timing against signoff's, endpoint by endpoint, on a start and a repair (`AEAD_CORRELATE_START`, `AEAD_CORRELATE_REPAIR` and the `LINKCTL_` pair); fails where the change error within the guard band is above `change_error_ns` (`runs/timing-correlation`) | outside CI |
+| `make frozen-linkctl FROZEN=DIR`, `make frozen-aead FROZEN=DIR` | repair a start that an earlier chain kept in DIR (its `build/`), with its baseline and the start's and baseline's judgements, then the unedited reroute, replay, judges, stock DRC by place, bars and pictures, with step times in `build/frozen/BLOCK/times.tsv` (`FROZEN_ROUNDS`, 3, `FROZEN_MINUTES`, 120) | outside CI |
 | `make table-asap7`, `make table-sg13g2` | regenerate `tables/asap7.pairs` and `tables/sg13g2.pairs` | outside CI |
 | `make model` | Murphi model of the link's replay rules | outside CI |
 
