@@ -476,5 +476,8 @@ used the budget. The second round's second route named nothing and was committed
 
 The reroute and replay stopped at once on the first run: the change list carried `accept BUDGET` lines, which the
 change list reader did not take. The reader was fixed in `d6857ea` (test `repair.replay_budget_residual`), and the
-chain went on from the reroute at that commit; the repair's code is the same in both commits. The signoff judgements,
-bars and the whole-die comparison of this run were still running when this record was written.
+chain went on from the reroute at that commit; the repair's code is the same in both commits. The unedited reroute
+routed the repair's 4,274 nets again with no move (wirelength 168,145.6 um by the tool). The replay routed the
+1,615 moves and the fill changes in one ECO from the start and wrote the same 186 residual lines as the repair, with
+the same 188 markers and the same slack at all six scenes in the tool's timing, and exited 1 for the residuals. The
+signoff judgements, bars and the whole-die comparison of this run were still running when this record was written.
