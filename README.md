@@ -77,9 +77,9 @@ commit time). Run D was not run with this tool. The release 2.0 figures below st
 | pattern deck (IHP SG13G2) | frozen | SHA-256 `b9c1bd25a40eaef94673205d459e51891f0cfca8ea3a9d2829bde43e9cda1696`, recorded here before any flow or tool run used it; `cont_cluster` flags 5.80% and `m1_tip` 1.57% of the library's ordered pairs (7.09% either); 58 deck tests pass, 15 planted deck faults caught (`make deck-faults-sg13g2`); *IHP SG13G2 abutment pattern deck* (`doc/deck_sg13g2.rst`) |
 | pair table (ASAP7) | built | 848 masters, 431 profiles, `m1_tip` flags 5.133% of ordered pairs, `v0_cluster` none; sample of 7,000 boundaries agrees (`runs/table-asap7`) |
 | pair table (IHP SG13G2) | built | 84 masters, 310 profiles, 7.086% of ordered pairs flagged, 26 s on 3 threads; agrees with the deck on all 56,448 ordered pairs and on samples of stacked rows and three-cell chains (`runs/table-sg13g2`) |
-| unit, end-to-end and deck tests | pass, one known miss | 278 unit and end-to-end tests pass and `eco_gaps.full_block_refused` is a listed miss (known issue 12); 39 ASAP7 and 58 IHP deck tests and 21 engine bench runs pass (`make test`, CI run 21) |
-| planted faults | all caught | 20 active of 25 rows caught, 5 shown equivalent (CI run 21); the row F16 follows the start's worst slack into the naming of losing windows, where the rewrite of the round loop moved it |
-| CI time | **not met** on a loaded machine | 1,710 s (28.5 min) for 7 of 7 steps on a clean clone of `1a5736a` with an empty home, beside two full-size repairs and a full-deck run (load 20 to 34): tests 494 s beside the flow 955 s, then repair 609 s and signoff 146 s beside the faults 589 s (CI run 21). CI run 20 of `1723beb` failed its faults step, because row F16's line had moved (fixed). 839 s on a quieter machine for `ae2238a` (CI run 19) |
+| unit, end-to-end and deck tests | pass, one known miss | 279 unit and end-to-end tests pass and `eco_gaps.full_block_refused` is a listed miss (known issue 12); 39 ASAP7 and 58 IHP deck tests and 21 engine bench runs pass (`make test`, CI run 22) |
+| planted faults | all caught | 20 active of 25 rows caught, 5 shown equivalent (CI runs 21 and 22); the row F16 follows the start's worst slack into the naming of losing windows, where the rewrite of the round loop moved it |
+| CI time | **not met** on a loaded machine | 1,847 s (30.8 min) for 7 of 7 steps on a clean clone of `d6857ea` with an empty home, beside the drop's judgements and two full-deck runs (load 20 to 34 on 15 cores): tests 588 s beside the flow 1,160 s, then repair 548 s and signoff 138 s beside the faults 553 s (CI run 22); later commits change documents and run records only. CI run 21 of `1a5736a` passed in 1,710 s under the same load. CI run 20 of `1723beb` failed its faults step, because row F16's line had moved (fixed). 839 s on a quieter machine for `ae2238a` (CI run 19) |
 | rounds as transactions | built | 11 end-to-end tests of named windows, re-routes, dropped rounds, the spread, the change error, the budget and the IHP neighbour's antenna (`rounds`, `rounds_judge`, `rounds_rules`), each seen to fail on the release 2.0 tool; the drop's round 3 prediction miss traced to the whole reroute of a 71-pin select net (`runs/linkctl-drop`, *Round 3's prediction miss traced*) |
 | timing on signoff's scale | met on both kits | the engine's 82 ps offset at slow was nominal capacitance (84.1 ps) and the SDC read before the parasitics (-2.2 ps); after the fix the tool equals signoff on every endpoint of start and repair of both blocks, change error within the guard band 0.002 ps (IHP) and 0 (ASAP7), set as `change_error_ns` (`runs/timing-correlation`) |
 | replay with residuals | built | every residual is an accept line with its reason and detail, replay keeps the residual list and times every scene; the engine's replay kept its `TIMING` residual with the same detail, and signoff frozen and routing pass against the repair (`runs/aead-repair`, *Repair with rounds as transactions*) |

@@ -40,6 +40,15 @@ CI run 19 (`ae2238a`, after both release chains had ended) passed 7 of 7 steps i
 467 s, then repair 211 s and signoff 108 s beside the planted faults 371 s (238 unit and end-to-end tests and the
 known miss, 39 and 58 deck tests, 20 faults caught).
 
+CI run 20 (`1723beb`, rounds as transactions and the timing on signoff's scale) failed its planted-fault step: row
+F16 named a line of the old take-back that the new round loop had rewritten, so the fault could not be planted. The
+row now follows the start's worst slack into the naming of losing windows, where it is caught by `timing_predict`.
+Its repair step passed: round 1's first route named no window and was committed, 0 markers left. CI run 21
+(`1a5736a`) passed 7 of 7 in 1,710 s and CI run 22 (`d6857ea`) 7 of 7 in 1,847 s, both beside full-size repairs,
+judgements and full-deck runs (load 20 to 34): tests 494 and 588 s beside the flow 955 and 1,160 s, then repair 609
+and 548 s and signoff 146 and 138 s beside the faults 589 and 553 s (278 and 279 unit and end-to-end tests and the
+known miss, 39 and 58 deck tests, 20 faults caught). The twenty-minute aim is missed on that load.
+
 In run 12 the repair cleared every marker in one round and left 2 windows that lose timing in place, as CI's one
 round allows:
 
