@@ -65,9 +65,8 @@ commits only a route that holds timing and rules, the tool times every scene on 
 residuals can be replayed, and each kit's full deck runs on the layers that a repair redraws. Their first full-size
 runs on the frozen starts, as they came: the engine at commit `52e3d5c` met every timing line and left one `TIMING`
 residual (25 of 27 bars, run record *AEAD engine repair*, *Repair with rounds as transactions, first run as it
-came*), and the drop at commit `a532407` held every timing line in the tool's figures but left 186 weakpoints when
-its time budget ran out (run record *Link controller drop*, same section; its judgements were still running at
-commit time). Run D was not run with this tool. The release 2.0 figures below stay as they were.
+came*), and the drop at commit `a532407` met every setup line and missed one hold line by 44 fs, and left 186 weakpoints
+when its time budget ran out (34 of 38 bars, run record *Link controller drop*, same section). Run D was not run with this tool. The release 2.0 figures below stay as they were.
 
 ### Decks, tables, tests and CI
 
@@ -97,7 +96,7 @@ commit time). Run D was not run with this tool. The release 2.0 figures below st
 | drop: first repair, tool as released | run, 29 of 37 bars | 2,100 markers to 0, no residual; frozen, equiv, placement, routing and wirelength (168,165.8 um) pass; setup WNS at SS 14.1 ps below the unedited reroute (the second round's re-solve), hold at loopback/FF 1.6 ps; 757 new stock markers on the whole die (reroute 347) (`runs/linkctl-drop`, *First repair, with the tool as released*) |
 | drop: second repair, tool of `ebac5d1` | **not met**, 28 of 37 bars | three rounds: the coupling take-back took back 181, 100 and 53 windows and left 14 weakpoints as `TIMING`; setup WNS at SS 7.1 ps below the unedited reroute (first repair 14.1), hold at loopback/FF 0.9 ps; frozen, equiv, placement, routing and wirelength (168,199.3 um) pass; the replay refuses the change list (known issue 22) (`runs/linkctl-drop`, *Second repair, with this release's tool*) |
 | drop: release chain | **not met**, 31 of 37 bars | 2,100 markers to 0 in three rounds, no residual; the direction-weighted take-back took back 83, then 31 windows, and round 3 left 26 in place; setup WNS at SS +11.9 ps against the start's +28.5 and the reroute's +28.2; hold WNS at SS and loopback/FF 0.6 and 1.0 ps below the reroute; frozen, equiv, placement, routing, replay and wirelength (168,166.8 um, below the baseline's 168,225.5) pass; flow deck on the whole die 704 new and 629 gone (reroute 331 and 418); 46 min 29 s and 14.4 GB on 14 threads (`runs/linkctl-drop`, *Release chain of the drop*) |
-| drop: repair with rounds as transactions | **not met**, first run as it came | round 1 dropped after three routes that named 83, 15 and 8 windows, round 2 committed its second route; 2,071 weakpoints to 186 (64 `TIMING`, 122 `BUDGET`, round 3 not started in the 120-minute budget); in the tool's timing, which equals signoff's on this kit, every line at or above the start (setup at SS +28.7 ps against +28.5); 1 h 46 min and 14.5 GB; signoff judgements and bars not yet recorded (known issue 32, `runs/linkctl-drop`, *Repair with rounds as transactions, first run as it came*) |
+| drop: repair with rounds as transactions | **not met**, first run as it came | round 1 dropped after three routes that named 83, 15 and 8 windows, round 2 committed its second route; 2,071 weakpoints to 186 (64 `TIMING`, 122 `BUDGET`, round 3 not started in the 120-minute budget); in the tool's timing, which equals signoff's on this kit, every line at or above the start (setup at SS +28.7 ps against +28.5); 1 h 46 min and 14.5 GB; by signoff 34 of 38 bars: every setup line met (+28.7 ps at SS, reroute +28.0), hold at loopback/FF missed by 44 fs (+13.764 against +13.808 ps), stock rules 658 new and 547 gone on the whole die (reroute 302 and 368), full deck not run (known issue 32, `runs/linkctl-drop`, *Repair with rounds as transactions, first run as it came*) |
 | stock-rule bar | **not met**, three attempts | on the reduced block the plain ECO gave 24 new markers, the clip check and the held wires more, the router keep-out for `M4.S.5` 24 (none of that rule) and the ECO's layer cap 8; the keys stay unset (known issue 5, `runs/linkctl-ci-repair`) |
 | packed macro-side rows | **not met** | run D holds 1 weakpoint in 12 packed segments and the drop 0 in 2; the packed floorplan failed the stock flow three ways (known issue 6) |
 | reduced block (CI) | repair met | 161 deck markers to 0 in one round, no residual, 0 router violations; signoff drc, routing and frozen pass (CI run 14) |
@@ -140,8 +139,8 @@ Each open target, failing test and part not yet built, with its reason.
    is release 1.0's (every setup line met, hold 1.0 ps down at FF). Since release 2.0 the tool times every scene on
    signoff's scale (the engine's 0.2 ps miss came from nominal capacitance and the SDC read before the parasitics,
    run record *Timing correlation with signoff*) and commits a round only when no window is named; the engine's first
-   run with both met every timing line (item 33), and the drop's held every line in the tool's own timing but left
-   186 weakpoints (item 32), so its signoff judgement does not yet decide the bar.
+   run with both met every timing line (item 33), and the drop's met every setup line by signoff but missed hold at
+   loopback/FF by 44 fs, below the tool's rounding of 0.1 ps, and left 186 weakpoints (item 32).
 2. **The noise of an unedited reroute depends on the ECO.** The routers are deterministic. With the whole-die pin
    access of runs 1 and 2 the unedited reroute changed 417 nets and kept every slack within 1 ps; with run 4's ECO it
    changed 3,394 nets, lost 3.1 ps of setup at SS and shortened the wires by 0.13%. In the release run it changed
@@ -310,8 +309,9 @@ Each open target, failing test and part not yet built, with its reason.
     and the round commits only a route that names no window and keeps every scene within `reroute_spread_ns` of the
     start and of its input. Otherwise it is dropped and its input stands. The repair takes a time budget
     (`-minutes`, default 120). On the drop's first run the database handed back is at or above the start on every
-    line in the tool's timing (run record *Link controller drop*, *Repair with rounds as transactions, first run as
-    it came*); the issue stays open until signoff has judged that run.
+    line in the tool's timing, and by signoff every setup line is met and hold at loopback/FF is 44 fs below the start,
+    under the 0.1 ps that the tool treats as rounding (run record *Link controller drop*, *Repair with rounds as
+    transactions, first run as it came*).
 29. **The guard band covers most cells of the drop.** Counted from each scene's worst slack, the band of 50 ps holds
     30,787 of the drop's cells, most for hold at FF, where the worst slack is +13.8 ps. The penalty then ranks cells
     by their shortfall, and eviction takes only cells whose own slack, counted from zero, is outside the band.
@@ -355,7 +355,7 @@ Each open target, failing test and part not yet built, with its reason.
     rests on slack margins of 1.4 ps between three paths.
 36. **Release 2.1 not made.** Run D was not repaired with this tool, no block has a make target that runs its whole
     chain with this release's tool from an empty `build/` through the full deck (run D's start needs release 1.0's
-    RTL), the drop's judgements had not finished when this was written, and no chain ran from a clean checkout.
+    RTL), and no chain ran from a clean checkout.
 
 ## Running the tests
 

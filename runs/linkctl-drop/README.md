@@ -479,5 +479,37 @@ change list reader did not take. The reader was fixed in `d6857ea` (test `repair
 chain went on from the reroute at that commit; the repair's code is the same in both commits. The unedited reroute
 routed the repair's 4,274 nets again with no move (wirelength 168,145.6 um by the tool). The replay routed the
 1,615 moves and the fill changes in one ECO from the start and wrote the same 186 residual lines as the repair, with
-the same 188 markers and the same slack at all six scenes in the tool's timing, and exited 1 for the residuals. The
-signoff judgements, bars and the whole-die comparison of this run were still running when this record was written.
+the same 188 markers and the same slack at all six scenes in the tool's timing, and exited 1 for the residuals.
+
+`bars_transaction.txt`: 34 of 38 lines pass.
+
+| Bar | Release 2.0 chain | This run |
+|---|---|---|
+| weakpoints | met, 2,100 to 0 | **not met**, 2,100 to 188 (64 `TIMING`, 122 `BUDGET`) |
+| setup WNS at SS | **not met**, +11.9 ps against +28.5 | met, +28.7 ps in both modes (start +28.5, reroute +28.0) |
+| setup at TT and FF, every total | met | met |
+| hold WNS at SS | **not met**, +21.3 ps (reroute +22.0) | met, +21.9 ps (start +21.5, reroute +22.0) |
+| hold WNS at loopback/FF | **not met**, +13.6 ps (reroute +14.6) | **not met** by 0.044 ps: +13.764 ps against the start's +13.808 (reroute +14.311) |
+| other hold lines | met | met |
+| rules, flow deck on the wire layers of the whole die | **not met**, 704 new and 629 gone | **not met**, 658 new and 547 gone (reroute 302 and 368) |
+| rules, full deck (`rules/full_deck`) | not run | **not decided**: `make fulldrc-linkctl` was not run in the chain |
+| routing, opens, shorts, lvs | met | met |
+| netlist, placement | met | met |
+| wirelength | met, 168,166.8 um | met, 168,216.1 um (start 168,353.2, baseline 168,225.5, reroute 168,166.9) |
+| replay | met | signoff frozen and routing pass against the repair; its drc fails only on the own-deck markers of the 186 residuals |
+
+The hold loss at loopback/FF is 44 fs, below the 0.1 ps that the tool treats as rounding, so the tool's own figure
+(+13.8 ps, as it reports to 0.1 ps) showed no loss and named no window.
+
+| Step (`build/frozen/linkctl/times.tsv`) | Seconds |
+|---|---|
+| repair | 6,358 |
+| reroute and replay, first try (stopped on the `BUDGET` accept line) | 3 |
+| reroute and replay at `d6857ea` | 1,323 |
+| judges of reroute, repair and replay, two at a time | 826 |
+| flow deck on the whole die, compared by place | 453 |
+
+![placement of the repair](placement_transaction_repair.png)
+
+What failed or was not run: the weakpoint bar (186 residuals, known issue 32), the hold line at loopback/FF by 44 fs,
+the stock rules as before (known issue 5), and the full deck, which was not run on this repair.
