@@ -357,6 +357,12 @@ Each open target, failing test and part not yet built, with its reason.
     chain with this release's tool from an empty `build/` through the full deck (run D's start needs release 1.0's
     RTL), and no chain ran from a clean checkout.
 
+37. **Losses under 0.1 ps pass the tool and fail the bar.** The tool writes slack to 0.1 ps and treats a smaller
+    loss as rounding, but the timing bar allows no loss beyond the unedited reroute's. The drop's first run with
+    rounds as transactions lost 44 fs of hold at loopback/FF (+13.764 against +13.808 ps by signoff, where the
+    reroute gained 0.5 ps), which the tool read as +13.8 on both. Reading slack to the femtosecond and naming any
+    loss that the reroute does not show is not built.
+
 ## Running the tests
 
 You run the unit and deck tests from the repository's root with `make test`. Each test prints its progress and a
