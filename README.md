@@ -117,7 +117,7 @@ when its time budget ran out (34 of 38 bars, run record *Link controller drop*, 
 | repair: netlist, placement, wirelength | met | frozen, equiv and placement pass, no cell added, removed or resized; wirelength 831,151.5 um, below the start's 831,203.5 and the baseline's 831,404.2 (`runs/aead-repair`, *Release chain*) |
 | repair: replay | met | signoff frozen, routing and drc against the repair pass (`runs/aead-repair`, *Release chain*) |
 | repair: run time | met | 15 min 56 s and 2.1 GB on 6 threads of a loaded machine; the whole chain from an empty `build/` took 69 min to the judges (`runs/aead-repair`, *Release chain*) |
-| repair with rounds as transactions | **not met**, 25 of 27 bars, first run as it came | 9,532 markers to 1 in one committed round; every timing line met (setup at slow +154.2 ps against +151.0, reroute +153.4; hold equal to the start at every corner); one `TIMING` residual, whose second round lost 5.9 ps on a path that no moved cell is on and was dropped; rules, netlist, placement and wirelength (831,116.8 um) met; the full deck's line not decided in the chain; 24 min 21 s and 2.1 GB on 6 threads (known issue 33, `runs/aead-repair`, *Repair with rounds as transactions, first run as it came*) |
+| repair with rounds as transactions | **not met**, 25 of 27 bars, first run as it came | 9,532 markers to 1 in one committed round; every timing line met (setup at slow +154.2 ps against +151.0, reroute +153.4; hold equal to the start at every corner); one `TIMING` residual, whose second round lost 5.9 ps on a path that no moved cell is on and was dropped; rules, netlist, placement and wirelength (831,116.8 um) met; the full deck found nothing new on the clips, the whole-die rules and the whole die (the same 7 density markers), but its bar line was not written because the baseline's whole-die run had not finished; 24 min 21 s and 2.1 GB on 6 threads (known issue 33, `runs/aead-repair`, *Repair with rounds as transactions, first run as it came*) |
 
 ## Known issues
 

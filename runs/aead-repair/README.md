@@ -252,6 +252,14 @@ over 2,432 sinks (median 10.5 ps), above the guard band of 130 ps that the small
 
 ![placement of the repair](placement_transaction_repair.png)
 
+After the chain, `make fulldrc-aead` ran on this repair in the same clone (4 threads). The clips of the whole-die XOR
+below the second metal took 244 s on the start and 373 s on the repair, the long-reach and density rules on the
+whole die 1,454 and 832 s, and the whole maximal deck on the whole die 1,697 and 1,425 s. The 148 clip rules and the
+55 whole-die rules found 0 markers on start, repair and baseline, and the whole deck found the same 7 density
+markers of Metal2 to Metal5 on start and repair, by rule and place. The baseline's whole-deck run was still going
+when this was recorded, so the comparison report that the bars read was not written and `rules/full_deck` stays
+undecided in `bars_transaction.txt`.
+
 What failed or was not run: the weakpoint bar misses one residual, because a route of one window reshaped a path that
-no moved cell is on and no later round was allowed to route the same batch again; the full deck's line was not
-decided in the chain; the baseline was not run again.
+no moved cell is on and no later round was allowed to route the same batch again; the full deck's bar line was not
+written (above); the baseline was not run again.
