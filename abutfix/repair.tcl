@@ -598,10 +598,21 @@ proc abutfix::repair::repair {} {
             [llength [read_markers $current_markers]] deck markers left in the [expr {$committed ? "round's" : "input"}] database"
         abutfix::note "budget: [format %.1f [expr {[option minutes] - [minutes_used]}]] min left"
 
-        # A round dropped without changing any window's states would route the same batch again
-        if {!$committed && [dict size $named] == 0 && [llength $rejected] == 0} {
-            abutfix::note "round $round was dropped with no window named, so the next batch would be the same; the repair ends"
-            break
+        # A round dropped with no window named lost by the router's reshaping of this batch, which the same states
+        # would give again: every window that it routed is solved again without its state in the next round
+        if {!$committed && [dict size $named] == 0} {
+            set routed_ids [dict get $deal routed]
+            foreach group $groups {
+                if {[dict get $group id] in $routed_ids && [dict get $group id] ni $rejected} {
+                    exclude_states exclude $group
+                }
+            }
+            if {[llength $routed_ids] == 0 && [llength $rejected] == 0} {
+                abutfix::note "round $round was dropped with no window routed or named, so the next batch would be the same; the repair ends"
+                break
+            }
+            abutfix::note "round $round was dropped with no window named: the states of its [llength $routed_ids] routed windows\
+                are excluded in the next round"
         }
     }
 
@@ -1610,12 +1621,20 @@ proc abutfix::repair::losing_windows {timing groups applied work label} {
     # that carries no moved pin. Each neighbour's changes are summed over the lost paths' nets with the sign that
     # makes the loss worse, so that a rerouted net whose coupling helped the path is left in place. Sums under the
     # floor are left out as extraction noise.
+    # Only paths that lost more than the kit's reroute spread are searched for coupling: rerouting the same nets with
+    # no move reshapes them by up to that spread, so a smaller loss beside a rerouted net cannot be told from it.
     set beside [dict create]
     set sums [dict create]
     set beside_worst [dict create]
+    set coupling_spread [config reroute_spread_ns]
     dict for {scene path_nets} $scene_nets {
         lassign [split $scene /] mode corner
-        set path_nets [dict keys $path_nets]
+        set path_nets [lmap net [dict keys $path_nets] {
+            expr {[lindex [dict get $worst [list $scene $net]] 0] < -$coupling_spread - 1e-9 ? $net : [continue]}
+        }]
+        if {[llength $path_nets] == 0} {
+            continue
+        }
         set before [abutfix::timing::couplings [abutfix::timing::spef_of $abutfix::config $work start $mode $corner] $path_nets]
         set after [abutfix::timing::couplings [abutfix::timing::spef_of $abutfix::config $work $label $mode $corner] $path_nets]
         foreach net $path_nets {
