@@ -166,17 +166,19 @@ release-$(2)-full:
 	  | tee $$(RELEASE)/commit.txt
 	$$(call release_step,start,$$(RELEASE_MAKE) $(5))
 	$$(call release_step,baseline+judge-start+repair,$$(RELEASE_MAKE) -k -j3 baseline-$(2) judge-$(2)-start repair-$(2) \
-	    BASELINE_CHECK_DRC=0 AEAD_ROUNDS=$$(AEAD_RELEASE_ROUNDS); test -f $$($(2)_BASELINE)/6_final.odb \
+	    BASELINE_CHECK_DRC=0 AEAD_ROUNDS=$$(AEAD_RELEASE_ROUNDS) AEAD_MINUTES=$$(RELEASE_MINUTES); test -f $$($(2)_BASELINE)/6_final.odb \
 	    && test -f $$($(2)_REPAIR)/final.odb && test -f $$($(2)_REPAIR)/report.json)
 	$$(call release_step,reroute+replay,$$(RELEASE_MAKE) -k -j2 reroute-$(2) replay-$(2); \
 	    test -f $$($(2)_REROUTE)/final.odb && test -f $$($(2)_REPLAY)/final.odb)
 	$$(call release_step,judges,$$(RELEASE_MAKE) -j$$(RELEASE_JUDGE_JOBS) judge-$(2)-reroute judge-$(2)-repair judge-$(2)-baseline \
 	    judge-$(2)-replay,keep)
+	$$(call release_step,drc,$$(RELEASE_MAKE) drc-$(2) > $$(RELEASE)/drc.txt 2>&1; s=$$$$?; tail -20 $$(RELEASE)/drc.txt; \
+	    (exit $$$$s),keep)
+	$$(call release_step,fulldrc,timeout $$(RELEASE_FULLDRC_MINUTES)m $$(RELEASE_MAKE) fulldrc-$(2) \
+	    > $$(RELEASE)/fulldrc.txt 2>&1; s=$$$$?; tail -20 $$(RELEASE)/fulldrc.txt; (exit $$$$s),keep)
 	$$(call release_step,bars,$$(RELEASE_MAKE) bars-$(2) > $$(RELEASE)/bars.txt 2>&1; s=$$$$?; cat $$(RELEASE)/bars.txt; \
 	    (exit $$$$s),keep)
 	$$(call release_step,pictures,$$(RELEASE_MAKE) pictures-$(2) $(2)_PICTURES=$$(RELEASE),keep)
-	$$(call release_step,drc,$$(RELEASE_MAKE) drc-$(2) > $$(RELEASE)/drc.txt 2>&1; s=$$$$?; tail -20 $$(RELEASE)/drc.txt; \
-	    (exit $$$$s),keep)
 	@echo "release: step times in $$(RELEASE)/times.tsv"; column -t $$(RELEASE)/times.tsv; \
 	  awk -F'\t' 'NR > 1 && $$$$4 != 0 { bad++ } END { exit bad > 0 }' $$(RELEASE)/times.tsv
 endef

@@ -15,7 +15,7 @@ FULLDRC_AEAD ?= build/fulldrc/aead
 # The IHP SG13G2 full deck finished on the engine's whole die in 18 minutes, so it runs whole as well
 FULLDRC_AEAD_DIE ?= -die
 
-.PHONY: fulldrc-linkctl fulldrc-aead
+.PHONY: fulldrc-linkctl fulldrc-aead fulldrc-aead-small
 
 # Run the flow's ASAP7 deck with every rule on the clips of the link controller's repair
 fulldrc-linkctl:
@@ -27,3 +27,10 @@ fulldrc-aead:
 	FULL_DRC_THREADS=$(FULL_DRC_THREADS) tools/full_drc.sh $(FULLDRC_AEAD_DIE) \
 	    $(FLOW_HOME)/platforms/ihp-sg13g2/drc/sg13g2_maximal.lydrc aead \
 	    $(FULLDRC_AEAD_START) $(FULLDRC_AEAD_REPAIR) $(FULLDRC_AEAD_BASELINE) $(FULLDRC_AEAD)
+
+# Run the same on the engine's small configuration
+fulldrc-aead-small:
+	$(MAKE) --no-print-directory fulldrc-aead FULLDRC_AEAD=build/fulldrc/aead_small \
+	    FULLDRC_AEAD_START=build/aead_small/results/ihp-sg13g2/aead_small/base/6_final \
+	    FULLDRC_AEAD_REPAIR=build/repair/aead_small/final \
+	    FULLDRC_AEAD_BASELINE=build/baseline/aead_small/results/ihp-sg13g2/aead_small/base/6_final

@@ -11,6 +11,11 @@ RELEASE_CORES ?= 12
 # Three repair rounds, so that windows whose moves cost timing are taken back and solved again twice. A round runs
 # only when the one before it took something back.
 RELEASE_ROUNDS ?= 3
+RELEASE_MINUTES ?= 120
+# The full deck runs on the clips in bands of tile rows at once; a step that has not ended after this many minutes is
+# stopped and its bar line fails as missing
+RELEASE_FULLDRC_BANDS ?= 8
+RELEASE_FULLDRC_MINUTES ?= 75
 # Judges side by side; five full-size link controller judges at once ran out of memory on 48 GB
 RELEASE_JUDGE_JOBS ?= 2
 RELEASE_MAKE = $(MAKE) --no-print-directory
@@ -32,12 +37,17 @@ release-linkctl-full:
 	  | tee $(RELEASE)/commit.txt
 	$(call release_step,start,$(RELEASE_MAKE) linkctl-start LINKCTL_CORES=$(RELEASE_CORES))
 	$(call release_step,baseline+judge-start+repair,$(RELEASE_MAKE) -j3 baseline-linkctl judge-linkctl-start \
-	    repair-linkctl BASELINE_CHECK_DRC=0 LINKCTL_ROUNDS=$(RELEASE_ROUNDS) \
-	    && test -f $(LINKCTL_REPAIR)/final.odb && test -f $(LINKCTL_REPAIR)/report.json)
-	$(call release_step,reroute+replay,$(RELEASE_MAKE) -j2 reroute-linkctl replay-linkctl \
-	    && test -f $(LINKCTL_REROUTE)/final.odb && test -f $(LINKCTL_REPLAY)/final.odb)
+	    repair-linkctl BASELINE_CHECK_DRC=0 LINKCTL_ROUNDS=$(RELEASE_ROUNDS) LINKCTL_MINUTES=$(RELEASE_MINUTES); \
+	    test -f $(LINKCTL_REPAIR)/final.odb && test -f $(LINKCTL_REPAIR)/report.json)
+	$(call release_step,reroute+replay,$(RELEASE_MAKE) -k -j2 reroute-linkctl replay-linkctl; \
+	    test -f $(LINKCTL_REROUTE)/final.odb && test -f $(LINKCTL_REPLAY)/report.json)
 	$(call release_step,judges,$(RELEASE_MAKE) -j$(RELEASE_JUDGE_JOBS) judge-linkctl-reroute judge-linkctl-repair \
 	    judge-linkctl-baseline judge-linkctl-replay,keep)
+	$(call release_step,drc,$(RELEASE_MAKE) -j2 drc-linkctl > $(RELEASE)/drc.txt 2>&1; s=$$?; tail -20 $(RELEASE)/drc.txt; \
+	    (exit $$s),keep)
+	$(call release_step,fulldrc,timeout $(RELEASE_FULLDRC_MINUTES)m $(RELEASE_MAKE) fulldrc-linkctl \
+	    FULLDRC_LINKCTL_BANDS=$(RELEASE_FULLDRC_BANDS) > $(RELEASE)/fulldrc.txt 2>&1; s=$$?; tail -20 $(RELEASE)/fulldrc.txt; \
+	    (exit $$s),keep)
 	$(call release_step,bars,$(RELEASE_MAKE) bars-linkctl > $(RELEASE)/bars.txt 2>&1; s=$$?; cat $(RELEASE)/bars.txt; \
 	    (exit $$s),keep)
 	$(call release_step,pictures,failed=0; for run in start:$(LINKCTL_START)/6_final.odb repair:$(LINKCTL_REPAIR)/final.odb \
@@ -45,7 +55,5 @@ release-linkctl-full:
 	    ODB=$${run#*:} PNG=$(RELEASE)/placement_$${run%%:*}.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit runs/linkctl-start/placement_image.tcl > $(RELEASE)/picture_$${run%%:*}.log 2>&1 \
 	    || failed=1; done; (exit $$failed),keep)
-	$(call release_step,drc,$(RELEASE_MAKE) -j2 drc-linkctl > $(RELEASE)/drc.txt 2>&1; s=$$?; tail -20 $(RELEASE)/drc.txt; \
-	    (exit $$s),keep)
 	@echo "release: step times in $(RELEASE)/times.tsv"; column -t $(RELEASE)/times.tsv; \
 	  awk -F'\t' 'NR > 1 && $$4 != 0 { bad++ } END { exit bad > 0 }' $(RELEASE)/times.tsv
