@@ -127,4 +127,51 @@ test last_round_hands_back_input {
     wrap final_database {run} {return {1 {round 1 committed}}}
 }
 
+# The coupled case: the reroute of aggr runs beside vict, a net of the worst path that no moved cell is on, and
+# slows it by about 15 ps. With the spread below that loss the coupling is searched and names the window.
+test coupling_named_over_spread {
+    set run [repair_of coupled coupled_narrow {reroute_spread_ns 0.005}]
+    set first [lindex [routes_of $run 1] 0]
+    check_equal [dict get $first windows] 1 "windows of the first route"
+    check {[dict get $first named_coupled] >= 1} "windows named by coupling alone on the first route"
+    check_equal [dict get $first named_timing] 0 "windows named by a lost path on the first route"
+    set loss [number [dict get $first worst_loss_ns] worst_loss_ns]
+    check {$loss > 0.005} "loss of the first route ($loss ns) above the spread of 0.005 ns"
+    check {"func/slow" in [dict get $first scenes]} "func/slow among the scenes that lost timing ([dict get $first scenes])"
+
+    # Check that the named window's flip does not stand
+    check_equal [moved_cells $run] {} "cells moved in the final database"
+    lassign [residual_of $run pinned_c mover_c] reason detail
+    check_equal $reason TIMING "reason of the weakpoint pinned_c|mover_c"
+    check_timing_detail $detail 1 mover_c
+    check_equal [dict get $run status] 1 "exit status with a TIMING line left"
+} -broken {
+    # Set the spread above the loss
+    wrap repair_of {name label {settings {}} {options {}}} {
+        return [@ORIGINAL@ $name coupled_wide {reroute_spread_ns 0.03} $options]
+    }
+}
+
+# With the spread above the loss the coupling is not searched, no window is named, and the round commits within
+# the spread
+test coupling_not_named_within_spread {
+    set run [repair_of coupled coupled_wide {reroute_spread_ns 0.03}]
+    set routes [routes_of $run 1]
+    check_equal [llength $routes] 1 "judged routes of round 1"
+    set route [lindex $routes 0]
+    check_equal [dict get $route named] 0 "windows named"
+    check_equal [dict get $route named_coupled] 0 "windows named by coupling alone"
+    set loss [number [dict get $route worst_loss_ns] worst_loss_ns]
+    check {$loss > 0.005 && $loss <= 0.03} "loss of the route ($loss ns) above 0.005 ns and within the spread of 0.03 ns"
+    check_equal [lindex [outcome_of $run 1] 0] committed "outcome of round 1"
+    check_equal [lindex [final_database $run] 0] 1 "round of the final database"
+    check_equal [moved_cells $run] mover_c "cells moved in the final database"
+    check_equal [dict get $run status] 0 "exit status"
+} -broken {
+    # Set the spread below the loss
+    wrap repair_of {name label {settings {}} {options {}}} {
+        return [@ORIGINAL@ $name coupled_narrow {reroute_spread_ns 0.005} $options]
+    }
+}
+
 harness::finish

@@ -56,6 +56,78 @@ test unnamed_loss_over_spread_drops {
     }
 }
 
+# The alternate case: every route of its window loses about 2.4 ps with no window named, so each dropped round
+# excludes the state that it routed and the next round routes the window with another state
+test unnamed_loss_drop_tries_other_state {
+    set run [repair_of alternate alternate]
+    set routes [routes_of $run 1]
+    check_equal [llength $routes] 1 "judged routes of round 1"
+    check_equal [dict get [lindex $routes 0] named] 0 "windows named in round 1"
+    set loss [number [dict get [lindex $routes 0] worst_loss_ns] worst_loss_ns]
+    check {$loss > 0.001} "loss of round 1 ($loss ns) above the spread of 0.001 ns"
+    lassign [outcome_of $run 1] outcome reason
+    check_equal $outcome dropped "outcome of round 1"
+    check {[string match "*spread*" $reason]} "reason of the drop names the spread ({$reason})"
+
+    # Check that round 2 routed the window again
+    set routes [routes_of $run 2]
+    check_equal [lmap route $routes {dict get $route windows}] 1 "windows routed in round 2"
+
+    # Read the states tried from the detail, each with its round and the reason of its drop
+    lassign [residual_of $run away near] reason detail
+    check_equal $reason TIMING "reason of the weakpoint away|near"
+    set states {}
+    foreach entry [split $detail ";"] {
+        if {![regexp {^\s*r([0-9]+) ([^:]+): (.*)$} $entry -> round moves cause]} {
+            fail "unparsed state in the detail: {$entry}"
+        }
+        check {![dict exists $states $round]} "one state for round $round in the detail"
+        check {[string match "*dropped*spread*" $cause]} "reason of the drop of round $round ({$cause})"
+        dict set states $round $moves
+    }
+    progress "alternate: states tried [join [lmap {round moves} $states {string cat r$round { } $moves}] {; }]"
+    check {[dict exists $states 1] && [dict exists $states 2]} "states of rounds 1 and 2 in the detail"
+    check {[dict get $states 1] ne [dict get $states 2]} "round 2 routes another state than round 1"
+    check_equal [llength [lsort -unique [dict values $states]]] [dict size $states] "states routed once each"
+
+    # Check that every round that routed was judged once, dropped for the spread and listed in the detail
+    foreach round [rounds_of $run] {
+        set index [dict get $round round]
+        if {![dict exists $round routes] || ![llength [dict get $round routes]]} {
+            continue
+        }
+        progress "alternate round $index moves: [field $round moves "round $index"]"
+        check_equal [llength [dict get $round routes]] 1 "judged routes of round $index"
+        check_equal [dict get [lindex [dict get $round routes] 0] named] 0 "windows named in round $index"
+        lassign [outcome_of $run $index] outcome reason
+        check {$outcome eq "dropped" && [string match "*spread*" $reason]} "drop of round $index for the spread"
+        check {[dict exists $states $index]} "state of round $index in the detail"
+    }
+
+    # Check that nothing stands and that the change list accepts the weakpoint with the same detail
+    check_equal [lindex [final_database $run] 0] 0 "round of the final database, the start"
+    check_equal [moved_cells $run] {} "cells moved in the final database"
+    set accepted {}
+    foreach line [tsv_lines [output $run changes.tsv]] {
+        check {[lindex $line 0] ne "move"} "no move line in the change list ({$line})"
+        if {[lindex $line 0] eq "accept" && [lrange $line 2 3] eq {away near}} {
+            lappend accepted $line
+        }
+    }
+    check_equal [llength $accepted] 1 "accept lines of away|near in the change list"
+    check_equal [lindex $accepted 0 1] TIMING "reason of the accept line of away|near"
+    check_equal [lindex $accepted 0 end] $detail "detail of the accept line of away|near"
+    check_equal [dict get $run status] 1 "exit status with the weakpoint left"
+} -broken {
+    # Report no route after round 1, as a repair that ends at the first drop
+    wrap routes_of {run index} {
+        if {$index > 1} {
+            return {}
+        }
+        return [@ORIGINAL@ $run $index]
+    }
+}
+
 # The gain case: the flip of mover_g gains about 1 ps on the worst path. With no change error it commits; with an
 # error of 5 ps the gain is treated as a loss and its window is named.
 test small_gain_commits_without_error {
