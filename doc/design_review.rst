@@ -318,7 +318,11 @@ README names; *open* means it is not built or not run yet, and the README's know
        (*abutfix specification*, Rounds).
      - ``rounds_judge.unnamed_loss_within_spread_commits`` (a re-route whose loss names no window commits within the
        spread) and ``rounds_judge.unnamed_loss_over_spread_drops`` (over it, the round is dropped and the repair ends
-       without routing the batch again); ``rounds.named_window_left_out`` and ``rounds.chain_round_dropped``; the
+       without routing the batch again); ``rounds_judge.unnamed_loss_drop_tries_other_state`` (each round so
+       dropped excludes the state that it routed, and the next round routes another state of the window);
+       ``rounds.coupling_named_over_spread`` (coupling beside a loss above the spread names the window) and
+       ``rounds.coupling_not_named_within_spread`` (beside a loss within the spread it names none, and the round
+       commits); ``rounds.named_window_left_out`` and ``rounds.chain_round_dropped``; the
        ASAP7 spread measured on the reduced block (run record *Reduced link controller repair*, section "Reroute
        spread of the reduced block"); the drop's full-size repair, whose round 1 was dropped after three routes that
        named 83, 15 and 8 windows and whose round 2 committed, leaving 186 weakpoints when the budget ran out (run
