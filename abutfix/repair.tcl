@@ -598,21 +598,21 @@ proc abutfix::repair::repair {} {
             [llength [read_markers $current_markers]] deck markers left in the [expr {$committed ? "round's" : "input"}] database"
         abutfix::note "budget: [format %.1f [expr {[option minutes] - [minutes_used]}]] min left"
 
-        # A round dropped with no window named lost by the router's reshaping of this batch, which the same states
-        # would give again: every window that it routed is solved again without its state in the next round
-        if {!$committed && [dict size $named] == 0} {
-            set routed_ids [dict get $deal routed]
+        # A round whose last route named no window and was dropped lost by the router's reshaping of that batch,
+        # which the same states would give again: every window of that route is solved again without its state
+        if {!$committed && [dict size [dict get $chosen named]] == 0} {
+            set last_batch [dict get $eco applied]
             foreach group $groups {
-                if {[dict get $group id] in $routed_ids && [dict get $group id] ni $rejected} {
+                if {[dict get $group id] in $last_batch} {
                     exclude_states exclude $group
                 }
             }
-            if {[llength $routed_ids] == 0 && [llength $rejected] == 0} {
+            if {[llength $last_batch] == 0 && [dict size $named] == 0 && [llength $rejected] == 0} {
                 abutfix::note "round $round was dropped with no window routed or named, so the next batch would be the same; the repair ends"
                 break
             }
-            abutfix::note "round $round was dropped with no window named: the states of its [llength $routed_ids] routed windows\
-                are excluded in the next round"
+            abutfix::note "round $round was dropped after a route that named no window: the states of its\
+                [llength $last_batch] routed windows are excluded in the next round"
         }
     }
 
@@ -1621,8 +1621,9 @@ proc abutfix::repair::losing_windows {timing groups applied work label} {
     # that carries no moved pin. Each neighbour's changes are summed over the lost paths' nets with the sign that
     # makes the loss worse, so that a rerouted net whose coupling helped the path is left in place. Sums under the
     # floor are left out as extraction noise.
-    # Only paths that lost more than the kit's reroute spread are searched for coupling: rerouting the same nets with
-    # no move reshapes them by up to that spread, so a smaller loss beside a rerouted net cannot be told from it.
+    # Only paths that lost more than the kit's reroute spread, the change error counted as a loss, are searched for
+    # coupling: rerouting the same nets with no move reshapes them by up to that spread, so a smaller loss beside a
+    # rerouted net cannot be told from it.
     set beside [dict create]
     set sums [dict create]
     set beside_worst [dict create]
@@ -1630,7 +1631,7 @@ proc abutfix::repair::losing_windows {timing groups applied work label} {
     dict for {scene path_nets} $scene_nets {
         lassign [split $scene /] mode corner
         set path_nets [lmap net [dict keys $path_nets] {
-            expr {[lindex [dict get $worst [list $scene $net]] 0] < -$coupling_spread - 1e-9 ? $net : [continue]}
+            expr {[lindex [dict get $worst [list $scene $net]] 0] - $error < -$coupling_spread - 1e-9 ? $net : [continue]}
         }]
         if {[llength $path_nets] == 0} {
             continue
@@ -1866,7 +1867,8 @@ proc abutfix::repair::transaction {round groups input prediction clip} {
             expr {[dict exists $named [dict get $group id]] || [dict get $group id] in $rejected ? [continue] : $group}
         }]
         set words "[dict size $fresh] windows named\
-            ([expr {[dict get $counts timing] + [dict get $counts coupled]}] timing, [dict get $counts rules] rules)"
+            ([expr {[dict get $counts timing] + [dict get $counts coupled]}] timing, [dict get $counts coupled] of them by\
+            coupling alone, [dict get $counts rules] rules)"
         if {$attempt == $route_limit} {
             set outcome dropped
             set reason "[dict size $fresh] windows named after the second re-route"

@@ -815,7 +815,8 @@ than 0.1 ps, which is rounding. Its lost paths are the worst paths to the endpoi
 capture clock paths from the clock source, the clock leaf nets of its launching and capturing registers among them.
 A window is named when one of its moved cells has a pin on a net of a lost path, or on a net whose coupling
 capacitance to a net of a lost path differs between the start's extraction and the round's, in the direction of the
-loss, by 0.1 fF or more. Coupling is searched only beside paths that lost more than ``reroute_spread_ns``: routing
+loss, by 0.1 fF or more. Coupling is searched only beside paths that lost more than ``reroute_spread_ns``, with
+``change_error_ns`` counted as a loss (below). Routing
 the same nets again with no move reshapes them by up to that spread, so a smaller loss beside a rerouted net cannot be
 told from the router's own reshaping, and naming its neighbours would name windows that did not cause it. A path
 that lost less is still tied to the windows on its own nets. The ECO reroutes a net on a moved pin whole, and the detailed router can lay it beside a
@@ -1175,10 +1176,11 @@ on either a result that holds timing and rules, or its input unchanged.
 
 A window left out of a round, named or in a dropped round, goes to the next round with the states that it had
 excluded, and a window that was not named in a dropped round is solved again. A batch is never routed twice
-unchanged: where a round was dropped with no named window, its loss came from the router's reshaping of that batch,
-which the same states would give again, so every window that it routed goes to the next round with its state
-excluded too. A window with no other state is then left, and its weakpoints are ``TIMING`` residuals. Where such a
-round routed no window and the ECO took none back, the next batch would be the same, and the repair ends there. The layout model takes the moves of a round only once it commits.
+unchanged: where a round was dropped after a route that named no window, whether its first route or a re-route, the
+loss came from the router's reshaping of that route's batch, which the same states would give again, so every window
+of that route goes to the next round with its state excluded too. A window with no other state is then left, and its
+weakpoints are ``TIMING`` residuals. Where such a round routed no window and named or took back none, the next batch
+would be the same, and the repair ends there. The layout model takes the moves of a round only once it commits.
 
 The database that the tool hands back is the last committed round's, or the start where none committed. It is never
 below the start, in the tool's own timing, by more than ``reroute_spread_ns`` at any scene, and it carries no named

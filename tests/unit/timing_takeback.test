@@ -401,16 +401,19 @@ test rule_windows_named {
     }
 }
 
-harness::finish
-
-# A loss smaller than the reroute spread but above rounding is taken back, since the bar compares with the same
-# run's unedited reroute, which can lose less than the spread
-test loss_under_spread_taken_back {
+# A loss smaller than the reroute spread but above rounding names no window by coupling, since the router's own
+# reshaping of the same nets can give it
+test loss_under_spread_not_named_by_coupling {
     set taken [coupling_take_back [case takeback_coupling] 0.003]
-    progress "coupling case with a spread of 3 ps against a hold loss of 1 ps: take-back $taken"
-    check_equal [lsort [dict get $taken ids]] {w_flip w_shift} "windows taken back"
+    progress "coupling case with a spread of 3 ps against a hold loss of 1 ps: named $taken"
+    check_equal [dict get $taken ids] {} "windows named"
     check_equal [dict get $taken scenes] {func/fast} "scenes that lost timing"
 } -broken {
-    # Allow the spread in the take-back, as before
-    set abutfix::repair::rounding_ns 0.003
+    # Search coupling beside every loss, as before
+    rename coupling_take_back coupling_take_back_spread
+    proc coupling_take_back {work {spread 0.0} {error 0.0}} {
+        return [coupling_take_back_spread $work 0.0 $error]
+    }
 }
+
+harness::finish
