@@ -12,10 +12,10 @@ RELEASE_CORES ?= 12
 # only when the one before it took something back.
 RELEASE_ROUNDS ?= 3
 RELEASE_MINUTES ?= 120
-# The full deck runs on the clips in bands of tile rows at once; a step that has not ended after this many minutes is
-# stopped and its bar line fails as missing
+# The full deck runs on the clips in bands of tile rows at once, beside the judges; a run that has not ended after
+# this many minutes is stopped, and its bar line fails as missing
 RELEASE_FULLDRC_BANDS ?= 8
-RELEASE_FULLDRC_MINUTES ?= 75
+RELEASE_FULLDRC_MINUTES ?= 60
 # Judges side by side; five full-size link controller judges at once ran out of memory on 48 GB
 RELEASE_JUDGE_JOBS ?= 2
 RELEASE_MAKE = $(MAKE) --no-print-directory
@@ -41,13 +41,18 @@ release-linkctl-full:
 	    test -f $(LINKCTL_REPAIR)/final.odb && test -f $(LINKCTL_REPAIR)/report.json)
 	$(call release_step,reroute+replay,$(RELEASE_MAKE) -k -j2 reroute-linkctl replay-linkctl; \
 	    test -f $(LINKCTL_REROUTE)/final.odb && test -f $(LINKCTL_REPLAY)/report.json)
+	@rm -f $(RELEASE)/fulldrc.status; echo "release: ---- fulldrc started at $$(date +%T), beside the judges"; \
+	  (begin=$$(date +%s); timeout $(RELEASE_FULLDRC_MINUTES)m $(RELEASE_MAKE) fulldrc-linkctl \
+	    FULLDRC_LINKCTL_BANDS=$(RELEASE_FULLDRC_BANDS) > $(RELEASE)/fulldrc.txt 2>&1; s=$$?; \
+	    printf 'fulldrc\t%s\t%d\t%d\n' "$$(date -d @$$begin +%FT%T)" $$(($$(date +%s) - begin)) $$s > $(RELEASE)/fulldrc.status) \
+	    < /dev/null > /dev/null 2>&1 &
 	$(call release_step,judges,$(RELEASE_MAKE) -j$(RELEASE_JUDGE_JOBS) judge-linkctl-reroute judge-linkctl-repair \
 	    judge-linkctl-baseline judge-linkctl-replay,keep)
 	$(call release_step,drc,$(RELEASE_MAKE) -j2 drc-linkctl > $(RELEASE)/drc.txt 2>&1; s=$$?; tail -20 $(RELEASE)/drc.txt; \
 	    (exit $$s),keep)
-	$(call release_step,fulldrc,timeout $(RELEASE_FULLDRC_MINUTES)m $(RELEASE_MAKE) fulldrc-linkctl \
-	    FULLDRC_LINKCTL_BANDS=$(RELEASE_FULLDRC_BANDS) > $(RELEASE)/fulldrc.txt 2>&1; s=$$?; tail -20 $(RELEASE)/fulldrc.txt; \
-	    (exit $$s),keep)
+	@while [ ! -f $(RELEASE)/fulldrc.status ]; do sleep 30; done; cat $(RELEASE)/fulldrc.status >> $(RELEASE)/times.tsv; \
+	  tail -20 $(RELEASE)/fulldrc.txt; echo "release: ---- fulldrc ended: $$(cut -f3,4 $(RELEASE)/fulldrc.status | \
+	  awk '{ print "status " $$2 " after " $$1 " s" }')"
 	$(call release_step,bars,$(RELEASE_MAKE) bars-linkctl > $(RELEASE)/bars.txt 2>&1; s=$$?; cat $(RELEASE)/bars.txt; \
 	    (exit $$s),keep)
 	$(call release_step,pictures,failed=0; for run in start:$(LINKCTL_START)/6_final.odb repair:$(LINKCTL_REPAIR)/final.odb \
