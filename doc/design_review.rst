@@ -320,6 +320,8 @@ README names; *open* means it is not built or not run yet, and the README's know
        spread) and ``rounds_judge.unnamed_loss_over_spread_drops`` (over it, the round is dropped and the repair ends
        without routing the batch again); ``rounds_judge.unnamed_loss_drop_tries_other_state`` (each round so
        dropped excludes the state that it routed, and the next round routes another state of the window);
+       ``rounds_judge.reroute_unnamed_drop_changes_batch`` (a round dropped after a re-route that named no window
+       excludes the re-routed window's state too, so the next round routes it with another state);
        ``rounds.coupling_named_over_spread`` (coupling beside a loss above the spread names the window) and
        ``rounds.coupling_not_named_within_spread`` (beside a loss within the spread it names none, and the round
        commits); ``rounds.named_window_left_out`` and ``rounds.chain_round_dropped``; the

@@ -128,6 +128,69 @@ test unnamed_loss_drop_tries_other_state {
     }
 }
 
+# The re-route drop case: the first route names crit_c's window by its lost path, and the re-route of the window
+# away|near alone loses about 2.4 ps with no window named, so the round is dropped. The next round must route that
+# window with another state, since the same batch would lose the same again.
+test reroute_unnamed_drop_changes_batch {
+    set run [repair_of redrop redrop]
+    set routes [routes_of $run 1]
+    check_equal [llength $routes] 2 "judged routes of round 1"
+    lassign $routes first second
+    check_equal [dict get $first windows] 2 "windows of the first route"
+    check {[dict get $first named] >= 1 && [dict get $first named_timing] >= 1} "windows named by a lost path on the first route"
+    check_equal [dict get $second windows] 1 "windows of the re-route, without the named one"
+    check_equal [dict get $second named] 0 "windows named on the re-route"
+    set loss [number [dict get $second worst_loss_ns] worst_loss_ns]
+    check {$loss > 0.001} "loss of the re-route ($loss ns) above the spread of 0.001 ns"
+    lassign [outcome_of $run 1] outcome reason
+    check_equal $outcome dropped "outcome of round 1"
+    check {[string match "*spread*" $reason]} "reason of the drop names the spread ({$reason})"
+
+    # Read the states tried for away|near from the detail, each with its round
+    lassign [residual_of $run away near] reason detail
+    check_equal $reason TIMING "reason of the weakpoint away|near"
+    set states {}
+    foreach entry [split $detail ";"] {
+        if {![regexp {^\s*r([0-9]+) ([^:]+): (.*)$} $entry -> round moves cause]} {
+            fail "unparsed state in the detail: {$entry}"
+        }
+        check {![dict exists $states $round]} "one state for round $round in the detail"
+        dict set states $round [list $moves $cause]
+    }
+    progress "redrop: states of away|near [join [lmap {round state} $states {string cat r$round { } [lindex $state 0]}] {; }]"
+    check {[dict exists $states 1]} "state of round 1 in the detail"
+    check {[string match "*dropped*spread*" [lindex [dict get $states 1] 1]]} "reason of the drop of round 1 ([lindex [dict get $states 1] 1])"
+
+    # Check that round 2 routed away|near alone, with another state than the dropped re-route
+    set routes [routes_of $run 2]
+    check {[llength $routes] >= 1} "routes of round 2, since away|near has states left"
+    check_equal [dict get [lindex $routes 0] windows] 1 "windows of the first route of round 2, crit_c's having no state left"
+    check {[dict exists $states 2]} "state of round 2 in the detail"
+    set dropped [lindex [dict get $states 1] 0]
+    set next [lindex [dict get $states 2] 0]
+    check {$next ne $dropped} "round 2 routes another state than the re-route of round 1 ({$next} against {$dropped})"
+    set moves [lmap state [dict values $states] {lindex $state 0}]
+    check_equal [llength [lsort -unique $moves]] [llength $moves] "states of away|near routed once each"
+
+    # Check that crit_c's flip was tried in round 1 alone and that nothing stands
+    lassign [residual_of $run pinned_c crit_c] reason detail
+    check_equal $reason TIMING "reason of the weakpoint pinned_c|crit_c"
+    check_timing_detail $detail 1 crit_c
+    check_equal [regexp -all {\mr[0-9]+ } $detail] 1 "states of pinned_c|crit_c in the detail ({$detail})"
+    check_equal [lindex [final_database $run] 0] 0 "round of the final database, the start"
+    check_equal [moved_cells $run] {} "cells moved in the final database"
+    check_equal [dict get $run status] 1 "exit status with the weakpoints left"
+} -broken {
+    # Report round 2 as a route of the dropped re-route's state
+    wrap residual_of {run left right} {
+        lassign [@ORIGINAL@ $run $left $right] reason detail
+        if {[regexp {^\s*r1 ([^:]+):} $detail -> moves]} {
+            regsub {\mr2 [^:]+:} $detail "r2 $moves:" detail
+        }
+        return [list $reason $detail]
+    }
+}
+
 # The gain case: the flip of mover_g gains about 1 ps on the worst path. With no change error it commits; with an
 # error of 5 ps the gain is treated as a loss and its window is named.
 test small_gain_commits_without_error {
