@@ -315,13 +315,16 @@ README names; *open* means it is not built or not run yet, and the README's know
      - serious
      - A batch is never routed twice unchanged. A loss that names no window is judged against the kit's calibrated
        reroute spread, and a round is dropped only when a named window stays or that loss exceeds the spread
-       (*abutfix specification*, Rounds).
+       (*abutfix specification*, Rounds). A round dropped after a route that named no window excludes that route's
+       states, so the next round tries other states. Coupling names windows only beside losses above the spread,
+       which the router's reshaping alone can give (*abutfix specification*, Losing windows).
      - ``rounds_judge.unnamed_loss_within_spread_commits`` (a re-route whose loss names no window commits within the
        spread) and ``rounds_judge.unnamed_loss_over_spread_drops`` (over it, the round is dropped and the repair ends
        without routing the batch again); ``rounds_judge.unnamed_loss_drop_tries_other_state`` (each round so
        dropped excludes the state that it routed, and the next round routes another state of the window);
        ``rounds_judge.reroute_unnamed_drop_changes_batch`` (a round dropped after a re-route that named no window
-       excludes the re-routed window's state too, so the next round routes it with another state);
+       excludes the re-routed window's state too, so the next round routes it with another state; it fails on the
+       tool of ``39cdc97``, which routed the same state again in round 2);
        ``rounds.coupling_named_over_spread`` (coupling beside a loss above the spread names the window) and
        ``rounds.coupling_not_named_within_spread`` (beside a loss within the spread it names none, and the round
        commits); ``rounds.named_window_left_out`` and ``rounds.chain_round_dropped``; the
@@ -392,8 +395,11 @@ README names; *open* means it is not built or not run yet, and the README's know
        remain.
      - ``repair.replay_counted_residuals`` and ``repair.replay_residual_not_accepted``; a reduced-block repair
        with four ``SEARCH_LIMIT`` residuals, replayed and judged by signoff (run record *Reduced link controller
-       repair*, section "Replay with residuals"). Open: no repair with ``TIMING`` residuals has been replayed on a
-       routed block.
+       repair*, section "Replay with residuals"); the drop's first full-size repair with rounds as transactions,
+       whose replay wrote the same 186 residual lines (64 ``TIMING``, 122 ``BUDGET``) with the same 188 markers and
+       the same slack at all six scenes, and exited 1, and whose signoff frozen and routing checks pass against the
+       repair while its drc fails only on the residuals' own-deck markers (run record *Link controller drop*, section *Repair with rounds
+       as transactions, first run as it came*).
    * - R26
      - A clip margin above the full deck's longest reach takes in latch-up rules that reach to the nearest tap, and
        around about 1,980 moved cells the clips merge into most of the die, where the deep deck did not finish in an
