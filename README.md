@@ -76,10 +76,10 @@ when its time budget ran out (34 of 38 bars, run record *Link controller drop*, 
 | pattern deck (IHP SG13G2) | frozen | SHA-256 `b9c1bd25a40eaef94673205d459e51891f0cfca8ea3a9d2829bde43e9cda1696`, recorded here before any flow or tool run used it; `cont_cluster` flags 5.80% and `m1_tip` 1.57% of the library's ordered pairs (7.09% either); 58 deck tests pass, 15 planted deck faults caught (`make deck-faults-sg13g2`); *IHP SG13G2 abutment pattern deck* (`doc/deck_sg13g2.rst`) |
 | pair table (ASAP7) | built | 848 masters, 431 profiles, `m1_tip` flags 5.133% of ordered pairs, `v0_cluster` none; sample of 7,000 boundaries agrees (`runs/table-asap7`) |
 | pair table (IHP SG13G2) | built | 84 masters, 310 profiles, 7.086% of ordered pairs flagged, 26 s on 3 threads; agrees with the deck on all 56,448 ordered pairs and on samples of stacked rows and three-cell chains (`runs/table-sg13g2`) |
-| unit, end-to-end and deck tests | pass, one known miss | 279 unit and end-to-end tests pass and `eco_gaps.full_block_refused` is a listed miss (known issue 12); 39 ASAP7 and 58 IHP deck tests and 21 engine bench runs pass (`make test`, CI run 22) |
-| planted faults | all caught | 20 active of 25 rows caught, 5 shown equivalent (CI runs 21 and 22); the row F16 follows the start's worst slack into the naming of losing windows, where the rewrite of the round loop moved it |
-| CI time | **not met** on a loaded machine | 1,847 s (30.8 min) for 7 of 7 steps on a clean clone of `d6857ea` with an empty home, beside the drop's judgements and two full-deck runs (load 20 to 34 on 15 cores): tests 588 s beside the flow 1,160 s, then repair 548 s and signoff 138 s beside the faults 553 s (CI run 22); later commits change documents and run records only. CI run 21 of `1a5736a` passed in 1,710 s under the same load. CI run 20 of `1723beb` failed its faults step, because row F16's line had moved (fixed). 839 s on a quieter machine for `ae2238a` (CI run 19) |
-| rounds as transactions | built | 11 end-to-end tests of named windows, re-routes, dropped rounds, the spread, the change error, the budget and the IHP neighbour's antenna (`rounds`, `rounds_judge`, `rounds_rules`), each seen to fail on the release 2.0 tool; the drop's round 3 prediction miss traced to the whole reroute of a 71-pin select net (`runs/linkctl-drop`, *Round 3's prediction miss traced*) |
+| unit, end-to-end and deck tests | pass, one known miss | 283 unit and end-to-end tests pass and `eco_gaps.full_block_refused` is a listed miss (known issue 12); 39 ASAP7 and 58 IHP deck tests and 21 engine bench runs pass (`make test`, CI run 24 of `2140e89`) |
+| planted faults | all caught | 20 active of 25 rows caught, 5 shown equivalent (CI runs 23 and 24) |
+| CI time | **not met** on a loaded machine | 1,866 s (31.1 min) for 7 of 7 steps on a clean clone of `2140e89` with an empty home, beside the release chains (load 8 to 30 on 15 cores): tests 606 s beside the flow 1,081 s, then repair 625 s and signoff 159 s beside the faults 705 s (CI run 24); later commits change documents and run records only. CI run 23 of `f15f6f0`, the first on this machine (Debian 13), passed in 2,522 s beside the three starts' flows. 839 s on a quieter machine for `ae2238a` (CI run 19) |
+| rounds as transactions | built | 15 end-to-end tests of named windows, re-routes, dropped rounds, the spread, coupling within and above it, other states after a drop with no window named, the change error, the budget and the IHP neighbour's antenna (`rounds`, `rounds_judge`, `rounds_rules`), the first eleven seen to fail on the release 2.0 tool, each of the four newest on its broken input, and the re-route case on the tool of `39cdc97` as well; the drop's round 3 prediction miss traced to the whole reroute of a 71-pin select net (`runs/linkctl-drop`, *Round 3's prediction miss traced*) |
 | timing on signoff's scale | met on both kits | the engine's 82 ps offset at slow was nominal capacitance (84.1 ps) and the SDC read before the parasitics (-2.2 ps); after the fix the tool equals signoff on every endpoint of start and repair of both blocks, change error within the guard band 0.002 ps (IHP) and 0 (ASAP7), set as `change_error_ns` (`runs/timing-correlation`) |
 | replay with residuals | built | every residual is an accept line with its reason and detail, replay keeps the residual list and times every scene; the engine's replay kept its `TIMING` residual with the same detail, and signoff frozen and routing pass against the repair (`runs/aead-repair`, *Repair with rounds as transactions*) |
 | full deck on the redrawn layers | engine met, drop open | ASAP7's flow deck with every rule and IHP's `sg13g2_maximal` on clips of a whole-die XOR below the second metal, long-reach and density rules on the whole die; planted faults caught; the engine's release 2.0 repair 0 new and 0 gone, the drop decided in one band of rows only (known issue 31, `runs/full-deck`) |
@@ -118,6 +118,7 @@ when its time budget ran out (34 of 38 bars, run record *Link controller drop*, 
 | repair: replay | met | signoff frozen, routing and drc against the repair pass (`runs/aead-repair`, *Release chain*) |
 | repair: run time | met | 15 min 56 s and 2.1 GB on 6 threads of a loaded machine; the whole chain from an empty `build/` took 69 min to the judges (`runs/aead-repair`, *Release chain*) |
 | repair with rounds as transactions | **not met**, 25 of 27 bars, first run as it came | 9,532 markers to 1 in one committed round; every timing line met (setup at slow +154.2 ps against +151.0, reroute +153.4; hold equal to the start at every corner); one `TIMING` residual, whose second round lost 5.9 ps on a path that no moved cell is on and was dropped; rules, netlist, placement and wirelength (831,116.8 um) met; the full deck found nothing new on the clips, the whole-die rules and the whole die (the same 7 density markers), but its bar line was not written because the baseline's whole-die run had not finished; 24 min 21 s and 2.1 GB on 6 threads (known issue 33, `runs/aead-repair`, *Repair with rounds as transactions, first run as it came*) |
+| release 2.1 chain | **not met**, 24 of 27 bars | `make release-aead-full` at `507a496` from a clean clone: 9,532 markers to 0 in one round with no residual, 16 min 21 s and 1.9 GB on 4 threads; setup at slow +154.2 ps (start +151.0, reroute +153.4) and every hold line met; setup WNS at typical and fast 0.4 and 0.2 ps below the unedited reroute (known issue 37); rules, netlist, placement, replay and wirelength (831,121.3 um) met; the full deck's line failed as missing when its step reached its 75-minute bound (run record *Release 2.1 chains*, section "AEAD engine") |
 
 ## Known issues
 
@@ -337,12 +338,14 @@ Each open target, failing test and part not yet built, with its reason.
     14 to 21 minutes on a loaded machine: 64 `TIMING` and 122 `BUDGET` weakpoints are left, and the 60-minute aim is
     missed (1 h 46 min). Not yet tried: more re-routes while the named set shrinks, naming only windows whose loss
     exceeds what the route's other nets lose, and a budget that the block owner sets for the machine.
-33. **One weakpoint of the engine left as `TIMING`.** The engine's first run with rounds as transactions cleared
-    9,059 of 9,060 weakpoints in round 1. Round 2 routed the last window alone and lost 5.9 ps of setup at slow
-    against round 1 on a path that no moved cell is on, which the detailed router reshaped while it swept the die.
-    No window was named, so the round was dropped and the repair ended, since routing the same batch again would
-    give the same result. The weakpoint bar therefore misses one residual (run record *AEAD engine repair*,
-    *Repair with rounds as transactions, first run as it came*).
+33. **The engine's weakpoints are cleared at the cost of two setup lines.** The engine's first run with rounds as
+    transactions left one weakpoint as `TIMING`: round 2 routed its window alone, lost 5.9 ps on a path that no moved
+    cell is on and was dropped, and the repair ended, since the same batch would route the same way. A round dropped
+    after a route that names no window now excludes that route's states, so the next round tries others, and
+    coupling names windows only beside losses above the reroute spread. The release 2.1 chain then cleared all 9,532
+    markers in one round with no residual, but its route lost 0.4 ps of setup at typical and 0.2 ps at fast beyond
+    the unedited reroute, which the first run had avoided by naming a window on its first route (item 37, run record
+    *Release 2.1 chains*, section "AEAD engine").
 34. **The prediction's worst error is above the IHP guard band.** The second calibration set `guard_band_ns` to
     0.13 ns from the small configuration's worst error (106.3 ps, and 122.2 ps in a repair with the new value), but
     the engine's first run with it had a worst error of 368 ps at slow over 2,432 sinks (median 10.5 ps). The round's
@@ -357,11 +360,14 @@ Each open target, failing test and part not yet built, with its reason.
     chain with this release's tool from an empty `build/` through the full deck (run D's start needs release 1.0's
     RTL), and no chain ran from a clean checkout.
 
-37. **Losses under 0.1 ps pass the tool and fail the bar.** The tool writes slack to 0.1 ps and treats a smaller
-    loss as rounding, but the timing bar allows no loss beyond the unedited reroute's. The drop's first run with
-    rounds as transactions lost 44 fs of hold at loopback/FF (+13.764 against +13.808 ps by signoff, where the
-    reroute gained 0.5 ps), which the tool read as +13.8 on both. Reading slack to the femtosecond and naming any
-    loss that the reroute does not show is not built.
+37. **Losses within the reroute spread pass the tool and can fail the bar.** The tool judges a loss that names no
+    window against the kit's calibrated reroute spread (0.9 ps on ASAP7, 3 ps on IHP SG13G2), and since release 2.1
+    it searches coupling only beside losses above the spread, but the timing bar allows no loss beyond the same run's
+    unedited reroute, which can lose less. The drop's first run with rounds as transactions lost 44 fs of hold at
+    loopback/FF (+13.764 against +13.808 ps by signoff, where the reroute gained 0.5 ps), below the tool's rounding of
+    0.1 ps, and the engine's release 2.1 chain lost 0.4 ps of setup at typical and 0.2 ps at fast beyond its
+    reroute. The tool cannot see that reroute while it repairs. An unedited reroute of each route's nets inside the
+    round would cost one more detailed route for each route and is not built.
 
 ## Running the tests
 

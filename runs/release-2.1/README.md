@@ -1,0 +1,65 @@
+# Release 2.1 chains
+
+Each block's whole chain ran from a clean clone of main with its own make target: `make release-aead-full` for the
+AEAD engine, `make release-linkctl-full` for the link controller's drop and `make release-rund-full` for run D. Each
+clone was made with `git clone` from the repository, `build/` a plain empty folder, and each target ran in a bare
+environment (`env -i` with `PATH`, an empty `HOME`, `PYTHON_EXE`, `FLOW_HOME` and `PDK_ROOT`). The three chains
+shared the machine (15 cores, 48 GB) with each other and with two CI runs.
+
+The machine had been replaced before these runs, and no earlier database was left. Each chain's start step
+therefore built its start from nothing. To start the long flows early, each clone first ran only the start step
+(`make aead-start AEAD_CORES=4`, `make linkctl-start LINKCTL_CORES=6`, and for run D `make rund-tree` then
+`make -C build/rund linkctl-start LINKCTL_CORES=4`) at the commit of the day, and was then brought forward with
+`git merge --ff-only` to the chain's commit, where no flow input had changed. The full target then found every flow
+stage up to date by content (`tools/stage_hash.sh`, 2 s) and ran the rest. The rebuilt starts equal the frozen ones
+of the earlier records: the engine's `6_final.odb` has the same SHA-256 (`1e5bc2d3…`) and the same stage hashes.
+
+## AEAD engine
+
+`make release-aead-full` ran at `507a496`. Its tool differs from the release commit in two places that this repair
+did not reach or barely touches: the rule for a round dropped after a re-route that named no window (the repair's
+only round committed on its first route), and the change error counted in the coupling filter (0.01 ps on this kit,
+against losses of 1 to 1.5 ps).
+
+| Step (`build/release/aead/times.tsv`) | Seconds |
+|---|---|
+| start (up to date) | 2 |
+| baseline, start's judgement and repair, side by side | 1,147 |
+| unedited reroute and replay | 927 |
+| judges of reroute, repair, baseline and replay, two at a time | 2,620 |
+| flow deck on the whole die, compared by place | 963 |
+| full deck, stopped at its 75-minute bound | 4,500 |
+| bars, pictures | 10 |
+
+The repair solved 1,200 windows (124 flips, 181 shifts, 29 pushes, 27,622 fill cells placed or removed), predicted
+no window over its allowance, and routed them in one ECO (detailed route 723 s of 748 s, router violations 933,
+308, 289, 1, 0 by iteration, 867 nets rerouted). The route lost 1.5 ps of setup WNS at typical and 1.0 ps at fast in
+the tool's timing, within the kit's reroute spread of 3 ps, and named no window, so round 1 was committed with 0 deck
+markers and no residual. The repair took 16 min 21 s of its 120-minute budget and 1.9 GB on 4 threads. The unedited
+reroute routed the repair's nets again with no move, and the replay reproduced the repair from the change list (0
+markers, no residual, the same wirelength of 831,026.7 um by the tool).
+
+`aead_bars.txt`: 24 of 27 lines pass.
+
+| Bar | Release 2.0 chain (`e9c0a04`) | First run with transactions (`52e3d5c`) | This chain |
+|---|---|---|---|
+| weakpoints | met, 9,532 to 0 | **not met**, 1 `TIMING` residual | met, 9,532 to 0 |
+| setup WNS at slow | **not met**, +150.8 ps (start +151.0) | met, +154.2 ps | met, +154.2 ps (reroute +153.4) |
+| setup WNS at typical | met | met | **not met** by 0.4 ps: +834.1 against the reroute's +834.4 (start +835.6) |
+| setup WNS at fast | met | met | **not met** by 0.2 ps: +1,090.9 against the reroute's +1,091.2 (start +1,091.9) |
+| hold lines, every total | met | met | met |
+| rules: flow deck on the whole die, router, antenna, opens, shorts, lvs | met, 0 new | met, 0 new | met, 0 new and 0 gone |
+| rules: full deck | not run | not written (baseline unfinished) | not written in the chain (stopped at 75 minutes); see below |
+| frozen, equiv, placement | met | met | met |
+| wirelength | met, 831,151.5 um | met, 831,116.8 um | met, 831,121.3 um (start 831,203.5, baseline 831,404.2) |
+| replay | met | met | met: signoff frozen, routing and drc pass against the repair |
+
+The two setup misses are losses within the spread that no longer name a window. Coupling is now searched only
+beside paths that lost more than the spread (*abutfix specification*, Losing windows), so that the drop's re-routes
+stop naming windows for losses that the router's reshaping alone can give. On this block the first run with
+transactions named one window on its first route and met every timing line, and this chain, with the same start,
+committed the first route with its sub-picosecond losses at the two corners with the most slack. The unedited
+reroute of the same nets lost 1.2 and 0.7 ps there, and the bar counts only that. Known issue 37 holds the
+trade-off.
+
+![placement of the engine's repair](aead_placement_repair.png)
