@@ -33,7 +33,8 @@ noise of the bars, and `bin/abutfix check` only reports. `bin/abutfix characteri
 | `make repair-linkctl`, `make reroute-linkctl`, `make replay-linkctl` | full-size repair (`LINKCTL_ROUNDS`, 3 by default), its unedited reroute and the replay of its change list | outside CI |
 | `make -j2 judge-linkctl`, `make bars-linkctl` | signoff (two at a time: five full-size judges at once ran out of 48 GB) on start, reroute, repair, baseline and replay (the replay against the repair), and the bars | outside CI |
 | `make release-linkctl` | repair, reroute and replay, the judges and the bars in one go, after `make baseline-linkctl` | outside CI |
-| `make release-linkctl-full` | the whole full-size chain from an empty `build/`: start, baseline, repair (`RELEASE_ROUNDS`, 3), reroute, replay, judges, bars, stock DRC by place and pictures, with step times in `build/release/times.tsv` | outside CI |
+| `make release-linkctl-full` | the drop's whole full-size chain from an empty `build/`: start, baseline, repair (`RELEASE_ROUNDS`, 3, `RELEASE_MINUTES`, 120), reroute, replay, judges, stock DRC by place, the full deck beside the judges (`RELEASE_FULLDRC_BANDS`, 8, bounded at `RELEASE_FULLDRC_MINUTES`, 60), bars and pictures, with step times in `build/release/times.tsv` | outside CI |
+| `make release-rund-full` | run D's whole chain with this release's tool: lays `build/rund` as this checkout with `blocks/linkctl` from the first release's start (`RUND_SOURCES`, `9b6aee0`, read from git) and runs `release-linkctl-full` there, in `build/rund/build` | outside CI |
 | `make drc-linkctl` | the flow's KLayout deck on the whole die of start, reroute, repair and baseline, compared by rule and place | outside CI |
 | `make calibrate-spread-linkctl-ci` | the reduced block's start, CI's repair and its unedited reroute, timed at every scene by the tool (`tools/scene_timing.tcl`) and by signoff, with the loss of each figure and the reroute spread (`CALIBRATE_THREADS`, 4) | outside CI |
 | `make fulldrc-linkctl`, `make fulldrc-aead` | each kit's full deck (ASAP7's flow deck with every rule, IHP's `sg13g2_maximal`) on clips of every change below the second metal, its long-reach and density rules on the whole die, and on the engine the whole deck on the whole die as well, compared by rule and place (`FULLDRC_LINKCTL_START`, `_REPAIR`, `_BASELINE` and their `FULLDRC_AEAD_` twins name the layouts) | outside CI |
@@ -43,7 +44,7 @@ noise of the bars, and `bin/abutfix check` only reports. `bin/abutfix characteri
 | `make repair-aead-small`, `make reroute-aead-small`, `make replay-aead-small` | its repair (`AEAD_ROUNDS`, 3 by default, on `AEAD_THREADS`, 4), unedited reroute and replay, each at the clock period that the start's own SDC gives | outside CI |
 | `make -j2 judge-aead-small`, `make bars-aead-small` | signoff with `signoff/aead_small_eco.toml` on start, reroute, repair, baseline and replay, antenna check included, and the bars | outside CI |
 | `make drc-aead-small`, `make pictures-aead-small` | the kit's flow deck (`sg13g2_minimal.lydrc`) on the whole die of start, reroute, repair and baseline, compared by rule and place, and placement pictures | outside CI |
-| `make release-aead-small-full`, `make release-aead-full` | the whole chain from an empty `build/`, as `release-linkctl-full` runs it, with step times in `build/release/aead_small/times.tsv` or `build/release/aead/times.tsv` | outside CI |
+| `make release-aead-small-full`, `make release-aead-full` | the whole chain from an empty `build/`, as `release-linkctl-full` runs it, with the full deck after the stock DRC and bounded in time, and step times in `build/release/aead_small/times.tsv` or `build/release/aead/times.tsv` | outside CI |
 | `make correlate-aead`, `make correlate-linkctl` | the tool's scene timing against signoff's, endpoint by endpoint, on a start and a repair (`AEAD_CORRELATE_START`, `AEAD_CORRELATE_REPAIR` and the `LINKCTL_` pair); fails where the change error within the guard band is above `change_error_ns` (`runs/timing-correlation`) | outside CI |
 | `make frozen-linkctl FROZEN=DIR`, `make frozen-aead FROZEN=DIR` | repair a start that an earlier chain kept in DIR (its `build/`), with its baseline and the start's and baseline's judgements, then the unedited reroute, replay, judges, stock DRC by place, bars and pictures, with step times in `build/frozen/BLOCK/times.tsv` (`FROZEN_ROUNDS`, 3, `FROZEN_MINUTES`, 120) | outside CI |
 | `make table-asap7`, `make table-sg13g2` | regenerate `tables/asap7.pairs` and `tables/sg13g2.pairs` | outside CI |
@@ -60,13 +61,20 @@ from `e9c0a04` only in an eviction rule that the drop's repair never reached (ru
 *Release chain of the drop*). Each line names its run record. Release 1.0's figures stay in the run record *Link
 controller release chain* (tag `v1.0`).
 
-Since release 2.0, main carries the work toward release 2.1, which is not made: each round is a transaction that
+Since release 2.0, main carries the work toward release 2.1, which is not made yet: each round is a transaction that
 commits only a route that holds timing and rules, the tool times every scene on signoff's scale, a repair with
-residuals can be replayed, and each kit's full deck runs on the layers that a repair redraws. Their first full-size
-runs on the frozen starts, as they came: the engine at commit `52e3d5c` met every timing line and left one `TIMING`
-residual (25 of 27 bars, run record *AEAD engine repair*, *Repair with rounds as transactions, first run as it
-came*), and the drop at commit `a532407` met every setup line and missed one hold line by 44 fs, and left 186 weakpoints
-when its time budget ran out (34 of 38 bars, run record *Link controller drop*, same section). Run D was not run with this tool. The release 2.0 figures below stay as they were.
+residuals can be replayed, each kit's full deck runs on the layers that a repair redraws, and each block has one make
+target for its whole chain from an empty `build/` (`release-aead-full`, `release-linkctl-full` for the drop and
+`release-rund-full` for run D). The machine was replaced before the release chains, so each chain built its start
+again from the committed sources; the engine's start came out byte for byte the same as its frozen one. The
+engine's chain at `507a496` cleared all 9,532 markers in one round and passed 24 of 27 bars: setup at typical and
+fast lost 0.4 and 0.2 ps beyond the unedited reroute, and the full deck's step reached its time bound (run record
+*Release 2.1 chains*, section "AEAD engine"). Run D's and the drop's chains at `d08b6f9` were still running when
+this was written. The first full-size runs with rounds as transactions, on the frozen starts of the earlier machine:
+the engine at `52e3d5c` met every timing line and left one `TIMING` residual (25 of 27 bars, run record *AEAD engine
+repair*, *Repair with rounds as transactions, first run as it came*), and the drop at `a532407` met every setup line,
+missed one hold line by 44 fs, and left 186 weakpoints when its time budget ran out (34 of 38 bars, run record *Link
+controller drop*, same section). The release 2.0 figures below stay as they were.
 
 ### Decks, tables, tests and CI
 
@@ -356,9 +364,11 @@ Each open target, failing test and part not yet built, with its reason.
     so the same eviction can come back in a later round. The test cases `rounds_rules` and `rounds_judge` put
     obstructions over the start's wires after routing, so their starts are not legal for signoff, and the chain case
     rests on slack margins of 1.4 ps between three paths.
-36. **Release 2.1 not made.** Run D was not repaired with this tool, no block has a make target that runs its whole
-    chain with this release's tool from an empty `build/` through the full deck (run D's start needs release 1.0's
-    RTL), and no chain ran from a clean checkout.
+36. **Release 2.1 not made.** Each block has its chain target, and the three chains ran from clean clones, but only
+    the engine's had ended when this was written, and no commit is tagged `v2.1`. The ASAP7 full deck did not finish
+    on the drop's clips within an hour in the earlier run, so the link controller's chains bound it at 60 minutes
+    beside the judges, and the engine's whole-die run of the maximal deck did not fit the 75 minutes that its chain
+    gave it (run record *Release 2.1 chains*).
 
 37. **Losses within the reroute spread pass the tool and can fail the bar.** The tool judges a loss that names no
     window against the kit's calibrated reroute spread (0.9 ps on ASAP7, 3 ps on IHP SG13G2), and since release 2.1
