@@ -427,7 +427,7 @@ proc abutfix::repair::repair {} {
         # Start a later round only when its route and one re-route fit in the budget
         if {$round > 1 && ![fits 2]} {
             set budget_ended 1
-            abutfix::note "round $round not started: [minutes_used] of [option minutes] min used, and a route and a\
+            abutfix::note "round $round not started: [format %.1f [minutes_used]] of [option minutes] min used, and a route and a\
                 re-route take about [format %.1f [expr {2 * [dict get $context longest_route] / 60.0}]] min"
             break
         }
