@@ -1857,7 +1857,7 @@ proc abutfix::repair::transaction {round groups input prediction clip} {
                 set reason "loss of [format %.1f [expr {1000.0 * $loss}]] ps with no window named exceeds the spread"
             } else {
                 set outcome committed
-                set reason [expr {$attempt == 1 ? "no window named" : "no window named after [llength $named] were left out"}]
+                set reason [expr {$attempt == 1 ? "no window named" : "no window named after [dict size $named] were left out"}]
             }
             break
         }

@@ -223,7 +223,10 @@ test small_gain_named_under_change_error {
     set first [lindex $routes 0]
     check {[dict get $first named] >= 1 && [dict get $first named_timing] >= 1} "windows named by a lost path on the first route"
     check_equal [dict get [lindex $routes 1] named] 0 "windows named on the re-route"
-    check_equal [lindex [outcome_of $run 1] 0] committed "outcome of round 1"
+    lassign [outcome_of $run 1] outcome reason
+    check_equal $outcome committed "outcome of round 1"
+    set left [dict get $first named]
+    check_equal $reason "no window named after $left were left out" "reason of the commit, with the windows left out"
     check_equal [moved_cells $run] free "cells moved in the final database"
     lassign [residual_of $run pinned_g mover_g] reason detail
     check_equal $reason TIMING "reason of the weakpoint pinned_g|mover_g"
