@@ -344,8 +344,13 @@ Each open target, failing test and part not yet built, with its reason.
     loses a tenth of a picosecond somewhere, and the naming at 0.1 ps finds windows on it. Round 1 was dropped,
     round 2 committed on its second route, and round 3 did not fit in the 120-minute budget with detailed routes of
     14 to 21 minutes on a loaded machine: 64 `TIMING` and 122 `BUDGET` weakpoints are left, and the 60-minute aim is
-    missed (1 h 46 min). Not yet tried: more re-routes while the named set shrinks, naming only windows whose loss
-    exceeds what the route's other nets lose, and a budget that the block owner sets for the machine.
+    missed (1 h 46 min). Since then coupling names windows only beside losses above the spread, and a round dropped
+    after a route that names no window tries other states in the next round. On the same start the first route
+    then named 53 windows (10 by a lost path, 43 by coupling) where it had named 83, but the release 2.1 chain ran
+    with a 60-minute budget on a machine twice as loaded, its detailed route took 34 minutes, no re-route fitted,
+    and the start was handed back (run record *Release 2.1 chains*, section "Link controller drop"). Whether the
+    drop converges with the new rules within the default budget is not shown. Not yet tried: more re-routes while
+    the named set shrinks, and a detailed route confined to the batch's region.
 33. **The engine's weakpoints are cleared at the cost of two setup lines.** The engine's first run with rounds as
     transactions left one weakpoint as `TIMING`: round 2 routed its window alone, lost 5.9 ps on a path that no moved
     cell is on and was dropped, and the repair ended, since the same batch would route the same way. A round dropped

@@ -72,3 +72,47 @@ and the `rules/full_deck` line failed as missing. A second run after the chain, 
 to give the other two chains memory and cores. The engine's full deck on this release's repair therefore stays
 undecided, where the release 2.0 repair's was 0 new and 0 gone (run record *Full kit decks on the redrawn layers of
 the release 2.0 chains*).
+
+## Link controller drop
+
+The drop's start came out byte for byte the same as its frozen one (`6_final.odb` SHA-256 `95e98b75…`, every stage
+hash equal). `make release-linkctl-full` ran at `d08b6f9` with `RELEASE_MINUTES=60`, the 60-minute aim of a
+full-size repair in place of the default budget of 120 minutes, so that the chain could end within the working
+session; the chain was stopped after its repair.
+
+The repair solved 1,369 windows (636 flips, 1,183 shifts, 163 pushes, 4,226 fill cells), the same as the earlier
+runs on this start, and routed them in one ECO. That detailed route took 2,011 s, against 983 s in the first run with
+transactions, because the machine carried run D's chain, its baseline and CI at the same time (load 23 to 40 on 15
+cores). The route lost 12.7 ps against the start and named 53 windows, 10 by a lost path and 43 by coupling above
+the spread, where the same route of the first run named 83 (10 and 73). After the route 56 of the 60 minutes were
+used, a re-route did not fit, and the round was dropped: the start was handed back with its 2,100 markers, 100
+weakpoints `TIMING` (the named windows') and 1,971 `BUDGET`. The repair took 1 h 2 min and 14.3 GB.
+
+| Repair step | Seconds |
+|---|---|
+| start's timing and deck | 365 |
+| pin access, solve, prediction | 783 |
+| ECO (detailed route 2,011) | 2,051 |
+| judgement of the route | 170 |
+| residual reasons | 330 |
+
+The start's baseline was paused for 41 minutes while run D's baseline held 11 GB, to keep the machine's memory
+below its 48 GB. The reroute, replay, judges, bars and the full deck were not run: the chain was stopped once the
+repair had handed back the start, so the drop has no release 2.1 result. With the default budget a re-route would
+have fitted, and the first run with transactions committed its second round on this start in 1 h 46 min on a
+machine about as loaded (run record *Link controller drop*, *Repair with rounds as transactions, first run as it
+came*); the 60-minute aim is missed on this block either way.
+
+## Run D
+
+`make release-rund-full` ran at `d08b6f9`. It laid `build/rund` as that commit's files with `blocks/linkctl` of
+`9b6aee0` and ran `release-linkctl-full` there. The start came out byte for byte the same as release 1.0's run D
+(`6_final.odb` SHA-256 `a53df2eb…`), with 2,054 markers on 2,033 weakpoints.
+
+The repair solved 1,414 windows (592 flips, 893 shifts, 110 pushes, 4,000 fill cells). The first route lost 1.5 ps
+against the start and named 7 windows, 2 by a lost path and 5 by coupling above the spread. The re-route of the
+other 1,407 windows named none, lost at most 0.6 ps (hold at FF), within the spread of 0.9 ps, and was committed.
+Round 2 was not started, since 83.3 of the 120 minutes were used and a route and a re-route took about 87 minutes
+on the loaded machine (detailed routes of 1,532 and 2,342 s). The repair left 12 markers, all `TIMING` weakpoints of
+the 7 named windows, rerouted 4,213 nets with no router violation, and took 1 h 24 min and 14.7 GB on 14 threads.
+In the tool's timing, setup WNS at SS rose from +3.3 to +13.4 ps and hold WNS at FF fell from +11.8 to +11.2 ps.
