@@ -347,7 +347,7 @@ Each open target, failing test and part not yet built, with its reason.
     missed (1 h 46 min). Since then coupling names windows only beside losses above the spread, and a round dropped
     after a route that names no window tries other states in the next round. On the same start the first route
     then named 53 windows (10 by a lost path, 43 by coupling) where it had named 83, but the release 2.1 chain ran
-    with a 60-minute budget on a machine twice as loaded, its detailed route took 34 minutes, no re-route fitted,
+    with a 60-minute budget on a machine more loaded than before (load 23 to 40), its detailed route took 34 minutes, no re-route fitted,
     and the start was handed back (run record *Release 2.1 chains*, section "Link controller drop"). Whether the
     drop converges with the new rules within the default budget is not shown. Not yet tried: more re-routes while
     the named set shrinks, and a detailed route confined to the batch's region.
