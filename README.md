@@ -69,8 +69,10 @@ target for its whole chain from an empty `build/` (`release-aead-full`, `release
 again from the committed sources; the engine's start came out byte for byte the same as its frozen one. The
 engine's chain at `507a496` cleared all 9,532 markers in one round and passed 24 of 27 bars: setup at typical and
 fast lost 0.4 and 0.2 ps beyond the unedited reroute, and the full deck's step reached its time bound (run record
-*Release 2.1 chains*, section "AEAD engine"). Run D's and the drop's chains at `d08b6f9` were still running when
-this was written. The first full-size runs with rounds as transactions, on the frozen starts of the earlier machine:
+*Release 2.1 chains*, section "AEAD engine"). The drop's chain at `d08b6f9` ran with a 60-minute budget on a loaded
+machine, routed once, had no time for a re-route, handed back the start and was stopped (same record, "Link
+controller drop"). Run D's chain at `d08b6f9` cleared 2,042 of its 2,054 markers in one round, leaving 12 `TIMING`,
+and was still running its judges when this was written (same record, "Run D"). The first full-size runs with rounds as transactions, on the frozen starts of the earlier machine:
 the engine at `52e3d5c` met every timing line and left one `TIMING` residual (25 of 27 bars, run record *AEAD engine
 repair*, *Repair with rounds as transactions, first run as it came*), and the drop at `a532407` met every setup line,
 missed one hold line by 44 fs, and left 186 weakpoints when its time budget ran out (34 of 38 bars, run record *Link
@@ -369,8 +371,8 @@ Each open target, failing test and part not yet built, with its reason.
     so the same eviction can come back in a later round. The test cases `rounds_rules` and `rounds_judge` put
     obstructions over the start's wires after routing, so their starts are not legal for signoff, and the chain case
     rests on slack margins of 1.4 ps between three paths.
-36. **Release 2.1 not made.** Each block has its chain target, and the three chains ran from clean clones, but only
-    the engine's had ended when this was written, and no commit is tagged `v2.1`. The ASAP7 full deck did not finish
+36. **Release 2.1 not made.** Each block has its chain target, and the three chains ran from clean clones, but the
+    drop's was stopped after a repair that handed back its start (item 32), so no commit is tagged `v2.1`. The ASAP7 full deck did not finish
     on the drop's clips within an hour in the earlier run, so the link controller's chains bound it at 60 minutes
     beside the judges, and the engine's whole-die run of the maximal deck did not fit the 75 minutes that its chain
     gave it (run record *Release 2.1 chains*).
