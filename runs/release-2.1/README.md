@@ -68,8 +68,8 @@ The full deck's step ran `make fulldrc-aead` (IHP's `sg13g2_maximal`, 4 threads)
 bound. In that time it found 41,970 changed polygons below the second metal in 77 clips covering 95.8% of the die,
 judged 0 markers on the start's clips (507 s), ran the whole-die rules on the start (1,636 s) and had started the
 whole maximal deck on the start's whole die. The repair and the baseline were not reached, so the bars read no report
-and the `rules/full_deck` line failed as missing. A second run after the chain, on 8 threads, was stopped unfinished
-to give the other two chains memory and cores. The engine's full deck on this release's repair therefore stays
+and the `rules/full_deck` line failed as missing. Two further runs after the chain, on 8 threads and the second without the baseline and
+the whole-die part, were stopped unfinished to give run D's chain memory and cores. The engine's full deck on this release's repair therefore stays
 undecided, where the release 2.0 repair's was 0 new and 0 gone (run record *Full kit decks on the redrawn layers of
 the release 2.0 chains*).
 
