@@ -8,16 +8,22 @@ set unit [file join $repo tests unit]
 set build [file join $repo build tests]
 
 # Time limits in seconds
-set default_limit 300
+# Each is about three times the file's time on a machine loaded to twice its cores; at 300 s, ihp, full_drc and
+# rounds_rules timed out under such a load.
+set default_limit 600
 set limits {
     cli 1800
     eco 1200
     eco_checks 900
     eco_gaps 1200
+    full_drc 900
+    ihp 900
     packed 900
     repair 2700
     rounds 1200
-    rounds_judge 1200
+    rounds_judge 1500
+    rounds_rules 900
+    timing 900
     timing_predict 900
 }
 
