@@ -103,6 +103,8 @@ have fitted, and the first run with transactions committed its second round on t
 machine about as loaded (run record *Link controller drop*, *Repair with rounds as transactions, first run as it
 came*); the 60-minute aim is missed on this block either way.
 
+![placement of the drop's handed-back database, equal to its start](drop_placement_repair.png)
+
 ## Run D
 
 `make release-rund-full` ran at `d08b6f9`. It laid `build/rund` as that commit's files with `blocks/linkctl` of
