@@ -118,3 +118,43 @@ Round 2 was not started, since 83.3 of the 120 minutes were used and a route and
 on the loaded machine (detailed routes of 1,532 and 2,342 s). The repair left 12 markers, all `TIMING` weakpoints of
 the 7 named windows, rerouted 4,213 nets with no router violation, and took 1 h 24 min and 14.7 GB on 14 threads.
 In the tool's timing, setup WNS at SS rose from +3.3 to +13.4 ps and hold WNS at FF fell from +11.8 to +11.2 ps.
+
+| Step (`build/rund/build/release/times.tsv`) | Seconds |
+|---|---|
+| start (up to date) | 1 |
+| baseline, start's judgement and repair, side by side | 6,096 |
+| unedited reroute and replay | 2,532 |
+| judges of reroute, repair, baseline and replay, two at a time | 2,301 |
+
+The stock DRC by place was started by hand in the tree beside the judges (`make -j2 drc-linkctl`), so the chain's
+own step found the instance lists made. `rund_bars.txt` is `tools/compare_bars.tcl` run by hand on the chain's
+judgements and stock DRC lists at 06:36, before the chain's bars step, which waited for the full deck's 60-minute
+bound; the full deck had not written its report then, so that line fails as missing. 31 of 38 lines pass.
+
+| Bar | Release 1.0 chain (`9b6aee0`) | This chain |
+|---|---|---|
+| weakpoints | met, 2,054 to 0 | **not met**, 12 `TIMING` residuals |
+| setup WNS at SS | met, +8.0 ps (start +3.3) | met, +13.4 ps (reroute +14.0) |
+| setup WNS at FF, both modes | met | **not met** by 0.1 ps: +223.9 against the reroute's +224.0 (start +224.1) |
+| hold WNS at FF, both modes | **not met** by 1.0 ps | **not met** by 0.6 ps: +11.2 against +11.8 (start and reroute) |
+| hold WNS at TT | **not met** by 0.1 ps (func) | met |
+| other timing lines | met | met |
+| stock rules by place on the whole die | **not met**, 680 new and 553 gone (reroute 318 and 374) | **not met**, 659 new and 530 gone (reroute 318 and 374, baseline 577 and 495) |
+| full deck | not run | not decided, report missing at the time of the bars |
+| routing, opens, shorts, lvs, frozen, equiv, placement | met | met |
+| wirelength | met | met, 175,291.6 um (start 175,502.9, baseline 175,391.4, reroute 175,275.0) |
+
+The hold loss at FF is one the tool saw: 0.6 ps at func/fast and loopback/fast after the re-route, within the
+kit's reroute spread of 0.9 ps, which a route that names no window may lose (known issue 37). The setup loss at FF
+is 0.2 ps by signoff and was within the tool's rounding. The replay reproduced the repair (signoff frozen and routing
+pass against it) and its drc fails on the 12 residuals' own-deck markers, as the repair's does.
+
+![placement of run D's repair](rund_placement_repair.png)
+
+## What failed or was not run
+
+* The drop has no release 2.1 result: its chain was stopped after a repair that handed back the start.
+* No full deck report exists for this release's repairs: the engine's step reached its bound, and the link
+  controller's runs had not ended when the bars were read.
+* Each chain's times include the others' load; the repairs' detailed routes took two to three times as long as on
+  the earlier, lighter loaded runs, which bounded the rounds that the budgets allowed.
