@@ -72,7 +72,9 @@ fast lost 0.4 and 0.2 ps beyond the unedited reroute, and the full deck's step r
 *Release 2.1 chains*, section "AEAD engine"). The drop's chain at `d08b6f9` ran with a 60-minute budget on a loaded
 machine, routed once, had no time for a re-route, handed back the start and was stopped (same record, "Link
 controller drop"). Run D's chain at `d08b6f9` cleared 2,042 of its 2,054 markers in one round, leaving 12 `TIMING`,
-and was still running its judges when this was written (same record, "Run D"). The first full-size runs with rounds as transactions, on the frozen starts of the earlier machine:
+and passed 31 of 38 bars: setup at SS rose to +13.4 ps, hold at FF lost 0.6 ps and setup at FF 0.1 ps beyond the
+reroute (known issue 37), the stock rules rose as before (known issue 5), and the full deck had not reported (same
+record, "Run D"). The first full-size runs with rounds as transactions, on the frozen starts of the earlier machine:
 the engine at `52e3d5c` met every timing line and left one `TIMING` residual (25 of 27 bars, run record *AEAD engine
 repair*, *Repair with rounds as transactions, first run as it came*), and the drop at `a532407` met every setup line,
 missed one hold line by 44 fs, and left 186 weakpoints when its time budget ran out (34 of 38 bars, run record *Link
@@ -107,6 +109,8 @@ controller drop*, same section). The release 2.0 figures below stay as they were
 | drop: second repair, tool of `ebac5d1` | **not met**, 28 of 37 bars | three rounds: the coupling take-back took back 181, 100 and 53 windows and left 14 weakpoints as `TIMING`; setup WNS at SS 7.1 ps below the unedited reroute (first repair 14.1), hold at loopback/FF 0.9 ps; frozen, equiv, placement, routing and wirelength (168,199.3 um) pass; the replay refuses the change list (known issue 22) (`runs/linkctl-drop`, *Second repair, with this release's tool*) |
 | drop: release chain | **not met**, 31 of 37 bars | 2,100 markers to 0 in three rounds, no residual; the direction-weighted take-back took back 83, then 31 windows, and round 3 left 26 in place; setup WNS at SS +11.9 ps against the start's +28.5 and the reroute's +28.2; hold WNS at SS and loopback/FF 0.6 and 1.0 ps below the reroute; frozen, equiv, placement, routing, replay and wirelength (168,166.8 um, below the baseline's 168,225.5) pass; flow deck on the whole die 704 new and 629 gone (reroute 331 and 418); 46 min 29 s and 14.4 GB on 14 threads (`runs/linkctl-drop`, *Release chain of the drop*) |
 | drop: repair with rounds as transactions | **not met**, first run as it came | round 1 dropped after three routes that named 83, 15 and 8 windows, round 2 committed its second route; 2,071 weakpoints to 186 (64 `TIMING`, 122 `BUDGET`, round 3 not started in the 120-minute budget); in the tool's timing, which equals signoff's on this kit, every line at or above the start (setup at SS +28.7 ps against +28.5); 1 h 46 min and 14.5 GB; by signoff 34 of 38 bars: every setup line met (+28.7 ps at SS, reroute +28.0), hold at loopback/FF missed by 44 fs (+13.764 against +13.808 ps), stock rules 658 new and 547 gone on the whole die (reroute 302 and 368), full deck not run (known issue 32, `runs/linkctl-drop`, *Repair with rounds as transactions, first run as it came*) |
+| run D: release 2.1 chain | **not met**, 31 of 38 bars | `make release-rund-full` at `d08b6f9`, start identical to release 1.0's: 2,054 markers to 12 `TIMING` in one round committed on its re-route, 1 h 24 min and 14.7 GB; setup WNS at SS +13.4 ps (start +3.3, reroute +14.0); hold WNS at FF 0.6 ps and setup WNS at FF 0.1 ps below the reroute; stock rules 659 new and 530 gone (reroute 318 and 374); routing, netlist, placement, replay and wirelength (175,291.6 um, below the baseline's 175,391.4) met (run record *Release 2.1 chains*, section "Run D") |
+| drop: release 2.1 chain | **not run to its end** | `make release-linkctl-full RELEASE_MINUTES=60` at `d08b6f9`: route 1 named 53 windows and took 34 min on a machine loaded to 40, no re-route fitted in the budget, the start was handed back and the chain stopped (known issue 32, run record *Release 2.1 chains*, section "Link controller drop") |
 | stock-rule bar | **not met**, three attempts | on the reduced block the plain ECO gave 24 new markers, the clip check and the held wires more, the router keep-out for `M4.S.5` 24 (none of that rule) and the ECO's layer cap 8; the keys stay unset (known issue 5, `runs/linkctl-ci-repair`) |
 | packed macro-side rows | **not met** | run D holds 1 weakpoint in 12 packed segments and the drop 0 in 2; the packed floorplan failed the stock flow three ways (known issue 6) |
 | reduced block (CI) | repair met | 161 deck markers to 0 in one round, no residual, 0 router violations; signoff drc, routing and frozen pass (CI run 14) |
@@ -382,8 +386,8 @@ Each open target, failing test and part not yet built, with its reason.
     it searches coupling only beside losses above the spread, but the timing bar allows no loss beyond the same run's
     unedited reroute, which can lose less. The drop's first run with rounds as transactions lost 44 fs of hold at
     loopback/FF (+13.764 against +13.808 ps by signoff, where the reroute gained 0.5 ps), below the tool's rounding of
-    0.1 ps, and the engine's release 2.1 chain lost 0.4 ps of setup at typical and 0.2 ps at fast beyond its
-    reroute. The tool cannot see that reroute while it repairs. An unedited reroute of each route's nets inside the
+    0.1 ps, the engine's release 2.1 chain lost 0.4 ps of setup at typical and 0.2 ps at fast beyond its reroute,
+    and run D's lost 0.6 ps of hold and 0.1 ps of setup at FF. The tool cannot see that reroute while it repairs. An unedited reroute of each route's nets inside the
     round would cost one more detailed route for each route and is not built.
 
 ## Running the tests

@@ -145,8 +145,8 @@ bound; the full deck had not written its report then, so that line fails as miss
 | wirelength | met | met, 175,291.6 um (start 175,502.9, baseline 175,391.4, reroute 175,275.0) |
 
 The hold loss at FF is one the tool saw: 0.6 ps at func/fast and loopback/fast after the re-route, within the
-kit's reroute spread of 0.9 ps, which a route that names no window may lose (known issue 37). The setup loss at FF
-is 0.2 ps by signoff and was within the tool's rounding. The replay reproduced the repair (signoff frozen and routing
+kit's reroute spread of 0.9 ps, which a route that names no window may lose (known issue 37). The setup loss at FF,
+0.2 ps against the start in both tools, was within the spread as well. The replay reproduced the repair (signoff frozen and routing
 pass against it) and its drc fails on the 12 residuals' own-deck markers, as the repair's does.
 
 ![placement of run D's repair](rund_placement_repair.png)
