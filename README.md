@@ -155,7 +155,10 @@ Each open target, failing test and part not yet built, with its reason.
    signoff's scale (the engine's 0.2 ps miss came from nominal capacitance and the SDC read before the parasitics,
    run record *Timing correlation with signoff*) and commits a round only when no window is named; the engine's first
    run with both met every timing line (item 33), and the drop's met every setup line by signoff but missed hold at
-   loopback/FF by 44 fs, below the tool's rounding of 0.1 ps, and left 186 weakpoints (item 32).
+   loopback/FF by 44 fs, below the tool's rounding of 0.1 ps, and left 186 weakpoints (item 32). In the release 2.1
+   chains, with coupling searched only beside losses above the spread, the engine missed setup at typical and fast
+   by 0.4 and 0.2 ps and run D hold at FF by 0.6 ps and setup at FF by 0.1 ps, each a loss within the kit's reroute
+   spread that the unedited reroute did not show (item 37, run record *Release 2.1 chains*).
 2. **The noise of an unedited reroute depends on the ECO.** The routers are deterministic. With the whole-die pin
    access of runs 1 and 2 the unedited reroute changed 417 nets and kept every slack within 1 ps; with run 4's ECO it
    changed 3,394 nets, lost 3.1 ps of setup at SS and shortened the wires by 0.13%. In the release run it changed
