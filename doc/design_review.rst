@@ -344,7 +344,9 @@ README names; *open* means it is not built or not run yet, and the README's know
      - ``rounds_judge.budget_ends_before_round_two`` and ``rounds_judge.options_checked``; each full-size run
        record gives every step's time and the budget used (run records *Link controller drop* and *AEAD engine
        repair*, sections *Repair with rounds as transactions, first run as it came*): the drop took 1 h 46 min of a
-       120-minute budget, so the 60-minute aim is missed, and the engine 24 min.
+       120-minute budget, so the 60-minute aim is missed, and the engine 24 min; in the release 2.1 chains (run
+       record *Release 2.1 chains*) the engine took 16 min, run D 1 h 24 min of its 120, and the drop, given the
+       60-minute aim as its budget on a loaded machine, had no time for a re-route after its first route.
    * - R21
      - The plain ECO gave 17 nets outside its list new wires on the reduced block (about 170 at the drop's size), so
        a left-out window's net on the lost path can be reshaped again and the loss returns. Holding every other net
