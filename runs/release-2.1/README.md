@@ -125,11 +125,15 @@ In the tool's timing, setup WNS at SS rose from +3.3 to +13.4 ps and hold WNS at
 | baseline, start's judgement and repair, side by side | 6,096 |
 | unedited reroute and replay | 2,532 |
 | judges of reroute, repair, baseline and replay, two at a time | 2,301 |
+| flow deck on the whole die, compared by place | 1,029 |
+| full deck beside the judges, stopped at its 60-minute bound | 3,600 |
+| bars, pictures | 9 |
 
-The stock DRC by place was started by hand in the tree beside the judges (`make -j2 drc-linkctl`), so the chain's
-own step found the instance lists made. `rund_bars.txt` is `tools/compare_bars.tcl` run by hand on the chain's
-judgements and stock DRC lists at 06:36, before the chain's bars step, which waited for the full deck's 60-minute
-bound; the full deck had not written its report then, so that line fails as missing. 31 of 38 lines pass.
+The stock DRC by place was also started by hand in the tree beside the judges (`make -j2 drc-linkctl`), so the
+chain's own step found part of the instance lists made. The full deck found 53,601 changed polygons below the second
+metal in 123 clips covering 76.1% of the die (1,081 s) and was stopped at its bound while it ran the start's clips, so
+the bars read no report and that line fails as missing. `rund_bars.txt` is the chain's bars step: 31 of 38 lines
+pass, the same lines as a run by hand on the same judgements before the step.
 
 | Bar | Release 1.0 chain (`9b6aee0`) | This chain |
 |---|---|---|
