@@ -288,6 +288,8 @@ Each layout is named without its extension (``LAYOUT.gds`` and ``LAYOUT.odb``). 
    whose centre lies in its own rows. A tile row (5 um) is wider than twice the largest clip margin, so every
    marker of a band's own rows sees all of its neighbours. On the link controller one deck run on all clips with
    three threads used little more than one core and had not ended after 40 minutes, so its runs use three bands.
+   A band whose list was written by an earlier run that was stopped is kept when the band's text, its layout and
+   the deck slice are unchanged and older than the list, so a stopped run resumes band by band.
 #. It keeps a clip marker only if its box lies inside the union of the clips shrunk by its own rule's margin.
    Because the clips are grown by twice the largest margin, every marker that a change can make lies at least one
    margin inside, and a marker that a clip border cuts, or that a missing neighbour outside the border makes,
@@ -303,13 +305,16 @@ The report ``OUT_DIR/RUN.start.txt`` gives the deck and its hash, the clips, one
 class, reach, margin and layers, then each part as a ``PART NAME PASS|FAIL N new M gone`` line followed by that
 part's comparison, and ends with ``RESULT PASS|FAIL full deck of RUN: N new, M gone in K parts``. ``times.tsv``
 gives each step's seconds. The exit status is 1 when a run has a new marker, and 2 when a step cannot run. A rerun
-keeps a list whose layout, deck slice and clips are older than it. When nothing below the second metal changed
+keeps a list whose layout, deck slice and clips are older than it. The layouts are judged one after another, or all
+at once with ``FULL_DRC_AT_ONCE=1``, in which case each layout's progress goes to ``OUT_DIR/RUN.steps.log`` and is
+printed when it ends, and a layout that fails makes the whole run fail with status 2. When nothing below the second metal changed
 there is no clip, and the clip lists are written empty.
 
 ``make fulldrc-linkctl`` and ``make fulldrc-aead`` run it on the start, repair and baseline that
 ``FULLDRC_LINKCTL_START``, ``_REPAIR`` and ``_BASELINE`` (``FULLDRC_AEAD_...``) name, by default those of the
 full-size chains in ``build/``, into ``build/fulldrc/linkctl`` and ``build/fulldrc/aead``. An empty baseline leaves
-it out. ``fulldrc-aead`` passes ``-die``. ``make bars-linkctl`` and ``make bars-aead`` give
+it out. ``fulldrc-aead`` passes ``-die`` and judges the three layouts at once, because the engine's whole die took 27
+minutes a layout and the three one after another did not fit in the chain's 75 minutes. ``make bars-linkctl`` and ``make bars-aead`` give
 ``build/fulldrc/BLOCK/repair.start.txt`` to ``tools/compare_bars.tcl -full-drc``, whose line ``rules/full_deck``
 fails where the report is missing, has no result line, lacks the ``clips`` or ``whole`` part, or where its parts
 and ``NEW`` lines do not add up to its result.

@@ -12,7 +12,8 @@ FULLDRC_AEAD_START ?= build/aead/results/ihp-sg13g2/aead/base/6_final
 FULLDRC_AEAD_REPAIR ?= build/repair/aead/final
 FULLDRC_AEAD_BASELINE ?= build/baseline/aead/results/ihp-sg13g2/aead/base/6_final
 FULLDRC_AEAD ?= build/fulldrc/aead
-# The IHP SG13G2 full deck finished on the engine's whole die in 18 minutes, so it runs whole as well
+# The IHP SG13G2 full deck finished on the engine's whole die in 18 minutes, so it runs whole as well, on the three
+# layouts at once
 FULLDRC_AEAD_DIE ?= -die
 
 .PHONY: fulldrc-linkctl fulldrc-aead fulldrc-aead-small
@@ -24,7 +25,7 @@ fulldrc-linkctl:
 
 # Run the kit's sg13g2_maximal deck on the clips of the engine's repair and on its whole die
 fulldrc-aead:
-	FULL_DRC_THREADS=$(FULL_DRC_THREADS) tools/full_drc.sh $(FULLDRC_AEAD_DIE) \
+	FULL_DRC_THREADS=$(FULL_DRC_THREADS) FULL_DRC_AT_ONCE=1 tools/full_drc.sh $(FULLDRC_AEAD_DIE) \
 	    $(FLOW_HOME)/platforms/ihp-sg13g2/drc/sg13g2_maximal.lydrc aead \
 	    $(FULLDRC_AEAD_START) $(FULLDRC_AEAD_REPAIR) $(FULLDRC_AEAD_BASELINE) $(FULLDRC_AEAD)
 

@@ -7,6 +7,7 @@ here=$(cd "$(dirname "${BASH_SOURCE[0]}")" && pwd)
 python=${PYTHON_EXE:-python3}
 threads=${FULL_DRC_THREADS:-4}
 bands=${FULL_DRC_BANDS:-1}
+at_once=${FULL_DRC_AT_ONCE:-0}
 usage="usage: tools/full_drc.sh [-die] DECK TOP START REPAIR [BASELINE] OUT_DIR
   START, REPAIR and BASELINE name a layout without its extension (LAYOUT.gds and LAYOUT.odb, or
   LAYOUT.cells.tsv in place of the database, in which case no nets are looked up);
@@ -119,6 +120,14 @@ run_bands() {
     for band in "$out"/band.*.tsv; do
         local name
         name=$(basename "$band" .tsv)
+        joined+=("$folder/$name.tsv:$band")
+
+        # Keep a band that an earlier, stopped run finished
+        if fresh "$folder/$name.tsv" "${inputs[@]}" "$band" && [ -s "$folder/$name.run.txt" ]; then
+            echo "full_drc: kept $name of the clips markers of the $run"
+            continue
+        fi
+        rm -f "$folder/$name.tsv"
         (
             "$python" "$here/full_drc.py" cut "${layout[$run]}.gds" "$top" "$band" "$out/rules.tsv" clips "$folder/$name.gds" &&
             /usr/bin/time -f "wall_s %e\npeak_kb %M" -o "$folder/$name.run.txt" \
@@ -127,10 +136,10 @@ run_bands() {
             grep -q "^STOCK DRC FINISHED" "$folder/$name.log" &&
             "$python" "$here/stock_drc.py" markers "$folder/$name.lyrdb" "$top" "$out/clips.drc" "${layout[$run]}.gds" \
                 "$folder/$name.raw.tsv" "$band" all &&
-            "$python" "$here/full_drc.py" judge "$folder/$name.raw.tsv" "$out/rules.tsv" "$band" "$folder/$name.tsv"
+            "$python" "$here/full_drc.py" judge "$folder/$name.raw.tsv" "$out/rules.tsv" "$band" "$folder/$name.tsv.part" &&
+            mv "$folder/$name.tsv.part" "$folder/$name.tsv"
         ) > "$folder/$name.steps.log" 2>&1 &
         pids+=($!)
-        joined+=("$folder/$name.tsv:$band")
     done
     local pid failed=0
     for pid in "${pids[@]}"; do
@@ -140,7 +149,7 @@ run_bands() {
     "$python" "$here/full_drc.py" join "${joined[@]}" "$folder/markers.tsv"
     awk '/^wall_s/ { if ($2 > wall) wall = $2 } /^peak_kb/ { peak += $2 } END { printf "wall_s %s\npeak_kb %d\n", wall, peak }' \
         "$folder"/band.*.run.txt > "$folder/run.txt"
-    echo "full_drc: clips deck on the $run in ${#pids[@]} bands: $(tr '\n' ' ' < "$folder/run.txt")"
+    echo "full_drc: clips deck on the $run in ${#joined[@]} bands, ${#pids[@]} run now: $(tr '\n' ' ' < "$folder/run.txt")"
 }
 
 # Derive each rule's reach and class from the deck
@@ -159,14 +168,24 @@ done
 fresh "$out/boxes.tsv" "${layout[start]}.gds" "${layout[repair]}.gds" "$out/rules.tsv" ||
     step clips "$python" "$here/full_drc.py" clips "${layout[start]}.gds" "${layout[repair]}.gds" "$top" "$kit" "$out/rules.tsv" "$out/boxes.tsv"
 
-# Split the clips into bands where they run at once
+# Split the clips into bands where they run at once, keeping each band file whose text is unchanged
 if [ "$bands" != 1 ]; then
-    rm -f "$out"/band.*.tsv
-    "$python" "$here/full_drc.py" bands "$out/boxes.tsv" "$bands" "$out/band" > /dev/null
+    rm -rf "$out/bands.new"
+    mkdir "$out/bands.new"
+    "$python" "$here/full_drc.py" bands "$out/boxes.tsv" "$bands" "$out/bands.new/band" > /dev/null
+    for band in "$out"/band.*.tsv; do
+        [ ! -f "$band" ] || [ -f "$out/bands.new/$(basename "$band")" ] || rm "$band"
+    done
+    for band in "$out"/bands.new/band.*.tsv; do
+        [ -f "$band" ] || continue
+        cmp -s "$band" "$out/$(basename "$band")" || mv "$band" "$out/"
+    done
+    rm -rf "$out/bands.new"
 fi
 
-# Run the clip rules on the clips and the long-reach and density rules on the whole die of every layout
-for run in "${runs[@]}"; do
+# Run the clip rules on the clips and the long-reach and density rules on the whole die of one layout
+judge_layout() {
+    local run=$1
     mkdir -p "$out/$run"
     if [ "$bands" != 1 ] && grep -qv '^#\|^x1_um' "$out/boxes.tsv"; then
         step "clips $run" run_bands "$run"
@@ -186,7 +205,26 @@ for run in "${runs[@]}"; do
     else
         cp "${layout[$run]}.cells.tsv" "$out/$run/cells.tsv"
     fi
-done
+}
+
+# Judge the layouts one after another, or all at once where FULL_DRC_AT_ONCE is 1
+if [ "$at_once" = 1 ]; then
+    pids=()
+    for run in "${runs[@]}"; do
+        judge_layout "$run" > "$out/$run.steps.log" 2>&1 &
+        pids+=($!)
+    done
+    failed=0
+    for index in "${!runs[@]}"; do
+        wait "${pids[$index]}" || { failed=1; tail -n 5 "$out/${runs[$index]}.steps.log" >&2; }
+        sed "s/^/[${runs[$index]}] /" "$out/${runs[$index]}.steps.log"
+    done
+    [ $failed = 0 ] || fail "a layout's decks failed"
+else
+    for run in "${runs[@]}"; do
+        judge_layout "$run"
+    done
+fi
 
 # Compare each part of every layout with the start's, by rule and place
 result=0
