@@ -47,6 +47,44 @@ proc full_check {variant {kit asap7}} {
     return [list $status [read_file $report]]
 }
 
+# Run the script on named layouts with extra settings, log its output beside OUT and return its exit status and output
+proc full_run {out settings layouts} {
+    set deck [file join $::env(FLOW_HOME) platforms asap7 drc asap7.lydrc]
+    set status 0
+
+    # Give each deck run one thread, so that three layouts at once stay within the test's share of the machine
+    if {[catch {exec env FULL_DRC_THREADS=1 {*}$settings [repo tools full_drc.sh] $deck fullcase {*}$layouts $out 2>@1} \
+            output options]} {
+        set code [dict get $options -errorcode]
+        if {[lindex $code 0] ne "CHILDSTATUS"} {
+            fail "full_drc.sh did not run: $output"
+        }
+        set status [lindex $code 2]
+    }
+    set channel [open $out.output.txt a]
+    puts $channel "== exit $status\n$output"
+    close $channel
+    return [list $status $output]
+}
+
+# Copy a variant of the case as LAYOUT.gds and LAYOUT.cells.tsv under a new name
+proc copy_layout {variant folder name} {
+    set case [full_case asap7]
+    file mkdir $folder
+    foreach extension {gds cells.tsv} {
+        file copy -force [file join $case $variant.$extension] [file join $folder $name.$extension]
+    }
+    return [file join $folder $name]
+}
+
+# Keep the verdict lines of a report, which name no path
+proc verdict_lines {path} {
+    if {![file exists $path]} {
+        fail "no report $path"
+    }
+    return [lsearch -all -inline -regexp [split [read_file $path] \n] {^(PART|RESULT|NEW |GONE )}]
+}
+
 test planted_faults_are_new {
     if {![info exists variant]} { set variant both }
     progress "full deck on a cell shifted 4 nm into its neighbour and a via moved off its landing"
@@ -100,6 +138,120 @@ test border_markers_left_out {
     check {[lsearch -glob $kept "A.1\t4.6*"] < 0} "the marker 0.2 um from the border is left out"
 } -broken {
     set inner 4.5
+}
+
+test at_once_matches_one_after_another {
+    if {![info exists at_once_baseline]} { set at_once_baseline via }
+    set case [full_case asap7]
+    set serial [scratch at_once_serial]
+    set parallel [scratch at_once_parallel]
+    file delete -force $serial $parallel $serial.output.txt $parallel.output.txt
+
+    progress "full deck on start, repair and baseline one after another"
+    set layouts [list [file join $case start] [file join $case both] [file join $case via]]
+    lassign [full_run $serial {} $layouts] status_serial output_serial
+    check_equal $status_serial 1 "exit status one after another"
+
+    progress "full deck on the same layouts at once"
+    lset layouts 2 [file join $case $at_once_baseline]
+    lassign [full_run $parallel {FULL_DRC_AT_ONCE=1} $layouts] status_parallel output_parallel
+    check_equal $status_parallel $status_serial "exit status at once"
+    foreach run {repair baseline} {
+        set expected [verdict_lines [file join $serial $run.start.txt]]
+        check {[llength $expected] > 2} "verdict lines of the $run"
+        check_equal [verdict_lines [file join $parallel $run.start.txt]] $expected "verdict lines of the $run at once"
+    }
+
+    # Drop the layout's name in front of a printed line, then find each log whole and in order
+    progress "checking each layout's progress log"
+    set printed {}
+    foreach line [split $output_parallel \n] {
+        regexp {^\[\w+\] (.*)$} $line -> line
+        lappend printed $line
+    }
+    foreach run {start repair baseline} {
+        set log [file join $parallel $run.steps.log]
+        check {[file exists $log]} "$run.steps.log written"
+        set lines [lsearch -all -inline -not -exact [split [read_file $log] \n] ""]
+        check {[llength $lines] > 1} "$run.steps.log holds the layout's steps"
+        set first [lsearch -exact $printed [lindex $lines 0]]
+        set found 0
+        while {$first >= 0 && !$found} {
+            set found [expr {[lrange $printed $first [expr {$first + [llength $lines] - 1}]] eq $lines}]
+            set first [lsearch -exact -start [expr {$first + 1}] $printed [lindex $lines 0]]
+        }
+        check {$found} "$run.steps.log printed in one piece"
+    }
+} -broken {
+    set at_once_baseline shift
+}
+
+# A baseline cut short fails the whole run at once, while the start and the repair are judged beside it
+test at_once_failing_layout_fails_run {
+    if {![info exists keep]} { set keep 0.4 }
+    set folder [scratch at_once_bad]
+    set out [scratch at_once_bad_run]
+    file delete -force $folder $out $out.output.txt
+    set case [full_case asap7]
+    set baseline [copy_layout via $folder baseline]
+    set size [file size $baseline.gds]
+    set channel [open $baseline.gds r]
+    fconfigure $channel -translation binary
+    set head [read $channel [expr {int($size * $keep)}]]
+    close $channel
+    set channel [open $baseline.gds w]
+    fconfigure $channel -translation binary
+    puts -nonewline $channel $head
+    close $channel
+
+    progress "full deck at once with the baseline cut to [string length $head] of its $size bytes"
+    lassign [full_run $out {FULL_DRC_AT_ONCE=1} [list [file join $case start] [file join $case both] $baseline]] \
+        status output
+    check_equal $status 2 "exit status"
+    check {![regexp -line {^full_drc: RESULT \S+ full deck of baseline} $output]} "no verdict on the baseline"
+} -broken {
+    set keep 1.0
+}
+
+# A band list left by a stopped run is kept, and a newer layout runs every band again
+test stopped_band_run_resumes {
+    if {![info exists removed]} { set removed {band.1.tsv} }
+    set folder [scratch band_case]
+    set out [scratch band_run]
+    file delete -force $folder $out $out.output.txt
+    set start [copy_layout start $folder start]
+    set repair [copy_layout both $folder repair]
+    set layouts [list $start $repair]
+
+    progress "full deck in 2 bands"
+    lassign [full_run $out {FULL_DRC_BANDS=2} $layouts] status output
+    check_equal $status 1 "exit status of the first run"
+    check {[regexp -line {clips deck on the repair in 2 bands, 2 run now} $output]} "both bands of the repair run"
+    set report [file join $out repair.start.txt]
+    set first [read_file $report]
+
+    progress "removing [join $removed {, }] of the repair as a stopped run would leave them"
+    foreach name [concat $removed markers.tsv] {
+        set path [file join $out repair clips $name]
+        check {[file exists $path]} "$name written by the first run"
+        file delete $path
+    }
+    lassign [full_run $out {FULL_DRC_BANDS=2} $layouts] status output
+    check_equal $status 1 "exit status of the resumed run"
+    check {[regexp -line {clips deck on the repair in 2 bands, 1 run now} $output]} "one band of the repair runs now"
+    check {[regexp -line {^full_drc: .*\mkept\M.*\mband\.?0\M.*repair} $output]} "band 0 of the repair said to be kept"
+    check {![regexp -line {^full_drc: .*\mkept\M.*\mband\.?1\M.*repair} $output]} "band 1 of the repair not said to be kept"
+    check_equal [read_file $report] $first "report of the resumed run"
+
+    progress "touching the repair's layout"
+    exec touch $repair.gds
+    lassign [full_run $out {FULL_DRC_BANDS=2} $layouts] status output
+    check_equal $status 1 "exit status after the touch"
+    check {[regexp -line {clips deck on the repair in 2 bands, 2 run now} $output]} "both bands of the repair run again"
+    check {![regexp -line {^full_drc: .*\mkept\M.*\mband.*repair} $output]} "no band of the repair said to be kept"
+    check_equal [read_file $report] $first "report after the touch"
+} -broken {
+    set removed {band.0.tsv band.1.tsv}
 }
 
 harness::finish
