@@ -209,6 +209,9 @@ test at_once_failing_layout_fails_run {
         status output
     check_equal $status 2 "exit status"
     check {![regexp -line {^full_drc: RESULT \S+ full deck of baseline} $output]} "no verdict on the baseline"
+    set log [file join $out baseline.steps.log]
+    check {[file exists $log]} "baseline.steps.log written"
+    check {[regexp -nocase {error} [read_file $log]]} "baseline.steps.log holds the failure"
 } -broken {
     set keep 1.0
 }
@@ -226,9 +229,12 @@ test stopped_band_run_resumes {
     progress "full deck in 2 bands"
     lassign [full_run $out {FULL_DRC_BANDS=2} $layouts] status output
     check_equal $status 1 "exit status of the first run"
-    check {[regexp -line {clips deck on the repair in 2 bands, 2 run now} $output]} "both bands of the repair run"
+    check {[regexp -line {clips deck on the repair in 2 bands\M} $output]} "the repair runs in 2 bands"
     set report [file join $out repair.start.txt]
     set first [read_file $report]
+    set band [file join $out repair clips band.0.tsv]
+    check {[file exists $band]} "band.0.tsv written by the first run"
+    set written [file mtime $band]
 
     progress "removing [join $removed {, }] of the repair as a stopped run would leave them"
     foreach name [concat $removed markers.tsv] {
@@ -238,6 +244,8 @@ test stopped_band_run_resumes {
     }
     lassign [full_run $out {FULL_DRC_BANDS=2} $layouts] status output
     check_equal $status 1 "exit status of the resumed run"
+    check {[file exists $band] && [file mtime $band] == $written} "band.0.tsv of the repair left as the first run wrote it"
+    check {[file exists [file join $out repair clips band.1.tsv]]} "band.1.tsv of the repair written again"
     check {[regexp -line {clips deck on the repair in 2 bands, 1 run now} $output]} "one band of the repair runs now"
     check {[regexp -line {^full_drc: .*\mkept\M.*\mband\.?0\M.*repair} $output]} "band 0 of the repair said to be kept"
     check {![regexp -line {^full_drc: .*\mkept\M.*\mband\.?1\M.*repair} $output]} "band 1 of the repair not said to be kept"
@@ -247,6 +255,7 @@ test stopped_band_run_resumes {
     exec touch $repair.gds
     lassign [full_run $out {FULL_DRC_BANDS=2} $layouts] status output
     check_equal $status 1 "exit status after the touch"
+    check {[file mtime $band] > $written} "band.0.tsv of the repair written again"
     check {[regexp -line {clips deck on the repair in 2 bands, 2 run now} $output]} "both bands of the repair run again"
     check {![regexp -line {^full_drc: .*\mkept\M.*\mband.*repair} $output]} "no band of the repair said to be kept"
     check_equal [read_file $report] $first "report after the touch"
