@@ -307,7 +307,7 @@ part's comparison, and ends with ``RESULT PASS|FAIL full deck of RUN: N new, M g
 gives each step's seconds. The exit status is 1 when a run has a new marker, and 2 when a step cannot run. A rerun
 keeps a list whose layout, deck slice and clips are older than it. The layouts are judged one after another, or all
 at once with ``FULL_DRC_AT_ONCE=1``, in which case each layout's progress goes to ``OUT_DIR/RUN.steps.log`` and is
-printed when it ends, and a layout that fails makes the whole run fail with status 2. When nothing below the second metal changed
+printed in the order of the layouts once each has ended, and a layout that fails makes the whole run fail with status 2. When nothing below the second metal changed
 there is no clip, and the clip lists are written empty.
 
 ``make fulldrc-linkctl`` and ``make fulldrc-aead`` run it on the start, repair and baseline that
@@ -322,7 +322,10 @@ and ``NEW`` lines do not add up to its result.
 The unit test ``tests/unit/full_drc.test`` writes a row of ten ASAP7 cells from the kit's library with
 ``tests/cases/full_drc/make_case.py``, plants a cell shifted 4 nm into its left neighbour and a first via moved
 36 nm off its first-metal landing, and checks that both are reported new, that the start against itself passes and
-that a marker within its margin of a clip border is left out. It takes about 20 s.
+that a marker within its margin of a clip border is left out. It also checks that the layouts judged at once give the
+same report as one after another, that a layout that fails there fails the run with status 2, and that a rerun after
+one band's list was removed keeps the other band and gives the same report. The file takes about four minutes on two
+jobs.
 
 Limits
 ------
