@@ -1,5 +1,111 @@
 # Release 2.1 chains
 
+The chains ran in two passes. The second pass, below, ran the drop and the engine with the tool of the release
+(`abutfix/` as of `d357a5f`, unchanged since): the drop at `1065a5a` and the engine at `624bf54`. Each ran in a
+fresh clone whose `build/` held only its start's flow stages, copied from the first pass's clones, which had built
+them from nothing; every stage hash matched, so each start step took 2 or 3 s. Run D's chain is the first pass's,
+at `d08b6f9`, whose tool differs from the release's only in the text of the commit reason (the count of windows
+left out). The first pass follows under *First pass*.
+
+## Link controller drop
+
+`make release-linkctl-full` ran at `1065a5a` with the default budget of 120 minutes, on a machine that carried only
+this chain until its repair was done (load 12 to 22 on 15 cores, from the baseline and the start's judgement beside
+the repair), and the engine's chain and two full-deck runs after that. The clone's `build/` held only the start's
+flow stages, copied from the earlier chain's clone, which had built them from nothing at `d08b6f9`; every stage hash
+matched, so the start step took 2 s. The tool of `1065a5a` is the release's.
+
+| Round | Route | Windows | Named (lost path, coupling) | Worst loss against the start | ECO + check | Outcome |
+|---|---|---|---|---|---|---|
+| 1 | 1 | 1,369 | 53 (10, 43) | 12.7 ps | 1,485 + 173 s | |
+| 1 | 2 | 1,316 | 1 (1, 0) | 0.4 ps | 1,091 + 141 s | |
+| 1 | 3 | 1,315 | 0 | 0.4 ps | 985 + 98 s | committed: 2,071 weakpoints to 101 |
+| 2 | | | | | | not started: 79.9 of 120 minutes used, and a route and a re-route take about 55.3 |
+
+The repair solved 1,369 windows (636 flips, 1,183 shifts, 163 pushes, 4,226 fill cells), as the earlier runs on this
+start did. Its first route named 53 windows, as in the earlier chain, the second named one more by a lost path (hold
+at FF, both modes), and the third named none and lost at most 0.4 ps (hold WNS at loopback/FF, +13.4 against
++13.8 ps), within the spread of 0.9 ps, so round 1 was committed. Round 2 would have solved the 54 left-out windows
+again without their failed states, but the budget estimates a route by the longest route so far (27.6 minutes with
+its check), and two of those did not fit in the 40 minutes left. The repair left 104 deck markers on 101 `TIMING`
+weakpoints, rerouted 4,537 nets with no router violation, and took 1 h 16 min 21 s (1 h 20 min with reading and
+writing) and 14.3 GB on 14 threads. The 60-minute aim is missed.
+
+| Repair step (`report.txt`) | Seconds |
+|---|---|
+| solve | 352 |
+| prediction | 205 |
+| three ECOs (detailed route 3,480) | 3,561 |
+| judgements of the routes | 412 |
+| whole repair | 4,581 |
+
+The unedited reroute and the replay ran side by side (2,479 s). The replay wrote the same 101 residual lines and 104
+markers, the same slack at all six scenes and the same router iterations as the committed route, and signoff's frozen
+and routing checks pass on it against the repair, while its drc fails on the residuals' own-deck markers, as the
+repair's does.
+
+`drop_bars.txt`: 34 of 38 lines pass.
+
+| Bar | First run with transactions (`a532407`) | This chain (`1065a5a`) |
+|---|---|---|
+| weakpoints | **not met**, 186 left (64 `TIMING`, 122 `BUDGET`) | **not met**, 104 markers on 101 `TIMING` weakpoints |
+| setup WNS, every scene | met, +28.7 ps at SS | met, +28.7 ps at SS (start +28.5, reroute +27.9) |
+| hold WNS at loopback/FF | **not met** by 44 fs | **not met** by 0.4 ps: +13.4 against the start's +13.8 (reroute +14.3) |
+| other hold lines, every total | met | met |
+| stock rules by place on the whole die | **not met**, 658 new and 547 gone | **not met**, 708 new and 610 gone (reroute 338 and 397, baseline 627 and 639) |
+| full deck | not run | not decided, report missing (see below) |
+| routing, opens, shorts, lvs, frozen, equiv, placement | met | met |
+| wirelength | met | met, 168,153.4 um (start 168,353.2, baseline 168,225.5, reroute 168,169.9) |
+
+The hold miss is the loss that the third route kept within the spread (known issue 37). signoff's `electrical`
+passes on the repair, where it fails on the start (one net's slew at FF, known issue 24).
+
+**A small ECO costs as much as a large one.** To see whether round 2 would have fitted with its 54 windows, the
+start was replayed with a change list of 60 of the repair's flips alone (same places, no fill), on 14 threads beside
+the engine's full deck (load about 12). Its detailed route took 1,398 s, as long as the three routes of 1,315 to
+1,369 windows (960 to 1,456 s), and its first iteration found 960 violations. On this block the ECO's detailed route
+is dominated by a part that does not scale with the batch, so estimating a route by the longest one so far is not
+what kept round 2 out. The budget of 120 minutes holds one round of three routes at this route time.
+
+![placement of the drop's repair](drop_placement_repair.png)
+
+## AEAD engine, second pass
+
+`make release-aead-full` ran at `624bf54`. The repair came out byte for byte the same as the first pass's
+(`final.odb` SHA-256 `42cec60b…` in both, the same change list): 9,532 markers to 0 in one round whose route named no
+window, with losses of 1.5 ps at typical and 1.0 ps at fast within the spread of 3 ps. It took 34 min 19 s and
+1.9 GB on 4 threads, against 16 min 21 s in the first pass, because its detailed route took 1,632 s beside the drop's
+reroute and replay (748 s in the first pass). The judges and bars equal the first pass's: 24 of 27 lines
+(`aead_bars.txt`), with setup WNS at typical and fast 0.4 and 0.2 ps below the unedited reroute, and the full deck's
+line missing.
+
+| Step (`build/release/aead/times.tsv`) | Seconds |
+|---|---|
+| start (up to date) | 3 |
+| baseline, start's judgement and repair, side by side | 2,259 |
+| unedited reroute and replay | 1,346 |
+| judges, two at a time | 2,617 |
+| flow deck on the whole die, compared by place | 1,109 |
+| full deck, the three layouts at once, stopped at 60 minutes | 3,600 |
+| bars, pictures | 6 |
+
+**The typical setup miss, arc by arc.** The worst setup path at typical is the port-to-port path from
+`text_out_ready` to `text_in_ready` (signoff's `setup.rpt` of start, reroute and repair). Its data delay is 664.3 ps
+on the start, 665.5 on the reroute and 665.9 on the repair. The whole change is on two arcs: `place7222`
+(`sg13g2_buf_1`) drives net `net7221` with 29.80 fF on the start, 30.06 on the reroute and 30.19 on the repair, which
+takes its delay from 192.9 to 193.6 and 194.0 ps, and the slower edge takes `output817` from 140.7 to 141.1 and
+141.3 ps. `net7221`, `net816` and `text_in_ready` are not among the 868 rerouted nets: the capacitance that they
+gained is coupling to rerouted neighbours, in the unedited reroute as in the repair. The loss is below the spread of
+3 ps, so the tool does not search coupling for it (known issue 37).
+
+**Full deck.** Judged at once, the three layouts' clips (77 clips, 95.8% of the die) took 1,005 to 1,103 s and the
+whole-die long-reach and density rules 1,643 to 1,681 s; the whole maximal deck on the whole die had started on all
+three when the step was stopped at its bound, so the bars read no report. A rerun that keeps those lists and runs
+only the whole-die part was started after the chain and had not ended when this record was written.
+
+# First pass
+
+
 Each block's whole chain ran from a clean clone of main with its own make target: `make release-aead-full` for the
 AEAD engine, `make release-linkctl-full` for the link controller's drop and `make release-rund-full` for run D. Each
 clone was made with `git clone` from the repository, `build/` a plain empty folder, and each target ran in a bare
@@ -162,3 +268,13 @@ pass against it) and its drc fails on the 12 residuals' own-deck markers, as the
   controller's runs had not ended when the bars were read.
 * Each chain's times include the others' load; the repairs' detailed routes took two to three times as long as on
   the earlier, lighter loaded runs, which bounded the rounds that the budgets allowed.
+
+## What failed or was not run in the second pass
+
+* No full deck report exists for any release 2.1 repair. After the drop's chain, its full deck was run again with
+  the band lists kept (`make fulldrc-linkctl` with the chain's layouts named by absolute path, which made
+  `rules.tsv` differ in its header and so ran the clips again). The start's clips alone took 7,495 s in 7 bands at
+  once, and run D's, run the same way at the lowest priority beside the chains, 8,859 s. Both were stopped while
+  they ran the start's whole-die rules, before the repair and the baseline were reached, to end within the session.
+* The drop leaves 101 `TIMING` weakpoints, because round 2 did not fit in the budget (known issue 32).
+* Run D was not run again at the release commit; its record is the first pass's.
