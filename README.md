@@ -61,6 +61,12 @@ from `e9c0a04` only in an eviction rule that the drop's repair never reached (ru
 *Release chain of the drop*). Each line names its run record. Release 1.0's figures stay in the run record *Link
 controller release chain* (tag `v1.0`).
 
+The latest chains (run record *Release 2.1 chains*, second pass): the drop's at `1065a5a` with the release tool
+and the default budget ran to its end and passed 34 of 38 bars, with every setup line met, 101 `TIMING` weakpoints
+left when round 2 did not fit in the budget, hold at loopback/FF 0.4 ps below the start, and the stock rules and
+the full deck open; the engine's at `624bf54` repeated its first pass's repair byte for byte (24 of 27). Release 2.1
+is not tagged, because no full deck report exists for its repairs (known issue 36).
+
 Since release 2.0, main carries the work toward release 2.1, which is not made yet: each round is a transaction that
 commits only a route that holds timing and rules, the tool times every scene on signoff's scale, a repair with
 residuals can be replayed, each kit's full deck runs on the layers that a repair redraws, and each block has one make
@@ -110,7 +116,7 @@ controller drop*, same section). The release 2.0 figures below stay as they were
 | drop: release chain | **not met**, 31 of 37 bars | 2,100 markers to 0 in three rounds, no residual; the direction-weighted take-back took back 83, then 31 windows, and round 3 left 26 in place; setup WNS at SS +11.9 ps against the start's +28.5 and the reroute's +28.2; hold WNS at SS and loopback/FF 0.6 and 1.0 ps below the reroute; frozen, equiv, placement, routing, replay and wirelength (168,166.8 um, below the baseline's 168,225.5) pass; flow deck on the whole die 704 new and 629 gone (reroute 331 and 418); 46 min 29 s and 14.4 GB on 14 threads (`runs/linkctl-drop`, *Release chain of the drop*) |
 | drop: repair with rounds as transactions | **not met**, first run as it came | round 1 dropped after three routes that named 83, 15 and 8 windows, round 2 committed its second route; 2,071 weakpoints to 186 (64 `TIMING`, 122 `BUDGET`, round 3 not started in the 120-minute budget); in the tool's timing, which equals signoff's on this kit, every line at or above the start (setup at SS +28.7 ps against +28.5); 1 h 46 min and 14.5 GB; by signoff 34 of 38 bars: every setup line met (+28.7 ps at SS, reroute +28.0), hold at loopback/FF missed by 44 fs (+13.764 against +13.808 ps), stock rules 658 new and 547 gone on the whole die (reroute 302 and 368), full deck not run (known issue 32, `runs/linkctl-drop`, *Repair with rounds as transactions, first run as it came*) |
 | run D: release 2.1 chain | **not met**, 31 of 38 bars | `make release-rund-full` at `d08b6f9`, start identical to release 1.0's: 2,054 markers to 12 `TIMING` in one round committed on its re-route, 1 h 24 min and 14.7 GB; setup WNS at SS +13.4 ps (start +3.3, reroute +14.0); hold WNS at FF 0.6 ps and setup WNS at FF 0.1 ps below the reroute; stock rules 659 new and 530 gone (reroute 318 and 374); routing, netlist, placement, replay and wirelength (175,291.6 um, below the baseline's 175,391.4) met (run record *Release 2.1 chains*, section "Run D") |
-| drop: release 2.1 chain | **not run to its end** | `make release-linkctl-full RELEASE_MINUTES=60` at `d08b6f9`: route 1 named 53 windows and took 34 min on a machine loaded to 40, no re-route fitted in the budget, the start was handed back and the chain stopped (known issue 32, run record *Release 2.1 chains*, section "Link controller drop") |
+| drop: release 2.1 chain | **not met**, 34 of 38 bars | `make release-linkctl-full` at `1065a5a` with the release tool and the default 120-minute budget: round 1 committed on its third route, 2,100 markers to 104 on 101 `TIMING` weakpoints, round 2 not started (79.9 min used, routes of 16 to 25 min), 1 h 16 min and 14.3 GB; every setup line met (SS +28.7 ps, start +28.5, reroute +27.9); hold WNS at loopback/FF +13.4 ps against the start's +13.8; stock rules 708 new and 610 gone (reroute 338 and 397); full deck not decided; routing, netlist, placement, replay and wirelength (168,153.4 um) met (known issues 32 and 37, run record *Release 2.1 chains*, section "Link controller drop"). An earlier chain at `d08b6f9` with `RELEASE_MINUTES=60` handed back its start (same record, *First pass*) |
 | stock-rule bar | **not met**, three attempts | on the reduced block the plain ECO gave 24 new markers, the clip check and the held wires more, the router keep-out for `M4.S.5` 24 (none of that rule) and the ECO's layer cap 8; the keys stay unset (known issue 5, `runs/linkctl-ci-repair`) |
 | packed macro-side rows | **not met** | run D holds 1 weakpoint in 12 packed segments and the drop 0 in 2; the packed floorplan failed the stock flow three ways (known issue 6) |
 | reduced block (CI) | repair met | 161 deck markers to 0 in one round, no residual, 0 router violations; signoff drc, routing and frozen pass (CI run 14) |
@@ -132,7 +138,7 @@ controller drop*, same section). The release 2.0 figures below stay as they were
 | repair: replay | met | signoff frozen, routing and drc against the repair pass (`runs/aead-repair`, *Release chain*) |
 | repair: run time | met | 15 min 56 s and 2.1 GB on 6 threads of a loaded machine; the whole chain from an empty `build/` took 69 min to the judges (`runs/aead-repair`, *Release chain*) |
 | repair with rounds as transactions | **not met**, 25 of 27 bars, first run as it came | 9,532 markers to 1 in one committed round; every timing line met (setup at slow +154.2 ps against +151.0, reroute +153.4; hold equal to the start at every corner); one `TIMING` residual, whose second round lost 5.9 ps on a path that no moved cell is on and was dropped; rules, netlist, placement and wirelength (831,116.8 um) met; the full deck found nothing new on the clips, the whole-die rules and the whole die (the same 7 density markers), but its bar line was not written because the baseline's whole-die run had not finished; 24 min 21 s and 2.1 GB on 6 threads (known issue 33, `runs/aead-repair`, *Repair with rounds as transactions, first run as it came*) |
-| release 2.1 chain | **not met**, 24 of 27 bars | `make release-aead-full` at `507a496` from a clean clone: 9,532 markers to 0 in one round with no residual, 16 min 21 s and 1.9 GB on 4 threads; setup at slow +154.2 ps (start +151.0, reroute +153.4) and every hold line met; setup WNS at typical and fast 0.4 and 0.2 ps below the unedited reroute (known issue 37); rules, netlist, placement, replay and wirelength (831,121.3 um) met; the full deck's line failed as missing when its step reached its 75-minute bound (run record *Release 2.1 chains*, section "AEAD engine") |
+| release 2.1 chain | **not met**, 24 of 27 bars | `make release-aead-full` at `507a496` from a clean clone: 9,532 markers to 0 in one round with no residual, 16 min 21 s and 1.9 GB on 4 threads; setup at slow +154.2 ps (start +151.0, reroute +153.4) and every hold line met; setup WNS at typical and fast 0.4 and 0.2 ps below the unedited reroute (known issue 37); rules, netlist, placement, replay and wirelength (831,121.3 um) met; the full deck's line failed as missing when its step reached its 75-minute bound (run record *Release 2.1 chains*, section "AEAD engine"). The second chain at `624bf54`, with the release tool, made the same repair byte for byte and the same 24 of 27 bars; its full deck judged the three layouts at once, finished the clips and whole-die rules and was stopped at 60 minutes in the whole-die maximal deck (same record, "AEAD engine, second pass") |
 
 ## Known issues
 
@@ -358,8 +364,14 @@ Each open target, failing test and part not yet built, with its reason.
     then named 53 windows (10 by a lost path, 43 by coupling) where it had named 83, but the release 2.1 chain ran
     with a 60-minute budget on a machine more loaded than before (load 23 to 40), its detailed route took 34 minutes, no re-route fitted,
     and the start was handed back (run record *Release 2.1 chains*, section "Link controller drop"). Whether the
-    drop converges with the new rules within the default budget is not shown. Not yet tried: more re-routes while
-    the named set shrinks, and a detailed route confined to the batch's region.
+    drop converges with the new rules within the default budget is not shown. The release 2.1 chain with the default
+    budget at `1065a5a` then committed round 1 on its third route (53, 1 and 0 windows named), with 2,100 markers to
+    104 on 101 `TIMING` weakpoints, and did not start round 2: 79.9 of 120 minutes were used and two routes of 27.6
+    minutes did not fit. A replay of 60 flips alone on the same start took 1,398 s of detailed route, as long as a
+    route of 1,369 windows, so on this block a route's time does not shrink with its batch, and the budget holds one
+    round of three routes (run record *Release 2.1 chains*, section "Link controller drop"). The repair took 1 h
+    16 min, so the 60-minute aim is missed. Not yet tried: a detailed route confined to the batch's region, which
+    is what would make a small round cheap.
 33. **The engine's weakpoints are cleared at the cost of two setup lines.** The engine's first run with rounds as
     transactions left one weakpoint as `TIMING`: round 2 routed its window alone, lost 5.9 ps on a path that no moved
     cell is on and was dropped, and the repair ended, since the same batch would route the same way. A round dropped
@@ -378,8 +390,13 @@ Each open target, failing test and part not yet built, with its reason.
     so the same eviction can come back in a later round. The test cases `rounds_rules` and `rounds_judge` put
     obstructions over the start's wires after routing, so their starts are not legal for signoff, and the chain case
     rests on slack margins of 1.4 ps between three paths.
-36. **Release 2.1 not made.** Each block has its chain target, and the three chains ran from clean clones, but the
-    drop's was stopped after a repair that handed back its start (item 32), so no commit is tagged `v2.1`. The ASAP7 full deck did not finish
+36. **Release 2.1 not made.** Each block has its chain target, and the chains ran from clean clones: the drop's
+    with the release tool at `1065a5a` to its end (34 of 38 bars), the engine's at `624bf54` (24 of 27) and run D's
+    at `d08b6f9` (31 of 38, a tool that differs only in a message). No commit is tagged `v2.1`, because no full deck
+    report exists for any of the three repairs: the engine's three whole-die runs of the maximal deck had not ended
+    at the 60-minute bound (its clips and whole-die rules had), and the ASAP7 clips of the drop's and run D's starts
+    alone took 2 h 5 min and 2 h 28 min in 7 bands, so their repairs and baselines were not reached (run record
+    *Release 2.1 chains*, second pass). The ASAP7 full deck did not finish
     on the drop's clips within an hour in the earlier run, so the link controller's chains bound it at 60 minutes
     beside the judges, and the engine's whole-die run of the maximal deck did not fit the 75 minutes that its chain
     gave it (run record *Release 2.1 chains*).
@@ -390,7 +407,9 @@ Each open target, failing test and part not yet built, with its reason.
     unedited reroute, which can lose less. The drop's first run with rounds as transactions lost 44 fs of hold at
     loopback/FF (+13.764 against +13.808 ps by signoff, where the reroute gained 0.5 ps), below the tool's rounding of
     0.1 ps, the engine's release 2.1 chain lost 0.4 ps of setup at typical and 0.2 ps at fast beyond its reroute,
-    and run D's lost 0.6 ps of hold and 0.1 ps of setup at FF. The tool cannot see that reroute while it repairs. An unedited reroute of each route's nets inside the
+    and run D's lost 0.6 ps of hold and 0.1 ps of setup at FF, and the drop's second chain 0.4 ps of hold at loopback/FF
+    against its start. The engine's typical miss was traced arc by arc: two arcs of a port-to-port path, whose nets
+    were not rerouted, gained coupling from rerouted neighbours (0.39 fF, against 0.26 fF in the reroute). The tool cannot see that reroute while it repairs. An unedited reroute of each route's nets inside the
     round would cost one more detailed route for each route and is not built.
 
 ## Running the tests
