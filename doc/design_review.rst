@@ -346,7 +346,9 @@ README names; *open* means it is not built or not run yet, and the README's know
        repair*, sections *Repair with rounds as transactions, first run as it came*): the drop took 1 h 46 min of a
        120-minute budget, so the 60-minute aim is missed, and the engine 24 min; in the release 2.1 chains (run
        record *Release 2.1 chains*) the engine took 16 min, run D 1 h 24 min of its 120, and the drop, given the
-       60-minute aim as its budget on a loaded machine, had no time for a re-route after its first route.
+       60-minute aim as its budget on a loaded machine, had no time for a re-route after its first route; its
+       second chain with the default budget took 1 h 16 min for one round of three routes, and a 60-flip ECO took
+       as long as a 1,369-window one.
    * - R21
      - The plain ECO gave 17 nets outside its list new wires on the reduced block (about 170 at the drop's size), so
        a left-out window's net on the lost path can be reshaped again and the loss returns. Holding every other net
@@ -379,8 +381,9 @@ README names; *open* means it is not built or not run yet, and the README's know
        nanometres into its neighbour and a via moved off its landing, both reported new) and
        ``full_drc.border_markers_left_out``; the full decks on the clips of both blocks' release 2.0 repairs (run
        record *Full kit decks on the redrawn layers of the release 2.0 chains*): the engine 0 new and 0 gone, the drop decided in one band of rows
-       only (19 new, 10 gone on ``M1.S.2`` and ``V1.S.4``). Open: the drop's other bands and baseline, and the
-       repairs of this release.
+       only (19 new, 10 gone on ``M1.S.2`` and ``V1.S.4``); ``full_drc.at_once_matches_one_after_another``,
+       ``full_drc.at_once_failing_layout_fails_run`` and ``full_drc.stopped_band_run_resumes``. Open: the repairs of
+       this release, whose runs did not end (run record *Release 2.1 chains*, second pass).
    * - R24
      - A round that leaves a new antenna violation on a reshaped neighbour (``antenna_new_left``) or a router
        violation is committed, because the commit judges timing only.
