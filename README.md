@@ -94,7 +94,7 @@ controller drop*, same section). The release 2.0 figures below stay as they were
 | pattern deck (IHP SG13G2) | frozen | SHA-256 `b9c1bd25a40eaef94673205d459e51891f0cfca8ea3a9d2829bde43e9cda1696`, recorded here before any flow or tool run used it; `cont_cluster` flags 5.80% and `m1_tip` 1.57% of the library's ordered pairs (7.09% either); 58 deck tests pass, 15 planted deck faults caught (`make deck-faults-sg13g2`); *IHP SG13G2 abutment pattern deck* (`doc/deck_sg13g2.rst`) |
 | pair table (ASAP7) | built | 848 masters, 431 profiles, `m1_tip` flags 5.133% of ordered pairs, `v0_cluster` none; sample of 7,000 boundaries agrees (`runs/table-asap7`) |
 | pair table (IHP SG13G2) | built | 84 masters, 310 profiles, 7.086% of ordered pairs flagged, 26 s on 3 threads; agrees with the deck on all 56,448 ordered pairs and on samples of stacked rows and three-cell chains (`runs/table-sg13g2`) |
-| unit, end-to-end and deck tests | pass, one known miss | 283 unit and end-to-end tests pass and `eco_gaps.full_block_refused` is a listed miss (known issue 12); 39 ASAP7 and 58 IHP deck tests and 21 engine bench runs pass (`make test`, CI runs 24 and 26) |
+| unit, end-to-end and deck tests | pass, one known miss | 286 unit and end-to-end tests pass (CI run 27 of `624bf54`, whose code later commits leave unchanged; 283 in CI runs 24 and 26) and `eco_gaps.full_block_refused` is a listed miss (known issue 12); 39 ASAP7 and 58 IHP deck tests and 21 engine bench runs pass (`make test`, CI runs 24 and 26) |
 | planted faults | all caught | 20 active of 25 rows caught, 5 shown equivalent (CI runs 24 and 26) |
 | CI time | **not met** on a loaded machine | 3,276 s (54.6 min) for 7 of 7 steps on a clean clone of `f9529d5` with an empty home, beside run D's chain (load 20 to 45 on 15 cores): tests 1,326 s beside the flow 2,229 s, then repair 765 s and signoff 282 s beside the faults 1,047 s, 20 faults caught (CI run 26); later commits change documents and run records only. CI run 25 of `d357a5f`, started at lower priority beside all three chains (load up to 43), timed out in `ihp` and `full_drc` at their 300 s limits and was stopped; the limits were raised to about three times a loaded run's time. CI run 24 of `2140e89` passed in 1,866 s and CI run 23 of `f15f6f0`, the first on this machine (Debian 13), in 2,522 s, both beside the chains. 839 s on a quieter machine for `ae2238a` (CI run 19) |
 | rounds as transactions | built | 15 end-to-end tests of named windows, re-routes, dropped rounds, the spread, coupling within and above it, other states after a drop with no window named, the change error, the budget and the IHP neighbour's antenna (`rounds`, `rounds_judge`, `rounds_rules`), the first eleven seen to fail on the release 2.0 tool, each of the four newest on its broken input, and the re-route case on the tool of `39cdc97` as well; the drop's round 3 prediction miss traced to the whole reroute of a 71-pin select net (`runs/linkctl-drop`, *Round 3's prediction miss traced*) |
