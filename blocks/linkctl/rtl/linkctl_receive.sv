@@ -50,7 +50,7 @@ module linkctl_receive
   // Classify the beat
   logic [31:0] word;
   logic [3:0] word_type;
-  logic control_beat, lanes_agree, is_stop, is_header;
+  logic control_beat, lanes_agree, is_stop, is_header, damaged_control;
 
   assign word = data_q[31:0];
   assign word_type = word[31:28];
@@ -66,6 +66,7 @@ module linkctl_receive
   end
 
   assign is_stop = control_beat && lanes_agree && word == STOP_WORD;
+  assign damaged_control = control_q != '0 && !lanes_agree;
   assign is_header = control_beat && lanes_agree && word[27:8] == '0 &&
                      (word_type == TYPE_DATA || word_type == TYPE_ACK || word_type == TYPE_NAK ||
                       word_type == TYPE_INIT || word_type == TYPE_INIT_ACK || word_type == TYPE_UP);
@@ -98,6 +99,11 @@ module linkctl_receive
   assign frame_end = in_frame && at_crc && !control_q[0];
   assign frame_good = frame_end && crc_match && intact && control_q == '0;
   assign frame_abort = in_frame && (control_beat || (at_crc && !frame_good));
+
+  // Treat a control beat whose lanes disagree outside a frame as a damaged frame
+  // It is the damaged header of a frame that would otherwise go unseen and draw no NAK.
+  logic damaged_start;
+  assign damaged_start = !in_frame && damaged_control;
 
   // Take the expected frame only if the FIFO has room for all of it, and hold it back otherwise
   // The room seen here can only grow until the receiver writes again, so a frame taken never overflows.
@@ -161,7 +167,7 @@ module linkctl_receive
           frame_event_kind = EVENT_UP;
         end
       endcase
-    end else if (frame_abort && synced && !nak_sent && !held) begin
+    end else if ((frame_abort || damaged_start) && synced && !nak_sent && !held) begin
       frame_event = 1'b1;
     end
   end
