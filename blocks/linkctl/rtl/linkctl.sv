@@ -42,35 +42,43 @@ module linkctl #(
   localparam int EVENT_WIDTH = 3 + SEQ_BITS;
 
   // Resets and mode
-  logic core_reset_n, core_link_reset_n, link_enable, link_active;
+  logic core_reset_n, core_link_reset_n, domain_enable, link_live, move_enable, take_back, link_active;
   logic tx_reset_n, rx_reset_n, rx_link_clk;
 
   linkctl_reset_control #(.HOLD_CYCLES(HOLD_CYCLES)) u_reset_control (
     .core_clk(core_clk), .core_rst_n(core_rst_n), .tx_rst_n(tx_rst_n), .rx_rst_n(rx_rst_n),
     .loopback(loopback), .link_active(link_active),
-    .core_reset_n(core_reset_n), .core_link_reset_n(core_link_reset_n),
-    .link_enable(link_enable), .link_up(link_up)
+    .core_reset_n(core_reset_n), .core_link_reset_n(core_link_reset_n), .domain_enable(domain_enable),
+    .link_live(link_live), .move_enable(move_enable), .take_back(take_back), .link_up(link_up)
   );
 
   linkctl_clock_mux u_clock_mux (.clock0(rx_clk), .clock1(tx_clk), .select(loopback), .clock(rx_link_clk));
 
-  linkctl_reset_sync u_tx_reset (.clk(tx_clk), .async_reset_n(tx_rst_n & link_enable), .reset_n(tx_reset_n));
-  linkctl_reset_sync u_rx_reset (.clk(rx_link_clk), .async_reset_n(rx_rst_n & link_enable), .reset_n(rx_reset_n));
+  linkctl_reset_sync u_tx_reset (.clk(tx_clk), .async_reset_n(tx_rst_n & domain_enable), .reset_n(tx_reset_n));
+  linkctl_reset_sync u_rx_reset (.clk(rx_link_clk), .async_reset_n(rx_rst_n & domain_enable), .reset_n(rx_reset_n));
 
   // Transmit queue
   logic tx_write, tx_message_end;
   logic [BEAT_LOG2-1:0] tx_beat;
   logic queue_ready;
 
+  logic [BEAT_LOG2-1:0] tx_beat_before;
+
   assign tx_ready = link_up && queue_ready;
-  assign tx_write = tx_valid && tx_ready;
+  assign tx_write = tx_valid && link_live && queue_ready;
   assign tx_message_end = tx_beat == BEAT_LOG2'(FRAME_BEATS - 1);
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       tx_beat <= '0;
-    end else if (tx_write) begin
-      tx_beat <= tx_beat + 1'b1;
+      tx_beat_before <= '0;
+    end else if (take_back) begin
+      tx_beat <= tx_beat_before;
+    end else begin
+      tx_beat_before <= tx_beat;
+      if (tx_write) begin
+        tx_beat <= tx_beat + 1'b1;
+      end
     end
   end
 
@@ -80,15 +88,15 @@ module linkctl #(
   logic [BEAT_LOG2-1:0] move_tx_beat;
 
   linkctl_queue #(.WIDTH(WIDTH), .DEPTH_LOG2(QUEUE_LOG2), .USE_SRAM(QUEUE_SRAM)) u_tx_queue (
-    .clk(core_clk), .reset_n(core_reset_n),
+    .clk(core_clk), .reset_n(core_reset_n), .take_back(take_back),
     .write_valid(tx_write), .write_ready(queue_ready), .write_data(tx_data),
     .write_commit(tx_message_end), .write_rewind(1'b0),
     .read_valid(queued_valid), .read_ready(move_tx), .read_data(queued_data),
-    .read_commit(move_tx_end), .read_rewind(!core_link_reset_n)
+    .read_commit(move_tx_end), .read_rewind(!move_enable)
   );
 
   // Move whole messages into the transmit crossing
-  assign move_tx = core_link_reset_n && queued_valid && tx_crossing_free != '0;
+  assign move_tx = move_enable && queued_valid && tx_crossing_free != '0;
   assign move_tx_end = move_tx_beat == BEAT_LOG2'(FRAME_BEATS - 1);
 
   always_ff @(posedge core_clk or negedge core_link_reset_n) begin
@@ -171,7 +179,7 @@ module linkctl #(
   );
 
   // Move received messages into the receive queue
-  assign move_rx = core_link_reset_n && rx_frame_count != '0 && rx_queue_ready;
+  assign move_rx = move_enable && rx_frame_count != '0 && rx_queue_ready;
   assign move_rx_end = move_rx_beat == BEAT_LOG2'(FRAME_BEATS - 1);
 
   always_ff @(posedge core_clk or negedge core_link_reset_n) begin
@@ -185,10 +193,10 @@ module linkctl #(
   logic received_valid;
 
   linkctl_queue #(.WIDTH(WIDTH), .DEPTH_LOG2(QUEUE_LOG2), .USE_SRAM(QUEUE_SRAM)) u_rx_queue (
-    .clk(core_clk), .reset_n(core_reset_n),
+    .clk(core_clk), .reset_n(core_reset_n), .take_back(take_back),
     .write_valid(move_rx), .write_ready(rx_queue_ready), .write_data(received_data),
-    .write_commit(move_rx_end), .write_rewind(!core_link_reset_n),
-    .read_valid(received_valid), .read_ready(rx_ready && link_up), .read_data(rx_data),
+    .write_commit(move_rx_end), .write_rewind(!move_enable),
+    .read_valid(received_valid), .read_ready(rx_ready && link_live), .read_data(rx_data),
     .read_commit(1'b1), .read_rewind(1'b0)
   );
 

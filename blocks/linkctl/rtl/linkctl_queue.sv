@@ -3,7 +3,8 @@
 // The storage has one port, shared between writes and fetches into a two-word output
 // buffer, and answers one clock after a fetch. Writes become visible to the reader only
 // when committed, and pops free space only when committed, so that a group of words
-// (a frame) can be taken back on either side with a rewind.
+// (a frame) can be taken back on either side with a rewind. While take_back is high the
+// queue returns to the state it had before the last edge at which take_back was low.
 module linkctl_queue #(
   parameter int WIDTH = 32,
   parameter int DEPTH_LOG2 = 8,
@@ -11,6 +12,7 @@ module linkctl_queue #(
 ) (
   input  logic             clk,
   input  logic             reset_n,
+  input  logic             take_back,
 
   input  logic             write_valid,
   output logic             write_ready,
@@ -30,6 +32,21 @@ module linkctl_queue #(
   logic [DEPTH_LOG2:0] write_pointer, write_committed, pop_pointer, pop_committed;
   logic write_fire, pop_fire;
 
+  // Keep the pointers from before the last edge, to take that edge's moves back
+  logic [DEPTH_LOG2:0] write_pointer_before, write_committed_before, pop_committed_before;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      write_pointer_before <= '0;
+      write_committed_before <= '0;
+      pop_committed_before <= '0;
+    end else if (!take_back) begin
+      write_pointer_before <= write_pointer;
+      write_committed_before <= write_committed;
+      pop_committed_before <= pop_committed;
+    end
+  end
+
   if (USE_SRAM) begin : g_sram
 
     logic [DEPTH_LOG2:0] fetch_pointer;
@@ -42,14 +59,14 @@ module linkctl_queue #(
     // Arbitrate the storage port
     logic want_fetch, fetch_fire;
 
-    assign want_fetch = !read_rewind && fetch_pointer != write_committed &&
+    assign want_fetch = !take_back && !read_rewind && fetch_pointer != write_committed &&
                         (buffered + 2'(fetch_pending) - 2'(pop_fire)) < 2'd2;
-    assign write_ready = !write_rewind && (write_pointer - pop_committed) != DEPTH[DEPTH_LOG2:0] &&
+    assign write_ready = !take_back && !write_rewind && (write_pointer - pop_committed) != DEPTH[DEPTH_LOG2:0] &&
                          !(want_fetch && prefer_fetch);
     assign write_fire = write_valid && write_ready;
     assign fetch_fire = want_fetch && !write_fire;
 
-    assign read_valid = buffered != 2'd0 && !read_rewind;
+    assign read_valid = buffered != 2'd0 && !take_back && !read_rewind;
     assign read_data = buffer[buffer_head];
     assign pop_fire = read_valid && read_ready;
 
@@ -70,7 +87,7 @@ module linkctl_queue #(
     end
 
     always_ff @(posedge clk) begin
-      if (fetch_pending && !read_rewind) begin
+      if (fetch_pending && !take_back && !read_rewind) begin
         buffer[buffer_head ^ buffered[0]] <= storage_read;
       end
     end
@@ -87,6 +104,14 @@ module linkctl_queue #(
         buffer_head <= 1'b0;
         fetch_pending <= 1'b0;
         prefer_fetch <= 1'b0;
+      end else if (take_back) begin
+        write_pointer <= write_pointer_before;
+        write_committed <= write_committed_before;
+        pop_committed <= pop_committed_before;
+        fetch_pointer <= pop_committed_before;
+        pop_pointer <= pop_committed_before;
+        buffered <= '0;
+        fetch_pending <= 1'b0;
       end else begin
         if (fetch_fire) begin
           prefer_fetch <= 1'b0;
@@ -131,9 +156,9 @@ module linkctl_queue #(
     // Read the flops directly: no fetch, no output buffer
     logic [WIDTH-1:0] storage [DEPTH];
 
-    assign write_ready = !write_rewind && (write_pointer - pop_committed) != DEPTH[DEPTH_LOG2:0];
+    assign write_ready = !take_back && !write_rewind && (write_pointer - pop_committed) != DEPTH[DEPTH_LOG2:0];
     assign write_fire = write_valid && write_ready;
-    assign read_valid = !read_rewind && pop_pointer != write_committed;
+    assign read_valid = !take_back && !read_rewind && pop_pointer != write_committed;
     assign read_data = storage[pop_pointer[DEPTH_LOG2-1:0]];
     assign pop_fire = read_valid && read_ready;
 
@@ -149,6 +174,11 @@ module linkctl_queue #(
         write_committed <= '0;
         pop_pointer <= '0;
         pop_committed <= '0;
+      end else if (take_back) begin
+        write_pointer <= write_pointer_before;
+        write_committed <= write_committed_before;
+        pop_pointer <= pop_committed_before;
+        pop_committed <= pop_committed_before;
       end else begin
         if (write_rewind) begin
           write_pointer <= write_committed;

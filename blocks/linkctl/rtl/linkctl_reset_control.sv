@@ -12,16 +12,34 @@ module linkctl_reset_control #(
 
   output logic core_reset_n,
   output logic core_link_reset_n,
-  output logic link_enable,
+  output logic domain_enable,
+  output logic link_live,
+  output logic move_enable,
+  output logic take_back,
   output logic link_up
 );
 
-  logic tx_running_n, rx_running_n, loopback_sync, loopback_seen;
+  logic tx_running_n, rx_running_n, pins_running, pins_seen, link_enable, link_active_seen;
+  logic loopback_sync, loopback_seen;
   logic [$clog2(HOLD_CYCLES+1)-1:0] hold;
 
   linkctl_reset_sync u_core_reset (.clk(core_clk), .async_reset_n(core_rst_n), .reset_n(core_reset_n));
   linkctl_reset_sync u_tx_seen (.clk(core_clk), .async_reset_n(tx_rst_n), .reset_n(tx_running_n));
   linkctl_reset_sync u_rx_seen (.clk(core_clk), .async_reset_n(rx_rst_n), .reset_n(rx_running_n));
+
+  // Close the ports and the other domains at once when either pin falls
+  // The pins are asynchronous to core_clk, so no core register acts on them directly. Registers act on
+  // pins_seen, sampled at each edge, and the queues take back what they did at the edge that found it low.
+  assign pins_running = tx_running_n && rx_running_n;
+  assign domain_enable = link_enable && pins_running;
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      pins_seen <= 1'b0;
+    end else begin
+      pins_seen <= pins_running;
+    end
+  end
 
   linkctl_sync u_loopback_sync (
     .clk(core_clk), .reset_n(core_reset_n), .async_in(loopback), .sync_out(loopback_sync)
@@ -35,7 +53,7 @@ module linkctl_reset_control #(
       loopback_seen <= 1'b0;
     end else begin
       loopback_seen <= loopback_sync;
-      if (!tx_running_n || !rx_running_n || loopback_sync != loopback_seen) begin
+      if (!pins_seen || loopback_sync != loopback_seen) begin
         hold <= ($bits(hold))'(HOLD_CYCLES);
         link_enable <= 1'b0;
       end else if (hold != '0) begin
@@ -51,7 +69,14 @@ module linkctl_reset_control #(
   );
 
   linkctl_sync u_active_sync (
-    .clk(core_clk), .reset_n(core_link_reset_n), .async_in(link_active), .sync_out(link_up)
+    .clk(core_clk), .reset_n(core_link_reset_n), .async_in(link_active), .sync_out(link_active_seen)
   );
+
+  // Gate the core side with registers only
+  // core_link_reset_n asserts after link_enable falls, over an arc that is not timed, so link_enable masks it.
+  assign move_enable = core_link_reset_n && link_enable && pins_seen;
+  assign link_live = link_active_seen && link_enable && pins_seen;
+  assign take_back = !pins_seen;
+  assign link_up = link_live && pins_running;
 
 endmodule
