@@ -205,10 +205,12 @@ The three clocks are unrelated. These signals cross between domains:
      - A flip-flop of its own in the transmit side, then a two-stage synchronizer that gives ``link_up``.
    * - ``tx_rst_n``, ``rx_rst_n``
      - pins, core
-     - Reset synchronizers (asserted at once, released after two core cycles).
-   * - link enable
+     - Reset synchronizers (asserted at once, released after two core cycles). Their outputs close the core ports
+       at once, and a register samples them at each core edge for the rest of the core side.
+   * - link enable and the pins' reset synchronizers
      - core, tx and receive
-     - Gates each domain's reset synchronizer, together with that domain's reset pin.
+     - Gate each domain's reset synchronizer, together with that domain's reset pin, so a tx or rx reset pin asserts
+       the transmit and receive domains' resets at once.
    * - ``loopback``
      - pin, all
      - Static. It drives the clock mux and the receive lane mux directly, and a two-stage synchronizer in the core
@@ -411,6 +413,15 @@ this to happen.
 
 No port accepts a transfer while the logic behind it is in reset: ``tx_ready``, ``rx_valid`` and ``link_up`` are low
 while any domain is in reset and until the link restart has finished.
+
+A tx or rx reset acts from the moment its pin is asserted. The three ports go low and the transmit and receive domains
+enter reset at once, without waiting for a core edge. Because the pins are asynchronous to ``core_clk``, the core
+side's registers never act on them between edges, so an assertion close to an edge cannot leave a pointer half
+updated. Instead, a register samples the pins at each core edge. At the next edge after the first one that finds a pin
+asserted, both queues and the message beat count take back what they did at that first edge, and the core side's link
+logic (the move counters and the core sides of the two data crossings) enters reset and drops what the crossings took
+at that edge. A word moved between a queue and a crossing after the pin is asserted therefore counts as not moved,
+and a message partly moved into the transmit crossing is put back in the queue.
 
 Link restart
 ------------
