@@ -40,7 +40,7 @@ LINKCTL_FAULTS := any_sequence ignore_rx_reset open_while_down
 fault_file_any_sequence := linkctl_receive.sv
 fault_edit_any_sequence := s/word\[SEQ_BITS-1:0\] == expected;/1;/
 fault_file_ignore_rx_reset := linkctl_reset_control.sv
-fault_edit_ignore_rx_reset := s/!tx_running_n || !rx_running_n ||/!tx_running_n ||/
+fault_edit_ignore_rx_reset := s/assign pins_running = tx_running_n && rx_running_n;/assign pins_running = tx_running_n;/
 fault_file_open_while_down := linkctl.sv
 fault_edit_open_while_down := s/assign tx_ready = link_up && queue_ready;/assign tx_ready = queue_ready;/
 
