@@ -156,7 +156,9 @@ own domain by a reset synchronizer, so it asserts at once and releases on the cl
      - rx
      - Control word flags of the receive lanes.
 
-Both core ports use a valid and ready handshake. Every ``FRAME_BEATS``-th word accepted on ``tx_data`` ends a message,
+Both core ports use a valid and ready handshake. ``tx_valid`` may fall before its word is taken. Once ``rx_valid`` is
+high, it and ``rx_data`` hold until the word is taken or ``link_up`` falls. Every ``FRAME_BEATS``-th word accepted
+on ``tx_data`` ends a message,
 counted from the last core reset. The receive port hands out whole messages in the same way. Both ports are held
 closed (``tx_ready`` and ``rx_valid`` low) while ``link_up`` is low.
 
@@ -241,9 +243,9 @@ change and restarts the link (see `Link restart`_).
 Frame format
 ------------
 
-In every transmit cycle each lane carries a 32-bit word and a control flag. A control word has its flag high and is the
-same on every lane. A frame starts with a header control word, continues with payload words and ends with a CRC word,
-both with the flag low.
+In every transmit cycle each lane carries a 32-bit word and a control flag. While the transmit side is in reset, each
+lane carries a zero word with its flag low. A control word has its flag high and is the same on every lane. A frame
+starts with a header control word, continues with payload words and ends with a CRC word, both with the flag low.
 
 .. list-table::
    :header-rows: 1
@@ -258,6 +260,9 @@ both with the flag low.
    * - header
      - bits 31 to 28 the frame type, bits 27 to 8 zero, bits 7 to 0 the sequence number (``SEQ_BITS`` wide, 8 in
        both configurations)
+
+The receiver takes any other control word that is the same on every lane as idle. It is ignored between frames and
+cuts short a frame in progress.
 
 .. list-table::
    :header-rows: 1
@@ -308,7 +313,8 @@ is well inside the 256 numbers, since go-back-N needs a window smaller than the 
 only when a whole message waits in the transmit crossing.
 
 At each frame boundary the transmitter picks, in this order: a restart frame (INIT or INIT_ACK, while restarting), UP,
-NAK, ACK, a frame sent again from the replay buffer, a new frame, or an idle word.
+NAK, ACK, a frame sent again from the replay buffer, a new frame, or an idle word. UP, NAK, ACK and DATA frames are
+started only while the end is up.
 
 .. list-table::
    :header-rows: 1
@@ -333,7 +339,7 @@ The receiver keeps the number it expects next.
    * - intact DATA with the expected number
      - The payload is committed to the receive crossing, the expected number advances, and an ACK with the new
        number is requested.
-   * - intact DATA 1 to 64 behind
+   * - intact DATA 1 to a window behind (64 frames, 128 in ``linkctl_ci``)
      - A duplicate. It is dropped and an ACK is requested.
    * - DATA with the expected number, with less than ``FRAME_BEATS`` words free in the receive crossing
      - It is held back: not written, not acknowledged and not answered. The receiver marks it held.
@@ -378,7 +384,8 @@ All timers count transmit clock cycles except the hold time, which counts core c
    * - ``RETRY_CYCLES``
      - 1024
      - With frames outstanding and no acknowledgement progress for this long, sending starts again from the oldest
-       unacknowledged frame. It must exceed the time to send a full window (384 cycles) plus the round trip.
+       unacknowledged frame. The count starts again at each retry, at each ACK that acknowledges a frame and at each
+       NAK that is not ignored. It must exceed the time to send a full window (384 cycles) plus the round trip.
    * - ``RESTART_CYCLES``
      - 64
      - Interval between restart frames while restarting.
