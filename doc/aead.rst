@@ -134,7 +134,8 @@ Ports
 
 Every port but ``rst_n`` is synchronous to ``clk``. A block of the standard is carried with its first byte on the
 top eight bits (bits 127 to 120 of a 128-bit field, bits 95 to 88 of the IV). Every stream transfers when valid and
-ready are both high on a rising edge of ``clk``.
+ready are both high on a rising edge of ``clk``. An input valid may fall before its transfer. Once ``text_out_valid``
+or ``tag_out_valid`` is high, it and its data (with ``tag_out_match``) hold until the transfer or a reset.
 
 .. list-table::
    :header-rows: 1
