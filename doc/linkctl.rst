@@ -158,9 +158,8 @@ own domain by a reset synchronizer, so it asserts at once and releases on the cl
 
 Both core ports use a valid and ready handshake. ``tx_valid`` may fall before its word is taken. Once ``rx_valid`` is
 high, it and ``rx_data`` hold until the word is taken or ``link_up`` falls. Every ``FRAME_BEATS``-th word accepted
-on ``tx_data`` ends a message,
-counted from the last core reset. The receive port hands out whole messages in the same way. Both ports are held
-closed (``tx_ready`` and ``rx_valid`` low) while ``link_up`` is low.
+on ``tx_data`` ends a message, counted from the last core reset. The receive port hands out whole messages in the
+same way. Both ports are held closed (``tx_ready`` and ``rx_valid`` low) while ``link_up`` is low.
 
 Clocks
 ------
@@ -225,7 +224,9 @@ mode one transmit cycle later.
 
 The core queues are single-port SRAMs that serve one write or one read per core cycle, and the link carries
 ``FRAME_BEATS`` words in ``FRAME_BEATS + 2`` transmit cycles. The link therefore runs at its full rate only when
-``core_clk`` is at least 4/3 of ``tx_clk``. At equal clocks the queues limit the rate, and the 16-word crossings absorb
+``core_clk`` is at least 4/3 of ``tx_clk``. In the full configuration, with ``core_clk`` above that, the queues no
+longer limit the rate in either direction, and the link reaches its full rate in both, every transmit cycle carrying
+a frame's beat. At equal clocks the queues limit the rate, and the 16-word crossings absorb
 the bursts of a replay: in the smoke test's error run at equal clocks, 16-word crossings sent 432 DATA frames for
 320 messages and 8-word ones sent 771.
 
@@ -324,7 +325,10 @@ started only while the end is up.
      - Action of the transmitter
    * - ACK(n)
      - Frames before n are acknowledged, if n lies between the oldest unacknowledged and the next new frame.
-       Otherwise it is ignored.
+       Otherwise it is ignored. If the next frame to send lies before n, sending continues from n, also when a NAK
+       has just moved it back. An ACK in the cycle in which the retry timer runs out is the exception: the retry
+       starts sending again from the oldest frame unacknowledged before the ACK, and the receiver drops the frames
+       before n as duplicates.
    * - NAK(n)
      - As ACK(n), and sending starts again from n.
 
