@@ -49,5 +49,6 @@ reason = "the transmit state, read by the receive side and the core as a level t
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "tx_rst_n", "rx_rst_n", "*u_reset_control.link_enable"]
-reason = "asynchronous resets, each released through a reset synchronizer of its domain"
+from = ["core_rst_n", "tx_rst_n", "rx_rst_n", "*u_reset_control.link_enable", "*u_reset_control.u_tx_seen.reset_n",
+        "*u_reset_control.u_rx_seen.reset_n"]
+reason = "asynchronous resets, and the core registers that gate the transmit and receive resets (link_enable and the core's reset synchronizers of tx_rst_n and rx_rst_n), each released through a reset synchronizer of its domain"
