@@ -28,6 +28,7 @@ noise of the bars, and `bin/abutfix check` only reports. `bin/abutfix characteri
 | `make ci-repair`, `make ci-signoff` | repair of the reduced block and its signoff judgement | CI |
 | `make ci-residuals` | a one-round repair of the reduced block with flips and swaps alone, which leaves residuals that count against the bar, the replay of its change list, and signoff on both (the replay against the repair) | outside CI |
 | `make faults` | planted faults, each of which must be caught | CI |
+| `make linkctl-crossing-fault` | the planted crossing fault: the reduced block synthesized with FIFOs that synchronize their binary commit pointer, which signoff's crossings check must leave unlisted | CI |
 | `make linkctl-start` | full-size link controller through the stock flow, each stage's database kept (`LINKCTL_BUILD` names the folder, `build/linkctl` by default) | outside CI |
 | `make baseline-linkctl` | the owner's whitespace script on the full-size start | outside CI |
 | `make repair-linkctl`, `make reroute-linkctl`, `make replay-linkctl` | full-size repair (`LINKCTL_ROUNDS`, 3 by default), its unedited reroute and the replay of its change list | outside CI |
@@ -431,6 +432,7 @@ each:
 | Step | Command | What it does | Runs beside |
 |---|---|---|---|
 | test | `make -j2 test` | unit and deck tests | linkctl-ci-start |
+| crossing-fault | `make linkctl-crossing-fault` | plants the crossing fault in the reduced block and checks that it is caught | linkctl-ci-start, after test |
 | linkctl-ci-start | `make linkctl-ci-start` | takes the reduced link controller through the stock flow | test |
 | repair | `make ci-repair` | runs `abutfix repair` on the reduced start into `build/ci/repair` | faults |
 | signoff | `make ci-signoff` | judges the repair with `signoff run signoff/linkctl_ci_eco.toml --only drc,routing,frozen`, own deck included | faults |
@@ -469,6 +471,14 @@ then judges the SDC with `signoff --early` on the netlist of `aead_small`. It sy
 build when it is missing or stale (about 45 s), because a fault in the SDC or a hook does not reach synthesis. A check
 that times out (`FAULTS_MINUTES`, 30 by default) counts as a catch and is printed as a time-out. The run fails if any
 fault is missed or not judged.
+
+The crossing fault is planted in RTL, which the operators do not read, so it has a target of its own.
+`make linkctl-crossing-fault` copies the reduced block's RTL into `build/crossing_fault`, makes every FIFO synchronize
+its binary `commit_pointer` in place of its Gray pointer, synthesizes the copy (`CROSSING_FAULT_CORES`, 3) and runs
+signoff's crossings check on it with `signoff/linkctl_ci_eco.toml`. It passes only if every crossing from
+`commit_pointer` is unlisted, so it fails if a `[[crossing]]` entry covers that count again. The other items of the
+check are not judged there. It took 1 min 48 s on 3 cores beside other work (run record
+*Link controller drop*, *Crossing limits on the mended RTL*).
 
 ### Bars and baseline
 
