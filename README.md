@@ -477,8 +477,8 @@ The crossing fault is planted in RTL, which the operators do not read, so it has
 its binary `commit_pointer` in place of its Gray pointer, synthesizes the copy (`CROSSING_FAULT_CORES`, 3) and runs
 signoff's crossings check on it with `signoff/linkctl_ci_eco.toml`. It passes only if every crossing from
 `commit_pointer` is unlisted, so it fails if a `[[crossing]]` entry covers that count again. The other items of the
-check are not judged there. It took 1 min 48 s on 3 cores beside other work (run record
-*Link controller drop*, *Crossing limits on the mended RTL*).
+check are not judged there. It took 1 min 41 s to 1 min 48 s on 3 cores beside other work in
+three runs (run record *Link controller drop*, *Crossing limits on the mended RTL*).
 
 ### Bars and baseline
 

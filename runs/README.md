@@ -8,7 +8,7 @@ reports. A record names the commit it ran from and the SHA-256 of the deck and t
 | `table-asap7/` | the ASAP7 pair table and the share of library pairs that each deck rule flags |
 | `table-sg13g2/` | the IHP SG13G2 pair table, its shares of library pairs and its checks against the deck |
 | `linkctl-start/` | the link controller's starts (run C for development, run D for the release): sources, settings and signoff figures |
-| `linkctl-drop/` | the link controller's next RTL revision (receive flow control) through the stock flow on run D's floorplan at the default repair effort, its legal baseline, and its repairs with the tool as released and with this release's tool |
+| `linkctl-drop/` | the link controller's next RTL revision (receive flow control) through the stock flow on run D's floorplan at the default repair effort, its legal baseline, its repairs with the tool as released and with this release's tool, and the crossing limits judged on the netlists of the mended RTL |
 | `linkctl-ci-repair/` | abutfix on the reduced link controller |
 | `linkctl-repair-dev/` | abutfix on the full-size link controller's first start (development run) |
 | `linkctl-baseline/` | the owner's whitespace script on the full-size start, judged by signoff |

@@ -513,3 +513,84 @@ The hold loss at loopback/FF is 44 fs, below the 0.1 ps that the tool treats as 
 
 What failed or was not run: the weakpoint bar (186 residuals, known issue 32), the hold line at loopback/FF by 44 fs,
 the stock rules as before (known issue 5), and the full deck, which was not run on this repair.
+
+## Crossing limits on the mended RTL
+
+The crossings check judges each crossing against the first `[[crossing]]` entry that names its start. The entry for
+the FIFO pointers named the whole crossing instances (`"*u_tx_crossing.*"` and its two twins), so it also covered
+`write_pointer` and `commit_pointer`, binary counts that must never reach a synchronizer. It now names `write_gray`,
+`published_pointer`, `read_gray` and `read_pointer` of each crossing (commit `137ed54`). Since `5dba37d` the
+transmit and receive reset synchronizers are also gated by the core's synchronizers of the two reset pins, so the
+reset entry now names `u_reset_control.u_tx_seen.reset_n` and `u_rx_seen.reset_n` as well (`7525ce6`).
+
+The full configuration was judged on the netlist that the drop's full-size build synthesized from `5dba37d`
+(`1_2_yosys.v`, SHA-256 `56542ae2cfcb09fb739bdae22c328bb0f604b12e46d10e70f4889df0bdea7606`, and its `1_synth.odb`,
+`03ee2ffd42fc33f3e3eda45dfe44db666fba1ade4efa8f04fbafad2764c275aa`). The reduced one was synthesized from the same
+RTL by `make linkctl-ci-start LINKCTL_STAGES=synth LINKCTL_CI_CORES=3` in 1 min 30 s (`1_2_yosys.v`
+`029627b53291f6309021184bcdb2a27f58d43b4eb4645ff271731c1414e60348`). `signoff/linkctl.toml` and
+`signoff/linkctl_ci.toml` read the routed `6_final.odb`, which neither configuration had, and signoff 1.6d
+searches the netlist that it writes from the database. Each synthesized database was therefore given to the ECO
+configuration:
+
+    F=build/linkctl/results/asap7/linkctl/base
+    C=build/linkctl_ci/results/asap7/linkctl_ci/base
+    signoff run signoff/linkctl_eco.toml -D run=synth -D odb=$F/1_synth.odb -D gds=$F/none.gds --only crossings \
+        -j 3 -v --out build/signoff/crossings_full
+    signoff run signoff/linkctl_ci_eco.toml -D run=synth -D odb=$C/1_synth.odb -D gds=$C/none.gds --only crossings \
+        -j 3 -v --out build/signoff/crossings_ci
+
+The check does not read the GDS, so the missing file named by `gds` does not stop it.
+
+| Item | Full, `5dba37d` | Full, `7525ce6` | Reduced, `5dba37d` | Reduced, `7525ce6` |
+|---|---|---|---|---|
+| `unlisted/func`, `unlisted/loopback` | **fail**, 8 and 8 (`u_tx_seen`, `u_rx_seen` to `u_tx_reset`, `u_rx_reset`) | pass | **fail**, 8 and 8 (the same) | pass |
+| `qualified`, FIFO words | pass, 61,152 | pass, 61,152 | pass, 2,738 | pass, 2,738 |
+| `synchroniser`, FIFO pointers | pass, 26 | **fail**, 3 names match no crossing | pass, 12 | **fail**, 1 name matches no crossing |
+| `synchroniser`, `quiet` and `active` | pass, 2 | pass, 2 | pass, 2 | pass, 2 |
+| `reset` | pass, 14 | pass, 22 | pass, 14 | pass, 22 |
+| verdict | FAIL, 6 of 8 | FAIL, 7 of 8 | FAIL, 6 of 8 | FAIL, 7 of 8 |
+
+The narrowed entry is not met on either netlist:
+
+    fail synchroniser/*u_tx_crossing.write_gray: *u_tx_crossing.read_pointer, *u_rx_crossing.read_pointer,
+      *u_event_crossing.published_pointer: matches no crossing that an earlier entry has not taken
+    fail synchroniser/*u_tx_crossing.write_gray: *u_rx_crossing.read_pointer: matches no crossing ...   (reduced)
+
+The top bit of each Gray pointer equals the top bit of its binary count, so synthesis keeps one flip-flop for the
+pair and names it after one of the two. Every other bit crosses under its Gray name. Which name is kept differs
+between crossings and between configurations, and a name that is not kept matches no crossing, which the check
+fails. The entry was left unmet rather than widened.
+
+| Crossing | Full: write side, read side | Reduced: write side, read side |
+|---|---|---|
+| `u_tx_crossing` | `published_pointer[4]`, `read_gray[4]` | `published_pointer[1]`, `read_pointer[1]` |
+| `u_rx_crossing` | `published_pointer[4]`, `read_gray[4]` | `published_pointer[1]`, `read_gray[1]` |
+| `u_event_crossing` | `write_gray[2]`, `read_pointer[2]` | `published_pointer[1]`, `read_pointer[1]` |
+
+### A FIFO that synchronizes its commit pointer
+
+A copy of the reduced block's RTL whose FIFOs feed `commit_pointer` into the write-side synchronizer in place of
+`write_gray` was synthesized and judged with the narrowed limits and with a scratch copy of them that has the
+wildcard entry back (`build/waiver_probe/wildcard.limits.toml`, included by a copy of `linkctl_ci_eco.toml`):
+
+| Item | Narrowed entry | Wildcard entry |
+|---|---|---|
+| `unlisted/func`, `unlisted/loopback` | **fail**, 6 and 4, every one from `commit_pointer` | pass |
+| `qualified`, FIFO words | **fail**, 223 receive-queue words not read under a listed synchronizer | pass, 2,740 |
+| `synchroniser`, FIFO pointers | **fail**, 8 names match no crossing | pass, 12 (the 6 from `commit_pointer` among them) |
+| verdict | FAIL, 4 of 8 | PASS, 8 of 8 |
+
+    fail unlisted/func: 6 crossings with no [[crossing]] entry: u_linkctl.u_event_crossing.commit_pointer[1] (rx_clk)
+      to u_linkctl.u_event_crossing.u_write_gray_sync.sync_stage[1] (tx_clk), ...
+      scheme = "synchroniser"; from = ["u_linkctl.u_event_crossing.commit_pointer", "u_linkctl.u_rx_crossing.commit_pointer", ...]
+
+`make linkctl-crossing-fault` (`8b5a9e2`) plants the same fault and passes only when every crossing from
+`commit_pointer` is unlisted. At `8b5a9e2` it printed "6 crossings from commit_pointer unlisted, 0 listed" and
+"caught" in 1 min 43 s on 3 cores (1 min 48 s on a first run of the same files), beside the drop's full-size flow.
+Synthesis takes about 65 s of that and the check about 40 s. In a scratch copy of the tree with the wildcard entry it
+printed "0 crossings from commit_pointer unlisted, 6 listed" and "not caught", and failed, in 1 min 41 s.
+
+Not run or not met: the narrowed entry (above). The check was not run on routed netlists of the mended RTL, since
+neither configuration had been routed. The planted fault covers `commit_pointer` only. The entry names
+`published_pointer` and `read_pointer` as whole buses, so a synchronizer fed from either binary count would still
+pass, and no fault plants that.
