@@ -37,10 +37,9 @@ reason = "FIFO words, read only where the synchronized write pointer shows them 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*u_tx_crossing.write_gray", "*u_tx_crossing.published_pointer", "*u_tx_crossing.read_gray", "*u_tx_crossing.read_pointer",
-        "*u_rx_crossing.write_gray", "*u_rx_crossing.published_pointer", "*u_rx_crossing.read_gray", "*u_rx_crossing.read_pointer",
-        "*u_event_crossing.write_gray", "*u_event_crossing.published_pointer", "*u_event_crossing.read_gray", "*u_event_crossing.read_pointer"]
-reason = "Gray-coded FIFO pointers into two-stage synchronizers. The top bit of write_gray equals that of published_pointer, and the top bit of read_gray that of read_pointer, so synthesis merges each pair and may name the merged bit after the binary count. No other bit of a binary count crosses"
+from = ["*u_tx_crossing.write_gray", "*u_tx_crossing.read_gray", "*u_rx_crossing.write_gray", "*u_rx_crossing.read_gray",
+        "*u_event_crossing.write_gray", "*u_event_crossing.read_gray"]
+reason = "Gray-coded FIFO pointers into two-stage synchronizers. Synthesis merges the top bit of write_gray with that of published_pointer, and the top bit of read_gray with that of read_pointer, and may name the merged bit after the binary count, so each configuration names those bits. No other bit of a binary count crosses"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -21,3 +21,9 @@ name = "fakeram7_256x32"
 
 [decks]
 own = ["deck/asap7_abutment.drc"]
+
+# Name the merged top bits of the crossing pointers that synthesis kept under their binary names
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_tx_crossing.published_pointer[1]", "*u_tx_crossing.read_pointer[1]", "*u_rx_crossing.published_pointer[1]", "*u_event_crossing.published_pointer[1]", "*u_event_crossing.read_pointer[1]"]
+reason = "the top bit of a Gray pointer, merged by synthesis with its binary count and named after it"
