@@ -10,6 +10,9 @@ LINKCTL_TESTS := loopback errors resets_loopback resets_functional flow_control
 VERILATOR_BENCH_FLAGS := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
   --top-module linkctl_tb
 
+# Reset pins in mid-traffic, at the same clocks
+LINKCTL_PIN_TESTS := reset_ports_loopback reset_ports_functional
+
 .PHONY: linkctl-smoke linkctl-smoke-full linkctl-smoke-ci linkctl-lint
 linkctl-smoke: linkctl-smoke-full linkctl-smoke-ci
 
@@ -23,13 +26,17 @@ $(LINKCTL_SMOKE_DIR)/ci/Vlinkctl_tb: $(LINKCTL_RTL) $(LINKCTL_BENCH)
 	verilator $(VERILATOR_BENCH_FLAGS) -DLINKCTL_CI --Mdir $(@D) $(LINKCTL_RTL) $(LINKCTL_BENCH) > $(@D).build.log 2>&1 \
 	  || { tail -20 $(@D).build.log; exit 1; }
 
-# Run every test, print its progress and fail unless its last line (Verilator's own aside) is BENCH PASS
+# Run one test of a configuration with its clocks, print its progress and note a failure unless its last line
+# (Verilator's own aside) is BENCH PASS
+linkctl_run = echo "linkctl-smoke: $(1) $(2)"; \
+  timeout 60 $(LINKCTL_SMOKE_DIR)/$(1)/Vlinkctl_tb +test=$(2) $(3) 2>&1 | tee $(LINKCTL_SMOKE_DIR)/$(1)_$(2).log | sed 's/^/  /'; \
+  grep -v '^- ' $(LINKCTL_SMOKE_DIR)/$(1)_$(2).log | tail -n 1 | grep -qx "BENCH PASS" || { echo "linkctl-smoke: $(1) $(2) FAILED"; status=1; };
+
+# Run every test and fail unless each passed
 linkctl-smoke-full linkctl-smoke-ci: linkctl-smoke-%: $(LINKCTL_SMOKE_DIR)/%/Vlinkctl_tb
-	@status=0; for test in $(LINKCTL_TESTS); do \
-	  echo "linkctl-smoke: $* $$test"; \
-	  timeout 60 $< +test=$$test $(LINKCTL_CLOCKS) 2>&1 | tee $(LINKCTL_SMOKE_DIR)/$*_$$test.log | sed 's/^/  /'; \
-	  grep -v '^- ' $(LINKCTL_SMOKE_DIR)/$*_$$test.log | tail -n 1 | grep -qx "BENCH PASS" || { echo "linkctl-smoke: $* $$test FAILED"; status=1; }; \
-	done; exit $$status
+	@status=0; \
+	$(foreach test,$(LINKCTL_TESTS) $(LINKCTL_PIN_TESTS),$(call linkctl_run,$*,$(test),$(LINKCTL_CLOCKS))) \
+	exit $$status
 
 linkctl-lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL --top-module linkctl \

@@ -23,7 +23,8 @@ module linkctl_tb;
     if (!$value$plusargs("tx_ns=%f", tx_ns)) tx_ns = 1.0;
     if (!$value$plusargs("rx_ns=%f", rx_ns)) rx_ns = tx_ns;
     if (!$value$plusargs("messages=%d", messages_wanted)) begin
-      messages_wanted = test == "errors" ? 320 : test == "flow_control" ? 600 : 200;
+      messages_wanted = test == "errors" ? 320 : test == "flow_control" ? 600 :
+                        test.substr(0, 10) == "reset_ports" ? 400 : 200;
     end
   end
 
@@ -150,6 +151,29 @@ module linkctl_tb;
     if (!link_up && tx_ready) fail("tx_ready high while the link is down");
     if (!link_up && rx_valid) fail("rx_valid high while the link is down");
     if (!core_rst_n && link_up) fail("link_up high during the core reset");
+  end
+
+  // Time of the last edge of each clock
+  realtime core_edge_time = 0.0, tx_edge_time = 0.0;
+  always @(posedge core_clk) core_edge_time = $realtime;
+  always @(posedge tx_clk) tx_edge_time = $realtime;
+
+  // Check that no frame starts on the transmit lanes while a reset pin is low
+  // The lanes are sampled 10 ps after each transmit edge, because a reset that follows at the next core edge would
+  // clear them again before the falling edge.
+  bit lane_watch = 1'b0;
+  realtime lane_watch_from;
+  string lane_watch_pin;
+  string frame_names [7] = '{"idle", "DATA", "ACK", "NAK", "INIT", "INIT_ACK", "UP"};
+
+  always @(posedge tx_clk) begin
+    #0.01;
+    if (lane_watch && tx_edge_time > lane_watch_from && lane_tx_control[0] &&
+        lane_tx_data[31:28] >= 4'h1 && lane_tx_data[31:28] <= 4'h6) begin
+      fail($sformatf("%s frame %0d started on lane_tx_data %.3f ns after %s fell", frame_names[lane_tx_data[31:28]],
+                     lane_tx_data[7:0], tx_edge_time - lane_watch_from, lane_watch_pin));
+      lane_watch = 1'b0;
+    end
   end
 
   // Lane wire for functional mode, with error injection
@@ -385,15 +409,106 @@ module linkctl_tb;
     end
   endtask
 
+  // Check that the ports are closed
+  task automatic check_closed(input string what);
+    if (link_up || tx_ready || rx_valid) begin
+      fail($sformatf("%s: link_up %b, tx_ready %b, rx_valid %b", what, link_up, tx_ready, rx_valid));
+    end
+  endtask
+
+  // Drop tx_rst_n or rx_rst_n alone now, between two core edges, and check the ports at every core edge until it is
+  // released on a falling edge of its own clock
+  task automatic pin_reset(input string pin, input string what);
+    string name;
+    int closed_errors;
+    name = {pin, "_rst_n"};
+    $display("[%0t] %s: %s falls %.3f ns before a core edge (%s), link_up %b, tx_ready %b, rx_valid %b", $time,
+             test, name, core_edge_time + core_ns - $realtime, what, link_up, tx_ready, rx_valid);
+    if (pin == "tx") tx_rst_n = 1'b0;
+    else rx_rst_n = 1'b0;
+    lane_watch_from = $realtime;
+    lane_watch_pin = name;
+    lane_watch = 1'b1;
+
+    // Check just before the first edge, then before every edge while the pin is low
+    closed_errors = errors;
+    #(core_edge_time + core_ns - $realtime - 0.002);
+    check_closed({"first core edge after ", name, " fell"});
+    for (int cycle = 1; cycle < 12; cycle++) begin
+      #(core_ns);
+      if (errors == closed_errors) check_closed($sformatf("core edge %0d after %s fell", cycle + 1, name));
+    end
+
+    if (pin == "tx") begin
+      @(negedge tx_clk);
+      tx_rst_n = 1'b1;
+    end else begin
+      @(negedge rx_clk);
+      rx_rst_n = 1'b1;
+    end
+    lane_watch = 1'b0;
+    check_first_cycle({pin, " reset"});
+    wait_link_up({pin, " reset"});
+  endtask
+
+  // Wait for a core cycle with both ports open, or after 500 cycles with the given one open, and stop before_edge ns
+  // ahead of its closing edge. The reduced configuration's one-message queues seldom open both at once.
+  task automatic wait_ports_open(input real before_edge, input bit receive_port, output string open);
+    int cycles = 0;
+    forever begin
+      @(posedge core_clk);
+      #(core_ns - before_edge);
+      if (link_up && tx_valid && rx_ready &&
+          (tx_ready && rx_valid || cycles >= 500 && (receive_port ? rx_valid : tx_ready))) break;
+      cycles++;
+      if (cycles > 2500) begin
+        fail($sformatf("no core cycle with the %s port open in 2500 cycles", receive_port ? "receive" : "transmit"));
+        finish();
+      end
+    end
+    open = tx_ready && rx_valid ? "both ports open" : tx_ready ? "transmit port open" : "receive port open";
+  endtask
+
+  // Wait for the CRC beat of a DATA frame on the transmit lanes whose next transmit edge, which may start the next
+  // frame, comes before the next core edge, and stop 0.1 transmit cycles ahead of that transmit edge
+  task automatic wait_frame_boundary();
+    int beats_left = -1;
+    int cycles = 0;
+    realtime transmit_edge, fall, core_edge;
+    forever begin
+      @(negedge tx_clk);
+      if (lane_tx_control[0] && lane_tx_data[31:28] == 4'h1) beats_left = FRAME_BEATS + 1;
+      else if (beats_left > 0) beats_left--;
+      if (beats_left == 0 && link_up && tx_valid && rx_ready) begin
+        transmit_edge = tx_edge_time + tx_ns;
+        fall = transmit_edge - 0.1 * tx_ns;
+        core_edge = core_edge_time + core_ns;
+        while (core_edge < fall + 0.01) core_edge += core_ns;
+        if (core_edge > transmit_edge + 0.01 && fall > core_edge - core_ns + 0.01) begin
+          #(fall - $realtime);
+          return;
+        end
+      end
+      cycles++;
+      if (cycles > 4000) begin
+        fail("no DATA frame end followed by a transmit edge before a core edge in 4000 transmit cycles");
+        finish();
+      end
+    end
+  endtask
+
   // Tests
   int sent_before;
   int damaged_before;
+  string pins [2] = '{"tx", "rx"};
+  string open;
+  real fall_points [5] = '{0.5, 0.1, 0.25, 0.75, 0.9};   // fractions of a core cycle before the edge
 
   initial begin
     #1;
     $display("[%0t] %s: start, core %.3f ns, transmit %.3f ns, receive %.3f ns", $time, test,
              core_ns, tx_ns, rx_ns);
-    loopback = test == "loopback" || test == "resets_loopback";
+    loopback = test == "loopback" || test == "resets_loopback" || test == "reset_ports_loopback";
     wait_core(5);
     core_rst_n = 1'b1;
     tx_rst_n = 1'b1;
@@ -502,6 +617,28 @@ module linkctl_tb;
         @(negedge core_clk);
         rx_hold = 1'b0;
         wait_link_up("peer STOP while held");
+        wait_messages(messages_wanted);
+      end
+
+      "reset_ports_loopback", "reset_ports_functional": begin
+        // Drop each pin at several points of the core cycle
+        stalls = 1'b0;
+        foreach (pins[index]) begin
+          foreach (fall_points[point]) begin
+            wait_messages(received_id + 11);
+            wait_ports_open(fall_points[point] * core_ns, point % 2 == 1, open);
+            note_restart({pins[index], " reset"});
+            pin_reset(pins[index], open);
+          end
+        end
+
+        // Drop the receive pin just before a transmit edge that would start a frame
+        repeat (3) begin
+          wait_messages(received_id + 11);
+          wait_frame_boundary();
+          note_restart("rx reset");
+          pin_reset("rx", "a DATA frame ends on the transmit lanes");
+        end
         wait_messages(messages_wanted);
       end
 
