@@ -8,10 +8,13 @@ LINKCTL_SMOKE_DIR := build/rtl/smoke
 LINKCTL_CLOCKS := +tx_ns=1.0 +rx_ns=1.0 +period_ns=0.7
 LINKCTL_TESTS := loopback errors resets_loopback resets_functional flow_control
 VERILATOR_BENCH_FLAGS := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-  --top-module linkctl_tb
+  --top-module linkctl_tb -DLINKCTL_PROBES
 
 # Reset pins in mid-traffic, at the same clocks
 LINKCTL_PIN_TESTS := reset_ports_loopback reset_ports_functional
+# A message partly moved at a reset pin, with the core clock slower than the transmit clock
+LINKCTL_MOVE_TESTS := partial_move_loopback partial_move_functional
+LINKCTL_MOVE_CLOCKS := +tx_ns=0.9 +rx_ns=0.9 +period_ns=1.0
 
 .PHONY: linkctl-smoke linkctl-smoke-full linkctl-smoke-ci linkctl-lint
 linkctl-smoke: linkctl-smoke-full linkctl-smoke-ci
@@ -36,6 +39,7 @@ linkctl_run = echo "linkctl-smoke: $(1) $(2)"; \
 linkctl-smoke-full linkctl-smoke-ci: linkctl-smoke-%: $(LINKCTL_SMOKE_DIR)/%/Vlinkctl_tb
 	@status=0; \
 	$(foreach test,$(LINKCTL_TESTS) $(LINKCTL_PIN_TESTS),$(call linkctl_run,$*,$(test),$(LINKCTL_CLOCKS))) \
+	$(foreach test,$(LINKCTL_MOVE_TESTS),$(call linkctl_run,$*,$(test),$(LINKCTL_MOVE_CLOCKS))) \
 	exit $$status
 
 linkctl-lint:

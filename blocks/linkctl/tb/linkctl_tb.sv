@@ -24,7 +24,7 @@ module linkctl_tb;
     if (!$value$plusargs("rx_ns=%f", rx_ns)) rx_ns = tx_ns;
     if (!$value$plusargs("messages=%d", messages_wanted)) begin
       messages_wanted = test == "errors" ? 320 : test == "flow_control" ? 600 :
-                        test.substr(0, 10) == "reset_ports" ? 400 : 200;
+                        test.substr(0, 10) == "reset_ports" ? 400 : test.substr(0, 11) == "partial_move" ? 1000 : 200;
     end
   end
 
@@ -63,6 +63,18 @@ module linkctl_tb;
     .lane_tx_data, .lane_tx_control, .lane_rx_data, .lane_rx_control
   );
 
+  // Probes of the transmit queue's read side, for the partial-move runs only: the move enable and the word at the
+  // head of the queue. signoff's bench must not reach inside the design, so its builds leave them out.
+`ifdef LINKCTL_PROBES
+`ifdef LINKCTL_CI
+  `define LINKCTL_CORE dut.u_linkctl
+`else
+  `define LINKCTL_CORE dut
+`endif
+  wire probe_move = `LINKCTL_CORE.move_tx;
+  wire [31:0] probe_head = `LINKCTL_CORE.queued_data[31:0];
+`endif
+
   // Failure reporting
   int errors = 0;
   task automatic fail(input string message);
@@ -84,6 +96,8 @@ module linkctl_tb;
   int next_beat = 0;
   int accepted = 0;         // messages fully accepted
   int loss_limit = 0;       // messages below this id may be lost by a restart
+  string loss_reason = "without a restart";
+  string required [int];    // messages that must be delivered whatever restarts, with the reason
   bit traffic_on = 1'b0;
   bit stalls = 1'b1;
   bit rx_hold = 1'b0;       // keep rx_ready low
@@ -125,8 +139,13 @@ module linkctl_tb;
           fail($sformatf("message %0d delivered but never accepted", message_id));
         end
         for (int skipped = received_id + 1; skipped < message_id; skipped++) begin
+          if (required.exists(skipped)) begin
+            fail($sformatf("message %0d lost: %s", skipped, required[skipped]));
+            required.delete(skipped);
+            break;
+          end
           if (skipped >= loss_limit) begin
-            fail($sformatf("message %0d lost without a restart", skipped));
+            fail($sformatf("message %0d lost %s", skipped, loss_reason));
             break;
           end
         end
@@ -137,6 +156,10 @@ module linkctl_tb;
       if (beat_seen == FRAME_BEATS - 1) begin
         beat_seen = 0;
         received_id = message_id;
+        if (required.exists(received_id)) begin
+          $display("[%0t] %s: message %0d delivered (%s)", $time, test, received_id, required[received_id]);
+          required.delete(received_id);
+        end
         if (received_id % 50 == 0) begin
           $display("[%0t] %s: delivered message %0d", $time, test, received_id);
         end
@@ -351,6 +374,7 @@ module linkctl_tb;
   endtask
 
   task automatic finish();
+    foreach (required[id]) fail($sformatf("message %0d never delivered: %s", id, required[id]));
     if (errors == 0 && received_id + 1 == accepted) begin
       $display("[%0t] %s: %0d messages delivered, %0d DATA frames sent, %0d ACK, %0d NAK, %0d frames damaged",
                $time, test, received_id + 1, data_headers, ack_headers, nak_headers, injected);
@@ -497,6 +521,38 @@ module linkctl_tb;
     end
   endtask
 
+  // Drop a reset pin while a message is partly moved into the transmit crossing, with the given number of its words
+  // moved and another to move at the next core edge. That message and every later one must be delivered after the
+  // restart, because they were still in the transmit queue.
+  task automatic partial_move_reset(input string pin, input int moved, input real before_edge);
+`ifdef LINKCTL_PROBES
+    int cycles = 0;
+    int id;
+    forever begin
+      @(posedge core_clk);
+      #(core_ns - before_edge);
+      if (link_up && probe_move && int'(probe_head[15:12]) == moved) break;
+      cycles++;
+      if (cycles > 5000) begin
+        fail($sformatf("no message with %0d words moved in 5000 core cycles", moved));
+        finish();
+      end
+    end
+    id = int'(probe_head[31:16]);
+    required[id] = $sformatf("%0d of its %0d words were in the transmit crossing when %s_rst_n fell", moved,
+                             FRAME_BEATS, pin);
+    loss_limit = id;
+    loss_reason = "although it was in the transmit queue at the last restart";
+    $display("[%0t] %s: message %0d partly moved (%0d of %0d words), messages from %0d on must be delivered", $time,
+             test, id, moved, FRAME_BEATS, id);
+    pin_reset(pin, $sformatf("message %0d partly moved", id));
+    wait_messages(id + 6);
+`else
+    fail("the partial-move runs need the bench built with LINKCTL_PROBES defined");
+    finish();
+`endif
+  endtask
+
   // Tests
   int sent_before;
   int damaged_before;
@@ -508,7 +564,8 @@ module linkctl_tb;
     #1;
     $display("[%0t] %s: start, core %.3f ns, transmit %.3f ns, receive %.3f ns", $time, test,
              core_ns, tx_ns, rx_ns);
-    loopback = test == "loopback" || test == "resets_loopback" || test == "reset_ports_loopback";
+    loopback = test == "loopback" || test == "resets_loopback" || test == "reset_ports_loopback" ||
+               test == "partial_move_loopback";
     wait_core(5);
     core_rst_n = 1'b1;
     tx_rst_n = 1'b1;
@@ -638,6 +695,21 @@ module linkctl_tb;
           wait_frame_boundary();
           note_restart("rx reset");
           pin_reset("rx", "a DATA frame ends on the transmit lanes");
+        end
+        wait_messages(messages_wanted);
+      end
+
+      "partial_move_loopback", "partial_move_functional": begin
+        stalls = 1'b0;
+        foreach (pins[index]) begin
+          wait_messages(received_id + 11);
+          partial_move_reset(pins[index], FRAME_BEATS - 1, 0.5 * core_ns);
+          wait_messages(received_id + 11);
+          partial_move_reset(pins[index], FRAME_BEATS - 1, 0.15 * core_ns);
+          for (int moved = FRAME_BEATS - 2; moved > 0; moved--) begin
+            wait_messages(received_id + 11);
+            partial_move_reset(pins[index], moved, 0.5 * core_ns);
+          end
         end
         wait_messages(messages_wanted);
       end
