@@ -12,6 +12,10 @@ VERILATOR_BENCH_FLAGS := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style 
 
 # Reset pins in mid-traffic, at the same clocks
 LINKCTL_PIN_TESTS := reset_ports_loopback reset_ports_functional
+# A header damaged on some lanes, at the same clocks. Only lanes that can disagree show it, so the one-lane
+# configuration leaves header_nak out.
+LINKCTL_LANE_TESTS_full := header_nak
+LINKCTL_LANE_TESTS_ci :=
 # A message partly moved at a reset pin, with the core clock slower than the transmit clock
 LINKCTL_MOVE_TESTS := partial_move_loopback partial_move_functional
 LINKCTL_MOVE_CLOCKS := +tx_ns=0.9 +rx_ns=0.9 +period_ns=1.0
@@ -38,7 +42,7 @@ linkctl_run = echo "linkctl-smoke: $(1) $(2)"; \
 # Run every test and fail unless each passed
 linkctl-smoke-full linkctl-smoke-ci: linkctl-smoke-%: $(LINKCTL_SMOKE_DIR)/%/Vlinkctl_tb
 	@status=0; \
-	$(foreach test,$(LINKCTL_TESTS) $(LINKCTL_PIN_TESTS),$(call linkctl_run,$*,$(test),$(LINKCTL_CLOCKS))) \
+	$(foreach test,$(LINKCTL_TESTS) $(LINKCTL_PIN_TESTS) $(LINKCTL_LANE_TESTS_$*),$(call linkctl_run,$*,$(test),$(LINKCTL_CLOCKS))) \
 	$(foreach test,$(LINKCTL_MOVE_TESTS),$(call linkctl_run,$*,$(test),$(LINKCTL_MOVE_CLOCKS))) \
 	exit $$status
 

@@ -98,6 +98,7 @@ module linkctl_tb;
   int loss_limit = 0;       // messages below this id may be lost by a restart
   string loss_reason = "without a restart";
   string required [int];    // messages that must be delivered whatever restarts, with the reason
+  int write_limit = 1 << 30;
   bit traffic_on = 1'b0;
   bit stalls = 1'b1;
   bit rx_hold = 1'b0;       // keep rx_ready low
@@ -112,7 +113,7 @@ module linkctl_tb;
         next_beat++;
       end
     end
-    if (traffic_on && next_id < messages_wanted && (!stalls || $urandom_range(7) != 0)) begin
+    if (traffic_on && next_id < messages_wanted && next_id < write_limit && (!stalls || $urandom_range(7) != 0)) begin
       tx_valid <= 1'b1;
       tx_data <= message_word(next_id, next_beat);
     end else if (!(tx_valid && !tx_ready)) begin
@@ -200,7 +201,10 @@ module linkctl_tb;
   end
 
   // Lane wire for functional mode, with error injection
-  typedef enum {INJECT_NONE, INJECT_PAYLOAD, INJECT_HEADER, INJECT_DROP, INJECT_ACK, INJECT_FLAG} inject_t;
+  // The last three kinds damage one lane of a header: the last lane's word (bit 1 of its sequence number), the last
+  // lane's control flag or the first lane's control flag.
+  typedef enum {INJECT_NONE, INJECT_PAYLOAD, INJECT_HEADER, INJECT_DROP, INJECT_ACK, INJECT_FLAG,
+                INJECT_LANE_WORD, INJECT_LANE_FLAG, INJECT_FIRST_FLAG} inject_t;
   logic [WIDTH-1:0] wire_data [WIRE_DELAY];
   logic [LANES-1:0] wire_control [WIRE_DELAY];
   int data_headers = 0;     // DATA frames seen on the transmit lanes, replays included
@@ -216,10 +220,16 @@ module linkctl_tb;
   bit ack_blackout = 1'b0;  // damage every ACK and NAK
   bit damage_nak = 1'b0;    // damage the next NAK
   bit restarting = 1'b0;    // a restart frame was sent and no DATA frame since
+  int tx_cycle = 0;
+  int inject_cycle = 0;     // transmit cycle and sequence number of the last damaged frame
+  int inject_seq = 0;
+  int nak_cycles [$];       // transmit cycle and sequence number of every NAK sent
+  int nak_numbers [$];
 
   always @(posedge tx_clk) begin
     logic [WIDTH-1:0] word;
     logic [LANES-1:0] control;
+    tx_cycle++;
     word = lane_tx_data;
     control = lane_tx_control;
 
@@ -244,6 +254,8 @@ module linkctl_tb;
         if (plan.exists(-ack_headers)) frame_inject = plan[-ack_headers];
       end else if (word[31:28] == 4'h3) begin
         nak_headers++;
+        nak_cycles.push_back(tx_cycle);
+        nak_numbers.push_back(int'(word[7:0]));
         // Check that a restart leaves nothing held: the receiver has had no DATA frame to answer with a NAK
         if (restarting) fail($sformatf("NAK %0d sent after a restart, before any DATA frame", word[7:0]));
       end
@@ -254,6 +266,8 @@ module linkctl_tb;
       end
       if (frame_inject != INJECT_NONE) begin
         injected++;
+        inject_cycle = tx_cycle;
+        inject_seq = int'(word[7:0]);
         $display("[%0t] %s: injecting %s into frame %0d", $time, test, frame_inject.name(),
                  word[7:0]);
       end
@@ -269,6 +283,9 @@ module linkctl_tb;
         INJECT_DROP:    begin word = '0; control = '1; end
         INJECT_ACK:     if (frame_beat == 1) word[0] = !word[0];
         INJECT_FLAG:    if (frame_beat == 2) control[LANES-1] = 1'b1;
+        INJECT_LANE_WORD:  if (frame_beat == 0) word[32*(LANES-1) + 1] = !word[32*(LANES-1) + 1];
+        INJECT_LANE_FLAG:  if (frame_beat == 0) control[LANES-1] = 1'b0;
+        INJECT_FIRST_FLAG: if (frame_beat == 0) control[0] = 1'b0;
         default: ;
       endcase
       if (frame_beat == frame_length - 1) frame_beat = -1;
@@ -553,6 +570,66 @@ module linkctl_tb;
 `endif
   endtask
 
+  // Send one DATA frame, then damage one lane of the next frame's header (a second DATA frame, or the first frame's
+  // ACK) with nothing after it. The receiver must answer with exactly one NAK of its expected number, long before the
+  // retry timer would send the frame again. Either damaged frame carries that expected number itself.
+  localparam int NAK_LIMIT = 100;
+  localparam int NAK_WINDOW = 300;
+
+  task automatic damage_header(input inject_t kind, input bit on_ack, input string what);
+    int injected_before, naks_before, cycles, nak_count;
+
+    // Let the link go quiet, every message delivered and acknowledged
+    write_limit = next_id + (next_beat != 0 ? 1 : 0);
+    wait_messages(write_limit);
+    wait_core(300);
+
+    injected_before = injected;
+    naks_before = nak_numbers.size();
+    if (on_ack) begin
+      plan[-(ack_headers + 1)] = kind;
+      write_limit = next_id + 1;
+    end else begin
+      plan[data_headers + 2] = kind;
+      write_limit = next_id + 2;
+    end
+    if (on_ack) $display("[%0t] %s: %s, message %0d", $time, test, what, next_id);
+    else $display("[%0t] %s: %s, messages %0d and %0d", $time, test, what, next_id, next_id + 1);
+
+    // Wait for the damaged header on the wire
+    cycles = 0;
+    while (injected == injected_before) begin
+      @(negedge tx_clk);
+      cycles++;
+      if (cycles > 2000) begin
+        fail($sformatf("%s: no frame damaged in 2000 transmit cycles", what));
+        finish();
+      end
+    end
+
+    // Count the NAKs that follow
+    while (tx_cycle < inject_cycle + NAK_WINDOW) @(negedge tx_clk);
+    nak_count = 0;
+    for (int index = naks_before; index < nak_numbers.size(); index++) begin
+      if (nak_cycles[index] <= inject_cycle + NAK_WINDOW) nak_count++;
+    end
+    if (nak_count == 0) begin
+      fail($sformatf("%s: no NAK within %0d transmit cycles of the damaged header (expected number %0d)", what,
+                     NAK_WINDOW, inject_seq));
+    end else if (nak_count > 1) begin
+      fail($sformatf("%s: %0d NAKs within %0d transmit cycles of the damaged header", what, nak_count, NAK_WINDOW));
+    end else if (nak_numbers[naks_before] != inject_seq) begin
+      fail($sformatf("%s: NAK %0d, expected number %0d", what, nak_numbers[naks_before], inject_seq));
+    end else if (nak_cycles[naks_before] - inject_cycle > NAK_LIMIT) begin
+      fail($sformatf("%s: NAK %0d transmit cycles after the damaged header, limit %0d", what,
+                     nak_cycles[naks_before] - inject_cycle, NAK_LIMIT));
+    end else begin
+      $display("[%0t] %s: NAK %0d %0d transmit cycles after the damaged header", $time, test,
+               nak_numbers[naks_before], nak_cycles[naks_before] - inject_cycle);
+    end
+    wait_messages(write_limit);
+  endtask
+
   // Tests
   int sent_before;
   int damaged_before;
@@ -712,6 +789,25 @@ module linkctl_tb;
           end
         end
         wait_messages(messages_wanted);
+      end
+
+      "header_nak": begin
+`ifdef LINKCTL_CI
+        fail("header_nak needs lanes that can disagree, and this configuration has one");
+`else
+        stalls = 1'b0;
+        damage_header(INJECT_LANE_WORD, 1'b0, "DATA header, last lane's word differs");
+        damage_header(INJECT_LANE_FLAG, 1'b0, "DATA header, last lane's control flag cleared");
+        damage_header(INJECT_FIRST_FLAG, 1'b0, "DATA header, first lane's control flag cleared");
+        damage_header(INJECT_LANE_WORD, 1'b1, "ACK header, last lane's word differs");
+        damage_header(INJECT_LANE_FLAG, 1'b1, "ACK header, last lane's control flag cleared");
+        damage_header(INJECT_FIRST_FLAG, 1'b1, "ACK header, first lane's control flag cleared");
+        write_limit = 1 << 30;
+        wait_messages(messages_wanted);
+        foreach (damaged[number]) begin
+          fail($sformatf("damaged DATA frame %0d (sequence number %0d) never sent again", damaged[number], number));
+        end
+`endif
       end
 
       default: begin
