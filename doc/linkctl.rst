@@ -650,6 +650,27 @@ SRAM macro with a write that replaces the word.
        crossing fills and a frame is held. No NAK may go out in the last 3,000 cycles of a hold, and one must go out
        within 200 core cycles of the release. The second time that NAK is damaged, so the retry timer must recover.
        The third time a STOP run arrives while the frame is held, and the link must come back up.
+   * - ``reset_ports_loopback``
+     - In loopback mode without stalls, ``tx_rst_n`` and then ``rx_rst_n`` fall alone five times each in mid-traffic,
+       0.5, 0.1, 0.25, 0.75 and 0.9 of a core cycle before a core edge, in a cycle with both ports open (in the
+       reduced configuration, with one of them open). ``tx_ready``, ``rx_valid`` and ``link_up`` must be low 2 ps
+       before each of the next 12 core edges, and no frame may start on ``lane_tx_data`` while the pin is low. Three
+       more falls of ``rx_rst_n`` come 0.1 transmit cycles before the transmit edge that follows a DATA frame's CRC
+       beat, with no core edge in between.
+   * - ``reset_ports_functional``
+     - The same in functional mode.
+   * - ``partial_move_loopback``
+     - Core 1.0 ns and transmit 0.9 ns, without stalls. For each of ``tx_rst_n`` and ``rx_rst_n``, the pin falls while
+       all but the last word of a message are in the transmit crossing and the next core edge would move the last,
+       half a core cycle and then 0.15 cycles before that edge, and in the full configuration also with two words and
+       with one word moved. That message and every later one must be delivered after the restart.
+   * - ``partial_move_functional``
+     - The same in functional mode.
+   * - ``header_nak``
+     - Full configuration only, in functional mode. Six times the link goes quiet, one DATA frame is sent intact, and
+       the header of the next frame (a second DATA frame, or the first one's ACK) is damaged on one lane with nothing
+       after it: the last lane's word differs, or the last or the first lane's control flag is cleared. Exactly one
+       NAK, with the receiver's expected number, must go out within 100 transmit cycles, and no other within 300.
 
 The first release's receive checker, which dropped such a frame, fails ``flow_control`` in both configurations: it
 sends no NAK after the release, and in the full configuration a NAK during the second hold.
@@ -663,7 +684,17 @@ Over the five runs of the full configuration, signoff's coverage check reached 9
 frames always gets INIT_ACK first, and neither is an acknowledgement outside the window, which only a faulty peer would
 send.
 
-``make linkctl-smoke`` builds both configurations with Verilator and runs the five tests on each, printing progress.
-It fails unless every run ends with ``BENCH PASS``. ``make linkctl-smoke-faults`` plants three faults in scratch
-copies of the RTL (a receiver that accepts any sequence number, a controller that ignores the receive reset, and a
-transmit port that is open while the link is down) and fails unless the bench catches each.
+The partial-move runs must know which message is partly moved when the pin falls, and the ports do not show it. They
+read two signals inside the design, the transmit queue's move enable (``move_tx``) and the word at its head
+(``queued_data``), which the bench compiles only when ``LINKCTL_PROBES`` is defined. signoff's bench must not reach
+inside the design and also runs on netlists, so its builds leave the probes out, and its runs are the first five of
+the table.
+Built without the probes, the partial-move runs fail. The one-lane configuration has no lanes that can disagree, so
+``header_nak`` fails at once there.
+
+``make linkctl-smoke`` builds both configurations with Verilator, with the probes, and runs every run on each except
+``header_nak``, which it runs in the full configuration only, printing progress. The partial-move runs use core
+1.0 ns and transmit 0.9 ns, the others core 0.7 ns and transmit 1.0 ns. It fails unless every run ends with
+``BENCH PASS``. ``make linkctl-smoke-faults`` plants three faults in scratch copies of the RTL (a receiver that accepts
+any sequence number, a controller that ignores the receive reset, and a transmit port that is open while the link is
+down) and fails unless the first five runs catch each.
