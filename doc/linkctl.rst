@@ -688,9 +688,8 @@ The partial-move runs must know which message is partly moved when the pin falls
 read two signals inside the design, the transmit queue's move enable (``move_tx``) and the word at its head
 (``queued_data``), which the bench compiles only when ``LINKCTL_PROBES`` is defined. signoff's bench must not reach
 inside the design and also runs on netlists, so its builds leave the probes out, and its runs are the first five of
-the table.
-Built without the probes, the partial-move runs fail. The one-lane configuration has no lanes that can disagree, so
-``header_nak`` fails at once there.
+the table. Built without the probes, the partial-move runs fail. The one-lane configuration has no lanes that can
+disagree, so ``header_nak`` fails at once there.
 
 ``make linkctl-smoke`` builds both configurations with Verilator, with the probes, and runs every run on each except
 ``header_nak``, which it runs in the full configuration only, printing progress. The partial-move runs use core
