@@ -51,13 +51,25 @@ linkctl-lint:
 	  $(LINKCTL_RTL) blocks/linkctl/tb/fakeram7_256x32.sv
 
 # Plant each fault in a scratch copy of the RTL; the bench must fail on every one
-LINKCTL_FAULTS := any_sequence ignore_rx_reset open_while_down
+LINKCTL_FAULTS := any_sequence ignore_rx_reset open_while_down ports_at_edge domains_at_edge no_take_back \
+  header_unseen
 fault_file_any_sequence := linkctl_receive.sv
 fault_edit_any_sequence := s/word\[SEQ_BITS-1:0\] == expected;/1;/
 fault_file_ignore_rx_reset := linkctl_reset_control.sv
 fault_edit_ignore_rx_reset := s/assign pins_running = tx_running_n && rx_running_n;/assign pins_running = tx_running_n;/
 fault_file_open_while_down := linkctl.sv
 fault_edit_open_while_down := s/assign tx_ready = link_up && queue_ready;/assign tx_ready = queue_ready;/
+fault_file_ports_at_edge := linkctl_reset_control.sv
+fault_edit_ports_at_edge := s/assign link_up = link_live && pins_running;/assign link_up = link_live;/
+fault_file_domains_at_edge := linkctl_reset_control.sv
+fault_edit_domains_at_edge := s/assign domain_enable = link_enable && pins_running;/assign domain_enable = link_enable;/
+fault_file_no_take_back := linkctl_reset_control.sv
+fault_edit_no_take_back := s/assign take_back = !pins_seen;/assign take_back = 1'b0;/
+fault_file_header_unseen := linkctl_receive.sv
+fault_edit_header_unseen := s/assign damaged_start = !in_frame && damaged_control;/assign damaged_start = 1'b0;/
+# Each run of the full configuration, with the clocks of its group
+LINKCTL_FAULT_RUNS := $(addsuffix @same,$(LINKCTL_TESTS) $(LINKCTL_PIN_TESTS) $(LINKCTL_LANE_TESTS_full)) \
+  $(addsuffix @move,$(LINKCTL_MOVE_TESTS))
 
 .PHONY: linkctl-smoke-faults $(addprefix linkctl-fault-,$(LINKCTL_FAULTS))
 linkctl-smoke-faults: $(addprefix linkctl-fault-,$(LINKCTL_FAULTS))
@@ -71,8 +83,9 @@ $(addprefix linkctl-fault-,$(LINKCTL_FAULTS)): linkctl-fault-%:
 	echo "linkctl-smoke-faults: $* ($$file)"; \
 	verilator $(VERILATOR_BENCH_FLAGS) --Mdir $$dir/obj $(addprefix $$dir/rtl/,$(notdir $(LINKCTL_RTL))) \
 	  $(LINKCTL_BENCH) > $$dir/build.log 2>&1 || { tail $$dir/build.log; exit 1; }; \
-	caught=0; for test in $(LINKCTL_TESTS); do \
-	  timeout 60 $$dir/obj/Vlinkctl_tb +test=$$test $(LINKCTL_CLOCKS) > $$dir/$$test.log 2>&1 || true; \
+	caught=0; for run in $(LINKCTL_FAULT_RUNS); do \
+	  test=$${run%@*}; clocks="$(LINKCTL_CLOCKS)"; [ $${run#*@} = same ] || clocks="$(LINKCTL_MOVE_CLOCKS)"; \
+	  timeout 60 $$dir/obj/Vlinkctl_tb +test=$$test $$clocks > $$dir/$$test.log 2>&1 || true; \
 	  if grep -v '^- ' $$dir/$$test.log | tail -n 1 | grep -qx "BENCH PASS"; then echo "  $$test passed"; \
 	  else echo "  $$test failed: $$(grep -m1 ERROR $$dir/$$test.log)"; caught=1; fi; \
 	done; \
