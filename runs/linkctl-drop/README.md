@@ -590,7 +590,19 @@ wildcard entry back (`build/waiver_probe/wildcard.limits.toml`, included by a co
 Synthesis takes about 65 s of that and the check about 40 s. In a scratch copy of the tree with the wildcard entry it
 printed "0 crossings from commit_pointer unlisted, 6 listed" and "not caught", and failed, in 1 min 41 s.
 
-Not run or not met: the narrowed entry (above). The check was not run on routed netlists of the mended RTL, since
-neither configuration had been routed. The planted fault covers `commit_pointer` only. The entry names
-`published_pointer` and `read_pointer` as whole buses, so a synchronizer fed from either binary count would still
-pass, and no fault plants that.
+### The entry split between the limits and each configuration
+
+Since no single list in the shared limits can name the merged bits of both configurations, the limits entry now names
+`write_gray` and `read_gray` of the three crossings, whose lower bits cross under those names in every netlist, and
+`signoff/linkctl.toml` and `signoff/linkctl_ci.toml` each name the merged top bits bit by bit, under the binary names
+that their synthesis kept (the table above), in an entry of their own (`5cd4686`). No other bit of a binary count is
+covered. The reduced configuration's routed start from the mended RTL (the reduced flow of a CI run at `a833622`,
+whose RTL equals `5dba37d`'s) passes:
+
+    signoff run signoff/linkctl_ci.toml --only crossings --out build/signoff/crossings_ci
+    PASS  crossings    9 of 9 items passed, 48 s
+
+`make linkctl-crossing-fault` at `02a3d7b`, with the split entry, still printed "6 crossings from commit_pointer
+unlisted, 0 listed" and "caught" (1 min 50 s). The names in each configuration follow synthesis: a change that makes
+synthesis keep the other name of a merged bit fails the check until the configuration is updated, as the probe's copy
+did for one crossing. The planted fault covers `commit_pointer` only.
