@@ -23,6 +23,8 @@ LINKCTL_MOVE_CLOCKS := +tx_ns=0.9 +rx_ns=0.9 +period_ns=1.0
 .PHONY: linkctl-smoke linkctl-smoke-full linkctl-smoke-ci linkctl-lint
 linkctl-smoke: linkctl-smoke-full linkctl-smoke-ci
 
+test: linkctl-smoke
+
 $(LINKCTL_SMOKE_DIR)/full/Vlinkctl_tb: $(LINKCTL_RTL) $(LINKCTL_BENCH)
 	@echo "linkctl-smoke: building the full configuration bench"; mkdir -p $(@D)
 	verilator $(VERILATOR_BENCH_FLAGS) --Mdir $(@D) $(LINKCTL_RTL) $(LINKCTL_BENCH) > $(@D).build.log 2>&1 \
