@@ -53,6 +53,14 @@ noise of the bars, and `bin/abutfix check` only reports. `bin/abutfix characteri
 
 ## Status
 
+Since release 2.1 the link controller's RTL has been mended: a tx or rx reset closes the core ports and resets the
+transmit and receive domains at the pin, a message partly moved into the transmit crossing is put back, and a header
+damaged on some lanes draws a NAK (*Link controller*, Resets and Frame format). The smoke bench has runs for each that
+fail on the earlier RTL (known issue 40). The mend changes the netlist, so the link controller's full-size figures
+below were all measured on the netlist before it (`blocks/linkctl` of `v2.1`), except where a row names the mended
+start (run record *Link controller mended start*). The reduced configuration in CI is built from the RTL, so CI
+figures are of the mended netlist from CI run 30 on.
+
 Release 2.1 is tagged `v2.1` with misses. Each block's chain ran from a clean clone with its own make target
 (run record *Release 2.1 chains*): the drop with the release tool at `1065a5a`, the engine at `624bf54`, and run D
 at `d08b6f9`, whose tool differs from the release's only in the text of one message. No chain's full kit deck ended
@@ -413,6 +421,29 @@ Each open target, failing test and part not yet built, with its reason.
     which need each other's results, take 2,139 s in a row; the reduced block's flow or its repair must become
     faster. Of the flow's 1,210 s, detailed route took 306 s. No attempt has been made since release 2.0, whose
     CI run 19 took 839 s on the earlier machine.
+
+40. **The core side's link logic enters reset two core edges after a tx or rx pin.** The ports close and the
+    transmit and receive domains enter reset at the pin. The core registers act on the pins only at edges, through
+    a register that samples them, because a pin asserted close to an edge would otherwise leave a queue pointer
+    half updated, and the queues keep their contents over these resets. At the edge after the first one that finds
+    a pin asserted, the queues take back what they did at that edge and the core side's link reset asserts, so what
+    the crossings took at that edge is cleared and counts as not moved (*Link controller*, Resets). No run judges a
+    pin asserted within a flip-flop's setup window of an edge, where the sampling register resolves either way. The
+    bench's partial-move runs read two signals inside the design, so they need the bench built with
+    `LINKCTL_PROBES` and are not in signoff's bench list, which runs the other new runs. The reset-pin runs find
+    their lane trials only with the smoke test's clocks (core 0.7 ns, transmit 1.0 ns), so signoff's bench runs
+    them at those clocks; at core 1.0 ns and transmit 0.9 ns they fail to find a moment for the trial.
+41. **An ACK that meets the retry timer's expiry sends acknowledged frames again.** If the ACK arrives in the cycle
+    in which the timer runs out, the retry starts again from the oldest frame unacknowledged before it, and the
+    receiver drops the frames before the ACK's number as duplicates. Found by a probe of the transmit side while the
+    document was written, and documented (*Link controller*, Replay and acknowledge rules). The RTL is unchanged.
+42. **The crossing limits name merged pointer bits by the names that synthesis kept.** Synthesis keeps one
+    flip-flop for the top bit of each Gray pointer and its binary count and names it after either, differently in
+    each crossing and configuration, and the crossings check fails a listed name that matches nothing. The shared
+    limits therefore name the Gray pointers, and each configuration names its merged bits bit by bit, which must
+    follow a synthesis that keeps other names (run record *Link controller drop*, *Crossing limits on the mended
+    RTL*). Listing the binary counts whole in the limits, as first written, failed the check on both
+    configurations.
 
 ## Running the tests
 
