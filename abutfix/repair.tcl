@@ -370,7 +370,6 @@ proc abutfix::repair::repair {} {
     set start_timing $timing
     dict set context start_timing $start_timing
     dict set context start_lost [read_lost $work start]
-    dict set context pinned [dict create]
     abutfix::note "start: [llength $markers] deck markers"
 
     # Identify
@@ -495,10 +494,6 @@ proc abutfix::repair::repair {} {
         set chosen [dict get $deal route]
         set eco [dict get $chosen eco]
         set committed [expr {[dict get $deal outcome] eq "committed"}]
-
-        if {[dict size [dict get $context pinned]] > 0} {
-            abutfix::note "round $round: [dict size [dict get $context pinned]] cells held in place, each moved on a lost path's net"
-        }
 
         # Record what each window's routes showed, and exclude the states that failed
         set named [dict get $deal named]
@@ -723,9 +718,7 @@ proc abutfix::repair::access_keys {wanted period work label} {
 
 # Solver input of a window
 proc abutfix::repair::problem {model window penalties period} {
-    variable context
     set block [ord::get_db_block]
-    set pinned [dict_value $context pinned {}]
     set segment_index [dict get $window segment]
     set segment [lindex [dict get $model segments] $segment_index]
     set row [lindex [dict get $model rows] [dict get $segment row]]
@@ -752,7 +745,7 @@ proc abutfix::repair::problem {model window penalties period} {
             dict set nets [lindex $pin 0] 1
         }
         lappend cells [dict create name $name master [dict get $cell master] width [dict get $cell width] \
-                           site $site orient [dict get $cell orient] fixed [dict exists $pinned $name] \
+                           site $site orient [dict get $cell orient] fixed 0 \
                            penalty [dict_value $penalties $name 0.0] pins $pins \
                            denied [expr {$period eq "" ? {} : [abutfix::layout::denied $model $name $sites $period]}]]
     }
@@ -905,7 +898,7 @@ proc abutfix::repair::evict {model problem table penalties options reserved peri
     set index 0
     foreach cell $cells {
         set stays [expr {$known ? [dict exists $critical [dict get $cell name]] : [dict get $cell penalty] > 0}]
-        if {!$stays && ![dict get $cell fixed]} {
+        if {!$stays} {
             lappend candidates [list $index [llength [dict get $cell pins]]]
         }
         incr index
@@ -1620,7 +1613,7 @@ proc abutfix::repair::losing_windows {timing groups applied work label} {
         }
     }
     if {[dict size $nets] == 0} {
-        return [dict create ids {} scenes $scenes coupled 0 coupled_ids {} losses {} path_cells {}]
+        return [dict create ids {} scenes $scenes coupled 0 coupled_ids {} losses {}]
     }
 
     # Nets whose coupling to a lost path changed since the start in the direction of the loss
@@ -1685,7 +1678,6 @@ proc abutfix::repair::losing_windows {timing groups applied work label} {
     set coupled 0
     set coupled_ids {}
     set losses [dict create]
-    set path_cells [dict create]
     set block [dict get $context block]
     foreach group $groups {
         set id [dict get $group id]
@@ -1702,7 +1694,6 @@ proc abutfix::repair::losing_windows {timing groups applied work label} {
                 if {[dict exists $bare_nets $bare]} {
                     set on_path 1
                     set entry [dict get $bare_nets $bare]
-                    dict set path_cells $id [lindex $move 0] 1
                 } elseif {[dict exists $beside $bare]} {
                     set on_neighbour 1
                     set entry [dict get $beside $bare]
@@ -1722,8 +1713,7 @@ proc abutfix::repair::losing_windows {timing groups applied work label} {
             lappend coupled_ids $id
         }
     }
-    return [dict create ids $ids scenes $scenes coupled $coupled coupled_ids $coupled_ids losses $losses \
-                path_cells [dict map {id cells} $path_cells {dict keys $cells}]]
+    return [dict create ids $ids scenes $scenes coupled $coupled coupled_ids $coupled_ids losses $losses]
 }
 
 # Windows that a route names for the rules
@@ -1847,15 +1837,6 @@ proc abutfix::repair::transaction {round groups input prediction clip} {
         # Name the windows that the route loses timing or rules on
         set fresh [dict get $route named]
         set counts [dict create timing 0 coupled 0 rules 0]
-
-        # Keep a moved cell on a lost path's net in place for the rest of the repair
-        # The ECO reroutes every net on a moved pin whole, so any other state of the cell reroutes the lost path's
-        # net again, and excluding only the state that lost lets the next round try its neighbouring sites.
-        dict for {id cells} [dict get $route path_cells] {
-            foreach cell $cells {
-                dict set context pinned $cell 1
-            }
-        }
         dict for {id causes} $fresh {
             dict set named $id [concat [dict_value $named $id {}] $causes]
             dict incr counts [dict get $route named_by $id]
@@ -1933,7 +1914,7 @@ proc abutfix::repair::judged_route {round label batch input prediction clip} {
     }
     set applied [dict get $eco applied]
     set route [dict create eco $eco label $label rejected [concat [dict get $eco taken_back] [dict_value $eco dropped {}]] \
-                   named {} named_by {} path_cells {} scenes {} worst_loss_ns 0.0 loss_ns 0.0 calibration {}]
+                   named {} named_by {} scenes {} worst_loss_ns 0.0 loss_ns 0.0 calibration {}]
 
     # Nothing was routed, so the input stands as the route's result
     if {[dict get $eco status] eq "empty"} {
@@ -1966,7 +1947,6 @@ proc abutfix::repair::judged_route {round label batch input prediction clip} {
     # Name the windows on lost paths, then those on nets with a router or antenna violation
     set losing [losing_windows $timing $batch $applied $work $label]
     dict set route scenes [dict get $losing scenes]
-    dict set route path_cells [dict get $losing path_cells]
     set named [dict create]
     set named_by [dict create]
     foreach id [dict get $losing ids] {

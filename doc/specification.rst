@@ -1182,13 +1182,6 @@ of that route goes to the next round with its state excluded too. A window with 
 weakpoints are ``TIMING`` residuals. Where such a round routed no window and named or took back none, the next batch
 would be the same, and the repair ends there. The layout model takes the moves of a round only once it commits.
 
-A moved cell with a pin on a net of a lost path, in a window that a route named (`Losing windows`_), stays in place in
-every later window of the repair, as a fixed cell that the solver neither moves, flips, swaps nor evicts. The ECO
-reroutes every net on a moved pin whole, so any other state of that cell reroutes the lost path's net again, and
-excluding only the state that lost would let the next round try the cell's neighbouring sites. The window is solved
-again by its other cells, and where none can clear it, its weakpoints are ``TIMING`` residuals. A cell named only by
-coupling or by the rules is not held. The tool prints how many cells are held at each round.
-
 The database that the tool hands back is the last committed round's, or the start where none committed. It is never
 below the start, in the tool's own timing, by more than ``reroute_spread_ns`` at any scene, and it carries no named
 window. The run report gives which round's database it is and why (``final.database``).
