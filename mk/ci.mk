@@ -15,11 +15,15 @@ ci:
 CI_ROUNDS ?= 1
 # CI_THREADS overrides the configuration's thread count, for a machine that is shared
 CI_THREADS ?=
+# The weakpoints that the repair leaves for reasons that count against the bar must be exactly the known misses
+# that CI_MISSES lists, each with its reason.
+CI_MISSES ?= tests/ci_repair_misses.tsv
 ci-repair:
 	rm -rf $(CI_REPAIR)
 	mkdir -p $(dir $(CI_REPAIR))
-	bin/abutfix repair -config $(CI_ABUTFIX_CONFIG) -db $(CI_START)/6_final.odb -rounds $(CI_ROUNDS) \
-	    $(if $(CI_THREADS),-threads $(CI_THREADS)) -out $(CI_REPAIR)
+	status=0; bin/abutfix repair -config $(CI_ABUTFIX_CONFIG) -db $(CI_START)/6_final.odb -rounds $(CI_ROUNDS) \
+	    $(if $(CI_THREADS),-threads $(CI_THREADS)) -out $(CI_REPAIR) || status=$$?; \
+	tclsh tools/check_residuals.tcl -expected $(CI_MISSES) -residuals $(CI_REPAIR)/residuals.tsv -status $$status
 
 ci-signoff:
 	signoff run signoff/linkctl_ci_eco.toml -D run=repair -D odb=$(CI_REPAIR)/final.odb -D gds=$(CI_REPAIR)/final.gds \

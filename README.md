@@ -445,6 +445,16 @@ Each open target, failing test and part not yet built, with its reason.
     RTL*). Listing the binary counts whole in the limits, as first written, failed the check on both
     configurations.
 
+43. **CI's repair of the mended reduced block leaves 9 weakpoints as `TIMING`.** They lie between the transmit
+    queue's word enables and data muxes, on the `tx_valid` input paths, which are the worst at typical and fast
+    because of the 40% input delay. Round 1 lost 7.3 ps of setup WNS at typical on them, where the ECO rerouted the
+    high-fanout enable net whole, and the prediction saw no loss. More rounds clear them slowly: three rounds left 4
+    and five left the count in the run record (*Reduced link controller repair*, *The mended RTL's reduced block:
+    TIMING residuals*). Holding the moved cells of a lost path in later rounds left more, and was reverted. CI repairs
+    in one round, so `ci-repair` passes only when the repair leaves exactly the 9 listed in
+    `tests/ci_repair_misses.tsv` (checked by `tools/check_residuals.tcl`), and their markers stand in `signoff/pending`
+    for `ci-signoff`.
+
 ## Running the tests
 
 You run the unit and deck tests from the repository's root with `make test`. Each test prints its progress and a

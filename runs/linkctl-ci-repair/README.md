@@ -7,6 +7,40 @@ blocks/linkctl/abutfix_ci.cfg` and judged the result with `signoff run signoff/l
 drc,routing,frozen`. Deck SHA-256 `c6076215…d385c`, pair table SHA-256
 `f5a17a57…ec11ff`.
 
+## The mended RTL's reduced block: TIMING residuals
+
+The link controller's RTL was mended at `5dba37d` (tx and rx resets at the pin, the damaged-header NAK), so CI's reduced
+block changed. CI run 30, on a clean clone of `a833622` with an empty home and beside the full-size flow of the mended
+drop (`nice -n 10`), passed its tests (789 s), the reduced flow (1,483 s) and the faults (890 s, 20 caught), and
+failed its repair and signoff steps. The new start (`6_final.odb` SHA-256 `440f4547…afb3a`, 13,134 instances, 199
+weakpoints, every one in the table) was repaired in one round, as CI does, and left 9 weakpoints as `TIMING`:
+
+    abutfix: round 1: route 1 of 3: 9 windows named (9 timing, 3 of them by coupling alone, 0 rules); routing 132 windows again from the round's input
+    abutfix: round 1 committed: no window named after 9 were left out; 9 deck markers left in the round's database
+    abutfix: failed: 9 weakpoints are left for reasons that count against the bar; see residuals.tsv
+
+signoff's own deck then found the 9 `m1_tip` markers, so `ci-signoff` failed as well (`frozen` and `routing` passed).
+
+The first route lost 7.3 ps of setup WNS at func/typical and loopback/typical and 2.9 ps at fast. The lost path runs
+from the `tx_valid` input (an input delay of 40% of the period, so it is the worst path at typical and fast though
+not at slow) through the transmit queue's write enable, whose `BUFx10` drives the word enables of the flip-flop queue,
+to a storage flip-flop. The 9 windows are all between the queue's `NOR2x1` word enables and their `AO21x1` data
+muxes, which lie on those paths, and the ECO reroutes a net on a moved pin whole, the high-fanout enable net among
+them. The prediction saw no loss in any window (calibration at func/typical: median error 1.3 ps, worst 23.0 ps).
+
+| Trial, on that start | Rounds | Left | Notes |
+|---|---|---|---|
+| CI run 30 (`CI_ROUNDS` 1) | 1 | 9 `TIMING` | 20 min 33 s, loaded |
+| three rounds, same tool (`-rounds 3 -threads 6`) | 3 | 4 `TIMING` | named 9, then 6 (worst loss 0.6 ps), then 4 (2.0 ps); 42 min |
+| three rounds, moved cells on lost paths held in later rounds | 3 | 1 `TIMING`, 5 `NO_LEGAL_MOVE` | round 2 moved the windows' other cells, on the same paths, named all 8 and was dropped; round 3 found no state for 5 windows whose cells were all held |
+
+Holding the cells (`616ab45`, reverted in `5f0a42e`) left more weakpoints than the plain tool, and its
+`NO_LEGAL_MOVE` lines, which the bar excuses, hid that the cause was timing: a held cell's own states were clean
+arrangements, so the reason was wrong. Tests written from its specification for a second look found the same, and
+five existing round tests (`rounds.named_window_left_out`, `rounds.named_window_timing_residual`,
+`rounds.chain_round_dropped`, `rounds_judge.reroute_unnamed_drop_changes_batch`,
+`rounds_judge.small_gain_named_under_change_error`) failed with it. It was not kept.
+
 ## CI's clean-clone runs of the 4,227-cell block
 
 CI's runs below are numbered as the README's status names them. Both ran `.ci/run` in a clean clone with an empty
