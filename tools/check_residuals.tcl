@@ -27,18 +27,23 @@ if {![string is integer -strict $status] || $status ni {0 1}} {
     puts "check_residuals: FAIL: the repair exited with status $status"
     exit 1
 }
-foreach key {-expected -residuals} {
-    if {![file exists $option($key)]} {
-        puts "check_residuals: FAIL: $option($key) is missing"
+# Read a whole file, or fail
+proc contents {path} {
+    if {![file isfile $path] || [catch {
+        set channel [open $path r]
+        set text [read $channel]
+        close $channel
+    }]} {
+        puts "check_residuals: FAIL: $path is missing or cannot be read"
         exit 1
     }
+    return $text
 }
 
 # Read the known misses: left instance, right instance, reason, then why
 set expected [dict create]
-set channel [open $option(-expected) r]
 set number 0
-foreach line [split [read $channel] \n] {
+foreach line [split [contents $option(-expected)] \n] {
     incr number
     if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
         continue
@@ -48,16 +53,23 @@ foreach line [split [read $channel] \n] {
         puts "check_residuals: FAIL: $option(-expected) line $number is not left, right, reason and why, tab-separated"
         exit 1
     }
+    if {[string trim [lindex $fields 3]] eq ""} {
+        puts "check_residuals: FAIL: $option(-expected) line $number gives no reason"
+        exit 1
+    }
+    if {[dict exists $expected [lrange $fields 0 2]]} {
+        puts "check_residuals: FAIL: $option(-expected) line $number lists [lrange $fields 0 2] again"
+        exit 1
+    }
     dict set expected [lrange $fields 0 2] [lindex $fields 3]
 }
-close $channel
 
 # Read the residuals that count against the bar
 set left_now [dict create]
-set channel [open $option(-residuals) r]
+set counted 0
 set header ""
 set number 0
-foreach line [split [read $channel] \n] {
+foreach line [split [contents $option(-residuals)] \n] {
     incr number
     if {$line eq "" || [string index $line 0] eq "#"} {
         continue
@@ -77,16 +89,16 @@ foreach line [split [read $channel] \n] {
     }
     lassign $fields x y rule left right reason
     if {$reason ni $excused} {
-        dict set left_now [list $left $right $reason] $line
+        dict lappend left_now [list $left $right $reason] $line
+        incr counted
     }
 }
-close $channel
 if {$header eq ""} {
     puts "check_residuals: FAIL: $option(-residuals) has no residual header"
     exit 1
 }
-if {$status == 0 && [dict size $left_now] > 0} {
-    puts "check_residuals: FAIL: the repair exited 0 and left [dict size $left_now] weakpoints that count against the bar"
+if {$status == 0 && $counted > 0} {
+    puts "check_residuals: FAIL: the repair exited 0 and left $counted weakpoints that count against the bar"
     exit 1
 }
 if {$status == 1 && [dict size $left_now] == 0} {
@@ -96,12 +108,14 @@ if {$status == 1 && [dict size $left_now] == 0} {
 
 # Compare
 set failed 0
-dict for {key line} $left_now {
-    if {[dict exists $expected $key]} {
-        puts "check_residuals: known miss: $key: [dict get $expected $key]"
-    } else {
-        puts "check_residuals: FAIL: left and not listed: $line"
-        set failed 1
+dict for {key lines} $left_now {
+    foreach line $lines {
+        if {[dict exists $expected $key]} {
+            puts "check_residuals: known miss: $key: [dict get $expected $key]"
+        } else {
+            puts "check_residuals: FAIL: left and not listed: $line"
+            set failed 1
+        }
     }
 }
 dict for {key why} $expected {
@@ -113,4 +127,4 @@ dict for {key why} $expected {
 if {$failed} {
     exit 1
 }
-puts "check_residuals: pass, [dict size $left_now] weakpoints left, every one a listed known miss"
+puts "check_residuals: pass, $counted weakpoints left, every one a listed known miss"
