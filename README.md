@@ -448,10 +448,11 @@ Each open target, failing test and part not yet built, with its reason.
 43. **CI's repair of the mended reduced block leaves 9 weakpoints as `TIMING`.** They lie between the transmit
     queue's word enables and data muxes, on the `tx_valid` input paths, which are the worst at typical and fast
     because of the 40% input delay. Round 1 lost 7.3 ps of setup WNS at typical on them, where the ECO rerouted the
-    high-fanout enable net whole, and the prediction saw no loss. More rounds clear them slowly: three rounds left 4
-    and five left the count in the run record (*Reduced link controller repair*, *The mended RTL's reduced block:
-    TIMING residuals*). Holding the moved cells of a lost path in later rounds left more, and was reverted. CI repairs
-    in one round, so `ci-repair` passes only when the repair leaves exactly the 9 listed in
+    high-fanout enable net whole, and the prediction saw no loss. More rounds clear them slowly: three rounds left 4,
+    and five (the most the tool allows) cleared every one in 70 min on 8 threads of a loaded machine, with every
+    scene at or above the start in the tool's timing (run record *Reduced link controller repair*, *The mended RTL's
+    reduced block: TIMING residuals*). Holding the moved cells of a lost path in later rounds left more, and was
+    reverted. CI repairs in one round to hold its time, so `ci-repair` passes only when the repair leaves exactly the 9 listed in
     `tests/ci_repair_misses.tsv` (checked by `tools/check_residuals.tcl`), and their markers stand in `signoff/pending`
     for `ci-signoff`.
 
@@ -475,7 +476,7 @@ each:
 | test | `make -j2 test` | unit and deck tests | linkctl-ci-start |
 | crossing-fault | `make linkctl-crossing-fault` | plants the crossing fault in the reduced block and checks that it is caught | linkctl-ci-start, after test |
 | linkctl-ci-start | `make linkctl-ci-start` | takes the reduced link controller through the stock flow | test |
-| repair | `make ci-repair` | runs `abutfix repair` on the reduced start into `build/ci/repair` | faults |
+| repair | `make ci-repair` | runs `abutfix repair` on the reduced start into `build/ci/repair`, one round, and checks that the weakpoints left against the bar are exactly the known misses of `tests/ci_repair_misses.tsv` (known issue 43) | faults |
 | signoff | `make ci-signoff` | judges the repair with `signoff run signoff/linkctl_ci_eco.toml --only drc,routing,frozen`, own deck included | faults |
 | faults | `make faults` | plants each fault of the fault table and checks that it is caught | repair, then signoff |
 
