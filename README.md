@@ -450,7 +450,7 @@ Each open target, failing test and part not yet built, with its reason.
     because of the 40% input delay. Round 1 lost 7.3 ps of setup WNS at typical on them, where the ECO rerouted the
     high-fanout enable net whole, and the prediction saw no loss. More rounds clear them slowly: three rounds left 4,
     and five (the most the tool allows) cleared every one in 70 min on 8 threads of a loaded machine, with every
-    scene at or above the start in the tool's timing (run record *Reduced link controller repair*, *The mended RTL's
+    worst slack within the tool's rounding of 0.1 ps of the start or above it (run record *Reduced link controller repair*, *The mended RTL's
     reduced block: TIMING residuals*). Holding the moved cells of a lost path in later rounds left more, and was
     reverted. CI repairs in one round to hold its time, so `ci-repair` passes only when the repair leaves exactly the 9 listed in
     `tests/ci_repair_misses.tsv` (checked by `tools/check_residuals.tcl`), and their markers stand in `signoff/pending`

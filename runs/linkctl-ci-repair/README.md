@@ -32,7 +32,7 @@ them. The prediction saw no loss in any window (calibration at func/typical: med
 |---|---|---|---|
 | CI run 30 (`CI_ROUNDS` 1) | 1 | 9 `TIMING` | 1,233 s in the tool, beside the full-size flow |
 | three rounds, same tool (`-rounds 3 -threads 6`) | 3 | 4 `TIMING` | named 9, then 6 (worst loss 0.6 ps), then 4 (2.0 ps); 42 min |
-| five rounds, same tool (`-rounds 5 -threads 8`) | 5 | none | named 9, 6, 4, 3, then none; rounds of 18, 13, 12, 16 and 9 min, 70 min in all; every scene at or above the start (setup WNS at typical +268.1 against +267.7 ps, at fast +324.4 against +321.6) |
+| five rounds, same tool (`-rounds 5 -threads 8`) | 5 | none | named 9, 6, 4, 3, then none; rounds of 18, 13, 12, 16 and 9 min, 70 min in all; every worst slack at or above the start's but hold at func/typical and loopback/slow, 0.1 ps below (the tool's rounding); setup WNS at typical +268.1 against +267.7 ps |
 | three rounds, moved cells on lost paths held in later rounds | 3 | 1 `TIMING`, 5 `NO_LEGAL_MOVE` | round 2 moved the windows' other cells, on the same paths, named all 8 and was dropped; round 3 found no state for 5 windows whose cells were all held |
 
 CI keeps its one round to hold its time, so `ci-repair` now passes when the repair leaves exactly the 9 weakpoints
