@@ -89,9 +89,9 @@ controller release chain* (tag `v1.0`).
 | pattern deck (IHP SG13G2) | frozen | SHA-256 `b9c1bd25a40eaef94673205d459e51891f0cfca8ea3a9d2829bde43e9cda1696`, recorded here before any flow or tool run used it; `cont_cluster` flags 5.80% and `m1_tip` 1.57% of the library's ordered pairs (7.09% either); 58 deck tests pass, 15 planted deck faults caught (`make deck-faults-sg13g2`); *IHP SG13G2 abutment pattern deck* (`doc/deck_sg13g2.rst`) |
 | pair table (ASAP7) | built | 848 masters, 431 profiles, `m1_tip` flags 5.133% of ordered pairs, `v0_cluster` none; sample of 7,000 boundaries agrees (`runs/table-asap7`) |
 | pair table (IHP SG13G2) | built | 84 masters, 310 profiles, 7.086% of ordered pairs flagged, 26 s on 3 threads; agrees with the deck on all 56,448 ordered pairs and on samples of stacked rows and three-cell chains (`runs/table-sg13g2`) |
-| unit, end-to-end and deck tests | pass, one known miss | 291 unit and end-to-end tests pass (CI runs 28 of `3b5bba3` and 29 of `10f6501`) and `eco_gaps.full_block_refused` is a listed miss (known issue 12); 39 ASAP7 and 58 IHP deck tests and 21 engine bench runs pass (`make test`, CI runs 28 and 29) |
-| planted faults | all caught | 20 active of 25 rows caught, 5 shown equivalent (CI runs 28 and 29) |
-| CI time | **not met** | 2,280 s (38.0 min) for 7 of 7 steps on a clean clone of `10f6501` with an empty home, on an otherwise idle machine: tests 709 s beside the reduced flow 1,210 s, then repair 645 s and signoff 284 s beside the faults 1,068 s, 20 faults caught (CI run 29). The flow and then the faults make the critical path (2,278 s), so the 20-minute aim is missed even without other load (known issue 39). CI run 28 of `3b5bba3`, the same code, took 2,353 s beside the ASAP7 full decks; 839 s for `ae2238a` (CI run 19), before the faults and tests of the two later releases |
+| unit, end-to-end and deck tests | pass, one known miss | 291 unit and end-to-end tests pass and `eco_gaps.full_block_refused` is a listed miss (known issue 12); 39 ASAP7 and 58 IHP deck tests, 21 engine bench runs and 19 link controller bench runs (10 full, 9 reduced) pass (`make test`, CI run 31 of `30a4b2c`); 16 tests of `tools/check_residuals.tcl` added after it pass, each failing on its broken input (`tclsh tests/run.tcl check_residuals`, with and without `-broken`) |
+| planted faults | all caught | 20 active of 25 rows caught, 5 shown equivalent (CI run 31); the planted crossing fault caught in 139 s (CI run 31); the link bench's 7 planted RTL faults caught (`make linkctl-smoke-faults`, outside CI) |
+| CI time | **not met** | 2,948 s for 8 of 8 steps on a clean clone of `30a4b2c` with an empty home, beside the mended drop's full-size flow and a five-round trial repair: tests 846 s and the crossing fault 139 s beside the reduced flow 1,374 s, then repair 1,375 s (one round, 9 listed `TIMING` misses) and signoff 199 s beside the faults 968 s (CI run 31). Before the mend, 2,280 s (38.0 min) for 7 of 7 steps on a clean clone of `10f6501` with an empty home, on an otherwise idle machine: tests 709 s beside the reduced flow 1,210 s, then repair 645 s and signoff 284 s beside the faults 1,068 s, 20 faults caught (CI run 29). The flow and then the faults make the critical path (2,278 s), so the 20-minute aim is missed even without other load (known issue 39). CI run 28 of `3b5bba3`, the same code, took 2,353 s beside the ASAP7 full decks; 839 s for `ae2238a` (CI run 19), before the faults and tests of the two later releases |
 | rounds as transactions | built | 15 end-to-end tests of named windows, re-routes, dropped rounds, the spread, coupling within and above it, other states after a drop with no window named, the change error, the budget and the IHP neighbour's antenna (`rounds`, `rounds_judge`, `rounds_rules`), the first eleven seen to fail on the release 2.0 tool, each of the four newest on its broken input, and the re-route case on the tool of `39cdc97` as well; the drop's round 3 prediction miss traced to the whole reroute of a 71-pin select net (`runs/linkctl-drop`, *Round 3's prediction miss traced*) |
 | timing on signoff's scale | met on both kits | the engine's 82 ps offset at slow was nominal capacitance (84.1 ps) and the SDC read before the parasitics (-2.2 ps); after the fix the tool equals signoff on every endpoint of start and repair of both blocks, change error within the guard band 0.002 ps (IHP) and 0 (ASAP7), set as `change_error_ns` (`runs/timing-correlation`) |
 | replay with residuals | built | every residual is an accept line with its reason and detail, replay keeps the residual list and times every scene; the engine's replay kept its `TIMING` residual with the same detail, and signoff frozen and routing pass against the repair (`runs/aead-repair`, *Repair with rounds as transactions*) |
@@ -114,7 +114,7 @@ controller release chain* (tag `v1.0`).
 | drop: release 2.1 chain | **not met**, 34 of 38 bars | `make release-linkctl-full` at `1065a5a` with the release tool and the default 120-minute budget: round 1 committed on its third route, 2,100 markers to 104 on 101 `TIMING` weakpoints, round 2 not started (79.9 min used, routes of 16 to 25 min), 1 h 16 min and 14.3 GB; every setup line met (SS +28.7 ps, start +28.5, reroute +27.9); hold WNS at loopback/FF +13.4 ps against the start's +13.8; stock rules 708 new and 610 gone (reroute 338 and 397); full deck, run after the chain, 115 new and 92 gone (baseline 135 and 110); routing, netlist, placement, replay and wirelength (168,153.4 um) met (known issues 32 and 37, run record *Release 2.1 chains*, section "Link controller drop"). An earlier chain at `d08b6f9` with `RELEASE_MINUTES=60` handed back its start (same record, *First pass*) |
 | stock-rule bar | **not met**, three attempts | on the reduced block the plain ECO gave 24 new markers, the clip check and the held wires more, the router keep-out for `M4.S.5` 24 (none of that rule) and the ECO's layer cap 8; the keys stay unset (known issue 5, `runs/linkctl-ci-repair`) |
 | packed macro-side rows | **not met** | run D holds 1 weakpoint in 12 packed segments and the drop 0 in 2; the packed floorplan failed the stock flow three ways (known issue 6) |
-| reduced block (CI) | repair met | 161 deck markers to 0 in one round, no residual, 0 router violations; signoff drc, routing and frozen pass (CI run 14) |
+| reduced block (CI) | **not met** in one round | the mended RTL's reduced block: 199 deck markers to 9 in one round, all 9 `TIMING` residuals on the `tx_valid` input paths and listed as known misses, 0 router violations; signoff routing and frozen pass, drc open on those 9 markers (CI run 31, known issue 43); five rounds clear all 9 (70 min, run record *Reduced link controller repair*). Before the mend, 161 markers to 0 in one round (CI run 14) |
 | reroute spread (reduced block) | set | `reroute_spread_ns` 0.0009 in both link controller configurations: the unedited reroute of CI's 411 nets lost at most 0.9 ps (setup WNS at fast, both modes) in the tool's timing and 0.875 ps in signoff's; total slack 0 throughout; the repair with the new value is identical byte for byte (`runs/linkctl-ci-repair`, *Reroute spread of the reduced block*) |
 
 ### AEAD engine on IHP SG13G2
