@@ -104,6 +104,7 @@ controller release chain* (tag `v1.0`).
 | release 1.0 | made, with misses | run D and its repair: weakpoints, netlist, placement, routing, wirelength and replay met; hold WNS missed by 1.0 ps at FF and 0.1 ps at TT; stock-rule markers missed (680 new on the whole die); packed rows missed (`runs/linkctl-release`) |
 | hold loss of release 1.0 | traced, fixed in the tool | two nets that the ECO rerouted beside an SRAM's capture clock trunk added 1.6 fF of coupling; put back in signoff's parasitics, hold came back to +11.858 ps. The take-back now reads the capture clock path and coupling to rerouted nets, with a unit test built like the case (`runs/linkctl-hold-trace`) |
 | netlist drop | frozen | receive flow control in place of dropping a frame: Murphi model first (11,312,770 states, no error), bench run `flow_control`, which the first release's receiver fails (`runs/linkctl-drop`) |
+| mended start | built, judged | the drop's RTL with the reset and damaged-header faults mended (`5dba37d`), through the stock flow: setup WNS +15.8 ps at SS (drop +28.5), hold +11.0 ps at SS, 36,753 placed cells at 64.6%, 2,079 deck markers on 2,052 weakpoints, 8 packed segments with 1 weakpoint; signoff timing, routing, lvs, placement, equiv, electrical (which the drop failed), crossings, structure, rtl and size pass; no repair finished on it yet (run record *Link controller mended start*, known issue 44) |
 | drop: start | built | the flow's default repair effort on run D's floorplan: setup +28.5 ps at SS and hold +13.8 ps at FF (loopback), 36,649 placed cells at 64.4%, 2,100 deck markers on 2,071 weakpoints, 2 packed segments; signoff's `electrical` fails on one net's slew at FF (known issue 24) |
 | drop: baseline | run, legal | 519 markers left, signoff frozen passes, wirelength 168,225.5 um (`runs/linkctl-drop`) |
 | drop: first repair, tool as released | run, 29 of 37 bars | 2,100 markers to 0, no residual; frozen, equiv, placement, routing and wirelength (168,165.8 um) pass; setup WNS at SS 14.1 ps below the unedited reroute (the second round's re-solve), hold at loopback/FF 1.6 ps; 757 new stock markers on the whole die (reroute 347) (`runs/linkctl-drop`, *First repair, with the tool as released*) |
@@ -455,6 +456,14 @@ Each open target, failing test and part not yet built, with its reason.
     reverted. CI repairs in one round to hold its time, so `ci-repair` passes only when the repair leaves exactly the 9 listed in
     `tests/ci_repair_misses.tsv` (checked by `tools/check_residuals.tcl`), and their markers stand in `signoff/pending`
     for `ci-signoff`.
+
+44. **The mended start has no repair yet.** The mended RTL went through the stock flow in 4 h 21 min on a loaded
+    machine (2 h 4 min of it in the repair after global routing) and its start was judged, but the release chain
+    started on it had not finished its first repair round when this README was written. Every link controller repair
+    figure above is therefore of the drop's netlist (`blocks/linkctl` of `v2.1`), and the mended start's bars, full
+    deck and wirelength are open. The drop's start stays reproducible from `v2.1` (`make linkctl-start` there), and
+    the scripts of its runs under `runs/` (`linkctl-hold-trace` and the release chains' records) name the commits at
+    which they ran.
 
 ## Running the tests
 
