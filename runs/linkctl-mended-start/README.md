@@ -98,5 +98,5 @@ The start was not frozen by a separate commit: its sources are `5dba37d`'s.
 repair ran side by side. The repair found 2,052 weakpoints (8 packed segments, 1 weakpoint in them), solved 1,356
 windows (639 flips, 1,166 shifts, 203 pushes, 4,155 fill cells) and predicted no window over its allowance. The chain
 was stopped at 07:38, during round 1's ECO, to give a CI run the machine, since the repair could not have ended in the
-time left. The mended start therefore has no repair, reroute, replay, bars or full deck yet, and every link controller repair figure in the README is
-of the drop. gatesim, bench, coverage and mutants were not run on this netlist.
+time left. The mended start therefore has no repair, reroute, replay, bars or full deck yet, and every link controller
+repair figure in the README is of the drop. gatesim, bench, coverage and mutants were not run on this netlist.
