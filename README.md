@@ -461,9 +461,9 @@ Each open target, failing test and part not yet built, with its reason.
     machine (2 h 4 min of it in the repair after global routing) and its start was judged, but the release chain
     started on it was stopped during its first repair round, which could not have ended in the time left. Every link
     controller repair figure above is therefore of the drop's netlist (`blocks/linkctl` of `v2.1`), and the mended
-    start's bars, full deck and wirelength are open. The drop's start stays reproducible from `v2.1` (`make linkctl-
-    start` there), and the scripts of its runs under `runs/` (`linkctl-hold-trace` and the release chains' records)
-    name the commits at which they ran.
+    start's bars, full deck and wirelength are open. The drop's start stays reproducible from `v2.1` (`make
+    linkctl-start` there), and the scripts of its runs under `runs/` (`linkctl-hold-trace` and the release chains'
+    records) name the commits at which they ran.
 
 ## Running the tests
 
