@@ -23,7 +23,7 @@ noise of the bars, and `bin/abutfix check` only reports. `bin/abutfix characteri
 
 | Make target | What it does | Where it runs |
 |---|---|---|
-| `make test` | unit, end-to-end and deck tests (`make -j2 test` runs both kinds at once) | CI |
+| `make test` | unit, end-to-end and deck tests, and both blocks' benches (`make linkctl-smoke`, `make aead-sim`); `make -j2 test` runs the unit and deck tests at once | CI |
 | `make linkctl-ci-start` | reduced link controller through the stock flow | CI |
 | `make ci-repair`, `make ci-signoff` | repair of the reduced block and its signoff judgement | CI |
 | `make ci-residuals` | a one-round repair of the reduced block with flips and swaps alone, which leaves residuals that count against the bar, the replay of its change list, and signoff on both (the replay against the repair) | outside CI |
