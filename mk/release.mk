@@ -19,6 +19,13 @@ RELEASE_FULLDRC_MINUTES ?= 60
 # Judges side by side; five full-size link controller judges at once ran out of memory on 48 GB
 RELEASE_JUDGE_JOBS ?= 2
 RELEASE_MAKE = $(MAKE) --no-print-directory
+# RELEASE_START=kept runs the chain on the start already in build/linkctl instead of running the flow: for a start
+# whose flow inputs changed after it was built in ways that do not reach the layout (the design file's bench list).
+# The step prints the start's stage hashes and the digest of its database into the times folder, and the run record
+# must name the commit that built the start.
+RELEASE_START ?= flow
+release_kept_start = test -f $(LINKCTL_START)/6_final.odb && test -f build/linkctl/stage_hashes && { cat build/linkctl/stage_hashes; \
+	    sha256sum $(LINKCTL_START)/6_final.odb; } | tee $(RELEASE)/kept_start.txt
 
 .PHONY: release-linkctl-full
 
@@ -35,7 +42,8 @@ release-linkctl-full:
 	@mkdir -p $(RELEASE); printf 'step\tstarted\tseconds\tstatus\n' > $(RELEASE)/times.tsv; \
 	  echo "release: commit $$(git rev-parse HEAD) $$(git status --porcelain | wc -l) changed files, started $$(date -u +%FT%TZ)" \
 	  | tee $(RELEASE)/commit.txt
-	$(call release_step,start,$(RELEASE_MAKE) linkctl-start LINKCTL_CORES=$(RELEASE_CORES))
+	$(call release_step,start,$(if $(filter kept,$(RELEASE_START)),$(release_kept_start),$(RELEASE_MAKE) linkctl-start \
+	    LINKCTL_CORES=$(RELEASE_CORES)))
 	$(call release_step,baseline+judge-start+repair,$(RELEASE_MAKE) -j3 baseline-linkctl judge-linkctl-start \
 	    repair-linkctl BASELINE_CHECK_DRC=0 LINKCTL_ROUNDS=$(RELEASE_ROUNDS) LINKCTL_MINUTES=$(RELEASE_MINUTES); \
 	    test -f $(LINKCTL_REPAIR)/final.odb && test -f $(LINKCTL_REPAIR)/report.json)

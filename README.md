@@ -34,7 +34,7 @@ noise of the bars, and `bin/abutfix check` only reports. `bin/abutfix characteri
 | `make repair-linkctl`, `make reroute-linkctl`, `make replay-linkctl` | full-size repair (`LINKCTL_ROUNDS`, 3 by default), its unedited reroute and the replay of its change list | outside CI |
 | `make -j2 judge-linkctl`, `make bars-linkctl` | signoff (two at a time: five full-size judges at once ran out of 48 GB) on start, reroute, repair, baseline and replay (the replay against the repair), and the bars | outside CI |
 | `make release-linkctl` | repair, reroute and replay, the judges and the bars in one go, after `make baseline-linkctl` | outside CI |
-| `make release-linkctl-full` | the drop's whole full-size chain from an empty `build/`: start, baseline, repair (`RELEASE_ROUNDS`, 3, `RELEASE_MINUTES`, 120), reroute, replay, judges, stock DRC by place, the full deck beside the judges (`RELEASE_FULLDRC_BANDS`, 8, bounded at `RELEASE_FULLDRC_MINUTES`, 60), bars and pictures, with step times in `build/release/times.tsv` | outside CI |
+| `make release-linkctl-full` | the drop's whole full-size chain from an empty `build/`: start (`RELEASE_START=kept` takes the start already in `build/linkctl` and records its stage hashes and database digest instead), baseline, repair (`RELEASE_ROUNDS`, 3, `RELEASE_MINUTES`, 120), reroute, replay, judges, stock DRC by place, the full deck beside the judges (`RELEASE_FULLDRC_BANDS`, 8, bounded at `RELEASE_FULLDRC_MINUTES`, 60), bars and pictures, with step times in `build/release/times.tsv` | outside CI |
 | `make release-rund-full` | run D's whole chain with this release's tool: lays `build/rund` as this checkout with `blocks/linkctl` from the first release's start (`RUND_SOURCES`, `9b6aee0`, read from git) and runs `release-linkctl-full` there, in `build/rund/build` | outside CI |
 | `make drc-linkctl` | the flow's KLayout deck on the whole die of start, reroute, repair and baseline, compared by rule and place | outside CI |
 | `make calibrate-spread-linkctl-ci` | the reduced block's start, CI's repair and its unedited reroute, timed at every scene by the tool (`tools/scene_timing.tcl`) and by signoff, with the loss of each figure and the reroute spread (`CALIBRATE_THREADS`, 4) | outside CI |
