@@ -9,7 +9,8 @@ the drop's frozen sources (`4b9c162`), four RTL files changed (`linkctl.sv`, `li
 fill rules are unchanged, and the other changes under `blocks/linkctl` (the repair configurations, the model and the
 bench) are not flow inputs.
 `design.json` gained bench runs in later commits, which the flow's stage hash reads, so a start built from a later
-commit redoes every stage with the same netlist.
+commit redoes every stage with the same netlist. The files `times.tsv`, `kept_start.txt` and `bars.txt` here were
+written by that chain (`build/release/`), and `placement_repair.png` by its picture step.
 
 ## Bench
 
@@ -35,8 +36,9 @@ signoff `design` and `bench` pass on both configurations (13 of 13 and 12 of 12 
 
 `make linkctl-start LINKCTL_CORES=10` in a clean clone of `5dba37d` (`/var/cache/saverne-dfm/drop2`), from an empty
 `build/`, beside CI runs and trial repairs of the reduced block (load 10 to 18 on 15 cores). `make
-release-linkctl-full RELEASE_CORES=12` was started in the same clone when the flow ended, and runs the baseline, the
-start's judgement and the repair side by side.
+release-linkctl-full RELEASE_CORES=12` was started in the same clone when the flow ended, and was stopped during its
+first repair round to give a CI run the machine. The chain ran again on this start at `7823873` (section *Release
+chain on the mended start*).
 
 | Input or result | SHA-256 |
 |---|---|
@@ -92,11 +94,97 @@ The start was not frozen by a separate commit: its sources are `5dba37d`'s.
 
 ![Placement of the mended start](placement_start.png)
 
+## Function checks on the mended netlist
+
+`signoff run signoff/linkctl.toml --only bench,gatesim,coverage,mutants -j 2` at `7823873`, on this start, beside
+the chain's judges: bench 13 of 13, gatesim 16 of 16 (the synthesized and the final netlist, from three random
+starts and from all ones), coverage 3 of 3. `mutants` fails as it did on the drop (known issue 17): 19 of 30 mutants
+over all modules caught (63.3%, at least 85% needed; the drop's bench caught 17), and the control-logic draw passes
+(19 of 20 caught, 95%, and 1 more proved equivalent). `header_nak` is the run that caught two of the 30 and two of
+the control draw (`mutants.csv` names the first run that caught each). The 11 survivors of the 30 include the
+lane-agreement condition of a control beat in the receiver, which the damaged-header mend reads (`header_nak` still
+sees a NAK with it; why was not traced), a bit of the transmit crossing's write-pointer synchronizer, the clock mux
+select, the NAK type's decode, and a constant of `u_reset_control.hold`; the control draw's survivor is the transmit
+queue's fetch preference stuck at 1. The repair changes no netlist (signoff `equiv` and `frozen` pass on it), so these figures hold for it.
+
+## Release chain on the mended start
+
+`make release-linkctl-full RELEASE_START=kept RELEASE_CORES=12` at `7823873` in the working checkout, on an
+otherwise idle machine (load 14 to 33 on 15 cores from the chain's own side-by-side steps). `RELEASE_START=kept`
+took the start of `5dba37d` above in place of running the flow again, after recording its stage hashes and database
+digest (`kept_start.txt`): every later commit's change to the flow's inputs is in `design.json`'s bench list, which
+the synthesis stage hashes whole. The rest of the chain is the release chain's, with its tool, its 120-minute budget
+and three rounds.
+
+| Step (`times.tsv`) | Seconds | Status |
+|---|---|---|
+| start (kept) | 1 | 0 |
+| baseline, the start's judgement and the repair, side by side | 4,959 | 0 |
+| unedited reroute and replay, side by side | 2,320 | 0 |
+| judges, two at a time | 1,930 | 0 |
+| stock DRC by place on the whole die | 1,069 | 2: new markers (below) |
+| full deck, beside the judges | 3,600 | 124: stopped at its 60-minute bound during the start's clips |
+| bars | 1 | 2: 33 of 38 |
+| pictures | 10 | 0 |
+
+### Repair
+
+| Round | Route | Windows | Named (lost path, coupling) | Worst loss against the start | ECO + check | Outcome |
+|---|---|---|---|---|---|---|
+| 1 | 1 | 1,356 | 1 (1, 0) | 0.1 ps (setup at typical, both modes) | 1,458 + 161 s | |
+| 1 | 2 | 1,355 | 0 | 0.1 ps | 1,598 + 176 s | committed: 2,052 weakpoints to 2 |
+| 2 | | | | | | not started: 69.3 of 120 minutes used, and a route and a re-route take about 59.1 |
+
+The repair found 2,079 deck markers on 2,052 weakpoints, all in the table, and 8 packed segments with 1 weakpoint.
+It solved 1,356 windows (639 flips, 1,166 shifts, 203 pushes, 4,155 fill cells), and prediction found none over its
+allowance. The first route named one window, whose flip of `place7979` and shift of `_43737_` lost 0.1 ps of setup
+on a path at typical; the second route, without it, named none and was committed. The two weakpoints of that window
+are left as `TIMING` residuals (`residuals.tsv`: `m1_tip` at 4.104 and 7.992 um, row y 79.110 um). Round 2, which
+would have solved that window again without its failed state, did not fit in the budget. The repair rerouted 4,679
+nets with no router violation left and took 1 h 9 min 40 s and 14.3 GB on 14 threads (solve 320 s, prediction
+207 s, two ECOs 3,056 s of which detailed route 2,991 s, route checks 337 s). The 60-minute aim is missed, as on the
+drop (known issue 32). In the tool's own timing every worst slack is at or above the start's within 0.1 ps: setup at
+SS +19.2 ps (start +15.8), hold at SS +11.5 ps (start +11.0). The change list holds 5,962 lines (repair
+`final.odb` SHA-256 `84ed1b4e0c6871e5…`).
+
+The replay of the change list on the start wrote the same two residual lines and markers, and signoff's frozen and
+routing checks pass on it against the repair; its drc fails on those two markers, as the repair's does. The unedited
+reroute of the 4,679 nets took 2,220 s beside it.
+
+### Bars
+
+`bars.txt` (written by `make bars-linkctl`): 33 of 38 lines pass.
+
+| Bar | Drop, release 2.1 chain (`1065a5a`) | Mended start (`7823873`) |
+|---|---|---|
+| weakpoints | **not met**, 104 markers on 101 `TIMING` weakpoints | **not met**, 2 markers on 2 `TIMING` weakpoints |
+| setup WNS and TNS, every scene | met, +28.7 ps at SS (start +28.5) | met, +19.2 ps at SS (start +15.8, reroute +13.9) |
+| hold WNS at loopback/FF | **not met** by 0.4 ps | **not met** by 18 fs: +16.421 ps against the reroute's +16.439 (start +16.443; the removal arc of a reset synchronizer) |
+| hold WNS at loopback/TT | met | **not met** by 8 fs: +29.643 ps against the reroute's +29.651 (start +29.666) |
+| other hold lines, every total | met | met |
+| stock rules by place on the whole die | **not met**, 708 new and 610 gone | **not met**, 704 new and 635 gone (reroute 319 and 416, baseline 577 and 539; against the reroute 676 new and 510 gone) |
+| full deck | **not met**, 115 new, run after the chain | **not run to its end**: stopped at the chain's 60-minute bound while the start's clips ran; the line fails as missing |
+| antenna | not applicable | not applicable: the kit has no antenna rules |
+| routing, opens, shorts, lvs, frozen, equiv, placement | met | met |
+| wirelength | met, 168,153.4 um | met, 169,880.3 um (start 170,109.6, baseline 169,966.4, reroute 169,920.3) |
+
+The two hold misses are losses of femtoseconds within the kit's reroute spread of 0.9 ps, which the bar line does
+not forgive when the reroute lost less (known issue 37). signoff `electrical`, `slack`, `clocks`, `sdc`,
+`constrained`, `exceptions`, `corners` and `parasitics` pass on the repair as on the start. The stock-rule markers
+are of the kind of known issue 5: wire spacing markers on rerouted nets; the repair makes 676 more than the unedited
+reroute of the same nets and removes 510.
+
+The baseline (the owner's whitespace script) left 574 of the 2,079 markers; it inserted whitespace at 1,516
+abutments of two cells and left 536 with fill on one side to the refill. Its setup WNS at SS is +27.8 ps and its
+hold +11.2 ps; signoff frozen passes on it.
+
+![Placement of the mended start's repair](placement_repair.png)
+
 ## Not run or not finished
 
-`make release-linkctl-full` was started on this start at 07:24. Its baseline, the start's judgement (above) and the
-repair ran side by side. The repair found 2,052 weakpoints (8 packed segments, 1 weakpoint in them), solved 1,356
-windows (639 flips, 1,166 shifts, 203 pushes, 4,155 fill cells) and predicted no window over its allowance. The chain
-was stopped at 07:38, during round 1's ECO, to give a CI run the machine, since the repair could not have ended in the
-time left. The mended start therefore has no repair, reroute, replay, bars or full deck yet, and every link controller
-repair figure in the README is of the drop. gatesim, bench, coverage and mutants were not run on this netlist.
+- The full deck of the repair, the start and the baseline: stopped at its 60-minute bound during the start's clips
+  (119 clips, 76.1% of the die), as the drop's chain was. The drop's full decks took 10,229 to 10,478 s a band when
+  run after its chain, longer than was left for this record, so they were not run again here (known issue 44).
+- Round 2 of the repair (budget).
+- The start, reroute and repair were judged with `signoff/linkctl_eco.toml`'s checks only; `crossings`,
+  `structure`, `rtl` and `size` ran on the start (above) and read a netlist that the repair does not change.
