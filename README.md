@@ -275,8 +275,11 @@ Each open target, failing test and part not yet built, with its reason.
     (`runs/linkctl-start`, Run D). On the drop the bench catches 17 of 30 as well, after a check that no NAK follows
     a restart before the first DATA frame caught the one survivor in the drop's own logic (`runs/linkctl-drop`). On
     the mended RTL the bench catches 19 of 30 (63.3%), `header_nak` catching two of them, and the control-logic draw
-    passes with 19 of 20; the survivors include the receiver's lane-agreement condition of a control beat, which the
-    damaged-header mend reads (run record *Link controller mended start*, *Function checks on the mended netlist*). Of
+    passes with 19 of 20. The survivors include the receiver's lane-agreement condition of a control beat, which the
+    damaged-header mend reads: with it stuck, `header_nak`'s damaged header is taken as a header and the frame is cut
+    short, so the NAK still comes, 15 transmit cycles after the header instead of 10. Only a damaged header followed
+    by a frame whose CRC matches the damaged lane would show it, and no run sends one (run record *Link controller
+    mended start*, *Function checks on the mended netlist*). Of
     the other block checks, design, bench, coverage, crossings, structure, rtl (24 of 17,397 compare points on random
     cycles, not proved) and gatesim pass on run D or its RTL, and equiv on the full-size runs.
 18. **signoff limits in the bar comparison.** `tools/compare_bars.tcl` compares stock-rule DRC markers by place

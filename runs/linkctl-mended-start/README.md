@@ -102,10 +102,17 @@ starts and from all ones), coverage 3 of 3. `mutants` fails as it did on the dro
 over all modules caught (63.3%, at least 85% needed; the drop's bench caught 17), and the control-logic draw passes
 (19 of 20 caught, 95%, and 1 more proved equivalent). `header_nak` is the run that caught two of the 30 and two of
 the control draw (`mutants.csv` names the first run that caught each). The 11 survivors of the 30 include the
-lane-agreement condition of a control beat in the receiver, which the damaged-header mend reads (`header_nak` still
-sees a NAK with it; why was not traced), a bit of the transmit crossing's write-pointer synchronizer, the clock mux
+lane-agreement condition of a control beat in the receiver, which the damaged-header mend reads, a bit of the transmit crossing's write-pointer synchronizer, the clock mux
 select, the NAK type's decode, and a constant of `u_reset_control.hold`; the control draw's survivor is the transmit
-queue's fetch preference stuck at 1. The repair changes no netlist (signoff `equiv` and `frozen` pass on it), so these figures hold for it.
+queue's fetch preference stuck at 1.
+
+The lane-agreement survivor was traced by planting it by hand (the condition ANDed with 0) in a copy of the RTL and
+running `header_nak` at the smoke test's clocks. The receiver then takes a header whose last lane's word differs as
+a header, the frame is cut short by the quiet that follows it, and the NAK goes out 15 transmit cycles after the
+damaged header instead of the mended RTL's 10; the other five damaged headers (a control flag cleared) give the same
+NAKs as the mended RTL. The run asks for exactly one NAK within 100 transmit cycles, so it passes. Only a damaged
+header followed by a frame whose CRC on the damaged lane is computed over the damaged word would show the mutant,
+since the receiver must then still discard the frame; no run sends one. The repair changes no netlist (signoff `equiv` and `frozen` pass on it), so these figures hold for it.
 
 ## Release chain on the mended start
 
