@@ -109,8 +109,8 @@ queue's fetch preference stuck at 1.
 The lane-agreement survivor was traced by planting it by hand (the condition ANDed with 0) in a copy of the RTL and
 running `header_nak` at the smoke test's clocks. The receiver then takes a header whose last lane's word differs as
 a header, the frame is cut short by the quiet that follows it, and the NAK goes out 15 transmit cycles after the
-damaged header instead of the mended RTL's 10; the other five damaged headers (a control flag cleared) give the same
-NAKs as the mended RTL. The run asks for exactly one NAK within 100 transmit cycles, so it passes. Only a damaged
+damaged DATA header and 11 after the damaged ACK header, where the mended RTL's go out after 10; the four headers
+with a control flag cleared give the same NAKs as the mended RTL. The run asks for exactly one NAK within 100 transmit cycles, so it passes. Only a damaged
 header followed by a frame whose CRC on the damaged lane is computed over the damaged word would show the mutant,
 since the receiver must then still discard the frame; no run sends one. The repair changes no netlist (signoff `equiv` and `frozen` pass on it), so these figures hold for it.
 
