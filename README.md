@@ -74,7 +74,7 @@ those reports (same record, *Full decks after the chains*).
 |---|---|---|---|---|---|
 | AEAD engine (IHP SG13G2) | 25 of 27 | 9,532 markers to 0 | setup at typical and fast 0.4 and 0.2 ps below the unedited reroute (known issue 37); every other line met | met: router, antenna, flow deck 0 new, full deck 0 new on clips, whole-die rules and the whole die | 34 min (16 min in the first pass) |
 | link controller drop (ASAP7) | 34 of 38 | 2,100 to 104 markers on 101 `TIMING` weakpoints (known issue 32) | every setup line met (SS +28.7 ps, start +28.5); hold at loopback/FF +13.4 against the start's +13.8 ps (known issue 37) | stock rules 708 new (known issue 5); full deck 115 new first-metal and via spacing markers on rerouted nets; `ACTIVE.LUP.1` not judged (known issue 38) | 1 h 16 min |
-| link controller mended (ASAP7, chain at `7823873`) | 33 of 38 | 2,079 to 2 markers on 2 `TIMING` weakpoints | every setup line met (SS +19.2 ps, start +15.8); hold at loopback/FF and TT 18 and 8 fs below the lower of start and reroute (known issue 37) | stock rules 704 new (known issue 5); full deck stopped at its bound (known issue 44) | 1 h 10 min |
+| link controller mended (ASAP7, chain at `7823873`) | 33 of 38 | 2,079 to 2 markers on 2 `TIMING` weakpoints | every setup line met (SS +19.2 ps, start +15.8); hold at loopback/FF and TT 18 and 8 fs below the lower of start and reroute (known issue 37) | stock rules 704 new (known issue 5); full deck not run to its end (known issue 44) | 1 h 10 min |
 | run D (ASAP7) | 31 of 38 | 2,054 to 12 `TIMING` | setup at SS +13.4 ps (start +3.3); hold at FF 0.6 ps and setup at FF 0.1 ps below the reroute (known issue 37) | stock rules 659 new; full deck 95 new of the same kind; `ACTIVE.LUP.1` not judged | 1 h 24 min |
 
 On all four chains the netlist, placement, routing, replay and wirelength bars are met, and no block's repair hands
@@ -109,7 +109,7 @@ controller release chain* (tag `v1.0`).
 | hold loss of release 1.0 | traced, fixed in the tool | two nets that the ECO rerouted beside an SRAM's capture clock trunk added 1.6 fF of coupling; put back in signoff's parasitics, hold came back to +11.858 ps. The take-back now reads the capture clock path and coupling to rerouted nets, with a unit test built like the case (`runs/linkctl-hold-trace`) |
 | netlist drop | frozen | receive flow control in place of dropping a frame: Murphi model first (11,312,770 states, no error), bench run `flow_control`, which the first release's receiver fails (`runs/linkctl-drop`) |
 | mended start | built, judged | the drop's RTL with the reset and damaged-header faults mended (`5dba37d`), through the stock flow: setup WNS +15.8 ps at SS (drop +28.5), hold +11.0 ps at SS, 36,753 placed cells at 64.6%, 2,079 deck markers on 2,052 weakpoints, 8 packed segments with 1 weakpoint; signoff timing, routing, lvs, placement, equiv, electrical (which the drop failed), crossings, structure, rtl and size pass; bench 13 of 13, gatesim 16 of 16 and coverage pass, mutants 19 of 30 (known issue 17) (run record *Link controller mended start*) |
-| mended start: release chain | **not met**, 33 of 38 bars | `make release-linkctl-full RELEASE_START=kept` at `7823873` on the start of `5dba37d`: round 1 committed on its second route, 2,079 markers to 2 on 2 `TIMING` weakpoints (one window whose moves lost 0.1 ps of setup at typical), round 2 not started (69.3 min used, routes of 24 to 27 min), 1 h 9 min 40 s and 14.3 GB on 14 threads; every setup line met (SS +19.2 ps, start +15.8, reroute +13.9); hold WNS at loopback/FF +16.421 ps against the reroute's +16.439 (start +16.443) and at loopback/TT 8 fs below the reroute (known issue 37); stock rules 704 new and 635 gone (reroute 319 and 416); full deck stopped at its 60-minute bound (known issue 44); routing, netlist, placement, replay and wirelength (169,880.3 um, below the baseline's 169,966.4) met (run record *Link controller mended start*, *Release chain on the mended start*) |
+| mended start: release chain | **not met**, 33 of 38 bars | `make release-linkctl-full RELEASE_START=kept` at `7823873` on the start of `5dba37d`: round 1 committed on its second route, 2,079 markers to 2 on 2 `TIMING` weakpoints (one window whose moves lost 0.1 ps of setup at typical), round 2 not started (69.3 min used, routes of 24 to 27 min), 1 h 9 min 40 s and 14.3 GB on 14 threads; every setup line met (SS +19.2 ps, start +15.8, reroute +13.9); hold WNS at loopback/FF +16.421 ps against the reroute's +16.439 (start +16.443) and at loopback/TT 8 fs below the reroute (known issue 37); stock rules 704 new and 635 gone (reroute 319 and 416); full deck stopped at its 60-minute bound and not finished when resumed (known issue 44); routing, netlist, placement, replay and wirelength (169,880.3 um, below the baseline's 169,966.4) met (run record *Link controller mended start*, *Release chain on the mended start*) |
 | drop: start | built | the flow's default repair effort on run D's floorplan: setup +28.5 ps at SS and hold +13.8 ps at FF (loopback), 36,649 placed cells at 64.4%, 2,100 deck markers on 2,071 weakpoints, 2 packed segments; signoff's `electrical` fails on one net's slew at FF (known issue 24) |
 | drop: baseline | run, legal | 519 markers left, signoff frozen passes, wirelength 168,225.5 um (`runs/linkctl-drop`) |
 | drop: first repair, tool as released | run, 29 of 37 bars | 2,100 markers to 0, no residual; frozen, equiv, placement, routing and wirelength (168,165.8 um) pass; setup WNS at SS 14.1 ps below the unedited reroute (the second round's re-solve), hold at loopback/FF 1.6 ps; 757 new stock markers on the whole die (reroute 347) (`runs/linkctl-drop`, *First repair, with the tool as released*) |
@@ -471,8 +471,9 @@ Each open target, failing test and part not yet built, with its reason.
 44. **The mended start's full deck has not run to its end, and its repair leaves 2 weakpoints.** The release chain
     ran on the mended start at `7823873` (run record *Link controller mended start*, *Release chain on the mended
     start*). Its full deck was stopped at the chain's 60-minute bound while the start's clips ran, as the drop's
-    was; the drop's took 10,229 to 10,478 s a band when run after its chain, which did not fit in the time left, so
-    the mended start's full-deck line is open. Its repair committed round 1 on its second route and left the two
+    was. Resumed after the chain, without the baseline, 10 of the 14 bands of start and repair finished in 273 to
+    3,357 s, and bands 2 and 3 of both had run 87 minutes without ending when they were stopped, so no full-deck
+    marker of the mended start was compared and its line is open. Its repair committed round 1 on its second route and left the two
     weakpoints of one window as `TIMING` (its moves lost 0.1 ps of setup at typical); round 2 did not fit in the
     budget (known issue 32). The start was built at `5dba37d` by `make linkctl-start` and the chain reused it with
     `RELEASE_START=kept`, because later commits changed only `design.json`'s bench list, which the synthesis stage

@@ -130,7 +130,7 @@ and three rounds.
 | unedited reroute and replay, side by side | 2,320 | 0 |
 | judges, two at a time | 1,930 | 0 |
 | stock DRC by place on the whole die | 1,069 | 2: new markers (below) |
-| full deck, beside the judges | 3,600 | 124: stopped at its 60-minute bound during the start's clips |
+| full deck, beside the judges | 3,600 | 124: stopped at its 60-minute bound during the start's clips; resumed after the chain and not finished (*Not run or not finished*) |
 | bars | 1 | 2: 33 of 38 |
 | pictures | 10 | 0 |
 
@@ -170,7 +170,7 @@ reroute of the 4,679 nets took 2,220 s beside it.
 | hold WNS at loopback/TT | met | **not met** by 8 fs: +29.643 ps against the reroute's +29.651 (start +29.666) |
 | other hold lines, every total | met | met |
 | stock rules by place on the whole die | **not met**, 708 new and 610 gone | **not met**, 704 new and 635 gone (reroute 319 and 416, baseline 577 and 539; against the reroute 676 new and 510 gone) |
-| full deck | **not met**, 115 new, run after the chain | **not run to its end**: stopped at the chain's 60-minute bound while the start's clips ran; the line fails as missing |
+| full deck | **not met**, 115 new, run after the chain | **not run to its end**: stopped at the chain's 60-minute bound while the start's clips ran, and resumed after the chain without finishing; the line fails as missing |
 | antenna | not applicable | not applicable: the kit has no antenna rules |
 | routing, opens, shorts, lvs, frozen, equiv, placement | met | met |
 | wirelength | met, 168,153.4 um | met, 169,880.3 um (start 170,109.6, baseline 169,966.4, reroute 169,920.3) |
@@ -189,9 +189,14 @@ hold +11.2 ps; signoff frozen passes on it.
 
 ## Not run or not finished
 
-- The full deck of the repair, the start and the baseline: stopped at its 60-minute bound during the start's clips
-  (119 clips, 76.1% of the die), as the drop's chain was. The drop's full decks took 10,229 to 10,478 s a band when
-  run after its chain, longer than was left for this record, so they were not run again here (known issue 44).
+- The full deck: stopped at the chain's 60-minute bound during the start's clips (119 clips, 76.1% of the die, in
+  7 bands), as the drop's chain was. Bands 0, 5 and 6 of the start had finished (1,300, 1,304 and 291 s). It was
+  resumed after the chain and CI run 33 with `FULL_DRC_AT_ONCE=1 make fulldrc-linkctl FULLDRC_LINKCTL_BANDS=8
+  FULLDRC_LINKCTL_BASELINE=` (the baseline left out, to fit in the time left), which kept those three bands and ran
+  the start's other four and the repair's seven at once, 11 processes on 15 cores. Five of each finished: the
+  start's bands 1 and 4 in 2,626 and 3,357 s, the repair's bands 0, 1, 4, 5 and 6 in 870, 2,614, 3,346, 837 and
+  273 s. Bands 2 and 3 of both layouts had run 87 minutes without ending when this record was written, and were
+  then stopped, so no marker of the full deck was compared and its bar line stays missing (known issue 44).
 - Round 2 of the repair (budget).
 - The start, reroute and repair were judged with `signoff/linkctl_eco.toml`'s checks only; `crossings`,
   `structure`, `rtl` and `size` ran on the start (above) and read a netlist that the repair does not change.
