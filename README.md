@@ -472,7 +472,7 @@ Each open target, failing test and part not yet built, with its reason.
     ran on the mended start at `7823873` (run record *Link controller mended start*, *Release chain on the mended
     start*). Its full deck was stopped at the chain's 60-minute bound while the start's clips ran, as the drop's
     was. Resumed after the chain, without the baseline, 10 of the 14 bands of start and repair finished in 273 to
-    3,357 s, and bands 2 and 3 of both had run 87 minutes without ending when they were stopped, so no full-deck
+    3,357 s, and bands 2 and 3 of both had run 101 minutes without ending when they were stopped, so no full-deck
     marker of the mended start was compared and its line is open. Its repair committed round 1 on its second route and left the two
     weakpoints of one window as `TIMING` (its moves lost 0.1 ps of setup at typical); round 2 did not fit in the
     budget (known issue 32). The start was built at `5dba37d` by `make linkctl-start` and the chain reused it with

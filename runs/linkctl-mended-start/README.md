@@ -195,8 +195,8 @@ hold +11.2 ps; signoff frozen passes on it.
   FULLDRC_LINKCTL_BASELINE=` (the baseline left out, to fit in the time left), which kept those three bands and ran
   the start's other four and the repair's seven at once, 11 processes on 15 cores. Five of each finished: the
   start's bands 1 and 4 in 2,626 and 3,357 s, the repair's bands 0, 1, 4, 5 and 6 in 870, 2,614, 3,346, 837 and
-  273 s. Bands 2 and 3 of both layouts had run 87 minutes without ending when this record was written, and were
-  then stopped, so no marker of the full deck was compared and its bar line stays missing (known issue 44).
+  273 s. Bands 2 and 3 of both layouts had run 101 minutes without ending when they were stopped for the end of
+  this work, so no marker of the full deck was compared and its bar line stays missing (known issue 44).
 - Round 2 of the repair (budget).
 - The start, reroute and repair were judged with `signoff/linkctl_eco.toml`'s checks only; `crossings`,
   `structure`, `rtl` and `size` ran on the start (above) and read a netlist that the repair does not change.
