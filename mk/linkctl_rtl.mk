@@ -16,8 +16,9 @@ LINKCTL_PIN_TESTS := reset_ports_loopback reset_ports_functional
 # configuration leaves header_nak out.
 LINKCTL_LANE_TESTS_full := header_nak
 LINKCTL_LANE_TESTS_ci :=
-# A message partly moved at a reset pin, with the core clock slower than the transmit clock
-LINKCTL_MOVE_TESTS := partial_move_loopback partial_move_functional
+# A message partly moved at a reset pin, and a core side that sees the ports 0.3 ns before its edge while a pin
+# falls inside that time, with the core clock slower than the transmit clock
+LINKCTL_MOVE_TESTS := partial_move_loopback partial_move_functional reset_view_loopback reset_view_functional
 LINKCTL_MOVE_CLOCKS := +tx_ns=0.9 +rx_ns=0.9 +period_ns=1.0
 
 .PHONY: linkctl-smoke linkctl-smoke-full linkctl-smoke-ci linkctl-lint
@@ -53,7 +54,7 @@ linkctl-lint:
 	  $(LINKCTL_RTL) blocks/linkctl/tb/fakeram7_256x32.sv
 
 # Plant each fault in a scratch copy of the RTL; the bench must fail on every one
-LINKCTL_FAULTS := any_sequence ignore_rx_reset open_while_down ports_at_edge domains_at_edge no_take_back \
+LINKCTL_FAULTS := any_sequence ignore_rx_reset open_while_down ports_at_pin domains_at_edge no_take_back \
   header_unseen
 fault_file_any_sequence := linkctl_receive.sv
 fault_edit_any_sequence := s/word\[SEQ_BITS-1:0\] == expected;/1;/
@@ -61,8 +62,8 @@ fault_file_ignore_rx_reset := linkctl_reset_control.sv
 fault_edit_ignore_rx_reset := s/assign pins_running = tx_running_n && rx_running_n;/assign pins_running = tx_running_n;/
 fault_file_open_while_down := linkctl.sv
 fault_edit_open_while_down := s/assign tx_ready = link_up && queue_ready;/assign tx_ready = queue_ready;/
-fault_file_ports_at_edge := linkctl_reset_control.sv
-fault_edit_ports_at_edge := s/assign link_up = link_live && pins_running;/assign link_up = link_live;/
+fault_file_ports_at_pin := linkctl_reset_control.sv
+fault_edit_ports_at_pin := s/assign link_up = link_live;/assign link_up = link_live \\&\\& pins_running;/
 fault_file_domains_at_edge := linkctl_reset_control.sv
 fault_edit_domains_at_edge := s/assign domain_enable = link_enable && pins_running;/assign domain_enable = link_enable;/
 fault_file_no_take_back := linkctl_reset_control.sv

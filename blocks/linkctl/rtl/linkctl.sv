@@ -62,8 +62,6 @@ module linkctl #(
   logic [BEAT_LOG2-1:0] tx_beat;
   logic queue_ready;
 
-  logic [BEAT_LOG2-1:0] tx_beat_before;
-
   assign tx_ready = link_up && queue_ready;
   assign tx_write = tx_valid && link_live && queue_ready;
   assign tx_message_end = tx_beat == BEAT_LOG2'(FRAME_BEATS - 1);
@@ -71,14 +69,8 @@ module linkctl #(
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       tx_beat <= '0;
-      tx_beat_before <= '0;
-    end else if (take_back) begin
-      tx_beat <= tx_beat_before;
-    end else begin
-      tx_beat_before <= tx_beat;
-      if (tx_write) begin
-        tx_beat <= tx_beat + 1'b1;
-      end
+    end else if (tx_write) begin
+      tx_beat <= tx_beat + 1'b1;
     end
   end
 
@@ -87,7 +79,10 @@ module linkctl #(
   logic [CROSSING_LOG2:0] tx_crossing_free;
   logic [BEAT_LOG2-1:0] move_tx_beat;
 
-  linkctl_queue #(.WIDTH(WIDTH), .DEPTH_LOG2(QUEUE_LOG2), .USE_SRAM(QUEUE_SRAM)) u_tx_queue (
+  // A reset pin takes back the moves into the crossing, never the port's writes
+  linkctl_queue #(
+    .WIDTH(WIDTH), .DEPTH_LOG2(QUEUE_LOG2), .USE_SRAM(QUEUE_SRAM), .TAKE_BACK_WRITES(1'b0), .TAKE_BACK_READS(1'b1)
+  ) u_tx_queue (
     .clk(core_clk), .reset_n(core_reset_n), .take_back(take_back),
     .write_valid(tx_write), .write_ready(queue_ready), .write_data(tx_data),
     .write_commit(tx_message_end), .write_rewind(1'b0),
@@ -192,7 +187,10 @@ module linkctl #(
 
   logic received_valid;
 
-  linkctl_queue #(.WIDTH(WIDTH), .DEPTH_LOG2(QUEUE_LOG2), .USE_SRAM(QUEUE_SRAM)) u_rx_queue (
+  // A reset pin takes back the moves from the crossing, never the port's reads
+  linkctl_queue #(
+    .WIDTH(WIDTH), .DEPTH_LOG2(QUEUE_LOG2), .USE_SRAM(QUEUE_SRAM), .TAKE_BACK_WRITES(1'b1), .TAKE_BACK_READS(1'b0)
+  ) u_rx_queue (
     .clk(core_clk), .reset_n(core_reset_n), .take_back(take_back),
     .write_valid(move_rx), .write_ready(rx_queue_ready), .write_data(received_data),
     .write_commit(move_rx_end), .write_rewind(!move_enable),

@@ -4,11 +4,14 @@
 // buffer, and answers one clock after a fetch. Writes become visible to the reader only
 // when committed, and pops free space only when committed, so that a group of words
 // (a frame) can be taken back on either side with a rewind. While take_back is high the
-// queue returns to the state it had before the last edge at which take_back was low.
+// queue moves nothing, and each side that TAKE_BACK_WRITES or TAKE_BACK_READS names returns
+// to its state before the last edge at which take_back was low. The other side keeps its moves.
 module linkctl_queue #(
   parameter int WIDTH = 32,
   parameter int DEPTH_LOG2 = 8,
-  parameter bit USE_SRAM = 1'b1
+  parameter bit USE_SRAM = 1'b1,
+  parameter bit TAKE_BACK_WRITES = 1'b1,
+  parameter bit TAKE_BACK_READS = 1'b1
 ) (
   input  logic             clk,
   input  logic             reset_n,
@@ -105,11 +108,18 @@ module linkctl_queue #(
         fetch_pending <= 1'b0;
         prefer_fetch <= 1'b0;
       end else if (take_back) begin
-        write_pointer <= write_pointer_before;
-        write_committed <= write_committed_before;
-        pop_committed <= pop_committed_before;
-        fetch_pointer <= pop_committed_before;
-        pop_pointer <= pop_committed_before;
+        if (TAKE_BACK_WRITES) begin
+          write_pointer <= write_pointer_before;
+          write_committed <= write_committed_before;
+        end
+        // The fetch in flight is dropped either way, so the output buffer is filled again
+        if (TAKE_BACK_READS) begin
+          pop_committed <= pop_committed_before;
+          pop_pointer <= pop_committed_before;
+          fetch_pointer <= pop_committed_before;
+        end else begin
+          fetch_pointer <= pop_pointer;
+        end
         buffered <= '0;
         fetch_pending <= 1'b0;
       end else begin
@@ -175,10 +185,14 @@ module linkctl_queue #(
         pop_pointer <= '0;
         pop_committed <= '0;
       end else if (take_back) begin
-        write_pointer <= write_pointer_before;
-        write_committed <= write_committed_before;
-        pop_pointer <= pop_committed_before;
-        pop_committed <= pop_committed_before;
+        if (TAKE_BACK_WRITES) begin
+          write_pointer <= write_pointer_before;
+          write_committed <= write_committed_before;
+        end
+        if (TAKE_BACK_READS) begin
+          pop_pointer <= pop_committed_before;
+          pop_committed <= pop_committed_before;
+        end
       end else begin
         if (write_rewind) begin
           write_pointer <= write_committed;

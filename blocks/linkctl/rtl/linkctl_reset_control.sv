@@ -27,9 +27,10 @@ module linkctl_reset_control #(
   linkctl_reset_sync u_tx_seen (.clk(core_clk), .async_reset_n(tx_rst_n), .reset_n(tx_running_n));
   linkctl_reset_sync u_rx_seen (.clk(core_clk), .async_reset_n(rx_rst_n), .reset_n(rx_running_n));
 
-  // Close the ports and the other domains at once when either pin falls
-  // The pins are asynchronous to core_clk, so no core register acts on them directly. Registers act on
-  // pins_seen, sampled at each edge, and the queues take back what they did at the edge that found it low.
+  // Reset the transmit and receive domains at once when either pin falls
+  // The pins are asynchronous to core_clk, so the core side, its ports included, acts on pins_seen, sampled at
+  // each edge. The ports close after the edge that finds a pin asserted and its transfers count; only the moves
+  // between the queues and the crossings at that edge are taken back.
   assign pins_running = tx_running_n && rx_running_n;
   assign domain_enable = link_enable && pins_running;
 
@@ -74,9 +75,10 @@ module linkctl_reset_control #(
 
   // Gate the core side with registers only
   // core_link_reset_n asserts after link_enable falls, over an arc that is not timed, so link_enable masks it.
+  // The core side may see the ports up to an output delay before its edge, so they change only at edges.
   assign move_enable = core_link_reset_n && link_enable && pins_seen;
   assign link_live = link_active_seen && link_enable && pins_seen;
   assign take_back = !pins_seen;
-  assign link_up = link_live && pins_running;
+  assign link_up = link_live;
 
 endmodule
