@@ -15,6 +15,7 @@ module linkctl_tb;
   // Plusargs
   string test;
   real core_ns, tx_ns, rx_ns;
+  real view_ns;
   int messages_wanted;
 
   initial begin
@@ -22,9 +23,12 @@ module linkctl_tb;
     if (!$value$plusargs("period_ns=%f", core_ns)) core_ns = 1.0;
     if (!$value$plusargs("tx_ns=%f", tx_ns)) tx_ns = 1.0;
     if (!$value$plusargs("rx_ns=%f", rx_ns)) rx_ns = tx_ns;
+    view_ns = 0.0;
+    if (test.substr(0, 9) == "reset_view" && !$value$plusargs("view_ns=%f", view_ns)) view_ns = 0.3;
     if (!$value$plusargs("messages=%d", messages_wanted)) begin
       messages_wanted = test == "errors" ? 320 : test == "flow_control" ? 600 :
-                        test.substr(0, 10) == "reset_ports" ? 400 : test.substr(0, 11) == "partial_move" ? 1000 : 200;
+                        test.substr(0, 10) == "reset_ports" ? 400 : test.substr(0, 11) == "partial_move" ? 1000 :
+                        test.substr(0, 9) == "reset_view" ? 500 : 200;
     end
   end
 
@@ -75,6 +79,21 @@ module linkctl_tb;
   wire [31:0] probe_head = `LINKCTL_CORE.queued_data[31:0];
 `endif
 
+  // Core side's view of the ports
+  // With view_ns above zero the core side acts on tx_ready, rx_valid and rx_data as they were view_ns before each
+  // core edge, as logic behind an output delay of that size would. Every other run sees them at the edge.
+  logic seen_tx_ready = 1'b0, seen_rx_valid = 1'b0;
+  logic [WIDTH-1:0] seen_rx_data = '0;
+
+  always @(posedge core_clk) begin
+    if (view_ns > 0.0) begin
+      #(core_ns - view_ns);
+      seen_tx_ready = tx_ready;
+      seen_rx_valid = rx_valid;
+      seen_rx_data = rx_data;
+    end
+  end
+
   // Failure reporting
   int errors = 0;
   task automatic fail(input string message);
@@ -104,7 +123,9 @@ module linkctl_tb;
   bit rx_hold = 1'b0;       // keep rx_ready low
 
   always @(posedge core_clk) begin
-    if (tx_valid && tx_ready) begin
+    logic ready;
+    ready = view_ns > 0.0 ? seen_tx_ready : tx_ready;
+    if (tx_valid && ready) begin
       if (next_beat == FRAME_BEATS - 1) begin
         next_beat = 0;
         next_id++;
@@ -116,7 +137,7 @@ module linkctl_tb;
     if (traffic_on && next_id < messages_wanted && next_id < write_limit && (!stalls || $urandom_range(7) != 0)) begin
       tx_valid <= 1'b1;
       tx_data <= message_word(next_id, next_beat);
-    end else if (!(tx_valid && !tx_ready)) begin
+    end else if (!(tx_valid && !ready)) begin
       tx_valid <= 1'b0;
     end
     rx_ready <= !rx_hold && (!stalls || $urandom_range(5) != 0);
@@ -128,9 +149,13 @@ module linkctl_tb;
   int message_id = 0;
 
   always @(posedge core_clk) begin
-    if (rx_valid && rx_ready) begin
+    logic valid;
+    logic [WIDTH-1:0] data;
+    valid = view_ns > 0.0 ? seen_rx_valid : rx_valid;
+    data = view_ns > 0.0 ? seen_rx_data : rx_data;
+    if (valid && rx_ready) begin
       logic [31:0] lane0;
-      lane0 = rx_data[31:0];
+      lane0 = data[31:0];
       if (beat_seen == 0) begin
         message_id = int'(lane0[31:16]);
         if (message_id <= received_id) begin
@@ -151,8 +176,9 @@ module linkctl_tb;
           end
         end
       end
-      if (rx_data !== message_word(message_id, beat_seen)) begin
-        fail($sformatf("message %0d beat %0d: got %h", message_id, beat_seen, rx_data));
+      if (data !== message_word(message_id, beat_seen)) begin
+        fail($sformatf("message %0d beat %0d: got %h (message %0d beat %0d)", message_id, beat_seen, data,
+                       lane0[31:16], lane0[15:12]));
       end
       if (beat_seen == FRAME_BEATS - 1) begin
         beat_seen = 0;
@@ -458,11 +484,13 @@ module linkctl_tb;
   endtask
 
   // Drop tx_rst_n or rx_rst_n alone now, between two core edges, and check the ports at every core edge until it is
-  // released on a falling edge of its own clock
-  task automatic pin_reset(input string pin, input string what);
+  // released on a falling edge of its own clock. The ports must hold up to the first core edge and close after it.
+  task automatic pin_reset(input string pin, input string what, input bit check_ports = 1'b1);
     string name;
     int closed_errors;
+    logic [2:0] ports_before;
     name = {pin, "_rst_n"};
+    ports_before = {link_up, tx_ready, rx_valid};
     $display("[%0t] %s: %s falls %.3f ns before a core edge (%s), link_up %b, tx_ready %b, rx_valid %b", $time,
              test, name, core_edge_time + core_ns - $realtime, what, link_up, tx_ready, rx_valid);
     if (pin == "tx") tx_rst_n = 1'b0;
@@ -474,10 +502,15 @@ module linkctl_tb;
     // Check just before the first edge, then before every edge while the pin is low
     closed_errors = errors;
     #(core_edge_time + core_ns - $realtime - 0.002);
-    check_closed({"first core edge after ", name, " fell"});
+    if (check_ports && {link_up, tx_ready, rx_valid} !== ports_before) begin
+      fail($sformatf("first core edge after %s fell: link_up %b, tx_ready %b, rx_valid %b, before the pin %b, %b, %b",
+                     name, link_up, tx_ready, rx_valid, ports_before[2], ports_before[1], ports_before[0]));
+    end
     for (int cycle = 1; cycle < 12; cycle++) begin
       #(core_ns);
-      if (errors == closed_errors) check_closed($sformatf("core edge %0d after %s fell", cycle + 1, name));
+      if (check_ports && errors == closed_errors) begin
+        check_closed($sformatf("core edge %0d after %s fell", cycle + 1, name));
+      end
     end
 
     if (pin == "tx") begin
@@ -636,13 +669,14 @@ module linkctl_tb;
   string pins [2] = '{"tx", "rx"};
   string open;
   real fall_points [5] = '{0.5, 0.1, 0.25, 0.75, 0.9};   // fractions of a core cycle before the edge
+  real view_points [5] = '{0.5, 0.1, 0.9, 0.25, 0.75};   // fractions of the view before the edge
 
   initial begin
     #1;
     $display("[%0t] %s: start, core %.3f ns, transmit %.3f ns, receive %.3f ns", $time, test,
              core_ns, tx_ns, rx_ns);
     loopback = test == "loopback" || test == "resets_loopback" || test == "reset_ports_loopback" ||
-               test == "partial_move_loopback";
+               test == "partial_move_loopback" || test == "reset_view_loopback";
     wait_core(5);
     core_rst_n = 1'b1;
     tx_rst_n = 1'b1;
@@ -772,6 +806,26 @@ module linkctl_tb;
           wait_frame_boundary();
           note_restart("rx reset");
           pin_reset("rx", "a DATA frame ends on the transmit lanes");
+        end
+        wait_messages(messages_wanted);
+      end
+
+      "reset_view_loopback", "reset_view_functional": begin
+        // Drop each pin after the core side has looked at the ports and before the edge at which it counts
+        // The port timing is left to the reset_ports runs, so an error here is a word counted by one side only.
+        stalls = 1'b0;
+        if (view_ns <= 0.0 || view_ns >= core_ns) begin
+          fail($sformatf("view of %.3f ns is not inside a core cycle of %.3f ns", view_ns, core_ns));
+          finish();
+        end
+        foreach (pins[index]) begin
+          foreach (view_points[point]) begin
+            wait_messages(received_id + 11);
+            wait_ports_open(view_ns, point % 2 == 1, open);
+            #((1.0 - view_points[point]) * view_ns);
+            note_restart({pins[index], " reset"});
+            pin_reset(pins[index], $sformatf("%s when seen %.3f ns before it", open, view_ns), 1'b0);
+          end
         end
         wait_messages(messages_wanted);
       end
