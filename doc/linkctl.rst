@@ -206,8 +206,8 @@ The three clocks are unrelated. These signals cross between domains:
      - A flip-flop of its own in the transmit side, then a two-stage synchronizer that gives ``link_up``.
    * - ``tx_rst_n``, ``rx_rst_n``
      - pins, core
-     - Reset synchronizers (asserted at once, released after two core cycles). Their outputs close the core ports
-       at once, and a register samples them at each core edge for the rest of the core side.
+     - Reset synchronizers (asserted at once, released after two core cycles). A register samples their outputs at
+       each core edge, and the core side, its ports included, acts on that register alone.
    * - link enable and the pins' reset synchronizers
      - core, tx and receive
      - Gate each domain's reset synchronizer, together with that domain's reset pin, so a tx or rx reset pin asserts
@@ -422,17 +422,21 @@ this to happen.
    * - ``rx_rst_n``
      - The same as ``tx_rst_n``.
 
-No port accepts a transfer while the logic behind it is in reset: ``tx_ready``, ``rx_valid`` and ``link_up`` are low
-while any domain is in reset and until the link restart has finished.
+No port accepts a transfer while the logic behind it is in reset. ``tx_ready``, ``rx_valid`` and ``link_up`` go low
+after the first core edge that finds a tx or rx reset pin asserted, and stay low while any domain is in reset and until
+the link restart has finished. A core reset closes them at once. A tx or rx reset leaves both core queues running with
+their contents, so a transfer at that first edge counts.
 
-A tx or rx reset acts from the moment its pin is asserted. The three ports go low and the transmit and receive domains
-enter reset at once, without waiting for a core edge. Because the pins are asynchronous to ``core_clk``, the core
-side's registers never act on them between edges, so an assertion close to an edge cannot leave a pointer half
-updated. Instead, a register samples the pins at each core edge. At the next edge after the first one that finds a pin
-asserted, both queues and the message beat count take back what they did at that first edge, and the core side's link
-logic (the move counters and the core sides of the two data crossings) enters reset and drops what the crossings took
-at that edge. A word moved between a queue and a crossing after the pin is asserted therefore counts as not moved,
-and a message partly moved into the transmit crossing is put back in the queue.
+The transmit and receive domains enter reset the moment a tx or rx pin is asserted, without waiting for a core edge.
+The core side, its ports included, acts only on a register that samples the pins at each core edge: the pins are
+asynchronous to ``core_clk``, so an assertion close to an edge could otherwise leave a pointer half updated, and
+core-side logic that looks at the ports up to an output delay before its edge would see them change between edges.
+Port transfers therefore count exactly when valid and ready are high at a core edge. At the edge after the first one
+that finds a pin asserted, the transmit queue takes back the words it moved into the transmit crossing at that first
+edge, the receive queue those it took from the receive crossing, and the core side's link logic (the move counters and
+the core sides of the two data crossings) enters reset and drops what the crossings took at that edge. A word moved
+between a queue and a crossing after the pin is asserted therefore counts as not moved, and a message partly moved
+into the transmit crossing is put back in the queue.
 
 Link restart
 ------------
@@ -653,8 +657,9 @@ SRAM macro with a write that replaces the word.
    * - ``reset_ports_loopback``
      - In loopback mode without stalls, ``tx_rst_n`` and then ``rx_rst_n`` fall alone five times each in mid-traffic,
        0.5, 0.1, 0.25, 0.75 and 0.9 of a core cycle before a core edge, in a cycle with both ports open (in the
-       reduced configuration, with one of them open). ``tx_ready``, ``rx_valid`` and ``link_up`` must be low 2 ps
-       before each of the next 12 core edges, and no frame may start on ``lane_tx_data`` while the pin is low. Three
+       reduced configuration, with one of them open). 2 ps before the next core edge ``tx_ready``, ``rx_valid`` and
+       ``link_up`` must still show what they showed before the pin fell, and 2 ps before each of the 11 edges after
+       it they must be low. No frame may start on ``lane_tx_data`` while the pin is low. Three
        more falls of ``rx_rst_n`` come 0.1 transmit cycles before the transmit edge that follows a DATA frame's CRC
        beat, with no core edge in between.
    * - ``reset_ports_functional``
@@ -665,6 +670,15 @@ SRAM macro with a write that replaces the word.
        half a core cycle and then 0.15 cycles before that edge, and in the full configuration also with two words and
        with one word moved. That message and every later one must be delivered after the restart.
    * - ``partial_move_functional``
+     - The same in functional mode.
+   * - ``reset_view_loopback``
+     - Core 1.0 ns and transmit 0.9 ns, without stalls, 500 messages. The core side takes ``tx_ready``, ``rx_valid``
+       and ``rx_data`` as they were 0.3 ns (``+view_ns``) before each core edge, as logic behind the output delay
+       would, and counts its transfers from them. ``tx_rst_n`` and then ``rx_rst_n`` fall five times each, 0.5, 0.1,
+       0.9, 0.25 and 0.75 of that view before an edge at which the core side saw both ports open (in the reduced
+       configuration, one of them after 500 cycles). Every message must arrive whole, in order and once, apart from
+       the losses a restart allows.
+   * - ``reset_view_functional``
      - The same in functional mode.
    * - ``header_nak``
      - Full configuration only, in functional mode. Six times the link goes quiet, one DATA frame is sent intact, and
@@ -679,21 +693,23 @@ Each model counterexample has its run: the restart of an end while its peer stil
 ``errors`` (STOP in mid-traffic) and in the resets during a restart, the single-domain resets in both reset runs, and
 the sequence number wrap with damaged frames in ``errors``.
 
-Over the five runs of the full configuration, signoff's coverage check reached 99.2% of the RTL's lines (390 of 393) and
-96.8% of its branches (183 of 189). The step to up on an UP frame is never taken, because an end that hears its own
+Over the ten runs of the full configuration in signoff's bench list, signoff's coverage check reached 99.3% of the
+RTL's lines (416 of 419) and 97.0% of its branches (193 of 199), on the RTL and bench of ``bfca8ce``. The step to up on an UP frame is never taken, because an end that hears its own
 frames always gets INIT_ACK first, and neither is an acknowledgement outside the window, which only a faulty peer would
 send.
 
 The partial-move runs must know which message is partly moved when the pin falls, and the ports do not show it. They
 read two signals inside the design, the transmit queue's move enable (``move_tx``) and the word at its head
 (``queued_data``), which the bench compiles only when ``LINKCTL_PROBES`` is defined. signoff's bench must not reach
-inside the design and also runs on netlists, so its builds leave the probes out, and its runs are the first five of
-the table. Built without the probes, the partial-move runs fail. The one-lane configuration has no lanes that can
+inside the design and also runs on netlists, so its builds leave the probes out and its list leaves the partial-move
+runs out. Built without the probes, the partial-move runs fail. The one-lane configuration has no lanes that can
 disagree, so ``header_nak`` fails at once there.
 
 ``make linkctl-smoke`` builds both configurations with Verilator, with the probes, and runs every run on each except
-``header_nak``, which it runs in the full configuration only, printing progress. The partial-move runs use core
-1.0 ns and transmit 0.9 ns, the others core 0.7 ns and transmit 1.0 ns. It fails unless every run ends with
-``BENCH PASS``. ``make linkctl-smoke-faults`` plants three faults in scratch copies of the RTL (a receiver that accepts
-any sequence number, a controller that ignores the receive reset, and a transmit port that is open while the link is
-down) and fails unless the first five runs catch each.
+``header_nak``, which it runs in the full configuration only, printing progress. The partial-move and reset-view runs
+use core 1.0 ns and transmit 0.9 ns, the others core 0.7 ns and transmit 1.0 ns. It fails unless every run ends with
+``BENCH PASS``. ``make linkctl-smoke-faults`` plants seven faults in scratch copies of the RTL (a receiver that accepts
+any sequence number, a controller that ignores the receive reset, a transmit port that is open while the link is
+down, core ports that close at the pin, transmit and receive domains that enter reset only at the next core edge,
+no take-back, and a damaged header that goes unseen) and fails unless some run of the full configuration catches
+each.

@@ -50,4 +50,4 @@ reason = "the transmit state, read by the receive side and the core as a level t
 scheme = "reset"
 from = ["core_rst_n", "tx_rst_n", "rx_rst_n", "*u_reset_control.link_enable", "*u_reset_control.u_tx_seen.reset_n",
         "*u_reset_control.u_rx_seen.reset_n"]
-reason = "asynchronous resets, and the core registers that gate the transmit and receive resets (link_enable and the core's reset synchronizers of tx_rst_n and rx_rst_n), each released through a reset synchronizer of its domain"
+reason = "asynchronous resets, and the core registers that gate the transmit and receive resets (link_enable and the core's reset synchronizers of tx_rst_n and rx_rst_n), each released through a reset synchronizer of its domain. Inside the core domain the two synchronizers of tx_rst_n and rx_rst_n feed only that gate and one register sampled at each core edge (pins_seen), on which the core ports and the rest of the core side act"

@@ -434,17 +434,19 @@ Each open target, failing test and part not yet built, with its reason.
     faster. Of the flow's 1,210 s, detailed route took 306 s. No attempt has been made since release 2.0, whose
     CI run 19 took 839 s on the earlier machine.
 
-40. **The core side's link logic enters reset two core edges after a tx or rx pin.** The ports close and the
-    transmit and receive domains enter reset at the pin. The core registers act on the pins only at edges, through
-    a register that samples them, because a pin asserted close to an edge would otherwise leave a queue pointer
-    half updated, and the queues keep their contents over these resets. At the edge after the first one that finds
-    a pin asserted, the queues take back what they did at that edge and the core side's link reset asserts, so what
-    the crossings took at that edge is cleared and counts as not moved (*Link controller*, Resets). No run judges a
-    pin asserted within a flip-flop's setup window of an edge, where the sampling register resolves either way. The
-    bench's partial-move runs read two signals inside the design, so they need the bench built with
-    `LINKCTL_PROBES` and are not in signoff's bench list, which runs the other new runs. The reset-pin runs find
-    their lane trials only with the smoke test's clocks (core 0.7 ns, transmit 1.0 ns), so signoff's bench runs
-    them at those clocks; at core 1.0 ns and transmit 0.9 ns they fail to find a moment for the trial.
+40. **A tx or rx reset pin reaches the core side at the next core edge.** The transmit and receive domains enter
+    reset at the pin. The core side, its ports included, acts on the pins only through a register that samples them
+    at each core edge: a pin asserted close to an edge would otherwise leave a queue pointer half updated, and
+    core-side logic, which may see the ports up to 0.40 of the core period before its edge, would see them change
+    between edges. The ports close after the first edge that finds a pin asserted and a transfer at that edge counts;
+    at the next edge the queues take back only that edge's moves between queues and crossings, and the core side's
+    link reset asserts, so what the crossings took at that edge is cleared and counts as not moved (*Link
+    controller*, Resets). No run judges a pin asserted within a flip-flop's setup window of an edge, where the
+    sampling register resolves either way. The bench's partial-move runs read two signals inside the design, so they
+    need the bench built with `LINKCTL_PROBES` and are not in signoff's bench list, which runs the other reset runs.
+    The reset-pin runs find their lane trials only with the smoke test's clocks (core 0.7 ns, transmit 1.0 ns), so
+    signoff's bench runs them at those clocks; at core 1.0 ns and transmit 0.9 ns the reduced configuration's
+    loopback run runs out of messages before its last trial (RTL and bench of `bfca8ce`).
 41. **An ACK that meets the retry timer's expiry sends acknowledged frames again.** If the ACK arrives in the cycle
     in which the timer runs out, the retry starts again from the oldest frame unacknowledged before it, and the
     receiver drops the frames before the ACK's number as duplicates. Found by a probe of the transmit side while the
