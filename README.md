@@ -459,16 +459,16 @@ Each open target, failing test and part not yet built, with its reason.
     RTL*). Listing the binary counts whole in the limits, as first written, failed the check on both
     configurations.
 
-43. **CI's repair of the mended reduced block leaves 9 weakpoints as `TIMING`.** They lie between the transmit
-    queue's word enables and data muxes, on the `tx_valid` input paths, which are the worst at typical and fast
-    because of the 40% input delay. Round 1 lost 7.3 ps of setup WNS at typical on them, where the ECO rerouted the
-    high-fanout enable net whole, and the prediction saw no loss. More rounds clear them slowly: three rounds left 4,
-    and five (the most the tool allows) cleared every one in 70 min on 8 threads of a loaded machine, with every
-    worst slack within the tool's rounding of 0.1 ps of the start or above it (run record *Reduced link controller repair*, *The mended RTL's
-    reduced block: TIMING residuals*). Holding the moved cells of a lost path in later rounds left more, and was
-    reverted. CI repairs in one round to hold its time, so `ci-repair` passes only when the repair leaves exactly the 9 listed in
-    `tests/ci_repair_misses.tsv` (checked by `tools/check_residuals.tcl`), and their markers stand in `signoff/pending`
-    for `ci-signoff`.
+43. **CI's repair of the reduced block leaves 18 weakpoints as `TIMING`.** On the RTL of `44b85fd` CI's one-round
+    repair takes 221 markers to 18, all in 7 windows that round 1's first route named for setup WNS lost at typical
+    (0.3 ps in each residual's detail); its second route, without them, kept every scene at or above the start. The
+    paths that lost were not traced (CI run 34, clean clone of `1819b2e`). The reduced block of the RTL before it
+    left 9, between the transmit queue's word enables and data muxes on the `tx_valid` input paths, which five rounds
+    cleared in 70 min on 8 threads of a loaded machine (run record *Reduced link controller repair*, *The mended RTL's
+    reduced block: TIMING residuals*). CI repairs in one round to hold its time, so `ci-repair` passes only when the
+    repair leaves exactly the weakpoints listed in `tests/ci_repair_misses.tsv` (checked by
+    `tools/check_residuals.tcl`), and their markers stand in `signoff/pending` for `ci-signoff`. The list follows the
+    reduced block's netlist, so it is written again from CI's residual list whenever the RTL changes.
 
 44. **The mended start's full deck has not run to its end, and its repair leaves 2 weakpoints.** The release chain
     ran on the mended start at `7823873` (run record *Link controller mended start*, *Release chain on the mended
