@@ -120,7 +120,7 @@ controller release chain* (tag `v1.0`).
 | drop: release 2.1 chain | **not met**, 34 of 38 bars | `make release-linkctl-full` at `1065a5a` with the release tool and the default 120-minute budget: round 1 committed on its third route, 2,100 markers to 104 on 101 `TIMING` weakpoints, round 2 not started (79.9 min used, routes of 16 to 25 min), 1 h 16 min and 14.3 GB; every setup line met (SS +28.7 ps, start +28.5, reroute +27.9); hold WNS at loopback/FF +13.4 ps against the start's +13.8; stock rules 708 new and 610 gone (reroute 338 and 397); full deck, run after the chain, 115 new and 92 gone (baseline 135 and 110); routing, netlist, placement, replay and wirelength (168,153.4 um) met (known issues 32 and 37, run record *Release 2.1 chains*, section "Link controller drop"). An earlier chain at `d08b6f9` with `RELEASE_MINUTES=60` handed back its start (same record, *First pass*) |
 | stock-rule bar | **not met**, three attempts | on the reduced block the plain ECO gave 24 new markers, the clip check and the held wires more, the router keep-out for `M4.S.5` 24 (none of that rule) and the ECO's layer cap 8; the keys stay unset (known issue 5, `runs/linkctl-ci-repair`) |
 | packed macro-side rows | **not met** | run D holds 1 weakpoint in 12 packed segments and the drop 0 in 2; the packed floorplan failed the stock flow three ways (known issue 6) |
-| reduced block (CI) | **not met** in one round | the mended RTL's reduced block: 199 deck markers to 9 in one round, all 9 `TIMING` residuals on the `tx_valid` input paths and listed as known misses, 0 router violations; signoff routing and frozen pass, drc open on those 9 markers (CI run 31, known issue 43); five rounds clear all 9 (70 min, run record *Reduced link controller repair*). Before the mend, 161 markers to 0 in one round (CI run 14) |
+| reduced block (CI) | **not met** in one round | the edge-port RTL's reduced block (`44b85fd`): 221 deck markers to 18 in one round, all 18 `TIMING` residuals in 7 windows that lost 0.3 ps of setup at typical and listed as known misses, 0 router violations; signoff routing and frozen pass, drc open on those 18 markers (CI run 34, known issue 43). The first mend's reduced block: 199 deck markers to 9 in one round, all 9 `TIMING` residuals on the `tx_valid` input paths and listed as known misses, 0 router violations; signoff routing and frozen pass, drc open on those 9 markers (CI run 31, known issue 43); five rounds clear all 9 (70 min, run record *Reduced link controller repair*). Before the mend, 161 markers to 0 in one round (CI run 14) |
 | reroute spread (reduced block) | set | `reroute_spread_ns` 0.0009 in both link controller configurations: the unedited reroute of CI's 411 nets lost at most 0.9 ps (setup WNS at fast, both modes) in the tool's timing and 0.875 ps in signoff's; total slack 0 throughout; the repair with the new value is identical byte for byte (`runs/linkctl-ci-repair`, *Reroute spread of the reduced block*) |
 
 ### AEAD engine on IHP SG13G2
