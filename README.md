@@ -93,9 +93,9 @@ controller release chain* (tag `v1.0`).
 | pattern deck (IHP SG13G2) | frozen | SHA-256 `b9c1bd25a40eaef94673205d459e51891f0cfca8ea3a9d2829bde43e9cda1696`, recorded here before any flow or tool run used it; `cont_cluster` flags 5.80% and `m1_tip` 1.57% of the library's ordered pairs (7.09% either); 58 deck tests pass, 15 planted deck faults caught (`make deck-faults-sg13g2`); *IHP SG13G2 abutment pattern deck* (`doc/deck_sg13g2.rst`) |
 | pair table (ASAP7) | built | 848 masters, 431 profiles, `m1_tip` flags 5.133% of ordered pairs, `v0_cluster` none; sample of 7,000 boundaries agrees (`runs/table-asap7`) |
 | pair table (IHP SG13G2) | built | 84 masters, 310 profiles, 7.086% of ordered pairs flagged, 26 s on 3 threads; agrees with the deck on all 56,448 ordered pairs and on samples of stacked rows and three-cell chains (`runs/table-sg13g2`) |
-| unit, end-to-end and deck tests | pass, one known miss | 307 unit and end-to-end tests pass, 16 of them of `tools/check_residuals.tcl`, and `eco_gaps.full_block_refused` is a listed miss (known issue 12); 39 ASAP7 and 58 IHP deck tests, 21 engine bench runs and 19 link controller bench runs (10 full, 9 reduced) pass (`make test`, CI run 32 of `ee36ff9`); the 16 new tests each fail on their broken input (`tclsh tests/run.tcl -broken check_residuals`) |
-| planted faults | all caught | 20 active of 25 rows caught, 5 shown equivalent (CI runs 31 and 32); the planted crossing fault caught in 86 s (CI run 32); the link bench's 7 planted RTL faults caught (`make linkctl-smoke-faults`, outside CI) |
-| CI time | **not met** | 2,941 s (49.0 min) for 8 of 8 steps on a clean clone of `7823873` with an empty home, on a machine otherwise idle but for a 41-second bench build: tests 843 s and the crossing fault 139 s beside the reduced flow 1,393 s, then repair 1,345 s (the 9 listed misses) and signoff 201 s beside the faults 1,087 s, 307 tests and 1 known miss, 20 faults caught (CI run 33; its step times are 1.5 to 1.8 times run 32's on the same code; the cause was not looked into). 1,745 s (29.1 min) for 8 of 8 steps on a clean clone of `ee36ff9` with an empty home, on an otherwise idle machine: tests 544 s and the crossing fault 86 s beside the reduced flow 893 s, then repair 738 s and signoff 114 s beside the faults 597 s, 20 faults caught (CI run 32; the flow, repair and signoff make the critical path, known issue 39). 2,948 s for `30a4b2c` beside the mended drop's full-size flow and a five-round trial repair: tests 846 s and the crossing fault 139 s beside the reduced flow 1,374 s, then repair 1,375 s (one round, 9 listed `TIMING` misses) and signoff 199 s beside the faults 968 s (CI run 31). Before the mend, 2,280 s (38.0 min) for 7 of 7 steps on a clean clone of `10f6501` with an empty home, on an otherwise idle machine: tests 709 s beside the reduced flow 1,210 s, then repair 645 s and signoff 284 s beside the faults 1,068 s, 20 faults caught (CI run 29). The flow and then the faults make the critical path (2,278 s), so the 20-minute aim is missed even without other load (known issue 39). CI run 28 of `3b5bba3`, the same code, took 2,353 s beside the ASAP7 full decks; 839 s for `ae2238a` (CI run 19), before the faults and tests of the two later releases |
+| unit, end-to-end and deck tests | pass, one known miss | 307 unit and end-to-end tests pass, 16 of them of `tools/check_residuals.tcl`, and `eco_gaps.full_block_refused` is a listed miss (known issue 12); 39 ASAP7 and 58 IHP deck tests, 21 engine bench runs and 23 link controller bench runs (12 full, 11 reduced) pass (`make test`, CI run 35 of `3a3307d`); the 16 new tests each fail on their broken input (`tclsh tests/run.tcl -broken check_residuals`) |
+| planted faults | all caught | 20 active of 25 rows caught, 5 shown equivalent (CI runs 31, 32 and 35); the planted crossing fault caught in 114 s (CI run 35); the link bench's 7 planted RTL faults caught on the RTL and bench of `bfca8ce` (`make linkctl-smoke-faults`, outside CI) |
+| CI time | **not met** | 2,475 s (41.3 min) for 8 of 8 steps on a clean clone of `3a3307d` with an empty home, beside the full-size flow's routing: tests 653 s and the crossing fault 114 s beside the reduced flow 1,204 s, then repair 1,114 s (the 18 listed misses) and signoff 156 s beside the faults 924 s, 307 tests and 1 known miss, 20 faults caught (CI run 35); CI run 34 of `1819b2e` failed its repair on the list of the earlier netlist (known issue 43). 2,941 s (49.0 min) for 8 of 8 steps on a clean clone of `7823873` with an empty home, on a machine otherwise idle but for a 41-second bench build: tests 843 s and the crossing fault 139 s beside the reduced flow 1,393 s, then repair 1,345 s (the 9 listed misses) and signoff 201 s beside the faults 1,087 s, 307 tests and 1 known miss, 20 faults caught (CI run 33; its step times are 1.5 to 1.8 times run 32's on the same code; the cause was not looked into). 1,745 s (29.1 min) for 8 of 8 steps on a clean clone of `ee36ff9` with an empty home, on an otherwise idle machine: tests 544 s and the crossing fault 86 s beside the reduced flow 893 s, then repair 738 s and signoff 114 s beside the faults 597 s, 20 faults caught (CI run 32; the flow, repair and signoff make the critical path, known issue 39). 2,948 s for `30a4b2c` beside the mended drop's full-size flow and a five-round trial repair: tests 846 s and the crossing fault 139 s beside the reduced flow 1,374 s, then repair 1,375 s (one round, 9 listed `TIMING` misses) and signoff 199 s beside the faults 968 s (CI run 31). Before the mend, 2,280 s (38.0 min) for 7 of 7 steps on a clean clone of `10f6501` with an empty home, on an otherwise idle machine: tests 709 s beside the reduced flow 1,210 s, then repair 645 s and signoff 284 s beside the faults 1,068 s, 20 faults caught (CI run 29). The flow and then the faults make the critical path (2,278 s), so the 20-minute aim is missed even without other load (known issue 39). CI run 28 of `3b5bba3`, the same code, took 2,353 s beside the ASAP7 full decks; 839 s for `ae2238a` (CI run 19), before the faults and tests of the two later releases |
 | rounds as transactions | built | 15 end-to-end tests of named windows, re-routes, dropped rounds, the spread, coupling within and above it, other states after a drop with no window named, the change error, the budget and the IHP neighbour's antenna (`rounds`, `rounds_judge`, `rounds_rules`), the first eleven seen to fail on the release 2.0 tool, each of the four newest on its broken input, and the re-route case on the tool of `39cdc97` as well; the drop's round 3 prediction miss traced to the whole reroute of a 71-pin select net (`runs/linkctl-drop`, *Round 3's prediction miss traced*) |
 | timing on signoff's scale | met on both kits | the engine's 82 ps offset at slow was nominal capacitance (84.1 ps) and the SDC read before the parasitics (-2.2 ps); after the fix the tool equals signoff on every endpoint of start and repair of both blocks, change error within the guard band 0.002 ps (IHP) and 0 (ASAP7), set as `change_error_ns` (`runs/timing-correlation`) |
 | replay with residuals | built | every residual is an accept line with its reason and detail, replay keeps the residual list and times every scene; the engine's replay kept its `TIMING` residual with the same detail, and signoff frozen and routing pass against the repair (`runs/aead-repair`, *Repair with rounds as transactions*) |

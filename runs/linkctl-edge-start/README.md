@@ -1,0 +1,52 @@
+# Link controller edge-port start
+
+The edge-port start is the link controller's RTL as mended at `44b85fd`, taken through the stock flow as a block
+owner would receive it. Its core ports change only at core edges: `tx_ready`, `rx_valid` and `link_up` go low after
+the first core edge that finds `tx_rst_n` or `rx_rst_n` asserted, a transfer at that edge counts, and at the next
+edge the transmit queue takes back only its moves into the transmit crossing and the receive queue only its moves
+from the receive crossing (*Link controller*, Resets). The transmit and receive domains still enter reset at the pin.
+Against the first mend's RTL (`5dba37d`, run record *Link controller mended start*) three RTL files changed
+(`linkctl.sv`, `linkctl_queue.sv`, `linkctl_reset_control.sv`), and `design.json` gained two bench runs; the
+constraints, `config.mk`, the hooks and the fill rules are unchanged.
+
+## The fault
+
+The first mend closed the core ports at the pin, between core edges, while the queues decided from a register that
+samples the pins at the next edge whether that edge's transfers counted, and took them back at the edge after. Core-side
+logic sees the ports up to the output delay before its edge (0.40 of the core period in the constraints). With the pin
+inside that time, the core side counted a word as written or read that the controller then took back: the transmit
+queue dropped a word, the receive queue handed one out again, and every later message was torn.
+
+## Bench
+
+The new runs `reset_view_loopback` and `reset_view_functional` (core 1.0 ns, transmit 0.9 ns, 500 messages) give
+the core side a view of `tx_ready`, `rx_valid` and `rx_data` taken 0.3 ns before each core edge, and drop each pin
+five times at 0.5, 0.1, 0.9, 0.25 and 0.75 of that view before an edge at which words move. The reset-pin runs now
+check that the ports hold up to the first core edge after the pin and are low before the next 11. Bench of `bfca8ce`:
+
+| Run | First mend's RTL (`1d6b3ea`), full | reduced | Edge-port RTL, both |
+|---|---|---|---|
+| `reset_view_loopback` | fail, 132 errors | fail, 410 | pass |
+| `reset_view_functional` | fail, 116 | fail, 682 | pass |
+| `reset_ports_loopback`, `reset_ports_functional` | fail, 13 and 13 | fail, 13 and 13 | pass |
+| `partial_move_loopback`, `partial_move_functional` | fail, 8 and 8 (first-edge check) | fail, 4 and 4 | pass |
+| the other runs | pass | pass | pass |
+
+    [673000] ERROR: message 10 beat 2: got 000a134c000a124b000a114a000a1049 (message 10 beat 1)
+    [675000] ERROR: message 10 delivered after message 10
+    [1334000] ERROR: message 35 beat 0: got 002310f8 (message 35 beat 1)          (reduced, functional)
+
+With the pin 0.35 ns before the edge, outside the view, the first mend's RTL tore nothing (full loopback and
+functional, reduced functional; the reduced loopback run needed 500 messages to reach its last fall), in a scratch
+build that is not kept. `make linkctl-smoke` passes 23 of 23 runs, and `make linkctl-smoke-faults` catches all seven
+planted faults; the new fault `ports_at_pin` (the ports closing at the pin again) is caught by `resets_*`,
+`reset_ports_*` and `partial_move_*`, not by the reset-view runs, because the controller then counts the edge's
+transfers as the core side does. signoff `bench` 15 of 15 and `coverage` 3 of 3 (lines 416 of 419, branches 193 of
+199) on `bfca8ce`.
+
+## Reduced block in CI
+
+CI run 34 (clean clone of `1819b2e`, empty home, beside this flow) built the reduced block from the new RTL: its
+one-round repair took 221 markers to 18 on 7 windows that round 1's first route named for 0.3 ps of setup lost at
+typical, where `tests/ci_repair_misses.tsv` still listed the first mend's 9, so `ci-repair` failed (7 of 8 steps,
+2,327 s). The list was written again from that run's residuals (`dfc5100`).
