@@ -50,3 +50,9 @@ CI run 34 (clean clone of `1819b2e`, empty home, beside this flow) built the red
 one-round repair took 221 markers to 18 on 7 windows that round 1's first route named for 0.3 ps of setup lost at
 typical, where `tests/ci_repair_misses.tsv` still listed the first mend's 9, so `ci-repair` failed (7 of 8 steps,
 2,327 s). The list was written again from that run's residuals (`dfc5100`).
+
+## Flow
+
+`make linkctl-start LINKCTL_CORES=14` in a clean clone of `44b85fd`, from an empty `build/`, started at 15:45 UTC
+beside CI runs 34 and 35. Synthesis, floorplan and placement ended by 15:58, the clock tree stage took 64 minutes,
+and routing was still running when this section was written.
