@@ -279,8 +279,9 @@ Each open target, failing test and part not yet built, with its reason.
     damaged-header mend reads: with it stuck, `header_nak`'s damaged header is taken as a header and the frame is cut
     short, so the NAK still comes, 15 transmit cycles after the header instead of 10. Only a damaged header followed
     by a frame whose CRC matches the damaged lane would show it, and no run sends one (run record *Link controller
-    mended start*, *Function checks on the mended netlist*). Of
-    the other block checks, design, bench, coverage, crossings, structure, rtl (24 of 17,397 compare points on random
+    mended start*, *Function checks on the mended netlist*). On the edge-port RTL of `bfca8ce`, with its ten
+    bench runs, the check gives the same 19 of 30, the control draw 19 of 20, and the lane-agreement condition
+    survives again (run record *Link controller edge-port start*). Of the other block checks, design, bench, coverage, crossings, structure, rtl (24 of 17,397 compare points on random
     cycles, not proved) and gatesim pass on run D or its RTL, and equiv on the full-size runs.
 18. **signoff limits in the bar comparison.** `tools/compare_bars.tcl` compares stock-rule DRC markers by place
     when it is given the whole-die report of `make drc-linkctl` (`-stock-drc`, which `make bars-linkctl` passes when

@@ -56,3 +56,11 @@ typical, where `tests/ci_repair_misses.tsv` still listed the first mend's 9, so 
 `make linkctl-start LINKCTL_CORES=14` in a clean clone of `44b85fd`, from an empty `build/`, started at 15:45 UTC
 beside CI runs 34 and 35. Synthesis, floorplan and placement ended by 15:58, the clock tree stage took 64 minutes,
 and routing was still running when this section was written.
+
+## Mutants
+
+`signoff run signoff/linkctl.toml --only mutants -j 4` on the RTL and bench of `bfca8ce` (ten bench runs): 19 of 30
+caught (63.3%, at least 85 needed, known issue 17), the control draw 19 of 20 (one more proved equivalent). The
+survivors include the receiver's lane-agreement condition (`linkctl_receive.sv:63`), a write-pointer synchronizer
+bit, the hold counter's restart condition in `linkctl_reset_control.sv:57`, the clock mux select and the NAK type.
+The reset-view runs add no catch.
