@@ -63,4 +63,4 @@ and routing was still running when this section was written.
 caught (63.3%, at least 85 needed, known issue 17), the control draw 19 of 20 (one more proved equivalent). The
 survivors include the receiver's lane-agreement condition (`linkctl_receive.sv:63`), a write-pointer synchronizer
 bit, the hold counter's restart condition in `linkctl_reset_control.sv:57`, the clock mux select and the NAK type.
-The reset-view runs add no catch.
+The count equals the first mend's with eight runs; whether the two draws hold the same mutants was not compared.
