@@ -53,9 +53,28 @@ typical, where `tests/ci_repair_misses.tsv` still listed the first mend's 9, so 
 
 ## Flow
 
-`make linkctl-start LINKCTL_CORES=14` in a clean clone of `44b85fd`, from an empty `build/`, started at 15:45 UTC
-beside CI runs 34 and 35. Synthesis, floorplan and placement ended by 15:58, the clock tree stage took 64 minutes,
-and routing was still running when this section was written.
+`make linkctl-start LINKCTL_CORES=14` in a clean clone of `44b85fd` (`/var/cache/saverne-dfm/mend3`), from an empty
+`build/`, 15:45 to 18:48 UTC, beside CI runs 34 and 35 for its first two hours (load 14 to 22 on 15 cores).
+
+| Input or result | SHA-256 |
+|---|---|
+| netlist `1_2_yosys.v` | `a8ab64cff28b1bb558edc2e08050634edc1329c0735f7cf8a4b274666c3ee188` |
+| start `6_final.odb` | `c523513d13f6ccb9d2375a510c26a7e48d929c9613e2592617b7c863b935b8e1` |
+| start `6_final.spef` | `3b1dbc23498fc93781ea0d59fc839c011528e293537f609e7fad652279eade1e` |
+
+| Stage (`tools/stage_hash.sh`) | Hash | Time |
+|---|---|---|
+| synth | `d5ddff0a…6b0d1f` | 2 min 19 s |
+| floorplan | `a6a0df07…c992cf` | 2 min 46 s |
+| place | `07b40d34…a35cbf` | 8 min 12 s |
+| cts | `07006d41…474e6f` | 1 h 4 min |
+| route | `c2f32ebd…3e688b` | 1 h 37 min (global route with its repair 1 h 15 min, detailed route 21 min 10 s) |
+| finish | `33c006e9…25b195e` | 8 min 19 s |
+
+The repair after global routing started from 289 endpoints below the 30 ps setup margin, worked for 4,017 s and
+stopped by itself at +12.1 ps in its own estimate ("Unable to repair all setup violations", none failing); the first
+mend's took 7,457 s and stopped at +13.1 ps. Detailed routing ended with 0 violations. The flow ran 3 h 3 min in all.
+`placement_start.png` is the start's placement (`runs/linkctl-start/placement_image.tcl`).
 
 ## Mutants
 
