@@ -25,5 +25,6 @@ own = ["deck/asap7_abutment.drc"]
 # Name the merged top bits of the crossing pointers that synthesis kept under their binary names
 [[crossing]]
 scheme = "synchroniser"
-from = ["*u_tx_crossing.published_pointer[4]", "*u_rx_crossing.published_pointer[4]", "*u_event_crossing.read_pointer[2]"]
+from = ["*u_tx_crossing.read_pointer[4]", "*u_rx_crossing.published_pointer[4]", "*u_rx_crossing.read_pointer[4]",
+        "*u_event_crossing.published_pointer[2]"]
 reason = "the top bit of a Gray pointer, merged by synthesis with its binary count and named after it"

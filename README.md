@@ -321,10 +321,15 @@ Each open target, failing test and part not yet built, with its reason.
     runs horizontally (its `V3.M4.AUX.2` takes the right edges), so the rule fails every V5 on every layout, start
     included, and compared by place any new V5 is a new marker. The tools report the rule as the deck gives it; no
     own check stands in for it (item 5).
-24. **The drop's start fails signoff's `electrical` check.** At FF in both modes, 17 pins of one net are over the 0.32
-    ns slew limit by up to 7.6 ps: a 24x buffer with 80 loads that enables row 11 of the receive crossing's storage.
-    The flow's own report counts no slew violation. Run D's record gives no electrical figure to compare with
-    (`runs/linkctl-drop`).
+24. **The drop's start and the edge-port start fail signoff's `electrical` check.** On the drop, at FF in both
+    modes, 17 pins of one net are over the 0.32 ns slew limit by up to 7.6 ps: a 24x buffer with 80 loads that
+    enables row 11 of the receive crossing's storage. The flow's own report counts no slew violation. Run D's record
+    gives no electrical figure to compare with (`runs/linkctl-drop`). On the edge-port start, 22 to 29 pins of one
+    net are over by up to 9.1 ps at SS and 20.3 ps at FF, in both modes: a 10x buffer with 97 loads that carries bit
+    1 of the receive crossing's read pointer to its read mux; the flow's report counts 25 slew violations, and the
+    first mend's start passed (run record *Link controller edge-port start*). Closing it is left to the flow that
+    builds a start, and no repair run changes it.
+
 25. **The take-back by coupling counts every rerouted neighbour.** A window is taken back when the coupling of its
     rerouted nets to a lost path's nets, summed with the sign that makes the loss worse, changed by 0.1 fF or more.
     On the drop this cut the windows taken back after round 1 from 181 to 83, 73 of them by coupling alone; the
@@ -458,7 +463,10 @@ Each open target, failing test and part not yet built, with its reason.
     limits therefore name the Gray pointers, and each configuration names its merged bits bit by bit, which must
     follow a synthesis that keeps other names (run record *Link controller drop*, *Crossing limits on the mended
     RTL*). Listing the binary counts whole in the limits, as first written, failed the check on both
-    configurations.
+    configurations. The edge-port RTL's synthesis kept those bits under other names in the full
+    configuration (`read_pointer[4]` of the transmit and receive crossings, `published_pointer[2]` of the event
+    crossing), so the check failed with 3 unlisted crossings until `signoff/linkctl.toml` named them (run record *Link
+    controller edge-port start*).
 
 43. **CI's repair of the reduced block leaves 18 weakpoints as `TIMING`.** On the RTL of `44b85fd` CI's one-round
     repair takes 221 markers to 18, all in 7 windows that round 1's first route named for setup WNS lost at typical
