@@ -327,8 +327,8 @@ Each open target, failing test and part not yet built, with its reason.
     gives no electrical figure to compare with (`runs/linkctl-drop`). On the edge-port start, 22 to 29 pins of one
     net are over by up to 9.1 ps at SS and 20.3 ps at FF, in both modes: a 10x buffer with 97 loads that carries bit
     1 of the receive crossing's read pointer to its read mux; the flow's report counts 25 slew violations, and the
-    first mend's start passed (run record *Link controller edge-port start*). Closing it is left to the flow that
-    builds a start, and no repair run changes it.
+    first mend's start passed (run record *Link controller edge-port start*). abutfix edits no netlist, so closing it
+    is left to the flow that builds a start.
 
 25. **The take-back by coupling counts every rerouted neighbour.** A window is taken back when the coupling of its
     rerouted nets to a lost path's nets, summed with the sign that makes the loss worse, changed by 0.1 fF or more.
