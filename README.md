@@ -53,16 +53,22 @@ noise of the bars, and `bin/abutfix check` only reports. `bin/abutfix characteri
 
 ## Status
 
-Since release 2.1 the link controller's RTL has been mended: a tx or rx reset closes the core ports and resets the
-transmit and receive domains at the pin, a message partly moved into the transmit crossing is put back, and a header
-damaged on some lanes draws a NAK (*Link controller*, Resets and Frame format). The smoke bench has runs for each that
-fail on the earlier RTL (known issue 40). The mended RTL went through the stock flow at `5dba37d`, and the release
-chain ran on that start at `7823873` (`make release-linkctl-full RELEASE_START=kept`): 2,079 markers to 2 on 2
-`TIMING` weakpoints in one round, every setup line met, hold at loopback/FF and TT 18 and 8 fs below the lower of start and reroute, stock rules
-704 new, full deck not run to its end, 33 of 38 bars (run record *Link controller mended start*, known issue 44).
-Only the rows that name the mended start are of it; the other link controller rows below were measured on the
-netlist before the mend (`blocks/linkctl` of `v2.1`). The reduced configuration in CI is built from the RTL, so CI
-figures are of the mended netlist from CI run 30 on.
+Since release 2.1 the link controller's RTL has been mended twice (*Link controller*, Resets and Frame format). The
+first mend (`5dba37d`) resets the transmit and receive domains at a tx or rx reset pin, puts back a message partly
+moved into the transmit crossing, and draws a NAK for a header damaged on some lanes. The second (`44b85fd`, the
+edge-port RTL) makes the core ports change only at core edges: they close after the first core edge that finds a tx
+or rx pin asserted, and a transfer at that edge counts, so core-side logic that sees the ports up to the output delay
+before its edge counts the same transfers as the controller. The smoke bench has runs for each that fail on the RTL
+before it (known issue 40). The edge-port RTL went through the stock flow at `44b85fd` (3 h 3 min): setup WNS
++19.2 ps at SS, hold +9.1 ps at FF, 2,061 deck markers, detailed route clean; signoff timing, routing, lvs,
+placement, equiv, crossings, structure, rtl, size, bench, gatesim and coverage pass, electrical fails on one net's slew
+(known issue 24) (run record *Link controller edge-port start*, rows "edge-port start" below). The first mend's
+start went through the flow at `5dba37d` and its release chain ran at `7823873`: 2,079 markers to 2 on 2 `TIMING`
+weakpoints in one round, 33 of 38 bars (run record *Link controller mended start*, known issue 44). Rows that name
+the edge-port start are of the netlist of `44b85fd`, rows that name the mended start of the netlist of `5dba37d`,
+and the other link controller rows of the netlist before the mends (`blocks/linkctl` of `v2.1`). No script or patch
+of an ECO or metal change was ever made for a link controller start, so none is kept for an earlier one. The reduced
+configuration in CI is built from the RTL, so CI figures are of the edge-port netlist from CI run 34 on.
 
 Release 2.1 is tagged `v2.1` with misses. Each block's chain ran from a clean clone with its own make target
 (run record *Release 2.1 chains*): the drop with the release tool at `1065a5a`, the engine at `624bf54`, and run D
@@ -108,6 +114,7 @@ controller release chain* (tag `v1.0`).
 | release 1.0 | made, with misses | run D and its repair: weakpoints, netlist, placement, routing, wirelength and replay met; hold WNS missed by 1.0 ps at FF and 0.1 ps at TT; stock-rule markers missed (680 new on the whole die); packed rows missed (`runs/linkctl-release`) |
 | hold loss of release 1.0 | traced, fixed in the tool | two nets that the ECO rerouted beside an SRAM's capture clock trunk added 1.6 fF of coupling; put back in signoff's parasitics, hold came back to +11.858 ps. The take-back now reads the capture clock path and coupling to rerouted nets, with a unit test built like the case (`runs/linkctl-hold-trace`) |
 | netlist drop | frozen | receive flow control in place of dropping a frame: Murphi model first (11,312,770 states, no error), bench run `flow_control`, which the first release's receiver fails (`runs/linkctl-drop`) |
+| edge-port start | built, judged | the RTL of `44b85fd` (core ports that change only at core edges), through the stock flow in 3 h 3 min: setup WNS +19.2 / +177.1 / +234.4 ps at SS / TT / FF in both modes (first mend +15.8 at SS), hold +16.1 / +24.1 / +9.1 ps (func) and +16.1 / +29.4 / +9.1 ps (loopback), 2,061 deck markers, 0 router violations, wirelength 169,730 um; signoff timing, routing, lvs, placement, equiv, sdc, clocks, constrained and exceptions pass (`judge-linkctl-start`), and crossings (after the merged pointer bits were named again, known issue 42), structure, rtl (20 of 17,481 compare points on random cycles, not proved), size, bench 15 of 15, gatesim 20 of 20 and coverage 3 of 3; electrical fails on the slew of one 97-load net (known issue 24); mutants 19 of 30 (known issue 17) (run record *Link controller edge-port start*) |
 | mended start | built, judged | the drop's RTL with the reset and damaged-header faults mended (`5dba37d`), through the stock flow: setup WNS +15.8 ps at SS (drop +28.5), hold +11.0 ps at SS, 36,753 placed cells at 64.6%, 2,079 deck markers on 2,052 weakpoints, 8 packed segments with 1 weakpoint; signoff timing, routing, lvs, placement, equiv, electrical (which the drop failed), crossings, structure, rtl and size pass; bench 13 of 13, gatesim 16 of 16 and coverage pass, mutants 19 of 30 (known issue 17) (run record *Link controller mended start*) |
 | mended start: release chain | **not met**, 33 of 38 bars | `make release-linkctl-full RELEASE_START=kept` at `7823873` on the start of `5dba37d`: round 1 committed on its second route, 2,079 markers to 2 on 2 `TIMING` weakpoints (one window whose moves lost 0.1 ps of setup at typical), round 2 not started (69.3 min used, routes of 24 to 27 min), 1 h 9 min 40 s and 14.3 GB on 14 threads; every setup line met (SS +19.2 ps, start +15.8, reroute +13.9); hold WNS at loopback/FF +16.421 ps against the reroute's +16.439 (start +16.443) and at loopback/TT 8 fs below the reroute (known issue 37); stock rules 704 new and 635 gone (reroute 319 and 416); full deck stopped at its 60-minute bound and not finished when resumed (known issue 44); routing, netlist, placement, replay and wirelength (169,880.3 um, below the baseline's 169,966.4) met (run record *Link controller mended start*, *Release chain on the mended start*) |
 | drop: start | built | the flow's default repair effort on run D's floorplan: setup +28.5 ps at SS and hold +13.8 ps at FF (loopback), 36,649 placed cells at 64.4%, 2,100 deck markers on 2,071 weakpoints, 2 packed segments; signoff's `electrical` fails on one net's slew at FF (known issue 24) |

@@ -83,3 +83,27 @@ caught (63.3%, at least 85 needed, known issue 17), the control draw 19 of 20 (o
 survivors include the receiver's lane-agreement condition (`linkctl_receive.sv:63`), a write-pointer synchronizer
 bit, the hold counter's restart condition in `linkctl_reset_control.sv:57`, the clock mux select and the NAK type.
 The count equals the first mend's with eight runs; whether the two draws hold the same mutants was not compared.
+
+## Start figures
+
+The start was judged by the chain's `judge-linkctl-start` (`signoff run signoff/linkctl_eco.toml -D run=start ...
+--only timing,routing,drc,lvs,placement,equiv,antenna`; 11 passed, `electrical` failed, `drc` open on the abutment
+markers as the pending list says) and by `signoff run signoff/linkctl.toml --only
+bench,gatesim,coverage,crossings,structure,rtl,size,electrical -j 2` from `1819b2e` with `build/linkctl` linked to
+this start (size, structure, coverage, bench 15 of 15, gatesim 20 of 20 and rtl pass, rtl with 20 of 17,481 compare points on
+20,000 random cycles, not proved; synthesis keeps 33,060 cells;
+crossings failed 6 of 9 until the merged pointer bits were named again, then passed 9 of 9). Figures are at SS, TT
+and FF with 5% derates and every clock at 900 ps.
+
+| Figure | First mend (`5dba37d`) | Edge-port start |
+|---|---|---|
+| setup WNS, SS / TT / FF, both modes | +15.8 / +153.9 / +211.3 ps | +19.2 / +177.1 / +234.4 ps |
+| hold WNS, SS / TT / FF, func | +11.0 / +23.9 / +14.4 ps | +16.1 / +24.1 / +9.1 ps |
+| hold WNS, SS / TT / FF, loopback | +11.0 / +29.7 / +16.7 ps | +16.1 / +29.4 / +9.1 ps |
+| router violations | 0 | 0 |
+| deck markers `m1_tip` | 2,079 | 2,061 |
+| wirelength | | 169,730 um |
+| `electrical` | pass | fail: 25 / 22 / 29 pins over the 0.32 ns slew limit at SS / TT / FF, all on `net8412`, a 10x buffer with 97 loads carrying bit 1 of the receive crossing's read pointer (flow report: 25 slew violations) |
+
+The worst setup path at SS runs from the transmit crossing's read pointer to the transmit CRC; the worst hold at FF
+from the receive queue's fetch pointer to an SRAM address pin.
