@@ -10,6 +10,7 @@ reports. A record names the commit it ran from and the SHA-256 of the deck and t
 | `linkctl-start/` | the link controller's starts (run C for development, run D for the release): sources, settings and signoff figures |
 | `linkctl-drop/` | the link controller's next RTL revision (receive flow control) through the stock flow on run D's floorplan at the default repair effort, its legal baseline, its repairs with the tool as released and with this release's tool, and the crossing limits judged on the netlists of the mended RTL |
 | `linkctl-mended-start/` | the drop with the reset and damaged-header faults mended, through the stock flow again: its bench, start figures and judgement, its function checks, and the release chain on it (repair, reroute, replay, judges, bars; full deck stopped at its bound) |
+| `linkctl-edge-start/` | the link controller's RTL with core ports that change only at core edges, through the stock flow: the fault and its bench runs, the reduced block in CI, the flow's stages and hashes, the start's judgement and function checks, mutants, and the release chain on it as far as it ran |
 | `linkctl-ci-repair/` | abutfix on the reduced link controller |
 | `linkctl-repair-dev/` | abutfix on the full-size link controller's first start (development run) |
 | `linkctl-baseline/` | the owner's whitespace script on the full-size start, judged by signoff |
