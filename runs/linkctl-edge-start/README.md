@@ -107,3 +107,32 @@ and FF with 5% derates and every clock at 900 ps.
 
 The worst setup path at SS runs from the transmit crossing's read pointer to the transmit CRC; the worst hold at FF
 from the receive queue's fetch pointer to an SRAM address pin.
+
+## Release chain on the edge-port start
+
+`make release-linkctl-full RELEASE_START=kept RELEASE_CORES=14` in the same clone at `44b85fd`, from 18:48 UTC, on
+this start (`kept_start.txt`: stage hashes as above and the start's digest `c523513d…`). The tool, the deck
+(`c6076215…d385c`) and the pair table (`f5a17a57…c11ff`) are those of the current tree. The first step (baseline,
+the start's judgement above and the repair, side by side) took 4,801 s.
+
+The baseline (the owner's whitespace script) leaves 620 of the 2,061 markers.
+
+The repair identified 2,061 markers on 2,036 weakpoints, every one in the table, and 9 packed segments with no
+weakpoint. Round 1 (1,378 windows: 675 flips, 1,020 shifts, 164 pushes) named 33 windows on its first route for
+timing (14 by the route's timing, 19 by coupling alone), left them out, and committed its second route with 62
+markers left; round 2 solved those 33 windows again and committed on its first route with no window named. 2,061
+markers to 0 and no residual, in 79.8 of the 120 budgeted minutes (1 h 20 min wall time, 14.3 GB, 14 threads).
+In the tool's own timing, which equals signoff's on this kit (run record *Timing correlation*):
+
+| Scene | setup WNS, start to repair | hold WNS, start to repair |
+|---|---|---|
+| func and loopback, slow | +19.2 to +25.6 ps | +16.1 to +15.8 ps |
+| func, typical | +177.1 to +178.0 | +24.1 to +24.1 |
+| loopback, typical | +177.1 to +178.0 | +29.4 to +29.5 |
+| func and loopback, fast | +234.4 to +235.7 | +9.1 to +9.0 |
+
+Wirelength 169,713.6 um to 169,424.6 um. `placement_repair.png` is the repair's placement.
+
+The chain's top-level make was stopped after this step, with its reroute and replay running, so that the judges of
+the repair could start beside them and the record could land within the session; the chain's later steps (judges,
+stock DRC by place, the full deck and the bars) did not run under it.
