@@ -334,8 +334,9 @@ Each open target, failing test and part not yet built, with its reason.
     gives no electrical figure to compare with (`runs/linkctl-drop`). On the edge-port start, 22 to 29 pins of one
     net are over by up to 9.1 ps at SS and 20.3 ps at FF, in both modes: a 10x buffer with 97 loads that carries bit
     1 of the receive crossing's read pointer to its read mux; the flow's report counts 25 slew violations, and the
-    first mend's start passed (run record *Link controller edge-port start*). abutfix edits no netlist, so closing it
-    is left to the flow that builds a start.
+    first mend's start passed (run record *Link controller edge-port start*). abutfix edits no netlist and does not
+    aim at slew; the repair of this start passes the check (13 of 13) after its reroutes changed that net's wiring,
+    which no run has looked into.
 
 25. **The take-back by coupling counts every rerouted neighbour.** A window is taken back when the coupling of its
     rerouted nets to a lost path's nets, summed with the sign that makes the loss worse, changed by 0.1 fF or more.

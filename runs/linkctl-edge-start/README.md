@@ -122,7 +122,7 @@ weakpoint. Round 1 (1,378 windows: 675 flips, 1,020 shifts, 164 pushes) named 33
 timing (14 by the route's timing, 19 by coupling alone), left them out, and committed its second route with 62
 markers left; round 2 solved those 33 windows again and committed on its first route with no window named. 2,061
 markers to 0 and no residual, in 79.8 of the 120 budgeted minutes (1 h 20 min wall time, 14.3 GB, 14 threads).
-In the tool's own timing, which equals signoff's on this kit (run record *Timing correlation*):
+In the tool's own timing, which equals signoff's on this kit (run record *Timing correlation with signoff*):
 
 | Scene | setup WNS, start to repair | hold WNS, start to repair |
 |---|---|---|
