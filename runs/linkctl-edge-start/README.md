@@ -133,6 +133,27 @@ In the tool's own timing, which equals signoff's on this kit (run record *Timing
 
 Wirelength 169,713.6 um to 169,424.6 um. `placement_repair.png` is the repair's placement.
 
-The chain's top-level make was stopped after this step, with its reroute and replay running, so that the judges of
-the repair could start beside them and the record could land within the session; the chain's later steps (judges,
-stock DRC by place, the full deck and the bars) did not run under it.
+The chain's top-level make was stopped at 20:09, when its second step (reroute and replay, 2,582 s) had begun, so
+that the judges could run beside it and the record could land within the session. The rest was run by hand in the
+same clone, with the chain's own targets: `make judge-linkctl-repair` and `make judge-linkctl-baseline` beside the
+reroute and replay, then `make -j2 judge-linkctl-reroute judge-linkctl-replay` beside the stock DRC of each layout
+(`tools/stock_drc.sh -wires`, 4 threads), then `make -j2 drc-linkctl` and `make bars-linkctl`. The full deck
+(`make fulldrc-linkctl`) was not run. `times.tsv` holds the chain's two steps, `bars.txt` the bars (without its
+command line), `kept_start.txt` the start's hashes.
+
+The reroute rerouted the repair's 4,595 nets with no move; the replay applied the change list's 1,699 moves, 1,624
+fill removals and 2,324 fill insertions, and signoff `frozen`, `drc` and `routing` pass on it against the repair.
+signoff on the repair passes 14 checks, `drc` with no abutment marker and `electrical` 13 of 13.
+
+Bars, 35 of 38:
+
+| Bar | Figure |
+|---|---|
+| weakpoints | 2,061 markers to 0 |
+| setup, every scene | met: SS +25.6 ps (start +19.2, reroute +27.3), TT +178.0, FF +235.7 |
+| hold, every scene but one | met: SS +15.8 ps (start +16.1, reroute +15.6), FF +9.0 (start +9.1, reroute +8.8) |
+| hold WNS func/TT | **missed**: +24.095 ps against the start's +24.103 and the reroute's +24.523, 8 fs below the lower (known issue 37) |
+| stock rules by place | **missed**: 831 new and 688 gone on the wire layers against the start (reroute 395 and 401, baseline 614 and 606; repair against reroute 790 and 641) (known issue 5) |
+| full deck | **missing**: not run |
+| routing, opens, shorts, lvs, frozen, equiv, placement | met |
+| wirelength | met: 169,445.6 um (start 169,734.8, baseline 169,612.5, reroute 169,507.4) |
