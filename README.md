@@ -62,7 +62,10 @@ before its edge counts the same transfers as the controller. The smoke bench has
 before it (known issue 40). The edge-port RTL went through the stock flow at `44b85fd` (3 h 3 min): setup WNS
 +19.2 ps at SS, hold +9.1 ps at FF, 2,061 deck markers, detailed route clean; signoff timing, routing, lvs,
 placement, equiv, crossings, structure, rtl, size, bench, gatesim and coverage pass, electrical fails on one net's slew
-(known issue 24) (run record *Link controller edge-port start*, rows "edge-port start" below). The first mend's
+(known issue 24). The release chain ran on that start at `44b85fd`, its judges, stock DRC and bars by hand after its
+second step: 2,061 markers to 0 in two rounds, no residual, 1 h 20 min; 35 of 38 bars, hold at func/TT 8 fs below
+the start (known issue 37), stock rules 831 new (known issue 5), full deck not run (run record *Link controller
+edge-port start*, rows "edge-port start" below). The first mend's
 start went through the flow at `5dba37d` and its release chain ran at `7823873`: 2,079 markers to 2 on 2 `TIMING`
 weakpoints in one round, 33 of 38 bars (run record *Link controller mended start*, known issue 44). Rows that name
 the edge-port start are of the netlist of `44b85fd`, rows that name the mended start of the netlist of `5dba37d`,
@@ -80,6 +83,7 @@ those reports (same record, *Full decks after the chains*).
 |---|---|---|---|---|---|
 | AEAD engine (IHP SG13G2) | 25 of 27 | 9,532 markers to 0 | setup at typical and fast 0.4 and 0.2 ps below the unedited reroute (known issue 37); every other line met | met: router, antenna, flow deck 0 new, full deck 0 new on clips, whole-die rules and the whole die | 34 min (16 min in the first pass) |
 | link controller drop (ASAP7) | 34 of 38 | 2,100 to 104 markers on 101 `TIMING` weakpoints (known issue 32) | every setup line met (SS +28.7 ps, start +28.5); hold at loopback/FF +13.4 against the start's +13.8 ps (known issue 37) | stock rules 708 new (known issue 5); full deck 115 new first-metal and via spacing markers on rerouted nets; `ACTIVE.LUP.1` not judged (known issue 38) | 1 h 16 min |
+| link controller edge-port (ASAP7, chain at `44b85fd`) | 35 of 38 | 2,061 to 0 markers, no residual, two rounds | every setup line met (SS +25.6 ps, start +19.2); hold at func/TT 8 fs below the start (known issue 37) | stock rules 831 new (known issue 5); full deck not run | 1 h 20 min |
 | link controller mended (ASAP7, chain at `7823873`) | 33 of 38 | 2,079 to 2 markers on 2 `TIMING` weakpoints | every setup line met (SS +19.2 ps, start +15.8); hold at loopback/FF and TT 18 and 8 fs below the lower of start and reroute (known issue 37) | stock rules 704 new (known issue 5); full deck not run to its end (known issue 44) | 1 h 10 min |
 | run D (ASAP7) | 31 of 38 | 2,054 to 12 `TIMING` | setup at SS +13.4 ps (start +3.3); hold at FF 0.6 ps and setup at FF 0.1 ps below the reroute (known issue 37) | stock rules 659 new; full deck 95 new of the same kind; `ACTIVE.LUP.1` not judged | 1 h 24 min |
 
@@ -115,6 +119,7 @@ controller release chain* (tag `v1.0`).
 | hold loss of release 1.0 | traced, fixed in the tool | two nets that the ECO rerouted beside an SRAM's capture clock trunk added 1.6 fF of coupling; put back in signoff's parasitics, hold came back to +11.858 ps. The take-back now reads the capture clock path and coupling to rerouted nets, with a unit test built like the case (`runs/linkctl-hold-trace`) |
 | netlist drop | frozen | receive flow control in place of dropping a frame: Murphi model first (11,312,770 states, no error), bench run `flow_control`, which the first release's receiver fails (`runs/linkctl-drop`) |
 | edge-port start | built, judged | the RTL of `44b85fd` (core ports that change only at core edges), through the stock flow in 3 h 3 min: setup WNS +19.2 / +177.1 / +234.4 ps at SS / TT / FF in both modes (first mend +15.8 at SS), hold +16.1 / +24.1 / +9.1 ps (func) and +16.1 / +29.4 / +9.1 ps (loopback), 2,061 deck markers, 0 router violations, wirelength 169,730 um; signoff timing, routing, lvs, placement, equiv, sdc, clocks, constrained and exceptions pass (`judge-linkctl-start`), and crossings (after the merged pointer bits were named again, known issue 42), structure, rtl (20 of 17,481 compare points on random cycles, not proved), size, bench 15 of 15, gatesim 20 of 20 and coverage 3 of 3; electrical fails on the slew of one 97-load net (known issue 24); mutants 19 of 30 (known issue 17) (run record *Link controller edge-port start*) |
+| edge-port start: release chain | **not met**, 35 of 38 bars | `make release-linkctl-full RELEASE_START=kept` at `44b85fd`, stopped after its second step, then its judges, stock DRC and bars by hand with the chain's targets: round 1 committed on its second route (33 windows left out for timing, 62 markers left), round 2 cleared them on its first route; 2,061 markers to 0, no residual, 79.8 of 120 min, 1 h 20 min and 14.3 GB on 14 threads; every setup line met (SS +25.6 ps, start +19.2, reroute +27.3); hold met at SS and FF, at func/TT +24.095 ps against the start's +24.103 (known issue 37); stock rules 831 new and 688 gone (reroute 395 and 401); full deck not run; routing, netlist, placement, lvs and wirelength (169,445.6 um, below the baseline's 169,612.5) met; the replay passes frozen, drc and routing against the repair; signoff electrical passes on the repair (run record *Link controller edge-port start*) |
 | mended start | built, judged | the drop's RTL with the reset and damaged-header faults mended (`5dba37d`), through the stock flow: setup WNS +15.8 ps at SS (drop +28.5), hold +11.0 ps at SS, 36,753 placed cells at 64.6%, 2,079 deck markers on 2,052 weakpoints, 8 packed segments with 1 weakpoint; signoff timing, routing, lvs, placement, equiv, electrical (which the drop failed), crossings, structure, rtl and size pass; bench 13 of 13, gatesim 16 of 16 and coverage pass, mutants 19 of 30 (known issue 17) (run record *Link controller mended start*) |
 | mended start: release chain | **not met**, 33 of 38 bars | `make release-linkctl-full RELEASE_START=kept` at `7823873` on the start of `5dba37d`: round 1 committed on its second route, 2,079 markers to 2 on 2 `TIMING` weakpoints (one window whose moves lost 0.1 ps of setup at typical), round 2 not started (69.3 min used, routes of 24 to 27 min), 1 h 9 min 40 s and 14.3 GB on 14 threads; every setup line met (SS +19.2 ps, start +15.8, reroute +13.9); hold WNS at loopback/FF +16.421 ps against the reroute's +16.439 (start +16.443) and at loopback/TT 8 fs below the reroute (known issue 37); stock rules 704 new and 635 gone (reroute 319 and 416); full deck stopped at its 60-minute bound and not finished when resumed (known issue 44); routing, netlist, placement, replay and wirelength (169,880.3 um, below the baseline's 169,966.4) met (run record *Link controller mended start*, *Release chain on the mended start*) |
 | drop: start | built | the flow's default repair effort on run D's floorplan: setup +28.5 ps at SS and hold +13.8 ps at FF (loopback), 36,649 placed cells at 64.4%, 2,100 deck markers on 2,071 weakpoints, 2 packed segments; signoff's `electrical` fails on one net's slew at FF (known issue 24) |
@@ -429,7 +434,8 @@ Each open target, failing test and part not yet built, with its reason.
     loopback/FF (+13.764 against +13.808 ps by signoff, where the reroute gained 0.5 ps), below the tool's rounding of
     0.1 ps, the engine's release 2.1 chain lost 0.4 ps of setup at typical and 0.2 ps at fast beyond its reroute,
     and run D's lost 0.6 ps of hold and 0.1 ps of setup at FF, and the drop's second chain 0.4 ps of hold at loopback/FF
-    against its start. The engine's typical miss was traced arc by arc: two arcs of a port-to-port path, whose nets
+    against its start. The edge-port start's chain lost 8 fs of hold at func/TT against its start (+24.095 against
+    +24.103 ps, where the reroute gained 0.4 ps). The engine's typical miss was traced arc by arc: two arcs of a port-to-port path, whose nets
     were not rerouted, gained coupling from rerouted neighbours (0.39 fF, against 0.26 fF in the reroute). The tool cannot see that reroute while it repairs. An unedited reroute of each route's nets inside the
     round would cost one more detailed route for each route and is not built.
 38. **ASAP7's latch-up rule is not judged on a full-size die.** `ACTIVE.LUP.1` (a device at most 30 um from a tap
@@ -498,7 +504,9 @@ Each open target, failing test and part not yet built, with its reason.
     `RELEASE_START=kept`, because later commits changed only `design.json`'s bench list, which the synthesis stage
     hashes whole; `make release-linkctl-full` from a clean checkout rebuilds the start from the flow. The drop's
     start stays reproducible from `v2.1` (`make linkctl-start` there), and the scripts of its runs under `runs/`
-    (`linkctl-hold-trace` and the release chains' records) name the commits at which they ran.
+    (`linkctl-hold-trace` and the release chains' records) name the commits at which they ran. The edge-port start
+    (`44b85fd`) supersedes the mended start as the link controller's current layout; its chain cleared every
+    weakpoint in two rounds, and its full deck was not run at all (run record *Link controller edge-port start*).
 
 ## Running the tests
 
