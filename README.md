@@ -87,7 +87,7 @@ those reports (same record, *Full decks after the chains*).
 | link controller mended (ASAP7, chain at `7823873`) | 33 of 38 | 2,079 to 2 markers on 2 `TIMING` weakpoints | every setup line met (SS +19.2 ps, start +15.8); hold at loopback/FF and TT 18 and 8 fs below the lower of start and reroute (known issue 37) | stock rules 704 new (known issue 5); full deck not run to its end (known issue 44) | 1 h 10 min |
 | run D (ASAP7) | 31 of 38 | 2,054 to 12 `TIMING` | setup at SS +13.4 ps (start +3.3); hold at FF 0.6 ps and setup at FF 0.1 ps below the reroute (known issue 37) | stock rules 659 new; full deck 95 new of the same kind; `ACTIVE.LUP.1` not judged | 1 h 24 min |
 
-On all four chains the netlist, placement, routing, replay and wirelength bars are met, and no block's repair hands
+On all five chains the netlist, placement, routing, replay and wirelength bars are met, and no block's repair hands
 back a database below its start by more than the kit's reroute spread in the tool's own timing. Open: the link controller's stock-rule and full-deck
 lines (known issues 5 and 31), its packed rows (6), the drop's convergence within the budget and the 60-minute aim
 (32), losses within the reroute spread that fail the bars (37), the latch-up rule on ASAP7 (38) and the blocks'
@@ -229,7 +229,8 @@ Each open target, failing test and part not yet built, with its reason.
    *Third stock-rule attempt*). The drop's first repair, with the tool as released, gave
    757 new and 637 gone on the whole die (unedited reroute 347 and 425). Three attempts of this release have missed the
    bar. The whole deck in deep mode did not finish on the full block in an hour. The cell-layer, `M1` and
-   `V1` rules are now compared on clips of every change below `M2` (item 31).
+   `V1` rules are now compared on clips of every change below `M2` (item 31). The edge-port start's repair has 831 new and 688 gone on the wire layers against its start (reroute 395
+   and 401, baseline 614 and 606; run record *Link controller edge-port start*).
 6. **Packed macro-side rows not shown at full size.** The block is built on the first start's floorplan (10 um SRAM
    channels, placement density 0.68), whose routed starts hold few weakpoints in packed segments (3 in run C, 1 in
    run D, where the repair evicted no cell). Packing the
